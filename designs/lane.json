@@ -1,0 +1,81 @@
+{
+  "top": "match_lane",
+  "files": [
+    "rtl/common/tme_pkg.sv",
+    "rtl/lane/lane_pkg.sv",
+    "rtl/common/sram_64x256.sv",
+    "rtl/common/mbist_march.sv",
+    "rtl/lane/lane_fifo.sv",
+    "rtl/lane/lane_list.sv",
+    "rtl/lane/lane_order.sv",
+    "rtl/lane/lane_claims.sv",
+    "rtl/lane/match_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tme_tb",
+    "files": [
+      "rtl/common/clock_gate.sv",
+      "rtl/common/regfile_64x64.sv",
+      "rtl/common/reset_sync.sv",
+      "rtl/common/sram_256x128.sv",
+      "rtl/common/sync_cell.sv",
+      "rtl/engine/apb_core_port.sv",
+      "rtl/engine/apb_regs.sv",
+      "rtl/engine/claim_cancel.sv",
+      "rtl/engine/claims_unit.sv",
+      "rtl/engine/completion_unit.sv",
+      "rtl/engine/descriptor_store.sv",
+      "rtl/engine/dispatch_buffer.sv",
+      "rtl/engine/engine_bist.sv",
+      "rtl/engine/engine_reset.sv",
+      "rtl/engine/header_dispatch.sv",
+      "rtl/engine/host_dispatch.sv",
+      "rtl/engine/lane_counters.sv",
+      "rtl/engine/lane_spine.sv",
+      "rtl/engine/match_engine.sv",
+      "rtl/engine/oldest_header.sv",
+      "tb/tme_ref_model.sv",
+      "tb/tme_tb.sv"
+    ],
+    "inc": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=throughput"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_lane0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/tme_ref_model.sv",
+  "macros": [
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lane/config.mk",
+    "sdc": [
+      "constraints/lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_header_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

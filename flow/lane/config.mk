@@ -1,0 +1,50 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))design.mk
+
+export PLATFORM = asap7
+export DESIGN_NAME = $(LANE_TOP)
+export DESIGN_NICKNAME = lane
+export VERILOG_FILES = $(LANE_RTL)
+export SDC_FILE = $(LANE_SDC)
+
+# libraries: three thresholds, LVT first for taps, tie cells and fill
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LIB_DIR)/$(LANE_MACRO).lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LIB_DIR)/$(LANE_MACRO).lib
+export ADDITIONAL_LIBS = $(LIB_DIR)/$(LANE_MACRO).lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(LANE_MACRO).lef
+
+# floorplan: die sized from the netlist
+export LANE_UTILIZATION = 54
+export LANE_ASPECT = 1.4
+export LANE_CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(LANE_DIR)/size.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+
+# macros, keep-outs, taps, grid and pins
+export MACRO_PLACEMENT_TCL = $(LANE_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+
+# the macros stand flush with the west and east core edges, so the rows that
+# the taps cut 5 um beside them form the keep-out in front of their pin edges,
+# where the 523 pins of each fan out; above and below, 1 um suffices
+export MACRO_ROWS_HALO_X = 5
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(LANE_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LANE_DIR)/pins.tcl
+
+# layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# scan: eight chains, stitched by place after a first global placement
+export SCAN_CHAINS = 8
+export SCAN_MAX_LENGTH = 1500
+export SCAN_FIRST_STAGES = *first_stage*
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+
+# placement: cells take about 30% of the rows beside the macros. in the first
+# placements of the lane, densities of 0.4 to 0.7 came within 20 ps of each
+# other; 0.5 was among the best and leaves room at the macros' pin edges
+export PLACE_DENSITY = 0.50

@@ -1,0 +1,47 @@
+include = "signoff/lane.limits.toml"
+design = "designs/lane.json"
+
+[files]
+synth = "build/lane/synth/match_lane.v"
+def = "build/lane/final/6_final.def"
+gds = "build/lane/final/6_final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/lane_mbist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# lane port budgets, derived from the engine floorplan in the timing constraints reference
+[[timing.port]]
+name = ["*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
