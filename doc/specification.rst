@@ -1,0 +1,354 @@
+Rattler-TME specification
+=========================
+
+Rattler-TME is the MPI tag-matching engine of one port of a 400G HPC NIC. It matches incoming message headers against receives posted by the host, keeps the headers that find no receive as unexpected messages, and reports each match as a 160-bit completion that carries the receive's buffer descriptor to the DMA engine. The NIC has one engine per port. The engine is built in ASAP7 and runs at 900 MHz at the SS corner (0.63 V, 100 C).
+
+Headers enter on the west edge and are spread by source rank over four lanes, each of which holds a posted-receive list and an unexpected-message list of 256 entries. A header walks the posted list of its lane and a post walks the unexpected list, and the oldest match in posting order wins. A receive for any source is copied into all four lanes by the claims unit, which decides between the lanes when more than one finds it. What is seen at the ports and registers, and the outcome of each operation, are given in the interface document. This document gives the structure, the budgets and the targets.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 30 10 34
+
+   * - level
+     - module
+     - instances
+     - sign-off name
+     - macros
+   * - top
+     - ``match_engine``
+     - one
+     - ``engine``
+     - four ``fakeram_256x128`` (descriptors), one ``fakeregfile_64x64`` (claims)
+   * - partition
+     - ``match_lane``
+     - ``u_lane0`` (SW), ``u_lane1`` (SE), ``u_lane2`` (NW), ``u_lane3`` (NE)
+     - ``lane``
+     - four ``fakeram7_64x256`` (lists)
+
+The lane is hardened once and placed four times. A lane is planned at 21,000 cells and the top at 15,000 cells, which gives 36,000 unique cells and about 99,000 placed cells with 21 macros (first estimate). Each SRAM, clock gate and synchronizer is instantiated through a wrapper (``sram_64x256``, ``sram_256x128``, ``regfile_64x64``, ``clock_gate``, ``sync_cell``, ``reset_sync``). The project keeps its own behavioural model of each macro with the pins of its LEF.
+
+Function
+--------
+
+Header dispatch, in the top, computes the lane of each header from its source rank (``lane_of_source``, the exclusive OR of the ten 2-bit pairs of the rank), extends its 16-bit arrival sequence to a 32-bit stamp, and passes it to that lane. Host dispatch sends a post or cancel with a source to the lane of the source, and an any-source post or cancel to the claims unit. Each host operation carries its position, the stamp of the last header accepted before it.
+
+Each lane walks its lists, unlinks the oldest match, appends what found no match, and passes its results to the completion unit. The claims unit holds up to 64 any-source receives in the 64x64 register file and decides which lane's hit takes each one. The completion unit merges the results of the four lanes and of the top, reads the descriptor of the result from one of four 256x128 macros, and sends one completion a cycle. APB, on its own clock, writes and reads descriptors, starts the memory BIST and reads status and event counters.
+
+Pipeline
+--------
+
+A header is taken in the west strip, stamped, and put in a queue for its lane. The queues keep acceptance order for each lane and pass at most one transfer a cycle to a lane over its header and operation inputs together, through a spine register. The host link is decoded in the north strip. A post with a source takes a credit of its lane's posted list and joins the lane's queue. An any-source post takes a credit in all four lanes and a claim number, writes the claim entry and is sent to every lane as a copy. A post that cannot take its credits is answered with ``LIST_FULL`` from the top and reaches no lane.
+
+Inside the lane every operation takes a slot of an in-order commit queue on arrival. Walk contexts are given to queued operations oldest first, two contexts a list on alternate cycles. A walk step takes two cycles. In the read cycle the bucket address is applied and the macro output is registered at the macro. In the compare cycle the entries of the bucket are compared with the key under the current valid bits, the first match in posting order is selected, and either the next bucket's address or the end of the walk goes back to the macro. A context is freed when its walk ends, and the operation's result waits in its slot until all older operations of the lane have committed. The commit stage takes one operation a cycle in arrival order and produces results, appends, cancels and search results.
+
+Results leave the lane on ``match_`` to the completion unit in the east strip, which reads the descriptor and presents the completion. A full completion queue holds the lanes' results, which holds their walks, and the dispatch queues then fill and drop ready on the links.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 10 8 30 14
+
+   * - macro
+     - size (um)
+     - area (um2)
+     - count
+     - use
+     - wrapper
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 1,556.1
+     - 16, four a lane
+     - ``u_posted_lo``, ``u_posted_hi``, ``u_unexpected_lo``, ``u_unexpected_hi``
+     - ``sram_64x256``
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 1,404.5
+     - 4
+     - descriptors, index bits 9:8 select the macro
+     - ``sram_256x128``
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 234.1
+     - 1
+     - claims table, one word a claim number
+     - ``regfile_64x64``
+
+Each list entry has 128 bits, and each list uses a ``_lo`` and a ``_hi`` macro. The number of entries in a bucket is the parameter ``ENTRIES_PER_BUCKET`` of ``match_lane``. At 4, its default, a bucket is one address of both macros (``_lo`` holds entries 0 and 1, ``_hi`` entries 2 and 3), and a list has 64 buckets with 6-bit pointers. At 2, a bucket is one word of one macro, and a list has 128 buckets with 7-bit pointers. A setting of 3 is not used, because no mapping of 3-entry buckets into two 64x256 macros holds 256 entries. The setting is fixed after the first synthesis to come nearest to 21,000 cells a lane, counting the larger pointer registers at 2, and throughput is counted in buckets at either setting.
+
+Entry valid bits, the next pointer of each bucket, the head and tail of each list, the free-bucket pool, the live-entry count and the held bits of the unexpected entries are registers, so an unlink is a register write and needs no macro cycle. Because the macros have no write mask, an append is a read-modify-write of the tail word. The entry being appended waits in an append register, where walks compare it like a macro entry until the write has been made.
+
+Descriptors have 128 bits, of which bits 69:0 are the buffer fields that the completion carries and bits 127:70 are reserved. No reset clears them.
+
+Lane ordering and the claims protocol
+-------------------------------------
+
+The rules by which a lane keeps the results of concurrent walks equal to those of one operation at a time are given in the matching lane document. They are the in-order commit queue, the cross-check at commit against entries committed since a walk began (posts before headers of the same cycle), cancels that start only as the oldest operation of the lane, the rule that a context never compares a bucket ahead of an older context at the same or an earlier bucket, held entries, claim-wait registers, and merge and compaction. The messages between the lanes and the claims unit, and the order in which a claim is decided, applied and retired, are given in the claims protocol document. The ports of both are in the lane integration section of the interface document.
+
+Stamp
+^^^^^
+
+Header dispatch keeps a 16-bit wrap count that it increments whenever a header's arrival sequence is less than that of the header before it, and the stamp is the count followed by the sequence. Unexpected entries store the stamp, and hits carry it. All age comparisons between lanes are made on the stamp as a 32-bit wrapping number, where *a* is older than *b* when *a* - *b* is negative as a signed 32-bit number.
+
+With arrival sequences that increase by one a header, the stamp wraps after 2^32 headers and compares correctly over 2^31 headers, which is 3.58 s at one header every 1.5 cycles at 900 MHz. The 16-bit sequence alone would have served for only 32,768 headers (about 55 us). An unexpected message that has waited for 2^31 headers or more can be compared wrongly against a younger one in another lane, so an any-source post can then take the younger of two matching messages. This is a limit of the engine. It cannot cause a hang, because a search hit is decided against other search hits only and never waits for header hits.
+
+Claim timing
+^^^^^^^^^^^^
+
+Without contention a claim takes at most seven cycles from a lane's hit register to the decision register in every lane. The plan allots them as the hit register in the lane, a spine register to the claims unit, the decision, a spine register to the lanes and the cancel register in the lane, with two cycles spare. The cycles as built are given in the claims protocol document, section Claim timing, where a header hit uses all seven.
+
+A search still running and an older header still walking are contention. The decision then waits two cycles for each bucket that remains of that walk, and the seven cycles follow. A header waiting on a claim waits in a claim-wait register and not in a walk context. The claim's round trip therefore does not reduce the walk rate.
+
+Throughput
+----------
+
+The target is one header every 1.5 cycles with sources spread evenly over the lanes and every match within the first three buckets, which gives 600 million headers a second at 900 MHz against the 595 million minimum-size frames a second of a 400G port. The host link adds up to half as many posts.
+
+A header whose match lies in bucket *k* holds a walk context for 2 *k* cycles of read and compare, plus one cycle for its result. Because the context works on alternate cycles, this is rounded up to an even count, 8 cycles at *k* = 3. Two contexts on the posted list let a lane finish one such header every 4 cycles, and four lanes finish one header a cycle. This is 1.5 times the target. Posts walk the unexpected list with its own two contexts and do not take posted-list contexts.
+
+At the target rate a lane receives one header every 6 cycles. Each costs the posted macros at most 3 reads, or 0.5 of their cycles. Posts come at half the header rate, one every 12 cycles a lane, and an append costs a read and a write, or 0.17 of the cycles. About a third of the macro cycles (0.33) is then left for merges and compaction.
+
+Dispatch forwards one header and one host operation a cycle on separate buses. The run ``+test=throughput`` of the testbench prefills the lists so that all matches lie in buckets one to three, spreads sources evenly, sends posts at half the header rate and makes one header in eight match an any-source receive. It prints ``FIGURE header_interval_cycles X``, the cycles per header between the first accepted header and the last completion, which the sign-off goal ``bench_header_interval_cycles`` holds at 1.5 or less.
+
+Walk-cycle budget
+^^^^^^^^^^^^^^^^^
+
+A walk step is fixed at two cycles, so both cycles must close at 1111 ps less the 33 ps setup uncertainty, 1078 ps. In the read cycle the macro's clock-to-output of 218 ps becomes 240 ps with the 10% derate of a macro that has a typical view only, which leaves 838 ps to register the data at the macro. The compare cycle starts at that register and ends at the macro's address pins with a setup of 50 ps (55 ps derated). About 970 ps remain for two crossings of the 88 um column between the macros, the compare of four entries against the key, the first-match select, and the next-pointer and address multiplexers (first estimate, resting on the typical-only macro model).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 36 40
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - ``clk``
+     - ``clk``
+     - 1111 ps (``func``, ``mbist``), 10 ns (``shift``)
+     - all matching logic, every macro, BIST
+   * - ``apb_clk``
+     - ``apb_clk``
+     - 10 ns in every mode
+     - APB register file and test control
+
+The two clocks are asynchronous. Uncertainty is 33 ps for setup and 8 ps for hold on both. Derates are 5% early and late on cells and nets, and 10% on the macros, which have a typical view only. Hold is checked at SS and FF. Crossings between the domains use ``sync_cell`` for single bits and a request and acknowledge handshake with data held stable for the APB accesses to core registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 16 30
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - BIST select
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - ``clk`` 1111 ps, ``apb_clk`` 10 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - ``clk`` 10 ns, ``apb_clk`` 10 ns
+   * - ``mbist``
+     - 0
+     - 0
+     - 1
+     - ``clk`` 1111 ps, ``apb_clk`` 10 ns
+
+``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Each is asserted asynchronously and released through the two-stage ``reset_sync`` in its own clock. All other registers have a synchronous reset, because the ASAP7 scan flops have no asynchronous reset. The lanes receive the synchronized core reset on their ``rst_n`` pin.
+
+A core reset alone empties both lists of every lane, the claims table and all queues, returns every credit and claim number, and clears the stamp count and the event counters. Operations and completions in flight are lost, and descriptors keep their contents. The links stay not ready until the lists are initialized. The APB registers keep their values, and an APB access to core state during the reset completes at once with ``apb_pslverr`` set.
+
+An APB reset alone returns the APB registers to their defaults and abandons a transfer in progress, while matching goes on. If BIST select was set, the engine leaves the ``mbist`` mode and initializes its lists as after a core reset.
+
+In the ``mbist`` mode the links are not ready. Each lane has a March C- controller for its four macros and the top has one for its five, all running at 900 MHz and started by one register write. Full scan uses ``SDFHx*`` flops, which have only an inverted output, so chains invert. There is one clock domain a chain, no chain is longer than 1,500 flops, and no chain ends on the first stage of a synchronizer. The engine has 40 chains: eight in each lane, seven in the top's ``clk`` domain and one in the ``apb_clk`` domain. Clock gates are ``ICGx1`` cells behind ``clock_gate`` with the test enable tied to ``scan_en``, and an APB control bit keeps all gated clocks running. The gates stop the clocks of idle units, in the manner of the hierarchical clock gating of "Low power architecture and design techniques for mobile handset LSI Medity M2", Section IV.A.
+
+Floorplan
+---------
+
+All sizes in this section are first estimates, to be replaced by the figures of the first placement. Utilization counts standard cells, taps and macros over the core area, as the placement check counts it.
+
+Lane
+^^^^
+
+A lane has four ``fakeram7_64x256`` of 1,556.1 um2 each, 6,224 um2 in all, and about 3,000 um2 of cells (21,000 cells at an average of 0.14 um2). At 54% utilization this needs 9,224 / 0.54 = 17,080 um2. At the aspect ratio of 1.4:1 the side lengths are 154.6 um and 110.5 um, rounded to 155 x 111 um (17,205 um2, 53.6%).
+
+The posted pair lies in the south half and the unexpected pair in the north half. In each pair the ``_lo`` macro sits at the west edge mirrored (MY) so that its pins face east, and the ``_hi`` macro sits at the east edge in R0 with its pins facing west. The macros' 523 signal pins lie on one 46.8 um edge on M4. Between the two pin edges a column of 155 - 2 x 33.25 = 88.5 um holds the walkers, so the compare sits between the two edges it reads and no wire of the walk crosses a macro. The two pairs stand 2 x 46.8 = 93.6 um tall, which leaves 17.4 um of the height for the edge keep-outs and the gap between the pairs.
+
+Every signal pin is on the north edge, and the clock pin is at the middle of the west edge. The lane has 482 signal pins, which on 155 um are 0.32 um apart on average, or 6.7 tracks of M5 (48 nm pitch).
+
+Top
+^^^
+
+The four lanes stand in a 2 x 2 block, all in R0, with 12 um channels, which is the widest channel allowed. The block is 2 x 155 + 12 = 322 um wide and 2 x 111 + 12 = 234 um tall. A west strip 25 um wide holds header dispatch next to the header pins. A north strip 35 um tall holds host dispatch, the claims unit, the APB block and the spine registers of the lane traffic. The register file (28 um tall) fits in it with 7 um to spare. An east strip holds the four descriptor macros in two columns that face each other (2 x 16.72 = 33.4 um wide, 2 x 84.0 = 168 um tall against 234 um) and the completion unit between them, next to the completion pins. This gives a die of 25 + 322 + 83 = 430 um by 234 + 35 = 269 um, a ratio of 1.60:1 and 115,670 um2, with the east strip 83 um wide.
+
+The top's own cells take about 2,140 um2 (15,000 cells at 0.14 um2) and its macros 5,852 um2. Outside the lanes (68,820 um2) the top has 46,850 um2, of which its own logic uses 17%. With the lanes counted as macros the die is 66% utilized.
+
+The north lanes' pins face the north strip directly. The south lanes' pins face the centre channel and reach the north strip on M7 over the north lanes, which route only up to M6. The 482 signals of a south lane need 20% of the 2,421 M7 tracks (64 nm pitch) over a lane's width, and the rest carry the top grid's M7 straps. No top signal crosses a lane horizontally.
+
+The header link has 130 pins at the north end of the west edge, the host link and APB 213 pins on the north edge, the completion link 162 pins on the east edge, and the 82 test pins lie on the south edge. The clock and core reset enter at the southwest corner.
+
+Layers and power grid
+^^^^^^^^^^^^^^^^^^^^^
+
+Lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power. The lane grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top grid has M7, M8 and M9 straps and reaches the lanes' M6 pins through M7. VDD and VSS bumps alternate on a 50 um grid over the whole top in a checkerboard and feed the M9 straps. At this pitch the die has about 45 bump sites, about 22 of each supply, and a lane lies under about six of them.
+
+Clock tree
+----------
+
+The clock enters at the southwest corner from the PLL beside the SerDes. A common trunk runs from the corner up the west strip to the horizontal channel and along it to the centre of an H. The H's four equal branches reach the lane clock pins at the middle of the lanes' west edges, the west ones in the west strip and the east ones in the vertical channel. The top's registers are tapped from the H and balanced to the lanes' mean register latency, and macro clock pins hang on the register tree.
+
+With the lanes' west edges at x = 25 um and x = 192 um and their pins at y = 55.5 um and y = 178.5 um, the centre of the H lies in the horizontal channel at (108.5, 117) um. Each branch is 83.5 + 61.5 = 145 um long, and the trunk from the corner is 117 + 108.5 = 225.5 um (first estimate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14
+
+   * - budget at SS with derates
+     - ps
+   * - trunk and H to the lane pins
+     - 250
+   * - lane tree
+     - 250
+   * - spread of the four lane pins
+     - 15
+   * - skew inside a lane
+     - 25
+
+Insertion delay is 250 + 250 = 500 ps against the limit of 595 ps, a margin of 95 ps. Pessimism removal cancels the derate of the trunk, which all registers share. Between registers of two lanes the unshared path is a branch of the H and the lane tree. If the 250 ps of trunk and H divide as their wire lengths, the branch has 98 ps, and the unshared 348 ps give 10% or 35 ps between the late and the early derate. The skew is then 15 + 25 + 35 = 75 ps against the limit of 100 ps, which leaves 25 ps for the top's registers around the lanes' mean latency (first estimate).
+
+The lanes farthest from the corner are fed through the longest wire, and the buffers of the vertical channel sit beside the macros that draw the most current in the power-virus load. Their drop is a known risk of the IR sign-off.
+
+IR budget
+---------
+
+The target is a static drop of at most 3% per rail at 1.25 times the power-virus load. Static drop is linear in current, so this is 2.4% at the load itself. It is shared as 0.6% inside a lane and 1.8% at the top, because the drops of the two levels add. At the 0.7 V of the typical corner at which the drop is computed, these are 16.8 mV in all, 4.2 mV in a lane and 12.6 mV at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 14 14
+
+   * - macros in the power-virus load
+     - mW each
+     - count
+     - mW
+     - mA at 0.7 V
+   * - ``fakeram7_64x256`` (one lane)
+     - 3.0
+     - 4
+     - 12.0
+     - 17.1
+   * - ``fakeram_256x128``
+     - 3.5
+     - 4
+     - 14.0
+     - 20.0
+   * - ``fakeregfile_64x64``
+     - 1.5
+     - 1
+     - 1.5
+     - 2.1
+   * - engine, all 21 macros
+     -
+     - 21
+     - 63.5
+     - 90.7
+
+The macro current of a lane alone would drop the lane's 4.2 mV across 0.25 ohm, which bounds the effective resistance of the lane grid before the current of its cells is added. Sign-off adds to each macro's Liberty power the difference to these figures in the power-virus run. The testbench run ``+test=virus`` is that load: all lists of all lanes are full, headers and posts walk them with tags that alternate between two values, and each macro is kept as busy as the function allows.
+
+Vt mix
+------
+
+At most 35% of the cells of each level are SLVT. Synthesis starts from the higher threshold cells and uses SLVT only where a path needs it, as in the leakage-optimized multi-Vt flow of "Leakage Mitigation Techniques in Smartphone SoCs", slide 18, and "Low power architecture and design techniques for mobile handset LSI Medity M2", Section IV.B.
+
+Verification
+------------
+
+The claims protocol and the lane's walk pipeline are model-checked in Murphi before their RTL. One model covers the messages between two lanes and the claims unit with two headers, two any-source posts, two claim numbers and a specific post. The other follows one lane list cycle by cycle with two buckets of two entries, both contexts, a held context, the commit stage with a post and a header in the same cycle, a merge and a held entry. The models check the following rules. Each rule is a constant of its model, so that the model can also be run without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - model
+     - rule
+   * - claims
+     - A header at a copy sends its hit even when no claim-wait register is free and its context stands at the copy.
+   * - claims
+     - Dispatch keeps reporting a header until the lane's report that the claims unit sees includes it.
+   * - claims
+     - A search whose first match is an entry held for another claim waits for that decision.
+   * - claims
+     - An any-source cancel waits for every header up to and including its position.
+   * - claims
+     - Credits and claim numbers are taken before any search, and a claim number is freed only after all four acknowledgements.
+   * - lane
+     - A context never compares a bucket ahead of an older context at the same or an earlier bucket.
+   * - lane
+     - The commit stage cross-checks against entries committed since the walk began, and walks compare the append register.
+   * - lane
+     - A walk whose first match is a held entry waits for the decision.
+   * - lane
+     - A claim copy stays visible until every header waiting on it has resumed, and waiting headers resume in arrival order.
+   * - lane
+     - Walks are held off the buckets of a merge or compaction.
+
+The reference model of the testbench is a SystemVerilog class that carries out the operations one at a time as the interface document states. The testbench compares the completions with it as a set and checks the lanes' event counters when the engine is idle. The cases that cover the design review are listed in the design review document.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 30
+
+   * - target
+     - limit
+     - measured
+   * - clock
+     - 900 MHz at SS, 0.63 V, 100 C, setup uncertainty 33 ps, hold 8 ps
+     - not yet run
+   * - setup and hold
+     - met in every mode at SS and FF after the last grid change
+     - not yet run
+   * - header interval (``+test=throughput``)
+     - 1.5 cycles or less
+     - not yet run
+   * - insertion delay
+     - 595 ps or less
+     - not yet run
+   * - clock skew
+     - 100 ps or less
+     - not yet run
+   * - SLVT cells
+     - 35% or less at each level
+     - not yet run
+   * - static IR drop at the power-virus load
+     - 0.6% per rail in a lane, 1.8% at the top (3% at 1.25 times the load)
+     - not yet run
+   * - cells
+     - lane 21,000 planned (42,000 at most), top 15,000 planned (30,000 at most)
+     - not yet run
+   * - lane utilization
+     - 54%, 155 x 111 um (first estimate)
+     - not yet run
+   * - top die
+     - 430 x 269 um (first estimate)
+     - not yet run
+   * - channels between lanes
+     - 12 um or less
+     - not yet run
+   * - port budgets
+     - header 500 ps, host 445 ps, completion 555 ps, APB 4 ns
+     - not yet run
