@@ -1,0 +1,382 @@
+Claims protocol
+===============
+
+The top of the engine (``match_engine``) stamps and dispatches headers and host operations to the four lanes, decides every claim on an any-source receive, and turns the results of the lanes and its own into completions. It also holds the descriptor store, the APB register file and the top's BIST. The lanes' side of the protocol is given in the matching lane document, and the ports that both sides share in the interface document, section Lane integration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - module
+     - function
+   * - ``engine_reset``
+     - reset synchronizers of both clocks, re-initialization when BIST mode ends
+   * - ``dispatch_buffer``
+     - registers of the header and host links, two entries in acceptance order
+   * - ``header_dispatch``
+     - stamp, lane and lane header format
+   * - ``host_dispatch``
+     - host operation decode, posted-list credits, claim allocation, ``LIST_FULL``
+   * - ``lane_spine``
+     - one register a lane towards ``hdr_`` and ``op_``, and the lane's recently sent headers
+   * - ``claims_unit``
+     - claim numbers, searches, header candidates, decisions, claims register file
+   * - ``oldest_header``
+     - oldest unfinished header of all lanes
+   * - ``claim_cancel``
+     - any-source cancels
+   * - ``completion_unit``
+     - merge of results, descriptor read, completion link
+   * - ``descriptor_store``
+     - four descriptor macros shared by completions, APB and BIST
+   * - ``apb_regs``, ``apb_core_port``
+     - register file in ``apb_clk`` and its request port in ``clk``
+   * - ``lane_counters``
+     - ``HEADERS_L`` and ``MATCHES_L``
+   * - ``engine_bist``
+     - March C- controllers of the five top macros, lane BIST start and results
+
+Dispatch
+--------
+
+Link registers
+^^^^^^^^^^^^^^
+
+Both links end in one buffer of two entries. An entry holds what the two links delivered in one cycle, a header, a host operation or both. ``hdr_ready`` and ``host_ready`` are registers with the same value, one beside each link's pins. Ready is high only while at most one entry is held, and it falls when an entry is taken and none leaves, so no data enable depends on a valid pin. The lane of each source is hashed as the entry is written.
+
+The head entry is handled in the order of acceptance, its host operation first and then its header, both possibly in one cycle. The entry leaves when both parts are done. Ready is also low until all four lanes have raised ``hdr_ready`` and ``op_ready`` together once after a core reset, while ``CONTROL`` bit 1 selects the ``mbist`` mode, and for one cycle after it, until the re-initializing reset has arrived. ``hdr_ready``, ``host_ready`` and ``cpl_valid`` pass one gate with the output of the core reset synchronizer, so they fall as soon as ``rst_n`` falls and not one edge later with the synchronous reset.
+
+Stamp and position
+^^^^^^^^^^^^^^^^^^
+
+The stamp of a header is the 16-bit wrap count followed by its arrival sequence. The wrap count increments before a header whose sequence is less than that of the header before it. The count and the previous sequence are 0 after a core reset. Each host operation carries a position, which is the stamp of the last header dispatched before it, or none when no header has been dispatched since the reset. A header of the same entry comes after the host operation, so it is not part of the position.
+
+Host operations
+^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - operation
+     - condition
+     - action
+   * - ``OP_POST``
+     - a credit of the source's lane
+     - takes the credit, ``LANE_OP_POST`` to the lane
+   * - ``OP_POST``
+     - no credit
+     - ``LIST_FULL`` from the top, nothing to the lane
+   * - ``OP_CANCEL``
+     - none
+     - ``LANE_OP_CANCEL`` to the source's lane
+   * - ``OP_POST_ANY``
+     - a credit in every lane, a free claim number and a free search slot
+     - takes the four credits and the number, writes the claim entry, ``LANE_OP_COPY`` to every lane
+   * - ``OP_POST_ANY``
+     - a lane without a credit, or 64 claim numbers in use
+     - ``LIST_FULL`` from the top with source 0
+   * - ``OP_POST_ANY``
+     - all eight search slots in use, a cancel in progress, or the claim pool still settling after the previous allocation
+     - waits
+   * - ``OP_CANCEL_ANY``
+     - the cancel unit idle and its last result gone
+     - handed to the cancel unit with its index and position
+   * - ``OP_CANCEL_ANY``
+     - otherwise
+     - waits
+
+Credits and claim numbers are taken when the operation is handled at the head of the buffer, before any search, so a post can be refused although a matching message waits. The copies of an any-source post go to the lanes as their spine registers free, in any order between lanes, and the entry stays at the head until all four have gone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - event
+     - credit count of lane *L*
+   * - ``OP_POST`` to *L* dispatched
+     - minus 1
+   * - ``OP_POST_ANY`` allocated
+     - minus 1 in every lane
+   * - result of *L* with posted free set
+     - plus 1
+   * - ``CU_CANCEL_ACK`` from *L*
+     - plus 1
+
+Each count is 256 after a core reset, and up to two returns and one take can meet in one cycle.
+
+Spine registers and the order of each lane
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each lane has one spine register that drives both its ``hdr_`` and ``op_`` inputs, with ``hdr_valid`` or ``op_valid`` raised according to what it holds. An operation or a header is loaded into a lane's spine register only when the register is empty or is being taken by the lane in that cycle, and a host operation and a header of one entry never load the same register in the same cycle.
+
+The order of each lane equals the acceptance order restricted to that lane for these reasons.
+
+- The buffer hands out entries in acceptance order, and the next entry is not looked at until both parts of the head entry are done.
+- Within an entry, the header may go only in the cycle in which the host operation is done or later, and not into a register that the host operation loads in that cycle.
+- Every item for a lane passes the lane's single spine register, which passes items to the lane in the order it was loaded, one a cycle.
+- A copy is one item in each lane's order. A later item for a lane waits at the head of the buffer behind the entry that holds the copy, so it cannot overtake the copy in any lane.
+
+Because one register serves both buses of a lane, a lane never sees ``hdr_valid`` and ``op_valid`` together.
+
+Recently sent headers
+^^^^^^^^^^^^^^^^^^^^^
+
+The claims unit must see every header from its dispatch until its walk ends. A header in a spine register is reported by dispatch. Once the lane takes it, the spine register keeps reporting its stamp for four cycles, which covers the lane's report (at the latest the second edge after the transfer) and the report register in the top. If another header is sent during those cycles the count restarts and the older stamp is kept. A lane's own report is older than any header that dispatch holds for it, so the lane's report is used whenever it is valid.
+
+Claims unit
+-----------
+
+Claim life
+^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - state
+     - held in
+     - left when
+   * - free
+     - claim busy bit 0
+     - an any-source post is allocated
+   * - searching
+     - a search slot
+     - the fourth ``CU_SEARCH_RESULT`` arrives
+   * - posted
+     - busy bit 1, decided bit 0
+     - a decision is sent
+   * - retiring
+     - busy and decided bits 1, acknowledgement count
+     - the fourth ``CU_CANCEL_ACK`` arrives
+
+The free claim with the lowest number is allocated. After an allocation the pool settles for one cycle, so an any-source post can be allocated at most every second cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - claims register file bits
+     - content
+   * - 9:0
+     - descriptor index of the any-source receive
+   * - 41:10
+     - tag of the receive
+   * - 63:42
+     - allocation count, a 22-bit number that increments with every allocation
+
+The register file is written at allocation and read only by the cancel unit. In ``mbist`` mode the top's March C- controller takes both of its ports.
+
+Lane messages
+^^^^^^^^^^^^^
+
+The four ``claim_up`` channels are taken one message a cycle. ``claim_up_ready`` is a register that is high for at most one lane, chosen in turn among the lanes that present a message, and the message goes into a queue of two entries. A message is handled at the head of the queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - message
+     - handling
+   * - ``CU_SEARCH_RESULT``
+     - marks the lane in the claim's search slot. A hit replaces the slot's best hit when the slot has none or when its stamp is older.
+   * - ``CU_HEADER_HIT``
+     - enters the lane's candidate table (four entries a lane) with the claim and the stamp. It is dropped when the claim is already decided. A hit for a claim not yet decided waits at the head of the queue while the lane's table is full.
+   * - ``CU_CANCEL_ACK``
+     - returns a credit of the lane and counts the acknowledgement. The fourth frees the claim number.
+
+A lane holds at most four headers in claim-wait registers. An entry is removed when its claim is decided, before the lane can free the register, so a table never holds more entries than its lane has waiting headers, and a hit for a claim not yet decided always finds a free entry. A lane with more claim-wait registers would need a larger table.
+
+Oldest unfinished header
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The oldest unfinished header *g* is the oldest of the lanes' ``claim_oldest_stamp`` reports and the headers that dispatch still holds, taken per lane as described above. It is formed over two register stages after the report registers, so it lags the lanes by three cycles. A stale *g* is never younger than the true one, because no header can become older than the headers already counted, and a header is counted from dispatch on without a gap.
+
+Decision rule
+^^^^^^^^^^^^^
+
+At most one decision is made a cycle, and only when the ``claim_down`` register of every lane is free or being taken. A decision is written to all four ``claim_down`` registers at once, so every lane receives the decisions in the same order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - priority
+     - case
+     - decision
+   * - 1
+     - all four search results of a claim are in and one of them is a hit
+     - ``CD_WON_SEARCH`` with the oldest hit's stamp to its lane, ``CD_LOST`` to the others
+   * - 2
+     - the cancel unit's target claim is posted and every header up to the cancel's position has finished
+     - ``CD_LOST`` to every lane, ``CANCELLED`` from the top
+   * - 3
+     - a candidate whose stamp equals *g*, whose claim is posted, and which no cancel in progress precedes
+     - ``CD_WON_HEADER`` with its stamp to its lane, ``CD_LOST`` to the others
+   * - none
+     - all four search results are in and none is a hit
+     - the claim becomes posted, with no message to the lanes
+
+Since every candidate is an unfinished header, *g* is never younger than a candidate, and a candidate can be decided only as *g* itself. The candidate that equals *g* is picked in one cycle and decided in the next. Its header stays *g* until it is decided, and a decision made in between for its claim cancels the pick. All candidates of a decided claim are removed. A ``CU_HEADER_HIT`` handled in the cycle of its claim's decision is removed one cycle later and cannot be picked in between.
+
+A header hit is compared against all other candidates of its claim, against the cancel, and against every header that could still hit the claim, because any older header that is still walking holds *g* below the candidate. A search hit does not wait for headers, because the search stands for the any-source post, which was accepted before every header that can hit its copies.
+
+Any-source cancel
+^^^^^^^^^^^^^^^^^
+
+The cancel unit reads all 64 claim entries in turn and chooses, among the claims that are busy and not decided and have the cancel's index, the one with the oldest allocation count. No claim is allocated while a cancel is in progress, so the counts are compared by their distance below the current count. The scan takes 66 cycles.
+
+With a target found, the cancel waits until the target is no longer searching and every header at or before the cancel's position has finished, that is, until *g* is younger than the position or there is no unfinished header. It is then decided with priority 2. If the target is decided first, by its own search or by a header at or before the position, the cancel scans again and takes the next oldest claim with its index, or completes as ``NOT_FOUND`` when there is none. While a cancel is in progress, no header decision is made for a header younger than the cancel's position. A header at or before the position is decided as usual, and a header after it waits for the cancel.
+
+This gives the sequential outcome. A header before the cancel wins against it as the older candidate, and a header after it finds the receive cancelled. The position is compared with *g* and not with the candidates, so a header that is still walking before the cancel keeps it waiting.
+
+Retirement
+^^^^^^^^^^
+
+Each lane applies a decision, removes its copy, releases or removes its held entry, and acknowledges with ``CU_CANCEL_ACK`` on the same channel as its hits. A hit for a decided claim can only come from a header that hit the copy before the decision reached its lane, and it arrives before that lane's acknowledgement. It is dropped, and the lane resumes the header itself. The claim number and the four credits return only with the fourth acknowledgement, so no message of one claim can count for the next claim on its number.
+
+Claim timing
+^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - cycle
+     - header hit
+     - last search result
+   * - 1
+     - hit register in the lane
+     - result register in the lane
+   * - 2
+     - ``claim_up_ready`` offered to the lane
+     - ``claim_up_ready`` offered to the lane
+   * - 3
+     - message at the queue head, candidate written
+     - message at the queue head, slot complete
+   * - 4
+     - pick of the candidate equal to *g*
+     - decision into the ``claim_down`` registers
+   * - 5
+     - decision into the ``claim_down`` registers
+     - ``claim_down`` register taken by the lane
+   * - 6
+     - ``claim_down`` register taken by the lane
+     - decision register in the lane
+   * - 7
+     - decision register in the lane
+     -
+
+These are the cycles without contention. A lane whose previous message was just taken keeps the offer when no other lane presents a message, and then saves cycle 2. A search still running, an older header still walking, a full ``claim_down`` register or another message at the queue head delay the decision.
+
+Progress
+^^^^^^^^
+
+The decision rule cannot deadlock. Take the oldest unfinished header *h* of the engine, which is *g*. Every operation that *h* can wait for is older than *h*: the copy that *h* hit, the search of that copy's claim in every lane, and the commits ahead of *h* in its lane. The walks of older headers have ended, so no older header waits on a claim. The searches of older copies depend only on operations older than those copies, and by the same argument taken over the acceptance order they all end. When *h* hits a copy, its claim's search results therefore all arrive. If a search hit, the claim is decided with priority 1. If not, *h* is a candidate equal to *g*. A cancel that precedes *h* has a position before *h*, and since every header up to that position has finished, the cancel is decided first with priority 2. Otherwise *h* is decided with priority 3. A header that loses resumes its walk and either ends it or hits the next copy, of which there are at most 64, so *h* finishes and the oldest unfinished header moves on.
+
+The blocking rules do not break this. A candidate waits only for an older header, the cancel only for headers up to its position, and a header decision waits for a cancel only when the header is younger than the cancel, whose own wait is for older headers. A full candidate table holds only headers that are waiting in claim-wait registers of that lane, and the oldest of them is decided when it becomes *g*. A full search-slot set or a cancel in progress stops only the host link, and no operation in the lanes waits for a later host operation.
+
+Limits
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - quantity
+     - value
+   * - claims, posted or retiring
+     - 64
+   * - any-source searches in flight
+     - 8, further any-source posts wait
+   * - header candidates
+     - 4 a lane
+   * - cancels in progress
+     - 1, further any-source posts and cancels wait
+   * - age of a search hit
+     - compared correctly over 2^31 headers
+   * - age of two receives with one index
+     - compared correctly while the older has waited fewer than 2^22 any-source posts
+
+Completion unit
+---------------
+
+The completion unit takes results from the four lanes, refused posts from host dispatch, and results of any-source cancels from the cancel unit. ``match_ready`` is a register that is high for at most one lane, chosen in turn among the lanes that present a result, and lane results go through a queue of two entries. The queue head and the two result registers of the top are served in turn, one result a cycle.
+
+A result that needs a descriptor reads it when it is served. Its index bits 9:8 select the macro and bits 7:0 the word. In the next cycle the read data is added to the result, and it is held in a register if the result has to wait for the output. The beat then goes into the output register, which drives ``cpl_valid`` and ``cpl_data``, or into one skid register behind it. A result is served only while the descriptor stage will be free, so ``cpl_ready`` controls only the output and skid registers. When ``cpl_ready`` stays low the skid register and the descriptor stage fill, the queue fills, the lanes' results wait, and the lanes stop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - status
+     - source
+     - buffer field, bits 69:0
+   * - ``MATCHED``
+     - lane
+     - descriptor bits 69:0
+   * - ``CANCELLED``
+     - lane or cancel unit
+     - descriptor bits 69:0
+   * - ``NOT_FOUND``
+     - lane or cancel unit
+     - 0
+   * - ``HEADER_REFUSED``
+     - lane
+     - extra field of the result, communicator in 31:16 and sequence in 15:0
+   * - ``LIST_FULL``
+     - host dispatch
+     - 0
+
+Completions leave in the order in which results are served. The unit counts ``MATCHED`` results of each lane for ``MATCHES_L`` and returns a credit for each result with posted free set. ``HEADERS_L`` counts headers taken by lane *L* from its spine register.
+
+Descriptor store
+----------------
+
+The four ``sram_256x128`` macros (``u_desc0`` to ``u_desc3``) are read by the completion unit and read or written by the register interface. A register access takes the port for one cycle, in which the completion unit serves no result. In ``mbist`` mode the top's March C- controller drives all four macros with the same sequence and compares each one's read data. Descriptor accesses over APB in ``mbist`` mode have no defined effect.
+
+APB crossing
+------------
+
+The APB register file runs in ``apb_clk``. Registers in that domain complete without wait states, with ``apb_pready`` registered in the cycle of the setup phase. A register of the core domain is reached through a four-phase request and acknowledge handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - signal
+     - direction
+     - crossing
+   * - request
+     - to ``clk``
+     - ``sync_cell``
+   * - request code and command
+     - to ``clk``
+     - held while the request is high, sampled once in ``clk``
+   * - ``DESC_INDEX``, ``DESC_DATA0`` to ``DESC_DATA3``
+     - to ``clk``
+     - held, since APB waits for the acknowledge, and used in ``clk`` only while the request is high
+   * - acknowledge
+     - to ``apb_clk``
+     - ``sync_cell``
+   * - response, 128 bits
+     - to ``apb_clk``
+     - held from before the acknowledge rises until the next request, sampled once in ``apb_clk``
+   * - ``CONTROL`` bits 0 and 1
+     - to ``clk``
+     - ``sync_cell`` each, static in use
+   * - ``rst_n``
+     - to ``apb_clk``
+     - ``reset_sync`` in ``apb_clk``, ``STATUS`` bit 0
+   * - BIST done and fail summaries
+     - to ``apb_clk``
+     - ``sync_cell`` each, ``STATUS`` bits 1 and 2
+
+An access to a core register starts only when the acknowledge of any earlier access has fallen, which matters after an APB reset abandoned a transfer. The request code selects a descriptor command, a BIST start, or the read of ``BIST_DONE``, ``BIST_FAIL`` or a counter. The core side samples the code, performs the access, writes the response register, raises the acknowledge, and lowers it when the request has fallen. A descriptor command with both bits set writes and then reads. A write to a read-only core register, a read of a write-only one, a descriptor command with no bit set and a ``BIST_START`` write outside ``mbist`` mode complete in the APB domain without a handshake.
+
+``apb_pslverr`` is 1 only for an access to a core register while ``STATUS`` bit 0 shows the core in reset, either at the start of the access or while it waits for the acknowledge. Bit 0 comes from a second reset synchronizer, clocked by ``apb_clk`` and reset by ``rst_n`` itself, so it is set as soon as ``rst_n`` falls and cleared on the second ``apb_clk`` edge after ``rst_n`` rises, by which time the core is out of reset. The re-initialization when ``mbist`` mode ends does not show in bit 0. An access made then waits for it and completes normally. A transfer whose setup cycle fell in the APB reset or its synchronizer starts at its access phase and completes normally.
+
+Resets and modes
+----------------
+
+The core reset is released through ``reset_sync`` and one register, which drives the top's logic and, in four copies, the lanes' ``rst_n``. When ``CONTROL`` bit 1 falls, including by an APB reset, the core domain is held in reset for five cycles from the cycle after the synchronized bit falls, so that the lists are initialized again after BIST. The top's March C- controllers run on a clock that is gated off outside ``mbist`` mode and reset, and every gated clock of the top runs while ``CONTROL`` bit 0 is set or ``scan_en`` is high.

@@ -1,0 +1,591 @@
+module claims_unit
+  import tme_pkg::*;
+#(
+  parameter int SEARCH_SLOTS = 8
+) (
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 clock_override,
+  input  logic                                 scan_en,
+
+  output logic                                 claim_settled,
+  output logic                                 claim_available,
+  output logic [5:0]                           claim_next,
+  output logic                                 search_slot_available,
+  output logic                                 cancel_busy,
+  input  logic                                 alloc_valid,
+  input  logic [5:0]                           alloc_claim,
+  input  logic [9:0]                           alloc_index,
+  input  logic [31:0]                          alloc_tag,
+
+  input  logic                                 cancel_valid,
+  input  logic [9:0]                           cancel_index,
+  input  logic                                 cancel_position_valid,
+  input  logic [31:0]                          cancel_position,
+
+  input  logic [3:0]                           claim_up_valid,
+  output logic [3:0]                           claim_up_ready,
+  input  logic [3:0][CLAIM_UP_WIDTH-1:0]       claim_up_data,
+  output logic [3:0]                           claim_down_valid,
+  input  logic [3:0]                           claim_down_ready,
+  output logic [3:0][CLAIM_DOWN_WIDTH-1:0]     claim_down_data,
+  input  logic [3:0]                           claim_oldest_valid,
+  input  logic [3:0][31:0]                     claim_oldest_stamp,
+  input  logic [3:0]                           dispatch_oldest_valid,
+  input  logic [3:0][31:0]                     dispatch_oldest_stamp,
+
+  output logic [3:0]                           credit_return,
+
+  output logic                                 result_valid,
+  input  logic                                 result_ready,
+  output logic [65:0]                          result_data,
+
+  input  logic                                 bist_mode,
+  input  logic                                 bist_enable,
+  input  logic                                 bist_write,
+  input  logic [5:0]                           bist_address,
+  input  logic [63:0]                          bist_write_data,
+  output logic [63:0]                          bist_read_data
+);
+
+  localparam int SLOT_BITS = $clog2(SEARCH_SLOTS);
+
+  // lane messages, offered ready one lane at a time into a two-entry queue
+  logic [3:0]                     up_capture_lane;
+  logic                           up_capture;
+  logic [CLAIM_UP_WIDTH+1:0]      up_captured;
+  logic [1:0]                     queue_count;
+  logic [1:0]                     queue_count_next;
+  logic [CLAIM_UP_WIDTH+1:0]      queue_head;
+  logic [CLAIM_UP_WIDTH+1:0]      queue_tail;
+  logic [1:0]                     up_pointer;
+  logic [3:0]                     offer_candidates;
+  logic                           offer_found;
+  logic [1:0]                     offer_lane;
+  logic                           message_present;
+  logic                           message_valid;
+  logic [1:0]                     message_lane;
+  logic [1:0]                     message_kind;
+  logic [5:0]                     message_claim;
+  logic                           message_hit;
+  logic [31:0]                    message_stamp;
+  logic                           message_search;
+  logic                           message_header;
+  logic                           message_ack;
+  logic                           message_live;
+
+  // claim state
+  logic [CLAIMS-1:0]              claim_busy;
+  logic [CLAIMS-1:0]              claim_decided;
+  logic [1:0]                     ack_count [CLAIMS];
+  logic [21:0]                    age_count;
+
+  // search slots
+  logic [SEARCH_SLOTS-1:0]        slot_valid;
+  logic [5:0]                     slot_claim [SEARCH_SLOTS];
+  logic [3:0]                     slot_mask [SEARCH_SLOTS];
+  logic [SEARCH_SLOTS-1:0]        slot_hit;
+  logic [1:0]                     slot_lane [SEARCH_SLOTS];
+  logic [31:0]                    slot_stamp [SEARCH_SLOTS];
+  logic [SEARCH_SLOTS-1:0]        slot_done;
+  logic [SEARCH_SLOTS-1:0]        slot_update;
+  logic [SEARCH_SLOTS-1:0]        slot_take_best;
+  logic [SEARCH_SLOTS-1:0]        slot_clock;
+  logic                           free_slot_found;
+  logic [SLOT_BITS-1:0]           free_slot;
+  logic                           done_slot_found;
+  logic [SLOT_BITS-1:0]           done_slot;
+
+  // header candidates, four a lane
+  logic [3:0][3:0]                candidate_valid;
+  logic [5:0]                     candidate_claim [4][4];
+  logic [31:0]                    candidate_stamp [4][4];
+  logic [3:0][3:0]                candidate_searching;
+  logic [3:0][3:0]                candidate_insert;
+  logic [3:0][3:0]                candidate_clock;
+  logic [3:0]                     candidate_free_found;
+  logic [1:0]                     candidate_free [4];
+  logic                           header_insert;
+  logic                           insert_searching;
+  logic [3:0]                     header_ready;
+  logic [1:0]                     header_entry;
+  logic                           header_found;
+  logic                           pick_valid;
+  logic [5:0]                     pick_claim;
+  logic [1:0]                     pick_lane;
+  logic [31:0]                    pick_stamp;
+
+  // oldest unfinished header
+  logic                           oldest_valid;
+  logic [31:0]                    oldest_stamp;
+  logic [1:0]                     oldest_lane;
+
+  // decisions
+  logic                           down_free;
+  logic                           decide_search;
+  logic                           resolve_posted;
+  logic                           decide_cancel;
+  logic                           decide_header;
+  logic                           decision;
+  logic [5:0]                     decision_claim;
+  logic                           decision_has_winner;
+  logic [1:0]                     decision_winner;
+  logic [1:0]                     decision_outcome;
+  logic [31:0]                    decision_stamp;
+  logic [5:0]                     resolve_claim;
+  logic                           last_decision;
+  logic [5:0]                     last_decision_claim;
+
+  logic                           rf_read_enable;
+  logic [5:0]                     rf_read_address;
+  logic [63:0]                    rf_read_data;
+  logic                           rf_write_enable;
+  logic [5:0]                     rf_write_address;
+  logic [63:0]                    rf_write_data;
+
+  logic                           cancel_request;
+  logic [5:0]                     cancel_claim;
+  logic                           cancel_target_searching;
+  logic                           message_searching;
+  logic                           header_allowed;
+
+  // stamps wrap, so age is the sign of the difference
+  function automatic logic older(input logic [31:0] first, input logic [31:0] second);
+    return (first - second) > 32'h7FFF_FFFF;
+  endfunction
+
+  // lane message intake
+  assign up_capture_lane = claim_up_valid & claim_up_ready;
+  assign up_capture = (up_capture_lane != 4'b0000);
+
+  always_comb begin
+    up_captured = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (claim_up_ready[lane]) begin
+        up_captured = {2'(lane), claim_up_data[lane]};
+      end
+    end
+  end
+
+  always_comb begin
+    offer_candidates = claim_up_valid & ~claim_up_ready;
+    if (offer_candidates == 4'b0000) begin
+      offer_candidates = claim_up_valid;
+    end
+    offer_found = 1'b0;
+    offer_lane = up_pointer;
+    for (int offset = 3; offset >= 0; offset--) begin
+      if (offer_candidates[up_pointer + 2'(offset)]) begin
+        offer_found = 1'b1;
+        offer_lane = up_pointer + 2'(offset);
+      end
+    end
+  end
+
+  assign queue_count_next = queue_count + {1'b0, up_capture} - {1'b0, message_valid};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim_up_ready <= 4'b0000;
+      up_pointer <= 2'd0;
+      queue_count <= 2'd0;
+    end else begin
+      queue_count <= queue_count_next;
+      if (offer_found && (queue_count_next != 2'd2)) begin
+        claim_up_ready <= 4'b0001 << offer_lane;
+        up_pointer <= offer_lane + 2'd1;
+      end else begin
+        claim_up_ready <= 4'b0000;
+      end
+    end
+  end
+
+  // the head is a fixed register, so message decode starts straight from flops
+  always_ff @(posedge clk) begin
+    if ((queue_count == 2'd0) || ((queue_count == 2'd1) && message_valid)) begin
+      queue_head <= up_captured;
+    end else if ((queue_count == 2'd2) && message_valid) begin
+      queue_head <= queue_tail;
+    end
+    if ((queue_count == 2'd1) && !message_valid) begin
+      queue_tail <= up_captured;
+    end
+  end
+
+  // the queue head is handled unless it is a live header hit whose lane has no free candidate entry
+  assign message_present = (queue_count != 2'd0);
+  assign message_lane = queue_head[CLAIM_UP_WIDTH +: 2];
+  assign message_kind = queue_head[CU_KIND_LSB +: 2];
+  assign message_claim = queue_head[CU_CLAIM_LSB +: 6];
+  assign message_hit = queue_head[CU_HIT_BIT];
+  assign message_stamp = queue_head[CU_STAMP_LSB +: 32];
+  assign message_live = claim_busy[message_claim] && !claim_decided[message_claim];
+  assign message_valid = message_present && !((message_kind == CU_HEADER_HIT) && message_live && !candidate_free_found[message_lane]);
+  assign message_search = message_valid && (message_kind == CU_SEARCH_RESULT);
+  assign message_header = message_valid && (message_kind == CU_HEADER_HIT);
+  assign message_ack = message_valid && (message_kind == CU_CANCEL_ACK);
+
+  assign credit_return = message_ack ? (4'b0001 << message_lane) : 4'b0000;
+
+  // oldest header anywhere
+  oldest_header u_oldest (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .lane_oldest_valid     (claim_oldest_valid),
+    .lane_oldest_stamp     (claim_oldest_stamp),
+    .dispatch_oldest_valid (dispatch_oldest_valid),
+    .dispatch_oldest_stamp (dispatch_oldest_stamp),
+    .oldest_valid          (oldest_valid),
+    .oldest_stamp          (oldest_stamp),
+    .oldest_lane           (oldest_lane)
+  );
+
+  // search slots
+  always_comb begin
+    free_slot_found = 1'b0;
+    free_slot = '0;
+    done_slot_found = 1'b0;
+    done_slot = '0;
+    for (int slot = SEARCH_SLOTS - 1; slot >= 0; slot--) begin
+      slot_done[slot] = slot_valid[slot] && (slot_mask[slot] == 4'b1111);
+      if (!slot_valid[slot]) begin
+        free_slot_found = 1'b1;
+        free_slot = SLOT_BITS'(slot);
+      end
+      if (slot_done[slot]) begin
+        done_slot_found = 1'b1;
+        done_slot = SLOT_BITS'(slot);
+      end
+    end
+  end
+
+  assign search_slot_available = free_slot_found;
+
+  for (genvar slot = 0; slot < SEARCH_SLOTS; slot++) begin : g_slot
+    assign slot_update[slot] = message_search && slot_valid[slot] && (slot_claim[slot] == message_claim);
+    assign slot_take_best[slot] = slot_update[slot] && message_hit && (!slot_hit[slot] || older(message_stamp, slot_stamp[slot]));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_valid[slot] <= 1'b0;
+        slot_mask[slot] <= 4'b0000;
+        slot_hit[slot] <= 1'b0;
+      end else if (alloc_valid && (free_slot == SLOT_BITS'(slot))) begin
+        slot_valid[slot] <= 1'b1;
+        slot_mask[slot] <= 4'b0000;
+        slot_hit[slot] <= 1'b0;
+      end else begin
+        if ((decide_search || resolve_posted) && (done_slot == SLOT_BITS'(slot))) begin
+          slot_valid[slot] <= 1'b0;
+        end
+        if (slot_update[slot]) begin
+          slot_mask[slot] <= slot_mask[slot] | (4'b0001 << message_lane);
+        end
+        if (slot_take_best[slot]) begin
+          slot_hit[slot] <= 1'b1;
+        end
+      end
+    end
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      ((alloc_valid && (free_slot == SLOT_BITS'(slot))) || slot_take_best[slot] || clock_override),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock[slot])
+    );
+
+    logic [5:0]  claim_word;
+    logic [1:0]  lane_word;
+    logic [31:0] stamp_word;
+
+    always_ff @(posedge slot_clock[slot]) begin
+      if (alloc_valid && (free_slot == SLOT_BITS'(slot))) begin
+        claim_word <= alloc_claim;
+      end else if (slot_take_best[slot]) begin
+        lane_word <= message_lane;
+        stamp_word <= message_stamp;
+      end
+    end
+
+    assign slot_claim[slot] = claim_word;
+    assign slot_lane[slot] = lane_word;
+    assign slot_stamp[slot] = stamp_word;
+  end
+
+  // a claim is searching while a slot holds it
+  always_comb begin
+    cancel_target_searching = 1'b0;
+    message_searching = 1'b0;
+    for (int slot = 0; slot < SEARCH_SLOTS; slot++) begin
+      if (slot_valid[slot] && (slot_claim[slot] == cancel_claim)) begin
+        cancel_target_searching = 1'b1;
+      end
+      if (slot_valid[slot] && (slot_claim[slot] == message_claim)) begin
+        message_searching = 1'b1;
+      end
+    end
+  end
+
+  // header candidates
+  // a hit that arrives with its claim's decision is dropped one cycle later by the registered decision
+  assign header_insert = message_header && message_live;
+  assign insert_searching = message_searching && !(resolve_posted && (resolve_claim == message_claim));
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_candidate_lane
+    always_comb begin
+      candidate_free_found[lane] = 1'b0;
+      candidate_free[lane] = 2'd0;
+      for (int entry = 3; entry >= 0; entry--) begin
+        if (!candidate_valid[lane][entry]) begin
+          candidate_free_found[lane] = 1'b1;
+          candidate_free[lane] = 2'(entry);
+        end
+      end
+    end
+
+    for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+      assign candidate_insert[lane][entry] = header_insert && (message_lane == 2'(lane)) && (candidate_free[lane] == 2'(entry));
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          candidate_valid[lane][entry] <= 1'b0;
+          candidate_searching[lane][entry] <= 1'b0;
+        end else if (candidate_insert[lane][entry]) begin
+          candidate_valid[lane][entry] <= 1'b1;
+          candidate_searching[lane][entry] <= insert_searching;
+        end else begin
+          if ((decision && (candidate_claim[lane][entry] == decision_claim)) || (last_decision && (candidate_claim[lane][entry] == last_decision_claim))) begin
+            candidate_valid[lane][entry] <= 1'b0;
+          end
+          if (resolve_posted && (candidate_claim[lane][entry] == resolve_claim)) begin
+            candidate_searching[lane][entry] <= 1'b0;
+          end
+        end
+      end
+
+      clock_gate u_candidate_gate (
+        .clk         (clk),
+        .enable      (candidate_insert[lane][entry] || clock_override),
+        .test_enable (scan_en),
+        .gated_clk   (candidate_clock[lane][entry])
+      );
+
+      logic [5:0]  claim_word;
+      logic [31:0] stamp_word;
+
+      always_ff @(posedge candidate_clock[lane][entry]) begin
+        if (candidate_insert[lane][entry]) begin
+          claim_word <= message_claim;
+          stamp_word <= message_stamp;
+        end
+      end
+
+      assign candidate_claim[lane][entry] = claim_word;
+      assign candidate_stamp[lane][entry] = stamp_word;
+    end
+  end
+
+  // a header wins only as the oldest unfinished header of all lanes. Stamps are unique, so a
+  // stamp that dispatch reports never equals a candidate's.
+  always_comb begin
+    header_found = 1'b0;
+    header_entry = 2'd0;
+    for (int entry = 3; entry >= 0; entry--) begin
+      header_ready[entry] = candidate_valid[oldest_lane][entry] && !candidate_searching[oldest_lane][entry] && (candidate_stamp[oldest_lane][entry] == oldest_stamp) && !(last_decision && (candidate_claim[oldest_lane][entry] == last_decision_claim));
+      if (header_ready[entry]) begin
+        header_found = 1'b1;
+        header_entry = 2'(entry);
+      end
+    end
+  end
+
+  // the pick is registered and used in the next cycle. Its header stays the oldest until decided,
+  // and a decision made meanwhile for its claim is caught by the registered last decision.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+      pick_claim <= 6'd0;
+      pick_lane <= 2'd0;
+      pick_stamp <= 32'd0;
+    end else begin
+      pick_valid <= header_found && oldest_valid;
+      pick_claim <= candidate_claim[oldest_lane][header_entry];
+      pick_lane <= oldest_lane;
+      pick_stamp <= oldest_stamp;
+    end
+  end
+
+  // decision, one a cycle
+  always_comb begin
+    down_free = 1'b1;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (claim_down_valid[lane] && !claim_down_ready[lane]) begin
+        down_free = 1'b0;
+      end
+    end
+  end
+
+  assign resolve_claim = slot_claim[done_slot];
+  assign decide_search = done_slot_found && slot_hit[done_slot] && down_free;
+  assign resolve_posted = done_slot_found && !slot_hit[done_slot];
+  assign decide_cancel = !decide_search && cancel_request && down_free;
+  assign decide_header = !decide_search && !decide_cancel && down_free && pick_valid && !(last_decision && (pick_claim == last_decision_claim)) && header_allowed;
+  assign decision = decide_search || decide_cancel || decide_header;
+
+  always_comb begin
+    if (decide_search) begin
+      decision_claim = slot_claim[done_slot];
+      decision_has_winner = 1'b1;
+      decision_winner = slot_lane[done_slot];
+      decision_outcome = CD_WON_SEARCH;
+      decision_stamp = slot_stamp[done_slot];
+    end else if (decide_cancel) begin
+      decision_claim = cancel_claim;
+      decision_has_winner = 1'b0;
+      decision_winner = 2'd0;
+      decision_outcome = CD_LOST;
+      decision_stamp = 32'd0;
+    end else begin
+      decision_claim = pick_claim;
+      decision_has_winner = 1'b1;
+      decision_winner = pick_lane;
+      decision_outcome = CD_WON_HEADER;
+      decision_stamp = pick_stamp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_decision <= 1'b0;
+      last_decision_claim <= 6'd0;
+    end else begin
+      last_decision <= decision;
+      last_decision_claim <= decision_claim;
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_down
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        claim_down_valid[lane] <= 1'b0;
+        claim_down_data[lane] <= '0;
+      end else if (decision) begin
+        claim_down_valid[lane] <= 1'b1;
+        claim_down_data[lane][CD_CLAIM_LSB +: 6] <= decision_claim;
+        claim_down_data[lane][CD_OUTCOME_LSB +: 2] <= (decision_has_winner && (decision_winner == 2'(lane))) ? decision_outcome : CD_LOST;
+        claim_down_data[lane][CD_STAMP_LSB +: 32] <= decision_stamp;
+      end else if (claim_down_ready[lane]) begin
+        claim_down_valid[lane] <= 1'b0;
+      end
+    end
+  end
+
+  // per-claim state
+  for (genvar claim = 0; claim < CLAIMS; claim++) begin : g_claim
+    logic allocate_this;
+    logic decide_this;
+    logic ack_this;
+    logic release_this;
+
+    assign allocate_this = alloc_valid && (alloc_claim == 6'(claim));
+    assign decide_this = decision && (decision_claim == 6'(claim));
+    assign ack_this = message_ack && (message_claim == 6'(claim));
+    assign release_this = ack_this && (ack_count[claim] == 2'd3);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        claim_busy[claim] <= 1'b0;
+        claim_decided[claim] <= 1'b0;
+        ack_count[claim] <= 2'd0;
+      end else begin
+        claim_busy[claim] <= allocate_this || (claim_busy[claim] && !release_this);
+        if (allocate_this) begin
+          claim_decided[claim] <= 1'b0;
+          ack_count[claim] <= 2'd0;
+        end else begin
+          if (decide_this) begin
+            claim_decided[claim] <= 1'b1;
+          end else if (release_this) begin
+            claim_decided[claim] <= 1'b0;
+          end
+          if (ack_this) begin
+            ack_count[claim] <= ack_count[claim] + 2'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // claim number pool, left unsettled for one cycle after an allocation while the busy bits catch up
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim_settled <= 1'b0;
+      claim_available <= 1'b0;
+      claim_next <= 6'd0;
+    end else begin
+      claim_settled <= !alloc_valid;
+      claim_available <= 1'b0;
+      claim_next <= 6'd0;
+      for (int claim = CLAIMS - 1; claim >= 0; claim--) begin
+        if (!claim_busy[claim]) begin
+          claim_available <= 1'b1;
+          claim_next <= 6'(claim);
+        end
+      end
+    end
+  end
+
+  // claim entries hold index, tag and allocation count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      age_count <= 22'd0;
+    end else if (alloc_valid) begin
+      age_count <= age_count + 22'd1;
+    end
+  end
+
+  assign rf_write_enable = alloc_valid;
+  assign rf_write_address = alloc_claim;
+  assign rf_write_data = {age_count, alloc_tag, alloc_index};
+
+  // the march test takes both ports in bist mode
+  regfile_64x64 u_claims (
+    .clk           (clk),
+    .read_enable   (bist_mode ? (bist_enable && !bist_write) : rf_read_enable),
+    .read_address  (bist_mode ? bist_address : rf_read_address),
+    .read_data     (rf_read_data),
+    .write_enable  (bist_mode ? (bist_enable && bist_write) : rf_write_enable),
+    .write_address (bist_mode ? bist_address : rf_write_address),
+    .write_data    (bist_mode ? bist_write_data : rf_write_data)
+  );
+
+  assign bist_read_data = rf_read_data;
+
+  // any-source cancels
+  claim_cancel u_cancel (
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .request_valid          (cancel_valid),
+    .request_index          (cancel_index),
+    .request_position_valid (cancel_position_valid),
+    .request_position       (cancel_position),
+    .busy                   (cancel_busy),
+    .claim_busy             (claim_busy),
+    .target_searching       (cancel_target_searching),
+    .claim_decided          (claim_decided),
+    .age_now                (age_count),
+    .oldest_valid           (oldest_valid),
+    .oldest_stamp           (oldest_stamp),
+    .read_enable            (rf_read_enable),
+    .read_address           (rf_read_address),
+    .read_data              (rf_read_data),
+    .header_allowed         (header_allowed),
+    .decide_request         (cancel_request),
+    .decide_claim           (cancel_claim),
+    .decide_grant           (decide_cancel),
+    .result_valid           (result_valid),
+    .result_ready           (result_ready),
+    .result_data            (result_data)
+  );
+
+endmodule
