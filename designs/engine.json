@@ -53,12 +53,23 @@
     "top": "tme_tb",
     "files": [
       "tb/tme_ref_model.sv",
+      "tb/tme_sense_if.sv",
+      "tb/tme_bench.sv",
       "tb/tme_tb.sv"
     ],
     "inc": [],
     "seconds": 40,
     "plusargs": [
-      "+test=throughput"
+      "+test=throughput",
+      "+test=virus",
+      "+test=lists",
+      "+test=claims",
+      "+test=fields",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=bist",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -48,12 +48,23 @@
       "rtl/engine/match_engine.sv",
       "rtl/engine/oldest_header.sv",
       "tb/tme_ref_model.sv",
+      "tb/tme_sense_if.sv",
+      "tb/tme_bench.sv",
       "tb/tme_tb.sv"
     ],
     "inc": [],
     "seconds": 40,
     "plusargs": [
-      "+test=throughput"
+      "+test=throughput",
+      "+test=virus",
+      "+test=lists",
+      "+test=claims",
+      "+test=fields",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=bist",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0"

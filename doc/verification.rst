@@ -1,0 +1,247 @@
+Verification
+============
+
+The engine is verified at its ports by a self-checking top-level testbench, ``tme_tb``, written from the interface document (sections Operation, Where requests meet, Full lists, credits and claim numbers, APB registers, BIST and Resets). A reference model carries out every accepted operation alone and in acceptance order, and the testbench compares the engine's completions with the model's. The same testbench gives the throughput figure and the power-virus activity.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - file
+     - content
+   * - ``tb/tme_tb.sv``
+     - Top module ``tme_tb``: the two clocks, the engine as ``dut``, and the drivers of the engine's inputs.
+   * - ``tb/tme_sense_if.sv``
+     - Interface ``tme_sense_if``: the clocks and the engine's outputs, as the bench reads them.
+   * - ``tb/tme_bench.sv``
+     - Package ``tme_bench_pkg`` with class ``tme_bench``: link and APB drivers, acceptance monitor, traffic generators, directed cases and runs.
+   * - ``tb/tme_ref_model.sv``
+     - Package ``tme_ref_model_pkg`` with class ``tme_ref_model``: the reference model and the scoreboard.
+   * - ``tb/files.f``
+     - File list for both simulators, RTL first. The clock-gate cell model is taken from the ASAP7 platform of the flow installation (``$FLOW_HOME``).
+
+``clk`` has the period given by ``+period_ns`` (1.111 ns by default) and ``apb_clk`` a period of 10 ns, started 3.7 ns late, so that the two drift against each other. The engine's inputs change 100 ps after the edge of their clock and its outputs are sampled at the edge. This keeps the bench free of races against the engine's flops in every simulator. For the same reason the inputs are driven by the top module from values that the class sets, and not through a virtual interface.
+
+Reference model
+^^^^^^^^^^^^^^^
+
+The model holds per lane a posted list and an unexpected list, the any-source receives, the stamp count, the descriptors as last written over APB, and the lanes' event counts. It carries out the five operations of the interface document, section Operations, including refusal before any search. The bench feeds it each transfer in the cycle of acceptance, the host operation before the header of the same cycle. Each completion the model predicts is kept with the time of its operation and a short cause.
+
+A completion from the engine is removed from the predicted set when all 160 bits are equal to a predicted one. Otherwise the run fails, and the report lists the predicted completions with the same key: the descriptor index, or the communicator and arrival sequence for ``HEADER_REFUSED``. The engine is idle when both links are drained, every predicted completion has been seen, and 64 more cycles have passed without a completion. A run ends by waiting for idle, which shows any missing completion, and by comparing ``HEADERS_L`` and ``MATCHES_L`` of every lane with the model.
+
+``LIST_FULL`` and ``HEADER_REFUSED`` follow the model exactly only when the engine is idle, because credit and claim-number returns lag. Every case that tests a limit of 256 entries or 64 claim numbers therefore lets the engine go idle first, and random traffic keeps its lists far from the limits. The power virus and one directed case run near full lists. There the model accepts an early refusal of a post or header that it had taken, provided the list is within 8 entries of its limit (64 claim numbers for an any-source post), and withdraws that receive or message.
+
+Checks in every cycle
+^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - rule
+     - check
+   * - No port takes a transfer while its domain is in reset.
+     - ``hdr_ready``, ``host_ready`` and ``cpl_valid`` are not 1 at any ``clk`` edge while ``rst_n`` is low.
+   * - No control output is unknown after reset.
+     - ``hdr_ready``, ``host_ready`` and ``cpl_valid`` are known at every edge after the first reset, ``cpl_data`` while ``cpl_valid`` is high, and ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` when sampled.
+   * - A completion stays until taken.
+     - While ``cpl_valid`` is high and ``cpl_ready`` low, ``cpl_valid`` and ``cpl_data`` hold at the next edge.
+   * - The links stay closed in the ``mbist`` mode.
+     - ``hdr_ready`` and ``host_ready`` are low from 40 cycles after ``CONTROL`` bit 1 is set until it is cleared.
+   * - The engine makes progress.
+     - A run fails when no transfer and no completion has happened for 20,000 cycles while work waits, and at 400 us of simulated time (``+watchdog_ns``).
+
+Stimulus rules
+^^^^^^^^^^^^^^
+
+Arrival sequences rise by one for each header, from a value that depends on the seed, except in the stamp and refused-header cases. Every descriptor is written before a receive names it, and is rewritten only while no receive and no predicted completion uses it. Fields that an operation ignores (the source of ``OP_POST_ANY``, communicator and tag of the cancels) and idle link data in the random runs carry random values. Sources are chosen per lane with ``tme_pkg::lane_of_source``. Every process of the bench draws from its own random stream, and only one draw is made in a statement, so that a run offers the same transfers in both simulators for as long as the engine behaves alike in them.
+
+Runs
+----
+
+Each run is one plusargs entry, to which ``+period_ns`` is added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 33 30 20
+
+   * - run
+     - drives
+     - checks
+     - review rows
+   * - ``+test=throughput``
+     - Posted lists prefilled with 336 receives with a source and 48 any-source receives, interleaved. Then 384 headers at full rate, sources spread evenly over the lanes, each matching one of the four oldest receives with a source of its lane, every eighth the oldest any-source receive. Posts at half the header rate, ``cpl_ready`` high.
+     - Every completion. Prints ``header_interval_cycles``, the cycles from the first accepted header to the last completion divided by 384, and the deepest entry at which a header matched.
+     - R8
+   * - ``+test=virus``
+     - Every unexpected list filled to 256 and every posted list to 244. Then 4,000 cycles of headers and posts at full rate that walk the whole lists with tags alternating between 0x5555_5555 and 0xAAAA_AAAA, any-source posts that search all four full unexpected lists, and any-source cancels.
+     - Every completion. Prints the window as ``virus_window_start_ns`` and ``virus_window_end_ns``, and its transfer counts.
+     - activity for the IR analysis
+   * - ``+test=lists``
+     - Directed cases on list order and capacity (table below).
+     - As stated per case, every completion, counters.
+     - R2, R4, R7, R10, S1, S5
+   * - ``+test=claims``
+     - Directed cases on any-source receives and claims (table below).
+     - As stated per case, every completion, counters.
+     - R1, R3, R6, R8, R9, S2, S3, S6
+   * - ``+test=fields``
+     - Register map, then walking ones and zeros through every completion field over all four descriptor macros.
+     - Register values, unmapped and unaligned addresses, read-only and write-only behaviour, descriptor read-back, every completion bit.
+     - R5
+   * - ``+test=core_reset``
+     - Random traffic with ``cpl_ready`` stalls, then ``rst_n`` asserted 0.2 ns after an edge, twice. Header and host transfers are held valid through the reset, so they are offered in the first cycle after it. In the second round a descriptor command is waiting for the core when the reset comes.
+     - Links closed in reset, ready again within 503 cycles, in-flight completions dropped and nothing else, ``STATUS`` bit 0, ``apb_pslverr`` with ``apb_prdata`` 0 for core registers during the reset and for the waiting access, descriptors kept, counters cleared.
+     - reset requirement
+   * - ``+test=apb_reset``
+     - Random traffic, then ``apb_rst_n`` asserted during a descriptor command, twice. The first APB access starts in the first ``apb_clk`` cycle after the reset ends.
+     - That access completes with ``CONTROL`` at 0, the APB registers at their reset values, matching unaffected, and the abandoned descriptor holds either its old or its new value.
+     - reset requirement
+   * - ``+test=bist``
+     - Traffic, then ``CONTROL`` bit 1, ``BIST_START``, polling ``BIST_DONE`` while a header is held on the link, then ``CONTROL`` bit 1 cleared, descriptors rewritten and traffic again.
+     - Links closed in the ``mbist`` mode, ``BIST_DONE`` 0x1F, ``BIST_FAIL`` 0 on all 21 bits, ``STATUS``, lists and counters cleared on leaving, the held header taken only afterwards.
+     - BIST requirement
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - 4,200 random operations of all five kinds over 12 sources and a small key space, with idle cycles on both links, ``cpl_ready`` low in 30% of cycles and for bursts of 100 to 400 cycles, and descriptor rewrites and register reads over APB meanwhile.
+     - Every completion, counters.
+     - R5, R9
+
+Directed cases
+^^^^^^^^^^^^^^
+
+Each case prints its name when it starts. Each also checks that the model itself gave the outcome that the case was written for, so a case that no longer tests its point fails as a case setup error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 48 12
+
+   * - case
+     - run
+     - what it does
+     - row
+   * - R1 held entry
+     - claims
+     - A message waits in a lane behind 0, 8 or 40 others. An any-source post for it and a post with its source follow back to back, also with the message in two lanes and with the two posts swapped.
+     - R1
+   * - R2 same-cycle post and header
+     - lists
+     - A header and a post for each other, with 60 entries in both lists of the lane, accepted in one cycle (repeated until they are) and one or two cycles apart in both orders.
+     - R2
+   * - R2 cancel right behind its post
+     - lists
+     - A post and its cancel back to back while the unexpected list holds 200 entries.
+     - R2
+   * - R3 two headers behind a cancelled claim
+     - claims
+     - Any-source receive A, then two receives of one source. An any-source cancel of A and the first header in one cycle (and one or two cycles apart), the second header next.
+     - R3
+   * - two headers behind a claim lost to an older header
+     - claims
+     - As R3, but A is won by an older header of another lane whose walk passes 40 entries first.
+     - R3, S3
+   * - copy A then R2 and R3, older header elsewhere
+     - claims
+     - The second review's case: A, R2 and R3 for one source and tag, H1 and H2 of that source, an older header of another lane wins A. H1 must take R2 and H2 R3. Four younger headers follow.
+     - S3
+   * - lost claim with younger headers waiting
+     - claims
+     - A header loses its claim while ten younger headers of its lane have ended their walks (matches in the first bucket) or walk to the unexpected list.
+     - S2
+   * - older header queued for a stalled lane
+     - claims
+     - 12 or 24 headers that walk 121 entries stall one lane. An older header for that lane follows, then a younger header of another lane that hits the same copy at once.
+     - S6, R8
+   * - R6 stamp across a sequence wrap
+     - claims
+     - A message waits in one lane while sequences jump by 0x4000 through a wrap. A younger message with a larger sequence waits in another lane. Two any-source posts must take them oldest first. Run with the lanes swapped.
+     - R6
+   * - R7 any-source post with one lane full
+     - lists
+     - One posted list full, an any-source post refused, headers in the other lanes prove that no copy was placed, then one entry freed and the copy takes it.
+     - R7
+   * - claim number limit
+     - lists
+     - 64 any-source receives, the 65th refused, one cancelled, the number used again.
+     - R7
+   * - R4 capacity after scattered unlinks
+     - lists
+     - 256 posts, 192 headers take three of every four, 192 more posts must all be taken, the 257th refused. Sixteen of the new posts repeat the key of an older receive, and headers then check posting order.
+     - R4, R10
+   * - compaction of a 4,1,4,1 list
+     - lists
+     - 256 posts, 96 headers take the first three entries of every second bucket, 96 more posts must be taken, the 257th refused, then all 256 are matched in reverse order with repeated keys.
+     - S1, R10
+   * - refused header fields
+     - lists
+     - A full unexpected list, headers with extreme communicator and sequence values are refused, one message is taken and the next header appended.
+     - S5
+   * - full unexpected list freed by an any-source post
+     - lists
+     - On a full unexpected list an any-source post takes a message and a header of that lane is accepted in the same cycle. The header may be appended or refused early.
+     - (interface, Full lists)
+   * - R9 claim number reuse under load
+     - claims
+     - 160 any-source posts back to back, each with headers from two lanes, an any-source cancel before or after a header, or a post and header pair in between.
+     - R9
+   * - R5 completion fields
+     - fields
+     - 70 descriptors with a single one or zero in bits 69:0 and random upper bits, read back over APB, and pairs whose communicator, source, tag and payload walk a one or a zero, plus cancels and refusals with walking index and source.
+     - R5
+   * - register map
+     - fields
+     - ``ID``, unmapped and unaligned addresses, writes to read-only registers, reads of write-only ones, unnamed bits, ``DESC_COMMAND`` with neither and both bits, ``BIST_START`` outside the ``mbist`` mode, traffic with the clock-gate override.
+     - (interface, APB registers)
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 46
+
+   * - FIGURE line
+     - run
+     - meaning
+   * - ``header_interval_cycles``
+     - throughput
+     - Cycles per header, first accepted header to last completion. The target is 1.5 or less. The run does not fail on it.
+   * - ``throughput_deepest_match_entry``
+     - throughput
+     - The deepest position, among the live entries of its lane, at which a header of the run matched (copies counted).
+   * - ``virus_window_start_ns``, ``virus_window_end_ns``
+     - virus
+     - The window of the power workload in simulated time.
+   * - ``virus_window_headers``, ``virus_window_host_operations``, ``virus_window_completions``
+     - virus
+     - Transfers in the window.
+   * - ``cycles``
+     - every run
+     - ``clk`` cycles of the run.
+
+Not covered
+-----------
+
+The following are not checked by the testbench.
+
+- R11 is a clock-tree finding with no behaviour at the ports. It is covered by the flat timing run after clock tree synthesis.
+- Ages beyond 2^31 headers (S4) are not simulated, because they need 2^31 headers. The stamp case reaches a 16-bit distance beyond 2^15 with sequence jumps instead of 32,768 real headers, which the stamp rule of the interface document treats alike.
+- Only the default ``ENTRIES_PER_BUCKET`` is simulated, because a run may not override parameters. The capacity cases cover R10 at the chosen setting only.
+- A macro fault is never injected, so the BIST run shows that BIST completes and passes, not that it finds a fault.
+- Scan and the ``shift`` mode are not driven (``scan_en``, ``test_mode`` and ``scan_in`` are held at 0).
+- The free order of a descriptor rewrite against a completion in flight, a second ``BIST_START`` during a run, and an APB reset in the ``mbist`` mode are not exercised.
+- In the power virus the posted lists stay at 244 to 246 entries, below the margin in which an early refusal would be accepted.
+
+Running
+-------
+
+The sign-off command builds the bench in Verilator and runs each plusargs entry of the engine's design description. By hand, from the project's root:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal -f tb/files.f --top-module tme_tb -Mdir build/bench/obj -o tb -j 4
+   build/bench/obj/tb +test=claims +period_ns=1.111
+
+The four-state simulator takes the same file list with ``--top tme_tb`` (see tools/). A run passes when its last line is ``BENCH PASS``. Each error line gives the simulated time, the case and the expected and seen completion. ``+trace`` adds a line for every accepted transfer and every completion, and ``+watchdog_ns=N`` changes the time limit.

@@ -1,0 +1,2265 @@
+package tme_bench_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import tme_pkg::*;
+  import tme_ref_model_pkg::*;
+
+  localparam real DRIVE_DELAY_NS = 0.1;
+
+  localparam int STREAM_CASES = 0;
+  localparam int STREAM_LINKS = 1;
+  localparam int STREAM_BACKGROUND = 2;
+  localparam int STREAM_BURSTS = 3;
+  localparam int STALL_CYCLES = 20000;
+  // lists initialised within 500 cycles of rst_n rising, plus the two-stage synchroniser
+  localparam int INIT_CYCLES = 503;
+
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CONTROL = 12'h004;
+  localparam bit [11:0] REG_STATUS = 12'h008;
+  localparam bit [11:0] REG_DESC_INDEX = 12'h010;
+  localparam bit [11:0] REG_DESC_DATA = 12'h014;
+  localparam bit [11:0] REG_DESC_COMMAND = 12'h024;
+  localparam bit [11:0] REG_DESC_RDATA = 12'h028;
+  localparam bit [11:0] REG_BIST_START = 12'h040;
+  localparam bit [11:0] REG_BIST_DONE = 12'h044;
+  localparam bit [11:0] REG_BIST_FAIL = 12'h048;
+  localparam bit [11:0] REG_HEADERS = 12'h080;
+  localparam bit [11:0] REG_MATCHES = 12'h084;
+  localparam bit [31:0] ENGINE_ID = 32'h544D_0001;
+  localparam int TRAFFIC_NONE = 0;
+  localparam int TRAFFIC_RANDOM = 1;
+  localparam int TRAFFIC_THROUGHPUT = 2;
+  localparam int TRAFFIC_VIRUS = 3;
+  localparam int RANDOM_LIST_SOFT_LIMIT = 48;
+  localparam int THROUGHPUT_GROUPS = 48;
+  localparam int THROUGHPUT_HEADERS = 8 * THROUGHPUT_GROUPS;
+  localparam bit [15:0] THROUGHPUT_COMM = 16'h7A11;
+  localparam bit [15:0] VIRUS_FILL_UNEXPECTED = 16'h0F0F;
+  localparam bit [15:0] VIRUS_FILL_POSTED = 16'hF0F0;
+  localparam bit [15:0] VIRUS_RUN = 16'h5AA5;
+  localparam bit [15:0] VIRUS_ANY = 16'hA55A;
+  localparam int VIRUS_POSTED_FILL = 244;
+  localparam int VIRUS_WINDOW_CYCLES = 4000;
+  localparam int CASE_POOL = 64;
+
+  class tme_bench;
+
+    virtual tme_sense_if sense;
+
+    // engine inputs; the top module copies them to the ports on every drive_update
+    event                          drive_update;
+    logic                          rst_n_value;
+    logic                          hdr_valid_value;
+    logic [127:0]                  hdr_data_value;
+    logic                          host_valid_value;
+    logic [127:0]                  host_data_value;
+    logic                          cpl_ready_value;
+    logic                          apb_rst_n_value;
+    logic                          apb_psel_value;
+    logic                          apb_penable_value;
+    logic                          apb_pwrite_value;
+    logic [11:0]                   apb_paddr_value;
+    logic [31:0]                   apb_pwdata_value;
+    logic                          scan_en_value;
+    logic                          test_mode_value;
+    logic [ENGINE_SCAN_CHAINS-1:0] scan_in_value;
+
+    // every variable gets its value here, because gate-level runs may start the bench's own state at random
+    function new(virtual tme_sense_if sense);
+      this.sense = sense;
+      model = new();
+      rst_n_value = 1'b0;
+      hdr_valid_value = 1'b0;
+      hdr_data_value = '0;
+      host_valid_value = 1'b0;
+      host_data_value = '0;
+      cpl_ready_value = 1'b0;
+      apb_rst_n_value = 1'b0;
+      apb_psel_value = 1'b0;
+      apb_penable_value = 1'b0;
+      apb_pwrite_value = 1'b0;
+      apb_paddr_value = '0;
+      apb_pwdata_value = '0;
+      scan_en_value = 1'b0;
+      test_mode_value = 1'b0;
+      scan_in_value = '0;
+      foreach (random_state[k]) begin
+        random_state[k] = 32'h1;
+      end
+      stream = STREAM_CASES;
+      errors = 0;
+      cycle = 0;
+      hdr_fire_cycle = -1;
+      host_fire_cycle = -2;
+      headers_accepted = 0;
+      host_accepted = 0;
+      completions_seen = 0;
+      measuring = 1'b0;
+      first_header_cycle = -1;
+      last_completion_cycle = 0;
+      checks_armed = 1'b0;
+      engine_closed = 1'b0;
+      cpl_was_waiting = 1'b0;
+      cpl_waiting_data = '0;
+      last_progress_cycle = 0;
+      trace = 1'b0;
+      foreach (status_seen[i]) begin
+        status_seen[i] = 0;
+      end
+      hdr_idle_percent = 0;
+      host_idle_percent = 0;
+      cpl_stall_percent = 0;
+      cpl_hold_low = 1'b0;
+      junk_when_idle = 1'b0;
+      traffic = TRAFFIC_NONE;
+      apb_busy = 1'b0;
+      background_on = 1'b0;
+      random_budget = 0;
+      descriptor_generation = '0;
+      descriptor_busy = 1'b0;
+      foreach (index_locked[i]) begin
+        index_locked[i] = 1'b0;
+      end
+      for (int word = 0; word < 4; word++) begin
+        data_shadow[word] = '0;
+        data_shadow_valid[word] = 1'b1;
+      end
+      next_seq = '0;
+      payload_counter = '0;
+      throughput_headers_sent = 0;
+      throughput_posts_sent = 0;
+      throughput_any_matches = 0;
+      throughput_deepest = 0;
+      throughput_tag = '0;
+      virus_header_count = 0;
+      virus_host_count = 0;
+      foreach (virus_lane_parity[i]) begin
+        virus_lane_parity[i] = 0;
+      end
+      foreach (throughput_lane_order[i]) begin
+        throughput_lane_order[i] = i;
+      end
+    endfunction
+    tme_ref_model model;
+
+    string  test_name;
+    string  case_name;
+    int     errors;
+    real    period_ns;
+    longint watchdog_ns;
+
+    // stimulus randomness, the same in every simulator; each process draws from its own stream, selected
+    // around draws that do not block, because simulators order the processes of one time step differently
+    bit [31:0] random_state[4];
+    int        stream;
+
+    function bit [31:0] random32();
+      random_state[stream] ^= random_state[stream] << 13;
+      random_state[stream] ^= random_state[stream] >> 17;
+      random_state[stream] ^= random_state[stream] << 5;
+      return random_state[stream];
+    endfunction
+
+    function bit [127:0] random128();
+      bit [127:0] value;
+      for (int word = 0; word < 4; word++) begin
+        value[32*word +: 32] = random32();
+      end
+      return value;
+    endfunction
+
+    function int random_below(int limit);
+      if (limit <= 1) begin
+        return 0;
+      end
+      return int'(random32() % limit);
+    endfunction
+
+    function bit chance(int percent);
+      int draw;
+      draw = random_below(100);
+      return draw < percent;
+    endfunction
+
+    // one draw a statement: simulators were seen to disagree on draws inside index and argument expressions
+    function int random_pool_index();
+      int slot;
+      slot = random_below(pool.size());
+      return pool[slot];
+    endfunction
+
+    function string now();
+      return $sformatf("%0.3f ns", $realtime);
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      $display("ERROR at %s in %s: %s", now(), case_name, message);
+      if (errors >= 40) begin
+        $display("too many errors, stopping");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endfunction
+
+    function void note(string message);
+      $display("%s [%s] %s", now(), case_name, message);
+    endfunction
+
+    function void start_case(string name);
+      case_name = name;
+      model.history.delete();
+      note("start");
+    endfunction
+
+    // bench mistakes show up here rather than as engine failures
+    function void expect_model(bit condition, string what);
+      if (!condition) begin
+        fail($sformatf("case setup: %s", what));
+      end
+    endfunction
+
+    function void check_model_faults();
+      while (model.faults.size() > 0) begin
+        fail($sformatf("reference model: %s", model.faults.pop_front()));
+      end
+    endfunction
+
+    // keys
+
+    function bit [19:0] source_in_lane(int lane, int k);
+      bit [19:0] base;
+      base = 20'((k * 32'h0009_E3B5 + 32'h0000_1357) << 2);
+      return base | 20'(lane_of_source(base) ^ 2'(lane));
+    endfunction
+
+    bit [15:0] next_seq;
+    bit [23:0] payload_counter;
+
+    function bit [23:0] next_payload();
+      payload_counter++;
+      return payload_counter ^ 24'h5A_0000;
+    endfunction
+
+    function bit [127:0] header_word_with(bit [15:0] comm, bit [19:0] source, bit [31:0] tag, bit [23:0] payload);
+      bit [127:0] word;
+      word = '0;
+      word[HDR_COMM_LSB +: 16] = comm;
+      word[HDR_SOURCE_LSB +: 20] = source;
+      word[HDR_TAG_LSB +: 32] = tag;
+      word[HDR_SEQ_LSB +: 16] = next_seq;
+      word[HDR_PAYLOAD_LSB +: 24] = payload;
+      next_seq++;
+      return word;
+    endfunction
+
+    function bit [127:0] header_word(bit [15:0] comm, bit [19:0] source, bit [31:0] tag);
+      return header_word_with(comm, source, tag, next_payload());
+    endfunction
+
+    function bit [127:0] host_word(bit [1:0] opcode, int index, bit [15:0] comm, bit [19:0] source,
+                                             bit [31:0] tag);
+      bit [127:0] word;
+      word = '0;
+      word[HOST_OPCODE_LSB +: 2] = opcode;
+      word[HOST_INDEX_LSB +: 10] = 10'(index);
+      word[HOST_COMM_LSB +: 16] = comm;
+      word[HOST_SOURCE_LSB +: 20] = source;
+      word[HOST_TAG_LSB +: 32] = tag;
+      return word;
+    endfunction
+
+    function bit [127:0] post_word(bit [15:0] comm, bit [19:0] source, bit [31:0] tag, int index);
+      return host_word(OP_POST, index, comm, source, tag);
+    endfunction
+
+    // fields that the operation ignores carry junk
+    function bit [127:0] post_any_word(bit [15:0] comm, bit [31:0] tag, int index);
+      return host_word(OP_POST_ANY, index, comm, 20'(random32()), tag);
+    endfunction
+
+    function bit [127:0] cancel_word(bit [19:0] source, int index);
+      bit [15:0] comm;
+      bit [31:0] tag;
+      comm = 16'(random32());
+      tag = random32();
+      return host_word(OP_CANCEL, index, comm, source, tag);
+    endfunction
+
+    function bit [127:0] cancel_any_word(int index);
+      bit [15:0] comm;
+      bit [19:0] source;
+      bit [31:0] tag;
+      comm = 16'(random32());
+      source = 20'(random32());
+      tag = random32();
+      return host_word(OP_CANCEL_ANY, index, comm, source, tag);
+    endfunction
+
+    // links
+
+    bit [127:0] hdr_queue[$];
+    bit [127:0] host_queue[$];
+    int         hdr_idle_percent;
+    int         host_idle_percent;
+    int         cpl_stall_percent;
+    bit         cpl_hold_low;
+    bit         junk_when_idle;
+    int         traffic;
+    longint     cycle;
+    longint     hdr_fire_cycle;
+    longint     host_fire_cycle;
+    longint     headers_accepted;
+    longint     host_accepted;
+    longint     completions_seen;
+    bit         measuring;
+    longint     first_header_cycle;
+    longint     last_completion_cycle;
+    bit         checks_armed;
+    bit         engine_closed;
+    bit         cpl_was_waiting;
+    longint     last_progress_cycle;
+    bit         trace;
+    int         status_seen[16];
+    bit [159:0] cpl_waiting_data;
+
+    function bit take_header(output bit [127:0] word);
+      if (hdr_queue.size() > 0) begin
+        word = hdr_queue.pop_front();
+        return 1'b1;
+      end
+      case (traffic)
+        TRAFFIC_RANDOM: return random_header(word);
+        TRAFFIC_THROUGHPUT: return throughput_header(word);
+        TRAFFIC_VIRUS: return virus_header(word);
+        default: return 1'b0;
+      endcase
+    endfunction
+
+    function bit take_host(output bit [127:0] word);
+      if (host_queue.size() > 0) begin
+        word = host_queue.pop_front();
+        return 1'b1;
+      end
+      case (traffic)
+        TRAFFIC_RANDOM: return random_host(word);
+        TRAFFIC_THROUGHPUT: return throughput_host(word);
+        TRAFFIC_VIRUS: return virus_host(word);
+        default: return 1'b0;
+      endcase
+    endfunction
+
+    // acceptance monitor and drivers; the host operation of a cycle goes to the model before its header
+    task link_step();
+      bit idle;
+      bit offered;
+      bit host_fire;
+      bit hdr_fire;
+      bit cpl_fire;
+      bit [127:0] word;
+      string report;
+
+      cycle++;
+      host_fire = host_valid_value && sense.host_ready === 1'b1;
+      hdr_fire = hdr_valid_value && sense.hdr_ready === 1'b1;
+      cpl_fire = sense.cpl_valid === 1'b1 && cpl_ready_value;
+
+      if (checks_armed) begin
+        if ($isunknown({sense.hdr_ready, sense.host_ready, sense.cpl_valid})) begin
+          fail($sformatf("control output unknown: hdr_ready %b host_ready %b cpl_valid %b", sense.hdr_ready, sense.host_ready, sense.cpl_valid));
+        end
+        if (sense.cpl_valid === 1'b1 && $isunknown(sense.cpl_data)) begin
+          fail("cpl_data unknown while cpl_valid is high");
+        end
+      end
+      if (engine_closed && (sense.hdr_ready === 1'b1 || sense.host_ready === 1'b1)) begin
+        fail($sformatf("link ready under BIST select: hdr_ready %b host_ready %b", sense.hdr_ready, sense.host_ready));
+      end
+      if (rst_n_value !== 1'b1 && (sense.hdr_ready === 1'b1 || sense.host_ready === 1'b1 || sense.cpl_valid === 1'b1)) begin
+        fail($sformatf("link active during core reset: hdr_ready %b host_ready %b cpl_valid %b", sense.hdr_ready, sense.host_ready, sense.cpl_valid));
+      end
+      if (cpl_was_waiting && rst_n_value === 1'b1 && (sense.cpl_valid !== 1'b1 || sense.cpl_data !== cpl_waiting_data)) begin
+        fail("completion withdrawn or changed before cpl_ready");
+      end
+      cpl_was_waiting = sense.cpl_valid === 1'b1 && !cpl_ready_value && rst_n_value === 1'b1;
+      cpl_waiting_data = sense.cpl_data;
+
+      if (rst_n_value === 1'b1) begin
+        if (host_fire) begin
+          if (trace) begin
+            $display("%s host  op %0d index %0d comm 0x%04h source 0x%05h tag 0x%08h", now(), host_data_value[HOST_OPCODE_LSB +: 2],
+                     host_data_value[HOST_INDEX_LSB +: 10], host_data_value[HOST_COMM_LSB +: 16],
+                     host_data_value[HOST_SOURCE_LSB +: 20], host_data_value[HOST_TAG_LSB +: 32]);
+          end
+          model.host(host_data_value);
+          last_progress_cycle = cycle;
+          host_accepted++;
+          host_fire_cycle = cycle;
+        end
+        if (hdr_fire) begin
+          if (trace) begin
+            $display("%s header comm 0x%04h source 0x%05h tag 0x%08h seq 0x%04h payload 0x%06h lane %0d", now(),
+                     hdr_data_value[HDR_COMM_LSB +: 16], hdr_data_value[HDR_SOURCE_LSB +: 20], hdr_data_value[HDR_TAG_LSB +: 32],
+                     hdr_data_value[HDR_SEQ_LSB +: 16], hdr_data_value[HDR_PAYLOAD_LSB +: 24],
+                     lane_of_source(hdr_data_value[HDR_SOURCE_LSB +: 20]));
+          end
+          model.header(hdr_data_value);
+          last_progress_cycle = cycle;
+          headers_accepted++;
+          hdr_fire_cycle = cycle;
+          if (measuring && first_header_cycle < 0) begin
+            first_header_cycle = cycle;
+          end
+        end
+        if (cpl_fire) begin
+          completions_seen++;
+          last_progress_cycle = cycle;
+          if (trace) begin
+            $display("%s completion %s", now(), tme_ref_model::describe(sense.cpl_data));
+          end
+          status_seen[sense.cpl_data[CPL_STATUS_LSB +: 4]]++;
+          last_completion_cycle = cycle;
+          if (!model.retire(sense.cpl_data, report)) begin
+            fail(report);
+          end
+        end
+        check_model_faults();
+      end
+
+      // inputs change away from the clock edge, so that no simulator can order them against the engine's flops
+      #(DRIVE_DELAY_NS);
+      stream = STREAM_LINKS;
+      if (host_fire || !host_valid_value) begin
+        idle = chance(host_idle_percent);
+        offered = 1'b0;
+        if (!idle) begin
+          offered = take_host(word);
+        end
+        if (offered) begin
+          host_valid_value = 1'b1;
+          host_data_value = word;
+          -> drive_update;
+        end else begin
+          host_valid_value = 1'b0;
+          -> drive_update;
+          if (junk_when_idle) begin
+            host_data_value = random128();
+            -> drive_update;
+          end
+        end
+      end
+      if (hdr_fire || !hdr_valid_value) begin
+        idle = chance(hdr_idle_percent);
+        offered = 1'b0;
+        if (!idle) begin
+          offered = take_header(word);
+        end
+        if (offered) begin
+          hdr_valid_value = 1'b1;
+          hdr_data_value = word;
+          -> drive_update;
+        end else begin
+          hdr_valid_value = 1'b0;
+          -> drive_update;
+          if (junk_when_idle) begin
+            hdr_data_value = random128();
+            -> drive_update;
+          end
+        end
+      end
+      idle = chance(cpl_stall_percent);
+      cpl_ready_value = !cpl_hold_low && !idle;
+      stream = STREAM_CASES;
+      -> drive_update;
+    endtask
+
+    // a hang ends the run early: nothing has moved for STALL_CYCLES while work is waiting
+    task stall_watch();
+      forever begin
+        wait_cycles(1000);
+        if ((hdr_valid_value || host_valid_value || model.outstanding() != 0) && rst_n_value === 1'b1 &&
+            !engine_closed && cycle - last_progress_cycle > STALL_CYCLES) begin
+          fail($sformatf("no transfer and no completion for %0d cycles: hdr_valid %b hdr_ready %b host_valid %b host_ready %b cpl_valid %b, %0d completions outstanding:%s",
+                         cycle - last_progress_cycle, hdr_valid_value, sense.hdr_ready, host_valid_value, sense.host_ready,
+                         sense.cpl_valid, model.outstanding(), model.missing_report()));
+          $display("BENCH FAIL");
+          $finish;
+        end
+      end
+    endtask
+
+    task run_links();
+      forever begin
+        @(posedge sense.clk);
+        link_step();
+      end
+    endtask
+
+    task wait_cycles(int count);
+      repeat (count) @(posedge sense.clk);
+    endtask
+
+    task flush_links(int limit = 30000);
+      int waited;
+      waited = 0;
+      while (hdr_queue.size() != 0 || host_queue.size() != 0 || hdr_valid_value || host_valid_value) begin
+        @(posedge sense.clk);
+        waited++;
+        if (waited == limit) begin
+          fail($sformatf("links stuck for %0d cycles: hdr_ready %b host_ready %b, %0d headers and %0d host operations waiting",
+                         limit, sense.hdr_ready, sense.host_ready, hdr_queue.size() + hdr_valid_value, host_queue.size() + host_valid_value));
+          hdr_queue.delete();
+          host_queue.delete();
+          break;
+        end
+      end
+    endtask
+
+    // idle: links drained, every predicted completion seen, and nothing more for 64 cycles
+    task wait_idle(int limit = 30000);
+      int quiet;
+      int waited;
+      flush_links(limit);
+      quiet = 0;
+      waited = 0;
+      while (quiet < 64) begin
+        @(posedge sense.clk);
+        waited++;
+        if (model.outstanding() == 0 && sense.cpl_valid !== 1'b1) begin
+          quiet++;
+        end else begin
+          quiet = 0;
+        end
+        if (waited == limit) begin
+          fail($sformatf("engine not idle after %0d cycles, %0d completions missing:%s", limit,
+                         model.outstanding(), model.missing_report()));
+          model.expected.delete();
+          break;
+        end
+      end
+    endtask
+
+    task wait_ready(int limit = 4000);
+      int waited;
+      waited = 0;
+      while (sense.hdr_ready !== 1'b1 || sense.host_ready !== 1'b1) begin
+        @(posedge sense.clk);
+        waited++;
+        if (waited == limit) begin
+          fail($sformatf("hdr_ready and host_ready not both high within %0d cycles", limit));
+          break;
+        end
+      end
+    endtask
+
+    task send_header(bit [15:0] comm, bit [19:0] source, bit [31:0] tag);
+      hdr_queue.push_back(header_word(comm, source, tag));
+    endtask
+
+    task send_host(bit [127:0] word);
+      host_queue.push_back(word);
+    endtask
+
+    // apb master
+
+    bit apb_busy;
+
+    // now = 1 puts the setup phase in the current apb_clk cycle, for the access right after a reset
+    task apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                              output bit [31:0] rdata, output bit slverr, output bit completed, input bit now = 1'b0);
+      int waited;
+      while (apb_busy) begin
+        @(posedge sense.apb_clk);
+      end
+      apb_busy = 1'b1;
+      rdata = '0;
+      slverr = 1'b0;
+      completed = 1'b0;
+      if (!now) begin
+        @(posedge sense.apb_clk);
+        while (apb_rst_n_value !== 1'b1) begin
+          @(posedge sense.apb_clk);
+        end
+        #(DRIVE_DELAY_NS);
+      end
+      apb_psel_value = 1'b1;
+      apb_penable_value = 1'b0;
+      apb_pwrite_value = write;
+      apb_paddr_value = address;
+      apb_pwdata_value = wdata;
+      -> drive_update;
+      @(posedge sense.apb_clk);
+      #(DRIVE_DELAY_NS);
+      if (apb_rst_n_value === 1'b1) begin
+        apb_penable_value = 1'b1;
+        -> drive_update;
+        waited = 0;
+        forever begin
+          @(posedge sense.apb_clk);
+          if (apb_rst_n_value !== 1'b1) begin
+            break;
+          end
+          if ($isunknown(sense.apb_pready)) begin
+            fail($sformatf("apb_pready unknown during access to 0x%03h", address));
+          end
+          if (sense.apb_pready === 1'b1) begin
+            if ($isunknown(sense.apb_pslverr) || (!write && $isunknown(sense.apb_prdata))) begin
+              fail($sformatf("apb_pslverr or apb_prdata unknown on access to 0x%03h", address));
+            end
+            rdata = sense.apb_prdata;
+            slverr = sense.apb_pslverr === 1'b1;
+            completed = 1'b1;
+            break;
+          end
+          waited++;
+          if (waited == 3000) begin
+            fail($sformatf("APB access to 0x%03h not completed after %0d cycles", address, waited));
+            break;
+          end
+        end
+      end
+      #(DRIVE_DELAY_NS);
+      apb_psel_value = 1'b0;
+      apb_penable_value = 1'b0;
+      -> drive_update;
+      apb_busy = 1'b0;
+    endtask
+
+    task apb_write(bit [11:0] address, bit [31:0] data, output bit slverr, output bit completed);
+      bit [31:0] unused;
+      apb_access(1'b1, address, data, unused, slverr, completed);
+    endtask
+
+    task apb_read(bit [11:0] address, output bit [31:0] data, output bit slverr, output bit completed);
+      apb_access(1'b0, address, '0, data, slverr, completed);
+    endtask
+
+    task write_register(bit [11:0] address, bit [31:0] data);
+      bit slverr;
+      bit completed;
+      apb_write(address, data, slverr, completed);
+      if (!completed || slverr) begin
+        fail($sformatf("write of 0x%08h to 0x%03h: completed %b pslverr %b", data, address, completed, slverr));
+      end
+    endtask
+
+    task expect_register(bit [11:0] address, bit [31:0] expected, bit [31:0] mask, string what);
+      bit [31:0] data;
+      bit slverr;
+      bit completed;
+      apb_read(address, data, slverr, completed);
+      if (!completed || slverr || (data & mask) !== (expected & mask)) begin
+        fail($sformatf("%s: read 0x%03h gave 0x%08h pslverr %b completed %b, expected 0x%08h under mask 0x%08h",
+                       what, address, data, slverr, completed, expected, mask));
+      end
+    endtask
+
+    // descriptors
+
+    bit [31:0] data_shadow[4];
+    bit        data_shadow_valid[4];
+    bit [15:0] descriptor_generation;
+    bit        descriptor_busy;
+    bit        index_locked[DESCRIPTORS];
+    int        pool[$];
+
+    function bit [127:0] descriptor_value(int index);
+      bit [127:0] value;
+      value[31:0] = {6'(descriptor_generation), 10'(index), 16'(index * 16'h9E37) ^ descriptor_generation};
+      value[63:32] = 32'hC3A5_0F00 ^ {descriptor_generation, 16'h0};
+      value[95:64] = {descriptor_generation ^ 16'h5AA5, 16'h3C0F} ^ 32'(descriptor_generation * 7);
+      value[127:96] = ~{descriptor_generation, descriptor_generation};
+      return value;
+    endfunction
+
+    // the index, data and command accesses of one descriptor must not interleave with another's
+    task write_descriptor(int index, bit [127:0] value);
+      bit slverr;
+      bit completed;
+      bit ok;
+      while (descriptor_busy) begin
+        @(posedge sense.apb_clk);
+      end
+      descriptor_busy = 1'b1;
+      ok = 1'b1;
+      model.forget_descriptor(index);
+      apb_write(REG_DESC_INDEX, 32'(index), slverr, completed);
+      ok &= completed && !slverr;
+      for (int word = 0; word < 4; word++) begin
+        if (!data_shadow_valid[word] || data_shadow[word] != value[32*word +: 32]) begin
+          apb_write(REG_DESC_DATA + 12'(4 * word), value[32*word +: 32], slverr, completed);
+          ok &= completed && !slverr;
+          data_shadow[word] = value[32*word +: 32];
+          data_shadow_valid[word] = completed;
+        end
+      end
+      apb_write(REG_DESC_COMMAND, 32'h1, slverr, completed);
+      ok &= completed && !slverr;
+      if (ok) begin
+        model.write_descriptor(index, value);
+      end else begin
+        fail($sformatf("descriptor %0d write did not complete cleanly", index));
+      end
+      descriptor_busy = 1'b0;
+    endtask
+
+    task check_descriptor(int index);
+      bit slverr;
+      bit completed;
+      while (descriptor_busy) begin
+        @(posedge sense.apb_clk);
+      end
+      descriptor_busy = 1'b1;
+      write_register(REG_DESC_INDEX, 32'(index));
+      write_register(REG_DESC_COMMAND, 32'h2);
+      for (int word = 0; word < 4; word++) begin
+        expect_register(REG_DESC_RDATA + 12'(4 * word), model.descriptor[index][32*word +: 32], '1,
+                        $sformatf("descriptor %0d word %0d read back", index, word));
+      end
+      descriptor_busy = 1'b0;
+    endtask
+
+    // indices spread over the four descriptor macros
+    function int spread_index(int k);
+      return (k % 4) * 256 + ((k / 4) * 37 + 11) % 256;
+    endfunction
+
+    task prepare_pool(int count);
+      pool.delete();
+      for (int k = 0; k < count; k++) begin
+        write_descriptor(spread_index(k), descriptor_value(spread_index(k)));
+        pool.push_back(spread_index(k));
+      end
+    endtask
+
+    function bit index_pending(int index);
+      if (host_valid_value && host_data_value[HOST_INDEX_LSB +: 10] == 10'(index)) begin
+        return 1'b1;
+      end
+      foreach (host_queue[i]) begin
+        if (host_queue[i][HOST_INDEX_LSB +: 10] == 10'(index)) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function int pick_index();
+      int index;
+      for (int attempt = 0; attempt < 12; attempt++) begin
+        index = random_pool_index();
+        if (!index_locked[index] && !model.index_busy(10'(index))) begin
+          return index;
+        end
+      end
+      for (int attempt = 0; attempt < 12; attempt++) begin
+        index = random_pool_index();
+        if (!index_locked[index]) begin
+          return index;
+        end
+      end
+      return pool[0];
+    endfunction
+
+    // counters and register checks
+
+    task check_counters(bit with_matches = 1'b1);
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_register(REG_HEADERS + 12'(8 * lane), model.headers_count[lane], '1, $sformatf("HEADERS_%0d", lane));
+        if (with_matches) begin
+          expect_register(REG_MATCHES + 12'(8 * lane), model.matches_count[lane], '1, $sformatf("MATCHES_%0d", lane));
+        end
+      end
+    endtask
+
+    task drain_lists();
+      int drain_index;
+      drain_index = pool[0];
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int i = 0; i < model.posted[lane].size(); i++) begin
+          send_host(cancel_word(model.posted[lane][i].source, model.posted[lane][i].index));
+        end
+        for (int i = 0; i < model.unexpected[lane].size(); i++) begin
+          send_host(post_word(model.unexpected[lane][i].comm, model.unexpected[lane][i].source,
+                              model.unexpected[lane][i].tag, drain_index));
+        end
+      end
+      foreach (model.any_posted[i]) begin
+        send_host(cancel_any_word(model.any_posted[i].index));
+      end
+      wait_idle();
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_model(model.posted_count(lane) == 0 && model.unexpected_count(lane) == 0,
+                     $sformatf("lane %0d lists not empty after drain", lane));
+      end
+    endtask
+
+    // start-up and end of run
+
+    task start_up();
+      rst_n_value = 1'b0;
+      apb_rst_n_value = 1'b0;
+      hdr_valid_value = 1'b0;
+      hdr_data_value = '0;
+      host_valid_value = 1'b0;
+      host_data_value = '0;
+      cpl_ready_value = 1'b0;
+      apb_psel_value = 1'b0;
+      apb_penable_value = 1'b0;
+      apb_pwrite_value = 1'b0;
+      apb_paddr_value = '0;
+      apb_pwdata_value = '0;
+      scan_en_value = 1'b0;
+      test_mode_value = 1'b0;
+      scan_in_value = '0;
+      -> drive_update;
+      first_header_cycle = -1;
+      for (int word = 0; word < 4; word++) begin
+        data_shadow[word] = '0;
+        data_shadow_valid[word] = 1'b1;
+      end
+      repeat (3) @(posedge sense.apb_clk);
+      #0.7;
+      apb_rst_n_value = 1'b1;
+      -> drive_update;
+      repeat (10) @(posedge sense.clk);
+      #0.3;
+      rst_n_value = 1'b1;
+      -> drive_update;
+      wait_ready(INIT_CYCLES);
+      checks_armed = 1'b1;
+      expect_register(REG_ID, ENGINE_ID, '1, "ID after reset");
+      expect_register(REG_CONTROL, 32'h0, 32'h3, "CONTROL after reset");
+      expect_register(REG_STATUS, 32'h0, 32'h7, "STATUS after reset");
+    endtask
+
+    task finish_run(bit counters = 1'b1, bit with_matches = 1'b1);
+      case_name = "end of run";
+      traffic = TRAFFIC_NONE;
+      cpl_stall_percent = 0;
+      cpl_hold_low = 1'b0;
+      wait_idle();
+      if (counters) begin
+        check_counters(with_matches);
+      end
+      check_model_faults();
+      $display("run %s: %0d headers, %0d host operations, %0d completions, %0d cycles", test_name,
+               headers_accepted, host_accepted, completions_seen, cycle);
+      $display("completions by status: matched %0d, cancelled %0d, not found %0d, list full %0d, refused %0d",
+               status_seen[STATUS_MATCHED], status_seen[STATUS_CANCELLED], status_seen[STATUS_NOT_FOUND],
+               status_seen[STATUS_LIST_FULL], status_seen[STATUS_HEADER_REFUSED]);
+      $display("FIGURE cycles %0d", cycle);
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("%0d errors", errors);
+        $display("BENCH FAIL");
+      end
+      $finish;
+    endtask
+
+    // random traffic
+
+    int        random_budget;
+    bit [15:0] random_comms[2] = '{16'h00A5, 16'hFF5A};
+    bit [31:0] random_tags[6] = '{32'h0000_0000, 32'hFFFF_FFFF, 32'h1234_5678, 32'h8765_4321, 32'h0000_0001, 32'h8000_0000};
+
+    function bit [15:0] random_comm();
+      int k;
+      k = random_below(2);
+      return random_comms[k];
+    endfunction
+
+    function bit [31:0] random_tag();
+      int k;
+      k = random_below(6);
+      return random_tags[k];
+    endfunction
+
+    function bit [19:0] random_source(int lane);
+      int k;
+      k = random_below(3);
+      return source_in_lane(lane, k);
+    endfunction
+
+    function bit random_header(output bit [127:0] word);
+      int lane;
+      int pick;
+      int percent;
+      bit [15:0] comm;
+      bit [19:0] source;
+      bit [31:0] tag;
+      bit targeted;
+
+      if (random_budget <= 0) begin
+        return 1'b0;
+      end
+      lane = random_below(LANES);
+      if (model.unexpected_count(lane) >= 200) begin
+        return 1'b0;
+      end
+      targeted = 1'b0;
+      percent = model.posted_count(lane) > RANDOM_LIST_SOFT_LIMIT ? 90 : 45;
+      if (chance(percent)) begin
+        pick = random_below(model.posted_count(lane));
+        if (pick < model.posted[lane].size()) begin
+          comm = model.posted[lane][pick].comm;
+          source = model.posted[lane][pick].source;
+          tag = model.posted[lane][pick].tag;
+          targeted = 1'b1;
+        end else if (model.any_count() > 0) begin
+          pick = pick - model.posted[lane].size();
+          comm = model.any_posted[pick].comm;
+          source = random_source(lane);
+          tag = model.any_posted[pick].tag;
+          targeted = 1'b1;
+        end
+      end
+      if (!targeted) begin
+        if (model.unexpected_count(lane) > RANDOM_LIST_SOFT_LIMIT) begin
+          if (chance(80)) begin
+            return 1'b0;
+          end
+        end
+        comm = random_comm();
+        source = random_source(lane);
+        tag = random_tag();
+      end
+      word = header_word(comm, source, tag);
+      random_budget--;
+      return 1'b1;
+    endfunction
+
+    function bit random_host(output bit [127:0] word);
+      int roll;
+      int lane;
+      int pick;
+      int percent;
+      int index;
+      bit hit;
+      bit [15:0] comm;
+      bit [19:0] source;
+      bit [31:0] tag;
+      bit room;
+
+      if (random_budget <= 0) begin
+        return 1'b0;
+      end
+      roll = random_below(100);
+      lane = random_below(LANES);
+      room = 1'b1;
+      for (int other = 0; other < LANES; other++) begin
+        if (model.posted_count(other) >= 150) begin
+          room = 1'b0;
+        end
+      end
+
+      if (roll < 50 && model.posted_count(lane) < 150) begin
+        percent = model.unexpected_count(lane) > RANDOM_LIST_SOFT_LIMIT ? 90 : 50;
+        hit = model.unexpected_count(lane) > 0;
+        if (hit) begin
+          hit = chance(percent);
+        end
+        if (hit) begin
+          pick = random_below(model.unexpected_count(lane));
+          comm = model.unexpected[lane][pick].comm;
+          source = model.unexpected[lane][pick].source;
+          tag = model.unexpected[lane][pick].tag;
+        end else begin
+          if (model.posted_count(lane) > RANDOM_LIST_SOFT_LIMIT) begin
+            if (chance(80)) begin
+              return 1'b0;
+            end
+          end
+          comm = random_comm();
+          source = random_source(lane);
+          tag = random_tag();
+        end
+        index = pick_index();
+        word = post_word(comm, source, tag, index);
+      end else if (roll < 64 && room && model.any_count() < 24) begin
+        hit = model.unexpected_count(lane) > 0;
+        if (hit) begin
+          hit = chance(50);
+        end
+        if (hit) begin
+          pick = random_below(model.unexpected_count(lane));
+          comm = model.unexpected[lane][pick].comm;
+          tag = model.unexpected[lane][pick].tag;
+        end else begin
+          comm = random_comm();
+          tag = random_tag();
+        end
+        index = pick_index();
+        word = post_any_word(comm, tag, index);
+      end else if (roll < 86) begin
+        for (int step = 0; step < LANES && model.posted[lane].size() == 0; step++) begin
+          lane = (lane + 1) % LANES;
+        end
+        hit = model.posted[lane].size() > 0;
+        if (hit) begin
+          hit = chance(85);
+        end
+        if (hit) begin
+          pick = random_below(model.posted[lane].size());
+          word = cancel_word(model.posted[lane][pick].source, model.posted[lane][pick].index);
+        end else begin
+          source = random_source(lane);
+          index = random_pool_index();
+          word = cancel_word(source, index);
+        end
+      end else begin
+        hit = model.any_count() > 0;
+        if (hit) begin
+          hit = chance(85);
+        end
+        if (hit) begin
+          pick = random_below(model.any_count());
+          index = model.any_posted[pick].index;
+        end else begin
+          index = random_pool_index();
+        end
+        word = cancel_any_word(index);
+      end
+      random_budget--;
+      return 1'b1;
+    endfunction
+
+    bit background_on;
+
+    // rewrites idle descriptors and reads registers while traffic runs
+    task background_apb();
+      int index;
+      int lane;
+      int pause;
+      bit rewrite;
+      bit [31:0] data;
+      bit slverr;
+      bit completed;
+      while (background_on) begin
+        stream = STREAM_BACKGROUND;
+        rewrite = chance(70);
+        index = random_pool_index();
+        lane = random_below(LANES);
+        pause = 1 + random_below(20);
+        stream = STREAM_CASES;
+        if (rewrite) begin
+          if (!model.index_busy(10'(index)) && !index_pending(index)) begin
+            index_locked[index] = 1'b1;
+            descriptor_generation++;
+            write_descriptor(index, descriptor_value(index));
+            index_locked[index] = 1'b0;
+          end
+        end else begin
+          expect_register(REG_ID, ENGINE_ID, '1, "ID during traffic");
+          apb_read(REG_HEADERS + 12'(8 * lane), data, slverr, completed);
+          if (!completed || slverr) begin
+            fail("HEADERS read during traffic failed");
+          end
+        end
+        repeat (pause) @(posedge sense.apb_clk);
+      end
+    endtask
+
+    task completion_bursts();
+      int gap;
+      int stall;
+      while (background_on) begin
+        stream = STREAM_BURSTS;
+        gap = 500 + random_below(1500);
+        stall = 100 + random_below(300);
+        stream = STREAM_CASES;
+        wait_cycles(gap);
+        if (background_on) begin
+          cpl_hold_low = 1'b1;
+          wait_cycles(stall);
+          cpl_hold_low = 1'b0;
+        end
+      end
+    endtask
+
+    task run_random(int operations);
+      start_case("random");
+      junk_when_idle = 1'b1;
+      hdr_idle_percent = 20;
+      host_idle_percent = 25;
+      cpl_stall_percent = 30;
+      random_budget = operations;
+      background_on = 1'b1;
+      fork
+        background_apb();
+        completion_bursts();
+      join_none
+      traffic = TRAFFIC_RANDOM;
+      while (random_budget > 0) begin
+        wait_cycles(100);
+        if (model.history.size() > 2000) begin
+          model.history.delete();
+        end
+      end
+      traffic = TRAFFIC_NONE;
+      background_on = 1'b0;
+      wait_idle();
+      while (apb_busy) begin
+        @(posedge sense.apb_clk);
+      end
+      drain_lists();
+    endtask
+
+    // throughput: prefilled lists, every match among the oldest entries of its lane
+
+    int        throughput_headers_sent;
+    int        throughput_posts_sent;
+    int        throughput_any_matches;
+    int        throughput_deepest;
+    int        throughput_lane_order[4];
+    bit [31:0] throughput_tag;
+
+    // entries ahead of a receive in its lane, copies of any-source receives included
+    function int entries_ahead(int lane, longint order);
+      int count;
+      count = 0;
+      for (int i = 0; i < model.posted[lane].size(); i++) begin
+        if (model.posted[lane][i].order < order) begin
+          count++;
+        end
+      end
+      foreach (model.any_posted[i]) begin
+        if (model.any_posted[i].order < order) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    function bit throughput_header(output bit [127:0] word);
+      int lane;
+      int pick;
+      int depth;
+      int choices;
+      if (throughput_headers_sent >= THROUGHPUT_HEADERS) begin
+        return 1'b0;
+      end
+      if (throughput_headers_sent % 4 == 0) begin
+        for (int i = 0; i < 4; i++) begin
+          throughput_lane_order[i] = i;
+        end
+        for (int i = 3; i > 0; i--) begin
+          pick = random_below(i + 1);
+          lane = throughput_lane_order[i];
+          throughput_lane_order[i] = throughput_lane_order[pick];
+          throughput_lane_order[pick] = lane;
+        end
+      end
+      lane = throughput_lane_order[throughput_headers_sent % 4];
+      for (int step = 0; step < LANES && model.posted[lane].size() == 0; step++) begin
+        lane = (lane + 1) % LANES;
+      end
+      if ((throughput_headers_sent % 8 == 7 || model.posted[lane].size() == 0) && model.any_count() > 0) begin
+        depth = entries_ahead(lane, model.any_posted[0].order);
+        pick = random_below(8);
+        word = header_word(THROUGHPUT_COMM, source_in_lane(lane, pick), model.any_posted[0].tag);
+        throughput_any_matches++;
+      end else begin
+        choices = model.posted[lane].size() < 4 ? model.posted[lane].size() : 4;
+        if (choices == 0) begin
+          return 1'b0;
+        end
+        pick = random_below(choices);
+        depth = entries_ahead(lane, model.posted[lane][pick].order);
+        word = header_word(THROUGHPUT_COMM, model.posted[lane][pick].source, model.posted[lane][pick].tag);
+      end
+      if (depth + 1 > throughput_deepest) begin
+        throughput_deepest = depth + 1;
+      end
+      throughput_headers_sent++;
+      return 1'b1;
+    endfunction
+
+    function bit throughput_host(output bit [127:0] word);
+      int lane;
+      int pick;
+      if (!measuring || 2 * throughput_posts_sent >= throughput_headers_sent) begin
+        return 1'b0;
+      end
+      if (throughput_posts_sent % 4 == 3 && model.any_count() < 56) begin
+        word = post_any_word(THROUGHPUT_COMM, throughput_tag, pool[throughput_posts_sent % pool.size()]);
+      end else begin
+        lane = throughput_posts_sent % 4;
+        pick = random_below(8);
+        word = post_word(THROUGHPUT_COMM, source_in_lane(lane, pick), throughput_tag,
+                         pool[throughput_posts_sent % pool.size()]);
+      end
+      throughput_tag++;
+      throughput_posts_sent++;
+      return 1'b1;
+    endfunction
+
+    task run_throughput();
+      real interval;
+      int lane;
+      int pick;
+
+      start_case("throughput prefill");
+      prepare_pool(32);
+      throughput_tag = 32'h1000_0000;
+      for (int group = 0; group < THROUGHPUT_GROUPS; group++) begin
+        for (int k = 0; k < 7; k++) begin
+          lane = (7 * group + k) % 4;
+          pick = random_below(8);
+          send_host(post_word(THROUGHPUT_COMM, source_in_lane(lane, pick), throughput_tag,
+                              pool[(7 * group + k) % pool.size()]));
+          throughput_tag++;
+        end
+        send_host(post_any_word(THROUGHPUT_COMM, throughput_tag, pool[group % pool.size()]));
+        throughput_tag++;
+      end
+      wait_idle();
+      expect_model(model.any_count() == THROUGHPUT_GROUPS, "throughput prefill any-source count");
+
+      start_case("throughput");
+      hdr_idle_percent = 0;
+      host_idle_percent = 0;
+      cpl_stall_percent = 0;
+      measuring = 1'b1;
+      first_header_cycle = -1;
+      traffic = TRAFFIC_THROUGHPUT;
+      while (throughput_headers_sent < THROUGHPUT_HEADERS) begin
+        wait_cycles(16);
+      end
+      traffic = TRAFFIC_NONE;
+      wait_idle();
+      measuring = 1'b0;
+      interval = real'(last_completion_cycle - first_header_cycle) / THROUGHPUT_HEADERS;
+      note($sformatf("%0d headers, %0d posts, %0d headers matched any-source receives, deepest match at entry %0d of its lane",
+                     throughput_headers_sent, throughput_posts_sent, throughput_any_matches, throughput_deepest));
+      for (lane = 0; lane < LANES; lane++) begin
+        expect_model(model.unexpected_count(lane) == 0, "a throughput header found no receive");
+      end
+      $display("FIGURE header_interval_cycles %0.2f", interval);
+      $display("FIGURE throughput_deepest_match_entry %0d", throughput_deepest);
+      drain_lists();
+    endtask
+
+    // power virus: every list full, walks over the whole list with alternating tags
+
+    bit [31:0] virus_tags[2] = '{32'h5555_5555, 32'hAAAA_AAAA};
+    int        virus_header_count;
+    int        virus_host_count;
+    int        virus_lane_parity[LANES];
+
+    function bit virus_header(output bit [127:0] word);
+      int lane;
+      lane = virus_header_count % LANES;
+      word = header_word(VIRUS_RUN, source_in_lane(lane, 1), virus_tags[virus_lane_parity[lane] % 2]);
+      virus_lane_parity[lane]++;
+      virus_header_count++;
+      return 1'b1;
+    endfunction
+
+    function bit virus_host(output bit [127:0] word);
+      int lane;
+      int index;
+      bit room;
+      room = 1'b1;
+      for (int other = 0; other < LANES; other++) begin
+        if (model.posted_count(other) > VIRUS_POSTED_FILL + 2) begin
+          room = 1'b0;
+        end
+      end
+      virus_host_count++;
+      if (virus_host_count % 16 == 0 && room && model.any_count() < 4) begin
+        index = pick_index();
+        word = post_any_word(VIRUS_ANY, virus_tags[(virus_host_count / 16) % 2], index);
+        return 1'b1;
+      end
+      if (virus_host_count % 16 == 8 && model.any_count() > 1) begin
+        word = cancel_any_word(model.any_posted[0].index);
+        return 1'b1;
+      end
+      for (int attempt = 0; attempt < LANES; attempt++) begin
+        lane = (virus_host_count + attempt) % LANES;
+        if (model.posted_count(lane) <= VIRUS_POSTED_FILL + 2) begin
+          index = pick_index();
+          word = post_word(VIRUS_RUN, source_in_lane(lane, 1), virus_tags[(virus_host_count / 4) % 2], index);
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    task run_virus();
+      realtime window_start;
+      realtime window_end;
+      longint headers_before;
+      longint host_before;
+      longint completions_before;
+
+      start_case("virus fill");
+      prepare_pool(48);
+      hdr_idle_percent = 0;
+      host_idle_percent = 0;
+      cpl_stall_percent = 0;
+      for (int k = 0; k < LIST_ENTRIES; k++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          send_header(VIRUS_FILL_UNEXPECTED, source_in_lane(lane, 0), virus_tags[k % 2]);
+          if (k < VIRUS_POSTED_FILL) begin
+            send_host(post_word(VIRUS_FILL_POSTED, source_in_lane(lane, 0), virus_tags[k % 2], pool[(4 * k + lane) % pool.size()]));
+          end
+        end
+      end
+      wait_idle(200000);
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_model(model.unexpected_count(lane) == LIST_ENTRIES && model.posted_count(lane) == VIRUS_POSTED_FILL,
+                     $sformatf("virus fill of lane %0d", lane));
+      end
+
+      start_case("virus window");
+      headers_before = headers_accepted;
+      host_before = host_accepted;
+      completions_before = completions_seen;
+      traffic = TRAFFIC_VIRUS;
+      window_start = $realtime;
+      wait_cycles(VIRUS_WINDOW_CYCLES);
+      window_end = $realtime;
+      traffic = TRAFFIC_NONE;
+      note($sformatf("window: %0d headers, %0d host operations, %0d completions", headers_accepted - headers_before,
+                     host_accepted - host_before, completions_seen - completions_before));
+      $display("FIGURE virus_window_start_ns %0.1f", window_start);
+      $display("FIGURE virus_window_end_ns %0.1f", window_end);
+      $display("FIGURE virus_window_headers %0d", headers_accepted - headers_before);
+      $display("FIGURE virus_window_host_operations %0d", host_accepted - host_before);
+      $display("FIGURE virus_window_completions %0d", completions_seen - completions_before);
+      wait_idle(200000);
+    endtask
+
+    // directed cases
+
+
+    // a same-cycle pair; offset > 0 presents the header that many cycles after the host operation
+    task send_pair(bit [127:0] header, bit [127:0] host, int offset, output bit same_cycle);
+      flush_links();
+      if (offset >= 0) begin
+        host_queue.push_back(host);
+        wait_cycles(offset);
+        hdr_queue.push_back(header);
+      end else begin
+        hdr_queue.push_back(header);
+        wait_cycles(-offset);
+        host_queue.push_back(host);
+      end
+      flush_links();
+      same_cycle = hdr_fire_cycle == host_fire_cycle;
+    endtask
+
+    task fill_posted(int lane, bit [15:0] comm, int count, bit [31:0] first_tag, int first_index = 0);
+      for (int k = 0; k < count; k++) begin
+        send_host(post_word(comm, source_in_lane(lane, 0), first_tag + k, pool[(first_index + k) % pool.size()]));
+      end
+    endtask
+
+    task fill_unexpected(int lane, bit [15:0] comm, int count, bit [31:0] first_tag);
+      for (int k = 0; k < count; k++) begin
+        send_header(comm, source_in_lane(lane, 0), first_tag + k);
+      end
+    endtask
+
+    // R1: a specific post right behind an any-source post that finds the same message
+    task case_r1_held_entry();
+      bit [15:0] comm;
+      bit [19:0] source;
+      bit [19:0] other;
+      int depth[3] = '{0, 8, 40};
+      start_case("R1 held entry");
+      comm = 16'h0101;
+      source = source_in_lane(1, 0);
+      other = source_in_lane(3, 2);
+      for (int round = 0; round < 3; round++) begin
+        fill_unexpected(1, comm, depth[round], 32'h0100_0000 + 32'h1000 * round);
+        send_header(comm, source, 32'hA1);
+        wait_idle();
+        send_host(post_any_word(comm, 32'hA1, pool[0]));
+        send_host(post_word(comm, source, 32'hA1, pool[1]));
+        wait_idle();
+        expect_model(model.was_predicted(STATUS_MATCHED, 10'(pool[0]), source), "R1 any-source post takes the message");
+        send_header(comm, source, 32'hA1);
+        wait_idle();
+        expect_model(model.was_predicted(STATUS_MATCHED, 10'(pool[1]), source), "R1 specific post stays posted");
+
+        // two lanes hold the message, the older in lane 1
+        send_header(comm, source, 32'hA2);
+        send_header(comm, other, 32'hA2);
+        wait_idle();
+        send_host(post_any_word(comm, 32'hA2, pool[2]));
+        send_host(post_word(comm, source, 32'hA2, pool[3]));
+        send_host(post_word(comm, other, 32'hA2, pool[4]));
+        wait_idle();
+        expect_model(model.was_predicted(STATUS_MATCHED, 10'(pool[2]), source) &&
+                     model.was_predicted(STATUS_MATCHED, 10'(pool[4]), other), "R1 two-lane outcome");
+        send_header(comm, source, 32'hA2);
+
+        // specific post first, then the any-source post finds the younger message
+        send_header(comm, source, 32'hA3);
+        send_header(comm, other, 32'hA3);
+        wait_idle();
+        send_host(post_word(comm, source, 32'hA3, pool[5]));
+        send_host(post_any_word(comm, 32'hA3, pool[6]));
+        wait_idle();
+        expect_model(model.was_predicted(STATUS_MATCHED, 10'(pool[6]), other), "R1 reversed order outcome");
+      end
+      drain_lists();
+    endtask
+
+    // R2: a post and a header for each other at the same time, and a cancel right behind its post
+    task case_r2_same_cycle();
+      bit [15:0] comm;
+      bit [19:0] source;
+      bit same;
+      int tries;
+      int offsets[7] = '{0, 0, 1, -1, 2, -2, 0};
+      start_case("R2 same-cycle post and header");
+      comm = 16'h0202;
+      source = source_in_lane(2, 0);
+      fill_posted(2, comm, 60, 32'h0200_0000);
+      fill_unexpected(2, comm, 60, 32'h0300_0000);
+      wait_idle();
+      for (int round = 0; round < 7; round++) begin
+        tries = 0;
+        do begin
+          send_pair(header_word(comm, source, 32'h0B00 + 32'(16 * round + tries)),
+                    post_word(comm, source, 32'h0B00 + 32'(16 * round + tries), pool[8 + round]), offsets[round], same);
+          wait_idle();
+          expect_model(model.was_predicted(STATUS_MATCHED, 10'(pool[8 + round]), source), "R2 pair must match");
+          tries++;
+        end while (offsets[round] == 0 && !same && tries < 10);
+        if (offsets[round] == 0 && !same) begin
+          fail("no same-cycle acceptance of a header and a host operation in ten tries");
+        end
+      end
+
+      start_case("R2 cancel right behind its post");
+      fill_unexpected(2, comm, 140, 32'h0400_0000);
+      wait_idle();
+      for (int round = 0; round < 4; round++) begin
+        send_host(post_word(comm, source, 32'h0C00 + round, pool[20 + round]));
+        send_host(cancel_word(source, pool[20 + round]));
+        wait_idle();
+        expect_model(model.was_predicted(STATUS_CANCELLED, 10'(pool[20 + round]), source), "R2 cancel finds its post");
+      end
+      drain_lists();
+    endtask
+
+    // R3: two headers of one source held on one copy, the claim lost to an any-source cancel
+    task case_r3_cancel_releases_two();
+      bit [15:0] comm;
+      bit [19:0] source;
+      bit same;
+      start_case("R3 two headers behind a cancelled claim");
+      comm = 16'h0303;
+      source = source_in_lane(0, 1);
+      for (int round = 0; round < 3; round++) begin
+        send_host(post_any_word(comm, 32'h30, pool[30]));
+        send_host(post_word(comm, source, 32'h30, pool[31]));
+        send_host(post_word(comm, source, 32'h30, pool[32]));
+        wait_idle();
+        send_pair(header_word(comm, source, 32'h30), cancel_any_word(pool[30]), round, same);
+        send_header(comm, source, 32'h30);
+        wait_idle();
+        expect_model(model.was_predicted(STATUS_CANCELLED, 10'(pool[30]), 20'h0) &&
+                     model.was_predicted(STATUS_MATCHED, 10'(pool[31]), source) &&
+                     model.was_predicted(STATUS_MATCHED, 10'(pool[32]), source), "R3 outcome");
+      end
+      drain_lists();
+    endtask
+
+    // S3: copy A then R2 and R3 in one lane, the claim won by an older header of another lane
+    task case_claim_lost_to_older_header(string name, bit [15:0] comm, int lane, int other_lane, int younger);
+      bit [19:0] source;
+      bit [19:0] winner;
+      start_case(name);
+      source = source_in_lane(lane, 3);
+      winner = source_in_lane(other_lane, 3);
+      fill_posted(other_lane, comm, 40, 32'h0500_0000);
+      wait_idle();
+      send_host(post_any_word(comm, 32'h33, pool[40]));
+      send_host(post_word(comm, source, 32'h33, pool[41]));
+      send_host(post_word(comm, source, 32'h33, pool[42]));
+      for (int k = 0; k < younger; k++) begin
+        send_host(post_word(comm, source, 32'h3400 + k, pool[43 + k]));
+      end
+      wait_idle();
+      send_header(comm, winner, 32'h33);
+      send_header(comm, source, 32'h33);
+      send_header(comm, source, 32'h33);
+      for (int k = 0; k < younger; k++) begin
+        send_header(comm, source, 32'h3400 + k);
+      end
+      wait_idle();
+      expect_model(model.was_predicted(STATUS_MATCHED, 10'(pool[40]), winner) &&
+                   model.was_predicted(STATUS_MATCHED, 10'(pool[41]), source) &&
+                   model.was_predicted(STATUS_MATCHED, 10'(pool[42]), source), $sformatf("%s outcome", name));
+      drain_lists();
+    endtask
+
+    // R6: sequences jump across the wrap so that the 16-bit distance between two waiting messages exceeds 2^15
+    task case_r6_stamp_wrap();
+      bit [15:0] comm;
+      bit [19:0] first;
+      bit [19:0] second;
+      int lanes[2][3] = '{'{0, 1, 2}, '{3, 2, 0}};
+      start_case("R6 stamp across a sequence wrap");
+      comm = 16'h0606;
+      for (int round = 0; round < 2; round++) begin
+        first = source_in_lane(lanes[round][0], 4);
+        second = source_in_lane(lanes[round][2], 4);
+        next_seq = 16'h0010;
+        send_header(comm, first, 32'h66);
+        for (int k = 1; k <= 6; k++) begin
+          next_seq = 16'h0010 + 16'(k * 16'h4000);
+          send_header(comm, source_in_lane(lanes[round][1], 5), 32'h6600 + k);
+        end
+        next_seq = 16'h9000;
+        send_header(comm, second, 32'h66);
+        wait_idle();
+        expect_model(model.unexpected[lane_of_source(second)][$].stamp - model.unexpected[lane_of_source(first)][0].stamp
+                     > 32'h0001_0000, "R6 stamps one wrap apart");
+        send_host(post_any_word(comm, 32'h66, pool[50]));
+        send_host(post_any_word(comm, 32'h66, pool[51]));
+        wait_idle();
+        expect_model(model.was_predicted(STATUS_MATCHED, 10'(pool[50]), first) &&
+                     model.was_predicted(STATUS_MATCHED, 10'(pool[51]), second), "R6 oldest stamp wins");
+        next_seq = 16'h9100;
+      end
+      drain_lists();
+    endtask
+
+    // R7: an any-source post while one lane's posted list is full is refused whole
+    task case_r7_full_lane();
+      bit [15:0] comm;
+      start_case("R7 any-source post with one lane full");
+      comm = 16'h0707;
+      fill_posted(3, comm, LIST_ENTRIES, 32'h0700_0000);
+      wait_idle();
+      send_host(post_any_word(comm, 32'h77, pool[0]));
+      wait_idle();
+      expect_model(model.was_predicted(STATUS_LIST_FULL, 10'(pool[0]), 20'h0), "R7 refused");
+      for (int lane = 0; lane < 3; lane++) begin
+        send_header(comm, source_in_lane(lane, 6), 32'h77);
+      end
+      wait_idle();
+      for (int lane = 0; lane < 3; lane++) begin
+        send_host(post_word(comm, source_in_lane(lane, 6), 32'h77, pool[1 + lane]));
+      end
+      send_host(post_word(comm, source_in_lane(3, 6), 32'h78, pool[4]));
+      wait_idle();
+      expect_model(model.was_predicted(STATUS_LIST_FULL, 10'(pool[4]), source_in_lane(3, 6)), "R7 lane 3 still full");
+      send_host(cancel_word(source_in_lane(3, 0), pool[5]));
+      wait_idle();
+      send_host(post_any_word(comm, 32'h79, pool[6]));
+      wait_idle();
+      send_host(post_word(comm, source_in_lane(3, 6), 32'h7A, pool[7]));
+      wait_idle();
+      expect_model(model.was_predicted(STATUS_LIST_FULL, 10'(pool[7]), source_in_lane(3, 6)), "R7 copy took the last slot");
+      send_header(comm, source_in_lane(1, 6), 32'h79);
+      wait_idle();
+      expect_model(model.was_predicted(STATUS_MATCHED, 10'(pool[6]), source_in_lane(1, 6)), "R7 later any-source post");
+      drain_lists();
+    endtask
+
+    // claim numbers: 64 any-source receives, the 65th refused while the engine is idle
+    task case_claim_limit();
+      bit [15:0] comm;
+      start_case("claim number limit");
+      comm = 16'h0C0C;
+      for (int k = 0; k < CLAIMS; k++) begin
+        send_host(post_any_word(comm, 32'hC000 + k, pool[k % pool.size()]));
+      end
+      wait_idle();
+      send_host(post_any_word(comm, 32'hC0FF, pool[3]));
+      wait_idle();
+      expect_model(model.was_predicted(STATUS_LIST_FULL, 10'(pool[3]), 20'h0), "65th any-source post refused");
+      send_host(cancel_any_word(pool[7]));
+      wait_idle();
+      send_host(post_any_word(comm, 32'hC100, pool[9]));
+      send_header(comm, source_in_lane(2, 7), 32'hC100);
+      wait_idle();
+      expect_model(model.was_predicted(STATUS_MATCHED, 10'(pool[9]), source_in_lane(2, 7)), "freed claim number reused");
+      drain_lists();
+    endtask
+
+    // R4 and R10: three of every four entries matched, then the list must take 192 more posts
+    task case_r4_capacity();
+      bit [15:0] comm;
+      bit [19:0] source;
+      start_case("R4 capacity after scattered unlinks");
+      comm = 16'h0404;
+      source = source_in_lane(0, 0);
+      fill_posted(0, comm, LIST_ENTRIES, 32'h0400_0000);
+      wait_idle();
+      for (int k = 0; k < LIST_ENTRIES; k++) begin
+        if (k % 4 != 3) begin
+          send_header(comm, source, 32'h0400_0000 + k);
+        end
+      end
+      wait_idle();
+      expect_model(model.posted_count(0) == 64, "R4 64 live entries");
+      for (int k = 0; k < 192; k++) begin
+        send_host(post_word(comm, source, (k < 16) ? 32'h0400_0000 + 4 * k + 3 : 32'h0410_0000 + k, pool[(k + 7) % pool.size()]));
+      end
+      wait_idle();
+      expect_model(model.posted_count(0) == LIST_ENTRIES, "R4 list full again");
+      send_host(post_word(comm, source, 32'h04FF_FFFF, pool[1]));
+      wait_idle();
+      expect_model(model.was_predicted(STATUS_LIST_FULL, 10'(pool[1]), source), "R4 257th post refused");
+      for (int k = 0; k < 16; k++) begin
+        send_header(comm, source, 32'h0400_0000 + 4 * k + 3);
+        send_header(comm, source, 32'h0400_0000 + 4 * k + 3);
+      end
+      for (int k = 16; k < 64; k++) begin
+        send_header(comm, source, 32'h0400_0000 + 4 * k + 3);
+      end
+      for (int k = 16; k < 192; k++) begin
+        send_header(comm, source, 32'h0410_0000 + k);
+      end
+      wait_idle();
+      expect_model(model.posted_count(0) == 0, "R4 list emptied by headers");
+      drain_lists();
+    endtask
+
+    // S1: 4,1,4,1 occupancy with an empty pool, then 96 more posts
+    task case_compaction();
+      bit [15:0] comm;
+      bit [19:0] source;
+      start_case("compaction of a 4,1,4,1 list");
+      comm = 16'h1111;
+      source = source_in_lane(1, 0);
+      fill_posted(1, comm, LIST_ENTRIES, 32'h1100_0000);
+      wait_idle();
+      for (int k = 0; k < LIST_ENTRIES; k++) begin
+        if ((k / 4) % 2 == 1 && k % 4 < 3) begin
+          send_header(comm, source, 32'h1100_0000 + k);
+        end
+      end
+      wait_idle();
+      expect_model(model.posted_count(1) == 160, "S1 160 live entries");
+      for (int k = 0; k < 96; k++) begin
+        send_host(post_word(comm, source, (k < 24) ? 32'h1100_0000 + 8 * k + 7 : 32'h1110_0000 + k, pool[(k + 3) % pool.size()]));
+      end
+      wait_idle();
+      expect_model(model.posted_count(1) == LIST_ENTRIES, "S1 list full");
+      send_host(post_word(comm, source, 32'h11FF_FFFF, pool[2]));
+      wait_idle();
+      expect_model(model.was_predicted(STATUS_LIST_FULL, 10'(pool[2]), source), "S1 257th post refused");
+      for (int k = LIST_ENTRIES - 1; k >= 0; k--) begin
+        if (!((k / 4) % 2 == 1 && k % 4 < 3)) begin
+          send_header(comm, source, 32'h1100_0000 + k);
+        end
+      end
+      for (int k = 0; k < 24; k++) begin
+        send_header(comm, source, 32'h1100_0000 + 8 * k + 7);
+      end
+      for (int k = 24; k < 96; k++) begin
+        send_header(comm, source, 32'h1110_0000 + k);
+      end
+      wait_idle();
+      expect_model(model.posted_count(1) == 0, "S1 list emptied by headers");
+      drain_lists();
+    endtask
+
+    // S5: refused headers carry communicator and arrival sequence
+    task case_refused_fields();
+      bit [15:0] comms[5] = '{16'hFFFF, 16'h0000, 16'hA5A5, 16'h5A5A, 16'h8001};
+      bit [15:0] seqs[5] = '{16'hFFFF, 16'h0000, 16'h8000, 16'h7FFF, 16'h1234};
+      bit [19:0] source;
+      start_case("refused header fields");
+      source = source_in_lane(2, 0);
+      fill_unexpected(2, 16'h0505, LIST_ENTRIES, 32'h0500_0000);
+      wait_idle();
+      expect_model(model.unexpected_count(2) == LIST_ENTRIES, "S5 list full");
+      for (int k = 0; k < 5; k++) begin
+        next_seq = seqs[k];
+        send_header(comms[k], source_in_lane(2, k), ~32'(k));
+      end
+      wait_idle();
+      send_host(post_word(16'h0505, source, 32'h0500_0007, pool[3]));
+      send_header(16'h0506, source, 32'h55);
+      send_header(16'h0506, source, 32'h56);
+      wait_idle();
+      expect_model(model.unexpected_count(2) == LIST_ENTRIES, "S5 one header appended");
+      drain_lists();
+    endtask
+
+    // a full unexpected list freed by an any-source post: the next header must be appended
+    task case_full_after_claim();
+      bit [19:0] source;
+      bit same;
+      int tries;
+      start_case("full unexpected list freed by an any-source post");
+      source = source_in_lane(2, 0);
+      model.allow_late_refusal = 1'b1;
+      tries = 0;
+      do begin
+        fill_unexpected(2, 16'h0A0A, LIST_ENTRIES - model.unexpected_count(2), 32'h0A00_0000 + 32'h1000 * tries);
+        wait_idle();
+        expect_model(model.unexpected_count(2) == LIST_ENTRIES, "unexpected list full");
+        send_pair(header_word(16'h0A0B, source, 32'hAB + tries), post_any_word(16'h0A0A, model.unexpected[2][5].tag, pool[4]), 0, same);
+        wait_idle();
+        tries++;
+      end while (!same && tries < 5);
+      expect_model(same, "header and any-source post accepted in one cycle");
+      send_host(post_any_word(16'h0A0A, model.unexpected[2][9].tag, pool[5]));
+      send_header(16'h0A0B, source, 32'hAC);
+      wait_idle();
+      note($sformatf("%0d headers refused although the model had room", model.late_refusals));
+      model.allow_late_refusal = 1'b0;
+      drain_lists();
+    endtask
+
+    // R9: any-source posts back to back under header load, so claim numbers come back quickly
+    task case_r9_number_reuse();
+      bit [15:0] comm;
+      int lane;
+      start_case("R9 claim number reuse under load");
+      comm = 16'h0909;
+      for (int round = 0; round < 160; round++) begin
+        send_host(post_any_word(comm, 32'h9000 + round, pool[round % 32]));
+        case (round % 4)
+          0: begin
+            send_header(comm, source_in_lane(round % LANES, 8), 32'h9000 + round);
+            send_header(comm, source_in_lane((round + 1) % LANES, 8), 32'h9000 + round);
+          end
+          1: begin
+            send_host(cancel_any_word(pool[round % 32]));
+            send_header(comm, source_in_lane(round % LANES, 8), 32'h9000 + round);
+          end
+          2: begin
+            send_header(comm, source_in_lane(round % LANES, 8), 32'h9000 + round);
+            send_host(cancel_any_word(pool[round % 32]));
+          end
+          default: begin
+            lane = random_below(LANES);
+            send_host(post_word(comm, source_in_lane(lane, 9), 32'h9F00 + round, pool[32 + round % 32]));
+            send_header(comm, source_in_lane(lane, 9), 32'h9F00 + round);
+            send_header(comm, source_in_lane((lane + 2) % LANES, 8), 32'h9000 + round);
+          end
+        endcase
+        if (round % 40 == 39) begin
+          wait_idle();
+          drain_lists();
+        end
+      end
+      wait_idle();
+      drain_lists();
+    endtask
+
+    // S2: a header that loses its claim while younger headers have finished and wait to commit
+    task case_lost_claim_no_hang();
+      bit [15:0] comm;
+      bit [19:0] source;
+      bit [19:0] winner;
+      start_case("lost claim with younger headers waiting");
+      comm = 16'h2222;
+      source = source_in_lane(2, 2);
+      winner = source_in_lane(0, 2);
+      for (int round = 0; round < 2; round++) begin
+        for (int k = 0; k < 10; k++) begin
+          send_host(post_word(comm, source, 32'h2200 + k, pool[k]));
+        end
+        fill_posted(0, comm, 30, 32'h2300_0000, 20);
+        wait_idle();
+        send_host(post_any_word(comm, 32'h22, pool[12]));
+        send_host(post_word(comm, source, 32'h22, pool[13]));
+        wait_idle();
+        send_header(comm, winner, 32'h22);
+        send_header(comm, source, 32'h22);
+        for (int k = 0; k < 10; k++) begin
+          send_header(comm, source, (round == 0) ? 32'h2200 + k : 32'h2280 + k);
+        end
+        wait_idle();
+        expect_model(model.was_predicted(STATUS_MATCHED, 10'(pool[12]), winner) &&
+                     model.was_predicted(STATUS_MATCHED, 10'(pool[13]), source), "S2 outcome");
+        drain_lists();
+      end
+    endtask
+
+    // S6: the older header still queued for a busy lane must win the claim
+    task case_older_header_queued();
+      bit [15:0] comm;
+      bit [19:0] slow;
+      bit [19:0] older;
+      bit [19:0] younger;
+      start_case("older header queued for a stalled lane");
+      comm = 16'h6666;
+      slow = source_in_lane(1, 0);
+      older = source_in_lane(1, 10);
+      younger = source_in_lane(2, 10);
+      for (int round = 0; round < 2; round++) begin
+        fill_posted(1, comm, 120, 32'h6000_0000);
+        wait_idle();
+        send_host(post_any_word(comm, 32'h66, pool[60]));
+        send_host(post_word(comm, younger, 32'h66, pool[61]));
+        wait_idle();
+        for (int k = 0; k < 12 + 12 * round; k++) begin
+          send_header(comm, slow, 32'h6100_0000 + k);
+        end
+        send_header(comm, older, 32'h66);
+        send_header(comm, younger, 32'h66);
+        wait_idle();
+        expect_model(model.was_predicted(STATUS_MATCHED, 10'(pool[60]), older) &&
+                     model.was_predicted(STATUS_MATCHED, 10'(pool[61]), younger), "S6 outcome");
+        drain_lists();
+      end
+    endtask
+
+    // R5: every completion field, walking ones and zeros, over all four descriptor macros
+    task case_r5_fields();
+      bit [15:0] comm;
+      bit [19:0] source;
+      bit [31:0] tag;
+      bit [23:0] payload;
+      int index;
+      int lane;
+      bit [127:0] value;
+      start_case("R5 completion fields");
+      for (int bit_number = 0; bit_number < 70; bit_number++) begin
+        index = (bit_number * 149) % DESCRIPTORS;
+        value = random128();
+        value[69:0] = (bit_number % 2 == 0) ? (70'd1 << bit_number) : ~(70'd1 << bit_number);
+        write_descriptor(index, value);
+      end
+      write_descriptor(0, {128{1'b1}});
+      write_descriptor(1023, {64'h0, 64'hFFFF_FFFF_FFFF_FFFF});
+      check_descriptor(0);
+      check_descriptor(1023);
+      check_descriptor(149 * 5);
+      for (int bit_number = 0; bit_number < 32; bit_number++) begin
+        comm = (bit_number < 16) ? 16'(1 << bit_number) : ~16'(1 << (bit_number - 16));
+        source = (bit_number < 20) ? 20'(1 << bit_number) : ~20'(1 << (bit_number - 12));
+        tag = (bit_number % 2 == 0) ? 32'(1) << bit_number : ~(32'(1) << bit_number);
+        index = (bit_number * 149) % DESCRIPTORS;
+        payload = (bit_number % 2 == 0) ? 24'(1 << (bit_number % 24)) : ~24'(1 << (bit_number % 24));
+        if (bit_number % 3 == 0) begin
+          hdr_queue.push_back(header_word_with(comm, source, tag, payload));
+          send_host(post_word(comm, source, tag, index));
+        end else begin
+          send_host(post_word(comm, source, tag, index));
+          hdr_queue.push_back(header_word_with(comm, source, tag, payload));
+        end
+      end
+      for (int bit_number = 32; bit_number < 70; bit_number++) begin
+        index = (bit_number * 149) % DESCRIPTORS;
+        lane = bit_number % LANES;
+        send_host(post_word(16'h5555, source_in_lane(lane, 11), ~32'(bit_number), index));
+        send_host(cancel_word(source_in_lane(lane, 11), index));
+      end
+      for (int bit_number = 0; bit_number < 10; bit_number++) begin
+        send_host(cancel_word(20'(1 << bit_number) ^ 20'hFFFFF, 1 << bit_number));
+        send_host(cancel_any_word(~(1 << bit_number) & 10'h3FF));
+      end
+      send_host(post_any_word(16'hFFFF, 32'hFFFF_FFFF, 0));
+      send_header(16'hFFFF, 20'hFFFFF, 32'hFFFF_FFFF);
+      send_host(post_any_word(16'h0000, 32'h0000_0000, 1023));
+      send_host(cancel_any_word(1023));
+      wait_idle();
+      drain_lists();
+    endtask
+
+    // register map and apb-domain defaults
+    task case_registers();
+      bit [31:0] data;
+      bit slverr;
+      bit completed;
+      bit [11:0] unmapped[8] = '{12'h00C, 12'h038, 12'h04C, 12'h07C, 12'h0A0, 12'hFFC, 12'h005, 12'h012};
+      bit [11:0] read_only[4] = '{REG_ID, REG_STATUS, REG_DESC_RDATA, REG_BIST_DONE};
+      start_case("register map");
+      expect_register(REG_ID, ENGINE_ID, '1, "ID");
+      foreach (unmapped[i]) begin
+        apb_write(unmapped[i], 32'hFFFF_FFFF, slverr, completed);
+        if (!completed || slverr) begin
+          fail($sformatf("write to unmapped 0x%03h: completed %b pslverr %b", unmapped[i], completed, slverr));
+        end
+        expect_register(unmapped[i], 32'h0, '1, "unmapped address reads 0");
+      end
+      foreach (read_only[i]) begin
+        write_register(read_only[i], 32'hFFFF_FFFF);
+      end
+      expect_register(REG_ID, ENGINE_ID, '1, "ID after a write");
+      expect_register(REG_STATUS, 32'h0, '1, "STATUS after a write");
+      expect_register(REG_DESC_RDATA, 32'h0, '1, "DESC_RDATA0 after a write");
+      expect_register(REG_DESC_COMMAND, 32'h0, '1, "DESC_COMMAND reads 0");
+      expect_register(REG_BIST_START, 32'h0, '1, "BIST_START reads 0");
+      write_register(REG_DESC_INDEX, 32'hFFFF_FEA5);
+      expect_register(REG_DESC_INDEX, 32'h0000_02A5, '1, "DESC_INDEX, unnamed bits read 0");
+      for (int word = 0; word < 4; word++) begin
+        write_register(REG_DESC_DATA + 12'(4 * word), 32'h0F1E_2D3C ^ (32'h1111_1111 * word));
+        expect_register(REG_DESC_DATA + 12'(4 * word), 32'h0F1E_2D3C ^ (32'h1111_1111 * word), '1, "DESC_DATA");
+        data_shadow[word] = 32'h0F1E_2D3C ^ (32'h1111_1111 * word);
+      end
+      write_register(REG_BIST_START, 32'h1);
+      wait_cycles(200);
+      expect_register(REG_BIST_DONE, 32'h0, 32'h1F, "BIST_START ignored outside BIST select");
+      expect_register(REG_STATUS, 32'h0, 32'h7, "STATUS outside BIST");
+      write_register(REG_DESC_COMMAND, 32'h0);
+      write_register(REG_DESC_COMMAND, 32'h3);
+      model.write_descriptor(12'h2A5, {data_shadow[3], data_shadow[2], data_shadow[1], data_shadow[0]});
+      for (int word = 0; word < 4; word++) begin
+        expect_register(REG_DESC_RDATA + 12'(4 * word), data_shadow[word], '1, "DESC_COMMAND write then read");
+      end
+      write_register(REG_CONTROL, 32'hFFFF_FFFD);
+      expect_register(REG_CONTROL, 32'h1, '1, "CONTROL clock-gate override, unnamed bits read 0");
+      for (int k = 0; k < 32; k++) begin
+        send_host(post_word(16'h0D0D, source_in_lane(k % 4, 12), 32'hD0 + k, pool[k]));
+        send_header(16'h0D0D, source_in_lane(k % 4, 12), 32'hD0 + k);
+      end
+      wait_idle();
+      write_register(REG_CONTROL, 32'h0);
+      expect_register(REG_CONTROL, 32'h0, 32'h3, "CONTROL cleared");
+      check_counters();
+    endtask
+
+    // core reset alone in mid-traffic; the held transfers go in the first cycle after it ends
+    task case_core_reset(int round);
+      bit [31:0] data;
+      bit slverr;
+      bit completed;
+      bit [127:0] saved;
+      int spare;
+      int waiting;
+      bit waiting_slverr;
+      bit waiting_completed;
+      realtime waiting_done;
+      realtime asserted;
+      start_case($sformatf("core reset %0d", round));
+      junk_when_idle = 1'b0;
+      hdr_idle_percent = 10;
+      host_idle_percent = 10;
+      cpl_stall_percent = (round == 0) ? 60 : 20;
+      random_budget = 1000000;
+      traffic = TRAFFIC_RANDOM;
+      wait_cycles(1500 + 700 * round);
+
+      // in the second round a descriptor command is waiting for the core when the reset comes
+      waiting = pool[pool.size() - 2];
+      waiting_done = 0;
+      if (round == 1) begin
+        index_locked[waiting] = 1'b1;
+        model.forget_descriptor(waiting);
+        write_register(REG_DESC_INDEX, 32'(waiting));
+        fork
+          begin
+            apb_write(REG_DESC_COMMAND, 32'h1, waiting_slverr, waiting_completed);
+            waiting_done = $realtime;
+          end
+        join_none
+        @(posedge sense.apb_clk);
+        @(posedge sense.apb_clk);
+        #1.0;
+      end
+
+      traffic = TRAFFIC_NONE;
+      @(posedge sense.clk);
+      #0.2;
+      rst_n_value = 1'b0;
+      -> drive_update;
+      asserted = $realtime;
+      model.core_reset();
+      note("core reset asserted");
+      if (round == 1) begin
+        wait (waiting_done != 0);
+        if (waiting_done <= asserted) begin
+          note("the descriptor command finished before the reset; waiting case not exercised");
+        end else if (!waiting_completed || !waiting_slverr) begin
+          fail($sformatf("core access waiting at core reset: completed %b pslverr %b", waiting_completed, waiting_slverr));
+        end
+      end
+      hdr_queue.push_back(header_word(16'h0E0E, source_in_lane(round, 13), 32'hE0));
+      host_queue.push_back(post_word(16'h0E0E, source_in_lane(round, 13), 32'hE1, pool[0]));
+      wait_cycles(3);
+
+      // apb during core reset
+      expect_register(REG_STATUS, 32'h1, 32'h1, "STATUS shows core reset");
+      apb_read(REG_HEADERS, data, slverr, completed);
+      if (!completed || !slverr || data != 0) begin
+        fail($sformatf("core-side read during core reset: completed %b pslverr %b data 0x%08h", completed, slverr, data));
+      end
+      spare = pool[pool.size() - 1];
+      index_locked[spare] = 1'b1;
+      saved = model.descriptor[spare];
+      write_register(REG_DESC_INDEX, 32'(spare));
+      write_register(REG_DESC_DATA, ~saved[31:0]);
+      data_shadow[0] = ~saved[31:0];
+      apb_write(REG_DESC_COMMAND, 32'h1, slverr, completed);
+      if (!completed || !slverr) begin
+        fail($sformatf("descriptor command during core reset: completed %b pslverr %b", completed, slverr));
+      end
+      expect_register(REG_DESC_INDEX, 32'(spare), 32'h3FF, "apb-side register during core reset");
+      wait_cycles(20 + 13 * round);
+      expect_model(hdr_valid_value && host_valid_value, "transfers held across the reset");
+      #0.37;
+      rst_n_value = 1'b1;
+      -> drive_update;
+      note("core reset released");
+      wait_ready(INIT_CYCLES);
+      wait_idle();
+      expect_register(REG_STATUS, 32'h0, 32'h1, "STATUS after core reset");
+      check_descriptor(spare);
+      index_locked[spare] = 1'b0;
+      if (round == 1) begin
+        write_descriptor(waiting, descriptor_value(waiting));
+        check_descriptor(waiting);
+        index_locked[waiting] = 1'b0;
+      end
+      check_counters();
+      traffic = TRAFFIC_RANDOM;
+      wait_cycles(1000);
+      traffic = TRAFFIC_NONE;
+      wait_idle();
+    endtask
+
+    // apb reset alone in mid-traffic, with a descriptor command in flight
+    task case_apb_reset(int round);
+      bit [31:0] data;
+      bit slverr;
+      bit completed;
+      int spare;
+      bit [127:0] previous;
+      bit [127:0] attempted;
+      start_case($sformatf("APB reset %0d", round));
+      junk_when_idle = 1'b1;
+      hdr_idle_percent = 15;
+      host_idle_percent = 15;
+      cpl_stall_percent = 20;
+      random_budget = 1000000;
+      traffic = TRAFFIC_RANDOM;
+      wait_cycles(400);
+      write_register(REG_CONTROL, 32'h1);
+      spare = pool[pool.size() - 1 - round];
+      index_locked[spare] = 1'b1;
+      previous = model.descriptor[spare];
+      attempted = ~previous;
+      model.forget_descriptor(spare);
+      write_register(REG_DESC_INDEX, 32'(spare));
+      for (int word = 0; word < 4; word++) begin
+        write_register(REG_DESC_DATA + 12'(4 * word), attempted[32*word +: 32]);
+      end
+      fork
+        begin
+          bit abandoned_slverr;
+          bit abandoned_completed;
+          apb_write(REG_DESC_COMMAND, 32'h1, abandoned_slverr, abandoned_completed);
+        end
+      join_none
+      @(posedge sense.apb_clk);
+      @(posedge sense.apb_clk);
+      repeat (round) @(posedge sense.apb_clk);
+      #1.3;
+      apb_rst_n_value = 1'b0;
+      apb_psel_value = 1'b0;
+      apb_penable_value = 1'b0;
+      -> drive_update;
+      note("APB reset asserted");
+      wait_cycles(40);
+      @(posedge sense.apb_clk);
+      for (int word = 0; word < 4; word++) begin
+        data_shadow[word] = '0;
+        data_shadow_valid[word] = 1'b1;
+      end
+      while (apb_busy) begin
+        @(posedge sense.apb_clk);
+      end
+      #(DRIVE_DELAY_NS);
+      apb_rst_n_value = 1'b1;
+      -> drive_update;
+      apb_access(1'b0, REG_CONTROL, '0, data, slverr, completed, 1'b1);
+      note("APB reset released");
+      if (!completed || slverr || data[1:0] != 2'b00) begin
+        fail($sformatf("first APB access after APB reset: completed %b pslverr %b CONTROL 0x%08h", completed, slverr, data));
+      end
+      expect_register(REG_DESC_INDEX, 32'h0, 32'h3FF, "DESC_INDEX default after APB reset");
+      for (int word = 0; word < 4; word++) begin
+        expect_register(REG_DESC_DATA + 12'(4 * word), 32'h0, '1, "DESC_DATA default after APB reset");
+      end
+      expect_register(REG_ID, ENGINE_ID, '1, "ID after APB reset");
+      wait_cycles(500);
+      write_register(REG_DESC_INDEX, 32'(spare));
+      write_register(REG_DESC_COMMAND, 32'h2);
+      for (int word = 0; word < 4; word++) begin
+        apb_read(REG_DESC_RDATA + 12'(4 * word), data, slverr, completed);
+        if (data != previous[32*word +: 32] && data != attempted[32*word +: 32]) begin
+          fail($sformatf("descriptor %0d word %0d after an abandoned write: 0x%08h, neither old 0x%08h nor new 0x%08h",
+                         spare, word, data, previous[32*word +: 32], attempted[32*word +: 32]));
+        end
+      end
+      write_descriptor(spare, descriptor_value(spare));
+      check_descriptor(spare);
+      index_locked[spare] = 1'b0;
+      traffic = TRAFFIC_NONE;
+      wait_idle();
+      check_counters();
+    endtask
+
+    task case_bist();
+      bit [31:0] data;
+      bit slverr;
+      bit completed;
+      int polls;
+      start_case("BIST");
+      for (int k = 0; k < 40; k++) begin
+        send_host(post_word(16'hB1B1, source_in_lane(k % 4, 14), 32'hB0 + k, pool[k % pool.size()]));
+        if (k % 2 == 0) begin
+          send_header(16'hB1B1, source_in_lane(k % 4, 14), 32'hB0 + k);
+        end
+      end
+      wait_idle();
+      write_register(REG_CONTROL, 32'h2);
+      wait_cycles(40);
+      engine_closed = 1'b1;
+      model.core_reset();
+      model.forget_descriptors();
+      send_header(16'hB1B1, source_in_lane(1, 14), 32'hB1);
+      write_register(REG_BIST_START, 32'h1);
+      polls = 0;
+      do begin
+        repeat (50) @(posedge sense.apb_clk);
+        apb_read(REG_BIST_DONE, data, slverr, completed);
+        polls++;
+      end while (data[4:0] != 5'h1F && polls < 400);
+      if (data[4:0] != 5'h1F) begin
+        fail($sformatf("BIST not done: BIST_DONE 0x%08h", data));
+      end
+      note($sformatf("BIST done after about %0d us", polls / 2));
+      expect_register(REG_BIST_FAIL, 32'h0, 32'h1F_FFFF, "no macro fails BIST");
+      expect_register(REG_STATUS, 32'h2, 32'h7, "STATUS BIST done without fail");
+      expect_model(hdr_valid_value, "header presented during BIST");
+      engine_closed = 1'b0;
+      write_register(REG_CONTROL, 32'h0);
+      wait_ready(INIT_CYCLES + 100);
+      expect_register(REG_BIST_DONE, 32'h0, '1, "BIST_DONE cleared on leaving BIST");
+      expect_register(REG_STATUS, 32'h0, 32'h7, "STATUS after leaving BIST");
+      descriptor_generation++;
+      prepare_pool(CASE_POOL);
+      check_descriptor(pool[5]);
+      for (int k = 0; k < 40; k++) begin
+        send_host(post_word(16'hB1B1, source_in_lane(k % 4, 14), 32'hB0 + k, pool[k % pool.size()]));
+        send_header(16'hB1B1, source_in_lane(k % 4, 14), 32'hB0 + k);
+      end
+      wait_idle();
+      drain_lists();
+    endtask
+
+    task watchdog();
+      #(real'(watchdog_ns));
+      fail($sformatf("watchdog: run not finished after %0d ns (%0d headers and %0d host operations accepted, %0d completions outstanding)",
+                     watchdog_ns, headers_accepted, host_accepted, model.outstanding()));
+      $display("BENCH FAIL");
+      $finish;
+    endtask
+
+    task main();
+      int seed;
+      test_name = "random";
+      void'($value$plusargs("test=%s", test_name));
+      seed = 1;
+      void'($value$plusargs("seed=%d", seed));
+      foreach (random_state[k]) begin
+        random_state[k] = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101) ^ (32'(k) * 32'h7F4A_7C15);
+        if (random_state[k] == 0) begin
+          random_state[k] = 32'h1;
+        end
+      end
+      period_ns = 1.111;
+      void'($value$plusargs("period_ns=%f", period_ns));
+      watchdog_ns = 400_000;
+      void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+      trace = $test$plusargs("trace");
+      case_name = "start-up";
+      traffic = TRAFFIC_NONE;
+      next_seq = 16'(seed * 16'h3B1);
+      descriptor_generation = 16'(seed);
+      fork
+        watchdog();
+        run_links();
+        stall_watch();
+      join_none
+      start_up();
+      $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+      case (test_name)
+        "throughput": begin
+          run_throughput();
+          finish_run();
+        end
+        "virus": begin
+          run_virus();
+          finish_run();
+        end
+        "random": begin
+          // traffic starts once a few descriptors are written; the rest follow while it runs
+          pool.delete();
+          fork
+            prepare_pool(128);
+          join_none
+          wait (pool.size() >= 8);
+          run_random(4200);
+          finish_run();
+        end
+        "core_reset": begin
+          prepare_pool(CASE_POOL);
+          case_core_reset(0);
+          case_core_reset(1);
+          finish_run();
+        end
+        "apb_reset": begin
+          prepare_pool(CASE_POOL);
+          case_apb_reset(0);
+          case_apb_reset(1);
+          finish_run();
+        end
+        "bist": begin
+          prepare_pool(CASE_POOL);
+          case_bist();
+          finish_run();
+        end
+        "lists": begin
+          prepare_pool(CASE_POOL);
+          case_r2_same_cycle();
+          case_r4_capacity();
+          case_compaction();
+          case_r7_full_lane();
+          case_claim_limit();
+          case_refused_fields();
+          case_full_after_claim();
+          finish_run();
+        end
+        "claims": begin
+          prepare_pool(CASE_POOL);
+          case_r1_held_entry();
+          case_r3_cancel_releases_two();
+          case_claim_lost_to_older_header("two headers behind a claim lost to an older header", 16'h0333, 0, 3, 0);
+          case_claim_lost_to_older_header("copy A then R2 and R3, older header elsewhere", 16'h3333, 2, 1, 4);
+          case_lost_claim_no_hang();
+          case_older_header_queued();
+          case_r6_stamp_wrap();
+          case_r9_number_reuse();
+          finish_run();
+        end
+        "fields": begin
+          prepare_pool(CASE_POOL);
+          case_registers();
+          case_r5_fields();
+          finish_run();
+        end
+        default: begin
+          fail($sformatf("unknown test %s", test_name));
+          $display("BENCH FAIL");
+          $finish;
+        end
+      endcase
+    endtask
+
+  endclass
+
+endpackage
