@@ -18,7 +18,7 @@ The top of the engine (``match_engine``) stamps and dispatches headers and host 
    * - ``host_dispatch``
      - host operation decode, posted-list credits, claim allocation, ``LIST_FULL``
    * - ``lane_spine``
-     - one register a lane towards ``hdr_`` and ``op_``, and the lane's recently sent headers
+     - one register and one skid entry a lane towards ``hdr_`` and ``op_``, and the lane's recently sent headers
    * - ``claims_unit``
      - claim numbers, searches, header candidates, decisions, claims register file
    * - ``oldest_header``
@@ -44,7 +44,7 @@ Link registers
 
 Both links end in one buffer of two entries. An entry holds what the two links delivered in one cycle, a header, a host operation or both. ``hdr_ready`` and ``host_ready`` are registers with the same value, one beside each link's pins. Ready is high only while at most one entry is held, and it falls when an entry is taken and none leaves, so no data enable depends on a valid pin. The lane of each source is hashed as the entry is written.
 
-The head entry is handled in the order of acceptance, its host operation first and then its header, both possibly in one cycle. The entry leaves when both parts are done. Ready is also low until all four lanes have raised ``hdr_ready`` and ``op_ready`` together once after a core reset, while ``CONTROL`` bit 1 selects the ``mbist`` mode, and for one cycle after it, until the re-initializing reset has arrived. ``hdr_ready``, ``host_ready`` and ``cpl_valid`` pass one gate with the output of the core reset synchronizer, so they fall as soon as ``rst_n`` falls and not one edge later with the synchronous reset.
+The head entry is handled in the order of acceptance, its host operation first and then its header, both possibly in one cycle. The entry leaves when both parts are done. Ready is also low until all four lanes have raised ``hdr_ready`` and ``op_ready`` together once after a core reset, while ``CONTROL`` bit 1 selects the ``mbist`` mode, and for one cycle after it, until the re-initializing reset has arrived. ``hdr_ready``, ``host_ready`` and ``cpl_valid`` are driven straight from registers next to their pins. These three registers are also cleared asynchronously by ``rst_n``, so the ports fall as soon as ``rst_n`` falls and not one edge later with the synchronous reset. The synchronous reset holds their inputs at 0 for at least two edges after ``rst_n`` rises, so the release of ``rst_n`` cannot upset them.
 
 Stamp and position
 ^^^^^^^^^^^^^^^^^^
@@ -86,7 +86,7 @@ Host operations
      - otherwise
      - waits
 
-Credits and claim numbers are taken when the operation is handled at the head of the buffer, before any search, so a post can be refused although a matching message waits. The copies of an any-source post go to the lanes as their spine registers free, in any order between lanes, and the entry stays at the head until all four have gone.
+Credits and claim numbers are taken when the operation is handled at the head of the buffer, before any search, so a post can be refused although a matching message waits. The copies of an any-source post go to the lanes as their spine entries free, in any order between lanes, and the entry stays at the head until all four have gone.
 
 .. list-table::
    :header-rows: 1
@@ -108,13 +108,13 @@ Each count is 256 after a core reset, and up to two returns and one take can mee
 Spine registers and the order of each lane
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each lane has one spine register that drives both its ``hdr_`` and ``op_`` inputs, with ``hdr_valid`` or ``op_valid`` raised according to what it holds. An operation or a header is loaded into a lane's spine register only when the register is empty or is being taken by the lane in that cycle, and a host operation and a header of one entry never load the same register in the same cycle.
+Each lane has one spine register that drives both its ``hdr_`` and ``op_`` inputs, with ``hdr_valid`` or ``op_valid`` raised according to what it holds, and one skid entry behind it. An operation or a header is loaded only while the skid entry is empty. It goes into the spine register when that register is empty or is being taken by the lane in that cycle, and into the skid entry otherwise. The skid entry moves into the spine register when the lane takes it. Dispatch therefore looks only at the registered state of the skid entries, and the lanes' ``hdr_ready`` and ``op_ready`` pins reach only the spine registers. A host operation and a header of one entry never load the same lane in the same cycle.
 
 The order of each lane equals the acceptance order restricted to that lane for these reasons.
 
 - The buffer hands out entries in acceptance order, and the next entry is not looked at until both parts of the head entry are done.
 - Within an entry, the header may go only in the cycle in which the host operation is done or later, and not into a register that the host operation loads in that cycle.
-- Every item for a lane passes the lane's single spine register, which passes items to the lane in the order it was loaded, one a cycle.
+- Every item for a lane passes the lane's skid entry and single spine register, which pass items to the lane in the order they were loaded, one a cycle.
 - A copy is one item in each lane's order. A later item for a lane waits at the head of the buffer behind the entry that holds the copy, so it cannot overtake the copy in any lane.
 
 Because one register serves both buses of a lane, a lane never sees ``hdr_valid`` and ``op_valid`` together.
@@ -122,7 +122,7 @@ Because one register serves both buses of a lane, a lane never sees ``hdr_valid`
 Recently sent headers
 ^^^^^^^^^^^^^^^^^^^^^
 
-The claims unit must see every header from its dispatch until its walk ends. A header in a spine register is reported by dispatch. Once the lane takes it, the spine register keeps reporting its stamp for four cycles, which covers the lane's report (at the latest the second edge after the transfer) and the report register in the top. If another header is sent during those cycles the count restarts and the older stamp is kept. A lane's own report is older than any header that dispatch holds for it, so the lane's report is used whenever it is valid.
+The claims unit must see every header from its dispatch until its walk ends. A header in a spine register or skid entry is reported by dispatch, the older one first. Once the lane takes it, the spine register keeps reporting its stamp for four cycles, which covers the lane's report (at the latest the second edge after the transfer) and the report register in the top. If another header is sent during those cycles the count restarts and the older stamp is kept. A lane's own report is older than any header that dispatch holds for it, so the lane's report is used whenever it is valid.
 
 Claims unit
 -----------
@@ -170,7 +170,7 @@ The register file is written at allocation and read only by the cancel unit. In 
 Lane messages
 ^^^^^^^^^^^^^
 
-The four ``claim_up`` channels are taken one message a cycle. ``claim_up_ready`` is a register that is high for at most one lane, chosen in turn among the lanes that present a message, and the message goes into a queue of two entries. A message is handled at the head of the queue.
+The four ``claim_up`` channels are taken one message a cycle. ``claim_up_ready`` is a register that is high for at most one lane, chosen in turn among the lanes that present a message, and the message goes into a queue of two entries. The offer is made only while the queue has room when the lane offered now is counted as taken, so the offer does not depend on that lane's valid. A message is handled at the head of the queue.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +195,7 @@ The oldest unfinished header *g* is the oldest of the lanes' ``claim_oldest_stam
 Decision rule
 ^^^^^^^^^^^^^
 
-At most one decision is made a cycle, and only when the ``claim_down`` register of every lane is free or being taken. A decision is written to all four ``claim_down`` registers at once, so every lane receives the decisions in the same order.
+At most one decision is made a cycle, and only while no lane's ``claim_down`` skid entry is full. A decision is written in one cycle to each lane's ``claim_down`` register, or to its skid entry where the register is full and not being taken, so every lane receives the decisions in the same order. The decision logic looks only at the registered state of the skid entries, and each lane's ``claim_down_ready`` pin reaches only that lane's two registers.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +301,7 @@ Limits
 Completion unit
 ---------------
 
-The completion unit takes results from the four lanes, refused posts from host dispatch, and results of any-source cancels from the cancel unit. ``match_ready`` is a register that is high for at most one lane, chosen in turn among the lanes that present a result, and lane results go through a queue of two entries. The queue head and the two result registers of the top are served in turn, one result a cycle.
+The completion unit takes results from the four lanes, refused posts from host dispatch, and results of any-source cancels from the cancel unit. ``match_ready`` is a register that is high for at most one lane, chosen in turn among the lanes that present a result, and lane results go through a queue of two entries. As for the claim messages, the offer counts the lane offered now as taken. The offered lane's result is written into the queue whether or not its valid is high, and only the queue count looks at the valid pins, so they reach no data enable. The queue head and the two result registers of the top are served in turn, one result a cycle.
 
 A result that needs a descriptor reads it when it is served. Its index bits 9:8 select the macro and bits 7:0 the word. In the next cycle the read data is added to the result, and it is held in a register if the result has to wait for the output. The beat then goes into the output register, which drives ``cpl_valid`` and ``cpl_data``, or into one skid register behind it. A result is served only while the descriptor stage will be free, so ``cpl_ready`` controls only the output and skid registers. When ``cpl_ready`` stays low the skid register and the descriptor stage fill, the queue fills, the lanes' results wait, and the lanes stop.
 
@@ -328,7 +328,7 @@ A result that needs a descriptor reads it when it is served. Its index bits 9:8 
      - host dispatch
      - 0
 
-Completions leave in the order in which results are served. The unit counts ``MATCHED`` results of each lane for ``MATCHES_L`` and returns a credit for each result with posted free set. ``HEADERS_L`` counts headers taken by lane *L* from its spine register.
+Completions leave in the order in which results are served. The unit counts ``MATCHED`` results of each lane for ``MATCHES_L`` and returns a credit for each result with posted free set. ``HEADERS_L`` counts headers taken by lane *L* from its spine register, one cycle after the transfer, since the lanes' ready pins are registered before the counters.
 
 Descriptor store
 ----------------

@@ -58,10 +58,13 @@ module claims_unit
   logic [1:0]                     queue_count_next;
   logic [CLAIM_UP_WIDTH+1:0]      queue_head;
   logic [CLAIM_UP_WIDTH+1:0]      queue_tail;
-  logic [1:0]                     up_pointer;
+  logic [3:0]                     up_after;
   logic [3:0]                     offer_candidates;
+  logic [3:0]                     offer_upper;
+  logic [3:0]                     offer_pick;
   logic                           offer_found;
-  logic [1:0]                     offer_lane;
+  logic                           up_offered;
+  logic [1:0]                     queue_count_offered;
   logic                           message_present;
   logic                           message_valid;
   logic [1:0]                     message_lane;
@@ -122,6 +125,8 @@ module claims_unit
 
   // decisions
   logic                           down_free;
+  logic [3:0]                     down_skid_valid;
+  logic [3:0][CLAIM_DOWN_WIDTH-1:0] down_skid_data;
   logic                           decide_search;
   logic                           resolve_posted;
   logic                           decide_cancel;
@@ -167,33 +172,37 @@ module claims_unit
     end
   end
 
+  // offer ready to the first lane with a message at or after the pointer, passing over the lane
+  // offered now. The queue counts the lane offered now as taken, so the offer waits for no valid
+  // pin.
   always_comb begin
     offer_candidates = claim_up_valid & ~claim_up_ready;
     if (offer_candidates == 4'b0000) begin
       offer_candidates = claim_up_valid;
     end
-    offer_found = 1'b0;
-    offer_lane = up_pointer;
-    for (int offset = 3; offset >= 0; offset--) begin
-      if (offer_candidates[up_pointer + 2'(offset)]) begin
-        offer_found = 1'b1;
-        offer_lane = up_pointer + 2'(offset);
-      end
+    offer_upper = offer_candidates & up_after;
+    if (offer_upper != 4'b0000) begin
+      offer_pick = offer_upper & (~offer_upper + 4'd1);
+    end else begin
+      offer_pick = offer_candidates & (~offer_candidates + 4'd1);
     end
+    offer_found = (offer_candidates != 4'b0000);
   end
 
   assign queue_count_next = queue_count + {1'b0, up_capture} - {1'b0, message_valid};
+  assign up_offered = (claim_up_ready != 4'b0000);
+  assign queue_count_offered = queue_count + {1'b0, up_offered} - {1'b0, message_valid};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       claim_up_ready <= 4'b0000;
-      up_pointer <= 2'd0;
+      up_after <= 4'b1111;
       queue_count <= 2'd0;
     end else begin
       queue_count <= queue_count_next;
-      if (offer_found && (queue_count_next != 2'd2)) begin
-        claim_up_ready <= 4'b0001 << offer_lane;
-        up_pointer <= offer_lane + 2'd1;
+      if (offer_found && (queue_count_offered != 2'd2)) begin
+        claim_up_ready <= offer_pick;
+        up_after <= offer_pick[3] ? 4'b1111 : {|offer_pick[2:0], |offer_pick[1:0], offer_pick[0], 1'b0};
       end else begin
         claim_up_ready <= 4'b0000;
       end
@@ -415,15 +424,9 @@ module claims_unit
     end
   end
 
-  // decision, one a cycle
-  always_comb begin
-    down_free = 1'b1;
-    for (int lane = 0; lane < 4; lane++) begin
-      if (claim_down_valid[lane] && !claim_down_ready[lane]) begin
-        down_free = 1'b0;
-      end
-    end
-  end
+  // decision, one a cycle, while no lane's skid entry is full. The skid entries let this test come
+  // from flops, so the lanes' claim_down_ready pins reach only their own registers.
+  assign down_free = (down_skid_valid == 4'b0000);
 
   assign resolve_claim = slot_claim[done_slot];
   assign decide_search = done_slot_found && slot_hit[done_slot] && down_free;
@@ -465,17 +468,35 @@ module claims_unit
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_down
+    logic                        head_open;
+    logic [CLAIM_DOWN_WIDTH-1:0] decision_word;
+
+    assign head_open = !claim_down_valid[lane] || claim_down_ready[lane];
+
+    always_comb begin
+      decision_word = '0;
+      decision_word[CD_CLAIM_LSB +: 6] = decision_claim;
+      decision_word[CD_OUTCOME_LSB +: 2] = (decision_has_winner && (decision_winner == 2'(lane))) ? decision_outcome : CD_LOST;
+      decision_word[CD_STAMP_LSB +: 32] = decision_stamp;
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         claim_down_valid[lane] <= 1'b0;
         claim_down_data[lane] <= '0;
+        down_skid_valid[lane] <= 1'b0;
+        down_skid_data[lane] <= '0;
+      end else if (head_open) begin
+        claim_down_valid[lane] <= down_skid_valid[lane] || decision;
+        if (down_skid_valid[lane]) begin
+          claim_down_data[lane] <= down_skid_data[lane];
+        end else if (decision) begin
+          claim_down_data[lane] <= decision_word;
+        end
+        down_skid_valid[lane] <= 1'b0;
       end else if (decision) begin
-        claim_down_valid[lane] <= 1'b1;
-        claim_down_data[lane][CD_CLAIM_LSB +: 6] <= decision_claim;
-        claim_down_data[lane][CD_OUTCOME_LSB +: 2] <= (decision_has_winner && (decision_winner == 2'(lane))) ? decision_outcome : CD_LOST;
-        claim_down_data[lane][CD_STAMP_LSB +: 32] <= decision_stamp;
-      end else if (claim_down_ready[lane]) begin
-        claim_down_valid[lane] <= 1'b0;
+        down_skid_valid[lane] <= 1'b1;
+        down_skid_data[lane] <= decision_word;
       end
     end
   end

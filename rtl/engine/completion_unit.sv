@@ -17,7 +17,7 @@ module completion_unit
   output logic                              claims_ready,
   input  logic [65:0]                       claims_data,
 
-  input  logic                              link_enable,
+  input  logic                              link_reset_n,
   input  logic                              descriptor_busy,
   output logic                              descriptor_read,
   output logic [9:0]                        descriptor_index,
@@ -46,10 +46,13 @@ module completion_unit
   logic                            head_clock;
   logic                            tail_clock;
   logic                            queue_pop;
-  logic [1:0]                      lane_pointer;
+  logic                            offered;
+  logic [1:0]                      queue_count_offered;
+  logic [3:0]                      lane_after;
   logic [3:0]                      offer_candidates;
+  logic [3:0]                      offer_upper;
+  logic [3:0]                      offer_pick;
   logic                            offer_found;
-  logic [1:0]                      offer_lane;
 
   // sources are the lane queue, refused posts and any-source cancels
   logic [2:0]                      request;
@@ -106,34 +109,38 @@ module completion_unit
   assign queue_pop = issue && (selected == 2'd0);
   assign queue_count_next = queue_count + {1'b0, capture} - {1'b0, queue_pop};
 
-  // offer ready to the next valid lane after the pointer, passing over the lane offered now
+  // the offer counts the lane offered now as taken, so that it does not wait for the valid pins
+  assign offered = (match_ready != 4'b0000);
+  assign queue_count_offered = queue_count + {1'b0, offered} - {1'b0, queue_pop};
+
+  // offer ready to the first valid lane at or after the pointer, passing over the lane offered now.
+  // The pointer is kept as a mask of those lanes, so the offer is a short priority pick.
   always_comb begin
     offer_candidates = match_valid & ~match_ready;
     if (offer_candidates == 4'b0000) begin
       offer_candidates = match_valid;
     end
-    offer_found = 1'b0;
-    offer_lane = lane_pointer;
-    for (int offset = 3; offset >= 0; offset--) begin
-      if (offer_candidates[lane_pointer + 2'(offset)]) begin
-        offer_found = 1'b1;
-        offer_lane = lane_pointer + 2'(offset);
-      end
+    offer_upper = offer_candidates & lane_after;
+    if (offer_upper != 4'b0000) begin
+      offer_pick = offer_upper & (~offer_upper + 4'd1);
+    end else begin
+      offer_pick = offer_candidates & (~offer_candidates + 4'd1);
     end
+    offer_found = (offer_candidates != 4'b0000);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       match_ready <= 4'b0000;
-      lane_pointer <= 2'd0;
+      lane_after <= 4'b1111;
       queue_count <= 2'd0;
       matched_event <= 4'b0000;
       credit_event <= 4'b0000;
     end else begin
       queue_count <= queue_count_next;
-      if (offer_found && (queue_count_next != 2'd2)) begin
-        match_ready <= 4'b0001 << offer_lane;
-        lane_pointer <= offer_lane + 2'd1;
+      if (offer_found && (queue_count_offered != 2'd2)) begin
+        match_ready <= offer_pick;
+        lane_after <= offer_pick[3] ? 4'b1111 : {|offer_pick[2:0], |offer_pick[1:0], offer_pick[0], 1'b0};
       end else begin
         match_ready <= 4'b0000;
       end
@@ -144,9 +151,11 @@ module completion_unit
     end
   end
 
-  // the head is a fixed register, so the descriptor address starts straight from flops
-  assign head_load = capture && ((queue_count == 2'd0) || ((queue_count == 2'd1) && queue_pop));
-  assign tail_load = capture && (queue_count == 2'd1) && !queue_pop;
+  // the head is a fixed register, so the descriptor address starts straight from flops. The
+  // offered lane's result is written whether or not its valid is high, and only the count looks at
+  // the valid pins, so that they reach no data enable.
+  assign head_load = offered && ((queue_count == 2'd0) || ((queue_count == 2'd1) && queue_pop));
+  assign tail_load = offered && (queue_count == 2'd1) && !queue_pop;
 
   clock_gate u_head_gate (
     .clk         (clk),
@@ -281,24 +290,28 @@ module completion_unit
     beat[CPL_BUFFER_LSB +: 70] = buffer;
   end
 
-  // output register at the pins, with one skid entry behind it. rst_n closes the link at once
-  // through a gate that feeds the pin alone.
-  assign cpl_valid = output_valid && link_enable;
+  // output register at the pins, with one skid entry behind it. The valid drives its pin straight
+  // and is cleared at once by rst_n, as the link readies are.
+  assign cpl_valid = output_valid;
   assign output_load = !output_valid || cpl_ready;
+
+  always_ff @(posedge clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      output_valid <= 1'b0;
+    end else if (!rst_n) begin
+      output_valid <= 1'b0;
+    end else if (output_load) begin
+      output_valid <= skid_valid || stage_advance;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      output_valid <= 1'b0;
       skid_valid <= 1'b0;
-    end else begin
-      if (output_load) begin
-        output_valid <= skid_valid || stage_advance;
-      end
-      if (stage_advance && !output_load) begin
-        skid_valid <= 1'b1;
-      end else if (output_load) begin
-        skid_valid <= 1'b0;
-      end
+    end else if (stage_advance && !output_load) begin
+      skid_valid <= 1'b1;
+    end else if (output_load) begin
+      skid_valid <= 1'b0;
     end
   end
 

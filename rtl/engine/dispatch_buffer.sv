@@ -5,7 +5,7 @@ module dispatch_buffer
   input  logic         rst_n,
   input  logic [3:0]   lanes_ready,
   input  logic         bist_mode,
-  input  logic         link_enable,
+  input  logic         link_reset_n,
   input  logic         clock_override,
   input  logic         scan_en,
 
@@ -91,8 +91,6 @@ module dispatch_buffer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready <= 1'b0;
-      host_ready_copy <= 1'b0;
       count <= 2'd0;
       head_header_pending <= 1'b0;
       head_host_pending <= 1'b0;
@@ -118,15 +116,26 @@ module dispatch_buffer
         tail_header_pending <= header_fire;
         tail_host_pending <= host_fire;
       end
+    end
+  end
 
-      // ready never looks at the link's valid, so a push is assumed whenever ready was high
-      if (ready) begin
-        ready <= accept_enable && (count_after_pop == 2'd0);
-        host_ready_copy <= accept_enable && (count_after_pop == 2'd0);
-      end else begin
-        ready <= accept_enable && (count_after_pop != 2'd2);
-        host_ready_copy <= accept_enable && (count_after_pop != 2'd2);
-      end
+  // ready never looks at the link's valid, so a push is assumed whenever ready was high. Both
+  // copies drive their pins straight. rst_n clears them at once, ahead of the synchronous reset,
+  // which then holds their inputs at 0 for at least two edges, so the release of rst_n cannot
+  // upset them.
+  always_ff @(posedge clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      ready <= 1'b0;
+      host_ready_copy <= 1'b0;
+    end else if (!rst_n) begin
+      ready <= 1'b0;
+      host_ready_copy <= 1'b0;
+    end else if (ready) begin
+      ready <= accept_enable && (count_after_pop == 2'd0);
+      host_ready_copy <= accept_enable && (count_after_pop == 2'd0);
+    end else begin
+      ready <= accept_enable && (count_after_pop != 2'd2);
+      host_ready_copy <= accept_enable && (count_after_pop != 2'd2);
     end
   end
 
@@ -197,8 +206,8 @@ module dispatch_buffer
     end
   end
 
-  // one copy of ready beside each link's pins, closed at once by rst_n through a gate that feeds the pin alone
-  assign hdr_ready = ready && link_enable;
-  assign host_ready = host_ready_copy && link_enable;
+  // one copy of ready beside each link's pins
+  assign hdr_ready = ready;
+  assign host_ready = host_ready_copy;
 
 endmodule

@@ -8,8 +8,7 @@ module engine_reset (
   output logic       core_reset_n,
   output logic [3:0] lane_reset_n,
   output logic       apb_reset_n,
-  output logic       apb_core_running,
-  output logic       link_enable
+  output logic       apb_core_running
 );
 
   localparam int REINIT_CYCLES = 4;
@@ -68,14 +67,5 @@ module engine_reset (
       lane_reset_n[lane] <= core_sync_n && !reinit_start && !reinit_active;
     end
   end
-
-  // link handshakes are closed at once when rst_n falls, ahead of the synchronous reset. This
-  // copy of the synchronizer drives only the three link gates, to keep those port paths short.
-  reset_sync u_link_sync (
-    .clk         (clk),
-    .async_rst_n (rst_n),
-    .test_mode   (test_mode),
-    .sync_rst_n  (link_enable)
-  );
 
 endmodule

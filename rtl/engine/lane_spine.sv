@@ -30,15 +30,35 @@ module lane_spine
   logic                      valid;
   logic                      holds_header;
   logic [LANE_HDR_WIDTH-1:0] data;
+  logic                      skid_valid;
+  logic                      skid_holds_header;
+  logic [LANE_HDR_WIDTH-1:0] skid_data;
+  logic [LANE_HDR_WIDTH-1:0] load_data;
+  logic                      sent;
+  logic                      head_open;
+  logic                      head_load;
+  logic                      skid_load;
   logic                      data_clock;
+  logic                      skid_clock;
   logic [31:0]               data_stamp;
+  logic [31:0]               skid_stamp;
   logic [2:0]                shadow_count;
   logic [31:0]               shadow_stamp;
   logic                      shadow_active;
 
+  // the skid entry behind the lane register lets free come from a flop, so the lanes' ready pins
+  // never reach dispatch
+  assign free = !skid_valid;
+
+  assign sent = valid && (holds_header ? lane_hdr_ready : lane_op_ready);
+  assign head_open = !valid || sent;
+  assign head_load = head_open && (skid_valid || load);
+  assign skid_load = load && !head_open;
+
   assign data_stamp = data[LH_STAMP_LSB +: 32];
-  assign header_sent = valid && holds_header && lane_hdr_ready;
-  assign free = !valid || (holds_header ? lane_hdr_ready : lane_op_ready);
+  assign skid_stamp = skid_data[LH_STAMP_LSB +: 32];
+  assign header_sent = sent && holds_header;
+  assign load_data = take_header ? lane_header : {{(LANE_HDR_WIDTH-LANE_OP_WIDTH){1'b0}}, lane_op};
 
   // one register feeds both buses, and the valids say which one carries it
   assign lane_hdr_valid = valid && holds_header;
@@ -50,24 +70,43 @@ module lane_spine
     if (!rst_n) begin
       valid <= 1'b0;
       holds_header <= 1'b0;
-    end else if (load) begin
-      valid <= 1'b1;
-      holds_header <= take_header;
-    end else if (free) begin
-      valid <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_holds_header <= 1'b0;
+    end else begin
+      if (head_open) begin
+        valid <= skid_valid || load;
+        holds_header <= skid_valid ? skid_holds_header : take_header;
+        skid_valid <= 1'b0;
+      end else if (load) begin
+        skid_valid <= 1'b1;
+        skid_holds_header <= take_header;
+      end
     end
   end
 
   clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (load || clock_override),
+    .enable      (head_load || clock_override),
     .test_enable (scan_en),
     .gated_clk   (data_clock)
   );
 
   always_ff @(posedge data_clock) begin
-    if (load) begin
-      data <= take_header ? lane_header : {{(LANE_HDR_WIDTH-LANE_OP_WIDTH){1'b0}}, lane_op};
+    if (head_load) begin
+      data <= skid_valid ? skid_data : load_data;
+    end
+  end
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load || clock_override),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    if (skid_load) begin
+      skid_data <= load_data;
     end
   end
 
@@ -88,7 +127,17 @@ module lane_spine
     end
   end
 
-  assign oldest_valid = shadow_active || (valid && holds_header);
-  assign oldest_stamp = shadow_active ? shadow_stamp : data_stamp;
+  // the shadow is older than the lane register, which is older than the skid entry
+  assign oldest_valid = shadow_active || (valid && holds_header) || (skid_valid && skid_holds_header);
+
+  always_comb begin
+    if (shadow_active) begin
+      oldest_stamp = shadow_stamp;
+    end else if (valid && holds_header) begin
+      oldest_stamp = data_stamp;
+    end else begin
+      oldest_stamp = skid_stamp;
+    end
+  end
 
 endmodule

@@ -38,7 +38,6 @@ module match_engine
   logic [3:0]                        lane_reset_n;
   logic                              apb_reset_n;
   logic                              apb_core_running;
-  logic                              link_enable;
   logic                              clock_override;
   logic                              bist_mode;
 
@@ -159,8 +158,7 @@ module match_engine
     .core_reset_n     (core_reset_n),
     .lane_reset_n     (lane_reset_n),
     .apb_reset_n      (apb_reset_n),
-    .apb_core_running (apb_core_running),
-    .link_enable      (link_enable)
+    .apb_core_running (apb_core_running)
   );
 
   // header and host links
@@ -169,7 +167,7 @@ module match_engine
     .rst_n             (core_reset_n),
     .lanes_ready       (lane_hdr_ready & lane_op_ready),
     .bist_mode         (bist_mode),
-    .link_enable       (link_enable),
+    .link_reset_n      (rst_n),
     .clock_override    (clock_override),
     .scan_en           (scan_en),
     .hdr_valid         (hdr_valid),
@@ -316,7 +314,7 @@ module match_engine
     .claims_valid     (claims_result_valid),
     .claims_ready     (claims_result_ready),
     .claims_data      (claims_result_data),
-    .link_enable      (link_enable),
+    .link_reset_n     (rst_n),
     .descriptor_busy  (register_access),
     .descriptor_read  (completion_read),
     .descriptor_index (completion_index),
