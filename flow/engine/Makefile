@@ -1,0 +1,96 @@
+# make synth, floorplan, place, check, cts (or all)
+# builds the engine in build/engine_flow, the lanes standing as macros
+
+include $(dir $(lastword $(MAKEFILE_LIST)))design.mk
+include $(PROJECT_DIR)/flow/common/stages.mk
+
+BUILD ?= $(PROJECT_DIR)/build/engine_flow
+DESIGN_CONFIG := $(ENGINE_DIR)/config.mk
+TOP := $(ENGINE_TOP)
+RTL := $(ENGINE_RTL)
+SDC := $(ENGINE_SDC)
+RESETS := rst_n apb_rst_n
+DONT_USE := $(ENGINE_DONT_USE)
+BLACKBOXES := $(ENGINE_BLOCKS)
+THREADS ?= 8
+
+include $(PROJECT_DIR)/tools/flow.mk
+
+COMMON := $(PROJECT_DIR)/flow/common
+FLOW_FILES := $(DESIGN_CONFIG) $(ENGINE_DIR)/design.mk $(TOOLS_DIR)/flow.mk
+LANE_VIEW_FILES := $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST)
+SETTINGS := $(TOOL_VERSIONS) $(DONT_USE)
+
+.PHONY: all synth floorplan place check cts
+all: check cts
+synth: $(BUILD)/synth/1_synth.odb
+floorplan: $(BUILD)/floorplan/2_floorplan.odb
+place: $(BUILD)/place/timing.rpt
+check: $(BUILD)/place/check.log
+cts: $(BUILD)/cts/timing.rpt
+
+# synthesis, the lanes as boxes timed by their views
+$(BUILD)/synth/key: FORCE
+	$(call key,$@,$(RTL) $(ENGINE_SDC_FILES) /opt/signoff/sdc.tcl $(LANE_VIEW_FILES) $(TOOLS_DIR)/synth.tcl $(FLOW_FILES),$(SETTINGS) $(RESETS) $(SYNTH_EFFORT))
+
+$(BUILD)/synth/1_synth.odb: $(BUILD)/synth/key
+	rm -rf $(@D)/reports $(@D)/logs
+	$(call synthesize,$(@D))
+	$(call import_netlist,$(@D))
+
+# floorplan: die from the lane outline, lanes, memories, keep-outs and pins,
+# scan swap, taps, grid
+FLOORPLAN_HOOKS := $(ENGINE_DIR)/die_area.tcl $(ENGINE_DIR)/floorplan.tcl $(COMMON)/scan_swap.tcl $(ENGINE_DIR)/pdn.tcl
+
+$(BUILD)/floorplan/key: $(BUILD)/synth/1_synth.odb FORCE
+	$(call key,$@,$(BUILD)/synth/$(TOP).v $(ENGINE_SDC_FILES) $(LANE_VIEW_FILES) $(FLOORPLAN_HOOKS) $(FLOW_FILES),$(SETTINGS))
+
+$(BUILD)/floorplan/2_floorplan.odb: $(BUILD)/floorplan/key
+	rm -rf $(@D)/logs $(@D)/reports $(@D)/objects $(@D)/*.odb $(@D)/*.sdc
+	ln -sf $(BUILD)/synth/1_synth.odb $(BUILD)/synth/1_synth.sdc $(@D)/
+	$(call layout_stages,$(@D),do-floorplan)
+
+# placement, repair and legalization
+$(BUILD)/place/key: $(BUILD)/floorplan/2_floorplan.odb FORCE
+	$(call key,$@,$(BUILD)/floorplan/key $(ENGINE_DIR)/place_repair.tcl $(ENGINE_SDC_FILES) $(FLOW_FILES),$(SETTINGS))
+
+$(BUILD)/place/3_place.odb: $(BUILD)/place/key
+	rm -rf $(@D)/logs $(@D)/reports $(@D)/objects $(@D)/*.odb $(@D)/*.sdc $(@D)/*.def
+	ln -sf $(BUILD)/floorplan/2_floorplan.odb $(BUILD)/floorplan/2_floorplan.sdc $(@D)/
+	$(call layout_stages,$(@D),do-place)
+
+# the placed DEF and the timing report at both corners
+$(BUILD)/place/report.key: $(BUILD)/place/3_place.odb FORCE
+	$(call key,$@,$(BUILD)/place/key $(COMMON)/placed.tcl $(ENGINE_SDC_FILES) /opt/signoff/sdc.tcl,$(SETTINGS))
+
+$(BUILD)/place/timing.rpt: $(BUILD)/place/report.key
+	$(call layout_script,$(@D),$(COMMON)/placed.tcl,placed)
+
+# floorplan targets on the placed engine
+$(BUILD)/place/check.log: $(BUILD)/place/timing.rpt $(PROJECT_DIR)/scripts/check_engine_floorplan.tcl $(DESIGN_CONFIG)
+	ENGINE_CHECK_DESIGN=$(BUILD)/place/3_place.def ENGINE_CHECK_MAX_LAYER=$(call orfs_value,MAX_ROUTING_LAYER) \
+	ENGINE_CHECK_LEFS="$(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
+	  openroad -exit -no_init -no_splash $(PROJECT_DIR)/scripts/check_engine_floorplan.tcl > $@.tmp 2>&1 || \
+	  { grep -v '^\[INFO' $@.tmp; exit 1; }
+	mv $@.tmp $@
+	grep -v '^\[INFO' $@
+
+# trunk and H by hand, the top's register trees by the tree builder, the
+# top balanced to the lanes, then the constraints read again and timing repaired
+$(BUILD)/cts/key: $(BUILD)/place/3_place.odb FORCE
+	$(call key,$@,$(BUILD)/place/key $(ENGINE_DIR)/clock_tree.tcl $(ENGINE_DIR)/clock_balance.tcl $(ENGINE_SDC_FILES) /opt/signoff/sdc.tcl $(FLOW_FILES),$(SETTINGS))
+
+$(BUILD)/cts/4_cts.odb: $(BUILD)/cts/key
+	rm -rf $(@D)/logs $(@D)/reports $(@D)/objects $(@D)/*.odb $(@D)/*.sdc
+	ln -sf $(BUILD)/place/3_place.odb $(BUILD)/place/3_place.sdc $(@D)/
+	$(call layout_stages,$(@D),do-cts)
+
+# timing after the tree, at both corners, on placement wires
+$(BUILD)/cts/report.key: $(BUILD)/cts/4_cts.odb FORCE
+	$(call key,$@,$(BUILD)/cts/key $(COMMON)/timing_report.tcl $(ENGINE_SDC_FILES) /opt/signoff/sdc.tcl,$(SETTINGS))
+
+$(BUILD)/cts/timing.rpt: $(BUILD)/cts/report.key
+	rm -f $(@D)/timing.rpt
+	$(call layout_script,$(@D),$(COMMON)/timing_report.tcl,timing,REPORT_DB=4_cts.odb REPORT_WIRES=placement REPORT_FILE=$(@D)/timing.rpt)
+	test -s $(@D)/timing.rpt
+	sed -n '1,/^$$/p' $(@D)/timing.rpt

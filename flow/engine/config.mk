@@ -1,0 +1,67 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))design.mk
+
+export PLATFORM = asap7
+export DESIGN_NAME = $(ENGINE_TOP)
+export DESIGN_NICKNAME = engine
+export VERILOG_FILES = $(ENGINE_RTL)
+export SDC_FILE = $(ENGINE_SDC)
+
+# libraries: RVT first for flops, taps and fill, LVT and SLVT for repair and the
+# clock; the lanes and memories by their views
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MEMORY_LIBS = $(foreach macro,$(ENGINE_MACROS),$(LIB_DIR)/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_LIB_FAST)
+export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(LANE_LIB_SLOW)
+export ADDITIONAL_LEFS = $(LANE_LEF) $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# floorplan
+export ENGINE_ASPECT = 1.6
+export ENGINE_CORE_MARGIN = 2.16
+export ENGINE_WEST_STRIP = 25
+export ENGINE_NORTH_STRIP = 35
+export ENGINE_EAST_STRIP_MIN = 75
+export ENGINE_CHANNEL = 12
+export ENGINE_LANE_HALO = 1.08
+export ENGINE_MACRO_GAP = 2.16
+export PRE_FLOORPLAN_TCL = $(ENGINE_DIR)/die_area.tcl
+export FOOTPRINT_TCL = $(ENGINE_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# power grid
+export PDN_TCL = $(ENGINE_DIR)/pdn.tcl
+
+# scan flops in place of plain ones; chains are not stitched at the top yet
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_DETAIL_PLACE_TCL = $(ENGINE_DIR)/place_repair.tcl
+
+# clock: own trunk and H, the tree builder grows the top's register trees below its taps
+export ENGINE_SDC
+
+# the trunk and H came to 300 ps at the lane pins with LVT buffers and 257 with SLVT, against 250
+export ENGINE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+export ENGINE_CLOCK_SPACING = 150
+export ENGINE_CLOCK_TREE_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export ENGINE_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
+export ENGINE_CLOCK_BALANCE_TOLERANCE = 10
+export ENGINE_CLOCK_BALANCE_LIMIT = 24
+
+# mean register latency inside the lane from its clock pin, ps at SS with derates; the lane
+# tree's budget stands in until the lane flow measures it
+export ENGINE_LANE_CLOCK_LATENCY ?= 250
+export PRE_CTS_TCL = $(ENGINE_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(ENGINE_DIR)/clock_balance.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# final report: resistance of the supply-only layers
+export PRE_FINAL_REPORT_TCL = $(ENGINE_DIR)/final_report.tcl
