@@ -4,6 +4,7 @@
     "rtl/common/tme_pkg.sv",
     "rtl/lane/lane_pkg.sv",
     "rtl/common/sram_64x256.sv",
+    "rtl/common/clock_gate.sv",
     "rtl/common/mbist_march.sv",
     "rtl/lane/lane_fifo.sv",
     "rtl/lane/lane_list.sv",
@@ -27,7 +28,6 @@
   "bench": {
     "top": "tme_tb",
     "files": [
-      "rtl/common/clock_gate.sv",
       "rtl/common/regfile_64x64.sv",
       "rtl/common/reset_sync.sv",
       "rtl/common/sram_256x128.sv",

@@ -10,6 +10,15 @@ gds = "build/lane/final/6_final.gds"
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
+# the engine's macros, met only by the bench, which tests the lane where it stands
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lane_func.sdc"]

@@ -1,0 +1,410 @@
+Matching lane
+=============
+
+``match_lane`` holds the posted-receive list and the unexpected-message list of one lane and matches the headers and host operations that dispatch sends it. Every operation that reaches the lane takes a slot of an in-order commit queue. Walks of the two lists run out of order in walk contexts, two for each list, and find for each operation the first matching entry in posting order, its candidate. The commit stage then takes the operations one at a time in arrival order, and only there are entries removed, appended or marked held. An operation whose candidate was removed by an older commit walks again, so the results are those of one operation at a time in arrival order.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - module
+     - instance
+     - function
+   * - ``match_lane``
+     - top of the partition
+     - input and output registers, result and claim queues, memory test multiplexer, the four macros
+   * - ``lane_list``
+     - ``g_list[0].u_list`` (posted), ``g_list[1].u_list`` (unexpected)
+     - list structure, two walk contexts, compare, macro port, fill unit
+   * - ``lane_order``
+     - ``u_order``
+     - commit queue, walk starts, commit stage, waiting headers, ``claim_oldest``
+   * - ``lane_claims``
+     - ``u_claims``
+     - decisions of the claims unit, copies and held entries, cancel acknowledgements
+   * - ``lane_fifo``
+     - ``u_match_queue``, ``u_claim_queue``, ``u_claims.u_queue``
+     - queues whose first entry is the output register
+   * - ``mbist_march``
+     - ``u_bist``
+     - March C- on the four macros
+   * - ``sram_64x256``
+     - ``u_posted_lo``, ``u_posted_hi``, ``u_unexpected_lo``, ``u_unexpected_hi``
+     - list macros
+
+The package ``lane_pkg`` gives the entry layout, the compare modes and the sizes below.
+
+Lists
+-----
+
+A list has 256 entries of 128 bits in a pair of macros. Entries are grouped in buckets, and the buckets of a list are linked in posting order. Within a bucket, slot order is posting order.
+
+.. list-table:: Bucket mapping
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - ``ENTRIES_PER_BUCKET``
+     - 4 (default)
+     - 2
+   * - buckets a list
+     - 64, 6-bit pointers
+     - 128, 7-bit pointers
+   * - bucket *b*
+     - address *b* of both macros
+     - address *b* [6:1] of ``_lo`` (*b* even) or ``_hi`` (*b* odd)
+   * - slot *s*
+     - ``_lo`` holds slots 0 and 1, ``_hi`` slots 2 and 3
+     - slots 0 and 1 of the word
+   * - location
+     - {*b*, *s*}, 8 bits
+     - {*b*, *s*}, 8 bits
+
+Any other setting stops elaboration. Three entries a bucket cannot hold 256 entries in two 64x256 macros.
+
+.. list-table:: Entry layout
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - bits
+     - posted entry
+     - unexpected entry
+   * - 15:0
+     - communicator
+     - communicator
+   * - 35:16
+     - source
+     - source
+   * - 67:36
+     - tag
+     - tag
+   * - 77:68
+     - descriptor index
+     - payload handle [23:0] in 91:68
+   * - 78
+     - any-source copy
+     - (payload)
+   * - 84:79
+     - claim number of a copy
+     - (payload)
+   * - 123:92
+     - unused
+     - stamp
+   * - 127:124
+     - unused
+     - unused
+
+Only the used bits (85 posted, 124 unexpected) are registered on the read side.
+
+.. list-table:: List registers (each list)
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - register
+     - bits
+     - meaning
+   * - ``valid``
+     - 256
+     - entry holds a live entry
+   * - ``held``
+     - 256
+     - entry is the search hit of an undecided claim (unexpected list only)
+   * - ``next_bucket``, ``next_valid``
+     - buckets x (pointer + 1)
+     - successor of each bucket
+   * - ``head``, ``tail``
+     - pointer
+     - first and last bucket; after reset the list is bucket 0 alone
+   * - ``tail_fill``
+     - 3 or 2
+     - slots of the tail bucket used so far; appends go to this slot
+   * - ``pool``
+     - buckets
+     - free buckets
+   * - ``count``
+     - 9
+     - live entries; the list is full at 256
+   * - ``generation``
+     - 4
+     - appends so far, modulo 16
+   * - ``tail_even``
+     - entry
+     - even entry of the tail word, written back with an append to the odd slot
+
+An append goes to slot ``tail_fill`` of the tail bucket, or to slot 0 of a bucket taken from the pool when the tail is full. Its valid bit is set in the commit cycle and the macro word is written in the next cycle, with top priority on the list's port. The macros have no write mask. An append to an even slot writes its word with the odd slot empty, and an append to an odd slot writes ``tail_even`` with it, so an append never reads the macro.
+
+Walks
+-----
+
+Each list has two walk contexts. A context holds the operation's slot number, its key (communicator, source, tag, index), its compare mode, the bucket it stands at, the successor of that bucket and the list generation at its last read.
+
+.. list-table:: Compare modes
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - mode
+     - used by
+     - an entry matches when
+   * - match
+     - header (posted list), post (unexpected list)
+     - communicator and tag are equal, and the source is equal or the entry is an any-source copy
+   * - search
+     - any-source copy (unexpected list)
+     - communicator and tag are equal
+   * - cancel
+     - cancel (posted list)
+     - the entry is not a copy and its index is equal
+
+.. list-table:: Context states
+   :header-rows: 1
+   :widths: 16 84
+
+   * - state
+     - action
+   * - idle
+     - free for a walk start
+   * - request
+     - asks for the port to read its bucket (the list head for a walk from the start)
+   * - wait
+     - the macro output is registered; the successor of the bucket and the compare key are taken
+   * - compare
+     - the entries are compared under the current valid bits; with no match the successor is read in the same cycle if the port allows
+
+A walk step is a read cycle and a compare cycle. The read of the successor is issued in the compare cycle whatever the compare finds, so the port address never waits for the compare, and a read that follows a match is dropped. The two contexts alternate on the port, which can be read every cycle. A walk ends at the first match (its candidate) or after the tail bucket without one.
+
+.. list-table:: Port priority (each list, one operation a cycle)
+   :header-rows: 1
+   :widths: 8 92
+
+   * - order
+     - operation
+   * - 1
+     - append write of the previous commit, or the write of a fill move
+   * - 2
+     - read for a claim decision
+   * - 3
+     - fill read, while an append is waiting for room
+   * - 4
+     - read of the successor by a context in its compare cycle
+   * - 5
+     - read by a context in the request state
+   * - 6
+     - fill read otherwise
+
+Read data is registered in the cycle after a read and used only by the owner of that read.
+
+Commit queue
+------------
+
+The queue has eight slots, written at its tail on arrival and committed at its head. Dispatch sends at most one transfer a cycle over ``hdr_`` and ``op_``, so one slot is written a cycle. ``hdr_ready`` and ``op_ready`` are one register, high while the queue has room for the transfer now possible, the one in the input register and one more.
+
+.. list-table:: Slot fields
+   :header-rows: 1
+   :widths: 22 78
+
+   * - field
+     - meaning
+   * - kind
+     - header, post, copy or cancel
+   * - key, extra
+     - communicator, source, tag and index; payload and stamp of a header, claim number of a copy
+   * - state
+     - see the table of slot states
+   * - candidate, location, held
+     - data and location of the candidate, and whether it is held
+   * - position
+     - bucket at which a repeated walk starts
+   * - generation
+     - list generation at the last read of the walk
+   * - hit pending
+     - a ``CU_HEADER_HIT`` is still to be sent
+
+.. list-table:: Slot states
+   :header-rows: 1
+   :widths: 16 84
+
+   * - state
+     - meaning
+   * - queued
+     - waits for a walk context
+   * - walk
+     - its walk is running
+   * - done
+     - its walk ended, with or without a candidate
+   * - claim
+     - a header whose candidate is an any-source copy, waiting for the claim's decision
+   * - won
+     - a header that won its claim
+
+Each cycle the oldest queued slot of each list is found and one of the two is chosen for the next cycle, the older one unless only the other list took a start in the cycle before. The choice is checked again when it is used. A cancel is chosen only when it is the oldest slot of the queue.
+
+The commit stage plans from the head slot in one cycle and carries the plan out in the next, when the result queue, the list's port, its locks and its decoders allow. Only the commit of the head slot changes the state that its plan depends on, so a plan stays right while it waits. One operation commits every two cycles at most.
+
+.. list-table:: Commit actions
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - kind
+     - walk end
+     - action
+   * - header
+     - won
+     - result ``MATCHED`` with the copy's index and the header's source, tag and payload
+   * - header
+     - candidate
+     - remove it from the posted list, result ``MATCHED`` with ``posted_free`` set
+   * - header
+     - none
+     - append to the unexpected list, or result ``HEADER_REFUSED`` when it holds 256 entries and none is held
+   * - post
+     - candidate
+     - wait while it is held, then remove it, result ``MATCHED`` with the post's index and the message's source, tag and payload, and ``posted_free`` set to return the post's credit
+   * - post
+     - none
+     - append to the posted list
+   * - copy
+     - candidate
+     - wait while it is held, mark it held, send ``CU_SEARCH_RESULT`` with its stamp, append the copy
+   * - copy
+     - none
+     - send ``CU_SEARCH_RESULT`` without a hit, append the copy
+   * - cancel
+     - candidate
+     - remove it, result ``CANCELLED`` with the receive's source and tag and ``posted_free`` set
+   * - cancel
+     - none
+     - result ``NOT_FOUND``
+
+An operation without a candidate whose list generation has moved since its last read walks again from the bucket it read last, and commits after that walk. ``HEADER_REFUSED`` carries {communicator, arrival sequence} in its extra field.
+
+Ordering
+--------
+
+The lane gives each operation the outcome it would have if the lane handled one operation at a time in arrival order. The rules below make it so.
+
+1. Entries are removed, appended and marked held only at commit, in arrival order. A walk only finds a candidate.
+2. When a commit removes an entry, every later slot whose candidate is that entry goes back to queued and walks again from the candidate's bucket. The entries before the candidate did not match when the walk passed them and cannot match later, because an entry is added only at the tail.
+3. A walk sees a snapshot. A read returns the entries written before it, the successor of a bucket is taken in the cycle after its read, and an entry appended in the two cycles before a compare is left out of that compare because its word may not be in the read data. Appends go to the tail, so a walk that passed the tail without a candidate has missed only entries appended after its last read. Those are found by rule 4.
+4. The generation of a list counts its appends. An operation without a candidate whose list has seen an append since its last read walks again from its last bucket. At most seven older operations commit between that read and the commit, so four bits suffice.
+5. A cancel walks only as the oldest operation of the lane. Every older post has then appended and no later one has.
+6. A post or a search whose candidate is held waits at commit until the claim is decided, then takes the entry if it is still there, or walks again.
+7. A header refused for a full unexpected list waits while any entry of that list is held, because a held entry can still go to an any-source post.
+
+Rule 2 also orders headers of one source behind a claim. Two headers waiting on one copy that lose the claim walk again, and if both find the same receive, the older commits first and takes it.
+
+Claims
+------
+
+A header whose candidate is an any-source copy enters the claim state and sends ``CU_HEADER_HIT`` with the copy's claim number and its stamp. Every slot can wait on a claim. The claims unit keeps four undecided hits of a lane, so the lane has at most three hits of waiting headers undecided and keeps the fourth place for its oldest header, whose hit the next decision may wait for. The other waiting headers send their hits as decisions free places, oldest first.
+
+.. list-table:: Claim state in ``lane_claims``
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - register
+     - size
+     - meaning
+   * - ``copy_present``
+     - 64
+     - the claim's copy is in the posted list
+   * - ``copy_location``
+     - 64 x 8
+     - location of the copy, updated when the fill unit moves it
+   * - held places
+     - 8 x (1 + 6 + 8)
+     - claim and location of each held entry; a copy whose search hit waits at commit while all eight are used
+   * - decision queue
+     - 2 x 40
+     - decisions from ``claim_down``
+
+Decisions are applied one at a time, and only while both fill units are idle, which they stay until the decision is done.
+
+.. list-table:: Decision handling
+   :header-rows: 1
+   :widths: 20 80
+
+   * - outcome
+     - handling
+   * - ``CD_WON_HEADER``
+     - the oldest header of the lane waiting on the claim goes to won, the others walk again from the copy's bucket; the copy is removed
+   * - ``CD_WON_SEARCH``
+     - the waiting headers walk again; the copy is removed; the copy's word and the held entry's word are read, the result ``MATCHED`` is sent with the copy's index and the message's source, tag and payload, and the held entry is removed
+   * - ``CD_LOST``
+     - the waiting headers walk again; the copy is removed and the held entry, if any, is released
+
+The winner of ``CD_WON_HEADER`` is identified by its place in the queue and not by the stamp in the decision. The claims unit decides only when no header older than the winner is left unfinished in any lane, so the winner is the oldest header of its lane waiting on that claim.
+
+The copy leaves when the decision is applied. A header whose walk found the copy in that cycle or the cycle before walks on when its walk end is applied, without a hit. A hit still waiting to be sent when the decision is applied is dropped, so every hit for a claim is sent before its decision is applied. ``CU_CANCEL_ACK`` is sent after the decision is applied, on the same queue as the hits and the search results, and therefore follows every hit of the claim. A won search's ``MATCHED`` result goes ahead of the commit stage's result in the result queue.
+
+``claim_oldest_stamp`` is the stamp of the oldest header that has not committed in the lane, taken from the queue or else from the header input register, and ``claim_oldest_valid`` says that there is one. A header counts until it commits, not only while it walks, because an older commit can take its candidate and send it walking again. A header accepted at a clock edge counts from the following edge on.
+
+Fill unit
+---------
+
+Matches leave holes, so a list could run out of buckets with far fewer than 256 live entries. The fill unit moves entries toward the head of the list in spare port cycles. It scans the list from the head. For each bucket *P* and its successor *Q* it looks up *Q*, registers a view of both, decides and acts, four cycles a step.
+
+.. list-table:: Scan actions
+   :header-rows: 1
+   :widths: 22 78
+
+   * - action
+     - condition
+   * - unlink head
+     - *P* is the head, empty and not the tail
+   * - unlink successor
+     - *Q* is empty and not the tail, and was not the tail when viewed
+   * - merge
+     - the pool is down to a quarter of the buckets, and *P* and *Q* hold at most ``ENTRIES_PER_BUCKET`` live entries between them
+   * - compact
+     - an append waits for room (tail full, pool empty, fewer than 256 entries) and *P* has a free slot
+   * - pack the tail
+     - an append waits for room and the tail has holes below its fill
+   * - reset the fill
+     - the tail is empty
+
+A merge or compaction first packs *P* by moving its entries down into its holes, then moves the oldest entries of *Q* into the free slots of *P* until *P* is full or *Q* is empty. An empty *Q* is unlinked and returned to the pool, and if *Q* was the tail, *P* becomes the tail. A move reads the source word and the target word, and the target word is written with the moved entry in the cycle it arrives. Slot order stays posting order, and the entries of *Q* stay behind those of *P*. While the pool has more than a quarter of the buckets free, the scan covers only the first four buckets, where matches leave empty buckets behind, so that walks do not pass over them.
+
+During a merge or compaction *P* and *Q* are locked. Contexts do not read a locked bucket, and the commit stage does not remove, mark or append in one. A merge starts only when no context stands at *P* or *Q* or is about to read them, and no bucket with a held entry is moved. An empty successor is unlinked under a context that is only about to read it, which then goes to the successor of the unlinked bucket instead.
+
+Moves and unlinks are reported to the commit queue and to ``lane_claims`` a cycle after they happen. Candidate locations, restart positions and copy locations follow them. A walk does not start in the cycle of a move or unlink.
+
+With 255 live entries and one hole, an append needs the hole moved to the tail, one entry at a time through the list. This takes up to about 1,500 cycles at four entries a bucket, and it is the price of the bucket structure at that occupancy.
+
+Input, output, reset and test
+-----------------------------
+
+Every input is registered at its pin, and every output is a register. ``hdr_ready``, ``op_ready`` and ``claim_down_ready`` are registers that count the transfer already possible in their cycle. ``match_ready`` and ``claim_up_ready`` move the output queues.
+
+``rst_n`` is used synchronously. While it is low, all valid and ready outputs and ``claim_oldest_valid`` are low after the first clock edge. After it rises, both lists are one empty bucket with all others in the pool, and ``hdr_ready`` and ``op_ready`` rise in the next cycle.
+
+``bist_start`` starts March C- on the four macros. From then until ``bist_done`` rises, the controller drives the macros and the lane takes no transfer. The test overwrites the macros, so the lane must be reset before it is used again. ``bist_fail`` names ``posted_lo``, ``posted_hi``, ``unexpected_lo`` and ``unexpected_hi``.
+
+Clock gates, each a ``clock_gate`` with its test enable on ``scan_en``, stop the clocks of the registers that are loaded only now and then: the registered read data, the compare keys, the context keys, the append and move entries, the even tail entry and the commit queue fields that are written once a walk. ``scan_out`` is low in the RTL, and the chains are stitched in the layout.
+
+Review cases
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - case
+     - handling in the lane
+   * - R1
+     - A search marks its hit held at commit. A post or search whose candidate is held waits at commit for the decision (ordering rule 6). Held entries are never moved.
+   * - R2
+     - Removal and append happen only at commit in arrival order, so of a header and a post for each other the later one to commit finds the other. A walk that passed the tail before the append is sent to walk again from its last bucket by the generation check (ordering rules 3 and 4). A cancel walks only as the oldest operation (ordering rule 5), so a post committed just before it is in the list.
+   * - R3
+     - Headers that lose a claim walk again. If two of them find the same receive, the older commits first and the younger walks again (ordering rule 2), so receives go to headers of one source in arrival order.
+   * - R4
+     - Merges and compaction keep the list able to hold 256 entries. An append that finds no room waits for compaction, which gives the fill unit port priority. A list left at 4, 1, 4, 1 live entries a bucket with the pool empty takes 96 more posts.
+   * - R8
+     - A header waiting on a claim keeps only its queue slot, not a walk context. ``claim_oldest`` reports the oldest header that has not committed.
+   * - R9
+     - Search results, header hits and cancel acknowledgements leave on one queue. A hit is sent before its claim's decision is applied or not at all, and the acknowledgement is sent after, so it follows every hit of the claim.
+   * - R10
+     - At two entries a bucket a bucket is one word of one macro, 128 buckets a list.
+
+A header hit of the lane and the cancel that ends its claim are ordered by the claims protocol document. The lane's side is its single queue on ``claim_up``.
