@@ -19,11 +19,12 @@ endef
 
 orfs_value = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
-# $(call synthesize,folder): gate netlist $(TOP).v with reports
+# $(call synthesize,folder[,sources]): gate netlist $(TOP).v with reports,
+# from $(RTL) or the sources given
 define synthesize
 mkdir -p $(1)
 cd $(1) && \
-  SYNTH_TOP=$(TOP) SYNTH_FILES='$(RTL)' SYNTH_SDC=$(SDC) SYNTH_RESETS='$(RESETS)' SYNTH_BLACKBOXES='$(BLACKBOXES)' \
+  SYNTH_TOP=$(TOP) SYNTH_FILES='$(if $(2),$(2),$(RTL))' SYNTH_SDC=$(SDC) SYNTH_RESETS='$(RESETS)' SYNTH_BLACKBOXES='$(BLACKBOXES)' \
   SYNTH_DONT_USE='$(DONT_USE)' \
   SYNTH_LIBS="$(call orfs_value,SLOW_LIB_FILES)" \
   SYNTH_LEFS="$(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
@@ -46,7 +47,8 @@ define layout_stages
 $(call orfs_in,$(1)) FLOW_SDC=$(SDC) $(2)
 endef
 
-# $(call layout_script,folder,script,log): a script in the flow's setting
+# $(call layout_script,folder,script,log[,variables]): a script in the flow's
+# setting, with flow variables of its own such as CORNERS
 define layout_script
-$(call orfs_in,$(1)) FLOW_SDC=$(SDC) RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3) run > /dev/null
+$(call orfs_in,$(1)) FLOW_SDC=$(SDC) RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3) $(4) run > /dev/null
 endef
