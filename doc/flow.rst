@@ -1,9 +1,9 @@
 Lane implementation flow
 ========================
 
-The lane (``match_lane``) is built from its RTL to a placed layout by the
-make targets of ``flow/lane``, each of which keeps its results in a folder of
-its own under ``build/lane``. The layout stages are those of
+The lane (``match_lane``) is built from its RTL to a routed layout, its GDS
+and its hand-off views by the make targets of ``flow/lane``, each of which
+keeps its results in a folder of its own under ``build/lane``. The layout stages are those of
 OpenROAD-flow-scripts, configured by ``flow/lane/config.mk`` and extended by
 the project's hook scripts. The tools that run each step, and their
 versions, are listed in the README of the ``tools`` folder. The constraints
@@ -34,11 +34,39 @@ Stages
    * - ``check``
      - ``build/lane/place``
      - ``scripts/check_floorplan.tcl`` on the placed DEF (``check.log``)
+   * - ``equiv``
+     - ``build/lane/equiv``
+     - equivalence of the placed, stitched netlist with the RTL
+   * - ``early``
+     - ``build/signoff/lane-early``
+     - sign-off's early checks on the placed DEF
+   * - ``cts``
+     - ``build/lane/cts``
+     - clock tree, macro clock pins, constraints read again, setup and hold
+       repair at SS and FF
+   * - ``grt``
+     - ``build/lane/grt``
+     - global route, repair on its wires, congestion check
+   * - ``route``
+     - ``build/lane/route``
+     - fillers, detailed route
+   * - ``final``
+     - ``build/lane/final``
+     - final database, DEF, netlist, parasitics and GDS, routed timing
+   * - ``views``
+     - ``build/lane/views``
+     - abstract LEF and one Liberty view for each corner
 
-Each stage has a key file, the hash of the contents of its inputs and
-settings. A stage is redone only when its key changes, so touching a file or
-rebuilding an earlier stage to the same result redoes nothing. Runs use eight
-threads (``THREADS``).
+``make -C flow/lane all`` builds every stage up to the views. Each stage
+has a key file, the hash of the contents of its inputs and settings, and
+saves its database. A stage is redone only when its key changes, so touching
+a file or rebuilding an earlier stage to the same result redoes nothing.
+Synthesis reads a copy of the RTL taken when it starts
+(``build/lane/synth/rtl``), so that an edit during a run shows in the key of
+the next run rather than in this one. Runs use eight threads (``THREADS``).
+Every stage from placement on writes ``timing.rpt`` into its folder: cells
+and thresholds, setup and hold slack at SS and FF, register clock latency
+and its spread, and the worst endpoints and paths.
 
 Synthesis
 ---------
@@ -124,6 +152,102 @@ vertical strips of equal count, west to east, and chain *k* runs down strip
 so that both of its ends lie near the north edge. ``SDFH`` has only ``QN``,
 so the chains invert. No chain ends on a synchronizer's first stage (a
 register named ``*first_stage*``), and no chain holds more than 1,500 flops.
+
+Clock tree
+----------
+
+The clock enters at ``clk``, at the middle of the west edge. The tree is
+built on the placed lane from SLVT buffers, which met the lane's latency
+budget where the tree builder's own choice of RVT buffers did not (run
+lane-001). The tree builder is given a skew limit of 12 ps: with a limit
+above the reserve that it keeps for legalization and routing (about 17 ps)
+it spends the difference on timing, and a limit of 20 ps left 24 ps of the
+lane's 25 after routing (run lane-005). Tree wires are
+estimated as M5 (``set_wire_rc -clock -layer M5``), on which the tree is
+routed, rather than by the platform's mean clock wire.
+
+.. list-table:: Lane clock budgets, SS with derates
+   :header-rows: 1
+   :widths: 50 20
+
+   * - figure
+     - budget
+   * - mean register latency from the ``clk`` pin
+     - 250 ps
+   * - skew inside the lane
+     - 25 ps
+
+The four macros' clock pins are taken off the clock net before the tree is
+built (``flow/common/clock_prepare.tcl``), because the tree builder would
+give them a tree of their own, clocked apart from the registers. Once the
+tree stands, each macro clock pin is driven by a copy of the leaf buffer
+nearest to it, fed from the same net and placed in front of the pin
+(``flow/common/clock_repair.tcl``). The constraints are then read again, so
+that the port budgets count from the mean register latency of the built
+tree, and setup and hold are repaired at SS and FF. The flow's own repair
+after the tree is skipped (``SKIP_CTS_REPAIR_TIMING``), since it would run
+with the budgets of the ideal clock.
+
+Hold is repaired with 10 ps in hand (``HOLD_SLACK_MARGIN``). Flat timing at
+the top reads hold inside a block 4 to 6 ps worse than the block alone, and
+routing took 3 ps of what repair had left on global routes (run lane-002).
+
+Routing
+-------
+
+Global routing keeps 15% of each layer's tracks for detailed routing
+(``flow/lane/fastroute.tcl``). Congestion is judged at global routing: the
+``grt`` stage fails if its last route leaves any gcell edge over capacity
+(``reports/congestion_post_recover_power.rpt``). Setup and hold are repaired
+again on the global routes. Filler and decap cells are placed before
+detailed routing (``flow/common/fillers.tcl``), so that the router sees
+their M1 shapes. Signals route on M2 to M6 and the clock on M4 to M6, and
+nothing lies above M6.
+
+The ``final`` stage writes ``6_final.odb``, ``6_final.def``,
+``6_final.gds``, the netlist ``6_final.v`` and the extracted parasitics
+``6_final.spef`` into ``build/lane/final``, the files that
+``signoff/lane.toml`` names. Its timing report reads the parasitics once for
+each corner.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file in ``build/lane/views``
+     - contents
+   * - ``match_lane.lef``
+     - abstract: outline, pins, supply pins on M6, obstructions on the
+       layers in use
+   * - ``match_lane_slow.lib``
+     - timing model at SS
+   * - ``match_lane_typical.lib``
+     - timing model at TT
+   * - ``match_lane_fast.lib``
+     - timing model at FF
+
+Each timing view is written in a session with its own corner alone,
+because with several corners loaded every view gets the slow corner's clock
+to output, which would hide hold misses at the top. The views are written
+from the routed layout and its parasitics, with a copy of the functional
+constraints from which the ``set_driving_cell`` lines are removed, because
+the timing model would otherwise count the port's driving cell into every
+arc (about 25 ps). The constraints' derates stay in the views.
+
+Equivalence
+-----------
+
+``make -C flow/lane equiv`` proves the placed netlist, with its scan chains
+stitched, equal to the RTL that was synthesized (``tools/equiv.sh``). The
+scan enable is held at 0, the scan outputs are removed from both sides, and
+the macros are compared at their pins. Only a proof passes. A passing run
+takes about 20 s, and a run is stopped after 240 s (run lane-003).
+
+``make -C flow/lane early`` runs sign-off's early checks (constraints,
+exceptions and taps) on the placed DEF.
 
 Checks
 ------

@@ -204,7 +204,7 @@ proc loads {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
         set out [[$inst getFirstOutput] getNet]
         if {$out ne "NULL"} {
           lappend nets $out
@@ -269,6 +269,12 @@ foreach inst [$block getInsts] {
   }
 }
 result [expr {$unchained == 0}] "scan flops on no chain: $unchained of [expr {$unchained + [dict size $on_chain]}]"
+
+# legal placement, macros included, and supplies joined to every cell
+result [expr {![catch {check_placement} message]}] "legal placement [string range $message 0 120]"
+foreach net {VDD VSS} {
+  result [expr {![catch {check_power_grid -net $net} message]}] "$net grid connected [string range $message 0 120]"
+}
 
 puts [expr {$failures ? "floorplan check: $failures failures" : "floorplan check: all pass"}]
 exit [expr {$failures ? 1 : 0}]

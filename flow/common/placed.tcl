@@ -6,8 +6,10 @@ read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# the checks read DEF, since openroad cannot read this database
+# the checks read DEF, since openroad cannot read this database; the
+# equivalence check reads the stitched netlist
 write_def $::env(RESULTS_DIR)/3_place.def
+write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/3_place.v
 
 # cells by kind and threshold; taps and fill aside
 set block [ord::get_db_block]

@@ -21,8 +21,9 @@ FLOW_FILES := $(DESIGN_CONFIG) $(ENGINE_DIR)/design.mk $(TOOLS_DIR)/flow.mk
 LANE_VIEW_FILES := $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST)
 SETTINGS := $(TOOL_VERSIONS) $(DONT_USE)
 
-.PHONY: all synth floorplan place check cts
+.PHONY: all netlist synth floorplan place check cts early
 all: check cts
+netlist: $(BUILD)/synth/$(TOP).v
 synth: $(BUILD)/synth/1_synth.odb
 floorplan: $(BUILD)/floorplan/2_floorplan.odb
 place: $(BUILD)/place/timing.rpt
@@ -33,9 +34,11 @@ cts: $(BUILD)/cts/timing.rpt
 $(BUILD)/synth/key: FORCE
 	$(call key,$@,$(RTL) $(ENGINE_SDC_FILES) /opt/signoff/sdc.tcl $(LANE_VIEW_FILES) $(TOOLS_DIR)/synth.tcl $(FLOW_FILES),$(SETTINGS) $(RESETS) $(SYNTH_EFFORT))
 
-$(BUILD)/synth/1_synth.odb: $(BUILD)/synth/key
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/key
 	rm -rf $(@D)/reports $(@D)/logs
 	$(call synthesize,$(@D))
+
+$(BUILD)/synth/1_synth.odb: $(BUILD)/synth/$(TOP).v
 	$(call import_netlist,$(@D))
 
 # floorplan: die from the lane outline, lanes, memories, keep-outs and pins,
@@ -94,3 +97,8 @@ $(BUILD)/cts/timing.rpt: $(BUILD)/cts/report.key
 	$(call layout_script,$(@D),$(COMMON)/timing_report.tcl,timing,REPORT_DB=4_cts.odb REPORT_WIRES=placement REPORT_FILE=$(@D)/timing.rpt)
 	test -s $(@D)/timing.rpt
 	sed -n '1,/^$$/p' $(@D)/timing.rpt
+
+# sign-off's early checks on the synthesized netlist, which CI runs before the
+# lane has views
+early: $(BUILD)/synth/$(TOP).v
+	cd $(PROJECT_DIR) && signoff run signoff/engine.toml --early $< --out build/signoff/engine-early

@@ -12,10 +12,12 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 MEMORY_LIBS = $(foreach macro,$(ENGINE_MACROS),$(LIB_DIR)/$(macro).lib)
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_LIB_SLOW)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_LIB_FAST)
-export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(LANE_LIB_SLOW)
-export ADDITIONAL_LEFS = $(LANE_LEF) $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+# the lane's views exist once its flow has run; CI synthesizes the engine
+# before that, with the lanes as boxes of their RTL ports
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(wildcard $(LANE_LIB_SLOW))
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(wildcard $(LANE_LIB_FAST))
+export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(wildcard $(LANE_LIB_SLOW))
+export ADDITIONAL_LEFS = $(wildcard $(LANE_LEF)) $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 # floorplan
 export ENGINE_ASPECT = 1.6

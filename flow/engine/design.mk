@@ -5,9 +5,11 @@ PROJECT_DIR := $(abspath $(ENGINE_DIR)/../..)
 ENGINE_TOP := match_engine
 
 # packages first, then the shared wrappers and the top's own units; the lanes
-# are hardened and stay instances
+# are hardened and stay boxes, read here only for their ports
 ENGINE_RTL := $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*_pkg.sv)) \
+              $(sort $(wildcard $(PROJECT_DIR)/rtl/lane/*_pkg.sv)) \
               $(filter-out %_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv))) \
+              $(filter-out %_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/lane/*.sv))) \
               $(sort $(wildcard $(PROJECT_DIR)/rtl/engine/*.sv))
 ENGINE_BLOCKS := match_lane
 

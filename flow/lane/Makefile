@@ -1,4 +1,5 @@
-# make synth, floorplan, place, check (or all) builds the lane in build/lane
+# make synth, floorplan, place, check, cts, grt, route, final, views (or all)
+# builds the lane in build/lane; equiv and early check the placed lane
 
 include $(dir $(lastword $(MAKEFILE_LIST)))design.mk
 include $(PROJECT_DIR)/flow/common/stages.mk
@@ -18,24 +19,41 @@ COMMON := $(PROJECT_DIR)/flow/common
 FLOW_FILES := $(DESIGN_CONFIG) $(LANE_DIR)/design.mk $(TOOLS_DIR)/flow.mk
 SETTINGS := $(TOOL_VERSIONS) $(DONT_USE)
 
-.PHONY: all synth floorplan place check
-all: check
+.PHONY: all synth floorplan place check cts grt route final views equiv early
+all: check cts grt route final views
 synth: $(BUILD)/synth/1_synth.odb
 floorplan: $(BUILD)/floorplan/2_floorplan.odb
 place: $(BUILD)/place/timing.rpt
 check: $(BUILD)/place/check.log
+cts: $(BUILD)/cts/timing.rpt
+grt: $(BUILD)/grt/timing.rpt
+route: $(BUILD)/route/5_route.odb
+final: $(BUILD)/final/timing.rpt
+views: $(BUILD)/views/$(TOP).lef
+equiv: $(BUILD)/equiv/equiv.log
 
 # synthesis
 $(BUILD)/synth/key: FORCE
 	$(call key,$@,$(RTL) $(LANE_SDC_FILES) /opt/signoff/sdc.tcl $(TOOLS_DIR)/synth.tcl $(LANE_DIR)/design.mk $(TOOLS_DIR)/flow.mk,$(SETTINGS) $(RESETS) $(SYNTH_EFFORT) $(call orfs_value,SLOW_LIB_FILES))
 
+# the RTL is synthesized from a copy taken at the start, which the
+# equivalence check reads too, so that both see the same sources while the
+# RTL is being edited; a change after the copy shows in the key next time
+SYNTH_RTL := $(addprefix $(BUILD)/synth/rtl/,$(notdir $(RTL)))
+ifneq ($(words $(SYNTH_RTL)),$(words $(sort $(SYNTH_RTL))))
+$(error two RTL files share a name: $(RTL))
+endif
+
 $(BUILD)/synth/1_synth.odb: $(BUILD)/synth/key
-	rm -rf $(@D)/reports $(@D)/logs
-	$(call synthesize,$(@D))
+	rm -rf $(@D)/reports $(@D)/logs $(@D)/rtl
+	mkdir -p $(@D)/rtl
+	cp $(RTL) $(@D)/rtl/
+	$(call synthesize,$(@D),$(SYNTH_RTL))
 	$(call import_netlist,$(@D))
 
 # floorplan: size, scan swap, macros, taps, grid, pins
-FLOORPLAN_HOOKS := $(LANE_DIR)/size.tcl $(COMMON)/scan_swap.tcl $(LANE_DIR)/macros.tcl $(LANE_DIR)/pdn.tcl $(LANE_DIR)/pins.tcl
+FLOORPLAN_HOOKS := $(LANE_DIR)/size.tcl $(COMMON)/scan_swap.tcl $(LANE_DIR)/macros.tcl $(LANE_DIR)/pdn.tcl $(LANE_DIR)/pins.tcl \
+  $(LANE_DIR)/fastroute.tcl
 
 $(BUILD)/floorplan/key: $(BUILD)/synth/1_synth.odb FORCE
 	$(call key,$@,$(BUILD)/synth/$(TOP).v $(LANE_SDC_FILES) $(FLOORPLAN_HOOKS) $(FLOW_FILES),$(SETTINGS))
@@ -70,3 +88,116 @@ $(BUILD)/place/check.log: $(BUILD)/place/timing.rpt $(PROJECT_DIR)/scripts/check
 	  { grep -v '^\[INFO' $@.tmp; exit 1; }
 	mv $@.tmp $@
 	grep -v '^\[INFO' $@
+
+# $(call stage_report,folder,database,wires[,extracted parasitics])
+define stage_report
+rm -f $(1)/timing.rpt
+$(call layout_script,$(1),$(COMMON)/timing_report.tcl,timing,REPORT_DB=$(2) REPORT_WIRES=$(3) REPORT_SPEF=$(4) REPORT_FILE=$(1)/timing.rpt)
+test -s $(1)/timing.rpt
+sed -n '1,/^$$/p' $(1)/timing.rpt
+endef
+REPORT_FILES := $(COMMON)/timing_report.tcl $(LANE_SDC_FILES) /opt/signoff/sdc.tcl
+
+# clock tree, with the macros' clock pins held back, then the constraints
+# read again and setup and hold repaired at both corners
+CLOCK_HOOKS := $(COMMON)/clock_prepare.tcl $(COMMON)/clock_repair.tcl
+
+$(BUILD)/cts/key: $(BUILD)/place/3_place.odb FORCE
+	$(call key,$@,$(BUILD)/place/key $(CLOCK_HOOKS) $(LANE_SDC_FILES) /opt/signoff/sdc.tcl $(FLOW_FILES),$(SETTINGS))
+
+$(BUILD)/cts/4_cts.odb: $(BUILD)/cts/key
+	rm -rf $(@D)/logs $(@D)/reports $(@D)/objects $(@D)/*.odb $(@D)/*.sdc
+	ln -sf $(BUILD)/place/3_place.odb $(BUILD)/place/3_place.sdc $(@D)/
+	$(call layout_stages,$(@D),do-cts)
+
+$(BUILD)/cts/report.key: $(BUILD)/cts/4_cts.odb FORCE
+	$(call key,$@,$(BUILD)/cts/key $(REPORT_FILES),$(SETTINGS))
+
+$(BUILD)/cts/timing.rpt: $(BUILD)/cts/report.key
+	$(call stage_report,$(@D),4_cts.odb,placement)
+
+# global route with repair on its wires. Congestion is judged here: a gcell
+# edge over its capacity in the last route stops the flow. The router writes
+# the report of its last route only where it finds such edges.
+CONGESTION := $(BUILD)/grt/reports/congestion_post_recover_power.rpt
+
+$(BUILD)/grt/key: $(BUILD)/cts/4_cts.odb FORCE
+	$(call key,$@,$(BUILD)/cts/key $(FLOW_FILES),$(SETTINGS))
+
+$(BUILD)/grt/5_1_grt.odb: $(BUILD)/grt/key
+	rm -rf $(@D)/logs $(@D)/reports $(@D)/objects $(@D)/*.odb $(@D)/*.sdc $(@D)/route.guide
+	ln -sf $(BUILD)/cts/4_cts.odb $(BUILD)/cts/4_cts.sdc $(@D)/
+	$(call layout_stages,$(@D),do-grt)
+	! grep -qs "violation type" $(CONGESTION) || \
+	  { echo "global route: $$(grep -c 'violation type' $(CONGESTION)) gcell edges over capacity"; rm -f $@; exit 1; }
+
+$(BUILD)/grt/report.key: $(BUILD)/grt/5_1_grt.odb FORCE
+	$(call key,$@,$(BUILD)/grt/key $(REPORT_FILES),$(SETTINGS))
+
+$(BUILD)/grt/timing.rpt: $(BUILD)/grt/report.key
+	$(call stage_report,$(@D),5_1_grt.odb,global_routing)
+
+# fillers, detailed route
+$(BUILD)/route/key: $(BUILD)/grt/5_1_grt.odb FORCE
+	$(call key,$@,$(BUILD)/grt/key $(COMMON)/fillers.tcl $(FLOW_FILES),$(SETTINGS))
+
+$(BUILD)/route/5_route.odb: $(BUILD)/route/key
+	rm -rf $(@D)/logs $(@D)/reports $(@D)/objects $(@D)/*.odb $(@D)/*.sdc $(@D)/route.guide
+	ln -sf $(BUILD)/grt/5_1_grt.odb $(BUILD)/grt/5_1_grt.sdc $(BUILD)/grt/route.guide $(@D)/
+	$(call layout_stages,$(@D),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# final database, DEF, netlist, parasitics and GDS, and the routed timing
+$(BUILD)/final/key: $(BUILD)/route/5_route.odb FORCE
+	$(call key,$@,$(BUILD)/route/key $(FLOW_FILES),$(SETTINGS))
+
+$(BUILD)/final/6_final.gds: $(BUILD)/final/key
+	rm -rf $(@D)/logs $(@D)/reports $(@D)/objects $(@D)/*.odb $(@D)/*.sdc $(@D)/6_final.*
+	ln -sf $(BUILD)/route/5_route.odb $(BUILD)/route/5_route.sdc $(@D)/
+	$(call layout_stages,$(@D),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+
+$(BUILD)/final/report.key: $(BUILD)/final/6_final.gds FORCE
+	$(call key,$@,$(BUILD)/final/key $(REPORT_FILES),$(SETTINGS))
+
+$(BUILD)/final/timing.rpt: $(BUILD)/final/report.key
+	$(call stage_report,$(@D),6_final.odb,extracted,$(BUILD)/final/6_final.spef)
+
+# abstract and one timing view a corner, each written in a session with
+# that corner alone, from constraints without driving cells
+VIEW_CORNERS := slow typical fast
+
+$(BUILD)/views/key: $(BUILD)/final/6_final.gds FORCE
+	$(call key,$@,$(BUILD)/final/key $(COMMON)/views.tcl $(LANE_SDC_FILES) /opt/signoff/sdc.tcl,$(SETTINGS))
+
+$(BUILD)/views/$(TOP).lef: $(BUILD)/views/key
+	rm -rf $(@D)/sdc $(@D)/logs $(@D)/*.lib $(@D)/*.lef
+	mkdir -p $(@D)/sdc
+	cp $(LANE_SDC) $(@D)/sdc/
+	sed '/^ *set_driving_cell /d' $(PROJECT_DIR)/constraints/lane.sdc > $(@D)/sdc/lane.sdc
+	! cmp -s $(PROJECT_DIR)/constraints/lane.sdc $(@D)/sdc/lane.sdc
+	! grep -q set_driving_cell $(@D)/sdc/*.sdc
+	$(foreach corner,$(VIEW_CORNERS),\
+	  $(call layout_script,$(@D),$(COMMON)/views.tcl,views_$(corner),CORNERS=$(corner) \
+	    VIEW_DB=$(BUILD)/final/6_final.odb VIEW_SPEF=$(BUILD)/final/6_final.spef \
+	    VIEW_SDC=$(@D)/sdc/$(notdir $(LANE_SDC)) $(if $(filter slow,$(corner)),VIEW_LEF=1)) && \
+	  test -s $(@D)/$(TOP)_$(corner).lib &&) true
+	test -s $@
+	ls -l $(@D)/*.lib $@
+
+# equivalence of the placed, stitched netlist with the RTL
+$(BUILD)/equiv/key: $(BUILD)/place/timing.rpt FORCE
+	$(call key,$@,$(BUILD)/place/report.key $(BUILD)/synth/key $(TOOLS_DIR)/equiv.sh,$(SETTINGS))
+
+$(BUILD)/equiv/equiv.log: $(BUILD)/equiv/key
+	rm -f $@
+	EQUIV_DIR=$(@D) EQUIV_TOP=$(TOP) EQUIV_RTL='$(SYNTH_RTL)' EQUIV_NETLIST=$(BUILD)/place/3_place.v \
+	  EQUIV_LIBS="$(call orfs_value,SLOW_LIB_FILES)" EQUIV_BOXES=$(LANE_MACRO) \
+	  EQUIV_HINTS=$(BUILD)/synth/reports/stages EQUIV_CLOCKS=clk EQUIV_HOLD=scan_en \
+	  EQUIV_REMOVED=scan_out EQUIV_THREADS=$(THREADS) $(TOOLS_DIR)/equiv.sh > $@.tmp 2>&1 || \
+	  { tail -20 $@.tmp; exit 1; }
+	mv $@.tmp $@
+	tail -5 $@
+
+# sign-off's early checks on the placed DEF
+early: $(BUILD)/place/timing.rpt
+	cd $(PROJECT_DIR) && signoff run signoff/lane.toml --early $(BUILD)/place/3_place.def --out build/signoff/lane-early
+

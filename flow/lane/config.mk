@@ -12,6 +12,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LIB_DIR)/$(LANE_MACRO).lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LIB_DIR)/$(LANE_MACRO).lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(LIB_DIR)/$(LANE_MACRO).lib
 export ADDITIONAL_LIBS = $(LIB_DIR)/$(LANE_MACRO).lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(LANE_MACRO).lef
 
@@ -48,3 +49,31 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tc
 # placements of the lane, densities of 0.4 to 0.7 came within 20 ps of each
 # other; 0.5 was among the best and leaves room at the macros' pin edges
 export PLACE_DENSITY = 0.50
+
+# one site of padding on each side of every cell in global placement spreads
+# the walkers north of the middle, where the global routes of the lane left
+# one to three gcell edges over capacity without it (run lane-004)
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+
+# clock tree: the macros' clock pins are held back from the tree builder and
+# hung on the register tree after it, and timing is repaired behind the hook
+# once the constraints have measured the tree, at both corners. Hold keeps 6 ps in hand after
+# routing for flat timing at the top, which reads hold inside a block 4 to
+# 6 ps worse; routing took 3 ps of what repair had left on global routes.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# the tree builder's own picks (RVT) gave 272 ps of mean latency at SS against
+# the lane's budget of 250, LVT 217 and SLVT 178, in five levels each. Given
+# 20 ps, it spent skew on timing and left 24 ps of the lane's 25 after
+# routing; 12 ps, less than it keeps back for routing, has it balance the
+# tree (runs lane-001 and lane-005).
+LANE_CLOCK_BUFFERS = $(foreach size,4 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+export CTS_ARGS = -max_skew 12 -buf_list {$(LANE_CLOCK_BUFFERS)}
+
+# routing
+export FASTROUTE_TCL = $(LANE_DIR)/fastroute.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/fillers.tcl
+export SKIP_REPORT_METRICS = 1
