@@ -41,3 +41,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# scan ports carry no function outside shift; they keep the shift mode's share of the period
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "mbist"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
