@@ -162,9 +162,10 @@ budget where the tree builder's own choice of RVT buffers did not (run
 lane-001). The tree builder is given a skew limit of 12 ps: with a limit
 above the reserve that it keeps for legalization and routing (about 17 ps)
 it spends the difference on timing, and a limit of 20 ps left 24 ps of the
-lane's 25 after routing (run lane-005). Tree wires are
-estimated as M5 (``set_wire_rc -clock -layer M5``), on which the tree is
-routed, rather than by the platform's mean clock wire.
+lane's 25 after routing (run lane-005). Tree wires are estimated as M5
+(``set_wire_rc -clock -layer M5``), on which the tree is routed, rather than
+by the platform's mean clock wire. The RTL's clock gates stand in the tree,
+and the tree builder balances the registers behind them with the others.
 
 .. list-table:: Lane clock budgets, SS with derates
    :header-rows: 1
@@ -198,7 +199,10 @@ Routing
 Global routing keeps 15% of each layer's tracks for detailed routing
 (``flow/lane/fastroute.tcl``). Congestion is judged at global routing: the
 ``grt`` stage fails if its last route leaves any gcell edge over capacity
-(``reports/congestion_post_recover_power.rpt``). Setup and hold are repaired
+(``reports/congestion_post_recover_power.rpt``). Global placement pads every
+cell by one site on each side, which spreads the walkers north of the middle
+of the column, where the global routes of the lane were over capacity
+without it (run lane-004). Setup and hold are repaired
 again on the global routes. Filler and decap cells are placed before
 detailed routing (``flow/common/fillers.tcl``), so that the router sees
 their M1 shapes. Signals route on M2 to M6 and the clock on M4 to M6, and
@@ -248,6 +252,39 @@ takes about 20 s, and a run is stopped after 240 s (run lane-003).
 
 ``make -C flow/lane early`` runs sign-off's early checks (constraints,
 exceptions and taps) on the placed DEF.
+
+Results
+-------
+
+.. list-table:: Routed lane, run lane-006
+   :header-rows: 1
+   :widths: 50 20 20
+
+   * - figure
+     - SS
+     - FF
+   * - setup WNS, TNS
+     - +25.0 ps, 0
+     - +229.3 ps, 0
+   * - hold WNS
+     - 29.9 ps
+     - 11.3 ps
+   * - mean register clock latency
+     - 191.3 ps
+     - 122.7 ps
+   * - spread of register clock latencies
+     - 14.4 ps
+     - 16.0 ps
+   * - cells (area)
+     - 41,468 (6,357 um2)
+     -
+   * - gcell edges over capacity, router violations
+     - 0, 0
+     -
+
+Latencies are taken midway between early and late, with derates, as
+sign-off takes them. The worst setup path is the search for a free bucket
+over the pool of a list, a chain of 16 gates at SS.
 
 Checks
 ------

@@ -59,6 +59,6 @@ the density of 0.50 that the placement trials chose for timing; the
 adjustment stays at 15%. In lane-002 detailed routing closed with no
 violation from a global route with two edges over at 25%, so 15% leaves the
 detailed router enough room on this lane; the final layout's router
-violations are in lane-005.
+violations are in lane-006.
 
 Not checked: the trials ran on one netlist and one placement seed each.

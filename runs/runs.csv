@@ -3,3 +3,5 @@ lane-001,2026-12-20,da0e554 with the lane RTL of 07:19,lane,clock tree (trials),
 lane-002,2026-12-20,da0e554 with the lane RTL of 07:25,lane,final,22.6,0,3.8,2 edges,0,7768.8,52271,first route to GDS; FF hold under the 6 ps margin and global-route overflow; hold margin 10 and adjustment 20%
 lane-003,2026-12-20,da0e554 with the lane RTL of 07:25 to 08:07,lane,place,,,,,,,,equivalence: proved in 18 and 20 s; altered netlists fail (exit 1 and 2); RTL copy for synthesis
 lane-004,2026-12-20,da0e554 with the lane RTL of 08:21,lane,global route (stopped),,,,3 edges,,,,congestion trials; one site of padding in global placement and adjustment 15%
+lane-005,2026-12-20,da0e554 with the lane RTL of 08:57,lane,final,37.5,0,10.4,0,0,6353.2,41365,skew limit 12 ps against 20 on one placement: SS spread 18.0 against 23.7 and setup +37.5 against +25.3
+lane-006,2026-12-20,da0e554 with the lane RTL of 09:06,lane,final and views,25.0,0,11.3,0,0,6357.2,41468,routed lane and views; latency SS mean 191.3 spread 14.4; sign-off slack +34.7 setup and +11.1 hold; equivalence proved in 26 s
