@@ -5,3 +5,5 @@ lane-003,2026-12-20,da0e554 with the lane RTL of 07:25 to 08:07,lane,place,,,,,,
 lane-004,2026-12-20,da0e554 with the lane RTL of 08:21,lane,global route (stopped),,,,3 edges,,,,congestion trials; one site of padding in global placement and adjustment 15%
 lane-005,2026-12-20,da0e554 with the lane RTL of 08:57,lane,final,37.5,0,10.4,0,0,6353.2,41365,skew limit 12 ps against 20 on one placement: SS spread 18.0 against 23.7 and setup +37.5 against +25.3
 lane-006,2026-12-20,da0e554 with the lane RTL of 09:06,lane,final and views,25.0,0,11.3,0,0,6357.2,41468,routed lane and views; latency SS mean 191.3 spread 14.4; sign-off slack +34.7 setup and +11.1 hold; equivalence proved in 26 s
+engine-001,2026-12-20,2286acf to 33f6910,engine,place,47.1,0,,,,,,top RTL paths fixed: counters registered and split; lane readies into registers only; link outputs from registers; -162.4 before on the same floorplan
+engine-002,2026-12-20,5f52c38 with lane-006 views,engine,place,50.9,0,11.8,,,,30445,top placed on the routed lane's views; floorplan check 34 of 34; FF setup +295.1
