@@ -122,7 +122,7 @@ Because one register serves both buses of a lane, a lane never sees ``hdr_valid`
 Recently sent headers
 ^^^^^^^^^^^^^^^^^^^^^
 
-The claims unit must see every header from its dispatch until its walk ends. A header in a spine register or skid entry is reported by dispatch, the older one first. Once the lane takes it, the spine register keeps reporting its stamp for four cycles, which covers the lane's report (at the latest the second edge after the transfer) and the report register in the top. If another header is sent during those cycles the count restarts and the older stamp is kept. A lane's own report is older than any header that dispatch holds for it, so the lane's report is used whenever it is valid.
+The claims unit must see every header from its dispatch until it is settled in its lane. A header in a spine register or skid entry is reported by dispatch, the older one first. Once the lane takes it, the spine register keeps reporting its stamp for four cycles, which covers the lane's report (at the latest the second edge after the transfer) and the report register in the top. If another header is sent during those cycles the count restarts and the older stamp is kept. A lane's own report is older than any header that dispatch holds for it, so the lane's report is used whenever it is valid.
 
 Claims unit
 -----------
@@ -185,7 +185,7 @@ The four ``claim_up`` channels are taken one message a cycle. ``claim_up_ready``
    * - ``CU_CANCEL_ACK``
      - returns a credit of the lane and counts the acknowledgement. The fourth frees the claim number.
 
-A lane holds at most four headers in claim-wait registers. An entry is removed when its claim is decided, before the lane can free the register, so a table never holds more entries than its lane has waiting headers, and a hit for a claim not yet decided always finds a free entry. A lane with more claim-wait registers would need a larger table.
+A lane has at most four header hits undecided at once (Matching lane, section Claims). An entry is removed when its claim is decided, before the lane applies the decision, so a table never holds more entries than its lane counts as undecided, and a hit for a claim not yet decided always finds a free entry.
 
 Oldest unfinished header
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -274,7 +274,7 @@ Progress
 
 The decision rule cannot deadlock. Take the oldest unfinished header *h* of the engine, which is *g*. Every operation that *h* can wait for is older than *h*: the copy that *h* hit, the search of that copy's claim in every lane, and the commits ahead of *h* in its lane. The walks of older headers have ended, so no older header waits on a claim. The searches of older copies depend only on operations older than those copies, and by the same argument taken over the acceptance order they all end. When *h* hits a copy, its claim's search results therefore all arrive. If a search hit, the claim is decided with priority 1. If not, *h* is a candidate equal to *g*. A cancel that precedes *h* has a position before *h*, and since every header up to that position has finished, the cancel is decided first with priority 2. Otherwise *h* is decided with priority 3. A header that loses resumes its walk and either ends it or hits the next copy, of which there are at most 64, so *h* finishes and the oldest unfinished header moves on.
 
-The blocking rules do not break this. A candidate waits only for an older header, the cancel only for headers up to its position, and a header decision waits for a cancel only when the header is younger than the cancel, whose own wait is for older headers. A full candidate table holds only headers that are waiting in claim-wait registers of that lane, and the oldest of them is decided when it becomes *g*. A full search-slot set or a cancel in progress stops only the host link, and no operation in the lanes waits for a later host operation.
+The blocking rules do not break this. A candidate waits only for an older header, the cancel only for headers up to its position, and a header decision waits for a cancel only when the header is younger than the cancel, whose own wait is for older headers. A full candidate table holds only headers that are waiting on claims in that lane, and the oldest of them is decided when it becomes *g*. A full search-slot set or a cancel in progress stops only the host link, and no operation in the lanes waits for a later host operation.
 
 Limits
 ^^^^^^

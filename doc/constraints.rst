@@ -95,7 +95,7 @@ Port budgets
 ------------
 
 A budget is the delay outside the block, counted from the mean clock arrival
-at the block's registers (``at_mean_arrival`` of the sign-off helper), with
+at the block's registers (``at_mean_arrival`` in sign-off), with
 ``-max`` at the budget and ``-min`` at 0.
 
 .. list-table:: Engine

@@ -1,82 +1,96 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it, before design work started and again after the lane and claims details were settled. Each row gives a case that failed under the plan as it then stood, its severity, the fix now in the specification, and the model, testbench case or run that covers it. Testbench cases are named by the run that contains them and the name that the run prints for the case (``+test=claims``, "R1 held entry"). A row is closed only when the run it names has passed.
+The design was checked by working concrete cases through it, once before design work started and again after the lane and claims details were settled. Each row gives a case that failed under the design as it then stood, its severity, the fix now in the design, what covers it and its status. A testbench case is named by its run, its task in ``tb/tme_bench.sv`` and the name that it prints when it starts. A model is named by its rule or run in Protocol models, and a layout figure by its run record in ``runs/``.
+
+A row is closed when every run it names has passed. The testbench runs named here passed in the sign-off bench run on the RTL and testbench of commit f1ef793, and the model runs are those of Protocol models.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 34 7 30 24
+   :widths: 5 28 7 24 24 12
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - status
    * - R1
      - An any-source search reports unexpected message *U* and leaves it valid. A post with a source for *U* in the same lane one cycle later takes it, and the claims unit then gives *U* to the any-source post as well. *U* completes twice or the any-source post is lost.
      - high
-     - The search marks its hit held. A walk whose first match is a held entry waits for the decision and then takes the entry if it is still valid.
-     - Murphi claims model. ``+test=claims``, "R1 held entry" (any-source post, then a post with a source for the same message in one lane).
+     - The search marks its hit held. A post or search whose candidate is held waits for the decision and then takes the entry if it is still there.
+     - Claims model, rules ``SEARCH_WAITS_ON_HELD`` and ``HELD_WAIT``. ``+test=claims``, ``case_r1_held_entry`` ("R1 held entry").
+     - closed
    * - R2
      - A header and a post for each other reach one lane together. Both walks end before either append is written, neither finds the other, and both are appended. The pair never matches. A cancel right after a post on a long unexpected list finds nothing, and the post is appended after it.
      - high
-     - One commit stage a lane in arrival order for walk ends, appends and cancels. The cross-check covers entries committed in the same cycle, a post commits before a header of the same cycle, committed entries are compared from an append register until written, and a cancel walks only as the oldest operation of its lane.
-     - Murphi lane model (same-cycle post and header). ``+test=lists``, "R2 same-cycle post and header" and "R2 cancel right behind its post".
+     - Entries are removed and appended only at commit, one operation at a time in arrival order. A walk that passed the tail before an append walks again. A cancel walks only as the oldest operation of its lane.
+     - ``+test=lists``, ``case_r2_same_cycle`` ("R2 same-cycle post and header", "R2 cancel right behind its post"). The lane model checks the first design's cross-check at commit, not this scheme.
+     - closed
    * - R3
      - Two headers of one source wait on the same claim copy and are released by one cancel. The younger has the next compare slot and takes the receive behind the copy, so the source's messages match out of order.
      - high
-     - Held contexts restart in arrival order, and no context compares a bucket ahead of an older context at the same or an earlier bucket.
-     - Murphi lane model with a held context. ``+test=claims``, "R3 two headers behind a cancelled claim".
+     - Headers that lose a claim walk again. If two find the same receive, the older commits first and the younger walks again.
+     - ``+test=claims``, ``case_r3_cancel_releases_two`` ("R3 two headers behind a cancelled claim"). The lane model checks the first design's ordering rule, not this scheme.
+     - closed
    * - R4
      - Unlinks only clear valid bits and appends only fill the tail bucket. After 256 posts and 192 matches, three in every bucket, no bucket is free and the next post is refused with 64 live entries.
      - high
-     - Adjacent buckets whose live entries fit in one are merged in spare macro cycles. A list is full only at 256 live entries, and an append waits for a merge.
-     - ``+test=lists``, "R4 capacity after scattered unlinks" (fill a list, match three of every four entries, then post 192 more).
+     - Adjacent buckets whose live entries fit in one are merged in spare port cycles. A list is full only at 256 live entries, and an append waits for a merge or compaction.
+     - ``+test=lists``, ``case_r4_capacity`` ("R4 capacity after scattered unlinks").
+     - closed
    * - R5
      - The completion carried a 128-bit descriptor and an 88-bit result, 216 bits on a 160-bit link.
      - high
      - A fixed 160-bit completion with a 70-bit buffer field.
-     - The scoreboard compares all 160 bits of each completion in every run. ``+test=fields``, "R5 completion fields".
+     - The scoreboard compares all 160 bits of each completion in every run. ``+test=fields``, ``case_r5_fields`` ("R5 completion fields").
+     - closed
    * - R6
      - With ages compared on the 16-bit arrival sequence, an unexpected message that waits longer than 32,768 headers (about 55 us) compares wrongly, and an any-source post takes the younger of two matching messages.
      - high
-     - Dispatch extends the sequence to a 32-bit stamp, which is stored in unexpected entries and used for all age comparisons. The specification states the remaining limit of 2^31 headers (row S4).
-     - ``+test=claims``, "R6 stamp across a sequence wrap" (sequences cross a wrap of 2^16 while an older message waits).
+     - Dispatch extends the sequence to a 32-bit stamp, which is stored in unexpected entries and used for all age comparisons. The remaining limit of 2^31 headers is row S4.
+     - ``+test=claims``, ``case_r6_stamp_wrap`` ("R6 stamp across a sequence wrap").
+     - closed
    * - R7
      - An any-source post is installed in three lanes while the fourth's posted list is full and answers ``LIST_FULL``. The host sees ``LIST_FULL`` and later a match for the same descriptor.
      - high
-     - The top keeps credits for every lane's posted list. An any-source post takes a credit in all lanes and a claim number together, or is refused whole.
-     - ``+test=lists``, "R7 any-source post with one lane full".
+     - The top keeps credits for every lane's posted list. An any-source post takes a credit in all lanes and a claim number together at its acceptance, before any search, or is refused whole.
+     - Claims model, rule ``REFUSE_BEFORE_SEARCH``. ``+test=lists``, ``case_r7_full_lane`` ("R7 any-source post with one lane full") and ``case_claim_limit`` ("claim number limit").
+     - closed
    * - R8
      - A header waiting on a claim keeps its walk context for the round trip, and header hits waited for searches of up to 128 cycles, so any-source traffic holds the rate below one header every 1.5 cycles. The assumption that a search hit is always older than a waiting header hit does not hold, because lanes finish headers out of arrival order.
      - high
-     - Claim-wait registers free the context. The decision takes the oldest stamp among the hits once no lane reports an older header still walking.
-     - ``+test=throughput`` with one header in eight matching an any-source receive. Murphi claims model with an older header still walking.
+     - A waiting header keeps only its commit-queue slot. A search hit is decided without waiting for headers, and a header hit once no lane or dispatch holds an older unsettled header.
+     - Claims model, rule ``WAIT_FOR_OLDER``. ``+test=claims``, ``case_older_header_queued`` ("older header queued for a stalled lane"). ``+test=throughput``, ``run_throughput`` ("throughput"), with one header in eight matching an any-source receive.
+     - decision rule closed. Rate open: 1.89 cycles a header against 1.5
    * - R9
      - A hit sent just before a cancel arrives after the claim number has passed to a new any-source post, and wins it without a tag compare.
      - medium
      - Hits and cancel acknowledgements of a lane share one ordered channel, and a number is freed only after all four lanes have acknowledged.
-     - Murphi claims model with number reuse. ``+test=claims``, "R9 claim number reuse under load".
+     - Claims model, rule ``FREE_AFTER_ACKS`` and run ``claims_one_number``. ``+test=claims``, ``case_r9_number_reuse`` ("R9 claim number reuse under load").
+     - closed
    * - R10
      - With two or three entries a bucket and a bucket at one address of both macros, a list holds only 128 or 192 entries.
      - medium
-     - At 2 entries a bucket is one word of one macro (128 buckets, 7-bit pointers). A setting of 3 is not used. The cell estimate counts the larger registers.
-     - ``+test=lists``, "R4 capacity after scattered unlinks" at the chosen setting, and the trial synthesis record.
+     - At 2 entries a bucket is one word of one macro (128 buckets, 7-bit pointers). A setting of 3 is not used.
+     - ``+test=lists``, ``case_r4_capacity`` and ``case_compaction``, at the default of 4 entries a bucket only, because a run may not override parameters.
+     - closed at 4. The setting of 2 has no testbench run and no synthesis record
    * - R11
      - All lane pins, the clock included, were on the north edge, and the tree split at the root. With 5% derates on the unshared paths the top's registers had a 30 ps window of latency to keep flat skew under 100 ps.
      - medium
      - Lane clock pin at the middle of the west edge, a common trunk to an H in the horizontal channel, lane pin spread 15 ps and lane skew 25 ps, top registers balanced to the lanes' mean latency.
-     - Flat timing run after clock tree synthesis, which reports insertion delay and skew with derates.
+     - Run lane-006 for the lane: skew 16.3 ps and mean latency 191.3 ps at SS in sign-off. Flat timing after clock tree synthesis of the engine.
+     - lane part closed. Flat timing not run
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 7 28 20 10
+   :widths: 5 28 7 24 24 12
 
    * - id
      - failing case
@@ -87,36 +101,36 @@ Second review
    * - S1
      - A list holds 160 live entries in buckets filled 4, 1, 4, 1 and so on. No two adjacent buckets fit in one, the pool is empty, and the next post cannot be appended although 96 entries are free.
      - high
-     - Compaction. When the pool is empty below 256 live entries, the oldest entries of a bucket are moved into the free slots of its predecessor, in posting order, along the list until a bucket is free. Walks are held off the buckets being moved.
-     - ``+test=lists``, "compaction of a 4,1,4,1 list" (the lane then takes 96 more posts).
-     - fixed in the specification
+     - Compaction. While an append waits for room below 256 live entries, the oldest entries of a bucket are moved into the free slots of its predecessor, in posting order, along the list until a bucket is free. Walks are held off the buckets being moved.
+     - ``+test=lists``, ``case_compaction`` ("compaction of a 4,1,4,1 list"), in which the lane takes 96 more posts and refuses the 257th.
+     - fixed, run passed
    * - S2
-     - A header loses a claim and must resume, but both walk contexts are held by younger headers that have finished their walks and wait to commit behind it. No context is freed and the lane stops.
+     - A header loses a claim and must walk again, but both walk contexts are held by younger headers that have finished their walks and wait to commit behind it. No context is freed and the lane stops.
      - high
-     - An in-order commit queue. A context is freed as soon as its walk ends and the result waits in the queue. The resuming header then always gets a context.
-     - ``+test=claims``, "lost claim with younger headers waiting".
-     - fixed in the specification
+     - An in-order commit queue. A context is freed as soon as its walk ends, the result waits in the operation's slot, and a header waiting on a claim waits in its slot, so the header that lost always gets a context.
+     - ``+test=claims``, ``case_lost_claim_no_hang`` ("lost claim with younger headers waiting").
+     - fixed, run passed
    * - S3
-     - A header waits on a claim copy in a claim-wait register. The claim is lost and the copy is removed at once. A younger header of the same source, walking while the older one waits for a context, no longer sees the copy and takes the receive behind it first.
+     - A header waits on a claim copy. The claim is lost and the copy is removed at once. A younger header of the same source, walking while the older one waits for a context, no longer sees the copy and takes the receive behind it first.
      - high
-     - The copy stays visible until the decision has been applied and every header waiting on it has resumed or completed. A younger header whose first match is the copy queues behind the older one.
-     - ``+test=claims``, "two headers behind a claim lost to an older header" and "copy A then R2 and R3, older header elsewhere".
-     - fixed in the specification
+     - Entries are removed only at commit in arrival order, so the younger header cannot take the receive before the older one commits. The older header walks again, and if both find the same receive, the older takes it and the younger walks again. The copy itself leaves when the decision is applied.
+     - ``+test=claims``, ``case_claim_lost_to_older_header`` ("two headers behind a claim lost to an older header" and "copy A then R2 and R3, older header elsewhere").
+     - fixed, run passed
    * - S4
      - An unexpected message older than 2^31 headers gives a search hit that compares as younger than a header hit on the copy. The decision then waits for that header's walk indefinitely.
      - high
-     - A search hit wins over every header hit without waiting for headers, because a search hit is always older than the post and a header hit always younger. Among search hits the comparison still goes wrong beyond 2^31 headers (3.6 s at full rate), which the specification states as a limit.
-     - No directed case yet. The limit itself is not simulated, because it needs 2^31 headers.
-     - hang fixed, misordering beyond 2^31 headers open
+     - A search hit is decided without waiting for headers, because the search stands for the any-source post, which was accepted before every header that can hit its copies. The hang is removed. Among search hits the comparison still goes wrong beyond 2^31 headers (3.6 s at full rate), a limit stated in the specification.
+     - No testbench case. A short run cannot reach 2^31 headers.
+     - hang fixed. Misordering beyond 2^31 headers open
    * - S5
      - A header refused at a full unexpected list was answered with ``LIST_FULL`` and no way to tell which message it was, and the status was the same as that of a refused post.
      - medium
      - Status ``HEADER_REFUSED`` (5), with the header's source, tag and payload and the communicator and arrival sequence in the buffer field.
-     - ``+test=lists``, "refused header fields".
-     - fixed in the specification
+     - ``+test=lists``, ``case_refused_fields`` ("refused header fields"). ``+test=fields``, ``case_r5_fields`` ("R5 completion fields") checks the fields of the other outcomes and sends no refused header.
+     - fixed, run passed
    * - S6
      - A header older than a waiting header hit sits in a dispatch queue or spine register and has not yet reached its lane, and no lane reports it. The claims unit awards the receive to the younger header, and the older one then finds it gone.
      - high
-     - Dispatch reports to the claims unit the oldest header that it holds for each lane and the lane has not yet accepted, and the decision waits for it as for a lane's oldest header.
-     - ``+test=claims``, "older header queued for a stalled lane" (an older header queued behind a slow lane while another lane hits the copy).
-     - fixed in the specification
+     - Dispatch reports to the claims unit the oldest header that it holds for each lane and the lane has not yet accepted, and keeps reporting it until the lane's own report includes it. The decision waits for it as for a lane's oldest header.
+     - Claims model, rule ``REPORT_UNTIL_SEEN``. ``+test=claims``, ``case_older_header_queued`` ("older header queued for a stalled lane").
+     - fixed, run passed

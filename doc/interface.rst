@@ -144,7 +144,7 @@ Scan chains 0 to 31 belong to the lanes (chain *k* of lane *L* is chain 8 *L* + 
 Links
 -----
 
-A transfer takes place in a cycle in which valid and ready are both high at the rising edge of ``clk``. The sender holds valid and data stable until the transfer. The engine drives ``hdr_ready``, ``host_ready`` and ``cpl_valid`` from registers. None of them depends on the other side's signals in the same cycle. ``hdr_ready`` and ``host_ready`` can fall in any cycle, with or without a transfer pending. ``cpl_ready`` can be held low for any time, and the engine keeps ``cpl_valid`` and ``cpl_data`` stable until the completion is taken.
+A transfer takes place in a cycle in which valid and ready are both high at the rising edge of ``clk``. The sender holds valid and data stable until the transfer. The engine drives ``hdr_ready``, ``host_ready`` and ``cpl_valid`` straight from registers, with no gate after them, and none of them depends on the other side's signals in the same cycle. These three registers are also cleared asynchronously by ``rst_n``, so the ports fall as soon as ``rst_n`` falls, without waiting for a clock edge. Static timing does not time that clear to the ports end to end. Only the recovery check of ``rst_n`` at the three registers bounds it. ``hdr_ready`` and ``host_ready`` can fall in any cycle, with or without a transfer pending. ``cpl_ready`` can be held low for any time, and the engine keeps ``cpl_valid`` and ``cpl_data`` stable until the completion is taken.
 
 Header
 ^^^^^^
@@ -383,9 +383,9 @@ Operations
 
 **Header** *H* (*c*, *s*, *t*) in lane *L*. The oldest receive in posting order among the receives of lane *L* for (*c*, *s*, *t*) and the posted any-source receives for (*c*, *t*) is removed and *H* completes as ``MATCHED`` with its index. An any-source receive is removed from all four lanes. If no receive matches, *H* is appended to the unexpected list of *L* with its stamp, or, if that list holds 256 entries, completes as ``HEADER_REFUSED``.
 
-**Post** ``OP_POST`` (*c*, *s*, *t*, index) in lane *L*. If the posted list of *L* has no free entry (see `Full lists, credits and claim numbers`_), the post completes as ``LIST_FULL``. Otherwise the oldest message of the unexpected list of *L* that matches (*c*, *s*, *t*) is removed and the post completes as ``MATCHED``. If there is none, the receive is appended to the posted list of *L*.
+**Post** ``OP_POST`` (*c*, *s*, *t*, index) in lane *L*. If the posted list of *L* has no free entry at the post's acceptance (see `Full lists, credits and claim numbers`_), the post completes as ``LIST_FULL`` before any search, even when a matching message waits. Otherwise the oldest message of the unexpected list of *L* that matches (*c*, *s*, *t*) is removed and the post completes as ``MATCHED``. If there is none, the receive is appended to the posted list of *L*.
 
-**Any-source post** ``OP_POST_ANY`` (*c*, *t*, index). If any lane's posted list has no free entry, or 64 any-source receives hold claim numbers, the post completes as ``LIST_FULL``. Otherwise the messages matching (*c*, *t*) in the four unexpected lists are compared, and the one with the oldest stamp is removed and the post completes as ``MATCHED``. If there is none, the receive is appended to all four posted lists.
+**Any-source post** ``OP_POST_ANY`` (*c*, *t*, index). If at its acceptance any lane's posted list has no free entry, or 64 any-source receives hold claim numbers, the post completes as ``LIST_FULL`` before any search, even when a matching message waits. Otherwise the messages matching (*c*, *t*) in the four unexpected lists are compared, and the one with the oldest stamp is removed and the post completes as ``MATCHED``. If there is none, the receive is appended to all four posted lists.
 
 **Cancel** ``OP_CANCEL`` (index, *s*) in lane *L*. The oldest receive with a source in the posted list of *L* that has this descriptor index is removed, and the cancel completes as ``CANCELLED``. Only the index is compared. If there is none, the cancel completes as ``NOT_FOUND``. A cancel never removes an any-source receive.
 
@@ -446,14 +446,14 @@ Room in the posted lists is counted at the top in credits, one counter a lane, 2
 
 A credit comes back when the receive that held it is removed, or when a post that took it matches an unexpected message instead. A claim number and the credits of an any-source receive come back when all four lanes have removed their copies, a few cycles after the completion. Returns therefore lag the model, and the engine can refuse a post with ``LIST_FULL`` where the model still has room. The reverse does not happen, because a credit is taken no later than the model takes the entry and returned no earlier.
 
-The unexpected lists have no credits. A header is refused with ``HEADER_REFUSED`` when its lane's list holds 256 live entries as the header commits in the lane. The count is exact except that a message taken by an any-source post is removed when the claim is decided, which can be after a later header of that lane has committed. Such a header can be refused where the model appends it. No header is appended where the model refuses it.
+The unexpected lists have no credits. A header that finds no receive is refused with ``HEADER_REFUSED`` when its lane's list holds 256 live entries as the header commits in the lane. While an entry of that list is held by an any-source search whose claim is not yet decided, such a header waits for the decision before it is appended or refused, because the held message may still leave the list. ``HEADER_REFUSED`` is therefore exact at all times.
 
-The outcomes of this section equal those of the model when the engine is idle, that is, when all completions of the accepted operations have left and 50 further cycles have passed with no new operation. A test of the limits of 256 entries or 64 claim numbers brings the engine to idle before the operation that tests the limit. At other times the testbench accepts ``LIST_FULL`` or ``HEADER_REFUSED`` where the model has room only while a return is in flight for that lane, and then carries on with the engine's outcome.
+``LIST_FULL`` equals the model's outcome when the engine is idle, that is, when all completions of the accepted operations have left and 50 further cycles have passed with no new operation. A test of the limits of 256 entries or 64 claim numbers brings the engine to idle before the operation that tests the limit. At other times the testbench accepts ``LIST_FULL`` where the model has room only while a return is in flight for that lane, and then carries on with the engine's outcome.
 
 Backpressure and progress
 -------------------------
 
-A full completion queue stops the lanes' results, which stops their walks, and then ``hdr_ready`` and ``host_ready`` fall. One lane with a long walk can hold ``hdr_ready`` low for headers of all lanes, because the link is shared. With ``cpl_ready`` high, each accepted operation completes or is appended in bounded time, and the links take traffic again. A posted list or unexpected list that is full does not block a link, because the post is refused at the top and the header is answered with ``HEADER_REFUSED``.
+A full completion queue stops the lanes' results, which stops their walks, and then ``hdr_ready`` and ``host_ready`` fall. One lane with a long walk can hold ``hdr_ready`` low for headers of all lanes, because the link is shared. With ``cpl_ready`` high, each accepted operation completes or is appended in bounded time, and the links take traffic again. A posted list or unexpected list that is full does not block a link, because the post is refused at the top and the header is answered with ``HEADER_REFUSED``, at the latest when the claim that holds an entry of its list is decided.
 
 APB registers
 -------------
@@ -542,7 +542,7 @@ Unnamed bits read 0 and ignore writes. An unmapped address reads 0, ignores writ
    Writing bit 0 as 1 writes {``DESC_DATA3``, ``DESC_DATA2``, ``DESC_DATA1``, ``DESC_DATA0``} to descriptor ``DESC_INDEX``. Writing bit 1 as 1 reads descriptor ``DESC_INDEX`` into ``DESC_RDATA0`` to ``DESC_RDATA3``. With both bits set, the write is made first and the read returns the data just written. The access completes when the write or the read is done, and a write with neither bit set completes at once with no effect.
 
 ``HEADERS_L`` and ``MATCHES_L``
-   Both are 32-bit counters that wrap and are cleared by a core reset. ``HEADERS_L`` counts headers taken by lane *L*. ``MATCHES_L`` counts ``MATCHED`` results that leave lane *L*, which are the ``MATCHED`` completions whose source rank belongs to lane *L*. A read returns the count of some cycle during the access. The counts are compared with the model when the engine is idle.
+   Both are 32-bit counters that wrap and are cleared by a core reset. ``HEADERS_L`` counts headers taken by lane *L*, each in the cycle after its transfer to the lane. ``MATCHES_L`` counts ``MATCHED`` results that leave lane *L*, which are the ``MATCHED`` completions whose source rank belongs to lane *L*. A read returns the count of some cycle during the access. The counts are compared with the model when the engine is idle.
 
 BIST
 ----
@@ -551,7 +551,7 @@ BIST runs March C- on every macro at the core clock. The lanes' controllers each
 
 Software sets ``CONTROL`` bit 1 while the engine is idle. ``hdr_ready`` and ``host_ready`` then fall within a few cycles and stay low. A write of 1 to ``BIST_START`` bit 0 starts all controllers and clears ``BIST_DONE`` and ``BIST_FAIL``. A second start during a run restarts it. With ``CONTROL`` bit 1 at 0 the write is ignored. Each ``BIST_DONE`` bit rises when its controller has finished and stays high until the next start. ``BIST_FAIL`` holds the result until the next start or until the engine leaves the ``mbist`` mode, so software reads both registers before it clears ``CONTROL`` bit 1. ``DESC_COMMAND`` has no defined effect in the ``mbist`` mode.
 
-BIST overwrites the macros. When ``CONTROL`` bit 1 returns to 0, the engine resets its core domain for a few cycles and clears its lists, claims, credits, queues, stamp, counters, ``BIST_DONE`` and ``BIST_FAIL`` as a core reset does. It raises ``hdr_ready`` and ``host_ready`` after the initialization. The descriptors then hold BIST patterns and must be written again.
+BIST overwrites the macros, and a lane takes no transfer from its BIST start until it is reset. When ``CONTROL`` bit 1 returns to 0, the engine holds its core domain, the lanes included, in reset for five cycles, so that the lists are initialized again, and clears its lists, claims, credits, queues, stamp, counters, ``BIST_DONE`` and ``BIST_FAIL`` as a core reset does. It raises ``hdr_ready`` and ``host_ready`` after the initialization. The descriptors then hold BIST patterns and must be written again.
 
 Resets
 ------
@@ -597,7 +597,7 @@ In the ``shift`` mode the reset synchronizers pass their reset inputs straight t
 Lane integration
 ----------------
 
-The top places four copies of ``match_lane``: ``u_lane0`` (southwest), ``u_lane1`` (southeast), ``u_lane2`` (northwest) and ``u_lane3`` (northeast). Lane *L* serves the sources with ``lane_of_source`` equal to *L*. The lane's behaviour inside is given in the matching lane document and the protocol on its claim channels in the claims protocol document. This section gives what the top and the lane must agree on at the lane's pins.
+The top places four copies of ``match_lane``: ``u_lane0`` (southwest), ``u_lane1`` (southeast), ``u_lane2`` (northwest) and ``u_lane3`` (northeast). Lane *L* serves the sources with ``lane_of_source`` equal to *L*. The lane's behaviour inside is given in Matching lane and the protocol on its claim channels in Claims protocol. This section gives what the top and the lane must agree on at the lane's pins.
 
 .. list-table::
    :header-rows: 1
@@ -658,7 +658,7 @@ The top places four copies of ``match_lane``: ``u_lane0`` (southwest), ``u_lane1
    * - ``claim_oldest_valid``
      - out
      - 1
-     - a header of the lane has not finished its walk
+     - a header of the lane is not settled
    * - ``claim_oldest_stamp``
      - out
      - 32
@@ -684,7 +684,7 @@ The top places four copies of ``match_lane``: ``u_lane0`` (southwest), ``u_lane1
      - ``LANE_SCAN_CHAINS`` (8)
      - scan chains, ``scan_out`` tied low in the RTL
 
-Every signal pin is on the lane's north edge, and every port but ``clk`` has 600 ps of the period outside the lane when the lane is timed alone (the timing constraints document, section Lane budget). The lane registers each input next to its pin and drives each output from a register there. A path between lane and top spends only that register and its wire inside the lane. Each ready is registered, and the lane and the top's spine use skid buffers so that a registered ready costs no throughput. All ``valid``, ``ready`` and ``claim_oldest_valid`` outputs are low while ``rst_n`` is low. After ``rst_n`` rises, the lane initializes its free-bucket pools and valid bits in registers and then raises ``hdr_ready`` and ``op_ready``.
+Every signal pin is on the lane's north edge, and every port but ``clk`` has 600 ps of the period outside the lane when the lane is timed alone (Timing constraints, section Lane budget). The lane drives each output from a register and registers each input next to its pin, except ``rst_n``, which it uses synchronously, and ``match_ready`` and ``claim_up_ready``, which move its output queues through a few gates. ``hdr_ready`` and ``op_ready`` are one register, so the lane relies on dispatch never to present both in one cycle. The top's ``match_ready`` and ``claim_up_ready`` are registered offers, high for at most one lane at a time and possibly while that lane's valid is low, and the lane holds valid and data until a transfer. All ``valid``, ``ready`` and ``claim_oldest_valid`` outputs of the lane are low from the first clock edge at which ``rst_n`` is low. After ``rst_n`` rises, each list of the lane is one empty bucket with all others in the pool, and ``hdr_ready`` and ``op_ready`` rise in the next cycle. The top opens its links only in a cycle in which all four lanes show both readies high. From ``bist_start`` until it is reset again, a lane takes no transfer, and ``hdr_ready`` falls within three cycles.
 
 Lane formats
 ^^^^^^^^^^^^
@@ -720,7 +720,7 @@ Lane formats
      - field
      - ``tme_pkg`` name
    * - 1:0
-     - opcode: ``LANE_OP_POST`` 0, ``LANE_OP_COPY`` 1, ``LANE_OP_CANCEL`` 2
+     - opcode: ``LANE_OP_POST`` 0, ``LANE_OP_COPY`` 1, ``LANE_OP_CANCEL`` 2; 3 is not sent, and the lane takes it as a cancel
      - ``LO_OPCODE_LSB``
    * - 11:2
      - descriptor index
@@ -803,7 +803,7 @@ The status, index, source, tag and payload of a result are those of the completi
      - outcome: ``CD_LOST`` 0, ``CD_WON_SEARCH`` 1, ``CD_WON_HEADER`` 2
      - ``CD_OUTCOME_LSB``
    * - 39:8
-     - stamp of the winning hit, which the lane uses with ``CD_WON_HEADER``
+     - stamp of the winning hit; the lane does not compare it
      - ``CD_STAMP_LSB``
 
 Rules between top and lane
@@ -811,8 +811,8 @@ Rules between top and lane
 
 Dispatch sends each lane its headers and operations in acceptance order, at most one transfer a cycle to a lane over ``hdr_`` and ``op_`` together. It never raises ``hdr_valid`` and ``op_valid`` of one lane in the same cycle. The lane keeps this arrival order in everything it commits. ``OP_POST`` and ``OP_CANCEL`` go to the lane of their source as ``LANE_OP_POST`` and ``LANE_OP_CANCEL``. An accepted ``OP_POST_ANY`` goes to all four lanes as ``LANE_OP_COPY`` with its claim number, each copy in its place in that lane's order. ``OP_CANCEL_ANY`` and refused posts do not reach the lanes.
 
-For each copy, a lane sends exactly one ``CU_SEARCH_RESULT`` when the copy commits, any number of ``CU_HEADER_HIT`` for headers whose first match is the copy, and one ``CU_CANCEL_ACK`` after it has removed the copy. These travel in this order on the lane's single channel, so no message for a claim follows its acknowledgement. The claims unit sends each lane one decision per claim. A claim number is reused only after all four acknowledgements have arrived.
+For each copy, a lane sends exactly one ``CU_SEARCH_RESULT`` when the copy commits, any number of ``CU_HEADER_HIT`` for headers whose first match is the copy, and one ``CU_CANCEL_ACK`` after it has removed the copy. These travel in this order on the lane's single channel, so no message for a claim follows its acknowledgement. At most four header hits of one lane are undecided at any time, the size of the claims unit's candidate table for that lane. The claims unit sends each lane one decision per claim, in the same order to every lane. On ``CD_WON_HEADER`` the lane completes its oldest header waiting on that claim. A claim number is reused only after all four acknowledgements have arrived.
 
-``claim_oldest_stamp`` is the stamp of the oldest header of the lane that has not finished its walk, whether in an input register, the commit queue, a walk context or a claim-wait register. The lane can report a header for longer than that, up to its commit, which only delays decisions. A header transferred on ``hdr_`` at one clock edge is included from the next edge on. The claims unit adds the headers that dispatch holds for the lane, and counts each one until the ``claim_oldest_stamp`` that reaches it through the spine registers includes the header. A header is then visible to the claims unit without a gap from its acceptance by the engine until its walk ends.
+``claim_oldest_stamp`` is the stamp of the oldest header of the lane that is not settled, that is, that can still reach a claim copy before it commits. This includes every header in the input register and every header in the commit queue that is queued, walking or waiting on a claim. A header whose walk has ended is settled only under the conditions of Matching lane, section Claims. The lane can report a header for longer than that, up to its commit, which only delays decisions. A header transferred on ``hdr_`` at one clock edge is included from the next edge on. The claims unit adds the headers that dispatch holds for the lane, and counts each one until the ``claim_oldest_stamp`` that reaches it through the spine registers includes the header. A header is then visible to the claims unit without a gap from its acceptance by the engine until it is settled.
 
 Credits are returned by the lanes through posted free on ``match_data`` and through each ``CU_CANCEL_ACK``, as given in `Full lists, credits and claim numbers`_. A post with a source never reaches a lane whose posted list is full.

@@ -28,7 +28,7 @@ Levels and names
      - ``lane``
      - four ``fakeram7_64x256`` (lists)
 
-The lane is hardened once and placed four times. A lane is planned at 21,000 cells and the top at 15,000 cells, which gives 36,000 unique cells and about 99,000 placed cells with 21 macros (first estimate). Each SRAM, clock gate and synchronizer is instantiated through a wrapper (``sram_64x256``, ``sram_256x128``, ``regfile_64x64``, ``clock_gate``, ``sync_cell``, ``reset_sync``). The project keeps its own behavioural model of each macro with the pins of its LEF.
+The lane is hardened once and placed four times. A lane was planned at 21,000 cells and the top at 15,000 cells, which gave 36,000 unique cells and about 99,000 placed cells with 21 macros (first estimate). Synthesis gives 34,839 cells for the lane (run lane-006) and 24,147 for the top with the lanes and macros as instances (the engine flow's synthesis of the committed RTL), 58,986 unique cells. With the routed lane of 41,468 cells and the placed top of 29,092 cells, the engine holds about 195,000 placed cells, twice the first estimate. The top's count is a placement figure, since the engine has not been routed. Each SRAM, clock gate and synchronizer is instantiated through a wrapper (``sram_64x256``, ``sram_256x128``, ``regfile_64x64``, ``clock_gate``, ``sync_cell``, ``reset_sync``). The project keeps its own behavioural model of each macro with the pins of its LEF.
 
 Function
 --------
@@ -42,7 +42,7 @@ Pipeline
 
 A header is taken in the west strip, stamped, and put in a queue for its lane. The queues keep acceptance order for each lane and pass at most one transfer a cycle to a lane over its header and operation inputs together, through a spine register. The host link is decoded in the north strip. A post with a source takes a credit of its lane's posted list and joins the lane's queue. An any-source post takes a credit in all four lanes and a claim number, writes the claim entry and is sent to every lane as a copy. A post that cannot take its credits is answered with ``LIST_FULL`` from the top and reaches no lane.
 
-Inside the lane every operation takes a slot of an in-order commit queue on arrival. Walk contexts are given to queued operations oldest first, two contexts a list on alternate cycles. A walk step takes two cycles. In the read cycle the bucket address is applied and the macro output is registered at the macro. In the compare cycle the entries of the bucket are compared with the key under the current valid bits, the first match in posting order is selected, and either the next bucket's address or the end of the walk goes back to the macro. A context is freed when its walk ends, and the operation's result waits in its slot until all older operations of the lane have committed. The commit stage takes one operation a cycle in arrival order and produces results, appends, cancels and search results.
+Inside the lane every operation takes a slot of an in-order commit queue on arrival. Walk contexts are given to queued operations oldest first, two contexts a list on alternate cycles. A walk step takes two cycles. In the read cycle the bucket address is applied and the macro output is registered at the macro. In the compare cycle the entries of the bucket are compared with the key under the current valid bits, the first match in posting order is selected, and either the next bucket's address or the end of the walk goes back to the macro. A context is freed when its walk ends, and the operation's result waits in its slot until all older operations of the lane have committed. The commit stage plans the head slot in one cycle and acts in the next, and it plans the next slot during that act unless the act may change what the plan depends on, so it commits up to one operation a cycle in arrival order. It produces results, appends, cancels and search results.
 
 Results leave the lane on ``match_`` to the completion unit in the east strip, which reads the descriptor and presents the completion. A full completion queue holds the lanes' results, which holds their walks, and the dispatch queues then fill and drop ready on the links.
 
@@ -80,14 +80,14 @@ Memories
 
 Each list entry has 128 bits, and each list uses a ``_lo`` and a ``_hi`` macro. The number of entries in a bucket is the parameter ``ENTRIES_PER_BUCKET`` of ``match_lane``. At 4, its default, a bucket is one address of both macros (``_lo`` holds entries 0 and 1, ``_hi`` entries 2 and 3), and a list has 64 buckets with 6-bit pointers. At 2, a bucket is one word of one macro, and a list has 128 buckets with 7-bit pointers. A setting of 3 is not used, because no mapping of 3-entry buckets into two 64x256 macros holds 256 entries. The setting is fixed after the first synthesis to come nearest to 21,000 cells a lane, counting the larger pointer registers at 2, and throughput is counted in buckets at either setting.
 
-Entry valid bits, the next pointer of each bucket, the head and tail of each list, the free-bucket pool, the live-entry count and the held bits of the unexpected entries are registers, so an unlink is a register write and needs no macro cycle. Because the macros have no write mask, an append is a read-modify-write of the tail word. The entry being appended waits in an append register, where walks compare it like a macro entry until the write has been made.
+Entry valid bits, the next pointer of each bucket, the head and tail of each list, the free-bucket pool, the live-entry count and the held bits of the unexpected entries are registers, so an unlink is a register write and needs no macro cycle. The macros have no write mask, so the even entry of the tail word is kept in a register, and an append writes its word without reading the macro. An entry appended in the two cycles before a compare is left out of that compare and found when the walk is repeated (Matching lane, section Ordering).
 
 Descriptors have 128 bits, of which bits 69:0 are the buffer fields that the completion carries and bits 127:70 are reserved. No reset clears them.
 
 Lane ordering and the claims protocol
 -------------------------------------
 
-The rules by which a lane keeps the results of concurrent walks equal to those of one operation at a time are given in the matching lane document. They are the in-order commit queue, the cross-check at commit against entries committed since a walk began (posts before headers of the same cycle), cancels that start only as the oldest operation of the lane, the rule that a context never compares a bucket ahead of an older context at the same or an earlier bucket, held entries, claim-wait registers, and merge and compaction. The messages between the lanes and the claims unit, and the order in which a claim is decided, applied and retired, are given in the claims protocol document. The ports of both are in the lane integration section of the interface document.
+The rules by which a lane keeps the results of concurrent walks equal to those of one operation at a time are given in Matching lane, section Ordering. Entries are removed, appended and marked held only at commit, in arrival order. An operation whose candidate an older commit removed, or whose list was appended to since its last read, walks again. Cancels start only as the oldest operation of the lane, searches and posts wait at a held entry, and a header waiting on a claim keeps its commit-queue slot, of which there are eight. Merges and compaction run in spare port cycles. The messages between the lanes and the claims unit, and the order in which a claim is decided, applied and retired, are given in Claims protocol. The ports of both are in Interface, section Lane integration.
 
 Stamp
 ^^^^^
@@ -99,9 +99,9 @@ With arrival sequences that increase by one a header, the stamp wraps after 2^32
 Claim timing
 ^^^^^^^^^^^^
 
-Without contention a claim takes at most seven cycles from a lane's hit register to the decision register in every lane. The plan allots them as the hit register in the lane, a spine register to the claims unit, the decision, a spine register to the lanes and the cancel register in the lane, with two cycles spare. The cycles as built are given in the claims protocol document, section Claim timing, where a header hit uses all seven.
+Without contention a claim may take at most seven cycles from a lane's hit register to the decision register in every lane. A header hit uses all seven (hit register, offer of ``claim_up_ready``, queue head and candidate table, pick, ``claim_down`` register, its transfer, decision register in the lane), and the last search result uses six. The cycles are given in Claims protocol, section Claim timing. No cycle is left spare.
 
-A search still running and an older header still walking are contention. The decision then waits two cycles for each bucket that remains of that walk, and the seven cycles follow. A header waiting on a claim waits in a claim-wait register and not in a walk context. The claim's round trip therefore does not reduce the walk rate.
+A search still running and an older header still walking are contention. The decision then waits two cycles for each bucket that remains of that walk, and the seven cycles follow. A header waiting on a claim waits in its commit-queue slot and not in a walk context, so the claim's round trip does not reduce the walk rate.
 
 Throughput
 ----------
@@ -110,14 +110,16 @@ The target is one header every 1.5 cycles with sources spread evenly over the la
 
 A header whose match lies in bucket *k* holds a walk context for 2 *k* cycles of read and compare, plus one cycle for its result. Because the context works on alternate cycles, this is rounded up to an even count, 8 cycles at *k* = 3. Two contexts on the posted list let a lane finish one such header every 4 cycles, and four lanes finish one header a cycle. This is 1.5 times the target. Posts walk the unexpected list with its own two contexts and do not take posted-list contexts.
 
-At the target rate a lane receives one header every 6 cycles. Each costs the posted macros at most 3 reads, or 0.5 of their cycles. Posts come at half the header rate, one every 12 cycles a lane, and an append costs a read and a write, or 0.17 of the cycles. About a third of the macro cycles (0.33) is then left for merges and compaction.
+At the target rate a lane receives one header every 6 cycles. Each costs the posted macros at most 3 reads, or 0.5 of their cycles. Posts come at half the header rate, one every 12 cycles a lane, and an append costs one write, or 0.08 of the cycles, because the even entry of the tail word is kept in a register. About 0.42 of the macro cycles is then left for merges and compaction.
 
 Dispatch forwards one header and one host operation a cycle on separate buses. The run ``+test=throughput`` of the testbench prefills the lists so that all matches lie in buckets one to three, spreads sources evenly, sends posts at half the header rate and makes one header in eight match an any-source receive. It prints ``FIGURE header_interval_cycles X``, the cycles per header between the first accepted header and the last completion, which the sign-off goal ``bench_header_interval_cycles`` holds at 1.5 or less.
+
+The sign-off bench run of ``+test=throughput`` on the RTL and testbench of commit f1ef793 measured 1.89 cycles a header, with the deepest match at entry 8, so the target is not met. The figure comes from one run of one seed in Verilator. On that RTL a lane's commit stage took one operation every two cycles at most, and which stage limits the rate has not been measured.
 
 Walk-cycle budget
 ^^^^^^^^^^^^^^^^^
 
-A walk step is fixed at two cycles, so both cycles must close at 1111 ps less the 33 ps setup uncertainty, 1078 ps. In the read cycle the macro's clock-to-output of 218 ps becomes 240 ps with the 10% derate of a macro that has a typical view only, which leaves 838 ps to register the data at the macro. The compare cycle starts at that register and ends at the macro's address pins with a setup of 50 ps (55 ps derated). About 970 ps remain for two crossings of the 88 um column between the macros, the compare of four entries against the key, the first-match select, and the next-pointer and address multiplexers (first estimate, resting on the typical-only macro model).
+A walk step is fixed at two cycles, so both cycles must close at 1111 ps less the 33 ps setup uncertainty, 1078 ps. In the read cycle the macro's clock-to-output of 218 ps becomes 240 ps with the 10% derate of a macro that has a typical view only, which leaves 838 ps to register the data at the macro. The compare cycle starts at that register and ends at the macro's address pins with a setup of 50 ps (55 ps derated). About 970 ps remain for two crossings of the 88 um column between the macros, the compare of four entries against the key, the first-match select, and the next-pointer and address multiplexers (first estimate, resting on the typical-only macro model). The routed lane of run lane-006 meets setup at SS with 25.0 ps to spare. Its worst path is not the walk but the search for a free bucket over the pool, 1,021 ps of cells. Paths at the macros remain estimates, because the macros have a typical view only.
 
 Clocks, resets and modes
 ------------------------
@@ -177,7 +179,7 @@ In the ``mbist`` mode the links are not ready. Each lane has a March C- controll
 Floorplan
 ---------
 
-All sizes in this section are first estimates, to be replaced by the figures of the first placement. Utilization counts standard cells, taps and macros over the core area, as the placement check counts it.
+The sizes below were first derived from the planned cell counts and are kept as the derivation. The measured sizes follow each derivation. Utilization counts standard cells, taps and macros over the core area, as the placement check counts it.
 
 Lane
 ^^^^
@@ -188,12 +190,16 @@ The posted pair lies in the south half and the unexpected pair in the north half
 
 Every signal pin is on the north edge, and the clock pin is at the middle of the west edge. The lane has 482 signal pins, which on 155 um are 0.32 um apart on average, or 6.7 tracks of M5 (48 nm pitch).
 
+The floorplan step sizes the lane by the same rule from its netlist (Lane implementation flow, section Floorplan). In run lane-006 the 34,839 synthesized cells gave a die of 179.55 x 128.25 um, 54.0% utilized at the floorplan, and the routed lane holds 41,468 cells (6,357 um2). The lane is 16% wider than the estimate, and its pins are 0.37 um apart on average.
+
 Top
 ^^^
 
 The four lanes stand in a 2 x 2 block, all in R0, with 12 um channels, which is the widest channel allowed. The block is 2 x 155 + 12 = 322 um wide and 2 x 111 + 12 = 234 um tall. A west strip 25 um wide holds header dispatch next to the header pins. A north strip 35 um tall holds host dispatch, the claims unit, the APB block and the spine registers of the lane traffic. The register file (28 um tall) fits in it with 7 um to spare. An east strip holds the four descriptor macros in two columns that face each other (2 x 16.72 = 33.4 um wide, 2 x 84.0 = 168 um tall against 234 um) and the completion unit between them, next to the completion pins. This gives a die of 25 + 322 + 83 = 430 um by 234 + 35 = 269 um, a ratio of 1.60:1 and 115,670 um2, with the east strip 83 um wide.
 
 The top's own cells take about 2,140 um2 (15,000 cells at 0.14 um2) and its macros 5,852 um2. Outside the lanes (68,820 um2) the top has 46,850 um2, of which its own logic uses 17%. With the lanes counted as macros the die is 66% utilized.
+
+The engine floorplan derives the die from the lane's abstract by the rules of Engine floorplan, section Sizes. Its last run used an abstract of 190.512 x 136.080 um, taken from an earlier lane than that of run lane-006, and gave a die of 518.4 x 324 um (1.6:1) with channels of 11.664 um (vertical) and 10.8 um (horizontal), a west strip of 25.056 um, a north strip of 36.720 um and an east strip of 96.336 um. The die will shrink when the floorplan is run on the abstract of run lane-006. The top's own cells placed in that run number 29,092.
 
 The north lanes' pins face the north strip directly. The south lanes' pins face the centre channel and reach the north strip on M7 over the north lanes, which route only up to M6. The 482 signals of a south lane need 20% of the 2,421 M7 tracks (64 nm pitch) over a lane's width, and the rest carry the top grid's M7 straps. No top signal crosses a lane horizontally.
 
@@ -202,14 +208,14 @@ The header link has 130 pins at the north end of the west edge, the host link an
 Layers and power grid
 ^^^^^^^^^^^^^^^^^^^^^
 
-Lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power. The lane grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top grid has M7, M8 and M9 straps and reaches the lanes' M6 pins through M7. VDD and VSS bumps alternate on a 50 um grid over the whole top in a checkerboard and feed the M9 straps. At this pitch the die has about 45 bump sites, about 22 of each supply, and a lane lies under about six of them.
+Lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power. The lane grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top grid has M7, M8 and M9 straps and reaches the lanes' M6 pins through M7. VDD and VSS bumps alternate on a 50 um grid over the whole top in a checkerboard and feed the M9 straps. At this pitch the estimated die has about 45 bump sites, about 22 of each supply, and a lane lies under about six of them. The die of the last engine floorplan has 60 (10 x 6), 30 of each supply.
 
 Clock tree
 ----------
 
 The clock enters at the southwest corner from the PLL beside the SerDes. A common trunk runs from the corner up the west strip to the horizontal channel and along it to the centre of an H. The H's four equal branches reach the lane clock pins at the middle of the lanes' west edges, the west ones in the west strip and the east ones in the vertical channel. The top's registers are tapped from the H and balanced to the lanes' mean register latency, and macro clock pins hang on the register tree.
 
-With the lanes' west edges at x = 25 um and x = 192 um and their pins at y = 55.5 um and y = 178.5 um, the centre of the H lies in the horizontal channel at (108.5, 117) um. Each branch is 83.5 + 61.5 = 145 um long, and the trunk from the corner is 117 + 108.5 = 225.5 um (first estimate).
+With the lanes' west edges at x = 25 um and x = 192 um and their pins at y = 55.5 um and y = 178.5 um, the centre of the H lies in the horizontal channel at (108.5, 117) um. Each branch is 83.5 + 61.5 = 145 um long, and the trunk from the corner is 117 + 108.5 = 225.5 um (first estimate, on the estimated die).
 
 .. list-table::
    :header-rows: 1
@@ -227,6 +233,8 @@ With the lanes' west edges at x = 25 um and x = 192 um and their pins at y = 55.
      - 25
 
 Insertion delay is 250 + 250 = 500 ps against the limit of 595 ps, a margin of 95 ps. Pessimism removal cancels the derate of the trunk, which all registers share. Between registers of two lanes the unshared path is a branch of the H and the lane tree. If the 250 ps of trunk and H divide as their wire lengths, the branch has 98 ps, and the unshared 348 ps give 10% or 35 ps between the late and the early derate. The skew is then 15 + 25 + 35 = 75 ps against the limit of 100 ps, which leaves 25 ps for the top's registers around the lanes' mean latency (first estimate).
+
+The routed lane of run lane-006 measures a mean register latency of 191 ps at SS with derates (191.3 ps, 123.1 ps at FF in sign-off) against its 250 ps, and a skew of 14 to 16 ps (14.4 ps at SS, 16.0 ps at FF, 16.3 ps in sign-off) against its 25 ps. The trunk and H are not yet measured on a routed top. The engine's clock tree on placement wires, timed with a stand-in lane model, put the lane pins at 261 ps, 11 ps over their budget, so the insertion delay would be about 261 + 191 = 452 ps against 595 ps. Flat skew has not been measured on a routed top. A first flat report on the top's clock tree without top wires, with an earlier routed lane, read 180.6 ps against the 100 ps limit, between the gated and ungated branches of the top's register tree, and the top's north and east taps arrived 47 to 52 ps later than the lanes' registers.
 
 The lanes farthest from the corner are fed through the longest wire, and the buffers of the vertical channel sit beside the macros that draw the most current in the power-virus load. Their drop is a known risk of the IR sign-off.
 
@@ -304,7 +312,9 @@ The claims protocol and the lane's walk pipeline are model-checked in Murphi bef
    * - lane
      - Walks are held off the buckets of a merge or compaction.
 
-The reference model of the testbench is a SystemVerilog class that carries out the operations one at a time as the interface document states. The testbench compares the completions with it as a set and checks the lanes' event counters when the engine is idle. The cases that cover the design review are listed in the design review document.
+The lane model checks the scheme of the first design, with removal at compare, a cross-check at commit and an append register. The lane RTL removes entries only at commit and walks again instead, so the lane rules above are not model-checked for the RTL (Protocol models, section Rules).
+
+The reference model of the testbench is a SystemVerilog class that carries out the operations one at a time as Interface, section Operation, states. The testbench compares the completions with it as a set and checks the lanes' event counters when the engine is idle (Verification). The cases that cover the design review are listed in Design review.
 
 Targets
 -------
@@ -318,37 +328,37 @@ Targets
      - measured
    * - clock
      - 900 MHz at SS, 0.63 V, 100 C, setup uncertainty 33 ps, hold 8 ps
-     - not yet run
+     - lane: met, setup +25.0 ps after routing (lane-006). Engine: not routed
    * - setup and hold
      - met in every mode at SS and FF after the last grid change
-     - not yet run
+     - lane ``func``: hold 29.9 ps at SS and 11.3 ps at FF (lane-006), other modes not run. Engine: not run
    * - header interval (``+test=throughput``)
      - 1.5 cycles or less
-     - not yet run
+     - 1.89 (commit f1ef793), not met
    * - insertion delay
      - 595 ps or less
-     - not yet run
+     - lane tree 191.3 ps mean at SS (lane-006). Flat: not run
    * - clock skew
      - 100 ps or less
-     - not yet run
+     - inside the lane 14.4 ps at SS, 16.0 ps at FF (lane-006). Flat: not run
    * - SLVT cells
      - 35% or less at each level
-     - not yet run
+     - lane 2.6% (lane-006). Engine: 4.8% at placement
    * - static IR drop at the power-virus load
      - 0.6% per rail in a lane, 1.8% at the top (3% at 1.25 times the load)
-     - not yet run
+     - not run
    * - cells
      - lane 21,000 planned (42,000 at most), top 15,000 planned (30,000 at most)
-     - not yet run
+     - lane 34,839 synthesized, 41,468 routed (lane-006). Top 24,147 synthesized, 29,092 placed
    * - lane utilization
      - 54%, 155 x 111 um (first estimate)
-     - not yet run
+     - 54.0% at the floorplan, 179.55 x 128.25 um (lane-006)
    * - top die
      - 430 x 269 um (first estimate)
-     - not yet run
+     - 518.4 x 324 um on an earlier lane abstract of 190.512 x 136.080 um
    * - channels between lanes
      - 12 um or less
-     - not yet run
+     - 11.664 um vertical, 10.8 um horizontal, on the same abstract
    * - port budgets
      - header 500 ps, host 445 ps, completion 555 ps, APB 4 ns
-     - not yet run
+     - not run on a routed engine

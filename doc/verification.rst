@@ -32,7 +32,7 @@ The model holds per lane a posted list and an unexpected list, the any-source re
 
 A completion from the engine is removed from the predicted set when all 160 bits are equal to a predicted one. Otherwise the run fails, and the report lists the predicted completions with the same key: the descriptor index, or the communicator and arrival sequence for ``HEADER_REFUSED``. The engine is idle when both links are drained, every predicted completion has been seen, and 64 more cycles have passed without a completion. A run ends by waiting for idle, which shows any missing completion, and by comparing ``HEADERS_L`` and ``MATCHES_L`` of every lane with the model.
 
-``LIST_FULL`` and ``HEADER_REFUSED`` follow the model exactly only when the engine is idle, because credit and claim-number returns lag. Every case that tests a limit of 256 entries or 64 claim numbers therefore lets the engine go idle first, and random traffic keeps its lists far from the limits. The power virus and one directed case run near full lists. There the model accepts an early refusal of a post or header that it had taken, provided the list is within 8 entries of its limit (64 claim numbers for an any-source post), and withdraws that receive or message.
+``LIST_FULL`` follows the model exactly only when the engine is idle, because credit and claim-number returns lag. ``HEADER_REFUSED`` is exact in the interface document, but the testbench checks it with the same tolerance as ``LIST_FULL``. Every case that tests a limit of 256 entries or 64 claim numbers therefore lets the engine go idle first, and random traffic keeps its lists far from the limits. The power virus and one directed case run near full lists. There the model accepts an early refusal of a post or header that it had taken, provided the list is within 8 entries of its limit (64 claim numbers for an any-source post), and withdraws that receive or message.
 
 Checks in every cycle
 ^^^^^^^^^^^^^^^^^^^^^
@@ -105,7 +105,7 @@ Each run is one plusargs entry, to which ``+period_ns`` is added.
      - Links closed in the ``mbist`` mode, ``BIST_DONE`` 0x1F, ``BIST_FAIL`` 0 on all 21 bits, ``STATUS``, lists and counters cleared on leaving, the held header taken only afterwards.
      - BIST requirement
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
-     - 4,200 random operations of all five kinds over 12 sources and a small key space, with idle cycles on both links, ``cpl_ready`` low in 30% of cycles and for bursts of 100 to 400 cycles, and descriptor rewrites and register reads over APB meanwhile.
+     - 4,200 random operations of all five kinds over 12 sources and a small key space, with idle cycles on both links, ``cpl_ready`` low in 30% of cycles and for bursts of 100 to 400 cycles, and descriptor rewrites and register reads over APB meanwhile. Then 500 more at full rate on both links, 85% of them in lane 0, with lists of up to 120 entries before most headers and posts are aimed at a waiting entry, and ``cpl_ready`` low in 3% of cycles.
      - Every completion, counters.
      - R5, R9
 
@@ -154,6 +154,14 @@ Each case prints its name when it starts. Each also checks that the model itself
      - claims
      - 12 or 24 headers that walk 121 entries stall one lane. An older header for that lane follows, then a younger header of another lane that hits the same copy at once.
      - S6, R8
+   * - oldest header ahead of younger ones in its lane
+     - claims
+     - An any-source receive behind 120 receives in lane 0. A header of lane 0 that walks to it, a header of lane 1 that takes it at once, then six younger headers of lane 0 that walk the same list, and in a second round one more header of lane 0 between the first two. The first header of lane 0 must take the receive.
+     - S6
+   * - copies waiting for a held place
+     - claims
+     - Twelve, then ten any-source posts back to back, each for its own message in lane 0, so that more searches hold entries than the lane has held places. In the second round a header of lane 0 follows each post. Each post must take its message.
+     - R1, R9
    * - R6 stamp across a sequence wrap
      - claims
      - A message waits in one lane while sequences jump by 0x4000 through a wrap. A younger message with a larger sequence waits in another lane. Two any-source posts must take them oldest first. Run with the lanes swapped.
@@ -182,6 +190,26 @@ Each case prints its name when it starts. Each also checks that the model itself
      - lists
      - On a full unexpected list an any-source post takes a message and a header of that lane is accepted in the same cycle. The header may be appended or refused early.
      - (interface, Full lists)
+   * - walks restarted across merges
+     - lists
+     - A 4,1,4,1 posted list of 120 receives in lane 0 whose full buckets each begin with two receives of one key. 48 headers for that key back to back with posts in between, so that younger headers find a receive that an older one takes while its bucket merges. Every header must take a receive in posting order.
+     - (interface, Merges and compaction against walks)
+   * - posts holding messages that compaction moves
+     - lists
+     - A 4,1,4,1 unexpected list of 160 messages in lane 0 with no free bucket. 80 appended headers alternate with 80 posts for waiting messages. Every post must take its message.
+     - S1
+   * - append after packing an odd tail
+     - lists
+     - A full posted list in lane 0, then its last one or three receives taken, so that the next post finds no free bucket and the tail is cut back to an odd count. The post, then every receive, is taken by a header.
+     - S1, R10
+   * - walk into a merging pair
+     - lists
+     - A 4,1 posted list in 52 buckets of lane 0, so that few buckets are free. For each pair at the front a header takes an entry of the full bucket, so that the pair merges, and 2 to 24 cycles later a header for the single entry of the pair follows. Posts keep the number of buckets. Each header must take its receive.
+     - (interface, Merges and compaction against walks)
+   * - empty buckets unlinked under walks
+     - lists
+     - 120 receives in lane 0. The second to ninth buckets are emptied one after another while headers take receives from the end of the list and posts are appended. Then every receive left is taken.
+     - (interface, Merges and compaction against walks)
    * - R9 claim number reuse under load
      - claims
      - 160 any-source posts back to back, each with headers from two lanes, an any-source cancel before or after a header, or a post and header pair in between.

@@ -10,7 +10,7 @@ tree). The builder took RVT buffers (209 BUFx10, 53 BUFx12, 47 BUFx24 and
 The same placed lane (RTL of 07:19, 8,686 flops) was given the tree again
 with the buffers of one threshold alone (``-buf_list``), with the skew held
 to 20 ps and the macros' clock pins held back as in the flow. Latencies are
-those of the sign-off helper, midway between early and late, over the
+those of sign-off's mean-arrival procedure, midway between early and late, over the
 register clock pins, with placement estimates:
 
 .. list-table::
