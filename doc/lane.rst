@@ -172,7 +172,7 @@ Each list has two walk contexts. A context holds the operation's slot number, it
    * - compare
      - the entries are compared under the current valid bits; with no match the successor is read in the same cycle if the port allows
 
-A walk step is a read cycle and a compare cycle. The read of the successor is issued in the compare cycle whatever the compare finds, so the port address never waits for the compare, and a read that follows a match is dropped. The two contexts alternate on the port, which can be read every cycle. A walk ends at the first match (its candidate) or after the tail bucket without one.
+A walk step is a read cycle and a compare cycle. The read of the successor is issued in the compare cycle whatever the compare finds, so the port address never waits for the compare, and a read that follows a match is dropped. The two contexts alternate on the port, which can be read every cycle. A walk ends at the first match (its candidate) or after the tail bucket without one. A bucket without live entries that is neither the tail nor locked is passed over: the read goes to its successor instead. Such a bucket gains no entries, so nothing is missed.
 
 .. list-table:: Port priority (each list, one operation a cycle)
    :header-rows: 1
@@ -240,7 +240,22 @@ The queue has eight slots, written at its tail on arrival and committed at its h
 
 Each cycle the oldest queued slot of each list is found and one of the two is chosen for the next cycle, the older one unless only the other list took a start in the cycle before. The choice is checked again when it is used. A cancel is chosen only when it is the oldest slot of the queue.
 
-The commit stage plans from the head slot in one cycle and carries the plan out in the next, when the result queue, the list's port, its locks and its decoders allow. Only the commit of the head slot changes the state that its plan depends on, so a plan stays right while it waits. One operation commits every two cycles at most.
+The commit stage plans from the head slot in one cycle and carries the plan out in the next, when the result queue, the list's port, its locks and its decoders allow. Only the commit of the head slot changes the state that its plan depends on, so a plan stays right while it waits. While the head slot acts, the next slot is planned, and its act follows in the next cycle, so one operation can commit a cycle. The next slot is not planned while the act in progress may change what its plan depends on:
+
+.. list-table:: Plans held back during an act
+   :header-rows: 1
+   :widths: 22 78
+
+   * - act
+     - next slot not planned when
+   * - removal
+     - its candidate is the entry removed, or it is a header without a candidate and the removal is from the unexpected list
+   * - append
+     - it has no candidate and walked the list appended to, or it appends to that list itself
+   * - copy
+     - always
+
+A header that wins its claim is planned in the cycle in which the decision is applied.
 
 .. list-table:: Commit actions
    :header-rows: 1
@@ -297,7 +312,7 @@ Rule 2 also orders headers of one source behind a claim. Two headers waiting on 
 Claims
 ------
 
-A header whose candidate is an any-source copy enters the claim state and sends ``CU_HEADER_HIT`` with the copy's claim number and its stamp. Every slot can wait on a claim. The claims unit keeps four undecided hits of a lane, so the lane has at most three hits of waiting headers undecided and keeps the fourth place for its oldest header, whose hit the next decision may wait for. The other waiting headers send their hits as decisions free places, oldest first.
+A header whose candidate is an any-source copy enters the claim state and sends ``CU_HEADER_HIT`` with the copy's claim number and its stamp. The hit goes to the claim queue in the cycle after the compare when no other hit waits. Every slot can wait on a claim. The claims unit keeps four undecided hits of a lane, so the lane has at most three hits of waiting headers undecided and keeps the fourth place for its oldest header, whose hit the next decision may wait for. The other waiting headers send their hits as decisions free places, oldest first.
 
 .. list-table:: Claim state in ``lane_claims``
    :header-rows: 1
@@ -319,7 +334,7 @@ A header whose candidate is an any-source copy enters the claim state and sends 
      - 2 x 40
      - decisions from ``claim_down``
 
-Decisions are applied one at a time, and only while both fill units are idle, which they stay until the decision is done.
+Decisions are applied one at a time, and only while both fill units are idle, which they stay until the decision is done. A decision that finds the queue empty and the sequencer idle is taken straight from the input register.
 
 .. list-table:: Decision handling
    :header-rows: 1
@@ -334,11 +349,28 @@ Decisions are applied one at a time, and only while both fill units are idle, wh
    * - ``CD_LOST``
      - the waiting headers walk again; the copy is removed and the held entry, if any, is released
 
-The winner of ``CD_WON_HEADER`` is identified by its place in the queue and not by the stamp in the decision. The claims unit decides only when no header older than the winner is left unfinished in any lane, so the winner is the oldest header of its lane waiting on that claim.
+The winner of ``CD_WON_HEADER`` is identified by its place in the queue and not by the stamp in the decision. The claims unit decides only when no header older than the winner is left unsettled in any lane, and a waiting header is not settled, so the winner is the oldest header of its lane waiting on that claim.
 
 The copy leaves when the decision is applied. A header whose walk found the copy in that cycle or the cycle before walks on when its walk end is applied, without a hit. A hit still waiting to be sent when the decision is applied is dropped, so every hit for a claim is sent before its decision is applied. ``CU_CANCEL_ACK`` is sent after the decision is applied, on the same queue as the hits and the search results, and therefore follows every hit of the claim. A won search's ``MATCHED`` result goes ahead of the commit stage's result in the result queue.
 
-``claim_oldest_stamp`` is the stamp of the oldest header that has not committed in the lane, taken from the queue or else from the header input register, and ``claim_oldest_valid`` says that there is one. A header counts until it commits, not only while it walks, because an older commit can take its candidate and send it walking again. A header accepted at a clock edge counts from the following edge on.
+``claim_oldest_stamp`` is the stamp of the oldest header of the lane that is not settled, taken from the queue or else from the header input register, and ``claim_oldest_valid`` says that there is one. A settled header can no longer reach a claim copy before it commits. A walk that ended is not enough, because an older commit can take its candidate or append behind its walk and send it walking again.
+
+.. list-table:: Settled headers
+   :header-rows: 1
+   :widths: 26 74
+
+   * - header state
+     - settled when
+   * - won
+     - always
+   * - done, with a candidate
+     - every older header of the lane is settled, none of them has the same candidate, and no older cancel is in the queue
+   * - done, without a candidate
+     - its list generation is current and no older post or copy is in the queue
+   * - queued, walk, claim
+     - never
+
+A settled header stays settled until it commits. The settled marks are registered, so a header counts for a cycle longer than it needs to, and a header accepted at a clock edge counts from the following edge on.
 
 Fill unit
 ---------
@@ -372,6 +404,26 @@ Moves and unlinks are reported to the commit queue and to ``lane_claims`` a cycl
 
 With 255 live entries and one hole, an append needs the hole moved to the tail, one entry at a time through the list. This takes up to about 1,500 cycles at four entries a bucket, and it is the price of the bucket structure at that occupancy.
 
+Latency and rate
+----------------
+
+.. list-table:: Latencies without contention
+   :header-rows: 1
+   :widths: 60 40
+
+   * - from
+     - to, cycles
+   * - transfer on ``hdr_`` or ``op_`` of an operation with a result
+     - its result in the ``match_`` output register, 9 when the walk reads one bucket
+   * - each further bucket of a walk
+     - 2 more
+   * - compare that finds a claim copy
+     - ``CU_HEADER_HIT`` in the ``claim_up`` output register, 2
+   * - transfer of ``CD_WON_HEADER``
+     - the winner's result in the ``match_`` output register, 3
+
+A list port reads one bucket a cycle, and each context reads at most every second cycle. The commit stage takes one operation a cycle while the plans allow it (see the table of plans held back). Appends, moves and claim reads take turns with walks on the port.
+
 Input, output, reset and test
 -----------------------------
 
@@ -401,7 +453,7 @@ Review cases
    * - R4
      - Merges and compaction keep the list able to hold 256 entries. An append that finds no room waits for compaction, which gives the fill unit port priority. A list left at 4, 1, 4, 1 live entries a bucket with the pool empty takes 96 more posts.
    * - R8
-     - A header waiting on a claim keeps only its queue slot, not a walk context. ``claim_oldest`` reports the oldest header that has not committed.
+     - A header waiting on a claim keeps only its queue slot, not a walk context. ``claim_oldest`` reports the oldest header that is not settled.
    * - R9
      - Search results, header hits and cancel acknowledgements leave on one queue. A hit is sent before its claim's decision is applied or not at all, and the acknowledgement is sent after, so it follows every hit of the claim.
    * - R10

@@ -78,6 +78,10 @@ module lane_claims
   logic [CLAIM_DOWN_WIDTH-1:0] queue_data;
   logic                        queue_pop;
   logic [1:0]                  queue_count;
+  logic                        queue_push;
+  logic                        direct;
+  logic                        take;
+  logic [CLAIM_DOWN_WIDTH-1:0] take_data;
 
   lane_fifo #(
     .WIDTH (CLAIM_DOWN_WIDTH),
@@ -85,7 +89,7 @@ module lane_claims
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (decision_valid),
+    .push      (queue_push),
     .push_data (decision_data),
     .pop       (queue_pop),
     .space     (),
@@ -114,7 +118,14 @@ module lane_claims
   logic        copy_index_ready;
   logic [ENTRY_WIDTH-1:0] won_entry;
 
-  assign fill_hold = queue_valid || state != D_IDLE;
+  // a decision that finds the queue empty and the sequencer idle is taken
+  // straight from the input register
+  assign direct = state == D_IDLE && fill_idle == 2'b11 && !queue_valid && decision_valid;
+  assign queue_push = decision_valid && !direct;
+  assign take = (queue_pop && queue_valid) || direct;
+  assign take_data = queue_valid ? queue_data : decision_data;
+
+  assign fill_hold = decision_valid || queue_valid || state != D_IDLE;
   assign held_any = |held_valid;
   assign held_room = !(&held_valid);
 
@@ -134,7 +145,7 @@ module lane_claims
     held_match = 1'b0;
     held_found = '0;
     for (int place = 0; place < HELD_PLACES; place++) begin
-      if (held_valid[place] && held_claim[place] == queue_data[CD_CLAIM_LSB +: 6]) begin
+      if (held_valid[place] && held_claim[place] == take_data[CD_CLAIM_LSB +: 6]) begin
         held_match = 1'b1;
         held_found = place[$clog2(HELD_PLACES)-1:0];
       end
@@ -149,7 +160,7 @@ module lane_claims
     end else begin
       case (state)
         D_IDLE: begin
-          if (queue_pop && queue_valid) begin
+          if (take) begin
             state <= D_RESOLVE;
           end
         end
@@ -195,14 +206,14 @@ module lane_claims
 
 
   always_ff @(posedge clk) begin
-    if (queue_pop && queue_valid) begin
-      copy_at <= copy_location[queue_data[CD_CLAIM_LSB +: 6]];
+    if (take) begin
+      copy_at <= copy_location[take_data[CD_CLAIM_LSB +: 6]];
       held_at <= held_location[held_found];
       held_place <= held_found;
-      copy_there <= copy_present[queue_data[CD_CLAIM_LSB +: 6]];
+      copy_there <= copy_present[take_data[CD_CLAIM_LSB +: 6]];
       held_there <= held_match;
-      claim <= queue_data[CD_CLAIM_LSB +: 6];
-      outcome <= queue_data[CD_OUTCOME_LSB +: 2];
+      claim <= take_data[CD_CLAIM_LSB +: 6];
+      outcome <= take_data[CD_OUTCOME_LSB +: 2];
     end
     if (service_data_valid[0]) begin
       copy_index <= service_entry[0][E_INDEX_LSB +: 10];

@@ -295,20 +295,56 @@ module lane_list
   logic          urgent;
   logic          append_new_bucket;
 
+  // An empty bucket other than the tail gains no entries, so a walk reads
+  // its successor instead; a locked one may be the target of a move. Only
+  // the context first in line for the port passes over empty buckets.
+  logic [BUCKETS-1:0] passable;
+  logic [BW-1:0]      base_bucket [2];
+  logic               skip_context;
+  logic [BW-1:0]      skip_base;
+  logic               skip_taken;
+
   always_comb begin
+    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+      passable[bucket] = valid[bucket] == '0 && next_valid[bucket];
+    end
     for (int index = 0; index < 2; index++) begin
       if (context_state[index] == C_COMPARE) begin
-        context_request_bucket[index] = context_next[index];
+        base_bucket[index] = context_next[index];
+      end else begin
+        base_bucket[index] = context_target[index];
+      end
+    end
+    skip_context = context_state[0] != C_COMPARE && (context_state[1] == C_COMPARE || context_state[0] != C_REQUEST);
+    skip_base = base_bucket[skip_context];
+    skip_taken = passable[skip_base] && skip_base != tail && !locked(skip_base, fill_active, lock_first, lock_second);
+  end
+
+  // the checks of both possible buckets run beside the choice between them
+  logic [BW-1:0] skip_target;
+  logic          skip_target_blocked;
+
+  always_comb begin
+    skip_target = next_bucket[skip_base];
+    skip_target_blocked = locked(skip_target, fill_active, lock_first, lock_second)
+                       || (skip_now && skip_target == scan_next);
+    for (int index = 0; index < 2; index++) begin
+      if (context_state[index] == C_COMPARE) begin
         context_request[index] = context_next_valid[index];
       end else begin
-        context_request_bucket[index] = context_target[index];
         context_request[index] = context_state[index] == C_REQUEST;
       end
-      if (locked(context_request_bucket[index], fill_active, lock_first, lock_second)) begin
-        context_request[index] = 1'b0;
-      end
-      if (skip_now && context_request_bucket[index] == scan_next) begin
-        context_request[index] = 1'b0;
+      if (skip_context == index[0] && skip_taken) begin
+        context_request_bucket[index] = skip_target;
+        if (skip_target_blocked) begin
+          context_request[index] = 1'b0;
+        end
+      end else begin
+        context_request_bucket[index] = base_bucket[index];
+        if (locked(base_bucket[index], fill_active, lock_first, lock_second)
+            || (skip_now && base_bucket[index] == scan_next)) begin
+          context_request[index] = 1'b0;
+        end
       end
     end
   end
@@ -485,7 +521,6 @@ module lane_list
     end else begin
       side_slot = location_slot(fill_source);
     end
-    side_entry = read_entries[side_slot];
   end
 
   assign service_data_valid = owner_second == R_SERVICE;
@@ -504,6 +539,7 @@ module lane_list
   logic                        compare_found;
   logic [SLOT_BITS-1:0]        compare_slot;
   logic [ENTRY_WIDTH-1:0]      compare_entry;
+  logic [SLOT_BITS-1:0]        picked_slot;
   logic                        waiting_context;
   logic                        compare_clock;
 
@@ -547,7 +583,10 @@ module lane_list
         compare_slot = SLOT_BITS'(slot);
       end
     end
-    compare_entry = widen(read_entries[compare_slot]);
+    // the read data belongs either to a context or to a side user
+    picked_slot = owner_second == R_CONTEXT ? compare_slot : side_slot;
+    side_entry = read_entries[picked_slot];
+    compare_entry = widen(side_entry);
   end
 
   assign end_valid = compare_valid && (compare_found || !context_next_valid[compare_context]);

@@ -331,7 +331,6 @@ module lane_order
   logic [1:0]                 head_kind;
   logic [2:0]                 head_state;
   logic                       head_found;
-  logic [LOCATION_WIDTH-1:0]  head_location;
   logic [CANDIDATE_WIDTH-1:0] head_candidate;
   logic [KEY_WIDTH-1:0]       head_key;
   logic [55:0]                head_extra;
@@ -344,17 +343,9 @@ module lane_order
   assign head_kind = slot_kind[head];
   assign head_state = slot_state[head];
   assign head_found = slot_found[head];
-  assign head_location = slot_location[head];
   assign head_candidate = slot_candidate[head];
   assign head_key = slot_key[head];
   assign head_extra = slot_extra[head];
-
-  logic [1:0] head_stale;
-
-  // an append after the last read of the walk sends the operation back to
-  // the bucket that it read last
-  assign head_stale[0] = list_generation[0] != slot_generation[head];
-  assign head_stale[1] = list_generation[1] != slot_generation[head];
 
   function automatic logic bucket_locked(
     input logic                      active,
@@ -381,36 +372,99 @@ module lane_order
     post_entry[E_CLAIM_LSB +: 6] = head_kind == KIND_COPY ? head_extra[X_CLAIM_LSB +: 6] : 6'd0;
   end
 
-  // the commit takes two cycles; the plan is made from the state of the
-  // oldest slot, which only its own commit can change, and carried out in
-  // the next cycle once the queue, the list port and the locks allow
+  // The commit takes two cycles, a plan and an act. The plan is made from
+  // the state of the oldest slot, or of the next one while the oldest acts,
+  // so that one operation can commit a cycle. The next slot is planned only
+  // when the act in progress cannot change what its plan depends on.
   localparam logic [1:0] A_RESULT = 2'd0;
   localparam logic [1:0] A_CONSUME = 2'd1;
   localparam logic [1:0] A_APPEND = 2'd2;
   localparam logic [1:0] A_COPY = 2'd3;
 
-  logic       plan_valid;
-  logic [1:0] plan_action;
-  logic       plan_list;
-  logic       act_valid;
-  logic [1:0] act_action;
-  logic       act_list;
+  logic                      act_valid;
+  logic [1:0]                act_action;
+  logic                      act_list;
+  logic [LOCATION_WIDTH-1:0] act_location;
+  logic [5:0]                act_claim;
+
+  logic [SLOT_WIDTH-1:0]     plan_slot;
+  logic [1:0]                plan_kind;
+  logic [2:0]                plan_state;
+  logic                      plan_found;
+  logic                      plan_held;
+  logic [1:0]                plan_stale;
+  logic [LOCATION_WIDTH-1:0] plan_location;
+  logic                      plan_valid;
+  logic [1:0]                plan_action;
+  logic                      plan_list;
+  logic                      plan_walk_list;
+  logic                      plan_blocked;
+  logic [SLOTS-1:0]          waiting_on;
+  logic [SLOTS-1:0]          winner;
+
+  assign plan_slot = head_slot + SLOT_WIDTH'(act_valid);
+  assign plan_kind = slot_kind[plan_slot];
+  assign plan_state = slot_state[plan_slot];
+  assign plan_found = slot_found[plan_slot];
+  assign plan_held = slot_held[plan_slot];
+  assign plan_location = slot_location[plan_slot];
+  assign plan_walk_list = kind_list(plan_kind);
+
+  // an append after the last read of a walk that found nothing sends the
+  // operation back to the bucket that it read last
+  assign plan_stale[0] = list_generation[0] != slot_generation[plan_slot];
+  assign plan_stale[1] = list_generation[1] != slot_generation[plan_slot];
+
+  // what the next plan depends on: its candidate, the generation of its list
+  // when it found nothing, the fill of the unexpected list for a header that
+  // may be refused, and the free bucket that an append of the same list uses
+  logic plan_done;
+  logic plan_appends;
+  logic plan_append_list;
+
+  always_comb begin
+    plan_done = plan_state == S_DONE;
+    plan_appends = plan_done && plan_kind != KIND_CANCEL && (!plan_found || plan_kind == KIND_COPY);
+    plan_append_list = plan_kind == KIND_HEADER;
+    plan_blocked = 1'b0;
+    if (act_valid) begin
+      case (act_action)
+        A_CONSUME: begin
+          plan_blocked = (plan_done && plan_found && plan_walk_list == act_list && plan_location == act_location)
+                      || (plan_done && !plan_found && plan_kind == KIND_HEADER && act_list);
+        end
+        A_APPEND: begin
+          plan_blocked = (plan_done && !plan_found && plan_walk_list == act_list)
+                      || (plan_appends && plan_append_list == act_list);
+        end
+        A_COPY: begin
+          plan_blocked = 1'b1;
+        end
+        default: begin
+          plan_blocked = 1'b0;
+        end
+      endcase
+    end
+  end
 
   always_comb begin
     plan_valid = 1'b0;
     plan_action = A_RESULT;
-    plan_list = kind_list(head_kind);
+    plan_list = plan_walk_list;
     commit_redo = 1'b0;
-    if (slot_valid[head] && !act_valid) begin
-      case (head_kind)
+    if (slot_valid[plan_slot] && !plan_blocked) begin
+      case (plan_kind)
         KIND_HEADER: begin
-          if (head_state == S_WON) begin
+          if (plan_state == S_WON) begin
             plan_valid = 1'b1;
-          end else if (head_state == S_DONE && head_found) begin
+          end else if (winner[plan_slot] && resolve_outcome == CD_WON_HEADER) begin
+            // won in this cycle
+            plan_valid = 1'b1;
+          end else if (plan_state == S_DONE && plan_found) begin
             plan_valid = 1'b1;
             plan_action = A_CONSUME;
-          end else if (head_state == S_DONE) begin
-            if (head_stale[0]) begin
+          end else if (plan_state == S_DONE) begin
+            if (plan_stale[0]) begin
               commit_redo = 1'b1;
             end else if (!list_full[1]) begin
               plan_valid = 1'b1;
@@ -423,11 +477,11 @@ module lane_order
           end
         end
         KIND_POST: begin
-          if (head_state == S_DONE && head_found) begin
-            plan_valid = !slot_held[head];
+          if (plan_state == S_DONE && plan_found) begin
+            plan_valid = !plan_held;
             plan_action = A_CONSUME;
-          end else if (head_state == S_DONE) begin
-            if (head_stale[1]) begin
+          end else if (plan_state == S_DONE) begin
+            if (plan_stale[1]) begin
               commit_redo = 1'b1;
             end else begin
               plan_valid = 1'b1;
@@ -437,19 +491,19 @@ module lane_order
           end
         end
         KIND_COPY: begin
-          if (head_state == S_DONE && !head_found && head_stale[1]) begin
+          if (plan_state == S_DONE && !plan_found && plan_stale[1]) begin
             commit_redo = 1'b1;
-          end else if (head_state == S_DONE) begin
-            plan_valid = !(head_found && slot_held[head]);
+          end else if (plan_state == S_DONE) begin
+            plan_valid = !(plan_found && plan_held);
             plan_action = A_COPY;
           end
         end
         default: begin
-          if (head_state == S_DONE && head_found) begin
+          if (plan_state == S_DONE && plan_found) begin
             plan_valid = 1'b1;
             plan_action = A_CONSUME;
-          end else if (head_state == S_DONE) begin
-            if (head_stale[0]) begin
+          end else if (plan_state == S_DONE) begin
+            if (plan_stale[0]) begin
               commit_redo = 1'b1;
             end else begin
               plan_valid = 1'b1;
@@ -463,26 +517,23 @@ module lane_order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       act_valid <= 1'b0;
-    end else if (act_valid) begin
-      act_valid <= !commit_fire;
+    end else if (act_valid && !commit_fire) begin
+      act_valid <= 1'b1;
     end else begin
       act_valid <= plan_valid;
     end
   end
 
-  logic [LOCATION_WIDTH-1:0] act_location;
-  logic [5:0]                act_claim;
-
   // a planned removal follows its entry if the fill unit moves it meanwhile
   always_ff @(posedge clk) begin
-    if (!act_valid) begin
+    if (!act_valid || commit_fire) begin
       act_action <= plan_action;
       act_list <= plan_list;
-      act_claim <= head_extra[X_CLAIM_LSB +: 6];
-      if (move_valid[plan_list] && head_location == move_source[plan_list]) begin
+      act_claim <= slot_extra[plan_slot][X_CLAIM_LSB +: 6];
+      if (move_valid[plan_list] && plan_location == move_source[plan_list]) begin
         act_location <= move_target[plan_list];
       end else begin
-        act_location <= head_location;
+        act_location <= plan_location;
       end
     end else if (move_valid[act_list] && act_location == move_source[act_list]) begin
       act_location <= move_target[act_list];
@@ -578,45 +629,81 @@ module lane_order
   // claim copy. A found candidate can be taken only by an older header or
   // cancel, and a header that found nothing walks again only after an older
   // post or copy appends, so the claims unit need not wait for the commit.
+  // The terms are formed for every pair of slots at once rather than along
+  // the queue, to keep the path short. A header that found a candidate needs
+  // every older header settled as well.
   logic [SLOTS-1:0] settled;
+  logic [SLOTS-1:0] own_ready;
+  logic [SLOTS-1:0] pairs_ready;
+  logic [SLOTS-1:0] older_ready;
+  logic [SLOTS-1:0] header_ready;
+
+  logic [SLOTS-1:0] same_location [SLOTS];
 
   always_comb begin
-    logic [SLOT_WIDTH-1:0] position;
-    logic [SLOT_WIDTH-1:0] other;
-    logic                  headers_settled;
-    logic                  older_append;
-    logic                  older_cancel;
-    logic                  taken;
-    settled = '0;
-    headers_settled = 1'b1;
-    older_append = 1'b0;
-    older_cancel = 1'b0;
-    for (int step = 0; step < SLOTS; step++) begin
-      position = head_slot + step[SLOT_WIDTH-1:0];
-      taken = 1'b0;
-      for (int earlier = 0; earlier < step; earlier++) begin
-        other = head_slot + earlier[SLOT_WIDTH-1:0];
-        if (slot_valid[other] && slot_kind[other] == KIND_HEADER && slot_state[other] == S_DONE
-            && slot_found[other] && slot_location[other] == slot_location[position]) begin
-          taken = 1'b1;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      same_location[slot][slot] = 1'b1;
+      for (int other = 0; other < slot; other++) begin
+        same_location[slot][other] = slot_location[other] == slot_location[slot];
+        same_location[other][slot] = same_location[slot][other];
+      end
+    end
+  end
+
+  always_comb begin
+    logic [SLOT_WIDTH-1:0] age [SLOTS];
+    logic                  older;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      age[slot] = SLOT_WIDTH'(slot) - head_slot;
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      own_ready[slot] = slot_state[slot] == S_WON
+                     || (slot_state[slot] == S_DONE && slot_found[slot])
+                     || (slot_state[slot] == S_DONE && list_generation[0] == slot_generation[slot]);
+      pairs_ready[slot] = 1'b1;
+      older_ready[slot] = 1'b1;
+      for (int other = 0; other < SLOTS; other++) begin
+        older = slot_valid[other] && age[other] < age[slot];
+        if (older && slot_state[slot] == S_DONE && slot_found[slot]) begin
+          if (slot_kind[other] == KIND_CANCEL) begin
+            pairs_ready[slot] = 1'b0;
+          end
+          if (slot_kind[other] == KIND_HEADER && slot_state[other] == S_DONE && slot_found[other]
+              && same_location[slot][other]) begin
+            pairs_ready[slot] = 1'b0;
+          end
+        end
+        if (older && slot_state[slot] == S_DONE && !slot_found[slot] && kind_list(slot_kind[other])) begin
+          pairs_ready[slot] = 1'b0;
         end
       end
-      if (slot_valid[position] && slot_kind[position] == KIND_HEADER) begin
-        if (slot_state[position] == S_WON) begin
-          settled[position] = 1'b1;
-        end else if (slot_state[position] == S_DONE && slot_found[position]) begin
-          settled[position] = headers_settled && !older_cancel && !taken;
-        end else if (slot_state[position] == S_DONE) begin
-          settled[position] = !older_append && list_generation[0] == slot_generation[position];
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      header_ready[slot] = slot_kind[slot] != KIND_HEADER || (own_ready[slot] && pairs_ready[slot]);
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int other = 0; other < SLOTS; other++) begin
+        older = slot_valid[other] && age[other] < age[slot];
+        if (older && !header_ready[other]) begin
+          older_ready[slot] = 1'b0;
         end
-        headers_settled = headers_settled && settled[position];
       end
-      if (slot_valid[position] && kind_list(slot_kind[position])) begin
-        older_append = 1'b1;
-      end
-      if (slot_valid[position] && slot_kind[position] == KIND_CANCEL) begin
-        older_cancel = 1'b1;
-      end
+      settled[slot] = slot_valid[slot] && slot_kind[slot] == KIND_HEADER
+                   && (slot_state[slot] == S_WON
+                    || (own_ready[slot] && pairs_ready[slot] && (!slot_found[slot] || older_ready[slot])));
+    end
+  end
+
+  // The settled marks are registered for timing. A mark is never taken
+  // back before the commit, so a mark a cycle old is safe, and a slot
+  // written by an arrival starts unsettled.
+  logic [SLOTS-1:0] settled_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settled_seen <= '0;
+    end else begin
+      settled_seen <= settled & ~(SLOTS'(arrival_valid) << tail_slot);
     end
   end
 
@@ -630,9 +717,26 @@ module lane_order
     oldest_slot = '0;
     for (int step = SLOTS - 1; step >= 0; step--) begin
       position = head_slot + step[SLOT_WIDTH-1:0];
-      if (slot_valid[position] && slot_kind[position] == KIND_HEADER && !settled[position]) begin
+      if (slot_valid[position] && slot_kind[position] == KIND_HEADER && !settled_seen[position]) begin
         oldest_found = 1'b1;
         oldest_slot = position;
+      end
+    end
+  end
+
+  // the report to the claims unit uses the marks of this cycle
+  logic [SLOT_WIDTH-1:0] report_slot;
+  logic                  report_found;
+
+  always_comb begin
+    logic [SLOT_WIDTH-1:0] position;
+    report_found = 1'b0;
+    report_slot = '0;
+    for (int step = SLOTS - 1; step >= 0; step--) begin
+      position = head_slot + step[SLOT_WIDTH-1:0];
+      if (slot_valid[position] && slot_kind[position] == KIND_HEADER && !settled[position]) begin
+        report_found = 1'b1;
+        report_slot = position;
       end
     end
   end
@@ -642,8 +746,8 @@ module lane_order
       oldest_valid <= 1'b0;
       oldest_stamp <= '0;
     end else begin
-      oldest_valid <= oldest_found || header_valid;
-      oldest_stamp <= oldest_found ? slot_extra[oldest_slot][X_STAMP_LSB +: 32] : header_data[LH_STAMP_LSB +: 32];
+      oldest_valid <= report_found || header_valid;
+      oldest_stamp <= report_found ? slot_extra[report_slot][X_STAMP_LSB +: 32] : header_data[LH_STAMP_LSB +: 32];
     end
   end
 
@@ -673,10 +777,6 @@ module lane_order
       end
     end
   end
-
-  assign hit_valid = hit_found_any;
-  assign hit_data = claim_word(CU_HEADER_HIT, slot_candidate[hit_slot][C_CLAIM_LSB +: 6], 1'b1,
-                               slot_extra[hit_slot][X_STAMP_LSB +: 32]);
 
   // walk ends are applied one cycle after the compare; removals and held
   // marks of both cycles are checked against the candidate
@@ -793,8 +893,6 @@ module lane_order
   // the winner of a claim in this lane is its oldest waiter there, because
   // the claims unit decides only when no older header is left in any lane;
   // a header whose walk found the copy as the decision removed it walks on
-  logic [SLOTS-1:0] waiting_on;
-  logic [SLOTS-1:0] winner;
   logic             resolved_valid;
   logic [5:0]       resolved_claim;
   logic [1:0]       ended_late;
@@ -826,6 +924,19 @@ module lane_order
     end
   end
 
+  // a hit found by a walk goes out from the walk end when nothing waits
+  logic direct_hit;
+
+  assign direct_hit = ended_valid[0] && ended_kind[0] == END_COPY && !ended_late[0] && !hit_found_any
+                   && (hits_out < 3'd3 || (oldest_found && ended_slot[0] == oldest_slot));
+  assign hit_valid = hit_found_any || direct_hit;
+  logic [SLOT_WIDTH-1:0] hit_source;
+
+  assign hit_source = hit_found_any ? hit_slot : ended_slot[0];
+  assign hit_data = claim_word(CU_HEADER_HIT,
+                               hit_found_any ? slot_candidate[hit_slot][C_CLAIM_LSB +: 6] : ended_candidate[0][C_CLAIM_LSB +: 6],
+                               1'b1, slot_extra[hit_source][X_STAMP_LSB +: 32]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       resolved_valid <= 1'b0;
@@ -855,11 +966,12 @@ module lane_order
         end
       end
       for (int list = 0; list < 2; list++) begin
-        if (ended_valid[list] && ended_kind[list] == END_COPY && !ended_late[list]) begin
+        if (ended_valid[list] && ended_kind[list] == END_COPY && !ended_late[list]
+            && !(list == 0 && direct_hit && hit_grant)) begin
           slot_hit_pending[ended_slot[list]] <= 1'b1;
         end
       end
-      if (hit_valid && hit_grant) begin
+      if (hit_found_any && hit_grant) begin
         slot_hit_pending[hit_slot] <= 1'b0;
       end
       if (commit_fire) begin
@@ -950,7 +1062,7 @@ module lane_order
 
     // commit and arrivals
     if (commit_redo) begin
-      slot_state[head] <= S_QUEUED;
+      slot_state[plan_slot] <= S_QUEUED;
     end
     if (arrival_valid) begin
       slot_state[tail_slot] <= S_QUEUED;
