@@ -164,7 +164,7 @@ Each case prints its name when it starts. Each also checks that the model itself
      - R1, R9
    * - R6 stamp across a sequence wrap
      - claims
-     - A message waits in one lane while sequences jump by 0x4000 through a wrap. A younger message with a larger sequence waits in another lane. Two any-source posts must take them oldest first. Run with the lanes swapped.
+     - A message waits in one lane while sequences jump by 0x4000 through a wrap. A younger message with a larger sequence waits in another lane. Two any-source posts must take them oldest first. Four rounds with the lanes changed, the last two after an extra wrap, so that the wrap count also passes from even to odd, and with an odd or even number of headers before the first message.
      - R6
    * - R7 any-source post with one lane full
      - lists
@@ -202,10 +202,6 @@ Each case prints its name when it starts. Each also checks that the model itself
      - lists
      - A full posted list in lane 0, then its last one or three receives taken, so that the next post finds no free bucket and the tail is cut back to an odd count. The post, then every receive, is taken by a header.
      - S1, R10
-   * - walk into a merging pair
-     - lists
-     - A 4,1 posted list in 52 buckets of lane 0, so that few buckets are free. For each pair at the front a header takes an entry of the full bucket, so that the pair merges, and 2 to 24 cycles later a header for the single entry of the pair follows. Posts keep the number of buckets. Each header must take its receive.
-     - (interface, Merges and compaction against walks)
    * - empty buckets unlinked under walks
      - lists
      - 120 receives in lane 0. The second to ninth buckets are emptied one after another while headers take receives from the end of the list and posts are appended. Then every receive left is taken.

@@ -118,6 +118,9 @@ package tme_bench_pkg;
       apb_busy = 1'b0;
       background_on = 1'b0;
       random_budget = 0;
+      random_focus = 0;
+      random_soft_limit = RANDOM_LIST_SOFT_LIMIT;
+      random_posted_cap = 150;
       descriptor_generation = '0;
       descriptor_busy = 1'b0;
       foreach (index_locked[i]) begin
@@ -864,6 +867,9 @@ package tme_bench_pkg;
     // random traffic
 
     int        random_budget;
+    int        random_focus;
+    int        random_soft_limit;
+    int        random_posted_cap;
     bit [15:0] random_comms[2] = '{16'h00A5, 16'hFF5A};
     bit [31:0] random_tags[6] = '{32'h0000_0000, 32'hFFFF_FFFF, 32'h1234_5678, 32'h8765_4321, 32'h0000_0001, 32'h8000_0000};
 
@@ -898,11 +904,16 @@ package tme_bench_pkg;
         return 1'b0;
       end
       lane = random_below(LANES);
+      if (random_focus > 0) begin
+        if (chance(random_focus)) begin
+          lane = 0;
+        end
+      end
       if (model.unexpected_count(lane) >= 200) begin
         return 1'b0;
       end
       targeted = 1'b0;
-      percent = model.posted_count(lane) > RANDOM_LIST_SOFT_LIMIT ? 90 : 45;
+      percent = model.posted_count(lane) > random_soft_limit ? 90 : 45;
       if (chance(percent)) begin
         pick = random_below(model.posted_count(lane));
         if (pick < model.posted[lane].size()) begin
@@ -919,7 +930,7 @@ package tme_bench_pkg;
         end
       end
       if (!targeted) begin
-        if (model.unexpected_count(lane) > RANDOM_LIST_SOFT_LIMIT) begin
+        if (model.unexpected_count(lane) > random_soft_limit) begin
           if (chance(80)) begin
             return 1'b0;
           end
@@ -950,15 +961,20 @@ package tme_bench_pkg;
       end
       roll = random_below(100);
       lane = random_below(LANES);
+      if (random_focus > 0) begin
+        if (chance(random_focus)) begin
+          lane = 0;
+        end
+      end
       room = 1'b1;
       for (int other = 0; other < LANES; other++) begin
-        if (model.posted_count(other) >= 150) begin
+        if (model.posted_count(other) >= random_posted_cap) begin
           room = 1'b0;
         end
       end
 
-      if (roll < 50 && model.posted_count(lane) < 150) begin
-        percent = model.unexpected_count(lane) > RANDOM_LIST_SOFT_LIMIT ? 90 : 50;
+      if (roll < 50 && model.posted_count(lane) < random_posted_cap) begin
+        percent = model.unexpected_count(lane) > random_soft_limit ? 90 : 50;
         hit = model.unexpected_count(lane) > 0;
         if (hit) begin
           hit = chance(percent);
@@ -969,7 +985,7 @@ package tme_bench_pkg;
           source = model.unexpected[lane][pick].source;
           tag = model.unexpected[lane][pick].tag;
         end else begin
-          if (model.posted_count(lane) > RANDOM_LIST_SOFT_LIMIT) begin
+          if (model.posted_count(lane) > random_soft_limit) begin
             if (chance(80)) begin
               return 1'b0;
             end
@@ -1107,6 +1123,33 @@ package tme_bench_pkg;
         @(posedge sense.apb_clk);
       end
       drain_lists();
+    endtask
+
+    // lane 0 at full rate with long lists, so that walks meet unlinks, merges and tail appends
+    task run_lane_hazards(int operations);
+      start_case("lane 0 hazards");
+      junk_when_idle = 1'b1;
+      hdr_idle_percent = 0;
+      host_idle_percent = 0;
+      cpl_stall_percent = 3;
+      random_focus = 85;
+      random_soft_limit = 120;
+      random_posted_cap = 180;
+      random_budget = operations;
+      traffic = TRAFFIC_RANDOM;
+      while (random_budget > 0) begin
+        wait_cycles(100);
+        if (model.history.size() > 2000) begin
+          model.history.delete();
+        end
+      end
+      traffic = TRAFFIC_NONE;
+      wait_idle();
+      note($sformatf("lane 0 lists at the end: %0d posted, %0d unexpected", model.posted_count(0), model.unexpected_count(0)));
+      drain_lists();
+      random_focus = 0;
+      random_soft_limit = RANDOM_LIST_SOFT_LIMIT;
+      random_posted_cap = 150;
     endtask
 
     // throughput: prefilled lists, every match among the oldest entries of its lane
@@ -1355,6 +1398,15 @@ package tme_bench_pkg;
       same_cycle = hdr_fire_cycle == host_fire_cycle;
     endtask
 
+    function bit posted_has(int lane, bit [15:0] comm, bit [19:0] source, bit [31:0] tag);
+      foreach (model.posted[lane][i]) begin
+        if (model.posted[lane][i].comm == comm && model.posted[lane][i].source == source && model.posted[lane][i].tag == tag) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
     task fill_posted(int lane, bit [15:0] comm, int count, bit [31:0] first_tag, int first_index = 0);
       for (int k = 0; k < count; k++) begin
         send_host(post_word(comm, source_in_lane(lane, 0), first_tag + k, pool[(first_index + k) % pool.size()]));
@@ -1509,14 +1561,26 @@ package tme_bench_pkg;
       bit [15:0] comm;
       bit [19:0] first;
       bit [19:0] second;
-      int lanes[2][3] = '{'{0, 1, 2}, '{3, 2, 0}};
+      int lanes[4][3] = '{'{0, 1, 2}, '{3, 2, 0}, '{0, 1, 3}, '{3, 1, 0}};
       start_case("R6 stamp across a sequence wrap");
       comm = 16'h0606;
-      for (int round = 0; round < 2; round++) begin
+      for (int round = 0; round < 4; round++) begin
         first = source_in_lane(lanes[round][0], 4);
         second = source_in_lane(lanes[round][2], 4);
+        // later rounds start after an even number of wraps and after either parity of headers
+        if (round >= 2) begin
+          next_seq = 16'h0005;
+          send_header(comm, source_in_lane(lanes[round][1], 5), 32'h6610);
+          for (int k = 0; k < round - 1; k++) begin
+            next_seq = 16'h8005 + 16'(k);
+            send_header(comm, source_in_lane(lanes[round][1], 5), 32'h6611 + k);
+          end
+        end
         next_seq = 16'h0010;
         send_header(comm, first, 32'h66);
+        if (round >= 2) begin
+          send_header(comm, source_in_lane(lanes[round][1], 5), 32'h6620 + round);
+        end
         for (int k = 1; k <= 6; k++) begin
           next_seq = 16'h0010 + 16'(k * 16'h4000);
           send_header(comm, source_in_lane(lanes[round][1], 5), 32'h6600 + k);
@@ -1667,6 +1731,219 @@ package tme_bench_pkg;
       wait_idle();
       expect_model(model.posted_count(1) == 0, "S1 list emptied by headers");
       drain_lists();
+    endtask
+
+    // 4,1,4,1 posted list whose full buckets start with two receives of one key; a burst of
+    // headers for that key sends each younger header back to a bucket that is merging away
+    task case_merge_under_walks();
+      bit [15:0] comm;
+      bit [19:0] source;
+      bit [31:0] key;
+      int groups;
+      start_case("walks restarted across merges");
+      comm = 16'h2424;
+      source = source_in_lane(0, 3);
+      key = 32'h2400_0000;
+      groups = 24;
+      for (int group = 0; group < groups; group++) begin
+        send_host(post_word(comm, source, key, pool[(4 * group) % pool.size()]));
+        send_host(post_word(comm, source, key, pool[(4 * group + 1) % pool.size()]));
+        send_host(post_word(comm, source, 32'h2401_0000 + 2 * group, pool[(4 * group + 2) % pool.size()]));
+        send_host(post_word(comm, source, 32'h2401_0001 + 2 * group, pool[(4 * group + 3) % pool.size()]));
+        for (int k = 0; k < 4; k++) begin
+          send_host(post_word(comm, source, 32'h2402_0000 + 4 * group + k, pool[(4 * group + k + 2) % pool.size()]));
+        end
+      end
+      wait_idle();
+      for (int group = 0; group < groups; group++) begin
+        for (int k = 0; k < 3; k++) begin
+          send_header(comm, source, 32'h2402_0000 + 4 * group + k);
+        end
+      end
+      wait_idle();
+      expect_model(model.posted_count(0) == 5 * groups, "4,1,4,1 posted list in lane 0");
+      for (int k = 0; k < 2 * groups; k++) begin
+        send_header(comm, source, key);
+        if (k % 2 == 1) begin
+          send_host(post_word(comm, source, 32'h2403_0000 + k, pool[k % pool.size()]));
+        end
+      end
+      wait_idle();
+      expect_model(model.posted_count(0) == 4 * groups, "every header of the burst took a receive");
+      for (int k = 0; k < 2 * groups; k++) begin
+        send_header(comm, source, (k % 2 == 0) ? 32'h2401_0000 + k : 32'h2403_0000 + k);
+        send_host(post_word(comm, source, key, pool[(k + 9) % pool.size()]));
+      end
+      wait_idle();
+      drain_lists();
+    endtask
+
+    // full posted list less its last one or three entries; the next post finds no free bucket, so
+    // the tail is cut to an odd count and its last word is read back before the append
+    task case_odd_tail_pack();
+      bit [15:0] comm;
+      bit [19:0] source;
+      bit [31:0] base;
+      start_case("append after packing an odd tail");
+      comm = 16'h2929;
+      source = source_in_lane(0, 8);
+      for (int round = 0; round < 2; round++) begin
+        base = 32'h2900_0000 + 32'h1_0000 * round;
+        for (int k = 0; k < LIST_ENTRIES; k++) begin
+          send_host(post_word(comm, source, base + k, pool[k % pool.size()]));
+        end
+        wait_idle();
+        send_header(comm, source, base + 255);
+        if (round == 1) begin
+          send_header(comm, source, base + 254);
+          send_header(comm, source, base + 253);
+        end
+        wait_idle();
+        send_host(post_word(comm, source, base + 32'h8000, pool[7]));
+        wait_idle();
+        expect_model(model.posted_count(0) == LIST_ENTRIES - 2 * round, "post after the tail holes appended");
+        for (int k = 0; k < LIST_ENTRIES; k++) begin
+          if (posted_has(0, comm, source, base + k)) begin
+            send_header(comm, source, base + k);
+          end
+        end
+        send_header(comm, source, base + 32'h8000);
+        wait_idle();
+        expect_model(model.posted_count(0) == 0, "every entry taken by its header");
+      end
+    endtask
+
+    // buckets near the head emptied under walks to the end of the list, appends taking freed buckets
+    task case_empty_buckets_under_walks();
+      bit [15:0] comm;
+      bit [19:0] source;
+      bit [31:0] base;
+      int far;
+      start_case("empty buckets unlinked under walks");
+      comm = 16'h2A2A;
+      source = source_in_lane(0, 9);
+      base = 32'h2A00_0000;
+      for (int k = 0; k < 120; k++) begin
+        send_host(post_word(comm, source, base + k, pool[k % pool.size()]));
+      end
+      wait_idle();
+      far = 119;
+      for (int bucket = 1; bucket < 9; bucket++) begin
+        for (int k = 0; k < 4; k++) begin
+          send_header(comm, source, base + 4 * bucket + k);
+          send_header(comm, source, base + far);
+          send_host(post_word(comm, source, base + 32'h1000 + far, pool[far % pool.size()]));
+          far--;
+        end
+      end
+      wait_idle();
+      expect_model(model.posted_count(0) == 88, "burst took 64 receives and appended 32");
+      for (int k = 0; k < 120; k++) begin
+        if (posted_has(0, comm, source, base + k)) begin
+          send_header(comm, source, base + k);
+        end
+        if (posted_has(0, comm, source, base + 32'h1000 + k)) begin
+          send_header(comm, source, base + 32'h1000 + k);
+        end
+      end
+      wait_idle();
+      expect_model(model.posted_count(0) == 0, "every receive taken");
+      drain_lists();
+    endtask
+
+    // 4,1,4,1 unexpected list with no free bucket: every header append needs a compaction move
+    // under posts that hold found messages
+    task case_moves_under_posts();
+      bit [15:0] comm;
+      bit [19:0] source;
+      int alive[$];
+      start_case("posts holding messages that compaction moves");
+      comm = 16'h2525;
+      source = source_in_lane(0, 0);
+      fill_unexpected(0, comm, LIST_ENTRIES, 32'h2500_0000);
+      wait_idle();
+      expect_model(model.unexpected_count(0) == LIST_ENTRIES, "unexpected list of lane 0 full");
+      for (int k = 0; k < LIST_ENTRIES; k++) begin
+        if ((k / 4) % 2 == 1 && k % 4 < 3) begin
+          send_host(post_word(comm, source, 32'h2500_0000 + k, pool[k % pool.size()]));
+        end else begin
+          alive.push_back(k);
+        end
+      end
+      wait_idle();
+      expect_model(model.unexpected_count(0) == 160, "4,1,4,1 unexpected list in lane 0");
+      for (int k = 0; k < 80; k++) begin
+        send_header(comm, source, 32'h2510_0000 + k);
+        send_host(post_word(comm, source, 32'h2500_0000 + alive[2 * k], pool[(k + 5) % pool.size()]));
+      end
+      wait_idle();
+      expect_model(model.unexpected_count(0) == 160, "every post of the burst took its message");
+      drain_lists();
+    endtask
+
+    // more searches holding messages than the lane has held places, so a copy waits to commit
+    // with the next copy behind it
+    task case_held_places_full();
+      bit [15:0] comm;
+      bit [19:0] source;
+      int count;
+      start_case("copies waiting for a held place");
+      comm = 16'h2828;
+      source = source_in_lane(0, 6);
+      for (int round = 0; round < 2; round++) begin
+        count = 12 - 2 * round;
+        for (int k = 0; k < count; k++) begin
+          send_header(comm, source, 32'h2800 + 16 * round + k);
+        end
+        wait_idle();
+        for (int k = 0; k < count; k++) begin
+          send_host(post_any_word(comm, 32'h2800 + 16 * round + k, pool[20 + k]));
+          if (round == 1) begin
+            send_header(comm, source_in_lane(0, 7), 32'h2900 + k);
+          end
+        end
+        wait_idle();
+        for (int k = 0; k < count; k++) begin
+          expect_model(model.was_predicted(STATUS_MATCHED, 10'(pool[20 + k]), source), "any-source post took its message");
+        end
+        expect_model(model.any_count() == 0, "no any-source receive left posted");
+        for (int k = 0; k < count; k++) begin
+          send_host(post_any_word(comm, 32'h2800 + 16 * round + k, pool[40 + k]));
+          send_header(comm, source, 32'h2800 + 16 * round + k);
+        end
+        wait_idle();
+        drain_lists();
+      end
+    endtask
+
+    // older header walking to the copy while a younger one of lane 1 hits it at once
+    task case_oldest_ahead_of_younger();
+      bit [15:0] comm;
+      bit [19:0] older;
+      bit [19:0] other;
+      bit [19:0] slow;
+      start_case("oldest header ahead of younger ones in its lane");
+      comm = 16'h2626;
+      older = source_in_lane(0, 12);
+      other = source_in_lane(1, 12);
+      slow = source_in_lane(0, 13);
+      for (int round = 0; round < 2; round++) begin
+        fill_posted(0, comm, 120, 32'h2600_0000);
+        wait_idle();
+        send_host(post_any_word(comm, 32'h26, pool[50]));
+        wait_idle();
+        send_header(comm, older, 32'h26);
+        if (round == 1) begin
+          send_header(comm, slow, 32'h2610_0000);
+        end
+        send_header(comm, other, 32'h26);
+        for (int k = 0; k < 6; k++) begin
+          send_header(comm, slow, 32'h2611_0000 + k);
+        end
+        wait_idle();
+        expect_model(model.was_predicted(STATUS_MATCHED, 10'(pool[50]), older), "oldest header took the any-source receive");
+        drain_lists();
+      end
     endtask
 
     // S5: refused headers carry communicator and arrival sequence
@@ -2204,6 +2481,7 @@ package tme_bench_pkg;
           join_none
           wait (pool.size() >= 8);
           run_random(4200);
+          run_lane_hazards(500);
           finish_run();
         end
         "core_reset": begin
@@ -2232,6 +2510,10 @@ package tme_bench_pkg;
           case_claim_limit();
           case_refused_fields();
           case_full_after_claim();
+          case_merge_under_walks();
+          case_moves_under_posts();
+          case_odd_tail_pack();
+          case_empty_buckets_under_walks();
           finish_run();
         end
         "claims": begin
@@ -2242,6 +2524,8 @@ package tme_bench_pkg;
           case_claim_lost_to_older_header("copy A then R2 and R3, older header elsewhere", 16'h3333, 2, 1, 4);
           case_lost_claim_no_hang();
           case_older_header_queued();
+          case_oldest_ahead_of_younger();
+          case_held_places_full();
           case_r6_stamp_wrap();
           case_r9_number_reuse();
           finish_run();
