@@ -6,10 +6,10 @@ THREADS ?= 8
 SIGNOFF := signoff run
 OUT := build/signoff
 
-.PHONY: all ci model lane engine signoff signoff-lane signoff-engine
-.PHONY: ci-function ci-lane ci-engine
+.PHONY: all ci model lane engine picture signoff signoff-lane signoff-engine
+.PHONY: ci-lane-function ci-engine-function ci-lane ci-engine
 
-all: signoff
+all: signoff picture
 
 model:
 	$(MAKE) -C model
@@ -20,6 +20,10 @@ lane:
 
 engine: lane
 	$(MAKE) -C flow/engine THREADS=$(THREADS) all
+
+# the README's picture of the routed lane
+picture: lane
+	klayout -zz -r scripts/layout_picture.py -rd gds=build/lane/final/6_final.gds -rd picture=runs/lane_layout.png
 
 # whole sign-off, lane first since the engine needs its verdict
 signoff: signoff-engine
@@ -34,11 +38,13 @@ signoff-engine: signoff-lane engine
 # with its floorplan check, equivalence and early checks, and the engine's
 # early checks on its netlist, side by side
 ci:
-	$(MAKE) -j3 ci-function ci-lane ci-engine
+	$(MAKE) -j4 ci-lane-function ci-engine-function ci-lane ci-engine
 
-ci-function:
-	$(SIGNOFF) signoff/lane.toml --only lock,design,bench,mutants --out $(OUT)/ci-lane-function -j 5
-	$(SIGNOFF) signoff/engine.toml --only lock,design,bench,mutants --out $(OUT)/ci-engine-function -j 5
+ci-lane-function:
+	$(SIGNOFF) signoff/lane.toml --only lock,design,bench,mutants --out $(OUT)/ci-lane-function -j 4
+
+ci-engine-function:
+	$(SIGNOFF) signoff/engine.toml --only lock,design,bench,mutants --out $(OUT)/ci-engine-function -j 4
 
 ci-lane:
 	$(MAKE) -j1 -C flow/lane THREADS=6 check equiv early
