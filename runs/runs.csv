@@ -7,3 +7,4 @@ lane-005,2026-12-20,da0e554 with the lane RTL of 08:57,lane,final,37.5,0,10.4,0,
 lane-006,2026-12-20,da0e554 with the lane RTL of 09:06,lane,final and views,25.0,0,11.3,0,0,6357.2,41468,routed lane and views; latency SS mean 191.3 spread 14.4; sign-off slack +34.7 setup and +11.1 hold; equivalence proved in 26 s
 engine-001,2026-12-20,2286acf to 33f6910,engine,place,47.1,0,,,,,,top RTL paths fixed: counters registered and split; lane readies into registers only; link outputs from registers; -162.4 before on the same floorplan
 engine-002,2026-12-20,5f52c38 with lane-006 views,engine,place,50.9,0,11.8,,,,30445,top placed on the routed lane's views; floorplan check 34 of 34; FF setup +295.1
+lane-007,2026-12-20,94d407a,lane,global route (stopped),12.4,0,10.0,4 edges,,6497.4,42255,committed lane RTL; placed -98.5 before the tree; global route 4 gcell edges over capacity; routed figures stay lane-006
