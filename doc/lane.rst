@@ -396,7 +396,7 @@ Matches leave holes, so a list could run out of buckets with far fewer than 256 
    * - reset the fill
      - the tail is empty
 
-A merge or compaction first packs *P* by moving its entries down into its holes, then moves the oldest entries of *Q* into the free slots of *P* until *P* is full or *Q* is empty. An empty *Q* is unlinked and returned to the pool, and if *Q* was the tail, *P* becomes the tail. A move reads the source word and the target word, and the target word is written with the moved entry in the cycle it arrives. Slot order stays posting order, and the entries of *Q* stay behind those of *P*. While the pool has more than a quarter of the buckets free, the scan covers only the first four buckets, where matches leave empty buckets behind, so that walks do not pass over them.
+A merge or compaction first packs *P* by moving its entries down into its holes, then moves the oldest entries of *Q* into the free slots of *P* until *P* is full or *Q* is empty. An empty *Q* is unlinked and returned to the pool, and if *Q* was the tail, *P* becomes the tail. A move reads the source word and the target word, and the target word is written with the moved entry in the cycle it arrives. Slot order stays posting order, and the entries of *Q* stay behind those of *P*. While the pool has more than a quarter of the buckets free, the scan covers only the buckets of the first sixteen entries (four buckets at four entries a bucket, eight at two), where matches leave empty buckets behind.
 
 During a merge or compaction *P* and *Q* are locked. Contexts do not read a locked bucket, and the commit stage does not remove, mark or append in one. A merge starts only when no context stands at *P* or *Q* or is about to read them, and no bucket with a held entry is moved. An empty successor is unlinked under a context that is only about to read it, which then goes to the successor of the unlinked bucket instead.
 

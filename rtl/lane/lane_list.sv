@@ -173,11 +173,14 @@ module lane_list
   logic                        appended_second_valid;
   logic [LOCATION_WIDTH-1:0]   appended_second;
 
-  // scan and fill unit
+  // scan and fill unit; outside urgent compaction the scan covers the
+  // buckets of the first sixteen entries
+  localparam int REACH_WIDTH = $clog2(16 / E);
+
   logic [1:0]                  scan_phase;
   logic [2:0]                  scan_action;
   logic [BW-1:0]               scan_bucket;
-  logic [1:0]                  scan_reach;
+  logic [REACH_WIDTH-1:0]      scan_reach;
   logic [BW-1:0]               scan_next;
   logic                        scan_next_valid;
   logic [BW-1:0]               saved_next;
@@ -295,9 +298,9 @@ module lane_list
   logic          urgent;
   logic          append_new_bucket;
 
-  // An empty bucket other than the tail gains no entries, so a walk reads
-  // its successor instead; a locked one may be the target of a move. Only
-  // the context first in line for the port passes over empty buckets.
+  // an empty bucket other than the tail gains no entries, so the context
+  // first in line for the port reads its successor instead; a locked one
+  // may be the target of a move
   logic [BUCKETS-1:0] passable;
   logic [BW-1:0]      base_bucket [2];
   logic               skip_context;

@@ -372,10 +372,8 @@ module lane_order
     post_entry[E_CLAIM_LSB +: 6] = head_kind == KIND_COPY ? head_extra[X_CLAIM_LSB +: 6] : 6'd0;
   end
 
-  // The commit takes two cycles, a plan and an act. The plan is made from
-  // the state of the oldest slot, or of the next one while the oldest acts,
-  // so that one operation can commit a cycle. The next slot is planned only
-  // when the act in progress cannot change what its plan depends on.
+  // the commit is a plan and an act; the next slot is planned while the
+  // oldest acts, unless the act can change what that plan depends on
   localparam logic [1:0] A_RESULT = 2'd0;
   localparam logic [1:0] A_CONSUME = 2'd1;
   localparam logic [1:0] A_APPEND = 2'd2;
@@ -625,13 +623,8 @@ module lane_order
     end
   end
 
-  // A header is settled once no later event in the lane can send it to a
-  // claim copy. A found candidate can be taken only by an older header or
-  // cancel, and a header that found nothing walks again only after an older
-  // post or copy appends, so the claims unit need not wait for the commit.
-  // The terms are formed for every pair of slots at once rather than along
-  // the queue, to keep the path short. A header that found a candidate needs
-  // every older header settled as well.
+  // settled headers, which no older commit can send to a claim copy; the
+  // terms are formed for all pairs of slots at once to keep the path short
   logic [SLOTS-1:0] settled;
   logic [SLOTS-1:0] own_ready;
   logic [SLOTS-1:0] pairs_ready;
@@ -694,9 +687,8 @@ module lane_order
     end
   end
 
-  // The settled marks are registered for timing. A mark is never taken
-  // back before the commit, so a mark a cycle old is safe, and a slot
-  // written by an arrival starts unsettled.
+  // registered for timing: a mark stays until the commit, so a mark a cycle
+  // old is safe, and an arrival starts unsettled
   logic [SLOTS-1:0] settled_seen;
 
   always_ff @(posedge clk) begin
@@ -755,9 +747,9 @@ module lane_order
   logic [SLOT_WIDTH-1:0] hit_slot;
   logic                  hit_found_any;
 
-  // The claims unit keeps four undecided hits of a lane. Three may come from
-  // any waiting headers, and the fourth is kept for the oldest header of the
-  // lane, so that the hit that the next decision waits for always gets in.
+  // the claims unit keeps four undecided hits of a lane; the fourth place is
+  // kept for the oldest unsettled header, whose hit the next decision may
+  // wait for
   logic [2:0] hits_out;
 
   always_comb begin
