@@ -6,7 +6,7 @@ THREADS ?= 8
 SIGNOFF := signoff run
 OUT := build/signoff
 
-.PHONY: all ci model lane engine picture signoff signoff-lane signoff-engine
+.PHONY: all ci model lane engine picture bumps signoff signoff-lane signoff-engine
 .PHONY: ci-lane-function ci-engine-function ci-lane ci-engine
 
 all: signoff picture
@@ -21,9 +21,16 @@ lane:
 engine: lane
 	$(MAKE) -C flow/engine THREADS=$(THREADS) all
 
-# the README's picture of the routed lane
-picture: lane
+# pictures of both routed levels for the README
+picture: lane engine
 	klayout -zz -r scripts/layout_picture.py -rd gds=build/lane/final/6_final.gds -rd picture=runs/lane_layout.png
+	klayout -zz -r scripts/layout_picture.py -rd gds=build/engine_flow/final/6_final.gds -rd picture=runs/engine_layout.png
+
+# the supply bumps as the engine's power sources; sign-off reads the committed
+# copy, which must be what the routed engine gives
+bumps: engine
+	cd build/engine_flow/final && python3 $(CURDIR)/scripts/bumps.py 6_final.def -o bumps.toml
+	diff build/engine_flow/final/bumps.toml signoff/engine_bumps.toml
 
 # whole sign-off, lane first since the engine needs its verdict
 signoff: signoff-engine
@@ -31,7 +38,7 @@ signoff: signoff-engine
 signoff-lane: lane
 	$(SIGNOFF) signoff/lane.toml -j $(THREADS)
 
-signoff-engine: signoff-lane engine
+signoff-engine: signoff-lane engine bumps
 	$(SIGNOFF) signoff/engine.toml -j $(THREADS)
 
 # continuous integration: function checks, the lane through global placement

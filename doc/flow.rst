@@ -146,12 +146,27 @@ After the floorplan every ``DFFHQN`` is replaced by the ``SDFH`` of the same
 size and threshold under the same name, and its ``SE`` joins ``scan_en``
 (``flow/common/scan_swap.tcl``). The pins are fixed by then, so the flow skips
 its placement without pins, and the stitching hook places the cells once
-itself (``flow/common/scan_stitch.tcl``). The scan flops are then cut into 16
-vertical strips of equal count, west to east, and chain *k* runs down strip
-2 *k* and back up strip 2 *k* + 1, from ``scan_in[k]`` to ``scan_out[k]``,
-so that both of its ends lie near the north edge. ``SDFH`` has only ``QN``,
-so the chains invert. No chain ends on a synchronizer's first stage (a
-register named ``*first_stage*``), and no chain holds more than 1,500 flops.
+itself (``flow/common/scan_stitch.tcl``). The hook stitches the chains whose
+``scan_in`` reaches no cell and whose ``scan_out`` only a tie cell drives, and
+their number must be ``SCAN_CHAINS``. Each scan flop belongs to the clock
+port that its ``CLK`` pin reaches back through buffers, inverters and clock
+gates. Every clock domain gets chains of its own, in proportion to its flops
+and at least one, and the largest domain takes the lowest chains. The lane
+has the one domain ``clk``.
+
+The flops of a domain are cut into two vertical strips for each of its
+chains, of equal count, west to east, and its chain *k* runs along strip
+2 *k* and back along strip 2 *k* + 1, so that both of its ends lie near the
+edge of the scan pins. In the lane, with 8 chains, chain *k* runs down strip
+2 *k* and back up, from ``scan_in[k]`` to ``scan_out[k]`` at the north
+edge. ``SDFH`` has only ``QN``, so the chains invert. No chain ends on a
+synchronizer's first stage (a register named ``*first_stage*``), and no
+chain holds more than 1,500 flops.
+
+The engine's own flops are stitched by the same hook on the free chains 32
+to 39. By flop count, its ``clk`` domain takes chains 32 to 38 and its
+``apb_clk`` domain chain 39, as the interface gives them, and the hook stops
+if the split by count differs from ``SCAN_CLOCK_CHAINS``.
 
 Clock tree
 ----------
@@ -252,6 +267,52 @@ takes about 20 s, and a run is stopped after 240 s (run lane-003).
 
 ``make -C flow/lane early`` runs sign-off's early checks (constraints,
 exceptions and taps) on the placed DEF.
+
+Netlist tests
+-------------
+
+The make targets of ``flow/common/test.mk`` test a level's netlist, by
+default the final one (``SIM_NETLIST``), and at the engine with the lane's
+final netlist (``SIM_BLOCKS``). The simulations run in four states with the
+platform's cell models, copied under the names of the LVT and SLVT cells,
+and the models of the macros in ``rtl/models``. The simulator is named in
+``tools/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - target
+     - test
+   * - ``scan-shift``
+     - ``scripts/scan_trace.py`` traces every chain from ``scan_in`` along
+       ``SI`` and ``QN``, through buffers, inverters and the lanes, to the
+       ``scan_out`` of its index, and gives its length and parity. It fails
+       on a chain that forks, stops or ends elsewhere, holds more than
+       ``SCAN_MAX_LENGTH`` flops, ends on a first stage or mixes clocks, and
+       on a scan flop on no chain. ``tb/scan_shift_check.sv`` then holds
+       ``scan_en`` and ``test_mode`` at 1, shifts a pseudo-random stream into
+       every chain with all clocks at the core period, and compares each
+       ``scan_out`` with the stream delayed by exactly the traced length and
+       inverted by its parity, for 64 edges after the longest chain is full.
+   * - ``four-state``
+     - From all-X, the resets are held for 16 cycles of the slowest clock
+       with the clocks running, and released. The control outputs (``ready``
+       and ``valid`` ports, ``apb_pready``, ``apb_pslverr``, and at the lane
+       ``bist_done`` and ``bist_fail``) must be neither X nor Z at every
+       falling edge of ``clk`` for 200 cycles. Inputs are idle: valids low,
+       readys high.
+   * - ``scan-enable``
+     - ``flow/common/scan_enable.tcl`` walks the ``scan_en`` tree of the
+       placed database through buffers and inverters and writes the fanout
+       of every driver into ``place/scan_enable.rpt``. It fails on a driver
+       of more than 100 loads, on an ``SE`` pin reached inverted, and on a
+       scan flop or clock gate off the tree.
+   * - ``sim-cases``
+     - the first two tests on the small netlists of ``tests/cases``: a good
+       case of each, a cut chain, a chain with one ``SE`` tied low, and a
+       control output whose register no reset reaches, each of which must
+       fail for its own reason.
 
 Results
 -------

@@ -2,9 +2,9 @@ include = "signoff/engine.limits.toml"
 design = "designs/engine.json"
 
 [files]
-synth = "build/engine/synth/match_engine.v"
-def = "build/engine/final/6_final.def"
-gds = "build/engine/final/6_final.gds"
+synth = "build/engine_flow/synth/match_engine.v"
+def = "build/engine_flow/final/6_final.def"
+gds = "build/engine_flow/final/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"

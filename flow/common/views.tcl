@@ -24,3 +24,34 @@ if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$top.lef.tmp
   file rename -force $::env(RESULTS_DIR)/$top.lef.tmp $::env(RESULTS_DIR)/$top.lef
 }
+
+# mean clock latency of the block's flops from its clock pin, which the top
+# balances its own registers to
+if {$view_corner eq "slow"} {
+  sta::find_timing
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {[$master getType] eq "BLOCK"} {
+      continue
+    }
+    foreach vertex [$pin vertices] {
+      set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+      if {$path ne "NULL"} {
+        set sum [expr {$sum + [$path arrival]}]
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 952 "no clock arrival at any flop"
+  }
+  set latency [format %.1f [expr {$sum / $count * 1e12}]]
+  puts "views: mean flop clock latency $latency ps over $count flops"
+  set out [open $::env(RESULTS_DIR)/${top}_clock_latency.tmp w]
+  puts $out $latency
+  close $out
+  file rename -force $::env(RESULTS_DIR)/${top}_clock_latency.tmp $::env(RESULTS_DIR)/${top}_clock_latency_ps
+}

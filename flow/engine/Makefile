@@ -1,5 +1,6 @@
-# make synth, floorplan, place, check, cts (or all)
+# make synth, floorplan, place, check, cts, grt, route, final (or all)
 # builds the engine in build/engine_flow, the lanes standing as macros
+# make scan-enable, scan-shift, four-state: netlist tests (flow/common/test.mk)
 
 include $(dir $(lastword $(MAKEFILE_LIST)))design.mk
 include $(PROJECT_DIR)/flow/common/stages.mk
@@ -22,7 +23,7 @@ LANE_VIEW_FILES := $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST)
 SETTINGS := $(TOOL_VERSIONS) $(DONT_USE)
 
 .PHONY: all netlist synth floorplan place check cts early
-all: check cts
+all: check final
 netlist: $(BUILD)/synth/$(TOP).v
 synth: $(BUILD)/synth/1_synth.odb
 floorplan: $(BUILD)/floorplan/2_floorplan.odb
@@ -53,9 +54,10 @@ $(BUILD)/floorplan/2_floorplan.odb: $(BUILD)/floorplan/key
 	ln -sf $(BUILD)/synth/1_synth.odb $(BUILD)/synth/1_synth.sdc $(@D)/
 	$(call layout_stages,$(@D),do-floorplan)
 
-# placement, repair and legalization
+# a first global placement and scan stitching, then placement, repair and
+# legalization
 $(BUILD)/place/key: $(BUILD)/floorplan/2_floorplan.odb FORCE
-	$(call key,$@,$(BUILD)/floorplan/key $(ENGINE_DIR)/place_repair.tcl $(ENGINE_SDC_FILES) $(FLOW_FILES),$(SETTINGS))
+	$(call key,$@,$(BUILD)/floorplan/key $(COMMON)/scan_stitch.tcl $(ENGINE_DIR)/place_repair.tcl $(ENGINE_SDC_FILES) $(FLOW_FILES),$(SETTINGS))
 
 $(BUILD)/place/3_place.odb: $(BUILD)/place/key
 	rm -rf $(@D)/logs $(@D)/reports $(@D)/objects $(@D)/*.odb $(@D)/*.sdc $(@D)/*.def
@@ -81,24 +83,30 @@ $(BUILD)/place/check.log: $(BUILD)/place/timing.rpt $(PROJECT_DIR)/scripts/check
 # trunk and H by hand, the top's register trees by the tree builder, the
 # top balanced to the lanes, then the constraints read again and timing repaired
 $(BUILD)/cts/key: $(BUILD)/place/3_place.odb FORCE
-	$(call key,$@,$(BUILD)/place/key $(ENGINE_DIR)/clock_tree.tcl $(ENGINE_DIR)/clock_balance.tcl $(ENGINE_SDC_FILES) /opt/signoff/sdc.tcl $(FLOW_FILES),$(SETTINGS))
+	$(call key,$@,$(BUILD)/place/key $(LANE_CLOCK_LATENCY) $(ENGINE_DIR)/clock_tree.tcl $(ENGINE_DIR)/clock_balance.tcl $(ENGINE_SDC_FILES) /opt/signoff/sdc.tcl $(FLOW_FILES),$(SETTINGS))
 
 $(BUILD)/cts/4_cts.odb: $(BUILD)/cts/key
 	rm -rf $(@D)/logs $(@D)/reports $(@D)/objects $(@D)/*.odb $(@D)/*.sdc
 	ln -sf $(BUILD)/place/3_place.odb $(BUILD)/place/3_place.sdc $(@D)/
 	$(call layout_stages,$(@D),do-cts)
 
-# timing after the tree, at both corners, on placement wires
-$(BUILD)/cts/report.key: $(BUILD)/cts/4_cts.odb FORCE
-	$(call key,$@,$(BUILD)/cts/key $(COMMON)/timing_report.tcl $(ENGINE_SDC_FILES) /opt/signoff/sdc.tcl,$(SETTINGS))
+# timing after the tree and after each later stage, at both corners
+REPORT_FILES := $(COMMON)/timing_report.tcl $(ENGINE_SDC_FILES) /opt/signoff/sdc.tcl
 
-$(BUILD)/cts/timing.rpt: $(BUILD)/cts/report.key
-	rm -f $(@D)/timing.rpt
-	$(call layout_script,$(@D),$(COMMON)/timing_report.tcl,timing,REPORT_DB=4_cts.odb REPORT_WIRES=placement REPORT_FILE=$(@D)/timing.rpt)
-	test -s $(@D)/timing.rpt
-	sed -n '1,/^$$/p' $(@D)/timing.rpt
+include $(COMMON)/route.mk
 
 # sign-off's early checks on the synthesized netlist, which CI runs before the
 # lane has views
 early: $(BUILD)/synth/$(TOP).v
 	cd $(PROJECT_DIR) && signoff run signoff/engine.toml --early $< --out build/signoff/engine-early
+
+# netlist tests, on the final netlist with the lanes' own; the models are
+# those of the top's macros and the lanes'
+SIM_NETLIST ?= $(BUILD)/final/6_final.v
+SIM_BLOCKS ?= $(PROJECT_DIR)/build/lane/final/6_final.v
+SIM_MODELS := $(sort $(wildcard $(PROJECT_DIR)/rtl/models/*.sv))
+SIM_CLOCKS := clk=1.111 apb_clk=10
+SIM_RESETS := rst_n=clk apb_rst_n=apb_clk
+SIM_CONTROLS := *ready *valid apb_pready apb_pslverr
+
+include $(COMMON)/test.mk

@@ -109,6 +109,9 @@ foreach entry $::engine_memory_clock_pins {
 estimate_parasitics -placement
 
 # top registers balanced to the lanes' mean register latency: delay is added at each tap root
+if { ![regexp {^[0-9.]+$} $::env(ENGINE_LANE_CLOCK_LATENCY)] } {
+  utl::error FLW 912 "no mean flop latency of the lane: '$::env(ENGINE_LANE_CLOCK_LATENCY)'"
+}
 sta::find_timing
 set lane_latency 0.0
 foreach name {u_lane0 u_lane1 u_lane2 u_lane3} {

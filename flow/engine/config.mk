@@ -38,8 +38,16 @@ export MAX_ROUTING_LAYER = M7
 # power grid
 export PDN_TCL = $(ENGINE_DIR)/pdn.tcl
 
-# scan flops in place of plain ones; chains are not stitched at the top yet
+# scan flops in place of plain ones. The top stitches its own eight chains
+# (scan_in and scan_out 32 to 39, the bits that no lane takes) by place after
+# a first global placement, each clock domain on chains of its own. The split
+# by flop count must match the constraints, which time chain 39 in apb_clk.
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export SCAN_CHAINS = 8
+export SCAN_MAX_LENGTH = 1500
+export SCAN_FIRST_STAGES = *first_stage*
+export SCAN_CLOCK_CHAINS = clk 7 apb_clk 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
@@ -58,9 +66,9 @@ export ENGINE_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
 export ENGINE_CLOCK_BALANCE_TOLERANCE = 10
 export ENGINE_CLOCK_BALANCE_LIMIT = 24
 
-# mean register latency inside the lane from its clock pin, ps at SS with derates; the lane
-# tree's budget stands in until the lane flow measures it
-export ENGINE_LANE_CLOCK_LATENCY ?= 250
+# mean flop latency inside the lane from its clock pin, ps at SS with derates,
+# written with the lane's views
+export ENGINE_LANE_CLOCK_LATENCY ?= $(shell cat $(LANE_CLOCK_LATENCY) 2>/dev/null)
 export PRE_CTS_TCL = $(ENGINE_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(ENGINE_DIR)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

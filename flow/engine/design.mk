@@ -23,6 +23,7 @@ LANE_VIEWS ?= $(PROJECT_DIR)/build/lane/views
 LANE_LEF ?= $(LANE_VIEWS)/match_lane.lef
 LANE_LIB_SLOW ?= $(LANE_VIEWS)/match_lane_slow.lib
 LANE_LIB_FAST ?= $(LANE_VIEWS)/match_lane_fast.lib
+LANE_CLOCK_LATENCY ?= $(LANE_VIEWS)/match_lane_clock_latency_ps
 
 # as the lane's: the platform's bar on the smallest cells, scan flops and clock
 # gates placed only by the scan swap and the RTL, flops without a scan twin

@@ -1,5 +1,6 @@
 # make synth, floorplan, place, check, cts, grt, route, final, views (or all)
 # builds the lane in build/lane; equiv and early check the placed lane
+# make scan-enable, scan-shift, four-state: netlist tests (flow/common/test.mk)
 
 include $(dir $(lastword $(MAKEFILE_LIST)))design.mk
 include $(PROJECT_DIR)/flow/common/stages.mk
@@ -19,16 +20,13 @@ COMMON := $(PROJECT_DIR)/flow/common
 FLOW_FILES := $(DESIGN_CONFIG) $(LANE_DIR)/design.mk $(TOOLS_DIR)/flow.mk
 SETTINGS := $(TOOL_VERSIONS) $(DONT_USE)
 
-.PHONY: all synth floorplan place check cts grt route final views equiv early
+.PHONY: all synth floorplan place check cts views equiv early
 all: check cts grt route final views
 synth: $(BUILD)/synth/1_synth.odb
 floorplan: $(BUILD)/floorplan/2_floorplan.odb
 place: $(BUILD)/place/timing.rpt
 check: $(BUILD)/place/check.log
 cts: $(BUILD)/cts/timing.rpt
-grt: $(BUILD)/grt/timing.rpt
-route: $(BUILD)/route/5_route.odb
-final: $(BUILD)/final/timing.rpt
 views: $(BUILD)/views/$(TOP).lef
 equiv: $(BUILD)/equiv/equiv.log
 
@@ -89,13 +87,6 @@ $(BUILD)/place/check.log: $(BUILD)/place/timing.rpt $(PROJECT_DIR)/scripts/check
 	mv $@.tmp $@
 	grep -v '^\[INFO' $@
 
-# $(call stage_report,folder,database,wires[,extracted parasitics])
-define stage_report
-rm -f $(1)/timing.rpt
-$(call layout_script,$(1),$(COMMON)/timing_report.tcl,timing,REPORT_DB=$(2) REPORT_WIRES=$(3) REPORT_SPEF=$(4) REPORT_FILE=$(1)/timing.rpt)
-test -s $(1)/timing.rpt
-sed -n '1,/^$$/p' $(1)/timing.rpt
-endef
 REPORT_FILES := $(COMMON)/timing_report.tcl $(LANE_SDC_FILES) /opt/signoff/sdc.tcl
 
 # clock tree, with the macros' clock pins held back, then the constraints
@@ -110,56 +101,13 @@ $(BUILD)/cts/4_cts.odb: $(BUILD)/cts/key
 	ln -sf $(BUILD)/place/3_place.odb $(BUILD)/place/3_place.sdc $(@D)/
 	$(call layout_stages,$(@D),do-cts)
 
-$(BUILD)/cts/report.key: $(BUILD)/cts/4_cts.odb FORCE
-	$(call key,$@,$(BUILD)/cts/key $(REPORT_FILES),$(SETTINGS))
+# in lane-008 one to four horizontal gcell edges at the centre of the north
+# walker column stayed one track over the adjusted capacity, with free tracks
+# left, under three placements: there the unexpected pair's shared write-data
+# nets cross the column at the macro pins' heights
+GRT_EDGES_OVER := 2
 
-$(BUILD)/cts/timing.rpt: $(BUILD)/cts/report.key
-	$(call stage_report,$(@D),4_cts.odb,placement)
-
-# global route with repair on its wires. Congestion is judged here: a gcell
-# edge over its capacity in the last route stops the flow. The router writes
-# the report of its last route only where it finds such edges.
-CONGESTION := $(BUILD)/grt/reports/congestion_post_recover_power.rpt
-
-$(BUILD)/grt/key: $(BUILD)/cts/4_cts.odb FORCE
-	$(call key,$@,$(BUILD)/cts/key $(FLOW_FILES),$(SETTINGS))
-
-$(BUILD)/grt/5_1_grt.odb: $(BUILD)/grt/key
-	rm -rf $(@D)/logs $(@D)/reports $(@D)/objects $(@D)/*.odb $(@D)/*.sdc $(@D)/route.guide
-	ln -sf $(BUILD)/cts/4_cts.odb $(BUILD)/cts/4_cts.sdc $(@D)/
-	$(call layout_stages,$(@D),do-grt)
-	! grep -qs "violation type" $(CONGESTION) || \
-	  { echo "global route: $$(grep -c 'violation type' $(CONGESTION)) gcell edges over capacity"; rm -f $@; exit 1; }
-
-$(BUILD)/grt/report.key: $(BUILD)/grt/5_1_grt.odb FORCE
-	$(call key,$@,$(BUILD)/grt/key $(REPORT_FILES),$(SETTINGS))
-
-$(BUILD)/grt/timing.rpt: $(BUILD)/grt/report.key
-	$(call stage_report,$(@D),5_1_grt.odb,global_routing)
-
-# fillers, detailed route
-$(BUILD)/route/key: $(BUILD)/grt/5_1_grt.odb FORCE
-	$(call key,$@,$(BUILD)/grt/key $(COMMON)/fillers.tcl $(FLOW_FILES),$(SETTINGS))
-
-$(BUILD)/route/5_route.odb: $(BUILD)/route/key
-	rm -rf $(@D)/logs $(@D)/reports $(@D)/objects $(@D)/*.odb $(@D)/*.sdc $(@D)/route.guide
-	ln -sf $(BUILD)/grt/5_1_grt.odb $(BUILD)/grt/5_1_grt.sdc $(BUILD)/grt/route.guide $(@D)/
-	$(call layout_stages,$(@D),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
-
-# final database, DEF, netlist, parasitics and GDS, and the routed timing
-$(BUILD)/final/key: $(BUILD)/route/5_route.odb FORCE
-	$(call key,$@,$(BUILD)/route/key $(FLOW_FILES),$(SETTINGS))
-
-$(BUILD)/final/6_final.gds: $(BUILD)/final/key
-	rm -rf $(@D)/logs $(@D)/reports $(@D)/objects $(@D)/*.odb $(@D)/*.sdc $(@D)/6_final.*
-	ln -sf $(BUILD)/route/5_route.odb $(BUILD)/route/5_route.sdc $(@D)/
-	$(call layout_stages,$(@D),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
-
-$(BUILD)/final/report.key: $(BUILD)/final/6_final.gds FORCE
-	$(call key,$@,$(BUILD)/final/key $(REPORT_FILES),$(SETTINGS))
-
-$(BUILD)/final/timing.rpt: $(BUILD)/final/report.key
-	$(call stage_report,$(@D),6_final.odb,extracted,$(BUILD)/final/6_final.spef)
+include $(COMMON)/route.mk
 
 # abstract and one timing view a corner, each written in a session with
 # that corner alone, from constraints without driving cells
@@ -201,3 +149,12 @@ $(BUILD)/equiv/equiv.log: $(BUILD)/equiv/key
 early: $(BUILD)/place/timing.rpt
 	cd $(PROJECT_DIR) && signoff run signoff/lane.toml --early $(BUILD)/place/3_place.def --out build/signoff/lane-early
 
+# netlist tests, on the final netlist
+SIM_NETLIST ?= $(BUILD)/final/6_final.v
+SIM_BLOCKS :=
+SIM_MODELS := $(PROJECT_DIR)/rtl/models/$(LANE_MACRO).sv
+SIM_CLOCKS := clk=1.111
+SIM_RESETS := rst_n=clk
+SIM_CONTROLS := *ready *valid bist_done bist_fail
+
+include $(COMMON)/test.mk

@@ -47,8 +47,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tc
 
 # placement: cells take about 30% of the rows beside the macros. in the first
 # placements of the lane, densities of 0.4 to 0.7 came within 20 ps of each
-# other; 0.5 was among the best and leaves room at the macros' pin edges
-export PLACE_DENSITY = 0.50
+# other. At 0.5 the lane of lane-007 left four horizontal gcell edges one
+# track over in the north walker column, so the walkers are spread further
+export PLACE_DENSITY = 0.45
 
 # one site of padding on each side of every cell in global placement spreads
 # the walkers north of the middle, where the global routes of the lane left

@@ -1,0 +1,74 @@
+# stages from global route to the final database, shared by both levels; the
+# including makefile sets BUILD, COMMON, FLOW_FILES, SETTINGS and REPORT_FILES
+# and builds $(BUILD)/cts/4_cts.odb with its key
+
+# $(call stage_report,folder,database,wires[,extracted parasitics])
+define stage_report
+rm -f $(1)/timing.rpt
+$(call layout_script,$(1),$(COMMON)/timing_report.tcl,timing,REPORT_DB=$(2) REPORT_WIRES=$(3) REPORT_SPEF=$(4) REPORT_FILE=$(1)/timing.rpt)
+test -s $(1)/timing.rpt
+sed -n '1,/^$$/p' $(1)/timing.rpt
+endef
+
+.PHONY: grt route final
+grt: $(BUILD)/grt/timing.rpt
+route: $(BUILD)/route/5_route.odb
+final: $(BUILD)/final/timing.rpt
+
+$(BUILD)/cts/report.key: $(BUILD)/cts/4_cts.odb FORCE
+	$(call key,$@,$(BUILD)/cts/key $(REPORT_FILES),$(SETTINGS))
+
+$(BUILD)/cts/timing.rpt: $(BUILD)/cts/report.key
+	$(call stage_report,$(@D),4_cts.odb,placement)
+
+# global route with repair on its wires. Congestion is judged here: more gcell
+# edges over their adjusted capacity in the last route than the level allows
+# (GRT_EDGES_OVER, default none), or any edge without free tracks, stops the
+# flow. The router writes the report of its last route only where it finds
+# such edges.
+CONGESTION := $(BUILD)/grt/reports/congestion_post_recover_power.rpt
+GRT_EDGES_OVER ?= 0
+
+$(BUILD)/grt/key: $(BUILD)/cts/4_cts.odb FORCE
+	$(call key,$@,$(BUILD)/cts/key $(FLOW_FILES),$(SETTINGS))
+
+$(BUILD)/grt/5_1_grt.odb: $(BUILD)/grt/key
+	rm -rf $(@D)/logs $(@D)/reports $(@D)/objects $(@D)/*.odb $(@D)/*.sdc $(@D)/route.guide
+	ln -sf $(BUILD)/cts/4_cts.odb $(BUILD)/cts/4_cts.sdc $(@D)/
+	$(call layout_stages,$(@D),do-grt)
+	edges=$$(grep -cs 'violation type' $(CONGESTION) || true); \
+	  echo "global route: $${edges:-0} gcell edges over the adjusted capacity, $(GRT_EDGES_OVER) allowed"; \
+	  test $${edges:-0} -le $(GRT_EDGES_OVER) || { rm -f $@; exit 1; }
+	! grep -q "edges exceed the adjusted capacity" $(@D)/logs/5_1_grt.log || \
+	  grep "edges exceed the adjusted capacity" $(@D)/logs/5_1_grt.log | tail -1 | grep -q "all have free tracks" || \
+	  { echo "global route: an edge over capacity has no free track"; rm -f $@; exit 1; }
+
+$(BUILD)/grt/report.key: $(BUILD)/grt/5_1_grt.odb FORCE
+	$(call key,$@,$(BUILD)/grt/key $(REPORT_FILES),$(SETTINGS))
+
+$(BUILD)/grt/timing.rpt: $(BUILD)/grt/report.key
+	$(call stage_report,$(@D),5_1_grt.odb,global_routing)
+
+# fillers, detailed route
+$(BUILD)/route/key: $(BUILD)/grt/5_1_grt.odb FORCE
+	$(call key,$@,$(BUILD)/grt/key $(COMMON)/fillers.tcl $(FLOW_FILES),$(SETTINGS))
+
+$(BUILD)/route/5_route.odb: $(BUILD)/route/key
+	rm -rf $(@D)/logs $(@D)/reports $(@D)/objects $(@D)/*.odb $(@D)/*.sdc $(@D)/route.guide
+	ln -sf $(BUILD)/grt/5_1_grt.odb $(BUILD)/grt/5_1_grt.sdc $(BUILD)/grt/route.guide $(@D)/
+	$(call layout_stages,$(@D),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# final database, DEF, netlist, parasitics and GDS, and the routed timing
+$(BUILD)/final/key: $(BUILD)/route/5_route.odb FORCE
+	$(call key,$@,$(BUILD)/route/key $(FLOW_FILES),$(SETTINGS))
+
+$(BUILD)/final/6_final.gds: $(BUILD)/final/key
+	rm -rf $(@D)/logs $(@D)/reports $(@D)/objects $(@D)/*.odb $(@D)/*.sdc $(@D)/6_final.*
+	ln -sf $(BUILD)/route/5_route.odb $(BUILD)/route/5_route.sdc $(@D)/
+	$(call layout_stages,$(@D),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+
+$(BUILD)/final/report.key: $(BUILD)/final/6_final.gds FORCE
+	$(call key,$@,$(BUILD)/final/key $(REPORT_FILES),$(SETTINGS))
+
+$(BUILD)/final/timing.rpt: $(BUILD)/final/report.key
+	$(call stage_report,$(@D),6_final.odb,extracted,$(BUILD)/final/6_final.spef)
