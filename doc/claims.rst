@@ -206,13 +206,13 @@ At most one decision is made a cycle, and only while no lane's ``claim_down`` sk
      - decision
    * - 1
      - all four search results of a claim are in and one of them is a hit
-     - ``CD_WON_SEARCH`` with the oldest hit's stamp to its lane, ``CD_LOST`` to the others
+     - ``CD_WON_SEARCH`` to the oldest hit's lane, ``CD_LOST`` to the others
    * - 2
      - the cancel unit's target claim is posted and every header up to the cancel's position has finished
      - ``CD_LOST`` to every lane, ``CANCELLED`` from the top
    * - 3
      - a candidate whose stamp equals *g*, whose claim is posted, and which no cancel in progress precedes
-     - ``CD_WON_HEADER`` with its stamp to its lane, ``CD_LOST`` to the others
+     - ``CD_WON_HEADER`` to its lane, ``CD_LOST`` to the others
    * - none
      - all four search results are in and none is a hit
      - the claim becomes posted, with no message to the lanes

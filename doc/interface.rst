@@ -653,7 +653,7 @@ The top places four copies of ``match_lane``: ``u_lane0`` (southwest), ``u_lane1
      - decisions from the claims unit
    * - ``claim_down_data``
      - in
-     - ``CLAIM_DOWN_WIDTH`` (40)
+     - ``CLAIM_DOWN_WIDTH`` (8)
      - decision
    * - ``claim_oldest_valid``
      - out
@@ -802,9 +802,6 @@ The status, index, source, tag and payload of a result are those of the completi
    * - 7:6
      - outcome: ``CD_LOST`` 0, ``CD_WON_SEARCH`` 1, ``CD_WON_HEADER`` 2
      - ``CD_OUTCOME_LSB``
-   * - 39:8
-     - stamp of the winning hit; the lane does not compare it
-     - ``CD_STAMP_LSB``
 
 Rules between top and lane
 ^^^^^^^^^^^^^^^^^^^^^^^^^^

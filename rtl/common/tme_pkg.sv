@@ -77,11 +77,10 @@ package tme_pkg;
   localparam logic [1:0] CU_HEADER_HIT = 2'd1;
   localparam logic [1:0] CU_CANCEL_ACK = 2'd2;
 
-  // claims unit to lane (claim_down_data, 40 bits)
-  localparam int CLAIM_DOWN_WIDTH = 40;
+  // claims unit to lane (claim_down_data, 8 bits)
+  localparam int CLAIM_DOWN_WIDTH = 8;
   localparam int CD_CLAIM_LSB = 0;
   localparam int CD_OUTCOME_LSB = 6;
-  localparam int CD_STAMP_LSB = 8;
 
   localparam logic [1:0] CD_LOST = 2'd0;
   localparam logic [1:0] CD_WON_SEARCH = 2'd1;

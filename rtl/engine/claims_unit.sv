@@ -116,7 +116,6 @@ module claims_unit
   logic                           pick_valid;
   logic [5:0]                     pick_claim;
   logic [1:0]                     pick_lane;
-  logic [31:0]                    pick_stamp;
 
   // oldest unfinished header
   logic                           oldest_valid;
@@ -136,7 +135,6 @@ module claims_unit
   logic                           decision_has_winner;
   logic [1:0]                     decision_winner;
   logic [1:0]                     decision_outcome;
-  logic [31:0]                    decision_stamp;
   logic [5:0]                     resolve_claim;
   logic                           last_decision;
   logic [5:0]                     last_decision_claim;
@@ -415,12 +413,10 @@ module claims_unit
       pick_valid <= 1'b0;
       pick_claim <= 6'd0;
       pick_lane <= 2'd0;
-      pick_stamp <= 32'd0;
     end else begin
       pick_valid <= header_found && oldest_valid;
       pick_claim <= candidate_claim[oldest_lane][header_entry];
       pick_lane <= oldest_lane;
-      pick_stamp <= oldest_stamp;
     end
   end
 
@@ -441,19 +437,16 @@ module claims_unit
       decision_has_winner = 1'b1;
       decision_winner = slot_lane[done_slot];
       decision_outcome = CD_WON_SEARCH;
-      decision_stamp = slot_stamp[done_slot];
     end else if (decide_cancel) begin
       decision_claim = cancel_claim;
       decision_has_winner = 1'b0;
       decision_winner = 2'd0;
       decision_outcome = CD_LOST;
-      decision_stamp = 32'd0;
     end else begin
       decision_claim = pick_claim;
       decision_has_winner = 1'b1;
       decision_winner = pick_lane;
       decision_outcome = CD_WON_HEADER;
-      decision_stamp = pick_stamp;
     end
   end
 
@@ -477,7 +470,6 @@ module claims_unit
       decision_word = '0;
       decision_word[CD_CLAIM_LSB +: 6] = decision_claim;
       decision_word[CD_OUTCOME_LSB +: 2] = (decision_has_winner && (decision_winner == 2'(lane))) ? decision_outcome : CD_LOST;
-      decision_word[CD_STAMP_LSB +: 32] = decision_stamp;
     end
 
     always_ff @(posedge clk) begin
