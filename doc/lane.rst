@@ -238,7 +238,7 @@ The queue has eight slots, written at its tail on arrival and committed at its h
    * - won
      - a header that won its claim
 
-Each cycle the oldest queued slot of each list is found and one of the two is chosen for the next cycle, the older one unless only the other list took a start in the cycle before. The choice is checked again when it is used. A cancel is chosen only when it is the oldest slot of the queue.
+Each list starts at most one walk a cycle. Each cycle the oldest queued slot of each list is found and registered, and it is checked again when it is used in the next cycle. An arrival starts its walk from the input register, in the cycle in which it takes its slot, when no slot of its list is queued or registered for a start. A slot that goes back to queued in that cycle starts after it. The order of starts does not change a result, because entries are removed and appended only at commit (ordering rules 1 and 2). A cancel is chosen only when it is the oldest slot of the queue, and it never starts from the input register.
 
 The commit stage plans from the head slot in one cycle and carries the plan out in the next, when the result queue, the list's port, its locks and its decoders allow. Only the commit of the head slot changes the state that its plan depends on, so a plan stays right while it waits. While the head slot acts, the next slot is planned, and its act follows in the next cycle, so one operation can commit a cycle. The next slot is not planned while the act in progress may change what its plan depends on:
 
@@ -253,9 +253,9 @@ The commit stage plans from the head slot in one cycle and carries the plan out 
    * - append
      - it has no candidate and walked the list appended to, or it appends to that list itself
    * - copy
-     - always
+     - it has no candidate and walked the posted list, it appends to the posted list itself, or its candidate is the entry marked held
 
-A header that wins its claim is planned in the cycle in which the decision is applied.
+A copy's act appends to the posted list and marks its candidate held, so it holds back the plans that an append to the posted list holds back, and a post or copy whose candidate is the marked entry. A header that wins its claim is planned in the cycle in which the decision is applied.
 
 .. list-table:: Commit actions
    :header-rows: 1
@@ -362,7 +362,7 @@ The copy leaves when the decision is applied. A header whose walk found the copy
    * - header state
      - settled when
    * - won
-     - always
+     - always, and from the cycle in which its decision is applied
    * - done, with a candidate
      - every older header of the lane is settled, none of them has the same candidate, and no older cancel is in the queue
    * - done, without a candidate
@@ -370,7 +370,7 @@ The copy leaves when the decision is applied. A header whose walk found the copy
    * - queued, walk, claim
      - never
 
-A settled header stays settled until it commits. The settled marks are registered, so a header counts for a cycle longer than it needs to, and a header accepted at a clock edge counts from the following edge on.
+A settled header stays settled until it commits. The winner of a ``CD_WON_HEADER`` is found in the cycle in which ``lane_claims`` takes the decision, so that it counts as settled in the cycle in which the decision is applied, one cycle before it is in the won state. The settled marks are registered, so a header counts for a cycle longer than it needs to, and a header accepted at a clock edge counts from the following edge on.
 
 Fill unit
 ---------
@@ -400,7 +400,7 @@ A merge or compaction first packs *P* by moving its entries down into its holes,
 
 During a merge or compaction *P* and *Q* are locked. Contexts do not read a locked bucket, and the commit stage does not remove, mark or append in one. A merge starts only when no context stands at *P* or *Q* or is about to read them, and no bucket with a held entry is moved. An empty successor is unlinked under a context that is only about to read it, which then goes to the successor of the unlinked bucket instead.
 
-Moves and unlinks are reported to the commit queue and to ``lane_claims`` a cycle after they happen. Candidate locations, restart positions and copy locations follow them. A walk does not start in the cycle of a move or unlink.
+Moves and unlinks are reported to the commit queue and to ``lane_claims`` a cycle after they happen. Candidate locations, restart positions and copy locations follow them. A walk does not start in the cycle of a move or unlink, nor in the cycle in which the scan decides on a pair whose registered view allows an action, because the new context is not yet counted as a reference there.
 
 With 255 live entries and one hole, an append needs the hole moved to the tail, one entry at a time through the list. This takes up to about 1,500 cycles at four entries a bucket, and it is the price of the bucket structure at that occupancy.
 
@@ -414,7 +414,7 @@ Latency and rate
    * - from
      - to, cycles
    * - transfer on ``hdr_`` or ``op_`` of an operation with a result
-     - its result in the ``match_`` output register, 9 when the walk reads one bucket
+     - its result in the ``match_`` output register, 7 when the walk reads one bucket and starts from the input register
    * - each further bucket of a walk
      - 2 more
    * - compare that finds a claim copy

@@ -25,10 +25,12 @@ module lane_claims
   input  logic [1:0]                        fill_idle,
   output logic                              fill_hold,
 
-  // waiting headers
+  // waiting headers; a header's win is told a cycle before it is applied
   output logic                              resolve_valid,
   output logic [5:0]                        resolve_claim,
   output logic [1:0]                        resolve_outcome,
+  output logic                              win_next_valid,
+  output logic [5:0]                        win_next_claim,
   output logic                              held_any,
   output logic                              held_room,
 
@@ -226,6 +228,8 @@ module lane_claims
   // the copy goes when the decision is applied; a header that found it in
   // that cycle or the one before walks on when its walk end is applied
   assign resolve_valid = state == D_RESOLVE;
+  assign win_next_valid = take && take_data[CD_OUTCOME_LSB +: 2] == CD_WON_HEADER;
+  assign win_next_claim = take_data[CD_CLAIM_LSB +: 6];
   assign resolve_claim = claim;
   assign resolve_outcome = outcome;
 

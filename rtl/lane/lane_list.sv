@@ -619,9 +619,12 @@ module lane_list
 
   // no walk starts in a cycle in which the scan may unlink or lock buckets,
   // because the new context is not yet seen as a reference, nor in the cycle
-  // of a move or unlink
+  // of a move or unlink; the test leaves out the references, so it covers
+  // every action that the scan can take
+  logic scan_may_act;
+
   assign start_ready = (context_state[0] == C_IDLE || context_state[1] == C_IDLE)
-                    && !(scan_phase == S_ACT && !fill_active && !fill_hold)
+                    && !(scan_phase == S_ACT && !fill_active && !fill_hold && scan_may_act)
                     && !move_done
                     && !unlink_now;
   assign start_context = context_state[0] != C_IDLE;
@@ -865,6 +868,9 @@ module lane_list
     scan_pack_start = scan_pack && !scan_first_busy;
     scan_reset_fill = scan_is_tail && seen_first_live == 0 && seen_tail_fill != 0;
     scan_stay = urgent && ((scan_pair && !scan_pair_start) || (scan_pack && !scan_pack_start));
+    scan_may_act = (scan_bucket == head && scan_next_valid && !scan_is_tail && seen_first_live == 0)
+                || (scan_next_valid && scan_next != tail && !seen_second_tail && seen_second_live == 0)
+                || scan_pair || scan_pack || scan_reset_fill;
   end
 
   // move selection

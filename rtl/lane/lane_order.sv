@@ -87,6 +87,8 @@ module lane_order
   input  logic                                   resolve_valid,
   input  logic [5:0]                             resolve_claim,
   input  logic [1:0]                             resolve_outcome,
+  input  logic                                   win_next_valid,
+  input  logic [5:0]                             win_next_claim,
   input  logic                                   held_any,
   input  logic                                   held_room,
 
@@ -237,16 +239,16 @@ module lane_order
     arrival_extra = operation_valid ? operation_extra : header_extra;
   end
 
-  // walk starts: the oldest queued operation of either list whose list took
-  // a start in the last cycle; the choice is registered and checked again
-  // when it is used, and one walk starts a cycle
+  // walk starts, one a list each cycle: the oldest queued operation of the
+  // list, registered and checked again when it is used, or else an arrival
+  // of that list straight from the input register
   logic [1:0][SLOT_WIDTH-1:0] pick_slot;
   logic [1:0]                 pick_found;
-  logic [SLOT_WIDTH-1:0]      chosen_slot;
-  logic                       chosen_list;
-  logic                       chosen_valid;
-  logic                       chosen_start;
-  logic [1:0]                 list_ready;
+  logic [1:0][SLOT_WIDTH-1:0] chosen_slot;
+  logic [1:0]                 chosen_valid;
+  logic [1:0]                 chosen_usable;
+  logic [1:0]                 chosen_start;
+  logic [1:0]                 arrival_start;
 
   always_comb begin
     logic [SLOT_WIDTH-1:0] position;
@@ -260,7 +262,7 @@ module lane_order
                 && slot_state[position] == S_QUEUED
                 && kind_list(slot_kind[position]) == list[0]
                 && (slot_kind[position] != KIND_CANCEL || step == 0)
-                && !(chosen_start && chosen_slot == position);
+                && !(chosen_start[list] && chosen_slot[list] == position);
         if (eligible) begin
           pick_found[list] = 1'b1;
           pick_slot[list] = position;
@@ -270,55 +272,43 @@ module lane_order
   end
 
   always_ff @(posedge clk) begin
-    logic older_unexpected;
-    older_unexpected = (pick_slot[1] - head_slot) < (pick_slot[0] - head_slot);
     if (!rst_n) begin
-      chosen_valid <= 1'b0;
-      chosen_list <= 1'b0;
-      list_ready <= 2'b00;
+      chosen_valid <= 2'b00;
     end else begin
-      list_ready <= start_ready;
-      chosen_valid <= pick_found != 2'b00;
-      if (pick_found == 2'b11) begin
-        if (list_ready == 2'b01 || (list_ready != 2'b10 && !older_unexpected)) begin
-          chosen_list <= 1'b0;
-        end else begin
-          chosen_list <= 1'b1;
-        end
-      end else begin
-        chosen_list <= pick_found[1];
-      end
+      chosen_valid <= pick_found;
     end
   end
 
   always_ff @(posedge clk) begin
-    logic older_unexpected;
-    older_unexpected = (pick_slot[1] - head_slot) < (pick_slot[0] - head_slot);
-    if (pick_found == 2'b11) begin
-      if (list_ready == 2'b01 || (list_ready != 2'b10 && !older_unexpected)) begin
-        chosen_slot <= pick_slot[0];
-      end else begin
-        chosen_slot <= pick_slot[1];
-      end
-    end else if (pick_found[1]) begin
-      chosen_slot <= pick_slot[1];
-    end else begin
-      chosen_slot <= pick_slot[0];
-    end
+    chosen_slot <= pick_slot;
   end
 
+  // an arrival starts only where nothing of its list is queued or chosen, so
+  // starts stay oldest first; a cancel waits to be the oldest slot. The test
+  // for queued slots needs no order, which keeps it off the pick's path.
+  logic [1:0] list_queued;
+
   always_comb begin
-    logic usable;
-    usable = chosen_valid && enable && slot_valid[chosen_slot] && slot_state[chosen_slot] == S_QUEUED;
-    start_valid[0] = usable && !chosen_list;
-    start_valid[1] = usable && chosen_list;
-    chosen_start = usable && start_ready[chosen_list];
+    logic direct;
     for (int list = 0; list < 2; list++) begin
-      start_slot[list] = chosen_slot;
-      start_key[list] = slot_key[chosen_slot];
-      start_from_head[list] = slot_from_head[chosen_slot];
-      start_bucket[list] = slot_position[chosen_slot];
-      case (slot_kind[chosen_slot])
+      list_queued[list] = 1'b0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (slot_valid[slot] && slot_state[slot] == S_QUEUED && kind_list(slot_kind[slot]) == list[0]) begin
+          list_queued[list] = 1'b1;
+        end
+      end
+      chosen_usable[list] = chosen_valid[list] && enable && slot_valid[chosen_slot[list]]
+                         && slot_state[chosen_slot[list]] == S_QUEUED;
+      direct = !chosen_usable[list] && !list_queued[list] && enable && arrival_valid
+            && arrival_slot_kind != KIND_CANCEL && kind_list(arrival_slot_kind) == list[0];
+      start_valid[list] = chosen_usable[list] || direct;
+      chosen_start[list] = chosen_usable[list] && start_ready[list];
+      arrival_start[list] = direct && start_ready[list];
+      start_slot[list] = direct ? tail_slot : chosen_slot[list];
+      start_key[list] = direct ? arrival_key : slot_key[chosen_slot[list]];
+      start_from_head[list] = direct || slot_from_head[chosen_slot[list]];
+      start_bucket[list] = slot_position[chosen_slot[list]];
+      case (direct ? arrival_slot_kind : slot_kind[chosen_slot[list]])
         KIND_CANCEL: start_mode[list] = MODE_CANCEL;
         KIND_COPY: start_mode[list] = MODE_SEARCH;
         default: start_mode[list] = MODE_MATCH;
@@ -436,7 +426,9 @@ module lane_order
                       || (plan_appends && plan_append_list == act_list);
         end
         A_COPY: begin
-          plan_blocked = 1'b1;
+          plan_blocked = (plan_done && !plan_found && !plan_walk_list)
+                      || (plan_appends && !plan_append_list)
+                      || (plan_done && plan_found && plan_walk_list && plan_location == act_location);
         end
         default: begin
           plan_blocked = 1'b0;
@@ -630,6 +622,8 @@ module lane_order
   logic [SLOTS-1:0] pairs_ready;
   logic [SLOTS-1:0] older_ready;
   logic [SLOTS-1:0] header_ready;
+  logic [SLOTS-1:0] winning;
+  logic [SLOTS-1:0] won_now;
 
   logic [SLOTS-1:0] same_location [SLOTS];
 
@@ -650,7 +644,8 @@ module lane_order
       age[slot] = SLOT_WIDTH'(slot) - head_slot;
     end
     for (int slot = 0; slot < SLOTS; slot++) begin
-      own_ready[slot] = slot_state[slot] == S_WON
+      won_now[slot] = slot_state[slot] == S_WON || (winning[slot] && waiting_on[slot]);
+      own_ready[slot] = won_now[slot]
                      || (slot_state[slot] == S_DONE && slot_found[slot])
                      || (slot_state[slot] == S_DONE && list_generation[0] == slot_generation[slot]);
       pairs_ready[slot] = 1'b1;
@@ -682,7 +677,7 @@ module lane_order
         end
       end
       settled[slot] = slot_valid[slot] && slot_kind[slot] == KIND_HEADER
-                   && (slot_state[slot] == S_WON
+                   && (won_now[slot]
                     || (own_ready[slot] && pairs_ready[slot] && (!slot_found[slot] || older_ready[slot])));
     end
   end
@@ -916,6 +911,34 @@ module lane_order
     end
   end
 
+  // the winner of a header decision is found as the decision is taken, so
+  // that it counts as settled in the cycle in which the decision is applied
+  always_ff @(posedge clk) begin
+    logic [SLOTS-1:0]      waiting;
+    logic [2*SLOTS-1:0]    doubled;
+    logic [SLOTS-1:0]      by_age;
+    logic [SLOT_WIDTH-1:0] first;
+    logic                  any;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      waiting[slot] = win_next_valid && slot_valid[slot] && slot_state[slot] == S_CLAIM
+                   && slot_candidate[slot][C_CLAIM_LSB +: 6] == win_next_claim;
+    end
+    doubled = {waiting, waiting} >> head_slot;
+    by_age = doubled[SLOTS-1:0];
+    first = '0;
+    any = 1'b0;
+    for (int step = SLOTS - 1; step >= 0; step--) begin
+      if (by_age[step]) begin
+        first = SLOT_WIDTH'(step);
+        any = 1'b1;
+      end
+    end
+    winning <= '0;
+    if (rst_n && any) begin
+      winning[head_slot + first] <= 1'b1;
+    end
+  end
+
   // a hit found by a walk goes out from the walk end when nothing waits
   logic direct_hit;
 
@@ -1024,8 +1047,10 @@ module lane_order
       end
 
       // walk starts
-      if (chosen_start && chosen_slot == slot[SLOT_WIDTH-1:0]) begin
-        slot_state[slot] <= S_WALK;
+      for (int list = 0; list < 2; list++) begin
+        if (chosen_start[list] && chosen_slot[list] == slot[SLOT_WIDTH-1:0]) begin
+          slot_state[slot] <= S_WALK;
+        end
       end
     end
 
@@ -1057,7 +1082,7 @@ module lane_order
       slot_state[plan_slot] <= S_QUEUED;
     end
     if (arrival_valid) begin
-      slot_state[tail_slot] <= S_QUEUED;
+      slot_state[tail_slot] <= arrival_start != 2'b00 ? S_WALK : S_QUEUED;
       slot_from_head[tail_slot] <= 1'b1;
     end
   end

@@ -167,6 +167,8 @@ module match_lane
   logic                            resolve_valid;
   logic [5:0]                      resolve_claim;
   logic [1:0]                      resolve_outcome;
+  logic                            win_next_valid;
+  logic [5:0]                      win_next_claim;
   logic                            held_any;
   logic                            held_room;
   logic                            claim_result_valid;
@@ -245,6 +247,8 @@ module match_lane
     .resolve_valid             (resolve_valid),
     .resolve_claim             (resolve_claim),
     .resolve_outcome           (resolve_outcome),
+    .win_next_valid            (win_next_valid),
+    .win_next_claim            (win_next_claim),
     .held_any                  (held_any),
     .held_room                 (held_room),
     .oldest_valid              (claim_oldest_valid),
@@ -271,6 +275,8 @@ module match_lane
     .resolve_valid             (resolve_valid),
     .resolve_claim             (resolve_claim),
     .resolve_outcome           (resolve_outcome),
+    .win_next_valid            (win_next_valid),
+    .win_next_claim            (win_next_claim),
     .held_any                  (held_any),
     .held_room                 (held_room),
     .consume_valid             (claim_consume_valid),
