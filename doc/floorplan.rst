@@ -25,7 +25,10 @@ lane pins and the top's tracks line up.
    the grid. The channel is the pitch less the lane, so it never exceeds
    12 um.
 #. The core height is two lane pitches less one channel plus a north strip of
-   at least 35 um, rounded up to the grid.
+   at least 55 um, rounded up to the grid. The north strip and the
+   horizontal channel carry every wire between the west and east halves of
+   the top, and at 35 um global routing overflowed where they cross the
+   vertical channel (run engine-003).
 #. The die width is 1.6 times the die height, rounded to the grid, and the east
    strip takes what remains. It must be at least 75 um, enough for two
    descriptor columns and the completion unit between them.
@@ -93,7 +96,7 @@ Lanes and memories
      - R0
      - pins face west
    * - claims register file
-     - north strip, over the vertical channel
+     - north strip, east end, over the descriptors' west column
      - R0
      - at the north edge, pins face west
 
@@ -103,9 +106,12 @@ channel and reach the north strip on M7 over the north lanes. The two
 descriptor columns stand 2.16 um inside the east strip's edges, one pair at
 the bottom of the strip and one at its top, so that their pin edges face each
 other across the strip and the completion unit lies between them and in the
-band between the pairs, where the completion pins are. The claims register
-file stands at the north edge so that rows remain between it and the lanes,
-whose rails would otherwise reach no strap.
+band between the pairs, where the completion pins are. Every wire between the west and east halves of the top crosses the north
+strip or the horizontal channel where they meet the vertical channel, so the
+claims register file stands at the north edge at the east end of the strip,
+away from that crossing, with rows between it and the descriptors (run
+engine-003). Its pins are on M4 along one edge, and it keeps the orientation
+in which they face west along the layer's direction.
 
 Keep-outs
 ---------

@@ -1,13 +1,7 @@
 # Flat clock report of the engine: the top's netlist with every lane's own netlist and
-# parasitics, one corner a session, in the functional mode with the constraints' derates.
-#
-#   CLOCK_REPORT_LIBS="..."           Liberty files of the corner, lane views left out
-#   CLOCK_REPORT_TOP=top.v            CLOCK_REPORT_TOP_SPEF=top.spef
-#   CLOCK_REPORT_LANE=lane.v          CLOCK_REPORT_LANE_SPEF=lane.spef
-#   CLOCK_REPORT_SDC=constraints.sdc  CLOCK_REPORT_CORNER=slow
-#   sta -exit scripts/clock_report.tcl   (or openroad -exit)
-#
-# Budgets are checked in ps; the script exits 1 when one is missed or a figure cannot be made.
+# parasitics, read by scripts/flat_design.tcl, one corner a session, in the functional
+# mode with the constraints' derates. Budgets are checked in ps; the script exits 1 when
+# one is missed or a figure cannot be made.
 
 set budgets [dict create \
   trunk_and_h 250 \
@@ -18,36 +12,8 @@ set budgets [dict create \
   flat_skew 100]
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 
-foreach name {CLOCK_REPORT_LIBS CLOCK_REPORT_TOP CLOCK_REPORT_LANE CLOCK_REPORT_SDC CLOCK_REPORT_CORNER} {
-  if { ![info exists ::env($name)] } {
-    puts "FAIL input: $name is not set"
-    exit 1
-  }
-}
-set corner $::env(CLOCK_REPORT_CORNER)
-
-# design, flat
-foreach lib $::env(CLOCK_REPORT_LIBS) {
-  read_liberty $lib
-}
-read_verilog $::env(CLOCK_REPORT_LANE)
-read_verilog $::env(CLOCK_REPORT_TOP)
-link_design match_engine
-if { [info exists ::env(CLOCK_REPORT_TOP_SPEF)] } {
-  read_spef $::env(CLOCK_REPORT_TOP_SPEF)
-} else {
-  puts "note: no parasitics for the top's nets"
-}
-if { [info exists ::env(CLOCK_REPORT_LANE_SPEF)] } {
-  foreach lane $lanes {
-    read_spef -path $lane $::env(CLOCK_REPORT_LANE_SPEF)
-  }
-} else {
-  puts "note: no parasitics for the lanes' nets"
-}
-set ::env(SIGNOFF_MODE) func
-read_sdc $::env(CLOCK_REPORT_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] flat_design.tcl]
+set corner $flat_corner
 
 proc arrival { pin min_max } {
   foreach vertex [$pin vertices] {
@@ -198,5 +164,5 @@ foreach check {setup hold} {
 }
 figure flat_skew $skew [dict get $budgets flat_skew]
 
-puts "[expr { 6 - $failed }] passed, $failed failed"
-exit [expr { $failed > 0 }]
+puts "[expr { 6 - $failed }] passed, $failed failed[expr { $flat_failed ? ", and $flat_failed input failures" : "" }]"
+exit [expr { $failed + $flat_failed > 0 }]

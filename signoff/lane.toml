@@ -54,3 +54,15 @@ output_pct = [0.0, 40.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# the lane's clock gates take scan_en as their test enable and its reset comes
+# synchronized from the top, so nothing inside the lane reads test_mode
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is part of the lane's test interface, and no lane logic needs it"
+
+# each list macro is counted at the specification's 3.0 mW: its Liberty power in
+# the power-virus run is 2.56 to 2.57 mW (whole run on lane-008)
+[power]
+macro_mw.fakeram7_64x256 = 0.44

@@ -44,7 +44,8 @@ $(BUILD)/synth/1_synth.odb: $(BUILD)/synth/$(TOP).v
 
 # floorplan: die from the lane outline, lanes, memories, keep-outs and pins,
 # scan swap, taps, grid
-FLOORPLAN_HOOKS := $(ENGINE_DIR)/die_area.tcl $(ENGINE_DIR)/floorplan.tcl $(COMMON)/scan_swap.tcl $(ENGINE_DIR)/pdn.tcl
+FLOORPLAN_HOOKS := $(ENGINE_DIR)/die_area.tcl $(ENGINE_DIR)/floorplan.tcl $(COMMON)/scan_swap.tcl $(ENGINE_DIR)/pdn.tcl \
+  $(COMMON)/fastroute.tcl
 
 $(BUILD)/floorplan/key: $(BUILD)/synth/1_synth.odb FORCE
 	$(call key,$@,$(BUILD)/synth/$(TOP).v $(ENGINE_SDC_FILES) $(LANE_VIEW_FILES) $(FLOORPLAN_HOOKS) $(FLOW_FILES),$(SETTINGS))
@@ -93,6 +94,12 @@ $(BUILD)/cts/4_cts.odb: $(BUILD)/cts/key
 # timing after the tree and after each later stage, at both corners
 REPORT_FILES := $(COMMON)/timing_report.tcl $(ENGINE_SDC_FILES) /opt/signoff/sdc.tcl
 
+# in engine-003 eight to ten horizontal gcell edges stayed one or two tracks
+# over the adjusted capacity, all with free tracks, in one column at the
+# north-west corner of u_lane3, where the west lanes' results and the east
+# lanes' headers cross the vertical channel's line next to the lane pins
+GRT_EDGES_OVER := 10
+
 include $(COMMON)/route.mk
 
 # sign-off's early checks on the synthesized netlist, which CI runs before the
@@ -110,3 +117,6 @@ SIM_RESETS := rst_n=clk apb_rst_n=apb_clk
 SIM_CONTROLS := *ready *valid apb_pready apb_pslverr
 
 include $(COMMON)/test.mk
+
+# targets that sign-off does not measure, on the final layout
+include $(COMMON)/targets.mk

@@ -81,10 +81,13 @@ foreach entry $::engine_memory_clock_pins {
   set box [[$block findInst $inst_name] getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  set region [expr { $y >= [[[$block findInst u_lane2] getBBox] yMax] ? "north" : "east" }]
   set best ""
   set best_distance 1e18
-  foreach net [engine_tree_nets [$block findNet [dict get $::engine_clock_roots $region]] 0] {
+  set nets {}
+  foreach root [dict values $::engine_clock_roots] {
+    lappend nets {*}[engine_tree_nets [$block findNet $root] 0]
+  }
+  foreach net $nets {
     set leaf 0
     foreach load [$net getITerms] {
       if { [$load getIoType] == "INPUT" && ![engine_is_repeater [$load getInst]] } {
@@ -112,20 +115,56 @@ estimate_parasitics -placement
 if { ![regexp {^[0-9.]+$} $::env(ENGINE_LANE_CLOCK_LATENCY)] } {
   utl::error FLW 912 "no mean flop latency of the lane: '$::env(ENGINE_LANE_CLOCK_LATENCY)'"
 }
-sta::find_timing
-set lane_latency 0.0
-foreach name {u_lane0 u_lane1 u_lane2 u_lane3} {
-  set lane_latency [expr { $lane_latency + [engine_rise_arrival $name/clk] / 4 }]
+proc engine_lane_latency { } {
+  sta::find_timing
+  set latency 0.0
+  foreach name {u_lane0 u_lane1 u_lane2 u_lane3} {
+    set latency [expr { $latency + [engine_rise_arrival $name/clk] / 4 }]
+  }
+  return $latency
 }
+set lane_latency [engine_lane_latency]
 set target [expr { $lane_latency + $::env(ENGINE_LANE_CLOCK_LATENCY) }]
 puts "engine clock: lane pins at [format %.1f $lane_latency] ps, lane registers at [format %.1f $target] ps"
+
+# the north and east trees span whole strips and can end later than the lanes'
+# registers. Delay then goes into both legs of the H at once, which keeps the
+# four lane pins together, until the lanes' registers are as late as the latest region.
+set latest 0.0
+foreach region [dict keys $::engine_clock_roots] {
+  set latest [expr { max($latest, [engine_mean_latency [$block findNet [dict get $::engine_clock_roots $region]]]) }]
+}
+set legs [get_pins {clock_h_west_buffer/A clock_h_east_buffer/A}]
+set leg_buffers [get_cells {clock_h_west_buffer clock_h_east_buffer}]
+set bar [get_nets clock_h_bar]
+set place [[$block findInst clock_h_centre] getLocation]
+set added 0
+unset_dont_touch $bar
+unset_dont_touch $leg_buffers
+while { $latest - $target > $::env(ENGINE_CLOCK_BALANCE_TOLERANCE) && $added < $::env(ENGINE_CLOCK_BALANCE_LIMIT) } {
+  set delay [insert_buffer -load_pins $legs -buffer_cell $::env(ENGINE_CLOCK_DELAY_BUFFER) \
+    -location [list [ord::dbu_to_microns [lindex $place 0]] [ord::dbu_to_microns [lindex $place 1]]] \
+    -buffer_name clock_delay_lanes -net_name clock_h_delayed]
+  set_dont_touch $delay
+  incr added
+  estimate_parasitics -placement
+  set lane_latency [engine_lane_latency]
+  set target [expr { $lane_latency + $::env(ENGINE_LANE_CLOCK_LATENCY) }]
+}
+set_dont_touch $bar
+set_dont_touch $leg_buffers
+puts "engine clock: latest region at [format %.1f $latest] ps; lane pins at [format %.1f $lane_latency] ps,\
+  lane registers at [format %.1f $target] ps after $added delay buffers in the H"
 set delays {}
-foreach region {west north east} {
+foreach region [dict keys $::engine_clock_roots] {
   set root [$block findNet [dict get $::engine_clock_roots $region]]
   set driver [[$root getFirstOutput] getInst]
   set place [$driver getLocation]
   set added 0
   set latency [engine_mean_latency $root]
+  if { $latency == 0.0 } {
+    utl::error FLW 913 "no registers under the $region root"
+  }
   puts "engine clock: $region registers at [format %.1f $latency] ps from the tree builder"
   while { $target - $latency > $::env(ENGINE_CLOCK_BALANCE_TOLERANCE) && $added < $::env(ENGINE_CLOCK_BALANCE_LIMIT) } {
     set loads [get_pins -of_objects [get_nets [$root getName]] -filter "direction == input"]

@@ -23,7 +23,9 @@ export ADDITIONAL_LEFS = $(wildcard $(LANE_LEF)) $(foreach macro,$(ENGINE_MACROS
 export ENGINE_ASPECT = 1.6
 export ENGINE_CORE_MARGIN = 2.16
 export ENGINE_WEST_STRIP = 25
-export ENGINE_NORTH_STRIP = 35
+# the north strip and the horizontal channel carry every wire between the west and east
+# halves; at 35 um global routing overflowed where they cross the vertical channel (engine-003)
+export ENGINE_NORTH_STRIP = 55
 export ENGINE_EAST_STRIP_MIN = 75
 export ENGINE_CHANNEL = 12
 export ENGINE_LANE_HALO = 1.08
@@ -62,7 +64,8 @@ export ENGINE_SDC
 export ENGINE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 export ENGINE_CLOCK_SPACING = 150
 export ENGINE_CLOCK_TREE_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-export ENGINE_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
+# delay steps drive whole tree roots and both legs of the H; a BUFx2 there added 145 ps in one step
+export ENGINE_CLOCK_DELAY_BUFFER = BUFx12f_ASAP7_75t_SL
 export ENGINE_CLOCK_BALANCE_TOLERANCE = 10
 export ENGINE_CLOCK_BALANCE_LIMIT = 24
 
@@ -72,6 +75,13 @@ export ENGINE_LANE_CLOCK_LATENCY ?= $(shell cat $(LANE_CLOCK_LATENCY) 2>/dev/nul
 export PRE_CTS_TCL = $(ENGINE_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(ENGINE_DIR)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# global routing keeps 15% of the tracks for detailed routing, as in the lane; at the
+# platform's 25% the crossing at the vertical channel's mouth stayed over (engine-003)
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/common/fastroute.tcl
+
+# repair keeps slews 10% under the library's limit, since routing adds to them (lane-008)
+export SLEW_MARGIN = 10
 
 # final report: resistance of the supply-only layers
 export PRE_FINAL_REPORT_TCL = $(ENGINE_DIR)/final_report.tcl

@@ -52,11 +52,15 @@ foreach desc $descriptors slot $slots {
 set band_y0 [expr { $lower_row + $desc_height }]
 set band_y1 $upper_row
 
-# claims register file at the north edge, over the vertical channel, pins facing west; rows
-# stay between it and the lanes, so that their rails reach the grid
+# claims register file upright at the north edge, at the east end of the north strip over the
+# descriptors' west column, pins facing west. Every wire between the west and east halves of the
+# top crosses the north strip or the horizontal channel at the vertical channel, and there the
+# register file blocked them (engine-003). Turned flat (R90), its M4 pins face south across
+# the layer's direction and left 200 same-net faults in detailed routing. Rows stay between it
+# and the descriptors, so that their rails reach the grid.
 set claims [lindex [engine_macros fakeregfile_64x64] 0]
 lassign [engine_size $claims] claims_width claims_height
-set claims_x [expr { round(($channel_x0 + ($east_lane_x - $channel_x0) / 2 - $claims_width / 2) / $step_x) * $step_x }]
+set claims_x $west_column
 set claims_y [expr { floor(($core_y1 - $gap - $claims_height) / $step_y) * $step_y }]
 place_macro -macro_name $claims -location [list $claims_x $claims_y] -orientation R0 -exact
 
@@ -81,6 +85,12 @@ foreach name [engine_macros match_lane] {
 # channels are kept for the clock, repeaters and the wires out of the south lanes' pins
 create_blockage -soft -region [list $west_x $channel_y0 $lanes_x1 $north_lane_y]
 create_blockage -soft -region [list $channel_x0 $south_y $east_lane_x $lanes_y1]
+
+# where the north strip meets the vertical channel, every wire between the west and east halves
+# crosses next to the north lanes' pins, and global routes stayed a few tracks over there
+# (engine-003); cells are held to 40% of the rows around that point
+create_blockage -max_density 40 -region [list [expr { $channel_x0 - 24 }] [expr { $lanes_y1 + $halo }] \
+  [expr { $east_lane_x + 24 }] [expr { $lanes_y1 + 16 }]]
 
 # pins
 set_io_pin_constraint -pin_names [get_ports {hdr_valid hdr_ready hdr_data[*]}] -group -order \

@@ -51,7 +51,7 @@ $(BUILD)/synth/1_synth.odb: $(BUILD)/synth/key
 
 # floorplan: size, scan swap, macros, taps, grid, pins
 FLOORPLAN_HOOKS := $(LANE_DIR)/size.tcl $(COMMON)/scan_swap.tcl $(LANE_DIR)/macros.tcl $(LANE_DIR)/pdn.tcl $(LANE_DIR)/pins.tcl \
-  $(LANE_DIR)/fastroute.tcl
+  $(COMMON)/fastroute.tcl
 
 $(BUILD)/floorplan/key: $(BUILD)/synth/1_synth.odb FORCE
 	$(call key,$@,$(BUILD)/synth/$(TOP).v $(LANE_SDC_FILES) $(FLOORPLAN_HOOKS) $(FLOW_FILES),$(SETTINGS))
@@ -158,3 +158,6 @@ SIM_RESETS := rst_n=clk
 SIM_CONTROLS := *ready *valid bist_done bist_fail
 
 include $(COMMON)/test.mk
+
+# targets that sign-off does not measure, on the final layout
+include $(COMMON)/targets.mk

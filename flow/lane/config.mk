@@ -18,6 +18,9 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(LANE_MACRO).lef
 
 # floorplan: die sized from the netlist
 export LANE_UTILIZATION = 54
+# the routed lane's cells cover 10.6% more than the synthesized netlist with its
+# scan flops (5,914 against 6,543 um2 in lane-008), so the die is sized for that
+export LANE_CELL_GROWTH = 11
 export LANE_ASPECT = 1.4
 export LANE_CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(LANE_DIR)/size.tcl
@@ -74,7 +77,11 @@ export HOLD_SLACK_MARGIN = 10
 LANE_CLOCK_BUFFERS = $(foreach size,4 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 export CTS_ARGS = -max_skew 12 -buf_list {$(LANE_CLOCK_BUFFERS)}
 
+# repair keeps slews 10% under the library's limit, since routing adds to them:
+# in lane-008 eight repair buffers ended 4 ps over the 320 ps limit at SS
+export SLEW_MARGIN = 10
+
 # routing
-export FASTROUTE_TCL = $(LANE_DIR)/fastroute.tcl
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/common/fastroute.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/fillers.tcl
 export SKIP_REPORT_METRICS = 1

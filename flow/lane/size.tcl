@@ -38,6 +38,11 @@ set tap_area [master_area [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]]
 set utilization [expr {$::env(LANE_UTILIZATION) / 100.0}]
 set aspect $::env(LANE_ASPECT)
 set margin $::env(LANE_CORE_MARGIN)
+
+# repair, the clock tree and hold buffers add to the synthesized cells, and the
+# target holds for the routed lane
+set synthesized_area $cell_area
+set cell_area [expr {$cell_area * (1.0 + $::env(LANE_CELL_GROWTH) / 100.0)}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 for {set pass 0} {$pass < 3} {incr pass} {
   set core_height [expr {sqrt($core_area / $aspect)}]
@@ -63,8 +68,8 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
-puts [format "lane size: cells %.1f um2 (%d flops as scan flops), macros %.1f um2, taps about %.1f um2" \
-  $cell_area $flops $macro_area [expr {$taps * $tap_area}]]
+puts [format "lane size: cells %.1f um2 (%d flops as scan flops), %.1f um2 with growth, macros %.1f um2, taps about %.1f um2" \
+  $synthesized_area $flops $cell_area $macro_area [expr {$taps * $tap_area}]]
 puts [format "lane size: die %.3f x %.3f um, core %.3f x %.3f um, %.1f%% at the floorplan" \
   $die_width $die_height $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]]
+  [expr {100.0 * ($synthesized_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]]
