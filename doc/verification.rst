@@ -81,7 +81,7 @@ Each run is one plusargs entry, to which ``+period_ns`` is added.
      - Every completion. Prints the window as ``virus_window_start_ns`` and ``virus_window_end_ns``, and its transfer counts.
      - activity for the IR analysis
    * - ``+test=lists``
-     - Directed cases on list order and capacity (table below).
+     - Directed cases on list order and capacity (table below). Two of them assert ``rst_n`` with the engine idle before each round, which starts the lanes' list scans in a known phase.
      - As stated per case, every completion, counters.
      - R2, R4, R7, R10, S1, S5
    * - ``+test=claims``
@@ -93,8 +93,8 @@ Each run is one plusargs entry, to which ``+period_ns`` is added.
      - Register values, unmapped and unaligned addresses, read-only and write-only behaviour, descriptor read-back, every completion bit.
      - R5
    * - ``+test=core_reset``
-     - Random traffic with ``cpl_ready`` stalls, then ``rst_n`` asserted 0.2 ns after an edge, twice. Header and host transfers are held valid through the reset, so they are offered in the first cycle after it. In the second round a descriptor command is waiting for the core when the reset comes.
-     - Links closed in reset, ready again within 503 cycles, in-flight completions dropped and nothing else, ``STATUS`` bit 0, ``apb_pslverr`` with ``apb_prdata`` 0 for core registers during the reset and for the waiting access, descriptors kept, counters cleared.
+     - Random traffic with ``cpl_ready`` stalls, then ``rst_n`` asserted 0.2 ns after an edge, twice. Header and host transfers are held valid through the reset, so they are offered in the first cycle after it. In the second round a descriptor command is waiting for the core when the reset comes. Then two more resets with the engine idle, each released within 1.5 ns after an ``apb_clk`` edge and followed at once by a read of ``STATUS``.
+     - Links closed in reset, ready again within 503 cycles, in-flight completions dropped and nothing else, ``STATUS`` bit 0, ``apb_pslverr`` with ``apb_prdata`` 0 for core registers during the reset and for the waiting access, descriptors kept, counters cleared. ``STATUS`` bit 0 is still 1 for a read whose setup falls on the first or the second ``apb_clk`` edge after ``rst_n`` rises, and 0 for the next read, because the reset reaches ``apb_clk`` through a two-stage synchronizer.
      - reset requirement
    * - ``+test=apb_reset``
      - Random traffic, then ``apb_rst_n`` asserted during a descriptor command, twice. The first APB access starts in the first ``apb_clk`` cycle after the reset ends.
@@ -162,6 +162,10 @@ Each case prints its name when it starts. Each also checks that the model itself
      - claims
      - Twelve, then ten any-source posts back to back, each for its own message in lane 0, so that more searches hold entries than the lane has held places. In the second round a header of lane 0 follows each post. Each post must take its message.
      - R1, R9
+   * - four undecided hits of one lane
+     - claims
+     - Three any-source receives at the front of lane 0's posted list and a fourth behind 150 receives. The oldest of four headers of lane 0 walks to the fourth copy while the other three hit the front copies and wait on it, so the lane holds four undecided hits. Each header must take its own receive. In the second round one more any-source receive gives the fourth copy another claim number.
+     - (interface, Rules between top and lane)
    * - R6 stamp across a sequence wrap
      - claims
      - A message waits in one lane while sequences jump by 0x4000 through a wrap. A younger message with a larger sequence waits in another lane. Two any-source posts must take them oldest first. Four rounds with the lanes changed, the last two after an extra wrap, so that the wrap count also passes from even to odd, and with an odd or even number of headers before the first message.
@@ -194,9 +198,17 @@ Each case prints its name when it starts. Each also checks that the model itself
      - lists
      - A 4,1,4,1 posted list of 120 receives in lane 0 whose full buckets each begin with two receives of one key. 48 headers for that key back to back with posts in between, so that younger headers find a receive that an older one takes while its bucket merges. Every header must take a receive in posting order.
      - (interface, Merges and compaction against walks)
+   * - posts restarted across merges
+     - lists
+     - The same on the unexpected list of lane 1: 120 messages whose full buckets each begin with two messages of one key, 48 posts for that key back to back with headers in between, then posts for the other messages. After the lists are drained, a post for every key that was used must be appended, so no merge has brought back a message that a post took.
+     - (interface, Merges and compaction against walks)
+   * - post for a message that a merge is moving
+     - lists
+     - Four rounds, each after a core reset, with the burst three cycles later each round. Every unexpected list holds 196 messages in 49 buckets, so merges are allowed, and its second bucket is cut to one message. A post takes the last message of the full first bucket, which lets the two buckets merge. Posts for a message 40 buckets deep, for the message of the second bucket and for the last message follow at once, so that two long walks hold off the merge while the post for the moving message waits to commit. Posts for the two taken keys must then be appended.
+     - (interface, Merges and compaction against walks)
    * - posts holding messages that compaction moves
      - lists
-     - A 4,1,4,1 unexpected list of 160 messages in lane 0 with no free bucket. 80 appended headers alternate with 80 posts for waiting messages. Every post must take its message.
+     - A 4,1,4,1 unexpected list of 160 messages in lane 0 with no free bucket. 80 appended headers alternate with 80 posts for waiting messages. Every post must take its message, and after the lists are drained a post for each of the 80 taken keys must be appended.
      - S1
    * - append after packing an odd tail
      - lists
@@ -205,6 +217,14 @@ Each case prints its name when it starts. Each also checks that the model itself
    * - empty buckets unlinked under walks
      - lists
      - 120 receives in lane 0. The second to ninth buckets are emptied one after another while headers take receives from the end of the list and posts are appended. Then every receive left is taken.
+     - (interface, Merges and compaction against walks)
+   * - every list full, compacted and refused
+     - lists
+     - All eight lists filled to 256 entries, one entry taken from the middle of each, so that the next append finds no free bucket and waits for a compaction. That append must be made and the next post or header refused. Then every entry is taken in posting order.
+     - R4, R10, S1
+   * - post behind an emptied tail
+     - lists
+     - Twelve rounds, each after a core reset. Every posted list holds 20 receives in five buckets, and the four of the fifth bucket are taken. The scan keeps to the first four buckets, so the emptied tail keeps its full fill count. A post then opens a new bucket, one cycle later each round, so that the append falls once in every cycle of the scan's twelve-cycle loop, and a header must take it.
      - (interface, Merges and compaction against walks)
    * - R9 claim number reuse under load
      - claims
@@ -257,6 +277,7 @@ The following are not checked by the testbench.
 - Scan and the ``shift`` mode are not driven (``scan_en``, ``test_mode`` and ``scan_in`` are held at 0).
 - The free order of a descriptor rewrite against a completion in flight, a second ``BIST_START`` during a run, and an APB reset in the ``mbist`` mode are not exercised.
 - In the power virus the posted lists stay at 244 to 246 entries, below the margin in which an early refusal would be accepted.
+- The cases "post behind an emptied tail" and "post for a message that a merge is moving" meet their race only in some phases of the lanes' list scan. A core reset fixes the phase and the rounds step through the scan's twelve-cycle loop over four buckets. If that loop changes, the cases can pass without meeting the race, and nothing at the ports shows it.
 
 Running
 -------

@@ -101,6 +101,7 @@ package tme_bench_pkg;
       first_header_cycle = -1;
       last_completion_cycle = 0;
       checks_armed = 1'b0;
+      reset_settled = 1'b0;
       engine_closed = 1'b0;
       cpl_was_waiting = 1'b0;
       cpl_waiting_data = '0;
@@ -322,6 +323,7 @@ package tme_bench_pkg;
     longint     first_header_cycle;
     longint     last_completion_cycle;
     bit         checks_armed;
+    bit         reset_settled;
     bit         engine_closed;
     bit         cpl_was_waiting;
     longint     last_progress_cycle;
@@ -381,7 +383,7 @@ package tme_bench_pkg;
       if (engine_closed && (sense.hdr_ready === 1'b1 || sense.host_ready === 1'b1)) begin
         fail($sformatf("link ready under BIST select: hdr_ready %b host_ready %b", sense.hdr_ready, sense.host_ready));
       end
-      if (rst_n_value !== 1'b1 && (sense.hdr_ready === 1'b1 || sense.host_ready === 1'b1 || sense.cpl_valid === 1'b1)) begin
+      if (rst_n_value !== 1'b1 && reset_settled && (sense.hdr_ready === 1'b1 || sense.host_ready === 1'b1 || sense.cpl_valid === 1'b1)) begin
         fail($sformatf("link active during core reset: hdr_ready %b host_ready %b cpl_valid %b", sense.hdr_ready, sense.host_ready, sense.cpl_valid));
       end
       if (cpl_was_waiting && rst_n_value === 1'b1 && (sense.cpl_valid !== 1'b1 || sense.cpl_data !== cpl_waiting_data)) begin
@@ -803,6 +805,7 @@ package tme_bench_pkg;
     // start-up and end of run
 
     task start_up();
+      reset_settled = 1'b0;
       rst_n_value = 1'b0;
       apb_rst_n_value = 1'b0;
       hdr_valid_value = 1'b0;
@@ -824,7 +827,10 @@ package tme_bench_pkg;
         data_shadow[word] = '0;
         data_shadow_valid[word] = 1'b1;
       end
+      // registers start in any state, and one without an edge on its reset takes the reset
+      // only at a clock edge, so the links are judged once the first reset has had its cycles
       repeat (3) @(posedge sense.apb_clk);
+      reset_settled = 1'b1;
       #0.7;
       apb_rst_n_value = 1'b1;
       -> drive_update;
@@ -1379,6 +1385,21 @@ package tme_bench_pkg;
       wait_idle(200000);
     endtask
 
+    // core reset with the engine idle and the links empty
+    task quiet_core_reset();
+      wait_idle();
+      @(posedge sense.clk);
+      #0.2;
+      rst_n_value = 1'b0;
+      -> drive_update;
+      model.core_reset();
+      wait_cycles(20);
+      #0.37;
+      rst_n_value = 1'b1;
+      -> drive_update;
+      wait_ready(INIT_CYCLES);
+    endtask
+
     // directed cases
 
 
@@ -1735,14 +1756,14 @@ package tme_bench_pkg;
 
     // 4,1,4,1 posted list whose full buckets start with two receives of one key; a burst of
     // headers for that key sends each younger header back to a bucket that is merging away
-    task case_merge_under_walks();
+    task case_merge_under_walks(int lane);
       bit [15:0] comm;
       bit [19:0] source;
       bit [31:0] key;
       int groups;
       start_case("walks restarted across merges");
       comm = 16'h2424;
-      source = source_in_lane(0, 3);
+      source = source_in_lane(lane, 3);
       key = 32'h2400_0000;
       groups = 24;
       for (int group = 0; group < groups; group++) begin
@@ -1761,7 +1782,7 @@ package tme_bench_pkg;
         end
       end
       wait_idle();
-      expect_model(model.posted_count(0) == 5 * groups, "4,1,4,1 posted list in lane 0");
+      expect_model(model.posted_count(lane) == 5 * groups, "4,1,4,1 posted list");
       for (int k = 0; k < 2 * groups; k++) begin
         send_header(comm, source, key);
         if (k % 2 == 1) begin
@@ -1769,13 +1790,138 @@ package tme_bench_pkg;
         end
       end
       wait_idle();
-      expect_model(model.posted_count(0) == 4 * groups, "every header of the burst took a receive");
+      expect_model(model.posted_count(lane) == 4 * groups, "every header of the burst took a receive");
       for (int k = 0; k < 2 * groups; k++) begin
         send_header(comm, source, (k % 2 == 0) ? 32'h2401_0000 + k : 32'h2403_0000 + k);
         send_host(post_word(comm, source, key, pool[(k + 9) % pool.size()]));
       end
       wait_idle();
       drain_lists();
+    endtask
+
+    // posts for keys whose messages were all taken must be appended; a message that a move
+    // brought back after its post took it would match one
+    task check_taken_messages(int lane, bit [15:0] comm, bit [19:0] source, bit [31:0] tags[$]);
+      int posted_before;
+      posted_before = model.posted_count(lane);
+      foreach (tags[i]) begin
+        send_host(post_word(comm, source, tags[i], pool[i % pool.size()]));
+      end
+      wait_idle();
+      expect_model(model.posted_count(lane) == posted_before + tags.size(), "posts for taken messages appended");
+      foreach (tags[i]) begin
+        send_header(comm, source, tags[i]);
+      end
+      wait_idle();
+    endtask
+
+    // the same on an unexpected list, with posts finding messages in buckets that merge under them
+    task case_merge_under_posts(int lane);
+      bit [15:0] comm;
+      bit [19:0] source;
+      bit [31:0] key;
+      bit [31:0] used[$];
+      int groups;
+      start_case("posts restarted across merges");
+      comm = 16'h2F2F;
+      source = source_in_lane(lane, 15);
+      key = 32'h2F00_0000;
+      groups = 24;
+      for (int group = 0; group < groups; group++) begin
+        send_header(comm, source, key);
+        send_header(comm, source, key);
+        send_header(comm, source, 32'h2F01_0000 + 2 * group);
+        send_header(comm, source, 32'h2F01_0001 + 2 * group);
+        for (int k = 0; k < 4; k++) begin
+          send_header(comm, source, 32'h2F02_0000 + 4 * group + k);
+        end
+      end
+      wait_idle();
+      for (int group = 0; group < groups; group++) begin
+        for (int k = 0; k < 3; k++) begin
+          send_host(post_word(comm, source, 32'h2F02_0000 + 4 * group + k, pool[(4 * group + k) % pool.size()]));
+        end
+      end
+      wait_idle();
+      expect_model(model.unexpected_count(lane) == 5 * groups, "4,1,4,1 unexpected list");
+      for (int k = 0; k < 2 * groups; k++) begin
+        send_host(post_word(comm, source, key, pool[(k + 3) % pool.size()]));
+        if (k % 2 == 1) begin
+          send_header(comm, source, 32'h2F03_0000 + k);
+        end
+      end
+      wait_idle();
+      expect_model(model.unexpected_count(lane) == 4 * groups, "every post of the burst took a message");
+      for (int k = 0; k < 2 * groups; k++) begin
+        send_host(post_word(comm, source, (k % 2 == 0) ? 32'h2F01_0000 + k : 32'h2F03_0000 + k, pool[(k + 9) % pool.size()]));
+        send_header(comm, source, key);
+      end
+      wait_idle();
+      foreach (model.unexpected[lane][i]) begin
+        used.push_back(model.unexpected[lane][i].tag);
+      end
+      drain_lists();
+      for (int k = 0; k < 2 * groups; k++) begin
+        used.push_back((k % 2 == 0) ? 32'h2F01_0000 + k : 32'h2F03_0000 + k);
+      end
+      used.push_back(key);
+      check_taken_messages(lane, comm, source, used);
+    endtask
+
+    // unexpected lists of 49 buckets, so merges are allowed, with a full first bucket and a second
+    // of one message. Taking the last message of the first lets the two merge, and two long walks
+    // hold the merge off with that one message picked to move while its own post waits to commit.
+    // A reset before each round fixes the phase of the scan; the burst moves three cycles a round.
+    task case_post_on_merging_bucket();
+      bit [15:0] comm;
+      bit [19:0] source[LANES];
+      bit [31:0] base;
+      start_case("post for a message that a merge is moving");
+      comm = 16'h3131;
+      base = 32'h3100_0000;
+      for (int lane = 0; lane < LANES; lane++) begin
+        source[lane] = source_in_lane(lane, 16);
+      end
+      for (int delay = 0; delay < 12; delay += 3) begin
+        quiet_core_reset();
+        model.history.delete();
+        for (int k = 0; k < 196; k++) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            send_header(comm, source[lane], base + k);
+          end
+        end
+        wait_idle();
+        for (int k = 5; k < 8; k++) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            send_host(post_word(comm, source[lane], base + k, pool[(k + lane) % pool.size()]));
+          end
+        end
+        wait_idle();
+        wait_cycles(delay);
+        foreach (source[lane]) begin
+          send_host(post_word(comm, source[lane], base + 3, pool[lane]));
+        end
+        foreach (source[lane]) begin
+          send_host(post_word(comm, source[lane], base + 160, pool[4 + lane]));
+        end
+        foreach (source[lane]) begin
+          send_host(post_word(comm, source[lane], base + 4, pool[8 + lane]));
+        end
+        foreach (source[lane]) begin
+          send_host(post_word(comm, source[lane], base + 195, pool[12 + lane]));
+        end
+        wait_idle();
+        foreach (source[lane]) begin
+          expect_model(model.unexpected_count(lane) == 189, "four messages taken by the burst");
+          send_host(post_word(comm, source[lane], base + 3, pool[16 + lane]));
+          send_host(post_word(comm, source[lane], base + 4, pool[20 + lane]));
+        end
+        wait_idle();
+        foreach (source[lane]) begin
+          expect_model(model.posted_count(lane) == 2, "posts for the taken messages appended");
+        end
+      end
+      quiet_core_reset();
     endtask
 
     // full posted list less its last one or three entries; the next post finds no free bucket, so
@@ -1851,18 +1997,156 @@ package tme_bench_pkg;
       drain_lists();
     endtask
 
+    // every list filled and one entry taken from the middle, so the next append waits for an
+    // urgent compaction
+    task case_every_list_full();
+      bit [15:0] comm;
+      bit [19:0] source[LANES];
+      bit [31:0] base[LANES];
+      int index;
+      start_case("every list full, compacted and refused");
+      comm = 16'h2C2C;
+      for (int lane = 0; lane < LANES; lane++) begin
+        source[lane] = source_in_lane(lane, 11);
+        base[lane] = 32'h2C00_0000 + 32'h0001_0000 * lane;
+      end
+
+      // posted lists
+      for (int k = 0; k < LIST_ENTRIES; k++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          send_host(post_word(comm, source[lane], base[lane] + k, pool[(k + lane) % pool.size()]));
+        end
+      end
+      wait_idle();
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_model(model.posted_count(lane) == LIST_ENTRIES, $sformatf("posted list of lane %0d full", lane));
+        send_header(comm, source[lane], base[lane] + 130);
+      end
+      wait_idle();
+      for (int lane = 0; lane < LANES; lane++) begin
+        send_host(post_word(comm, source[lane], base[lane] + 32'h8000, pool[lane]));
+      end
+      wait_idle();
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_model(model.posted_count(lane) == LIST_ENTRIES, $sformatf("post after the hole appended in lane %0d", lane));
+        send_host(post_word(comm, source[lane], base[lane] + 32'h8001, pool[4 + lane]));
+      end
+      wait_idle();
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_model(model.was_predicted(STATUS_LIST_FULL, 10'(pool[4 + lane]), source[lane]),
+                     $sformatf("257th post refused in lane %0d", lane));
+      end
+      for (int k = 0; k < LIST_ENTRIES; k++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (k != 130) begin
+            send_header(comm, source[lane], base[lane] + k);
+          end
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        send_header(comm, source[lane], base[lane] + 32'h8000);
+      end
+      wait_idle();
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_model(model.posted_count(lane) == 0, $sformatf("posted list of lane %0d emptied by headers", lane));
+      end
+
+      // unexpected lists
+      for (int k = 0; k < LIST_ENTRIES; k++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          send_header(comm, source[lane], base[lane] + 32'h4000 + k);
+        end
+      end
+      wait_idle();
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_model(model.unexpected_count(lane) == LIST_ENTRIES, $sformatf("unexpected list of lane %0d full", lane));
+        send_host(post_word(comm, source[lane], base[lane] + 32'h4000 + 130, pool[8 + lane]));
+      end
+      wait_idle();
+      for (int lane = 0; lane < LANES; lane++) begin
+        send_header(comm, source[lane], base[lane] + 32'hC000);
+      end
+      wait_idle();
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_model(model.unexpected_count(lane) == LIST_ENTRIES, $sformatf("header after the hole appended in lane %0d", lane));
+        send_header(comm, source[lane], base[lane] + 32'hC001);
+      end
+      wait_idle();
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_model(model.was_predicted(STATUS_HEADER_REFUSED, 10'd0, source[lane]),
+                     $sformatf("257th header refused in lane %0d", lane));
+      end
+      index = pool[12];
+      for (int k = 0; k < LIST_ENTRIES; k++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          send_host(post_word(comm, source[lane], model.unexpected[lane][k].tag, index));
+        end
+      end
+      wait_idle();
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_model(model.unexpected_count(lane) == 0, $sformatf("unexpected list of lane %0d emptied by posts", lane));
+      end
+    endtask
+
+    // the scan keeps to the first four buckets, so a fifth emptied as the tail keeps its full fill
+    // count and the next post opens a bucket behind it. A reset before each round fixes the phase
+    // of the scan's twelve-cycle loop, and the post moves one cycle a round through all of it.
+    task case_emptied_tail();
+      bit [15:0] comm;
+      bit [19:0] source[LANES];
+      bit [31:0] base;
+      start_case("post behind an emptied tail");
+      comm = 16'h2D2D;
+      base = 32'h2D00_0000;
+      for (int lane = 0; lane < LANES; lane++) begin
+        source[lane] = source_in_lane(lane, 12);
+      end
+      for (int delay = 0; delay < 12; delay++) begin
+        quiet_core_reset();
+        model.history.delete();
+        for (int k = 0; k < 20; k++) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            send_host(post_word(comm, source[lane], base + k, pool[(k + lane) % pool.size()]));
+          end
+        end
+        wait_idle();
+        for (int k = 16; k < 20; k++) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            send_header(comm, source[lane], base + k);
+          end
+        end
+        wait_idle();
+        wait_cycles(delay);
+        for (int lane = 0; lane < LANES; lane++) begin
+          send_host(post_word(comm, source[lane], base + 32'h100 + delay, pool[20 + lane]));
+        end
+        wait_idle();
+        for (int lane = 0; lane < LANES; lane++) begin
+          expect_model(model.posted_count(lane) == 17, "sixteen receives kept and the new one appended");
+          send_header(comm, source[lane], base + 32'h100 + delay);
+        end
+        wait_idle();
+        for (int lane = 0; lane < LANES; lane++) begin
+          expect_model(model.was_predicted(STATUS_MATCHED, 10'(pool[20 + lane]), source[lane]),
+                       "header took the receive behind the emptied tail");
+        end
+      end
+      drain_lists();
+    endtask
+
     // 4,1,4,1 unexpected list with no free bucket: every header append needs a compaction move
     // under posts that hold found messages
-    task case_moves_under_posts();
+    task case_moves_under_posts(int lane);
       bit [15:0] comm;
       bit [19:0] source;
       int alive[$];
+      bit [31:0] taken[$];
       start_case("posts holding messages that compaction moves");
       comm = 16'h2525;
-      source = source_in_lane(0, 0);
-      fill_unexpected(0, comm, LIST_ENTRIES, 32'h2500_0000);
+      source = source_in_lane(lane, 0);
+      fill_unexpected(lane, comm, LIST_ENTRIES, 32'h2500_0000);
       wait_idle();
-      expect_model(model.unexpected_count(0) == LIST_ENTRIES, "unexpected list of lane 0 full");
+      expect_model(model.unexpected_count(lane) == LIST_ENTRIES, "unexpected list full");
       for (int k = 0; k < LIST_ENTRIES; k++) begin
         if ((k / 4) % 2 == 1 && k % 4 < 3) begin
           send_host(post_word(comm, source, 32'h2500_0000 + k, pool[k % pool.size()]));
@@ -1871,14 +2155,18 @@ package tme_bench_pkg;
         end
       end
       wait_idle();
-      expect_model(model.unexpected_count(0) == 160, "4,1,4,1 unexpected list in lane 0");
+      expect_model(model.unexpected_count(lane) == 160, "4,1,4,1 unexpected list");
       for (int k = 0; k < 80; k++) begin
         send_header(comm, source, 32'h2510_0000 + k);
         send_host(post_word(comm, source, 32'h2500_0000 + alive[2 * k], pool[(k + 5) % pool.size()]));
       end
       wait_idle();
-      expect_model(model.unexpected_count(0) == 160, "every post of the burst took its message");
+      expect_model(model.unexpected_count(lane) == 160, "every post of the burst took its message");
       drain_lists();
+      for (int k = 0; k < 80; k++) begin
+        taken.push_back(32'h2500_0000 + alive[2 * k]);
+      end
+      check_taken_messages(lane, comm, source, taken);
     endtask
 
     // more searches holding messages than the lane has held places, so a copy waits to commit
@@ -1912,6 +2200,40 @@ package tme_bench_pkg;
           send_header(comm, source, 32'h2800 + 16 * round + k);
         end
         wait_idle();
+        drain_lists();
+      end
+    endtask
+
+    // three younger headers of lane 0 hit copies at the front of its list and wait on the oldest,
+    // which walks 150 receives to a fourth copy, so all four candidate places of the lane fill.
+    // The late copy's claim number is 3, then 4 behind one more any-source receive.
+    task case_four_undecided_hits();
+      bit [15:0] comm;
+      bit [19:0] source[4];
+      bit [31:0] tag;
+      start_case("four undecided hits of one lane");
+      comm = 16'h3232;
+      for (int k = 0; k < 4; k++) begin
+        source[k] = source_in_lane(0, 17 + k);
+      end
+      for (int round = 0; round < 2; round++) begin
+        tag = 32'h3200 + 32'h10 * round;
+        for (int k = 1; k < 4; k++) begin
+          send_host(post_any_word(comm, tag + k, pool[k]));
+        end
+        for (int k = 0; k < round; k++) begin
+          send_host(post_any_word(comm, 32'h32F0 + k, pool[5 + k]));
+        end
+        fill_posted(0, comm, 150, 32'h3210_0000, 8);
+        send_host(post_any_word(comm, tag, pool[0]));
+        wait_idle();
+        for (int k = 0; k < 4; k++) begin
+          send_header(comm, source[k], tag + k);
+        end
+        wait_idle();
+        for (int k = 0; k < 4; k++) begin
+          expect_model(model.was_predicted(STATUS_MATCHED, 10'(pool[k]), source[k]), "each header took its own copy");
+        end
         drain_lists();
       end
     endtask
@@ -2296,6 +2618,41 @@ package tme_bench_pkg;
       wait_idle();
     endtask
 
+    // STATUS bit 0 passes a two-stage synchroniser, so a read set up on the first or second apb_clk
+    // edge after rst_n rises still sees the reset
+    task case_status_release();
+      bit [31:0] data;
+      bit slverr;
+      bit completed;
+      start_case("core reset release seen in STATUS");
+      for (int round = 0; round < 2; round++) begin
+        wait_idle();
+        @(posedge sense.clk);
+        #0.2;
+        rst_n_value = 1'b0;
+        -> drive_update;
+        model.core_reset();
+        wait_cycles(30);
+        @(posedge sense.apb_clk);
+        @(posedge sense.clk);
+        #0.37;
+        rst_n_value = 1'b1;
+        -> drive_update;
+        apb_access(1'b0, REG_STATUS, '0, data, slverr, completed, round == 0);
+        if (!completed || slverr || data[0] !== 1'b1) begin
+          fail($sformatf("STATUS with its setup on apb_clk edge %0d after rst_n rose: completed %b pslverr %b data 0x%08h",
+                         round + 1, completed, slverr, data));
+        end
+        expect_register(REG_STATUS, 32'h0, 32'h1, "STATUS four apb_clk edges after rst_n rose");
+        wait_ready(INIT_CYCLES);
+      end
+      for (int k = 0; k < 16; k++) begin
+        send_host(post_word(16'h2E2E, source_in_lane(k % 4, 14), 32'h2E00 + k, pool[k]));
+        send_header(16'h2E2E, source_in_lane(k % 4, 14), 32'h2E00 + k);
+      end
+      wait_idle();
+    endtask
+
     // apb reset alone in mid-traffic, with a descriptor command in flight
     task case_apb_reset(int round);
       bit [31:0] data;
@@ -2488,6 +2845,7 @@ package tme_bench_pkg;
           prepare_pool(CASE_POOL);
           case_core_reset(0);
           case_core_reset(1);
+          case_status_release();
           finish_run();
         end
         "apb_reset": begin
@@ -2510,10 +2868,14 @@ package tme_bench_pkg;
           case_claim_limit();
           case_refused_fields();
           case_full_after_claim();
-          case_merge_under_walks();
-          case_moves_under_posts();
+          case_merge_under_walks(0);
+          case_merge_under_posts(1);
+          case_moves_under_posts(0);
           case_odd_tail_pack();
           case_empty_buckets_under_walks();
+          case_every_list_full();
+          case_emptied_tail();
+          case_post_on_merging_bucket();
           finish_run();
         end
         "claims": begin
@@ -2526,6 +2888,7 @@ package tme_bench_pkg;
           case_older_header_queued();
           case_oldest_ahead_of_younger();
           case_held_places_full();
+          case_four_undecided_hits();
           case_r6_stamp_wrap();
           case_r9_number_reuse();
           finish_run();
