@@ -6,7 +6,7 @@ THREADS ?= 8
 SIGNOFF := signoff run
 OUT := build/signoff
 
-.PHONY: all ci model lane engine picture bumps signoff signoff-lane signoff-engine
+.PHONY: all ci model lane engine picture bumps signoff signoff-lane signoff-engine checks
 .PHONY: ci-lane-function ci-engine-function ci-lane ci-engine
 
 all: signoff picture
@@ -32,29 +32,39 @@ bumps: engine
 	cd build/engine_flow/final && python3 $(CURDIR)/scripts/bumps.py 6_final.def -o bumps.toml
 	diff build/engine_flow/final/bumps.toml signoff/engine_bumps.toml
 
-# whole sign-off, lane first since the engine needs its verdict
-signoff: signoff-engine
+# whole sign-off, lane first since the engine needs its verdict, each run
+# recording its figures in runs/signoff.csv; then the project's own checks of
+# the targets that sign-off does not measure
+signoff: signoff-engine checks
 
 signoff-lane: lane
-	$(SIGNOFF) signoff/lane.toml -j $(THREADS)
+	$(SIGNOFF) signoff/lane.toml -j $(THREADS) --record
 
 signoff-engine: signoff-lane engine bumps
-	$(SIGNOFF) signoff/engine.toml -j $(THREADS)
+	$(SIGNOFF) signoff/engine.toml -j $(THREADS) --record
 
-# continuous integration: function checks, the lane through global placement
-# with its floorplan check, equivalence and early checks, and the engine's
-# early checks on its netlist, side by side
+# scan shift, four-state reset and the scan_en tree of both routed levels, and
+# SLVT share, floorplan, flat timing, flat clock and IR maps; -k runs every
+# report past a miss, and make still fails on any
+checks: signoff-engine
+	$(MAKE) -k -C flow/lane THREADS=$(THREADS) scan-shift four-state scan-enable targets
+	$(MAKE) -k -C flow/engine THREADS=$(THREADS) scan-shift four-state scan-enable targets
+
+# continuous integration: function checks with coverage and mutants, the lane
+# through global placement with its floorplan check, equivalence and early
+# checks, the netlist tests' own bad cases, and the engine's early checks on
+# its netlist, side by side
 ci:
 	$(MAKE) -j4 ci-lane-function ci-engine-function ci-lane ci-engine
 
 ci-lane-function:
-	$(SIGNOFF) signoff/lane.toml --only lock,design,bench,mutants --out $(OUT)/ci-lane-function -j 4
+	$(SIGNOFF) signoff/lane.toml --only lock,design,bench,coverage,mutants --out $(OUT)/ci-lane-function -j 4
 
 ci-engine-function:
-	$(SIGNOFF) signoff/engine.toml --only lock,design,bench,mutants --out $(OUT)/ci-engine-function -j 4
+	$(SIGNOFF) signoff/engine.toml --only lock,design,bench,coverage,mutants --out $(OUT)/ci-engine-function -j 4
 
 ci-lane:
-	$(MAKE) -j1 -C flow/lane THREADS=6 check equiv early
+	$(MAKE) -j1 -C flow/lane THREADS=6 check equiv early sim-cases
 
 ci-engine:
 	$(MAKE) -j1 -C flow/engine THREADS=2 early

@@ -33,8 +33,8 @@ lane pins and the top's tracks line up.
    strip takes what remains. It must be at least 75 um, enough for two
    descriptor columns and the completion unit between them.
 
-With the lane's abstract of 190.512 x 136.080 um (1.4:1), the floorplan run
-gives these sizes.
+With the lane's abstract of 186.354 x 133.110 um (1.4:1, run lane-009), the
+floorplan run gives these sizes.
 
 .. list-table::
    :header-rows: 1
@@ -43,19 +43,19 @@ gives these sizes.
    * - item
      - size (um)
    * - die
-     - 518.400 x 324.000
+     - 542.592 x 339.120
    * - core
-     - 514.080 x 319.680
+     - 538.272 x 334.800
    * - west strip
      - 25.056
    * - north strip
-     - 36.720
+     - 56.970
    * - east strip
-     - 96.336
+     - 128.574
    * - vertical channel
-     - 11.664
+     - 11.934
    * - horizontal channel
-     - 10.800
+     - 11.610
 
 The specification's first estimate of a 155 x 111 um lane gives a die of
 438.912 x 274.320 um by the same rules.

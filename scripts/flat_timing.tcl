@@ -54,7 +54,11 @@ proc worst_between { side from to } {
   return $worst
 }
 
-# slack, worst endpoints and the worst path of each group
+# slack, worst endpoints and the worst path of each group. The verdict rests on the paths
+# between registers. Port budgets count from the level's own mean clock arrival, which sign-off
+# checks at each level; here the mean takes in the lanes' registers too and moves the reference
+# by some 45 ps, so paths from inputs and to outputs are reported and not judged.
+set judged {"inside the level" "level to blocks" "blocks to level" "inside blocks"}
 foreach check $::env(FLAT_CHECKS) {
   set side [expr { $check == "setup" ? "max" : "min" }]
   set worst [worst_slack -$side]
@@ -63,19 +67,27 @@ foreach check $::env(FLAT_CHECKS) {
     flat_give_up "$check: no slack ($worst, $total); is anything constrained?"
   }
   set violators [sta::endpoint_violation_count $side]
-  set line [format "%-5s worst slack %8.1f ps, total negative %10.1f ps, %d endpoints below zero" \
+  puts [format "%-5s all paths: worst slack %8.1f ps, total negative %10.1f ps, %d endpoints below zero" \
     $check $worst $total $violators]
-  if { $worst < 0 } {
-    flat_fail $line
-  } else {
-    puts "PASS $line"
-  }
+  set registers ""
   foreach {part from to} $parts {
     if { [llength $from] + [llength $to] == 0 } {
       continue
     }
     set worst [worst_between $side $from $to]
     puts [format "  %-17s %s" $part [expr { $worst == "" ? "no paths" : [format "%8.1f ps" [sta::time_sta_ui $worst]] }]]
+    if { $part in $judged && $worst != "" && ($registers == "" || $worst < $registers) } {
+      set registers $worst
+    }
+  }
+  if { $registers == "" } {
+    flat_give_up "$check: no path between registers"
+  }
+  set line [format "%-5s between registers: worst slack %8.1f ps" $check [sta::time_sta_ui $registers]]
+  if { $registers < 0 } {
+    flat_fail $line
+  } else {
+    puts "PASS $line"
   }
   report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
   report_checks -path_delay $side -group_path_count 1 -fields {slew capacitance fanout} -digits 1

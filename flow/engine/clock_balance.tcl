@@ -111,6 +111,72 @@ foreach entry $::engine_memory_clock_pins {
 }
 estimate_parasitics -placement
 
+# leaf nets of a region: the nets of its tree, gated branches included, that drive flops,
+# with the mean arrival of those flops
+proc engine_leaf_latencies { root } {
+  set leaves {}
+  sta::find_timing
+  foreach net [engine_tree_nets $root 1] {
+    set sum 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm getIoType] != "INPUT" || [engine_is_repeater $inst] || [string match ICG* [[$inst getMaster] getName]] } {
+        continue
+      }
+      if { [[$inst getMaster] getType] == "BLOCK" } {
+        continue
+      }
+      set sum [expr { $sum + [engine_rise_arrival [$inst getName]/[[$iterm getMTerm] getName]] }]
+      incr count
+    }
+    if { $count } {
+      lappend leaves [list [$net getName] [expr { $sum / $count }] $count]
+    }
+  }
+  return $leaves
+}
+
+# inside each region the flops behind clock gates come about 95 ps after the free ones, since
+# the gate and the tree below it come on top (engine-004). Leaf nets more than the tolerance
+# before the region's upper quartile of flops get a delay buffer between their driver and
+# their flops, a pass at a time.
+foreach region [dict keys $::engine_clock_roots] {
+  set root [$block findNet [dict get $::engine_clock_roots $region]]
+  set arrivals {}
+  foreach leaf [engine_leaf_latencies $root] {
+    lassign $leaf name latency count
+    lappend arrivals {*}[lrepeat $count $latency]
+  }
+  set arrivals [lsort -real $arrivals]
+  set quartile [lindex $arrivals [expr { int(0.75 * [llength $arrivals]) }]]
+  for { set pass 0 } { $pass < $::env(ENGINE_CLOCK_LEAF_PASSES) } { incr pass } {
+    set leaves [engine_leaf_latencies $root]
+    set lifted 0
+    foreach leaf $leaves {
+      lassign $leaf name latency count
+      if { $quartile - $latency <= $::env(ENGINE_CLOCK_BALANCE_TOLERANCE) } {
+        continue
+      }
+      set net [$block findNet $name]
+      set place [[[$net getFirstOutput] getInst] getLocation]
+      set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+      insert_buffer -load_pins $loads -buffer_cell $::env(ENGINE_CLOCK_LEAF_BUFFER) \
+        -location [list [ord::dbu_to_microns [lindex $place 0]] [ord::dbu_to_microns [lindex $place 1]]] \
+        -buffer_name clock_leaf_delay_$region -net_name ${name}_delayed
+      incr lifted
+    }
+    puts "engine clock: $region pass $pass, upper quartile [format %.1f $quartile] ps, [llength $leaves] leaf nets,\
+      $lifted delayed"
+    if { $lifted == 0 } {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # top registers balanced to the lanes' mean register latency: delay is added at each tap root
 if { ![regexp {^[0-9.]+$} $::env(ENGINE_LANE_CLOCK_LATENCY)] } {
   utl::error FLW 912 "no mean flop latency of the lane: '$::env(ENGINE_LANE_CLOCK_LATENCY)'"

@@ -88,8 +88,9 @@ create_blockage -soft -region [list $channel_x0 $south_y $east_lane_x $lanes_y1]
 
 # where the north strip meets the vertical channel, every wire between the west and east halves
 # crosses next to the north lanes' pins, and global routes stayed a few tracks over there
-# (engine-003); cells are held to 40% of the rows around that point
-create_blockage -max_density 40 -region [list [expr { $channel_x0 - 24 }] [expr { $lanes_y1 + $halo }] \
+# (engine-003); global placement keeps cells off the rows around that point. A partial
+# blockage there failed the placement check on the taps beneath it.
+create_blockage -soft -region [list [expr { $channel_x0 - 24 }] [expr { $lanes_y1 + $halo }] \
   [expr { $east_lane_x + 24 }] [expr { $lanes_y1 + 16 }]]
 
 # pins

@@ -67,7 +67,9 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+# with the lane RTL of c2bf663 a margin of 10 ps left an input register 0.3 ps
+# short of hold at FF after routing (lane-009)
+export HOLD_SLACK_MARGIN = 15
 
 # the tree builder's own picks (RVT) gave 272 ps of mean latency at SS against
 # the lane's budget of 250, LVT 217 and SLVT 178, in five levels each. Given
