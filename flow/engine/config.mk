@@ -67,6 +67,8 @@ export ENGINE_CLOCK_TREE_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f
 # delay steps drive whole tree roots and both legs of the H; a BUFx2 there added 145 ps in one step
 export ENGINE_CLOCK_DELAY_BUFFER = BUFx12f_ASAP7_75t_SL
 export ENGINE_CLOCK_BALANCE_TOLERANCE = 10
+export ENGINE_CLOCK_LEAF_BUFFER = BUFx4_ASAP7_75t_SL
+export ENGINE_CLOCK_LEAF_PASSES = 8
 export ENGINE_CLOCK_BALANCE_LIMIT = 24
 
 # mean flop latency inside the lane from its clock pin, ps at SS with derates,
