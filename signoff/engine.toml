@@ -1,4 +1,4 @@
-include = "signoff/engine.limits.toml"
+include = ["signoff/engine.limits.toml", "signoff/engine_bumps.toml"]
 design = "designs/engine.json"
 
 [files]

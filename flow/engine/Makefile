@@ -100,6 +100,12 @@ REPORT_FILES := $(COMMON)/timing_report.tcl $(ENGINE_SDC_FILES) /opt/signoff/sdc
 # lanes' headers cross the vertical channel's line next to the lane pins
 GRT_EDGES_OVER := 10
 
+# the GDS merge takes the lane's own GDS; the claims register file has no layout
+# of the platform's, and stays an empty cell of its LEF outline
+LANE_GDS ?= $(LANE_VIEWS)/../final/6_final.gds
+FINAL_INPUTS := $(LANE_GDS)
+FINAL_VARIABLES := ADDITIONAL_GDS=$(LANE_GDS) GDS_ALLOW_EMPTY='fake.*'
+
 include $(COMMON)/route.mk
 
 # sign-off's early checks on the synthesized netlist, which CI runs before the
