@@ -58,15 +58,36 @@ $(BUILD)/route/5_route.odb: $(BUILD)/route/key
 	ln -sf $(BUILD)/grt/5_1_grt.odb $(BUILD)/grt/5_1_grt.sdc $(BUILD)/grt/route.guide $(@D)/
 	$(call layout_stages,$(@D),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# an ECO round on the routed database where the level names ECO_SCRIPT: timing
+# repaired on extracted parasitics at both corners, new and resized cells
+# placed around the rest, their nets routed again
+ifneq ($(ECO_SCRIPT),)
+ROUTED := $(BUILD)/eco
+
+$(BUILD)/eco/key: $(BUILD)/route/5_route.odb FORCE
+	$(call key,$@,$(BUILD)/route/key $(ECO_SCRIPT) $(REPORT_FILES) $(FLOW_FILES),$(SETTINGS) $(ECO_VARIABLES))
+
+$(BUILD)/eco/5_route.odb: $(BUILD)/eco/key
+	rm -rf $(@D)/logs $(@D)/reports $(@D)/objects $(@D)/*.odb $(@D)/*.sdc $(@D)/*.spef
+	$(call layout_script,$(@D),$(ECO_SCRIPT),eco,ECO_DB=$(BUILD)/route/5_route.odb $(ECO_VARIABLES))
+	test -s $@
+	grep -h "^eco:\|violations\|^worst slack" $(@D)/logs/eco.log | tail -6
+else
+ROUTED := $(BUILD)/route
+endif
+
+.PHONY: eco
+eco: $(ROUTED)/5_route.odb
+
 # final database, DEF, netlist, parasitics and GDS, and the routed timing; a
 # level with hardened blocks names their GDS in FINAL_INPUTS and the flow's
 # variables for the merge in FINAL_VARIABLES
-$(BUILD)/final/key: $(BUILD)/route/5_route.odb FORCE
-	$(call key,$@,$(BUILD)/route/key $(FLOW_FILES)$(if $(FINAL_INPUTS), $(FINAL_INPUTS)),$(SETTINGS)$(if $(FINAL_VARIABLES), $(FINAL_VARIABLES)))
+$(BUILD)/final/key: $(ROUTED)/5_route.odb FORCE
+	$(call key,$@,$(ROUTED)/key $(FLOW_FILES)$(if $(FINAL_INPUTS), $(FINAL_INPUTS)),$(SETTINGS)$(if $(FINAL_VARIABLES), $(FINAL_VARIABLES)))
 
 $(BUILD)/final/6_final.gds: $(BUILD)/final/key
 	rm -rf $(@D)/logs $(@D)/reports $(@D)/objects $(@D)/*.odb $(@D)/*.sdc $(@D)/6_final.*
-	ln -sf $(BUILD)/route/5_route.odb $(BUILD)/route/5_route.sdc $(@D)/
+	ln -sf $(ROUTED)/5_route.odb $(ROUTED)/5_route.sdc $(@D)/
 	$(call layout_stages,$(@D),$(FINAL_VARIABLES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 $(BUILD)/final/report.key: $(BUILD)/final/6_final.gds FORCE

@@ -106,6 +106,12 @@ LANE_GDS ?= $(LANE_VIEWS)/../final/6_final.gds
 FINAL_INPUTS := $(LANE_GDS)
 FINAL_VARIABLES := ADDITIONAL_GDS=$(LANE_GDS) GDS_ALLOW_EMPTY='fake.*'
 
+# the routed engine of engine-004 missed setup by 9.8 ps on lane scan outputs and
+# hold by 19.2 ps at FF on a scan input, so one ECO round repairs timing on the
+# extracted routed database before the final stage
+ECO_SCRIPT := $(COMMON)/eco.tcl
+ECO_VARIABLES := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8
+
 include $(COMMON)/route.mk
 
 # sign-off's early checks on the synthesized netlist, which CI runs before the

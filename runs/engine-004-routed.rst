@@ -1,0 +1,74 @@
+engine-004: the top routed to GDS
+=================================
+
+``make -C flow/engine all`` at commit 0048557 on the lane of lane-009 (lane
+RTL of c2bf663, views written from its final database) reached the GDS:
+synthesis, the floorplan of engine-003, placement, the hand-built trunk and
+H with the tree builder's region trees, global and detailed routing and the
+final stage with the lane's GDS merged in.
+
+::
+
+   engine floorplan: die 542.592 x 339.12 um, aspect 1.600
+   engine floorplan: strips west 25.056, north 56.97, east 128.574 um; channels 11.934 (vertical), 11.61 (horizontal) um
+   global route: 3 gcell edges over the adjusted capacity, 10 allowed
+   [INFO DRT-0199]   Number of violations = 0.
+   cells 45855, area 5574.5 um2 (flops 5360, buffers 22928, clock tree cells 874)
+   thresholds: LVT 4368 (9.5%), RVT 37339 (81.4%), SLVT 4148 (9.0%)
+   slow: setup wns -9.8 tns -14.2, hold wns -8.4
+   fast: setup wns 274.8 tns 0.0, hold wns -19.2
+   slow clock: 5044 registers, latency min 439.9 mean 529.2 max 605.3, spread 165.3
+
+Synthesis gave 22,846 cells, 5,360 of them registers. Half of the routed
+cells are buffers that repair put on the long wires between the strips and
+the lanes' pins.
+
+The floorplan check passed every item on the final DEF. Flat timing with
+every lane copy read from its own netlist and parasitics
+(``make -C flow/engine targets``) met between registers in all three modes:
+setup +29.8 ps at SS, hold +22.8 ps at SS and +5.5 ps at FF.
+
+The top's own misses are three scan outputs of the north-east lane's chains
+in the functional mode (setup -9.8 ps against the 40% port budget) and one
+scan input of the claims unit (hold -19.2 ps at FF). One ECO round on the
+routed database (``flow/common/eco.tcl``) repairs them: extracted parasitics
+at both corners, repair of setup and hold, only new and resized cells
+placed, their nets routed again.
+
+Clock
+-----
+
+The flat clock report on this run missed every clock figure of the plan:
+
+::
+
+   trunk_and_h               394.3 ps   budget 250, MISSED
+   lane_pin_spread             1.5 ps   budget 15, met
+   lane_tree                 233.8 ps   budget 250, met
+   lane_skew                  32.2 ps   budget 25, MISSED
+   insertion                 651.2 ps   budget 595, MISSED
+   flat_skew                 216.5 ps   budget 100, MISSED
+
+The cause is in the top's own trees. Flops behind the RTL's clock gates came
+about 95 ps after the free ones in each region (engine-003's tree: free
+flops 461 to 489 ps, gated ones 550 to 628 ps, p5 to p95), and the north and
+east trees, which span whole strips, ended 60 to 100 ps after the lanes'
+flops. Three attempts were made, each judged after the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - result
+   * - delay at the region roots only, to the lanes' flops (engine-003)
+     - regions 530 and 516 ps against the lanes' 458 ps; skew about 190 ps
+   * - north and east strips split into two roots each
+     - latest region 648 ps, worse; one root had no flops
+   * - delay in both legs of the H to the latest region, then leaf nets
+       lifted to each region's upper quartile (this run)
+     - insertion 651 ps and flat skew 216 ps
+
+Delay can only make a branch later, and the gated branches set the latest
+arrival, so insertion rose without closing the spread. The fix left open is
+structural: the clock gates' inputs hung higher in the region trees, or the
+gated branches built as trees of their own balanced against the free flops.
