@@ -235,13 +235,28 @@ strip, which load both bars alike. Each tap runs through the channels to a
 root in its strip, and the tree builder grows a register tree below each root
 and below every clock gate behind it. The memories' clock pins are held back
 from the tree builder, which would give them a tree of their own, and each is
-joined after it to the nearest leaf of its strip's register tree. Then
-``clock_balance.tcl`` measures the mean register latency behind each tap at
-the slow corner with derates and adds ``BUFx2`` delay cells at the tap's root
-until it is within 10 ps of the lanes' mean register latency, the arrival at
-the lane pins plus the latency inside the lane (``ENGINE_LANE_CLOCK_LATENCY``,
-given by the lane flow). A tap that is already later than the lanes cannot be
-delayed back and is reported.
+joined after it to the nearest leaf of the register trees.
+
+``clock_balance.tcl`` then balances the tree at the slow corner with derates,
+in three steps of delay buffers, since a branch can only be made later.
+
+#. Inside each strip, a leaf net whose flops come more than 10 ps before the
+   strip's upper quartile of flops gets a ``BUFx4`` between its driver and
+   its flops, a pass at a time. Flops behind the RTL's clock gates come about
+   95 ps after the free ones, because the gate and the tree below it come on
+   top (run engine-004).
+#. Both legs of the H get ``BUFx12f`` delay cells at the H's centre, which
+   keeps the four lane pins together, until the lanes' flops (the arrival at
+   the lane pins plus ``ENGINE_LANE_CLOCK_LATENCY``, the lane's mean flop
+   latency that the lane flow writes with its views) are as late as the
+   latest strip.
+#. Each strip's root gets ``BUFx12f`` delay cells until its mean is within
+   10 ps of the lanes' flops.
+
+The figures of the routed top (run engine-004) miss the plan: the trunk and H
+reach the lane pins at 394 ps with the delay, insertion is 651 ps and the
+flat skew 216 ps, because the gated branches set the latest arrival. The
+run record gives the three attempts and the structural fix left open.
 
 .. list-table::
    :header-rows: 1

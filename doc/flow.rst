@@ -212,22 +212,36 @@ Routing
 -------
 
 Global routing keeps 15% of each layer's tracks for detailed routing
-(``flow/lane/fastroute.tcl``). Congestion is judged at global routing: the
-``grt`` stage fails if its last route leaves any gcell edge over capacity
-(``reports/congestion_post_recover_power.rpt``). Global placement pads every
-cell by one site on each side, which spreads the walkers north of the middle
-of the column, where the global routes of the lane were over capacity
-without it (run lane-004). Setup and hold are repaired
-again on the global routes. Filler and decap cells are placed before
-detailed routing (``flow/common/fillers.tcl``), so that the router sees
-their M1 shapes. Signals route on M2 to M6 and the clock on M4 to M6, and
-nothing lies above M6.
+(``flow/common/fastroute.tcl``), at both levels. Congestion is judged at
+global routing: the ``grt`` stage fails if its last route leaves more gcell
+edges over their adjusted capacity than the level allows
+(``GRT_EDGES_OVER``), or any such edge without free tracks
+(``reports/congestion_post_recover_power.rpt``). The lane allows two, after
+lane-008's walker column, and the top ten, after engine-003's crossing; the
+router's own count after detailed routing and sign-off's routing check
+judge what is left. Global placement pads every cell by one site on each
+side, which spreads the walkers north of the middle of the column (run
+lane-004). Setup and hold are repaired again on the global routes. Filler
+and decap cells are placed before detailed routing
+(``flow/common/fillers.tcl``), so that the router sees their M1 shapes.
+Signals route on M2 to M6 and the clock on M4 to M6, and nothing lies above
+M6.
+
+A level that names ``ECO_SCRIPT`` runs one ECO round on the routed database
+before the final stage (``flow/common/eco.tcl``, stage ``eco``). It extracts
+the routed database at both corners, removes the fillers, repairs setup and
+hold with margins of its own (``ECO_VARIABLES``), places only the new and
+resized cells around the locked rest, routes their nets again and puts the
+fillers back. The top uses it: on engine-004 it took setup from -9.8 to
++0.4 ps at SS and hold from -19.2 to +13.8 ps at FF, with 551 hold buffers.
 
 The ``final`` stage writes ``6_final.odb``, ``6_final.def``,
 ``6_final.gds``, the netlist ``6_final.v`` and the extracted parasitics
 ``6_final.spef`` into ``build/lane/final``, the files that
 ``signoff/lane.toml`` names. Its timing report reads the parasitics once for
-each corner.
+each corner. At the top the GDS merge takes the lane's own GDS, and the
+claims register file, for which the platform has no layout, stays an empty
+cell of its LEF outline, as sign-off reads it.
 
 Hand-off views
 --------------
