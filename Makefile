@@ -24,7 +24,7 @@ engine: lane
 # pictures of both routed levels for the README
 picture: lane engine
 	klayout -zz -r scripts/layout_picture.py -rd gds=build/lane/final/6_final.gds -rd picture=runs/lane_layout.png
-	klayout -zz -r scripts/layout_picture.py -rd gds=build/engine_flow/final/6_final.gds -rd picture=runs/engine_layout.png
+	klayout -zz -r scripts/layout_picture.py -rd gds=build/engine_flow/final/6_final.gds -rd picture=runs/engine_layout.png -rd above=79
 
 # the supply bumps as the engine's power sources; sign-off reads the committed
 # copy, which must be what the routed engine gives

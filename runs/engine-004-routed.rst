@@ -72,3 +72,52 @@ Delay can only make a branch later, and the gated branches set the latest
 arrival, so insertion rose without closing the spread. The fix left open is
 structural: the clock gates' inputs hung higher in the region trees, or the
 gated branches built as trees of their own balanced against the free flops.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/engine.toml --record`` on the final database after the
+ECO round (commit 87efa8d), with the lane of lane-009, whose own whole run
+gave SIGNOFF PASS. A first whole run on the database before the ECO round was
+stopped after its structure, slack and crossings checks, since the ECO round
+was ready.
+
+::
+
+   FAIL  slack        64 of 66 items passed
+           fail setup/func/SS: -0.016722 ns (at least 0), hdr_data[21] to u_dispatch_buffer.head_header_lane[1]$_DFFE_PP_/D;
+             16 of 12322 endpoints miss, by 0.1236 ns in all
+   FAIL  crossings    2 of 4 items passed
+           fail unlisted/func: 989 crossings with no [[crossing]] entry
+   FAIL  lvs          6 of 7 items passed
+           fail wells: 972 n-wells reach no tap (fill every row): 318.681,157.95 um, ...
+   PASS  power        4 of 4 items passed
+   FAIL  clocks       17 of 24 items passed
+           fail port_skew/func/SS/clk: 0.08648 ns (at most 0.05555); 129 of 726 port registers over
+           fail slew/func/TT: 168.4 ps (at most 60), u_claims_unit.age_count[5]$_SDFFE_PP0P_/CLK; 396 of 5360 pins over
+   PASS  gatesim      20 of 20 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+
+The crossings between clk and apb_clk and the two resets had no
+``[[crossing]]`` entries. They are listed now (the APB handshake's
+synchronizers, the held data on both sides as qualified, both reset
+synchronizers, and the link outputs that rst_n clears at once as ``other``),
+and ``signoff run --only crossings`` then passed 10 of 10 items. The
+structure check of the first run had found the reserved bits of the header
+and host links unread (hdr_data 127:108, host_data 127:80), which the
+interface specifies as ignored; they are listed under ``[[allow]]``.
+
+The setup miss is on header inputs into flops that the top's clock reaches
+early: port budgets count from the mean clock arrival of the top's
+registers, 537 ps, and the capture flop sits at 451 ps. An ECO round with 25
+ps in hand, in place of 5, reached only +2.4 ps in the flow's own timing
+against +0.4, so it was not kept. The port skew and the clock slew misses
+come from the same clock balance: the leaf delay cells are ``BUFx4``, which
+drive loads that the tree builder had given larger leaf buffers. The well
+check finds n-wells inside u_lane3's outline without a tap in the merged
+GDS, where the lane's own run finds every well tapped; the cause was not
+found.
+
+Static IR at the bumps, in the whole run (the descriptors at their Liberty
+power only): VDD 5.10 mV worst, 0.73% of the supply, against the top's 1.8%.

@@ -8,3 +8,7 @@ lane-006,2026-12-20,da0e554 with the lane RTL of 09:06,lane,final and views,25.0
 engine-001,2026-12-20,2286acf to 33f6910,engine,place,47.1,0,,,,,,top RTL paths fixed: counters registered and split; lane readies into registers only; link outputs from registers; -162.4 before on the same floorplan
 engine-002,2026-12-20,5f52c38 with lane-006 views,engine,place,50.9,0,11.8,,,,30445,top placed on the routed lane's views; floorplan check 34 of 34; FF setup +295.1
 lane-007,2026-12-20,94d407a,lane,global route (stopped),12.4,0,10.0,4 edges,,6497.4,42255,committed lane RTL; placed -98.5 before the tree; global route 4 gcell edges over capacity; routed figures stay lane-006
+lane-008,2026-12-20,564cfba to 678c6e0,lane,final and views; whole sign-off,20.6,0,8.2,1 edge (allowed),0,6585.8,42952,density 0.45; three placements against the walker column's edges; whole sign-off FAIL on structure (stamp unread) electrical (slew +4 ps) gatesim (bench start-up) record
+engine-003,2026-12-20,678c6e0 to 17d8af9 with lane-008 views,engine,global route (stopped),,,,208 to 8 edges,,,,west-east crossing: claims register file moved; north strip 55 um; 15% reserve; clock delay in the H
+lane-009,2026-12-20,c2bf663 with f63f6a7 settings,lane,final and views; whole sign-off,29.8,0,3.8,0,0,6735.7,45431,lane RTL frozen; die sized for routed cells (54.0% routed); hold margin 15 ps after -0.3 ps at 10 ps
+engine-004,2026-12-20,87efa8d with lane-009 views,engine,final after ECO; whole sign-off,0.4,0,13.8,3 edges (allowed),0,5603.1,46406,ECO round -9.8/-19.2 to +0.4/+13.8 ps; flat timing met between registers; insertion 651 ps skew 216 ps

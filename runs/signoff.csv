@@ -1,0 +1,21 @@
+name,figure,value
+lane,bench_cycles,20773
+lane,bench_header_interval_cycles,1.43
+lane,bench_throughput_deepest_match_entry,7
+lane,bench_virus_window_completions,184
+lane,bench_virus_window_end_ns,21992.8
+lane,bench_virus_window_headers,193
+lane,bench_virus_window_host_operations,193
+lane,bench_virus_window_start_ns,17548.8
+lane,cell_area_um2,6735.74
+lane,core_area_um2,24120.2
+lane,die_area_um2,24805.6
+lane,excepted_endpoints,0
+lane,exceptions,2
+lane,hold_slack_ns,0.005437
+lane,period_ns,1.111
+lane,power_mw,21.1285
+lane,setup_slack_ns,0.038979
+lane,synth_cells,36996
+lane,timed_endpoints,50745
+lane,wire_length_um,472635
