@@ -82,8 +82,8 @@ First review
      - All lane pins, the clock included, were on the north edge, and the tree split at the root. With 5% derates on the unshared paths the top's registers had a 30 ps window of latency to keep flat skew under 100 ps.
      - medium
      - Lane clock pin at the middle of the west edge, a common trunk to an H in the horizontal channel, lane pin spread 15 ps and lane skew 25 ps, top registers balanced to the lanes' mean latency.
-     - Run lane-006 for the lane: skew 16.3 ps and mean latency 191.3 ps at SS in sign-off. Flat timing after clock tree synthesis of the engine.
-     - lane part closed. Flat timing not run
+     - Run lane-009 for the lane: skew 17.7 ps and mean latency 221 ps at SS in sign-off. Flat clock report of the routed engine (engine-004): insertion 651.2 ps and flat skew 216.5 ps at SS.
+     - open: the flat figures miss 595 ps and 100 ps (listed as flat-clock)
 
 Second review
 -------------

@@ -331,7 +331,7 @@ and the models of the macros in ``rtl/models``. The simulator is named in
 Results
 -------
 
-.. list-table:: Routed lane, run lane-006
+.. list-table:: Routed lane, run lane-009, flow's own report
    :header-rows: 1
    :widths: 50 20 20
 
@@ -339,23 +339,26 @@ Results
      - SS
      - FF
    * - setup WNS, TNS
-     - +25.0 ps, 0
-     - +229.3 ps, 0
+     - +29.8 ps, 0
+     - +217.4 ps, 0
    * - hold WNS
-     - 29.9 ps
-     - 11.3 ps
+     - 34.7 ps
+     - 3.8 ps
    * - mean register clock latency
-     - 191.3 ps
-     - 122.7 ps
+     - 219.9 ps
+     - 141.4 ps
    * - spread of register clock latencies
-     - 14.4 ps
-     - 16.0 ps
+     - 30.3 ps
+     - 24.3 ps
    * - cells (area)
-     - 41,468 (6,357 um2)
+     - 45,431 (6,736 um2)
      -
    * - gcell edges over capacity, router violations
      - 0, 0
      -
+
+Sign-off's whole run on the same lane passed every check, with setup
++39.0 ps at SS and hold +5.4 ps at FF.
 
 Latencies are taken midway between early and late, with derates, as
 sign-off takes them. The worst setup path is the search for a free bucket

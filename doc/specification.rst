@@ -28,7 +28,7 @@ Levels and names
      - ``lane``
      - four ``fakeram7_64x256`` (lists)
 
-The lane is hardened once and placed four times. A lane was planned at 21,000 cells and the top at 15,000 cells, which gave 36,000 unique cells and about 99,000 placed cells with 21 macros (first estimate). Synthesis gives 34,839 cells for the lane (run lane-006) and 24,147 for the top with the lanes and macros as instances (the engine flow's synthesis of the committed RTL), 58,986 unique cells. With the routed lane of 41,468 cells and the placed top of 29,092 cells, the engine holds about 195,000 placed cells, twice the first estimate. The top's count is a placement figure, since the engine has not been routed. Each SRAM, clock gate and synchronizer is instantiated through a wrapper (``sram_64x256``, ``sram_256x128``, ``regfile_64x64``, ``clock_gate``, ``sync_cell``, ``reset_sync``). The project keeps its own behavioural model of each macro with the pins of its LEF.
+The lane is hardened once and placed four times. A lane was planned at 21,000 cells and the top at 15,000 cells, which gave 36,000 unique cells and about 99,000 placed cells with 21 macros (first estimate). Synthesis gives 37,000 cells for the lane (run lane-009) and 22,846 for the top with the lanes and macros as instances (run engine-004), 59,846 unique cells. With the routed lane of 45,431 cells and the routed top of 46,406 cells, half of them repair buffers on the long wires between the strips and the lanes' pins, the engine holds 228,130 placed cells, 2.3 times the first estimate. Each SRAM, clock gate and synchronizer is instantiated through a wrapper (``sram_64x256``, ``sram_256x128``, ``regfile_64x64``, ``clock_gate``, ``sync_cell``, ``reset_sync``). The project keeps its own behavioural model of each macro with the pins of its LEF.
 
 Function
 --------
@@ -119,7 +119,7 @@ The sign-off bench run of ``+test=throughput`` on the RTL and testbench of commi
 Walk-cycle budget
 ^^^^^^^^^^^^^^^^^
 
-A walk step is fixed at two cycles, so both cycles must close at 1111 ps less the 33 ps setup uncertainty, 1078 ps. In the read cycle the macro's clock-to-output of 218 ps becomes 240 ps with the 10% derate of a macro that has a typical view only, which leaves 838 ps to register the data at the macro. The compare cycle starts at that register and ends at the macro's address pins with a setup of 50 ps (55 ps derated). About 970 ps remain for two crossings of the 88 um column between the macros, the compare of four entries against the key, the first-match select, and the next-pointer and address multiplexers (first estimate, resting on the typical-only macro model). The routed lane of run lane-006 meets setup at SS with 25.0 ps to spare. Its worst path is not the walk but the search for a free bucket over the pool, 1,021 ps of cells. Paths at the macros remain estimates, because the macros have a typical view only.
+A walk step is fixed at two cycles, so both cycles must close at 1111 ps less the 33 ps setup uncertainty, 1078 ps. In the read cycle the macro's clock-to-output of 218 ps becomes 240 ps with the 10% derate of a macro that has a typical view only, which leaves 838 ps to register the data at the macro. The compare cycle starts at that register and ends at the macro's address pins with a setup of 50 ps (55 ps derated). About 970 ps remain for two crossings of the 88 um column between the macros, the compare of four entries against the key, the first-match select, and the next-pointer and address multiplexers (first estimate, resting on the typical-only macro model). The routed lane of run lane-009 meets setup at SS with 39.0 ps to spare in sign-off. Paths at the macros remain estimates, because the macros have a typical view only.
 
 Clocks, resets and modes
 ------------------------
@@ -190,7 +190,7 @@ The posted pair lies in the south half and the unexpected pair in the north half
 
 Every signal pin is on the north edge, and the clock pin is at the middle of the west edge. The lane has 482 signal pins, which on 155 um are 0.32 um apart on average, or 6.7 tracks of M5 (48 nm pitch).
 
-The floorplan step sizes the lane by the same rule from its netlist (Lane implementation flow, section Floorplan). In run lane-006 the 34,839 synthesized cells gave a die of 179.55 x 128.25 um, 54.0% utilized at the floorplan, and the routed lane holds 41,468 cells (6,357 um2). The lane is 16% wider than the estimate, and its pins are 0.37 um apart on average.
+The floorplan step sizes the lane by the same rule from its netlist, with the cells grown by the 11% that repair, the clock tree and hold buffers add (Lane implementation flow, section Floorplan). In run lane-009 the 37,000 synthesized cells gave a die of 186.354 x 133.110 um, and the routed lane of 45,431 cells (6,736 um2) fills 54.0% of its core. The lane is 20% wider than the estimate.
 
 Top
 ^^^
@@ -199,7 +199,7 @@ The four lanes stand in a 2 x 2 block, all in R0, with 12 um channels, which is 
 
 The top's own cells take about 2,140 um2 (15,000 cells at 0.14 um2) and its macros 5,852 um2. Outside the lanes (68,820 um2) the top has 46,850 um2, of which its own logic uses 17%. With the lanes counted as macros the die is 66% utilized.
 
-The engine floorplan derives the die from the lane's abstract by the rules of Engine floorplan, section Sizes. Its last run used an abstract of 190.512 x 136.080 um, taken from an earlier lane than that of run lane-006, and gave a die of 518.4 x 324 um (1.6:1) with channels of 11.664 um (vertical) and 10.8 um (horizontal), a west strip of 25.056 um, a north strip of 36.720 um and an east strip of 96.336 um. The die will shrink when the floorplan is run on the abstract of run lane-006. The top's own cells placed in that run number 29,092.
+The engine floorplan derives the die from the lane's abstract by the rules of Engine floorplan, section Sizes. On the abstract of run lane-009 it gives a die of 542.592 x 339.120 um (1.6:1) with channels of 11.934 um (vertical) and 11.610 um (horizontal), a west strip of 25.056 um, a north strip of 56.970 um and an east strip of 128.574 um. The north strip is wider than the plan's 35 um because every wire between the west and east halves crosses it or the horizontal channel (run engine-003).
 
 The north lanes' pins face the north strip directly. The south lanes' pins face the centre channel and reach the north strip on M7 over the north lanes, which route only up to M6. The 482 signals of a south lane need 20% of the 2,421 M7 tracks (64 nm pitch) over a lane's width, and the rest carry the top grid's M7 straps. No top signal crosses a lane horizontally.
 
@@ -234,7 +234,7 @@ With the lanes' west edges at x = 25 um and x = 192 um and their pins at y = 55.
 
 Insertion delay is 250 + 250 = 500 ps against the limit of 595 ps, a margin of 95 ps. Pessimism removal cancels the derate of the trunk, which all registers share. Between registers of two lanes the unshared path is a branch of the H and the lane tree. If the 250 ps of trunk and H divide as their wire lengths, the branch has 98 ps, and the unshared 348 ps give 10% or 35 ps between the late and the early derate. The skew is then 15 + 25 + 35 = 75 ps against the limit of 100 ps, which leaves 25 ps for the top's registers around the lanes' mean latency (first estimate).
 
-The routed lane of run lane-006 measures a mean register latency of 191 ps at SS with derates (191.3 ps, 123.1 ps at FF in sign-off) against its 250 ps, and a skew of 14 to 16 ps (14.4 ps at SS, 16.0 ps at FF, 16.3 ps in sign-off) against its 25 ps. The trunk and H are not yet measured on a routed top. The engine's clock tree on placement wires, timed with a stand-in lane model, put the lane pins at 261 ps, 11 ps over their budget, so the insertion delay would be about 261 + 191 = 452 ps against 595 ps. Flat skew has not been measured on a routed top. A first flat report on the top's clock tree without top wires, with an earlier routed lane, read 180.6 ps against the 100 ps limit, between the gated and ungated branches of the top's register tree, and the top's north and east taps arrived 47 to 52 ps later than the lanes' registers.
+The routed lane of run lane-009 measures a mean register latency of 221 ps at SS with derates against its 250 ps, and a skew of 17.7 ps in sign-off (30.3 ps between the flow's registers alone) against its 25 ps. On the routed top of run engine-004 the flat report reads the trunk and H at 394 ps to the lane pins with the balance's delay, an insertion delay of 651 ps and a flat skew of 216 ps at SS, all over their limits. Flops behind the top's clock gates arrive about 95 ps after the free ones, the north and east trees end 60 to 100 ps after the lanes' flops, and delay cells can only make a branch later (run engine-004).
 
 The lanes farthest from the corner are fed through the longest wire, and the buffers of the vertical channel sit beside the macros that draw the most current in the power-virus load. Their drop is a known risk of the IR sign-off.
 
@@ -328,37 +328,37 @@ Targets
      - measured
    * - clock
      - 900 MHz at SS, 0.63 V, 100 C, setup uncertainty 33 ps, hold 8 ps
-     - lane: met, setup +25.0 ps after routing (lane-006). Engine: not routed
+     - lane: met in sign-off, setup +39.0 ps at SS (lane-009). Engine: setup -16.7 ps at SS on header inputs in sign-off (engine-004)
    * - setup and hold
      - met in every mode at SS and FF after the last grid change
-     - lane ``func``: hold 29.9 ps at SS and 11.3 ps at FF (lane-006), other modes not run. Engine: not run
+     - lane: met in every mode, hold +5.4 ps at FF (lane-009). Engine: hold met, setup missed as above; flat between registers setup +8.7 ps, hold +13.7 ps at FF (engine-004)
    * - header interval (``+test=throughput``)
      - 1.5 cycles or less
-     - 1.89 (commit f1ef793), not met
+     - 1.43 (commit c2bf663); 1.50 mean over 96 seeds
    * - insertion delay
      - 595 ps or less
-     - lane tree 191.3 ps mean at SS (lane-006). Flat: not run
+     - lane 221 ps mean at SS (lane-009). Flat 651.2 ps at SS, not met (engine-004)
    * - clock skew
      - 100 ps or less
-     - inside the lane 14.4 ps at SS, 16.0 ps at FF (lane-006). Flat: not run
+     - inside the lane 17.7 ps in sign-off (lane-009). Flat 216.5 ps at SS, not met (engine-004)
    * - SLVT cells
      - 35% or less at each level
-     - lane 2.6% (lane-006). Engine: 4.8% at placement
+     - lane 10.2% (lane-009), top 8.9% (engine-004)
    * - static IR drop at the power-virus load
      - 0.6% per rail in a lane, 1.8% at the top (3% at 1.25 times the load)
-     - not run
+     - lane 0.288% (lane-009), top 0.73% (engine-004)
    * - cells
      - lane 21,000 planned (42,000 at most), top 15,000 planned (30,000 at most)
-     - lane 34,839 synthesized, 41,468 routed (lane-006). Top 24,147 synthesized, 29,092 placed
+     - lane 37,000 synthesized, 45,431 routed (lane-009). Top 22,846 synthesized, 46,406 routed (engine-004)
    * - lane utilization
      - 54%, 155 x 111 um (first estimate)
-     - 54.0% at the floorplan, 179.55 x 128.25 um (lane-006)
+     - 54.0% routed, 186.354 x 133.110 um (lane-009)
    * - top die
      - 430 x 269 um (first estimate)
-     - 518.4 x 324 um on an earlier lane abstract of 190.512 x 136.080 um
+     - 542.592 x 339.120 um (engine-004)
    * - channels between lanes
      - 12 um or less
-     - 11.664 um vertical, 10.8 um horizontal, on the same abstract
+     - 11.934 um vertical, 11.610 um horizontal (engine-004)
    * - port budgets
      - header 500 ps, host 445 ps, completion 555 ps, APB 4 ns
-     - not run on a routed engine
+     - lane: met (lane-009). Engine: header inputs missed as above (engine-004)

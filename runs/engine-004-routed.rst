@@ -26,7 +26,8 @@ the lanes' pins.
 The floorplan check passed every item on the final DEF. Flat timing with
 every lane copy read from its own netlist and parasitics
 (``make -C flow/engine targets``) met between registers in all three modes:
-setup +29.8 ps at SS, hold +22.8 ps at SS and +5.5 ps at FF.
+setup +29.8 ps at SS, hold +22.8 ps at SS and +5.5 ps at FF before the ECO
+round below, and +8.7, +29.1 and +13.7 ps after it.
 
 The top's own misses are three scan outputs of the north-east lane's chains
 in the functional mode (setup -9.8 ps against the 40% port budget) and one
