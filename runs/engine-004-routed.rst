@@ -99,6 +99,16 @@ was ready.
    PASS  gatesim      20 of 20 items passed
    PASS  ir           2 of 2 items passed
    PASS  routing      6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  levels       0 of 1 items passed
+           fail match_lane: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL engine (not signed off): 24 passed; failed: crossings, lvs, slack, clocks, levels
+
+The run took 108 minutes on six jobs beside other runs; the DRC deck's 374
+windows took most of it. The levels check failed because the lane's own
+whole run finished after this run had started; ``signoff run --only levels``
+afterwards passed 1 of 1 items on the same GDS.
 
 The crossings between clk and apb_clk and the two resets had no
 ``[[crossing]]`` entries. They are listed now (the APB handshake's
@@ -120,5 +130,26 @@ check finds n-wells inside u_lane3's outline without a tap in the merged
 GDS, where the lane's own run finds every well tapped; the cause was not
 found.
 
-Static IR at the bumps, in the whole run (the descriptors at their Liberty
-power only): VDD 5.10 mV worst, 0.73% of the supply, against the top's 1.8%.
+The IR figure of the whole run, VDD 5.10 mV (0.73%), left the lanes out:
+that run started before the lane's own whole run had written its report, and
+its power check counted the lanes at 0 mW. ``signoff run --only power,ir``
+after both, with the descriptors set to the specification's 3.5 mW
+(``power.macro_mw``, their Liberty power in the virus run being 2.55 mW), gave
+108.86 mW in all and failed the top's 1.8%:
+
+::
+
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 1.9979 % (at most 1.8), 14 mV at u_lane3 (318.681, 213.144)
+           fail drop/VSS: 1.8449 % (at most 1.8), 12.9 mV at u_lane0 (120.393, 68.04)
+           note: each match_lane counts with the 21.13 mW of its own run
+
+The maps (``runs/engine_ir_vdd.png``, ``runs/engine_ir_vss.png``, drawn by
+``scripts/ir_map.py``) show the top's own cells under 5 mV and the worst
+drop at a single point in the middle of each lane, where sign-off's model
+brings the lane's whole current into the top's grid. The lane itself feeds
+its cells from twelve M6 straps across its width, which the top's M7 straps
+reach over the whole lane. No hot-spot fix has been made yet; a denser M7 or
+wider M8 and M9 over the lanes is the next step. The claims register file's
+Liberty power in the virus run is 4.97 mW, above the specification's 1.5 mW,
+and stays as Liberty gives it.

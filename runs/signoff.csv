@@ -1,4 +1,25 @@
 name,figure,value
+engine,bench_cycles,20773
+engine,bench_header_interval_cycles,1.43
+engine,bench_throughput_deepest_match_entry,7
+engine,bench_virus_window_completions,184
+engine,bench_virus_window_end_ns,21992.8
+engine,bench_virus_window_headers,193
+engine,bench_virus_window_host_operations,193
+engine,bench_virus_window_start_ns,17548.8
+engine,cell_area_um2,5603.12
+engine,core_area_um2,180213
+engine,die_area_um2,184004
+engine,excepted_endpoints,5164
+engine,exceptions,10
+engine,hold_slack_ns,0.013191
+engine,max_delays_ns,11.111
+engine,period_ns,1.111
+engine,power_mw,20.5468
+engine,setup_slack_ns,-0.016722
+engine,synth_cells,22837
+engine,timed_endpoints,37701
+engine,wire_length_um,673461
 lane,bench_cycles,20773
 lane,bench_header_interval_cycles,1.43
 lane,bench_throughput_deepest_match_entry,7
