@@ -73,3 +73,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_header_interval_cycles"
 max = 1.5
+
+# outline at RTL freeze: 542.592 x 339.120 um, 1.6:1, four lanes in a 2 x 2 block with channels under 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 184004

@@ -29,3 +29,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.033]
+
+# outline at RTL freeze: 186.354 x 133.110 um, 1.4:1, sized for 54% utilization of the routed cells
+[[goal]]
+figure = "die_area_um2"
+max = 24806
