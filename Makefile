@@ -1,18 +1,26 @@
 # make            every level from RTL to GDS, then the whole sign-off
 # make ci         the checks of every landing (the README's test command)
 # make model      the Murphi models (outside CI)
+# make units      cells of each unit at synthesis, both levels
+# make handoff    views, layouts, netlists, parasitics, constraints and power-virus
+#                 activity of both routed levels for integration, in build/handoff
 
 THREADS ?= 8
 SIGNOFF := signoff run
 OUT := build/signoff
 
-.PHONY: all ci model lane engine picture bumps signoff signoff-lane signoff-engine checks
+.PHONY: all ci model lane engine picture bumps signoff signoff-lane signoff-engine checks units
 .PHONY: ci-lane-function ci-engine-function ci-lane ci-engine
 
 all: signoff picture
 
 model:
 	$(MAKE) -C model
+
+# cells of each unit at synthesis
+units:
+	$(MAKE) -C flow/lane units
+	$(MAKE) -C flow/engine units
 
 # layouts; the engine reads the lane's views
 lane:
@@ -25,6 +33,7 @@ engine: lane
 picture: lane engine
 	klayout -zz -r scripts/layout_picture.py -rd gds=build/lane/final/6_final.gds -rd picture=runs/lane_layout.png
 	klayout -zz -r scripts/layout_picture.py -rd gds=build/engine_flow/final/6_final.gds -rd picture=runs/engine_layout.png -rd above=79
+	klayout -zz -r scripts/overview_picture.py -rd def=build/engine_flow/final/6_final.def -rd block_def=build/lane/final/6_final.def -rd lef=build/lane/views/match_lane.lef -rd picture=runs/engine_overview.png
 
 # the supply bumps as the engine's power sources; sign-off reads the committed
 # copy, which must be what the routed engine gives
@@ -68,3 +77,14 @@ ci-lane:
 
 ci-engine:
 	$(MAKE) -j1 -C flow/engine THREADS=2 early
+
+# handoff to integration from the routed levels, which it only reads, so it runs
+# after make engine; the engine's views are read back against its flat timing
+HANDOFF_THREADS ?= 4
+.PHONY: handoff handoff-cases
+handoff: handoff-cases
+	$(MAKE) -f tools/handoff.mk LEVEL=lane THREADS=$(HANDOFF_THREADS)
+	$(MAKE) -f tools/handoff.mk LEVEL=engine THREADS=$(HANDOFF_THREADS)
+
+handoff-cases:
+	$(MAKE) -f tools/handoff.mk readback-cases

@@ -15,6 +15,7 @@ DONT_USE := $(LANE_DONT_USE)
 THREADS ?= 8
 
 include $(PROJECT_DIR)/tools/flow.mk
+include $(PROJECT_DIR)/tools/units.mk
 
 COMMON := $(PROJECT_DIR)/flow/common
 FLOW_FILES := $(DESIGN_CONFIG) $(LANE_DIR)/design.mk $(TOOLS_DIR)/flow.mk
@@ -109,26 +110,14 @@ GRT_EDGES_OVER := 2
 
 include $(COMMON)/route.mk
 
-# abstract and one timing view a corner, each written in a session with
-# that corner alone, from constraints without driving cells
-VIEW_CORNERS := slow typical fast
+# abstract and timing views
+include $(COMMON)/views.mk
 
 $(BUILD)/views/key: $(BUILD)/final/6_final.gds FORCE
 	$(call key,$@,$(BUILD)/final/key $(COMMON)/views.tcl $(LANE_SDC_FILES) /opt/signoff/sdc.tcl,$(SETTINGS))
 
 $(BUILD)/views/$(TOP).lef: $(BUILD)/views/key
-	rm -rf $(@D)/sdc $(@D)/logs $(@D)/*.lib $(@D)/*.lef
-	mkdir -p $(@D)/sdc
-	cp $(LANE_SDC) $(@D)/sdc/
-	sed '/^ *set_driving_cell /d' $(PROJECT_DIR)/constraints/lane.sdc > $(@D)/sdc/lane.sdc
-	! cmp -s $(PROJECT_DIR)/constraints/lane.sdc $(@D)/sdc/lane.sdc
-	! grep -q set_driving_cell $(@D)/sdc/*.sdc
-	$(foreach corner,$(VIEW_CORNERS),\
-	  $(call layout_script,$(@D),$(COMMON)/views.tcl,views_$(corner),CORNERS=$(corner) \
-	    VIEW_DB=$(BUILD)/final/6_final.odb VIEW_SPEF=$(BUILD)/final/6_final.spef \
-	    VIEW_SDC=$(@D)/sdc/$(notdir $(LANE_SDC)) $(if $(filter slow,$(corner)),VIEW_LEF=1)) && \
-	  test -s $(@D)/$(TOP)_$(corner).lib &&) true
-	test -s $@
+	$(call write_views,$(@D),$(BUILD)/final/6_final.odb,$(BUILD)/final/6_final.spef,$(LANE_SDC),$(PROJECT_DIR)/constraints/lane.sdc)
 	ls -l $(@D)/*.lib $@
 
 # equivalence of the placed, stitched netlist with the RTL
