@@ -16,6 +16,7 @@ BLACKBOXES := $(ENGINE_BLOCKS)
 THREADS ?= 8
 
 include $(PROJECT_DIR)/tools/flow.mk
+include $(PROJECT_DIR)/tools/units.mk
 
 COMMON := $(PROJECT_DIR)/flow/common
 FLOW_FILES := $(DESIGN_CONFIG) $(ENGINE_DIR)/design.mk $(TOOLS_DIR)/flow.mk
