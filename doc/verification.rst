@@ -73,11 +73,11 @@ Each run is one plusargs entry, to which ``+period_ns`` is added.
      - checks
      - review rows
    * - ``+test=throughput``
-     - Posted lists prefilled with 336 receives with a source and 48 any-source receives, interleaved. Then 384 headers at full rate, sources spread evenly over the lanes, each matching one of the four oldest receives with a source of its lane, every eighth the oldest any-source receive. Posts at half the header rate, ``cpl_ready`` high.
-     - Every completion. Prints ``header_interval_cycles``, the cycles from the first accepted header to the last completion divided by 384, and the deepest entry at which a header matched.
+     - Every posted list prefilled to 160 entries, 104 receives with a source and the copies of 56 any-source receives, the copies spread evenly through each list. Then 768 headers at full rate, the lanes in a new random order every four headers. Each header matches one of the first twelve entries of its lane (three buckets of four), in the bucket of that lane whose count of matches is lowest. In every eight headers the first whose lane holds a copy among its first twelve entries matches that any-source receive. Posts at half the header rate, every seventh an any-source post while fewer than 60 wait, the others to the lanes in turn. ``cpl_ready`` high.
+     - Every completion. Fails unless all 768 headers matched, exactly one in eight matched an any-source receive, no match lay beyond entry 12 and each bucket took a third of the matches within 0.03. Prints the figures below.
      - R8
    * - ``+test=virus``
-     - Every unexpected list filled to 256 and every posted list to 244. Then 4,000 cycles of headers and posts at full rate that walk the whole lists with tags alternating between 0x5555_5555 and 0xAAAA_AAAA, any-source posts that search all four full unexpected lists, and any-source cancels.
+     - Every unexpected list filled to 256 and every posted list to 244. Then 4,000 cycles of headers and posts at full rate that walk the whole lists with tags alternating between 0x5555_5555 and 0xAAAA_AAAA, any-source posts that search all four full unexpected lists, and any-source cancels. Posts take the lanes in turn on a count of their own, up to 246 entries a list, and an any-source post is sent only while every list has room for its copy.
      - Every completion. Prints the window as ``virus_window_start_ns`` and ``virus_window_end_ns``, and its transfer counts.
      - activity for the IR analysis
    * - ``+test=lists``
@@ -251,10 +251,19 @@ Figures
      - meaning
    * - ``header_interval_cycles``
      - throughput
-     - Cycles per header, first accepted header to last completion. The target is 1.5 or less. The run does not fail on it.
+     - Cycles per header between the acceptance of header 76 and that of header 691 (10% and 90% of the run), divided by the 615 headers between them. It is the steady rate of the link, without the fill and drain of the engine. The target is 1.5 or less. The run does not fail on it.
+   * - ``header_completion_interval_cycles``
+     - throughput
+     - The same on the completions of the run in the order they leave the engine.
+   * - ``header_interval_with_fill_cycles``
+     - throughput
+     - Cycles from the first accepted header to the last completion, divided by 768.
    * - ``throughput_deepest_match_entry``
      - throughput
-     - The deepest position, among the live entries of its lane, at which a header of the run matched (copies counted).
+     - The deepest position, counted from 1 at the head among the live entries of its lane (copies counted), at which a header of the run matched.
+   * - ``throughput_deepest_bucket``, ``throughput_bucket1_share`` to ``throughput_bucket3_share``
+     - throughput
+     - The deepest bucket of four live entries that a match reached, and the share of the matches in each.
    * - ``virus_window_start_ns``, ``virus_window_end_ns``
      - virus
      - The window of the power workload in simulated time.
@@ -264,6 +273,57 @@ Figures
    * - ``cycles``
      - every run
      - ``clk`` cycles of the run.
+
+The positions are those of the reference model, in live entries. A bucket of the engine can also hold the gaps left by removed entries until the lane's scan packs it, so a walk may read more buckets than the position shows. The statistics build below counts the buckets read.
+
+The throughput run is as long as its mix allows. Posts come at half the header rate, so every list loses one entry for each eight headers, and an any-source receive counts in every list. For one header in eight to find a copy among the first twelve entries of its lane, copies must make up about 4/11 of the entries that reach the head, and the 64 claim numbers bound the copies in a list. Lists of 160 entries with 56 copies end the run with about 30 entries a lane. A trial of the mix on the list contents alone, without the engine, left a header of some seeds without a fitting entry in runs of 880 headers or more.
+
+Engine statistics
+^^^^^^^^^^^^^^^^^
+
+Sign-off builds the bench without looking inside the engine. Built with ``+define+TME_BENCH_PROBES``, the top module copies internal strobes and stalls into ``tme_sense_if``, and the throughput and virus runs add the figures below, sampled at every falling edge of ``clk`` in the window of the run's figures. Without the define the runs print a note instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 46
+
+   * - FIGURE line
+     - run
+     - meaning
+   * - ``throughput_window_cycles``
+     - throughput
+     - Cycles in the window of ``header_interval_cycles``.
+   * - ``throughput_header_stall_share``
+     - throughput
+     - Share of the cycles with ``hdr_valid`` high and ``hdr_ready`` low.
+   * - ``throughput_dispatch_full_share``
+     - throughput
+     - Share of the cycles in which both entries of the dispatch buffer are held.
+   * - ``throughput_dispatch_header_wait_share``, ``throughput_dispatch_wait_spine_share``, ``throughput_dispatch_wait_host_share``, ``throughput_dispatch_wait_same_lane_share``
+     - throughput
+     - Share of the cycles in which the head header of dispatch is not issued, and of those in which its lane's spine register and skid entry are full, the host operation of its entry is not done, or that operation loads the same lane (the reasons can overlap).
+   * - ``throughput_lane_not_ready_share``, ``throughput_lane_contexts_full_share``
+     - throughput
+     - Mean over the lanes of the share of cycles with the lane's input not ready, and with both posted-list walk contexts busy.
+   * - ``throughput_posted_compares_per_walk``
+     - throughput
+     - Mean over the lanes of the posted-list compare cycles per walk end, which is the buckets a walk reads.
+   * - ``virus_window_cycles``
+     - virus
+     - Cycles in the virus window.
+   * - ``virus_list_macro_share_mean``, ``virus_list_macro_share_min``
+     - virus
+     - Share of the cycles with the chip enable of a list macro (``fakeram7_64x256``) asserted, the mean and the lowest over the 16.
+   * - ``virus_descriptor_macro0_share`` to ``virus_descriptor_macro3_share``, ``virus_descriptor_macro_share_mean``, ``virus_descriptor_macro_share_min``
+     - virus
+     - The same for each descriptor macro (``fakeram_256x128``), with their mean and lowest.
+   * - ``virus_claims_regfile_share``
+     - virus
+     - Share of the cycles in which the claims register file (``fakeregfile_64x64``) is read or written.
+
+On the RTL of commit b7fa9f7, the sign-off bench run of ``+test=throughput`` (seed 1) measures 1.793 cycles a header, and seeds 1 to 8 of the same run in Verilator give a mean of 1.799 and a worst of 1.863, so the target is not met. In the statistics build of seed 1, posted-list walks read 5.0 buckets on average for matches that all lie within twelve live entries, no entry was moved by a merge in the window, and both posted-list contexts of a lane were busy in 75% of the cycles. The virus window of the same build and RTL accesses a list macro in 0.850 of its cycles on average (0.792 at the lowest), a descriptor macro in 0.009 (one read for each completion, 212 in the window) and the claims register file in 0.293.
+
+The throughput run also prints, for each lane, the cycles in which its commit queue held six slots or more, the state of the oldest slot while it did not commit, the stalls of its match and claim channels, and the posted-list walks by buckets read. The virus run prints each list macro's share.
 
 Not covered
 -----------
@@ -276,7 +336,8 @@ The following are not checked by the testbench.
 - A macro fault is never injected, so the BIST run shows that BIST completes and passes, not that it finds a fault.
 - Scan and the ``shift`` mode are not driven (``scan_en``, ``test_mode`` and ``scan_in`` are held at 0).
 - The free order of a descriptor rewrite against a completion in flight, a second ``BIST_START`` during a run, and an APB reset in the ``mbist`` mode are not exercised.
-- In the power virus the posted lists stay at 244 to 246 entries, below the margin in which an early refusal would be accepted.
+- In the power virus the posted lists stay at 244 to 247 entries, below the margin in which an early refusal would be accepted.
+- The throughput run places its matches by live entries and cannot see from the ports how many buckets a walk reads. Only the statistics build counts them.
 - The cases "post behind an emptied tail" and "post for a message that a merge is moving" meet their race only in some phases of the lanes' list scan. A core reset fixes the phase and the rounds step through the scan's twelve-cycle loop over four buckets. If that loop changes, the cases can pass without meeting the race, and nothing at the ports shows it.
 
 Running
@@ -289,4 +350,4 @@ The sign-off command builds the bench in Verilator and runs each plusargs entry 
    verilator --binary --timing -Wno-fatal -f tb/files.f --top-module tme_tb -Mdir build/bench/obj -o tb -j 4
    build/bench/obj/tb +test=claims +period_ns=1.111
 
-The four-state simulator takes the same file list with ``--top tme_tb`` (see tools/). A run passes when its last line is ``BENCH PASS``. Each error line gives the simulated time, the case and the expected and seen completion. ``+trace`` adds a line for every accepted transfer and every completion, and ``+watchdog_ns=N`` changes the time limit.
+The statistics build adds ``+define+TME_BENCH_PROBES`` to the first command. The four-state simulator takes the same file list with ``--top tme_tb`` (see tools/). A run passes when its last line is ``BENCH PASS``. Each error line gives the simulated time, the case and the expected and seen completion. ``+trace`` adds a line for every accepted transfer and every completion, and ``+watchdog_ns=N`` changes the time limit.

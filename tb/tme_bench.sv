@@ -34,8 +34,15 @@ package tme_bench_pkg;
   localparam int TRAFFIC_THROUGHPUT = 2;
   localparam int TRAFFIC_VIRUS = 3;
   localparam int RANDOM_LIST_SOFT_LIMIT = 48;
-  localparam int THROUGHPUT_GROUPS = 48;
-  localparam int THROUGHPUT_HEADERS = 8 * THROUGHPUT_GROUPS;
+  localparam int THROUGHPUT_HEADERS = 768;
+  localparam int THROUGHPUT_PREFILL = 160;
+  localparam int THROUGHPUT_PREFILL_ANY = 56;
+  localparam int THROUGHPUT_ANY_LIMIT = 60;
+  localparam int THROUGHPUT_ANY_POST_EVERY = 7;
+  localparam int THROUGHPUT_BUCKETS = 3;
+  localparam int THROUGHPUT_BUCKET_ENTRIES = 4;
+  localparam int THROUGHPUT_FRONT = THROUGHPUT_BUCKETS * THROUGHPUT_BUCKET_ENTRIES;
+  localparam real THROUGHPUT_SHARE_TOLERANCE = 0.03;
   localparam bit [15:0] THROUGHPUT_COMM = 16'h7A11;
   localparam bit [15:0] VIRUS_FILL_UNEXPECTED = 16'h0F0F;
   localparam bit [15:0] VIRUS_FILL_POSTED = 16'hF0F0;
@@ -135,11 +142,20 @@ package tme_bench_pkg;
       payload_counter = '0;
       throughput_headers_sent = 0;
       throughput_posts_sent = 0;
+      throughput_specific_posts = 0;
+      throughput_any_missed = 0;
+      throughput_group_any = 1'b0;
+      foreach (throughput_bucket_matches[lane, bucket]) begin
+        throughput_bucket_matches[lane][bucket] = 0;
+      end
+      probe_on = 1'b0;
+      probe_clear();
       throughput_any_matches = 0;
       throughput_deepest = 0;
       throughput_tag = '0;
       virus_header_count = 0;
       virus_host_count = 0;
+      virus_post_count = 0;
       foreach (virus_lane_parity[i]) begin
         virus_lane_parity[i] = 0;
       end
@@ -415,6 +431,15 @@ package tme_bench_pkg;
           last_progress_cycle = cycle;
           headers_accepted++;
           hdr_fire_cycle = cycle;
+          if (measuring) begin
+            throughput_accepted_at.push_back(cycle);
+            if (throughput_accepted_at.size() == THROUGHPUT_HEADERS / 10 + 1) begin
+              probe_on = 1'b1;
+            end
+            if (throughput_accepted_at.size() == (9 * THROUGHPUT_HEADERS) / 10 + 1) begin
+              probe_on = 1'b0;
+            end
+          end
           if (measuring && first_header_cycle < 0) begin
             first_header_cycle = cycle;
           end
@@ -427,6 +452,9 @@ package tme_bench_pkg;
           end
           status_seen[sense.cpl_data[CPL_STATUS_LSB +: 4]]++;
           last_completion_cycle = cycle;
+          if (measuring && sense.cpl_data[CPL_STATUS_LSB +: 4] == STATUS_MATCHED) begin
+            throughput_completed_at.push_back(cycle);
+          end
           if (!model.retire(sense.cpl_data, report)) begin
             fail(report);
           end
@@ -1158,37 +1186,322 @@ package tme_bench_pkg;
       random_posted_cap = 150;
     endtask
 
-    // throughput: prefilled lists, every match among the oldest entries of its lane
+    // engine statistics, from the internal signals that a probe build of the top drives
+
+    bit     probe_on;
+    longint probe_cycles;
+    longint probe_header_offered;
+    longint probe_header_stalled;
+    longint probe_dispatch_full;
+    longint probe_head_waiting;
+    longint probe_head_spine;
+    longint probe_head_host;
+    longint probe_head_same_lane;
+    longint probe_host_waiting;
+    longint probe_lane_busy[LANES];
+    longint probe_lane_not_ready[LANES];
+    longint probe_lane_holds_header[LANES];
+    longint probe_lane_slots[LANES];
+    longint probe_lane_slots_high[LANES];
+    longint probe_lane_contexts_full[LANES];
+    longint probe_lane_start_wait[LANES];
+    longint probe_lane_compares[LANES];
+    longint probe_lane_walks[LANES];
+    longint probe_lane_commits[LANES];
+    longint probe_lane_starts[LANES];
+    longint probe_lane_restarts[LANES];
+    longint probe_lane_moves[LANES];
+    longint probe_lane_unlinks[LANES];
+    int     probe_walk_length[LANES][2];
+    longint probe_walk_lengths[9];
+    longint probe_lane_head_state[LANES][5];
+    longint probe_lane_match_stall[LANES];
+    longint probe_lane_claim_stall[LANES];
+    longint probe_lane_held_full[LANES];
+    longint probe_list_macro[16];
+    longint probe_descriptor_macro[4];
+    longint probe_claims_macro;
+    longint probe_claims_read;
+    longint probe_claims_write;
+
+    function void probe_clear();
+      probe_cycles = 0;
+      probe_header_offered = 0;
+      probe_header_stalled = 0;
+      probe_dispatch_full = 0;
+      probe_head_waiting = 0;
+      probe_head_spine = 0;
+      probe_head_host = 0;
+      probe_head_same_lane = 0;
+      probe_host_waiting = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        probe_lane_busy[lane] = 0;
+        probe_lane_not_ready[lane] = 0;
+        probe_lane_holds_header[lane] = 0;
+        probe_lane_slots[lane] = 0;
+        probe_lane_slots_high[lane] = 0;
+        probe_lane_contexts_full[lane] = 0;
+        probe_lane_start_wait[lane] = 0;
+        probe_lane_compares[lane] = 0;
+        probe_lane_walks[lane] = 0;
+        probe_lane_commits[lane] = 0;
+        probe_lane_starts[lane] = 0;
+        probe_lane_restarts[lane] = 0;
+        probe_lane_moves[lane] = 0;
+        probe_lane_unlinks[lane] = 0;
+        probe_walk_length[lane][0] = 0;
+        probe_walk_length[lane][1] = 0;
+        probe_lane_match_stall[lane] = 0;
+        probe_lane_claim_stall[lane] = 0;
+        probe_lane_held_full[lane] = 0;
+        for (int state = 0; state < 5; state++) begin
+          probe_lane_head_state[lane][state] = 0;
+        end
+      end
+      foreach (probe_list_macro[i]) begin
+        probe_list_macro[i] = 0;
+      end
+      foreach (probe_descriptor_macro[i]) begin
+        probe_descriptor_macro[i] = 0;
+      end
+      foreach (probe_walk_lengths[i]) begin
+        probe_walk_lengths[i] = 0;
+      end
+      probe_claims_macro = 0;
+      probe_claims_read = 0;
+      probe_claims_write = 0;
+    endfunction
+
+    // sampled at the falling edge, where the state, the inputs and the strobes of one cycle have settled
+    function void probe_sample();
+      int lane;
+      probe_cycles++;
+      probe_header_offered += hdr_valid_value;
+      probe_header_stalled += hdr_valid_value && sense.hdr_ready !== 1'b1;
+      probe_dispatch_full += sense.dispatch_count == 2'd2;
+      if (sense.head_header_valid && !sense.header_issue) begin
+        lane = sense.head_header_lane;
+        probe_head_waiting++;
+        probe_head_spine += !sense.spine_free[lane];
+        probe_head_host += sense.head_host_valid && !sense.host_done;
+        probe_head_same_lane += sense.host_load[lane];
+      end
+      probe_host_waiting += sense.head_host_valid && !sense.host_done;
+      for (lane = 0; lane < LANES; lane++) begin
+        probe_lane_busy[lane] += !sense.spine_free[lane];
+        probe_lane_not_ready[lane] += !sense.lane_ready[lane];
+        probe_lane_holds_header[lane] += sense.spine_header[lane] && !sense.lane_ready[lane];
+        probe_lane_slots[lane] += sense.lane_slots[lane];
+        probe_lane_slots_high[lane] += sense.lane_slots[lane] >= 4'd6;
+        probe_lane_contexts_full[lane] += sense.lane_contexts[lane] == 2'b11;
+        probe_lane_start_wait[lane] += sense.lane_start_wait[lane];
+        probe_lane_compares[lane] += sense.lane_compare[lane];
+        probe_lane_walks[lane] += sense.lane_walk_end[lane];
+        probe_lane_commits[lane] += sense.lane_commit_fire[lane];
+        probe_lane_starts[lane] += sense.lane_start[lane];
+        probe_lane_restarts[lane] += sense.lane_start[lane] && !sense.lane_start_from_head[lane];
+        probe_lane_moves[lane] += sense.lane_move[lane];
+        probe_lane_unlinks[lane] += sense.lane_unlink[lane];
+
+        // buckets read by each posted-list walk, from its start or restart to its end
+        if (sense.lane_compare[lane]) begin
+          probe_walk_length[lane][sense.lane_compare_context[lane]]++;
+          if (sense.lane_walk_end[lane]) begin
+            probe_walk_lengths[probe_walk_length[lane][sense.lane_compare_context[lane]] < 8 ?
+                               probe_walk_length[lane][sense.lane_compare_context[lane]] : 8]++;
+            probe_walk_length[lane][sense.lane_compare_context[lane]] = 0;
+          end
+        end
+        if (sense.lane_slots[lane] != 4'd0 && !sense.lane_commit_fire[lane] && sense.lane_head_state[lane] < 3'd5) begin
+          probe_lane_head_state[lane][sense.lane_head_state[lane]]++;
+        end
+        probe_lane_match_stall[lane] += sense.match_valid[lane] && !sense.match_ready[lane];
+        probe_lane_claim_stall[lane] += sense.claim_up_valid[lane] && !sense.claim_up_ready[lane];
+        probe_lane_held_full[lane] += !sense.lane_held_room[lane];
+      end
+      foreach (probe_list_macro[i]) begin
+        probe_list_macro[i] += sense.list_macro_enable[i] === 1'b1;
+      end
+      foreach (probe_descriptor_macro[i]) begin
+        probe_descriptor_macro[i] += sense.descriptor_enable[i] === 1'b1;
+      end
+      probe_claims_macro += sense.claims_read === 1'b1 || sense.claims_write === 1'b1;
+      probe_claims_read += sense.claims_read === 1'b1;
+      probe_claims_write += sense.claims_write === 1'b1;
+    endfunction
+
+    task probe_watch();
+      forever begin
+        @(negedge sense.clk);
+        if (probe_on && sense.probes === 1'b1) begin
+          probe_sample();
+        end
+      end
+    endtask
+
+    function real per_cycle(longint count);
+      return probe_cycles == 0 ? 0.0 : real'(count) / real'(probe_cycles);
+    endfunction
+
+    function void report_probes(string run);
+      string states[5] = '{"queued", "walking", "done", "claim", "won"};
+      string line;
+      real share;
+      real lowest;
+      real sum;
+      if (sense.probes !== 1'b1) begin
+        note("engine statistics not built (TME_BENCH_PROBES)");
+        return;
+      end
+      if (probe_cycles == 0) begin
+        fail($sformatf("%s: no cycle in the statistics window", run));
+        return;
+      end
+      if (run == "throughput") begin
+        $display("FIGURE throughput_window_cycles %0d", probe_cycles);
+        $display("FIGURE throughput_header_stall_share %0.3f", per_cycle(probe_header_stalled));
+        $display("FIGURE throughput_dispatch_full_share %0.3f", per_cycle(probe_dispatch_full));
+        $display("FIGURE throughput_dispatch_header_wait_share %0.3f", per_cycle(probe_head_waiting));
+        $display("FIGURE throughput_dispatch_wait_spine_share %0.3f", per_cycle(probe_head_spine));
+        $display("FIGURE throughput_dispatch_wait_host_share %0.3f", per_cycle(probe_head_host));
+        $display("FIGURE throughput_dispatch_wait_same_lane_share %0.3f", per_cycle(probe_head_same_lane));
+        for (int lane = 0; lane < LANES; lane++) begin
+          note($sformatf("lane %0d: spine busy %0d, lane not ready %0d, header held at lane %0d, commit queue mean %0.2f, six or more %0d, both contexts busy %0d, walk start waiting %0d",
+                         lane, probe_lane_busy[lane], probe_lane_not_ready[lane], probe_lane_holds_header[lane],
+                         per_cycle(probe_lane_slots[lane]), probe_lane_slots_high[lane], probe_lane_contexts_full[lane],
+                         probe_lane_start_wait[lane]));
+          line = "";
+          for (int state = 0; state < 5; state++) begin
+            line = {line, $sformatf(" %s %0d", states[state], probe_lane_head_state[lane][state])};
+          end
+          note($sformatf("lane %0d: %0d commits, %0d posted-list compares in %0d walks, commit head waiting:%s; match queue stalled %0d, claim channel stalled %0d, held places full %0d",
+                         lane, probe_lane_commits[lane], probe_lane_compares[lane], probe_lane_walks[lane], line,
+                         probe_lane_match_stall[lane], probe_lane_claim_stall[lane], probe_lane_held_full[lane]));
+        end
+        sum = 0.0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          sum += per_cycle(probe_lane_not_ready[lane]);
+        end
+        $display("FIGURE throughput_lane_not_ready_share %0.3f", sum / LANES);
+        sum = 0.0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          sum += per_cycle(probe_lane_contexts_full[lane]);
+        end
+        $display("FIGURE throughput_lane_contexts_full_share %0.3f", sum / LANES);
+        sum = 0.0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          sum += probe_lane_walks[lane] == 0 ? 0.0 : real'(probe_lane_compares[lane]) / real'(probe_lane_walks[lane]);
+        end
+        $display("FIGURE throughput_posted_compares_per_walk %0.3f", sum / LANES);
+        line = "";
+        for (int length = 1; length < 9; length++) begin
+          line = {line, $sformatf(" %0d%s %0d", length, length == 8 ? "+" : ":", probe_walk_lengths[length])};
+        end
+        note($sformatf("posted-list walks by buckets read:%s", line));
+        for (int lane = 0; lane < LANES; lane++) begin
+          note($sformatf("lane %0d: %0d posted-list walk starts, %0d of them restarts, %0d entry moves, %0d bucket unlinks",
+                         lane, probe_lane_starts[lane], probe_lane_restarts[lane], probe_lane_moves[lane], probe_lane_unlinks[lane]));
+        end
+      end else begin
+        sum = 0.0;
+        lowest = 1.0;
+        foreach (probe_list_macro[i]) begin
+          share = per_cycle(probe_list_macro[i]);
+          sum += share;
+          if (share < lowest) begin
+            lowest = share;
+          end
+          note($sformatf("lane %0d %s: accessed in %0.3f of the cycles", i / 4,
+                         (i % 4 == 0) ? "posted lo" : (i % 4 == 1) ? "posted hi" : (i % 4 == 2) ? "unexpected lo" : "unexpected hi", share));
+        end
+        $display("FIGURE %s_window_cycles %0d", run, probe_cycles);
+        $display("FIGURE %s_list_macro_share_mean %0.3f", run, sum / 16.0);
+        $display("FIGURE %s_list_macro_share_min %0.3f", run, lowest);
+        sum = 0.0;
+        lowest = 1.0;
+        foreach (probe_descriptor_macro[i]) begin
+          share = per_cycle(probe_descriptor_macro[i]);
+          sum += share;
+          if (share < lowest) begin
+            lowest = share;
+          end
+          $display("FIGURE %s_descriptor_macro%0d_share %0.3f", run, i, share);
+        end
+        $display("FIGURE %s_descriptor_macro_share_mean %0.3f", run, sum / 4.0);
+        $display("FIGURE %s_descriptor_macro_share_min %0.3f", run, lowest);
+        $display("FIGURE %s_claims_regfile_share %0.3f", run, per_cycle(probe_claims_macro));
+        note($sformatf("claims register file: read in %0d, written in %0d of %0d cycles", probe_claims_read, probe_claims_write, probe_cycles));
+      end
+    endfunction
+
+    // throughput: prefilled lists, every match within the first three buckets of its lane
 
     int        throughput_headers_sent;
     int        throughput_posts_sent;
+    int        throughput_specific_posts;
     int        throughput_any_matches;
+    int        throughput_any_missed;
     int        throughput_deepest;
     int        throughput_lane_order[4];
+    bit        throughput_group_any;
+    int        throughput_bucket_matches[LANES][THROUGHPUT_BUCKETS];
     bit [31:0] throughput_tag;
+    longint    throughput_accepted_at[$];
+    longint    throughput_completed_at[$];
+    bit        front_any[$];
+    int        front_at[$];
 
-    // entries ahead of a receive in its lane, copies of any-source receives included
-    function int entries_ahead(int lane, longint order);
-      int count;
-      count = 0;
-      for (int i = 0; i < model.posted[lane].size(); i++) begin
-        if (model.posted[lane][i].order < order) begin
-          count++;
+    // the first entries of a lane's posted list in list order, with their places in the model's queues
+    function void throughput_front(int lane);
+      int specific;
+      int any;
+      front_any.delete();
+      front_at.delete();
+      specific = 0;
+      any = 0;
+      while (front_any.size() < THROUGHPUT_FRONT
+             && (specific < model.posted[lane].size() || any < model.any_posted.size())) begin
+        if (any < model.any_posted.size()
+            && (specific >= model.posted[lane].size() || model.any_posted[any].order < model.posted[lane][specific].order)) begin
+          front_any.push_back(1'b1);
+          front_at.push_back(any);
+          any++;
+        end else begin
+          front_any.push_back(1'b0);
+          front_at.push_back(specific);
+          specific++;
         end
       end
-      foreach (model.any_posted[i]) begin
-        if (model.any_posted[i].order < order) begin
-          count++;
-        end
-      end
-      return count;
     endfunction
 
+    function int throughput_bucket_with(int lane, bit any);
+      int best;
+      bit found;
+      best = -1;
+      for (int bucket = 0; bucket < THROUGHPUT_BUCKETS; bucket++) begin
+        found = 1'b0;
+        for (int i = bucket * THROUGHPUT_BUCKET_ENTRIES; i < (bucket + 1) * THROUGHPUT_BUCKET_ENTRIES && i < front_any.size(); i++) begin
+          if (front_any[i] == any) begin
+            found = 1'b1;
+          end
+        end
+        if (found && (best < 0 || throughput_bucket_matches[lane][bucket] < throughput_bucket_matches[lane][best])) begin
+          best = bucket;
+        end
+      end
+      return best;
+    endfunction
+
+    // lanes in a fresh random order every four headers; the first header of every eight whose lane has a
+    // copy among its first twelve entries takes it, and each header goes to the bucket of its lane that is
+    // furthest behind its third
     function bit throughput_header(output bit [127:0] word);
       int lane;
       int pick;
-      int depth;
-      int choices;
+      int bucket;
+      int position;
+      bit any;
+      int candidates[$];
       if (throughput_headers_sent >= THROUGHPUT_HEADERS) begin
         return 1'b0;
       end
@@ -1203,76 +1516,130 @@ package tme_bench_pkg;
           throughput_lane_order[pick] = lane;
         end
       end
-      lane = throughput_lane_order[throughput_headers_sent % 4];
-      for (int step = 0; step < LANES && model.posted[lane].size() == 0; step++) begin
-        lane = (lane + 1) % LANES;
+      if (throughput_headers_sent % 8 == 0) begin
+        throughput_group_any = 1'b0;
       end
-      if ((throughput_headers_sent % 8 == 7 || model.posted[lane].size() == 0) && model.any_count() > 0) begin
-        depth = entries_ahead(lane, model.any_posted[0].order);
+      lane = throughput_lane_order[throughput_headers_sent % 4];
+      throughput_front(lane);
+
+      any = 1'b0;
+      bucket = -1;
+      if (!throughput_group_any) begin
+        bucket = throughput_bucket_with(lane, 1'b1);
+        any = bucket >= 0;
+        if (!any && throughput_headers_sent % 8 == 7) begin
+          throughput_any_missed++;
+        end
+      end
+      if (!any) begin
+        bucket = throughput_bucket_with(lane, 1'b0);
+      end
+      if (bucket < 0) begin
+        fail($sformatf("throughput: lane %0d holds no receive with a source among its first %0d entries", lane, THROUGHPUT_FRONT));
+        throughput_headers_sent = THROUGHPUT_HEADERS;
+        return 1'b0;
+      end
+
+      for (int i = bucket * THROUGHPUT_BUCKET_ENTRIES; i < (bucket + 1) * THROUGHPUT_BUCKET_ENTRIES && i < front_any.size(); i++) begin
+        if (front_any[i] == any) begin
+          candidates.push_back(i);
+        end
+      end
+      pick = random_below(candidates.size());
+      position = candidates[pick];
+      if (any) begin
         pick = random_below(8);
-        word = header_word(THROUGHPUT_COMM, source_in_lane(lane, pick), model.any_posted[0].tag);
+        word = header_word(THROUGHPUT_COMM, source_in_lane(lane, pick), model.any_posted[front_at[position]].tag);
+        throughput_group_any = 1'b1;
         throughput_any_matches++;
       end else begin
-        choices = model.posted[lane].size() < 4 ? model.posted[lane].size() : 4;
-        if (choices == 0) begin
-          return 1'b0;
-        end
-        pick = random_below(choices);
-        depth = entries_ahead(lane, model.posted[lane][pick].order);
-        word = header_word(THROUGHPUT_COMM, model.posted[lane][pick].source, model.posted[lane][pick].tag);
+        word = header_word(THROUGHPUT_COMM, model.posted[lane][front_at[position]].source, model.posted[lane][front_at[position]].tag);
       end
-      if (depth + 1 > throughput_deepest) begin
-        throughput_deepest = depth + 1;
+      throughput_bucket_matches[lane][bucket]++;
+      if (position + 1 > throughput_deepest) begin
+        throughput_deepest = position + 1;
       end
       throughput_headers_sent++;
       return 1'b1;
     endfunction
 
+    // posts at half the header rate, every seventh any-source, the others round the lanes
     function bit throughput_host(output bit [127:0] word);
       int lane;
       int pick;
       if (!measuring || 2 * throughput_posts_sent >= throughput_headers_sent) begin
         return 1'b0;
       end
-      if (throughput_posts_sent % 4 == 3 && model.any_count() < 56) begin
+      if (throughput_posts_sent % THROUGHPUT_ANY_POST_EVERY == THROUGHPUT_ANY_POST_EVERY - 1
+          && model.any_count() < THROUGHPUT_ANY_LIMIT) begin
         word = post_any_word(THROUGHPUT_COMM, throughput_tag, pool[throughput_posts_sent % pool.size()]);
       end else begin
-        lane = throughput_posts_sent % 4;
+        lane = throughput_specific_posts % LANES;
         pick = random_below(8);
         word = post_word(THROUGHPUT_COMM, source_in_lane(lane, pick), throughput_tag,
                          pool[throughput_posts_sent % pool.size()]);
+        throughput_specific_posts++;
       end
       throughput_tag++;
       throughput_posts_sent++;
       return 1'b1;
     endfunction
 
+    // cycles per transfer between the transfers at 10% and 90% of the run
+    function real steady_interval(longint at[$], int total);
+      int first;
+      int last;
+      first = total / 10;
+      last = (9 * total) / 10;
+      if (at.size() <= last) begin
+        return -1.0;
+      end
+      return real'(at[last] - at[first]) / real'(last - first);
+    endfunction
+
     task run_throughput();
       real interval;
+      real completion_interval;
+      real whole_interval;
+      real share;
       int lane;
       int pick;
+      int total;
+      int any_placed;
+      int bucket_total[THROUGHPUT_BUCKETS];
+      int deepest_bucket;
 
+      // prefill: every lane holds THROUGHPUT_PREFILL receives, the copies of the any-source ones spread
+      // evenly through each list
       start_case("throughput prefill");
       prepare_pool(32);
       throughput_tag = 32'h1000_0000;
-      for (int group = 0; group < THROUGHPUT_GROUPS; group++) begin
-        for (int k = 0; k < 7; k++) begin
-          lane = (7 * group + k) % 4;
+      total = LANES * (THROUGHPUT_PREFILL - THROUGHPUT_PREFILL_ANY) + THROUGHPUT_PREFILL_ANY;
+      any_placed = 0;
+      for (int k = 0; k < total; k++) begin
+        if (any_placed < THROUGHPUT_PREFILL_ANY && (2 * k + 1) * THROUGHPUT_PREFILL_ANY >= (2 * any_placed + 1) * total) begin
+          send_host(post_any_word(THROUGHPUT_COMM, throughput_tag, pool[k % pool.size()]));
+          any_placed++;
+        end else begin
           pick = random_below(8);
-          send_host(post_word(THROUGHPUT_COMM, source_in_lane(lane, pick), throughput_tag,
-                              pool[(7 * group + k) % pool.size()]));
-          throughput_tag++;
+          send_host(post_word(THROUGHPUT_COMM, source_in_lane(throughput_specific_posts % LANES, pick), throughput_tag,
+                              pool[k % pool.size()]));
+          throughput_specific_posts++;
         end
-        send_host(post_any_word(THROUGHPUT_COMM, throughput_tag, pool[group % pool.size()]));
         throughput_tag++;
       end
       wait_idle();
-      expect_model(model.any_count() == THROUGHPUT_GROUPS, "throughput prefill any-source count");
+      throughput_specific_posts = 0;
+      for (lane = 0; lane < LANES; lane++) begin
+        expect_model(model.posted_count(lane) == THROUGHPUT_PREFILL, $sformatf("throughput prefill of lane %0d", lane));
+      end
 
       start_case("throughput");
       hdr_idle_percent = 0;
       host_idle_percent = 0;
       cpl_stall_percent = 0;
+      throughput_accepted_at.delete();
+      throughput_completed_at.delete();
       measuring = 1'b1;
       first_header_cycle = -1;
       traffic = TRAFFIC_THROUGHPUT;
@@ -1282,14 +1649,48 @@ package tme_bench_pkg;
       traffic = TRAFFIC_NONE;
       wait_idle();
       measuring = 1'b0;
-      interval = real'(last_completion_cycle - first_header_cycle) / THROUGHPUT_HEADERS;
+      interval = steady_interval(throughput_accepted_at, THROUGHPUT_HEADERS);
+      completion_interval = steady_interval(throughput_completed_at, THROUGHPUT_HEADERS);
+      whole_interval = real'(last_completion_cycle - first_header_cycle) / THROUGHPUT_HEADERS;
       note($sformatf("%0d headers, %0d posts, %0d headers matched any-source receives, deepest match at entry %0d of its lane",
                      throughput_headers_sent, throughput_posts_sent, throughput_any_matches, throughput_deepest));
+      note($sformatf("lists at the end: %0d, %0d, %0d and %0d entries, %0d any-source receives",
+                     model.posted_count(0), model.posted_count(1), model.posted_count(2), model.posted_count(3), model.any_count()));
+
+      // the workload must have done what it claims
       for (lane = 0; lane < LANES; lane++) begin
         expect_model(model.unexpected_count(lane) == 0, "a throughput header found no receive");
       end
-      $display("FIGURE header_interval_cycles %0.2f", interval);
+      expect_model(throughput_headers_sent == THROUGHPUT_HEADERS && throughput_completed_at.size() == THROUGHPUT_HEADERS,
+                   $sformatf("throughput: %0d headers sent and %0d matched of %0d", throughput_headers_sent,
+                             throughput_completed_at.size(), THROUGHPUT_HEADERS));
+      expect_model(throughput_any_matches == THROUGHPUT_HEADERS / 8 && throughput_any_missed == 0,
+                   $sformatf("throughput: %0d headers matched any-source receives, %0d groups of eight had none",
+                             throughput_any_matches, throughput_any_missed));
+      expect_model(throughput_deepest <= THROUGHPUT_FRONT, $sformatf("throughput: a match at entry %0d", throughput_deepest));
+      deepest_bucket = 0;
+      foreach (bucket_total[bucket]) begin
+        bucket_total[bucket] = 0;
+        for (lane = 0; lane < LANES; lane++) begin
+          bucket_total[bucket] += throughput_bucket_matches[lane][bucket];
+        end
+        if (bucket_total[bucket] > 0) begin
+          deepest_bucket = bucket + 1;
+        end
+        share = real'(bucket_total[bucket]) / THROUGHPUT_HEADERS;
+        expect_model(share >= 1.0 / THROUGHPUT_BUCKETS - THROUGHPUT_SHARE_TOLERANCE && share <= 1.0 / THROUGHPUT_BUCKETS + THROUGHPUT_SHARE_TOLERANCE,
+                     $sformatf("throughput: share %0.3f of matches in bucket %0d", share, bucket + 1));
+      end
+
+      $display("FIGURE header_interval_cycles %0.3f", interval);
+      $display("FIGURE header_completion_interval_cycles %0.3f", completion_interval);
+      $display("FIGURE header_interval_with_fill_cycles %0.3f", whole_interval);
       $display("FIGURE throughput_deepest_match_entry %0d", throughput_deepest);
+      $display("FIGURE throughput_deepest_bucket %0d", deepest_bucket);
+      foreach (bucket_total[bucket]) begin
+        $display("FIGURE throughput_bucket%0d_share %0.3f", bucket + 1, real'(bucket_total[bucket]) / THROUGHPUT_HEADERS);
+      end
+      report_probes("throughput");
       drain_lists();
     endtask
 
@@ -1298,6 +1699,7 @@ package tme_bench_pkg;
     bit [31:0] virus_tags[2] = '{32'h5555_5555, 32'hAAAA_AAAA};
     int        virus_header_count;
     int        virus_host_count;
+    int        virus_post_count;
     int        virus_lane_parity[LANES];
 
     function bit virus_header(output bit [127:0] word);
@@ -1329,11 +1731,14 @@ package tme_bench_pkg;
         word = cancel_any_word(model.any_posted[0].index);
         return 1'b1;
       end
+      // posts take the lanes in turn on their own count, so the any-source operations starve no lane, and
+      // stop one entry short of the any-source posts' limit, so that a copy always finds room
       for (int attempt = 0; attempt < LANES; attempt++) begin
-        lane = (virus_host_count + attempt) % LANES;
-        if (model.posted_count(lane) <= VIRUS_POSTED_FILL + 2) begin
+        lane = (virus_post_count + attempt) % LANES;
+        if (model.posted_count(lane) <= VIRUS_POSTED_FILL + 1) begin
           index = pick_index();
-          word = post_word(VIRUS_RUN, source_in_lane(lane, 1), virus_tags[(virus_host_count / 4) % 2], index);
+          word = post_word(VIRUS_RUN, source_in_lane(lane, 1), virus_tags[((virus_post_count + attempt) / LANES) % 2], index);
+          virus_post_count += attempt + 1;
           return 1'b1;
         end
       end
@@ -1372,7 +1777,10 @@ package tme_bench_pkg;
       completions_before = completions_seen;
       traffic = TRAFFIC_VIRUS;
       window_start = $realtime;
+      probe_clear();
+      probe_on = 1'b1;
       wait_cycles(VIRUS_WINDOW_CYCLES);
+      probe_on = 1'b0;
       window_end = $realtime;
       traffic = TRAFFIC_NONE;
       note($sformatf("window: %0d headers, %0d host operations, %0d completions", headers_accepted - headers_before,
@@ -1382,6 +1790,7 @@ package tme_bench_pkg;
       $display("FIGURE virus_window_headers %0d", headers_accepted - headers_before);
       $display("FIGURE virus_window_host_operations %0d", host_accepted - host_before);
       $display("FIGURE virus_window_completions %0d", completions_seen - completions_before);
+      report_probes("virus");
       wait_idle(200000);
     endtask
 
@@ -2817,6 +3226,7 @@ package tme_bench_pkg;
         watchdog();
         run_links();
         stall_watch();
+        probe_watch();
       join_none
       start_up();
       $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);

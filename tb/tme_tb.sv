@@ -52,6 +52,57 @@ module tme_tb;
     .scan_out    (sense.scan_out)
   );
 
+`ifdef TME_BENCH_PROBES
+  // internal strobes and stalls for the bench's statistics; sign-off builds leave them out, because
+  // its bench may not reach inside the engine
+`define TME_LANE_PROBE(n) \
+  assign sense.lane_slots[n] = dut.u_lane``n.u_order.slot_count; \
+  assign sense.lane_head_state[n] = dut.u_lane``n.u_order.head_state; \
+  assign sense.lane_head_kind[n] = dut.u_lane``n.u_order.head_kind; \
+  assign sense.lane_act_valid[n] = dut.u_lane``n.u_order.act_valid; \
+  assign sense.lane_commit_fire[n] = dut.u_lane``n.u_order.commit_fire; \
+  assign sense.lane_contexts[n] = {dut.u_lane``n.g_list[0].u_list.context_state[1] != 2'd0, \
+                                   dut.u_lane``n.g_list[0].u_list.context_state[0] != 2'd0}; \
+  assign sense.lane_start_wait[n] = dut.u_lane``n.start_valid[0] && !dut.u_lane``n.start_ready[0]; \
+  assign sense.lane_compare[n] = dut.u_lane``n.g_list[0].u_list.compare_valid; \
+  assign sense.lane_walk_end[n] = dut.u_lane``n.g_list[0].u_list.end_valid; \
+  assign sense.lane_compare_context[n] = dut.u_lane``n.g_list[0].u_list.compare_context; \
+  assign sense.lane_start[n] = dut.u_lane``n.start_valid[0] && dut.u_lane``n.start_ready[0]; \
+  assign sense.lane_start_from_head[n] = dut.u_lane``n.start_from_head[0]; \
+  assign sense.lane_move[n] = dut.u_lane``n.move_valid[0]; \
+  assign sense.lane_unlink[n] = dut.u_lane``n.unlink_valid[0]; \
+  assign sense.lane_held_room[n] = dut.u_lane``n.held_room; \
+  assign sense.list_macro_enable[4*n +: 4] = {dut.u_lane``n.u_unexpected_hi.u_macro.ce_in, dut.u_lane``n.u_unexpected_lo.u_macro.ce_in, \
+                                              dut.u_lane``n.u_posted_hi.u_macro.ce_in, dut.u_lane``n.u_posted_lo.u_macro.ce_in};
+
+  assign sense.probes = 1'b1;
+  assign sense.dispatch_count = dut.u_dispatch_buffer.count;
+  assign sense.head_header_valid = dut.head_header_valid;
+  assign sense.head_header_lane = dut.head_header_lane;
+  assign sense.header_issue = dut.header_issue;
+  assign sense.head_host_valid = dut.head_host_valid;
+  assign sense.host_done = dut.host_done;
+  assign sense.host_load = dut.spine_load & ~dut.spine_take_header;
+  assign sense.spine_free = dut.spine_free;
+  assign sense.spine_header = dut.lane_hdr_valid;
+  assign sense.lane_ready = dut.lane_hdr_ready;
+  assign sense.match_valid = dut.lane_match_valid;
+  assign sense.match_ready = dut.lane_match_ready;
+  assign sense.claim_up_valid = dut.lane_claim_up_valid;
+  assign sense.claim_up_ready = dut.lane_claim_up_ready;
+  assign sense.descriptor_enable = {dut.u_descriptor_store.u_desc3.u_macro.ce_in, dut.u_descriptor_store.u_desc2.u_macro.ce_in,
+                                    dut.u_descriptor_store.u_desc1.u_macro.ce_in, dut.u_descriptor_store.u_desc0.u_macro.ce_in};
+  assign sense.claims_read = dut.u_claims_unit.u_claims.u_macro.ren_in;
+  assign sense.claims_write = dut.u_claims_unit.u_claims.u_macro.wen_in;
+  `TME_LANE_PROBE(0)
+  `TME_LANE_PROBE(1)
+  `TME_LANE_PROBE(2)
+  `TME_LANE_PROBE(3)
+`undef TME_LANE_PROBE
+`else
+  assign sense.probes = 1'b0;
+`endif
+
   real period_ns;
   int  clk_high_ps;
   int  clk_low_ps;
