@@ -202,26 +202,91 @@ these budgets no longer apply.
 Exceptions
 ----------
 
+Every exception of both levels is listed below. The endpoint counts are those
+of sign-off's exception audit in the whole runs of engine-004 and lane-009,
+which count each endpoint once for every exception and mode that covers it.
+The engine has 10 exceptions and 5,164 excepted endpoints (1,720 in ``func``,
+1,720 in ``mbist`` and 1,724 in ``shift``), and the lane 2 exceptions and no
+excepted endpoint. The
+patterns come from a timing session on the routed netlist of engine-004 with
+the SS libraries and the ``func`` constraints. Without a prefix a line is that
+of ``engine.sdc``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 46 54
+   :widths: 24 12 30 34
 
-   * - exception
+   * - constraint
+     - modes
+     - endpoints
      - reason
-   * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
-     - both are static in each mode (table above)
-   * - ``set_max_delay`` of one core period with ``-ignore_clock_latency``
-       between ``clk`` and ``apb_clk``, both ways
-     - the clocks are asynchronous; every crossing is a ``sync_cell`` or
-       handshake data held stable until the acknowledge returns
-   * - ``set_false_path -hold`` between ``clk`` and ``apb_clk``, both ways
-     - no hold relation between asynchronous clocks
-   * - ``set_max_delay`` from ``rst_n`` (1111) and ``apb_rst_n`` (10000),
-       ``func`` and ``mbist``
-     - asynchronous reset inputs, which reach only the first two stages of
-       their synchronizer while ``test_mode`` is 0
-   * - ``set_false_path -hold`` from ``rst_n`` and ``apb_rst_n``, ``func``
-       and ``mbist``
-     - asynchronous reset inputs
+   * - ``set_case_analysis`` on ``scan_en``, line 11 (engine), ``lane.sdc``
+       line 9 (lane)
+     - every mode, 0 in ``func`` and ``mbist``, 1 in ``shift``
+     - none (the value selects the D or SI input of every scan flop and the
+       test enable of every clock gate)
+     - The pin is static in each mode.
+   * - ``set_case_analysis`` on ``test_mode``, line 13 (engine), ``lane.sdc``
+       line 11 (lane)
+     - every mode, with the value of ``scan_en``
+     - none (the value opens the test bypass of the reset synchronizers in
+       ``shift`` and closes it in the other modes)
+     - The pin is static in each mode.
+   * - ``set_max_delay`` of one core period, ``-ignore_clock_latency``,
+       from ``clk`` to ``apb_clk``, line 40
+     - every mode
+     - 163 (177 in ``shift``): ``u_apb_regs.g_descriptor[*].readback_register``
+       (128), ``u_apb_regs.apb_prdata`` (32) and the first stages of
+       ``u_acknowledge_sync``, ``u_done_sync`` and ``u_fail_sync``
+     - The clocks are asynchronous. The acknowledge and the BIST results pass
+       a ``sync_cell``, and ``response`` is held by the core side until the
+       APB side has seen the acknowledge.
+   * - ``set_max_delay`` of one core period, ``-ignore_clock_latency``,
+       from ``apb_clk`` to ``clk``, line 42
+     - every mode
+     - 685: ``u_apb_core_port.response`` (128), ``wd_in`` (4 x 128),
+       ``addr_in`` (4 x 8) and ``ce_in`` (4) of the descriptor macros,
+       ``u_apb_core_port.code`` (4) and ``command`` (2), and the first stages
+       of ``u_request_sync``, ``u_bist_select_sync`` and ``u_override_sync``
+     - The clocks are asynchronous. The request, BIST select and clock
+       override pass a ``sync_cell``, and the descriptor, index, command and
+       code are held by the APB side from the request until the acknowledge.
+   * - ``set_false_path -hold`` from ``clk`` to ``apb_clk``, line 44
+     - every mode
+     - those of line 40
+     - Asynchronous clocks have no hold relation.
+   * - ``set_false_path -hold`` from ``apb_clk`` to ``clk``, line 46
+     - every mode
+     - those of line 42
+     - Asynchronous clocks have no hold relation.
+   * - ``set_max_delay 1111 -ignore_clock_latency -from rst_n``,
+       ``engine_func.sdc`` line 33
+     - ``func``, ``mbist``
+     - 8: the reset pins of both stages of ``u_reset.u_core_sync`` and
+       ``u_reset.u_status_sync``, of ``u_completion.output_valid``,
+       ``u_dispatch_buffer.ready`` and ``host_ready_copy``, and the gate of
+       the synchronizer's test bypass that ``test_mode`` closes
+     - Asynchronous reset input. While ``test_mode`` is 0 it reaches only
+       the synchronizers and the three link controls that it clears at once.
+   * - ``set_false_path -hold -from rst_n``, ``engine_func.sdc`` line 35
+     - ``func``, ``mbist``
+     - those of line 33
+     - Asynchronous reset input, with no hold relation to a clock.
+   * - ``set_max_delay 10000 -ignore_clock_latency -from apb_rst_n``,
+       ``engine_func.sdc`` line 37
+     - ``func``, ``mbist``
+     - 4: the reset pins of both stages of ``u_reset.u_apb_sync`` and two
+       inputs of its test bypass gate, which ``test_mode`` closes
+     - Asynchronous reset input. While ``test_mode`` is 0 it reaches only
+       its synchronizer.
+   * - ``set_false_path -hold -from apb_rst_n``, ``engine_func.sdc`` line 39
+     - ``func``, ``mbist``
+     - those of line 37
+     - Asynchronous reset input, with no hold relation to a clock.
 
-The lane has one clock and no exception but the case analysis.
+No exception covers a path between two registers of one clock, because each
+is bounded by two different clocks or starts at a reset port, so none needs a
+proof or a testbench assertion. The crossing bounds assume that the APB
+handshake holds its data stable, as the crossings listed for sign-off state.
+No testbench assertion checks that. In ``shift`` the reset inputs are timed
+as data and have no exception.

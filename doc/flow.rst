@@ -80,6 +80,13 @@ flow's command line. LVT is named first, so the taps, tie cells and fill are
 LVT. The SLVT share is counted in the synthesis and placement reports against
 the specification's limit of 35%.
 
+``make -C flow/lane units`` synthesizes the lane again with every module
+kept as its own block and writes the cells, registers and area under each
+instance of ``match_lane`` to ``build/lane/units/units.txt``.
+``make -C flow/engine units`` does the same for the top. The run stands
+apart from the stages and is in none of their keys. Its figures are given in
+the specification, section "Cells by unit".
+
 Floorplan
 ---------
 

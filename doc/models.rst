@@ -102,7 +102,7 @@ A scenario is four operations, each a header (tag 0 or 1), a post (tag 0 or 1) o
    * - 4
      - as 1 with one claim-wait register, so that headers wait at the copy in their context or at the commit stage
 
-The run ``lane`` explores 649,588 states in 90 s. Generating and compiling its verifier takes about 100 s, and each claims configuration about 25 s. The figures of both tables are from one run of ``make -C model`` on the 15-core build machine, which was shared with other jobs.
+The run ``lane`` explores 649,588 states in 90 s. Generating and compiling its verifier takes about 100 s, and each claims configuration about 25 s. The figures of both tables are from one run of ``make -C model`` on the models of commit 16ba24b, which have not changed since, on the 15-core build machine, which was shared with other jobs.
 
 Rules
 -----

@@ -28,7 +28,168 @@ Levels and names
      - ``lane``
      - four ``fakeram7_64x256`` (lists)
 
-The lane is hardened once and placed four times. A lane was planned at 21,000 cells and the top at 15,000 cells, which gave 36,000 unique cells and about 99,000 placed cells with 21 macros (first estimate). Synthesis gives 37,000 cells for the lane (run lane-009) and 22,846 for the top with the lanes and macros as instances (run engine-004), 59,846 unique cells. With the routed lane of 45,431 cells and the routed top of 46,406 cells, half of them repair buffers on the long wires between the strips and the lanes' pins, the engine holds 228,130 placed cells, 2.3 times the first estimate. Each SRAM, clock gate and synchronizer is instantiated through a wrapper (``sram_64x256``, ``sram_256x128``, ``regfile_64x64``, ``clock_gate``, ``sync_cell``, ``reset_sync``). The project keeps its own behavioural model of each macro with the pins of its LEF.
+The lane is hardened once and placed four times. The first estimate put a lane at 21,000 cells with its four macros and the top at 15,000 cells with its five macros, 36,000 unique cells and about 99,000 placed cells. The planned size is now the synthesized one: a lane of 37,000 cells, four of them its macros (run lane-009), and a top of 22,846 cells, nine of them its five macros and the four lanes (run engine-004), 59,846 unique cells. The lane is 1.76 times its estimate and the top 1.52 times. With the routed lane of 45,431 cells and the routed top of 46,406 cells, half of them repair buffers on the long wires between the strips and the lanes' pins, the engine holds 228,130 placed cells and 21 macros, 2.3 times the first estimate.
+
+Each SRAM, clock gate and synchronizer is instantiated through a wrapper (``sram_64x256``, ``sram_256x128``, ``regfile_64x64``, ``clock_gate``, ``sync_cell``, ``reset_sync``). The project keeps its own behavioural model of each macro with the pins of its LEF.
+
+Cells by unit
+^^^^^^^^^^^^^
+
+The tables give the cells of each unit at synthesis, with every module kept as its own block, so that a unit's cells are those of its own RTL. No optimisation crosses a kept border, so the totals are 5.6% (lane) and 1.1% (top) over the flat netlists that the flow builds. The figures come from ``make -C flow/lane units`` and ``make -C flow/engine units`` on the RTL of c2bf663, with the synthesis settings of lane-009 and engine-004.
+
+.. list-table:: Lane
+   :header-rows: 1
+   :widths: 34 26 12 12 10
+
+   * - unit
+     - instance
+     - cells
+     - registers
+     - share
+   * - unexpected list (``lane_list``)
+     - ``g_list[1].u_list``
+     - 11,801
+     - 2,350
+     - 30%
+   * - commit queue and commit stage (``lane_order``)
+     - ``u_order``
+     - 9,946
+     - 2,201
+     - 25%
+   * - posted list (``lane_list``)
+     - ``g_list[0].u_list``
+     - 9,358
+     - 1,858
+     - 24%
+   * - claim decisions and held entries (``lane_claims``)
+     - ``u_claims``
+     - 3,469
+     - 834
+     - 9%
+   * - input registers and memory test multiplexer
+     - ``match_lane`` itself
+     - 1,786
+     - 223
+     - 5%
+   * - March C- controller (``mbist_march``)
+     - ``u_bist``
+     - 1,700
+     - 22
+     - 4%
+   * - result queue (``lane_fifo``)
+     - ``u_match_queue``
+     - 758
+     - 248
+     - 2%
+   * - claim queue (``lane_fifo``)
+     - ``u_claim_queue``
+     - 265
+     - 84
+     - 1%
+   * - list macros (``sram_64x256``)
+     - ``u_posted_lo`` and three more
+     - 4
+     - 0
+     -
+   * - all, borders kept
+     -
+     - 39,087
+     - 7,820
+     -
+   * - flat netlist (lane-009)
+     -
+     - 37,000
+     - 7,820
+     -
+
+Registers are a fifth of the lane. The two lists take more than half of its cells. Each holds the valid bits of its 256 entries, the successor of each bucket, the free-bucket pool, two walk contexts with their keys and registered read data, the compare of four entries and the fill unit. The unexpected list also holds the held bits, and its read side registers 124 bits of an entry against the posted list's 85. The commit queue holds, for each of its eight slots, the operation's key and the whole candidate entry, and compares every slot with each removal, move and unlink.
+
+.. list-table:: Top
+   :header-rows: 1
+   :widths: 34 26 12 12 10
+
+   * - unit
+     - instance
+     - cells
+     - registers
+     - share
+   * - claims unit with its register file, cancel unit and oldest-header tracker (``claims_unit``)
+     - ``u_claims_unit``
+     - 8,795
+     - 2,002
+     - 38%
+   * - spine registers (``lane_spine``), four
+     - ``g_spine[0..3].u_spine``
+     - 4,545
+     - 1,148
+     - 20%
+   * - completion unit (``completion_unit``)
+     - ``u_completion``
+     - 3,094
+     - 783
+     - 13%
+   * - dispatch buffer (``dispatch_buffer``)
+     - ``u_dispatch_buffer``
+     - 1,357
+     - 394
+     - 6%
+   * - event counters (``lane_counters``)
+     - ``u_counters``
+     - 1,353
+     - 268
+     - 6%
+   * - APB registers (``apb_regs``)
+     - ``u_apb_regs``
+     - 1,285
+     - 317
+     - 6%
+   * - BIST of the top's macros (``engine_bist``)
+     - ``u_bist``
+     - 983
+     - 95
+     - 4%
+   * - APB access to the core (``apb_core_port``)
+     - ``u_apb_core_port``
+     - 645
+     - 147
+     - 3%
+   * - host dispatch (``host_dispatch``)
+     - ``u_host_dispatch``
+     - 497
+     - 110
+     - 2%
+   * - header dispatch (``header_dispatch``)
+     - ``u_header_dispatch``
+     - 309
+     - 81
+     - 1%
+   * - descriptor macros (``descriptor_store``)
+     - ``u_descriptor_store``
+     - 156
+     - 0
+     - 1%
+   * - reset synchronizers (``engine_reset``)
+     - ``u_reset``
+     - 43
+     - 15
+     -
+   * - ``match_engine`` itself, with the four lanes
+     -
+     - 37
+     - 0
+     -
+   * - all, borders kept
+     -
+     - 23,099
+     - 5,360
+     -
+   * - flat netlist (engine-004)
+     -
+     - 22,846
+     - 5,360
+     -
+
+The claims unit and the spine registers take more than half of the top.
 
 Function
 --------
@@ -112,9 +273,23 @@ A header whose match lies in bucket *k* holds a walk context for 2 *k* cycles of
 
 At the target rate a lane receives one header every 6 cycles. Each costs the posted macros at most 3 reads, or 0.5 of their cycles. Posts come at half the header rate, one every 12 cycles a lane, and an append costs one write, or 0.08 of the cycles, because the even entry of the tail word is kept in a register. About 0.42 of the macro cycles is then left for merges and compaction.
 
-Dispatch forwards one header and one host operation a cycle on separate buses. The run ``+test=throughput`` of the testbench prefills the lists so that all matches lie in buckets one to three, spreads sources evenly, sends posts at half the header rate and makes one header in eight match an any-source receive. It prints ``FIGURE header_interval_cycles X``, the cycles per header between the first accepted header and the last completion, which the sign-off goal ``bench_header_interval_cycles`` holds at 1.5 or less.
+Dispatch forwards one header and one host operation a cycle on separate buses. The run ``+test=throughput`` of the testbench prefills the lists so that all matches lie in buckets one to three, spreads sources evenly, sends posts at half the header rate and makes one header in eight match an any-source receive. It prints ``FIGURE header_interval_cycles X``, the cycles per header as Verification, section Figures, defines it, which the sign-off goal ``bench_header_interval_cycles`` holds at 1.5 or less.
 
-The sign-off bench run of ``+test=throughput`` on the RTL and testbench of commit f1ef793 measured 1.89 cycles a header, with the deepest match at entry 8, so the target is not met. The figure comes from one run of one seed in Verilator. On that RTL a lane's commit stage took one operation every two cycles at most, and which stage limits the rate has not been measured.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure of ``+test=throughput``
+     - measured
+     - run
+   * - ``header_interval_cycles``
+     - 1.43
+     - sign-off bench of engine-004 (RTL of c2bf663, seed 1)
+   * - ``throughput_deepest_match_entry``
+     - 7
+     - sign-off bench of engine-004 (RTL of c2bf663, seed 1)
+
+The target is met on this run. The figure comes from one seed in Verilator, and another workload or seed gives another figure.
 
 Walk-cycle budget
 ^^^^^^^^^^^^^^^^^
@@ -179,7 +354,7 @@ In the ``mbist`` mode the links are not ready. Each lane has a March C- controll
 Floorplan
 ---------
 
-The sizes below were first derived from the planned cell counts and are kept as the derivation. The measured sizes follow each derivation. Utilization counts standard cells, taps and macros over the core area, as the placement check counts it.
+The sizes below were first derived from the first estimate of the cell counts and are kept as the derivation. The measured sizes follow each derivation. Utilization counts standard cells, taps and macros over the core area, as the placement check counts it.
 
 Lane
 ^^^^
@@ -348,7 +523,7 @@ Targets
      - 0.6% per rail in a lane, 1.8% at the top (3% at 1.25 times the load)
      - lane 0.288% (lane-009), top 0.73% (engine-004)
    * - cells
-     - lane 21,000 planned (42,000 at most), top 15,000 planned (30,000 at most)
+     - lane 37,000 planned (21,000 first estimated, 42,000 at most), top 22,846 planned (15,000 first estimated, 30,000 at most)
      - lane 37,000 synthesized, 45,431 routed (lane-009). Top 22,846 synthesized, 46,406 routed (engine-004)
    * - lane utilization
      - 54%, 155 x 111 um (first estimate)
