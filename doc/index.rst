@@ -16,3 +16,4 @@ Rattler-TME is the MPI tag-matching engine of one port of a 400G HPC NIC, built 
    constraints
    flow
    floorplan
+   integration
