@@ -34,6 +34,12 @@ export PRE_FLOORPLAN_TCL = $(ENGINE_DIR)/die_area.tcl
 export FOOTPRINT_TCL = $(ENGINE_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
+
+# taps and end caps of the lane's master, whose first threshold is LVT. Sign-off knows
+# a tap only by a master of the top's database, so with RVT taps here it took all 972
+# n-wells inside the lanes, tied by their LVT taps, as untied (engine-004)
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
+
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
