@@ -84,6 +84,8 @@ foreach lane $lanes {
   dict set late $lane {}
   dict set early $lane {}
 }
+set ::latest [dict create]
+set ::earliest [dict create]
 set registers [all_registers -clock clk -edge_triggered -clock_pins]
 if { [llength $registers] == 0 } {
   puts "FAIL registers: no register of clk found"
@@ -96,8 +98,18 @@ foreach pin $registers {
       set owner $lane
     }
   }
-  dict lappend late $owner [arrival $pin max]
+  set value [arrival $pin max]
+  dict lappend late $owner $value
   dict lappend early $owner [arrival $pin min]
+  if { ![dict exists $::latest $owner] || $value > [lindex [dict get $::latest $owner] 1] } {
+    dict set ::latest $owner [list [get_full_name $pin] $value]
+  }
+  if { ![dict exists $::earliest $owner] || $value < [lindex [dict get $::earliest $owner] 1] } {
+    dict set ::earliest $owner [list [get_full_name $pin] $value]
+  }
+}
+dict for {owner entry} $::earliest {
+  puts [format "%-8s earliest %s at %.1f ps, latest %s at %.1f ps" $owner {*}$entry {*}[dict get $::latest $owner]]
 }
 
 puts "clock report, corner $corner, [llength $registers] registers of clk"
@@ -119,6 +131,43 @@ foreach lane $lanes pin_arrival $lane_pins {
 lassign [summary [dict get $late top]] top_low top_high top_mean
 puts [format "%-8s registers %6.1f to %6.1f, mean %6.1f ps, %d registers" \
   top $top_low $top_high $top_mean [llength [dict get $late top]]]
+
+# the top's registers by the region root above them, free or behind a clock gate; the
+# walk goes down from the roots through buffers and gates
+proc region_walk { net region gated } {
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if { [regexp {^(BUF|INV|HB|ICG)} $master] } {
+      set next $gated
+      if { [string match ICG* $master] } {
+        set next gated
+      }
+      foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        set out_net [get_nets -quiet -of_objects $out]
+        if { $out_net != "" } {
+          region_walk $out_net $region $next
+        }
+      }
+    } elseif { [get_property $pin is_register_clock] } {
+      dict lappend ::regions "$region $gated" [arrival $pin max]
+    }
+  }
+}
+set ::regions [dict create]
+foreach net [get_nets -quiet {clock_root_* clock_gates_* clock_memories_*}] {
+  regexp {^clock_(root|gates|memories)_([a-z]+)$} [get_full_name $net] -> kind region
+  region_walk $net $region [expr { $kind == "memories" ? "memories" : "free" }]
+}
+if { [dict size $::regions] == 0 } {
+  puts "FAIL regions: no register below the top's region roots"
+  exit 1
+}
+foreach key [lsort [dict keys $::regions]] {
+  lassign [summary [dict get $::regions $key]] low high mean
+  puts [format "%-14s registers %6.1f to %6.1f, mean %6.1f ps, %d registers" $key $low $high $mean \
+    [llength [dict get $::regions $key]]]
+}
 
 lassign [summary $lane_pins] pin_low pin_high pin_mean
 lassign [summary $lane_means] mean_low mean_high lanes_mean
@@ -144,7 +193,15 @@ figure latency_spread [expr { $late_high - $late_low }] ""
 
 # skew between registers of clk that talk, with the common path's pessimism removed; the
 # report adds the clock uncertainty, which is taken out again for the budget
+# The clock gates' enable checks are left out of the skew: their clock pins sit ahead of
+# the gate and the tree below it by design, a gate and a tree earlier than the flops, and
+# sign-off times the checks themselves as setup and hold.
 set skew 0.0
+foreach gate_cell [get_lib_cells -quiet */ICG*] {
+  foreach enable {ENA SE} {
+    set_disable_timing -from CLK -to $enable $gate_cell
+  }
+}
 foreach check {setup hold} {
   close [file tempfile report]
   report_clock_skew -$check -digits 1 > $report

@@ -27,6 +27,11 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# a level's own clock trim on the extracted wires, ahead of the repair
+if { [info exists ::env(ECO_CLOCK_TCL)] } {
+  source $::env(ECO_CLOCK_TCL)
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
@@ -52,7 +57,7 @@ set nets [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+    if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
       dict set nets [$net getName] $net
     }
   }

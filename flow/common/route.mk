@@ -65,7 +65,7 @@ ifneq ($(ECO_SCRIPT),)
 ROUTED := $(BUILD)/eco
 
 $(BUILD)/eco/key: $(BUILD)/route/5_route.odb FORCE
-	$(call key,$@,$(BUILD)/route/key $(ECO_SCRIPT) $(REPORT_FILES) $(FLOW_FILES),$(SETTINGS) $(ECO_VARIABLES))
+	$(call key,$@,$(BUILD)/route/key $(ECO_SCRIPT) $(ECO_INPUTS) $(REPORT_FILES) $(FLOW_FILES),$(SETTINGS) $(ECO_VARIABLES))
 
 $(BUILD)/eco/5_route.odb: $(BUILD)/eco/key
 	rm -rf $(@D)/logs $(@D)/reports $(@D)/objects $(@D)/*.odb $(@D)/*.sdc $(@D)/*.spef

@@ -85,7 +85,7 @@ $(BUILD)/place/check.log: $(BUILD)/place/timing.rpt $(PROJECT_DIR)/scripts/check
 # trunk and H by hand, the top's register trees by the tree builder, the
 # top balanced to the lanes, then the constraints read again and timing repaired
 $(BUILD)/cts/key: $(BUILD)/place/3_place.odb FORCE
-	$(call key,$@,$(BUILD)/place/key $(LANE_CLOCK_LATENCY) $(ENGINE_DIR)/clock_tree.tcl $(ENGINE_DIR)/clock_balance.tcl $(ENGINE_SDC_FILES) /opt/signoff/sdc.tcl $(FLOW_FILES),$(SETTINGS))
+	$(call key,$@,$(BUILD)/place/key $(LANE_CLOCK_LATENCY) $(ENGINE_DIR)/clock_tree.tcl $(ENGINE_DIR)/clock_balance.tcl $(ENGINE_DIR)/clock_procs.tcl $(ENGINE_SDC_FILES) /opt/signoff/sdc.tcl $(FLOW_FILES),$(SETTINGS))
 
 $(BUILD)/cts/4_cts.odb: $(BUILD)/cts/key
 	rm -rf $(@D)/logs $(@D)/reports $(@D)/objects $(@D)/*.odb $(@D)/*.sdc
@@ -109,9 +109,12 @@ FINAL_VARIABLES := ADDITIONAL_GDS=$(LANE_GDS) GDS_ALLOW_EMPTY='fake.*'
 
 # the routed engine of engine-004 missed setup by 9.8 ps on lane scan outputs and
 # hold by 19.2 ps at FF on a scan input, so one ECO round repairs timing on the
-# extracted routed database before the final stage
+# extracted routed database before the final stage. The round first trims the
+# clock balance on the extracted wires (clock_trim.tcl), since the tree stage's
+# placement estimates left regions up to 50 ps off (engine-005)
 ECO_SCRIPT := $(COMMON)/eco.tcl
-ECO_VARIABLES := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8
+ECO_INPUTS := $(ENGINE_DIR)/clock_trim.tcl $(ENGINE_DIR)/clock_procs.tcl
+ECO_VARIABLES := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_CLOCK_TCL=$(ENGINE_DIR)/clock_trim.tcl
 
 include $(COMMON)/route.mk
 

@@ -70,18 +70,12 @@ set core_y0 [ord::dbu_to_microns [$core yMin]]
 set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
 
-# sinks of the top, sorted by region; lanes go on the H, memories wait for the register tree
-set ::engine_memory_clock_pins {}
+# sinks of the top, sorted by region; lanes go on the H
 set sinks [dict create west {} north {} east {}]
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   set master [$inst getMaster]
   if { [$master getName] == "match_lane" } {
-    $iterm disconnect
-    continue
-  }
-  if { [$master getType] == "BLOCK" } {
-    lappend ::engine_memory_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
     $iterm disconnect
     continue
   }
@@ -115,8 +109,11 @@ foreach side {west east} leg_x [list $west_leg_x $east_leg_x] lanes {{u_lane0 u_
 }
 
 # taps for the top's registers at the centre of the H, where they load both bars alike; each
-# runs through channels and strips to a root for the tree builder, and is delayed after the tree
-# to the lanes' register latency
+# runs through channels and strips to roots for the tree builder side by side: one for the free
+# flops, one for the clock gates, so that the gated flops do not come a gate and a tree after
+# the free ones, and one for the memories. A memory's clock pin loads as much as fifty flops,
+# and hung on a leaf of the register tree it came 115 to 140 ps after the flops (engine-005 to
+# engine-007). The roots are delayed after the tree to the lanes' register latency.
 set west_strip_x [expr { ($core_x0 + $west_edge) / 2 }]
 set east_strip_x [expr { ($east_right + $core_x1) / 2 }]
 set north_y [expr { ($north_top + $core_y1) / 2 }]
@@ -126,6 +123,8 @@ set taps [dict create \
   east [list $east_strip_x $bar_y]]
 set clock_nets {}
 set ::engine_clock_roots [dict create]
+set ::engine_clock_gate_roots [dict create]
+set ::engine_clock_memory_roots [dict create]
 set offset 0
 dict for {region route} $taps {
   set net [odb::dbNet_create $block clock_tap_$region]
@@ -140,11 +139,29 @@ dict for {region route} $taps {
   }
   set root [odb::dbNet_create $block clock_root_$region]
   engine_clock_buffer clock_root_${region}_buffer $x $y $net $root
-  foreach iterm [dict get $sinks $region] {
-    $iterm connect $root
-  }
   lappend clock_nets [$root getName]
   dict set ::engine_clock_roots $region [$root getName]
+  foreach iterm [dict get $sinks $region] {
+    set master [[$iterm getInst] getMaster]
+    if { [string match ICG* [$master getName]] } {
+      set kind gates
+      set kind_offset 0.54
+    } elseif { [$master getType] == "BLOCK" } {
+      set kind memories
+      set kind_offset 1.08
+    } else {
+      $iterm connect $root
+      continue
+    }
+    if { [$block findNet clock_${kind}_$region] == "NULL" } {
+      set kind_root [odb::dbNet_create $block clock_${kind}_$region]
+      engine_clock_buffer clock_${kind}_${region}_buffer $x [expr { $y + $kind_offset }] $net $kind_root
+      lappend clock_nets [$kind_root getName]
+      dict set [expr { $kind == "gates" ? "::engine_clock_gate_roots" : "::engine_clock_memory_roots" }] $region \
+        [$kind_root getName]
+    }
+    $iterm connect [$block findNet clock_${kind}_$region]
+  }
 }
 
 # the other clocks get trees from their ports
@@ -176,6 +193,15 @@ foreach name $::engine_clock_buffers {
   set_dont_touch [get_cells $name]
 }
 set_dont_touch [get_nets $::engine_clock_fixed_nets]
+
+# the trunk, H and taps run hundreds of microns and their wires set most of their delay:
+# twice the width halves the resistance, twice the spacing keeps the coupling down
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+foreach net $::engine_clock_fixed_nets {
+  if { $net != [$clock_net getName] } {
+    assign_ndr -ndr clock_trunk -net $net
+  }
+}
 detailed_placement
 
 # the tree builder moves the driver of a root net to its sinks unless it is fixed
@@ -184,7 +210,8 @@ foreach name $::engine_clock_buffers {
 }
 estimate_parasitics -placement
 
-puts "engine clock: [llength $::engine_clock_buffers] buffers in the trunk, H and taps, roots [lrange $clock_nets 0 2],\
-  [expr { [llength $clock_nets] - 3 }] gated nets, [llength $::engine_memory_clock_pins] memory clock pins held back"
+puts "engine clock: [llength $::engine_clock_buffers] buffers in the trunk, H and taps,\
+  roots [dict values $::engine_clock_roots] [dict values $::engine_clock_gate_roots] [dict values $::engine_clock_memory_roots],\
+  [llength $clock_nets] nets for the tree builder"
 set ::env(CTS_ARGS) [list -clk_nets $clock_nets -buf_list $::env(ENGINE_CLOCK_TREE_BUFFERS) \
   -sink_clustering_enable -repair_clock_nets]

@@ -70,12 +70,14 @@ export ENGINE_SDC
 export ENGINE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 export ENGINE_CLOCK_SPACING = 150
 export ENGINE_CLOCK_TREE_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-# delay steps drive whole tree roots and both legs of the H; a BUFx2 there added 145 ps in one step
+# delay steps in the H drive both legs across the channel
 export ENGINE_CLOCK_DELAY_BUFFER = BUFx12f_ASAP7_75t_SL
 export ENGINE_CLOCK_BALANCE_TOLERANCE = 10
-export ENGINE_CLOCK_LEAF_BUFFER = BUFx4_ASAP7_75t_SL
-export ENGINE_CLOCK_LEAF_PASSES = 8
 export ENGINE_CLOCK_BALANCE_LIMIT = 24
+# delay cells that drive one to three pins: a clock gate's, or the inputs of a region's roots
+export ENGINE_CLOCK_GATE_PASSES = 6
+export ENGINE_CLOCK_PIN_DELAY_BUFFER = BUFx2_ASAP7_75t_SL
+export ENGINE_CLOCK_REGION_MIN_FLOPS = 50
 
 # mean flop latency inside the lane from its clock pin, ps at SS with derates,
 # written with the lane's views
