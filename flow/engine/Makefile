@@ -134,5 +134,16 @@ SIM_CONTROLS := *ready *valid apb_pready apb_pslverr
 
 include $(COMMON)/test.mk
 
+# repair buffers of the final database by net group, reach and the step that
+# named them, and where the hold buffers lead
+.PHONY: buffers
+buffers: $(BUILD)/final/buffers.rpt
+
+$(BUILD)/final/buffers.rpt: $(BUILD)/final/6_final.gds $(PROJECT_DIR)/scripts/repair_buffers.tcl
+	$(call layout_script,$(BUILD)/final,$(PROJECT_DIR)/scripts/repair_buffers.tcl,buffers,REPORT_DB=$(BUILD)/final/6_final.odb)
+	sed -n '/^repair buffers/,$$p' $(BUILD)/final/logs/buffers.log > $@
+	test -s $@
+	cat $@
+
 # targets that sign-off does not measure, on the final layout
 include $(COMMON)/targets.mk
