@@ -134,3 +134,77 @@ Second review
      - Dispatch reports to the claims unit the oldest header that it holds for each lane and the lane has not yet accepted, and keeps reporting it until the lane's own report includes it. The decision waits for it as for a lane's oldest header.
      - Claims model, rule ``REPORT_UNTIL_SEEN``. ``+test=claims``, ``case_older_header_queued`` ("older header queued for a stalled lane").
      - fixed, run passed
+
+Closure review
+--------------
+
+The rows below come from the routed engine and its sign-off runs, and from
+the throughput workload of the testbench. Each names the run records that
+give its figures. T1 carries the rate of row R8 and C1 the flat clock of row
+R11 on the current layout (run engine-008, commit 3eacd3d). A status left
+empty waits for the whole sign-off run of that layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 24 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - T1
+     - The throughput run matched only up to entry 7, in the second bucket, and counted fill and drain, so its 1.43 cycles a header said nothing of the third bucket.
+     - high
+     - The workload spreads its matches a third in each of the first three buckets and measures between the 10% and 90% headers (commit 1ff7ac7).
+     - ``+test=throughput``, ``run_throughput`` ("throughput"). Run throughput-t1, with seeds 1 to 8.
+     - open: 1.793 cycles a header against 1.5, after three attempts
+   * - C1
+     - The top's clock gates hung on each region's tree beside the flops, so every gated flop came a gate and a tree after the free ones. Insertion reached 651.2 ps and flat skew 216.5 ps at SS (engine-004).
+     - high
+     - Each region's free flops, clock gates and memories on roots of their own, balanced to each other and to the lanes, and trimmed on the extracted wires in the ECO round.
+     - Flat clock report of engine-008 (``scripts/clock_report.tcl``). The whole sign-off run of engine-008.
+     - fixed: 495.6 ps and 63.5 ps. Lane skew 32.2 ps against the plan's 25 open
+   * - C2
+     - Clock slew reached 168.4 ps at TT against 60 ps on 396 clock pins, at the ``BUFx4`` delay cells of the leaf balance (engine-004).
+     - medium
+     - Delay cells sized for the one to three pins that they drive, and the leaf balance removed.
+     - Sign-off's clocks check in the whole run of engine-008.
+     -
+   * - C3
+     - Sixteen header inputs missed setup by up to 16.7 ps at SS. Their capture flops were clocked at 451 ps against the 537 ps mean from which the port budgets count (engine-004).
+     - high
+     - The regions balanced to the lanes' registers, which puts the top's registers at 456.8 to 475.1 ps at SS (engine-008).
+     - Sign-off's slack check in the whole run of engine-008.
+     -
+   * - B1
+     - The routed top held 11,973 hold buffers, placed against the spread of its clock.
+     - medium
+     - The clock balance of C1.
+     - ``scripts/repair_buffers.tcl`` on the final databases of engine-004 and engine-008.
+     - fixed: 3,652 hold buffers, leading mostly to scan inputs
+   * - P1
+     - Sign-off brings each lane's current into the top's grid on the lane's M6 pins at its centre line, 0.6 to 4.8 um from the nearest M7 strap. The top's drop reached 2.00% on VDD and 1.84% on VSS against 1.8% (engine-004).
+     - high
+     - M7 straps of the lanes' own with a pair on each lane's centre line, and M8 and M9 1.92 um wide at a 6 um pitch.
+     - Run engine-ir-grid, the new grid spliced into engine-004. The whole sign-off run of engine-008.
+     - partly: the splice passes with 0.756% and 1.047%
+   * - L1
+     - The lvs check found 972 n-wells inside the lanes without a tap. Sign-off knows a tap only by a master of the top's database, which held the RVT tap, and the lanes' taps are LVT.
+     - high
+     - The top uses the lane's LVT tap master.
+     - Run engine-lvs-wells, a copy of engine-004 with LVT taps. The whole sign-off run of engine-008.
+     - fixed on the copy: 0 untied n-wells
+   * - X1
+     - The timing exceptions of both levels stood in their constraint files without one list of their modes, endpoints and reasons.
+     - low
+     - Every exception listed with its modes, endpoints and reason.
+     - Timing constraints, section Exceptions.
+     - listed, with the endpoint counts of engine-004 and lane-009
+   * - A1
+     - An APB reset while a descriptor write waits in the request and acknowledge handshake clears the held descriptor index and data, which the core may still be using, so the write could go to descriptor 0. Found by reasoning and not simulated.
+     - medium
+     - none yet
+     - no test
+     - open

@@ -68,6 +68,18 @@ Every stage from placement on writes ``timing.rpt`` into its folder: cells
 and thresholds, setup and hold slack at SS and FF, register clock latency
 and its spread, and the worst endpoints and paths.
 
+``make -C flow/engine buffers`` counts the repeaters of the top's final
+database with ``scripts/repair_buffers.tcl`` and writes them to
+``build/engine_flow/final/buffers.rpt``. Every tree of buffers and
+inverters below a driver is counted once, by what the net joins (scan
+chains, lane pins, the claims unit and so on) and by the reach from the
+driver to its farthest load. Each repeater is also counted by the step that
+placed it, read from its name (hold repair, slew repair, setup rebuffering,
+synthesis), and the report lists the pins that the hold buffers lead to. On the top it counts 20,504 repeaters on signal nets in run engine-008
+against 27,974 in engine-004, with 3,652 hold buffers against 11,973. Most
+of the pins behind the hold buffers of engine-008 are scan inputs (2,973
+``SI`` pins).
+
 Synthesis
 ---------
 
@@ -215,6 +227,21 @@ Hold is repaired with 10 ps in hand (``HOLD_SLACK_MARGIN``). Flat timing at
 the top reads hold inside a block 4 to 6 ps worse than the block alone, and
 routing took 3 ps of what repair had left on global routes (run lane-002).
 
+The top builds its clock in the same stage with scripts of its own, given in
+Engine floorplan, section Clock. Before the tree builder, ``clock_tree.tcl``
+(``PRE_CTS_TCL``) places the trunk, the H and the three taps, sorts the top's
+clock sinks by strip, and gives each strip a root for its free flops, one
+for its clock gates and one for its memories. The builder then grows a tree
+below each root and below the output of every clock gate. The trunk, H and
+tap nets take a rule of twice the width and spacing on M4 to M7. After the
+builder, ``clock_balance.tcl`` (``POST_CTS_TCL``) balances on placement
+estimates in three steps: the gate groups of each strip against their mean,
+the free, gated and memory roots of each strip against each other, and the
+strips against the lanes' registers, whose latency it takes from the lane
+pins and ``ENGINE_LANE_CLOCK_LATENCY``. It then reads the constraints again
+and repairs setup and hold as the lane does. The procedures of the balance
+are in ``clock_procs.tcl``, which the ECO round's trim shares.
+
 Routing
 -------
 
@@ -236,11 +263,20 @@ M6.
 
 A level that names ``ECO_SCRIPT`` runs one ECO round on the routed database
 before the final stage (``flow/common/eco.tcl``, stage ``eco``). It extracts
-the routed database at both corners, removes the fillers, repairs setup and
-hold with margins of its own (``ECO_VARIABLES``), places only the new and
-resized cells around the locked rest, routes their nets again and puts the
-fillers back. The top uses it: on engine-004 it took setup from -9.8 to
-+0.4 ps at SS and hold from -19.2 to +13.8 ps at FF, with 551 hold buffers.
+the routed database at both corners and removes the fillers. A level that
+names ``ECO_CLOCK_TCL`` then has that script trim its clock on the extracted
+wires. The round repairs setup and hold with margins of its own
+(``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``), places only the new and resized
+cells around the locked rest, removes the wires of every signal and clock net
+on such a cell and routes them again, and puts the fillers back. The top
+uses it with margins of 5 ps for setup and 8 ps for hold, and with
+``clock_trim.tcl``, which runs the root and lane steps of the clock balance
+again on the extracted wires (Engine floorplan, section Clock). The trim's
+delay cells are new cells, so the clock nets on them are routed again with
+the rest. On engine-004, before the trim existed, the round took setup from
+-9.8 to +0.4 ps at SS and hold from -19.2 to +13.8 ps at FF, with 551 hold
+buffers. On engine-008 the flow's timing after the round reads setup
++25.9 ps at SS and hold +31.1 ps at SS and +11.7 ps at FF.
 
 The ``final`` stage writes ``6_final.odb``, ``6_final.def``,
 ``6_final.gds``, the netlist ``6_final.v`` and the extracted parasitics

@@ -1,7 +1,7 @@
 Chip integration
 ================
 
-The engine (``match_engine``) is placed in the NIC as a hard block, one for each port, so the chip holds two copies. A copy is a die of 542.592 x 339.120 um (1.6:1) that contains the four lanes, the top's own logic and 21 SRAM macros. Signals route on M1 to M7 and leave at pins on the die edges, and M8 and M9 carry only supply, which enters from bumps over the whole block. Everything below is given for one engine placed in R0, with the origin at the die's south-west corner. Figures come from run engine-004, the routed top on the lane of run lane-009, unless another run is named.
+The engine (``match_engine``) is placed in the NIC as a hard block, one for each port, so the chip holds two copies. A copy is a die of 542.592 x 339.120 um (1.6:1) that contains the four lanes, the top's own logic and 21 SRAM macros. Signals route on M1 to M7 and leave at pins on the die edges, and M8 and M9 carry only supply, which enters from bumps over the whole block. Everything below is given for one engine placed in R0, with the origin at the die's south-west corner. Figures come from run engine-004, the routed top on the lane of run lane-009, unless another run is named. Run engine-008 (commit 3eacd3d) is the same top with its clock rebuilt, the widened supply grid and the lane's tap cells, and gives the figures of the clock, the supply straps, the bumps and the cell count.
 
 The block is handed over as the final files of the engine flow, with the lane's own files beside them.
 
@@ -31,7 +31,7 @@ Pins
 
 All 589 signal pins lie on the die edge. Pins on the west and east edges are on M4 and those on the north and south edges on M5. Each pin is 0.024 um wide and 0.084 um deep, and the pins of the links and of the lanes' scan chains stand 0.096 um apart, which is two tracks. The edges carry the links next to the logic that serves them: headers on the west, host operations and APB on the north, completions on the east, and the clock, the core reset and all test pins on the south. The pin constraints are those of Engine floorplan, section Pins.
 
-The tables below were written by ``scripts/pin_table.py`` from the routed DEF of run engine-004 (``python3 scripts/pin_table.py build/engine_flow/final/6_final.def``). Each row is a group of pins with no gap wider than 10 um between neighbours, listed in the order in which they stand along the edge. A part-select gives its bits in that order, so ``hdr_data[127:0]`` has bit 127 at the south end.
+The tables below were written by ``scripts/pin_table.py`` from the routed DEF of run engine-008 (``python3 scripts/pin_table.py build/engine_flow/final/6_final.def``). Each row is a group of pins with no gap wider than 10 um between neighbours, listed in the order in which they stand along the edge. A part-select gives its bits in that order, so ``hdr_data[127:0]`` has bit 127 at the south end.
 
 .. list-table:: West edge (x = 0), south to north
    :header-rows: 1
@@ -45,8 +45,8 @@ The tables below were written by ``scripts/pin_table.py`` from the routed DEF of
    * - ``hdr_valid``, ``hdr_ready``, ``hdr_data[127:0]``
      - 130
      - M4
-     - 288.108
-     - 300.492
+     - 288.012
+     - 300.396
 
 .. list-table:: North edge (y = die height), west to east
    :header-rows: 1
@@ -65,8 +65,8 @@ The tables below were written by ``scripts/pin_table.py`` from the routed DEF of
    * - ``apb_clk``, ``apb_penable``, ``apb_pready``, ``apb_psel``, ``apb_pslverr``, ``apb_pwrite``, ``apb_rst_n``, ``apb_paddr[11:0]``, ``apb_prdata[31:0]``, ``apb_pwdata[31:0]``
      - 83
      - M5
-     - 444.108
-     - 451.980
+     - 444.012
+     - 451.884
 
 .. list-table:: East edge (x = die width), south to north
    :header-rows: 1
@@ -107,23 +107,23 @@ The tables below were written by ``scripts/pin_table.py`` from the routed DEF of
      - M5
      - 221.964
      - 224.940
-   * - ``scan_in[32:37]``, ``scan_out[32:34]``, ``scan_out[36]``, ``test_mode``, ``scan_out[35]``, ``scan_out[37]``, ``scan_en``
+   * - ``scan_in[32:37]``, ``scan_out[32:37]``, ``scan_en``, ``test_mode``
      - 14
      - M5
      - 412.908
-     - 426.252
+     - 435.468
    * - ``scan_in[39:38]``, ``scan_out[39]``
      - 3
      - M5
-     - 446.796
-     - 453.132
+     - 446.892
+     - 452.556
    * - ``scan_out[38]``
      - 1
      - M5
-     - 469.740
-     - 469.740
+     - 468.012
+     - 468.012
 
-The supply pins are the M9 straps of the top's grid, which run the height of the die (y = 2.151 to 336.969 um in the DEF).
+The supply pins are the M9 straps of the top's grid, which run the height of the die (from y = 2.151 um to 337.620 um on VDD and to 336.969 um on VSS in the DEF of engine-008).
 
 .. list-table::
    :header-rows: 1
@@ -136,37 +136,45 @@ The supply pins are the M9 straps of the top's grid, which run the height of the
      - centre lines (um)
    * - ``VDD``
      - M9
-     - 67
-     - 1.6
-     - x = 8.16 + 8 *k*, up to 536.16
+     - 89
+     - 1.92
+     - x = 6.66 + 6 *k*, up to 534.66
    * - ``VSS``
      - M9
-     - 68
-     - 1.6
-     - x = 4.16 + 8 *k*, up to 540.16
+     - 90
+     - 1.92
+     - x = 3.66 + 6 *k*, up to 537.66
 
 Clocks and port budgets
 -----------------------
 
-``clk`` enters on the south edge at x = 4.572 um on M5, 2.4 um east of the core's west end, where the trunk of the engine's clock tree starts (Engine floorplan, section Clock). ``rst_n`` stands 2.4 um east of it. ``apb_clk`` enters on the north edge at x = 444.108 um, at the west end of the APB pins. The two clocks are asynchronous, and the chip does not need to balance them against each other.
+``clk`` enters on the south edge at x = 4.572 um on M5, 2.4 um east of the core's west end, where the trunk of the engine's clock tree starts (Engine floorplan, section Clock). ``rst_n`` stands 2.4 um east of it. ``apb_clk`` enters on the north edge at x = 444.012 um, at the west end of the APB pins. The two clocks are asynchronous, and the chip does not need to balance them against each other.
 
-The flat clock report of run engine-004 (``scripts/clock_report.tcl`` at SS with derates) gives the delay from the ``clk`` pin to the engine's registers. The chip's clock must allow an insertion delay of 651.2 ps to the latest register. The specification's limit of 595 ps is not met (`Open items`_).
+The flat clock report of run engine-008 (``scripts/clock_report.tcl`` with derates, one corner a session) gives the delay from the ``clk`` pin to the engine's registers. The chip's clock must allow an insertion delay to the latest register of 495.6 ps at SS, 386.6 ps at TT and 329.4 ps at FF. The specification's limit of 595 ps at SS is met, where engine-004 read 651.2 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 16 16
+   :widths: 40 12 12 12 16
 
-   * - flat clock report, SS
-     - ps
-     - limit (ps)
+   * - flat clock report (ps)
+     - SS
+     - TT
+     - FF
+     - limit at SS
    * - insertion delay, ``clk`` pin to the latest register
-     - 651.2
+     - 495.6
+     - 386.6
+     - 329.4
      - 595
    * - trunk and H, ``clk`` pin to the lane pins
-     - 394.3
+     - 238.5
+     - 188.9
+     - 163.7
      - 250
    * - skew between registers, flat
-     - 216.5
+     - 63.5
+     - 51.8
+     - 46.9
      - 100
 
 No insertion delay of ``apb_clk`` has been reported.
@@ -231,7 +239,7 @@ Supply
 Bumps
 ^^^^^
 
-VDD and VSS bumps alternate on a 50 um grid over the whole block, in a checkerboard, and feed the M9 straps. ``scripts/bumps.py`` writes them from the routed DEF into ``signoff/engine_bumps.toml``, which sign-off reads as the engine's power sources. The grid is centred on the die. Every M9 strap of a bump's net under its 16 um pad gets four source points along the pad. On the DEF of engine-004 the script gives the grid below.
+VDD and VSS bumps alternate on a 50 um grid over the whole block, in a checkerboard, and feed the M9 straps. ``scripts/bumps.py`` writes them from the routed DEF into ``signoff/engine_bumps.toml``, which sign-off reads as the engine's power sources. The grid is centred on the die. Every M9 strap of a bump's net under its 16 um pad gets four source points along the pad. On the DEF of engine-008 the script gives the grid below.
 
 .. list-table::
    :header-rows: 1
@@ -248,11 +256,11 @@ VDD and VSS bumps alternate on a 50 um grid over the whole block, in a checkerbo
    * - bumps
      - 39 VDD, 38 VSS
    * - pad
-     - 16 um square, over two straps of its net
+     - 16 um square, over two or three straps of its net
    * - source points in sign-off
-     - 312 on VDD, 304 on VSS
+     - 356 on VDD, 360 on VSS
 
-The specification, section Layers and power grid, counts 60 sites (10 x 6) on this die by whole pitches. The script rounds the die to 11 x 7 pitches, and sign-off judged the drop with those 77 bumps. A chip bump grid that lands elsewhere over the engine changes the drop, and the IR run must then be repeated with its points.
+The script rounds the die to 11 x 7 pitches, which gives the 77 bumps of the specification, section Layers and power grid, and sign-off judges the drop with them. A chip bump grid that lands elsewhere over the engine changes the drop, and the IR run must then be repeated with its points.
 
 Current at the power-virus load
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -542,14 +550,14 @@ The engine is not signed off. The whole sign-off of run engine-004 (``signoff ru
      - 168.4 ps at TT on 396 of 5,360 clock pins, against 60 ps
      - the ``BUFx4`` leaf delay cells of the clock balance drive loads sized for larger leaf buffers
    * - flat clock
-     - insertion 651.2 ps against 595, flat skew 216.5 ps against 100, trunk and H 394.3 ps against 250, lane skew 32.2 ps against 25
-     - flops behind the top's clock gates arrive about 95 ps after the free ones, and delay cells can only make a branch later
+     - On engine-008 only the lane skew is over its budget, 32.2 ps at SS against 25. Engine-004 read insertion 651.2 ps against 595, flat skew 216.5 ps against 100 and trunk and H 394.3 ps against 250.
+     - the lane of lane-009, left unchanged. The top's misses came from flops behind the clock gates, which now hang on roots of their own (Engine floorplan, section Clock).
    * - n-well taps
-     - 972 n-wells inside ``u_lane3`` reach no tap in the merged GDS
-     - not found. The lane's own run passes its well check.
+     - 972 n-wells, 243 inside each lane, reach no tap in the merged GDS
+     - sign-off knows a tap only by a master of the top's database, which held the RVT tap, and the lanes' taps are LVT. The top uses the LVT tap from engine-005 on, and a copy of engine-004 with LVT taps passed the check (run engine-lvs-wells).
    * - IR drop
      - VDD 2.00%, VSS 1.84% against 1.8% (run of 2a83ffc with ``--only power,ir``)
-     - the worst point of each rail is a lane's centre, where sign-off's model brings the lane's whole current into the top's grid. No hot-spot fix has been made.
+     - the worst point of each rail is a lane's centre, where sign-off's model brings the lane's whole current into the top's grid. M7 straps of the lanes' own with a pair on each centre line, and M8 and M9 at 1.92 um on a 6 um pitch, spliced into engine-004, give 0.756% and 1.047% (run engine-ir-grid).
    * - stamp age
      - search hits that waited 2^31 headers or more are compared wrongly
      - a limit of the design. No short test reaches it.
@@ -557,7 +565,7 @@ The engine is not signed off. The whole sign-off of run engine-004 (``signoff ru
      - 37,000 cells synthesized and 45,431 routed against 21,000 planned (lane-009)
      - the lane's logic at ``ENTRIES_PER_BUCKET`` 4
    * - top size
-     - 22,846 cells synthesized and 46,406 routed against 15,000 planned
-     - half of the routed cells are repair buffers on the long wires between the strips and the lanes' pins
+     - 22,846 cells synthesized and 38,727 routed (engine-008) against 15,000 planned
+     - 15,636 of the routed cells are buffers, most of them placed by repair. Engine-004 had 46,406 routed cells and 11,973 hold buffers, 3,652 on engine-008.
 
 Beyond the sign-off, the following were not checked for integration: a capture with ``test_mode`` high, the insertion delay of ``apb_clk``, reset widths other than the one above, and the drop of the chip's own supply network. The power and IR figures are estimates resting on typical-only macro models.

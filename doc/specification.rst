@@ -28,7 +28,7 @@ Levels and names
      - ``lane``
      - four ``fakeram7_64x256`` (lists)
 
-The lane is hardened once and placed four times. The first estimate put a lane at 21,000 cells with its four macros and the top at 15,000 cells with its five macros, 36,000 unique cells and about 99,000 placed cells. The planned size is now the synthesized one: a lane of 37,000 cells, four of them its macros (run lane-009), and a top of 22,846 cells, nine of them its five macros and the four lanes (run engine-004), 59,846 unique cells. The lane is 1.76 times its estimate and the top 1.52 times. With the routed lane of 45,431 cells and the routed top of 46,406 cells, half of them repair buffers on the long wires between the strips and the lanes' pins, the engine holds 228,130 placed cells and 21 macros, 2.3 times the first estimate.
+The lane is hardened once and placed four times. The first estimate put a lane at 21,000 cells with its four macros and the top at 15,000 cells with its five macros, 36,000 unique cells and about 99,000 placed cells. The planned size is now the synthesized one: a lane of 37,000 cells, four of them its macros (run lane-009), and a top of 22,846 cells, nine of them its five macros and the four lanes (run engine-004), 59,846 unique cells. The lane is 1.76 times its estimate and the top 1.52 times. With the routed lane of 45,431 cells (lane-009) and the routed top of 38,727 cells, 15,636 of them buffers (engine-008), the engine holds 220,451 placed cells and 21 macros, 2.2 times the first estimate.
 
 Each SRAM, clock gate and synchronizer is instantiated through a wrapper (``sram_64x256``, ``sram_256x128``, ``regfile_64x64``, ``clock_gate``, ``sync_cell``, ``reset_sync``). The project keeps its own behavioural model of each macro with the pins of its LEF.
 
@@ -273,7 +273,7 @@ A header whose match lies in bucket *k* holds a walk context for 2 *k* cycles of
 
 At the target rate a lane receives one header every 6 cycles. Each costs the posted macros at most 3 reads, or 0.5 of their cycles. Posts come at half the header rate, one every 12 cycles a lane, and an append costs one write, or 0.08 of the cycles, because the even entry of the tail word is kept in a register. About 0.42 of the macro cycles is then left for merges and compaction.
 
-Dispatch forwards one header and one host operation a cycle on separate buses. The run ``+test=throughput`` of the testbench prefills the lists so that all matches lie in buckets one to three, spreads sources evenly, sends posts at half the header rate and makes one header in eight match an any-source receive. It prints ``FIGURE header_interval_cycles X``, the cycles per header as Verification, section Figures, defines it, which the sign-off goal ``bench_header_interval_cycles`` holds at 1.5 or less.
+Dispatch forwards one header and one host operation a cycle on separate buses. The run ``+test=throughput`` of the testbench starts each lane with 160 posted entries and spreads sources evenly. Each header matches one of the first twelve live entries of its lane, in whichever of the first three buckets has had the fewest matches, so that each bucket takes a third. One header in eight matches an any-source receive, and posts come at half the header rate. The run prints ``FIGURE header_interval_cycles X``, the cycles per header between the 10% and 90% points of its 768 accepted headers (Verification, section Figures), which the sign-off goal ``bench_header_interval_cycles`` holds at 1.5 or less.
 
 .. list-table::
    :header-rows: 1
@@ -282,14 +282,17 @@ Dispatch forwards one header and one host operation a cycle on separate buses. T
    * - figure of ``+test=throughput``
      - measured
      - run
-   * - ``header_interval_cycles``
-     - 1.43
-     - sign-off bench of engine-004 (RTL of c2bf663, seed 1)
-   * - ``throughput_deepest_match_entry``
-     - 7
-     - sign-off bench of engine-004 (RTL of c2bf663, seed 1)
+   * - ``header_interval_cycles``, seed 1
+     - 1.793
+     - bench of commit 1ff7ac7, sign-off's seed (throughput-t1)
+   * - ``header_interval_cycles``, seeds 1 to 8
+     - 1.799 mean, 1.863 worst
+     - bench of commit 1ff7ac7 (throughput-t1)
+   * - ``throughput_bucket1_share`` to ``throughput_bucket3_share``
+     - 0.333 each
+     - bench of commit 1ff7ac7, seed 1 (throughput-t1)
 
-The target is met on this run. The figure comes from one seed in Verilator, and another workload or seed gives another figure.
+The target is missed. A matched entry stays valid until its header commits, 20 to 40 cycles after acceptance, and a bucket leaves the list only when it is empty, so the front buckets hold holes and a walk reads 5.0 buckets on average against the three counted above. Both posted-list walk contexts are then busy 68 to 81% of cycles and ``hdr_ready`` is low 44.2% of cycles (run throughput-t1, which also gives the attempts made).
 
 Walk-cycle budget
 ^^^^^^^^^^^^^^^^^
@@ -383,12 +386,12 @@ The header link has 130 pins at the north end of the west edge, the host link an
 Layers and power grid
 ^^^^^^^^^^^^^^^^^^^^^
 
-Lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power. The lane grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top grid has M7, M8 and M9 straps and reaches the lanes' M6 pins through M7. VDD and VSS bumps alternate on a 50 um grid over the whole top in a checkerboard and feed the M9 straps. At this pitch the estimated die has about 45 bump sites, about 22 of each supply, and a lane lies under about six of them. The die of the last engine floorplan has 60 (10 x 6), 30 of each supply.
+Lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power. The lane grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top grid has M7, M8 and M9 straps and reaches the lanes' M6 pins through M7 straps of its own over each lane (Engine floorplan, section Power grid). VDD and VSS bumps alternate on a 50 um grid over the whole top in a checkerboard and feed the M9 straps. At this pitch the estimated die has about 45 bump sites, about 22 of each supply, and a lane lies under about six of them. The die of the engine floorplan has 77 bumps, 39 VDD and 38 VSS, on 11 x 7 sites of a grid centred on the die.
 
 Clock tree
 ----------
 
-The clock enters at the southwest corner from the PLL beside the SerDes. A common trunk runs from the corner up the west strip to the horizontal channel and along it to the centre of an H. The H's four equal branches reach the lane clock pins at the middle of the lanes' west edges, the west ones in the west strip and the east ones in the vertical channel. The top's registers are tapped from the H and balanced to the lanes' mean register latency, and macro clock pins hang on the register tree.
+The clock enters at the southwest corner from the PLL beside the SerDes. A common trunk runs from the corner up the west strip to the horizontal channel and along it to the centre of an H. The H's four equal branches reach the lane clock pins at the middle of the lanes' west edges, the west ones in the west strip and the east ones in the vertical channel. The top's registers are tapped from the centre of the H. In each strip the free flops, the clock gates and the memories hang on roots of their own, which are balanced to each other and to the lanes' mean register latency (Engine floorplan, section Clock).
 
 With the lanes' west edges at x = 25 um and x = 192 um and their pins at y = 55.5 um and y = 178.5 um, the centre of the H lies in the horizontal channel at (108.5, 117) um. Each branch is 83.5 + 61.5 = 145 um long, and the trunk from the corner is 117 + 108.5 = 225.5 um (first estimate, on the estimated die).
 
@@ -409,7 +412,7 @@ With the lanes' west edges at x = 25 um and x = 192 um and their pins at y = 55.
 
 Insertion delay is 250 + 250 = 500 ps against the limit of 595 ps, a margin of 95 ps. Pessimism removal cancels the derate of the trunk, which all registers share. Between registers of two lanes the unshared path is a branch of the H and the lane tree. If the 250 ps of trunk and H divide as their wire lengths, the branch has 98 ps, and the unshared 348 ps give 10% or 35 ps between the late and the early derate. The skew is then 15 + 25 + 35 = 75 ps against the limit of 100 ps, which leaves 25 ps for the top's registers around the lanes' mean latency (first estimate).
 
-The routed lane of run lane-009 measures a mean register latency of 221 ps at SS with derates against its 250 ps, and a skew of 17.7 ps in sign-off (30.3 ps between the flow's registers alone) against its 25 ps. On the routed top of run engine-004 the flat report reads the trunk and H at 394 ps to the lane pins with the balance's delay, an insertion delay of 651 ps and a flat skew of 216 ps at SS, all over their limits. Flops behind the top's clock gates arrive about 95 ps after the free ones, the north and east trees end 60 to 100 ps after the lanes' flops, and delay cells can only make a branch later (run engine-004).
+The routed lane of run lane-009 measures a mean register latency of 221 ps at SS with derates against its 250 ps, and a skew of 17.7 ps in sign-off (30.3 ps between the flow's registers alone) against its 25 ps. On the routed top of run engine-008 the flat report reads the trunk and H at 238.5 ps to the lane pins, the lane tree at 233.9 ps, an insertion delay of 495.6 ps and a flat skew of 63.5 ps at SS, all within their limits. The skew inside a lane reads 32.2 ps in the same report, over its 25 ps, with the lane of lane-009 unchanged. On engine-004, where the clock gates hung on the region trees beside the flops, the report read 394.3 ps, 651.2 ps and 216.5 ps.
 
 The lanes farthest from the corner are fed through the longest wire, and the buffers of the vertical channel sit beside the macros that draw the most current in the power-virus load. Their drop is a known risk of the IR sign-off.
 
@@ -503,37 +506,37 @@ Targets
      - measured
    * - clock
      - 900 MHz at SS, 0.63 V, 100 C, setup uncertainty 33 ps, hold 8 ps
-     - lane: met in sign-off, setup +39.0 ps at SS (lane-009). Engine: setup -16.7 ps at SS on header inputs in sign-off (engine-004)
+     - lane: met in sign-off, setup +39.0 ps at SS (lane-009). Engine: met in the flow's own timing after the ECO round, setup +25.9 ps at SS, and between registers in the flat timing of every mode (engine-008)
    * - setup and hold
      - met in every mode at SS and FF after the last grid change
      - lane: met in every mode, hold +5.4 ps at FF (lane-009). Engine: hold met, setup missed as above; flat between registers setup +8.7 ps, hold +13.7 ps at FF (engine-004)
    * - header interval (``+test=throughput``)
      - 1.5 cycles or less
-     - 1.43 (commit c2bf663); 1.50 mean over 96 seeds
+     - 1.793 on sign-off's seed, 1.799 mean and 1.863 worst over seeds 1 to 8, not met (throughput-t1)
    * - insertion delay
      - 595 ps or less
-     - lane 221 ps mean at SS (lane-009). Flat 651.2 ps at SS, not met (engine-004)
+     - lane 221 ps mean at SS (lane-009). Flat 495.6 ps at SS (engine-008)
    * - clock skew
      - 100 ps or less
-     - inside the lane 17.7 ps in sign-off (lane-009). Flat 216.5 ps at SS, not met (engine-004)
+     - inside the lane 17.7 ps in sign-off (lane-009). Flat 63.5 ps at SS (engine-008)
    * - SLVT cells
      - 35% or less at each level
-     - lane 10.2% (lane-009), top 8.9% (engine-004)
+     - lane 10.2% (lane-009), top 6.8% (engine-008)
    * - static IR drop at the power-virus load
      - 0.6% per rail in a lane, 1.8% at the top (3% at 1.25 times the load)
      - lane 0.288% (lane-009), top 0.73% (engine-004)
    * - cells
      - lane 37,000 planned (21,000 first estimated, 42,000 at most), top 22,846 planned (15,000 first estimated, 30,000 at most)
-     - lane 37,000 synthesized, 45,431 routed (lane-009). Top 22,846 synthesized, 46,406 routed (engine-004)
+     - lane 37,000 synthesized, 45,431 routed (lane-009). Top 22,846 synthesized (engine-004), 38,727 routed (engine-008)
    * - lane utilization
      - 54%, 155 x 111 um (first estimate)
      - 54.0% routed, 186.354 x 133.110 um (lane-009)
    * - top die
      - 430 x 269 um (first estimate)
-     - 542.592 x 339.120 um (engine-004)
+     - 542.592 x 339.120 um (engine-008)
    * - channels between lanes
      - 12 um or less
-     - 11.934 um vertical, 11.610 um horizontal (engine-004)
+     - 11.934 um vertical, 11.610 um horizontal (engine-008)
    * - port budgets
      - header 500 ps, host 445 ps, completion 555 ps, APB 4 ns
      - lane: met (lane-009). Engine: header inputs missed as above (engine-004)

@@ -12,3 +12,8 @@ lane-008,2026-12-20,564cfba to 678c6e0,lane,final and views; whole sign-off,20.6
 engine-003,2026-12-20,678c6e0 to 17d8af9 with lane-008 views,engine,global route (stopped),,,,208 to 8 edges,,,,west-east crossing: claims register file moved; north strip 55 um; 15% reserve; clock delay in the H
 lane-009,2026-12-20,c2bf663 with f63f6a7 settings,lane,final and views; whole sign-off,29.8,0,3.8,0,0,6735.7,45431,lane RTL frozen; die sized for routed cells (54.0% routed); hold margin 15 ps after -0.3 ps at 10 ps
 engine-004,2026-12-20,87efa8d with lane-009 views,engine,final after ECO; whole sign-off,0.4,0,13.8,3 edges (allowed),0,5603.1,46406,ECO round -9.8/-19.2 to +0.4/+13.8 ps; flat timing met between registers; insertion 651 ps skew 216 ps
+engine-005,2026-12-20,working tree after f8ebb87 (clock scripts of 3eacd3d in progress) with lane-009 views,engine,final after ECO,8.6,0,11.3,1 edge (allowed),0,5180.5,41137,gate roots and gate-group balance; delay cells sized for their loads; trunk rule; insertion 637.1 skew 234.6 (descriptor macros late)
+engine-006,2026-12-20,as engine-005 with the clock trim in the ECO round,engine,final after ECO,31.7,0,11.3,1 edge (allowed),0,5164.6,40927,trim on extracted wires chased the west strip's two flops: insertion 662.9 skew 202.3
+engine-007,2026-12-20,as engine-006 with memory buffers and the small-region rule,engine,final after ECO,40.2,0,12.1,3 edges (allowed),0,5032.5,39476,descriptor macros still 140 ps late on a far leaf: insertion 638.8 skew 194.7
+engine-008,2026-12-20,3eacd3d with lane-009 views,engine,final after ECO,25.9,0,11.7,1 edge (allowed),0,4945.7,38727,memory roots: insertion 495.6 skew 63.5 trunk and H 238.5 at SS; flat timing met in all modes; 15636 buffers
+lane-010,2026-12-20,3eacd3d with a trial of lane macro clocks raised (not kept),lane,final and views,31.6,0,4.2,0,0,6732.2,45189,lane register spread 30.3 to 30.1 ps at SS; raised macro became the earliest; lane-009 kept
