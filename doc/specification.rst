@@ -451,7 +451,40 @@ The target is a static drop of at most 3% per rail at 1.25 times the power-virus
      - 63.5
      - 90.7
 
-The macro current of a lane alone would drop the lane's 4.2 mV across 0.25 ohm, which bounds the effective resistance of the lane grid before the current of its cells is added. Sign-off adds to each macro's Liberty power the difference to these figures in the power-virus run. The testbench run ``+test=virus`` is that load: all lists of all lanes are full, headers and posts walk them with tags that alternate between two values, and each macro is kept as busy as the function allows.
+The macro current of a lane alone would drop the lane's 4.2 mV across 0.25 ohm, which bounds the effective resistance of the lane grid before the current of its cells is added. Sign-off adds to each macro's Liberty power the difference to these figures in the power-virus run.
+
+Power-virus stimulus
+^^^^^^^^^^^^^^^^^^^^
+
+The testbench run ``+test=virus`` is the power-virus load, and the same run on the final netlists gives the activity that the hand-off carries (``make handoff``). It starts after the reset sequence of every bench run and has two parts.
+
+- Fill. Each lane receives 256 headers on communicator ``0x0F0F`` and 244 posts on communicator ``0xF0F0``, with sources of its own lane and tags alternating between ``0x55555555`` and ``0xAAAAAAAA``, so that no header matches and every unexpected list holds 256 entries and every posted list 244. The bench waits until the engine is idle and checks both counts against its reference model.
+- Window. For 4,000 cycles (the figures ``virus_window_start_ns`` and ``virus_window_end_ns``), headers arrive on every cycle that ``hdr_ready`` allows, on communicator ``0x5AA5``, the lanes taken in turn and each lane's tags alternating, so that most headers walk the lane's whole posted list and are then refused at its full unexpected list, and the rest match a post of the window with their tag. The host link is kept busy as well: one operation in sixteen is an any-source post on communicator ``0xA55A`` while fewer than four are open, one in sixteen cancels the oldest of them, and the rest are posts on communicator ``0x5AA5`` to the lanes in turn, each while its posted list holds 245 entries or fewer, so that the posts walk the full unexpected list and are appended. The completion link never stalls.
+
+Every list macro is read by each walk step, so its share of accessed cycles is close to one. The descriptors are read once for each completion, and the claims register file is used by any-source posts, cancels and their decisions, which the function cannot raise further. On the RTL of commit b7fa9f7 (statistics build, seed 1, Verification, section Engine statistics), the shares of cycles with a macro accessed in the window are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 20 26
+
+   * - macro class
+     - share, mean
+     - share, lowest
+     - power in sign-off
+   * - ``fakeram7_64x256`` (16)
+     - 0.850
+     - 0.792
+     - 3.0 mW each
+   * - ``fakeram_256x128`` (4)
+     - 0.009
+     - 0.007
+     - 3.5 mW each
+   * - ``fakeregfile_64x64``
+     - 0.293
+     -
+     - Liberty's 4.97 mW (above 1.5)
+
+The figures of the specification stand for a macro accessed on every cycle. Sign-off gives each macro that power whatever its share in the run, so the drop that it computes covers the lower shares of the descriptors and the claims register file, and the lists' 0.79 to 0.85. The claims register file's Liberty power in the run is above the specification's 1.5 mW and is kept as Liberty gives it. Every macro power rests on the platform's typical-only views, so the power and the drop are estimates.
 
 Vt mix
 ------
