@@ -170,9 +170,42 @@ What stays open
 
 The lane's own registers spread 32.2 ps at SS against the plan's 25, with
 the unexpected list's upper macro the latest (495.5 ps) and a commit-queue
-flop the earliest (463.2 ps). One attempt moved each lane macro's clock
-buffer one level up the lane's tree while the macro came more than 5 ps
-after the registers' mean (lane-010, not kept): the lane's spread went from
-30.3 to 30.1 ps, with a raised macro now the earliest register, so the
-lane of lane-009 stays. The other figures were met without touching the
-lane.
+flop the earliest (463.2 ps). In the lane's own timing of lane-009 (SS,
+derates on) the 7,820 flops lie between 227.7 and 247.0 ps and the four
+macros between 252.0 and 259.9 ps: the macros, each on a copy of its
+nearest leaf buffer fed from the leaf's own input, set the spread. Two
+attempts were made on the lane's tree stage (``flow/common/clock_repair.tcl``,
+scratch copies, each taken to the routed lane):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - rule for each macro's clock buffer
+     - lane spread at SS
+     - lane spread at FF
+     - hold at FF
+   * - lane-009
+     - none (signed off)
+     - 30.3 ps
+     - 24.3 ps
+     - +3.8 ps
+   * - lane-010
+     - input raised one level while the macro is more than 5 ps after the registers' mean
+     - 30.1 ps
+     - 20.9 ps
+     - +4.2 ps
+   * - lane-011
+     - raised one level while more than 5 ps late, a ``BUFx2`` ahead of it while more than 5 ps early, eight passes
+     - 20.4 ps
+     - 18.0 ps
+     - +9.0 ps
+
+In lane-010 a raised macro became the earliest register, since one level
+of the tree is worth about 25 ps. lane-011 brings the macros to the
+registers' mean from both sides; the two steps are of about 15 ps each, so
+the rule alternates within the tolerance and its last pass decides. lane-011
+met setup by +37.1 ps at SS. It was not taken into the signed-off lane in
+this round, because the change makes the lane a new layout that needs its
+own whole run and a new engine run on its views; the rule is the next step
+for the lane's register spread.
