@@ -141,8 +141,9 @@ Closure review
 The rows below come from the routed engine and its sign-off runs, and from
 the throughput workload of the testbench. Each names the run records that
 give its figures. T1 carries the rate of row R8 and C1 the flat clock of row
-R11 on the current layout (run engine-008, commit 3eacd3d). A status left
-empty waits for the whole sign-off run of that layout.
+R11 on the current layout (run engine-008, commit 3eacd3d). The whole
+sign-off run of that layout gave SIGNOFF OPEN, with 28 checks passed and only
+the throughput goal open.
 
 .. list-table::
    :header-rows: 1
@@ -165,19 +166,19 @@ empty waits for the whole sign-off run of that layout.
      - high
      - Each region's free flops, clock gates and memories on roots of their own, balanced to each other and to the lanes, and trimmed on the extracted wires in the ECO round.
      - Flat clock report of engine-008 (``scripts/clock_report.tcl``). The whole sign-off run of engine-008.
-     - fixed: 495.6 ps and 63.5 ps. Lane skew 32.2 ps against the plan's 25 open
+     - fixed: 495.6 ps and 63.5 ps. Lane register spread 32.2 ps against the plan's 25 open, 20.4 ps in trial lane-011
    * - C2
      - Clock slew reached 168.4 ps at TT against 60 ps on 396 clock pins, at the ``BUFx4`` delay cells of the leaf balance (engine-004).
      - medium
      - Delay cells sized for the one to three pins that they drive, and the leaf balance removed.
      - Sign-off's clocks check in the whole run of engine-008.
-     -
+     - fixed: 27.4 ps at TT, no clock pin over 60 ps; port-register skew 8.3 ps at SS against 55.6
    * - C3
      - Sixteen header inputs missed setup by up to 16.7 ps at SS. Their capture flops were clocked at 451 ps against the 537 ps mean from which the port budgets count (engine-004).
      - high
      - The regions balanced to the lanes' registers, which puts the top's registers at 456.8 to 475.1 ps at SS (engine-008).
      - Sign-off's slack check in the whole run of engine-008.
-     -
+     - fixed: setup +36.5 ps at SS, hold +11.5 ps at FF, every mode
    * - B1
      - The routed top held 11,973 hold buffers, placed against the spread of its clock.
      - medium
@@ -189,13 +190,13 @@ empty waits for the whole sign-off run of that layout.
      - high
      - M7 straps of the lanes' own with a pair on each lane's centre line, and M8 and M9 1.92 um wide at a 6 um pitch.
      - Run engine-ir-grid, the new grid spliced into engine-004. The whole sign-off run of engine-008.
-     - partly: the splice passes with 0.756% and 1.047%
+     - fixed: 0.761% on VDD and 1.050% on VSS in the whole run, 1.31% and 1.66% with the lane at 1.25 times the load
    * - L1
      - The lvs check found 972 n-wells inside the lanes without a tap. Sign-off knows a tap only by a master of the top's database, which held the RVT tap, and the lanes' taps are LVT.
      - high
      - The top uses the lane's LVT tap master.
      - Run engine-lvs-wells, a copy of engine-004 with LVT taps. The whole sign-off run of engine-008.
-     - fixed on the copy: 0 untied n-wells
+     - fixed: 0 untied n-wells in the whole run
    * - X1
      - The timing exceptions of both levels stood in their constraint files without one list of their modes, endpoints and reasons.
      - low

@@ -258,7 +258,7 @@ With this grid spliced into the routed database of engine-004, sign-off's
 static drop at the top is 0.756% on VDD (at ``u_lane3``) and 1.047% on VSS
 (at the claims register file) against the specification's 1.8%, where the
 old grid gave 2.00% and 1.84% (run engine-ir-grid). The splice kept
-engine-004's signal wiring and was judged for power and IR only.
+engine-004's signal wiring and was judged for power and IR only. The whole sign-off run of engine-008, routed on this grid, reads 0.761% on VDD and 1.050% on VSS against the top's 1.8%, and 1.31% and 1.66% with the lane's own drop at 1.25 times the load (run engine-ir-grid).
 
 Clock
 -----

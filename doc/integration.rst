@@ -1,7 +1,7 @@
 Chip integration
 ================
 
-The engine (``match_engine``) is placed in the NIC as a hard block, one for each port, so the chip holds two copies. A copy is a die of 542.592 x 339.120 um (1.6:1) that contains the four lanes, the top's own logic and 21 SRAM macros. Signals route on M1 to M7 and leave at pins on the die edges, and M8 and M9 carry only supply, which enters from bumps over the whole block. Everything below is given for one engine placed in R0, with the origin at the die's south-west corner. Figures come from run engine-004, the routed top on the lane of run lane-009, unless another run is named. Run engine-008 (commit 3eacd3d) is the same top with its clock rebuilt, the widened supply grid and the lane's tap cells, and gives the figures of the clock, the supply straps, the bumps and the cell count.
+The engine (``match_engine``) is placed in the NIC as a hard block, one for each port, so the chip holds two copies. A copy is a die of 542.592 x 339.120 um (1.6:1) that contains the four lanes, the top's own logic and 21 SRAM macros. Signals route on M1 to M7 and leave at pins on the die edges, and M8 and M9 carry only supply, which enters from bumps over the whole block. Everything below is given for one engine placed in R0, with the origin at the die's south-west corner. Figures come from run engine-008 (commit 3eacd3d), the routed top on the lane of run lane-009, and from the whole sign-off runs of both, unless another run is named.
 
 The block is handed over as the final files of the engine flow, with the lane's own files beside them.
 
@@ -179,7 +179,7 @@ The flat clock report of run engine-008 (``scripts/clock_report.tcl`` with derat
 
 No insertion delay of ``apb_clk`` has been reported.
 
-A port budget is the delay outside the engine, counted from the mean clock arrival at the engine's registers, with the minimum at 0 for hold (Timing constraints, section Port budgets). In sign-off of run engine-004 that mean arrival, taken over the top's registers, is 537 ps after the ``clk`` pin, so the chip's registers on the links are timed as if clocked 537 ps after the engine's pin. Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF. The engine owns the rest of the period less the 33 ps setup uncertainty.
+A port budget is the delay outside the engine, counted from the mean clock arrival at the engine's registers, with the minimum at 0 for hold (Timing constraints, section Port budgets). In sign-off of run engine-008 the mean arrival at the 726 port registers of ``clk`` is 445.6 ps after the ``clk`` pin at SS (353.1 ps at TT, 303.5 ps at FF), and they lie within 8.3 ps of it, so the chip's registers on the links are timed as if clocked that late after the engine's pin. Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF. The engine owns the rest of the period less the 33 ps setup uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +231,7 @@ A port budget is the delay outside the engine, counted from the mean clock arriv
      -
      - 4000
 
-The header link misses its budget in sign-off of run engine-004 by 16.7 ps on 16 input endpoints, so until that is closed the header inputs meet timing only with at most 483 ps outside. ``hdr_ready``, ``host_ready`` and ``cpl_valid`` are cleared at once when ``rst_n`` falls. That clear is not timed from the pin to the ports. Only the recovery check of ``rst_n`` at the three registers bounds it.
+Every link meets its budget in sign-off of run engine-008 (setup +36.5 ps at SS, hold +11.5 ps at FF). ``hdr_ready``, ``host_ready`` and ``cpl_valid`` are cleared at once when ``rst_n`` falls. That clear is not timed from the pin to the ports. Only the recovery check of ``rst_n`` at the three registers bounds it.
 
 Supply
 ------
@@ -265,7 +265,7 @@ The script rounds the die to 11 x 7 pitches, which gives the 77 bumps of the spe
 Current at the power-virus load
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The power-virus load is the testbench run ``+test=virus`` at 900 MHz. Sign-off computes its power at the typical corner, 0.7 V, and the IR drop from that power. The engine's figure is the run ``signoff run signoff/engine.toml --only power,ir`` on engine-004's database at commit 2a83ffc, after the lane's own run had written its power.
+The power-virus load is the testbench run ``+test=virus`` at 900 MHz. Sign-off computes its power at the typical corner, 0.7 V, and the IR drop from that power. The engine's figure is that of the whole sign-off run of engine-008, after the lane's own whole run had written its power.
 
 .. list-table::
    :header-rows: 1
@@ -275,20 +275,20 @@ The power-virus load is the testbench run ``+test=virus`` at 900 MHz. Sign-off c
      - mW
      - run
      - note
-   * - four lanes, 21.13 mW each
-     - 84.51
+   * - four lanes, 21.28 mW each
+     - 85.11
      - lane-009
      - list macros at the specification's 3.0 mW each
    * - top's cells and its five macros
-     - 24.35
-     - engine-004
+     - 23.39
+     - engine-008
      - by difference, descriptors at the specification's 3.5 mW, claims register file at its Liberty 4.97 mW
    * - engine
-     - 108.86
-     - engine-004
+     - 108.5
+     - engine-008
      -
 
-This is a current of 155.5 mA on each of VDD and VSS at 0.7 V, 194.4 mA at 1.25 times the load, and on average 4.0 mA through a VDD bump and 4.1 mA through a VSS bump. The chip's two engines draw twice this. All of these figures are estimates, because the macros have typical-only models whose power is what Liberty and the specification's figures give, and because the activity comes from a simulation without cell delays, which leaves glitch power out.
+This is a current of 155.0 mA on each of VDD and VSS at 0.7 V, 193.8 mA at 1.25 times the load, and on average 4.0 mA through a VDD bump and 4.1 mA through a VSS bump. The chip's two engines draw twice this. All of these figures are estimates, because the macros have typical-only models whose power is what Liberty and the specification's figures give, and because the activity comes from a simulation without cell delays, which leaves glitch power out.
 
 IR budget
 ^^^^^^^^^
@@ -301,31 +301,31 @@ The specification allows a static drop of 3% per rail at 1.25 times the power-vi
 
    * - static drop at 0.7 V
      - lane (lane-009)
-     - top (engine-004)
+     - top (engine-008)
      - sum at the load
      - sum at 1.25 times the load
    * - VDD
-     - 0.288%
-     - 2.00% (14.0 mV)
-     - 2.29%
-     - 2.86%
+     - 0.289%
+     - 0.761% (5.33 mV)
+     - 1.05%
+     - 1.31%
    * - VSS
      - 0.278%
-     - 1.84% (12.9 mV)
-     - 2.12%
-     - 2.65%
+     - 1.050% (7.35 mV)
+     - 1.33%
+     - 1.66%
    * - limit
      - 0.6%
      - 1.8%
      - 2.4%
      - 3%
 
-The top misses its 1.8% on both rails, so even the engine's own share is not met. The sums stay under 3% at 1.25 times the load because the lanes use less than their 0.6%, but that spare is not a budget for the chip. The drops rest on the same estimated power as above.
+Both levels meet their shares. The sums stay under 3% at 1.25 times the load with 1.3 to 1.7 points to spare, but the spare is not a budget for the chip, since the limits give the whole 3% to the two levels. The drops rest on the same estimated power as above (runs/engine-ir-grid.rst).
 
 Resets
 ------
 
-``rst_n`` resets the core domain (``clk``) and ``apb_rst_n`` the APB domain (``apb_clk``). Each is asserted asynchronously and released through the two-stage ``reset_sync`` of its own clock. Apart from nine registers with an asynchronous clear, the registers are reset synchronously, so a reset acts only while its clock runs. No minimum width is specified. The four-state test of engine-004's final netlist held both resets for 16 ``apb_clk`` cycles with both clocks running and found no control output unknown in the 200 cycles after release. No other width was checked.
+``rst_n`` resets the core domain (``clk``) and ``apb_rst_n`` the APB domain (``apb_clk``). Each is asserted asynchronously and released through the two-stage ``reset_sync`` of its own clock. Apart from nine registers with an asynchronous clear, the registers are reset synchronously, so a reset acts only while its clock runs. No minimum width is specified. The four-state test of engine-008's final netlist held both resets for 16 ``apb_clk`` cycles with both clocks running and found no control output unknown in the 200 cycles after release. No other width was checked.
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +389,7 @@ The engine has three modes, chosen by two pins and one APB bit. ``scan_en`` and 
 
 The ``shift`` mode is entered by raising both pins and running both clocks at 10 ns. In it the reset synchronizers pass ``rst_n`` and ``apb_rst_n`` straight through, and every clock gate is open, because its test enable is ``scan_en``. The ``mbist`` mode is entered over APB as given below. Capture with ``scan_en`` and ``test_mode`` at 0 is timed as the ``func`` mode. No mode with ``test_mode`` high and ``scan_en`` low is constrained, so such a capture is not timed.
 
-The engine has 40 chains. Chain *k* of lane *L* is chain 8 *L* + *k*, chains 32 to 38 hold the top's ``clk`` flops and chain 39 its ``apb_clk`` flops. The scan flops (``SDFHx*``) have only an inverted output, so a chain of an odd number of flops returns its input inverted. The lengths below are those that the scan trace of engine-004's final netlist found (``make -C flow/engine scan-shift``: 40 chains, 36,631 flops). The shift simulation of that netlist then compared 5,089 bits with no mismatch.
+The engine has 40 chains. Chain *k* of lane *L* is chain 8 *L* + *k*, chains 32 to 38 hold the top's ``clk`` flops and chain 39 its ``apb_clk`` flops. The scan flops (``SDFHx*``) have only an inverted output, so a chain of an odd number of flops returns its input inverted. The lengths below are those that the scan trace of engine-008's final netlist found (``make -C flow/engine scan-shift``: 40 chains, 36,631 flops). The shift simulation of that netlist then compared 5,089 bits with no mismatch.
 
 .. list-table::
    :header-rows: 1
@@ -526,12 +526,12 @@ Registers marked *core* are reached through a handshake into ``clk`` and hold ``
    * - 20
      - claims register file ``u_claims_unit.u_claims``
 
-``BIST_FAIL`` keeps its value until the next start or until the engine leaves the ``mbist`` mode, so it must be read before ``CONTROL`` bit 1 is cleared. The testbench run ``+test=bist``, part of the sign-off of engine-004, shows that BIST completes and passes on fault-free models. No fault was injected, so the detection of a faulty macro has not been shown, and the length of a run has not been measured.
+``BIST_FAIL`` keeps its value until the next start or until the engine leaves the ``mbist`` mode, so it must be read before ``CONTROL`` bit 1 is cleared. The testbench run ``+test=bist``, part of the sign-off of engine-008, shows that BIST completes and passes on fault-free models. No fault was injected, so the detection of a faulty macro has not been shown, and the length of a run has not been measured.
 
 Open items
 ----------
 
-The engine is not signed off. The whole sign-off of run engine-004 (``signoff run signoff/engine.toml --record`` at commit 87efa8d) ended in SIGNOFF FAIL with 24 checks passed. Its crossings and levels failures passed in runs of their own afterwards, once the crossings were listed (10 of 10 items) and the lane's own run had judged its GDS (1 of 1). The items below were open at the time of writing, as ``signoff/pending`` lists them, and each comes from run engine-004 unless another run is named.
+The engine is not signed off. The whole sign-off of run engine-008 (``signoff run signoff/engine.toml --record``, started at commit 90dca10) ended in SIGNOFF OPEN: 28 checks passed, and the only failure is the goal on the header interval, which ``signoff/pending`` lists. The lane's whole run on lane-009 gave SIGNOFF PASS. The items below were open at the time of writing.
 
 .. list-table::
    :header-rows: 1
@@ -540,32 +540,14 @@ The engine is not signed off. The whole sign-off of run engine-004 (``signoff ru
    * - item
      - figure
      - cause as far as known
-   * - setup at the header inputs
-     - -16.7 ps at SS in ``func`` and ``mbist`` on 16 of 12,322 endpoints
-     - flops that the top's clock reaches early (451 ps against the mean of 537 ps). An ECO round with 25 ps in hand reached only +2.4 ps in the flow's own timing.
-   * - port skew
-     - 86.5 ps at SS among the port registers, against 55.6 ps
-     - the spread of the top's own clock trees
-   * - clock slew
-     - 168.4 ps at TT on 396 of 5,360 clock pins, against 60 ps
-     - the ``BUFx4`` leaf delay cells of the clock balance drive loads sized for larger leaf buffers
-   * - flat clock
-     - On engine-008 only the lane skew is over its budget, 32.2 ps at SS against 25. Engine-004 read insertion 651.2 ps against 595, flat skew 216.5 ps against 100 and trunk and H 394.3 ps against 250.
-     - the lane of lane-009, left unchanged. The top's misses came from flops behind the clock gates, which now hang on roots of their own (Engine floorplan, section Clock).
-   * - n-well taps
-     - 972 n-wells, 243 inside each lane, reach no tap in the merged GDS
-     - sign-off knows a tap only by a master of the top's database, which held the RVT tap, and the lanes' taps are LVT. The top uses the LVT tap from engine-005 on, and a copy of engine-004 with LVT taps passed the check (run engine-lvs-wells).
-   * - IR drop
-     - VDD 2.00%, VSS 1.84% against 1.8% (run of 2a83ffc with ``--only power,ir``)
-     - the worst point of each rail is a lane's centre, where sign-off's model brings the lane's whole current into the top's grid. M7 straps of the lanes' own with a pair on each centre line, and M8 and M9 at 1.92 um on a 6 um pitch, spliced into engine-004, give 0.756% and 1.047% (run engine-ir-grid).
+   * - header interval
+     - 1.793 cycles a header on the sign-off seed, 1.799 mean and 1.863 worst over seeds 1 to 8, against 1.5, with a third of the matches in each of the first three buckets
+     - matched entries stay valid until their header commits, so the front buckets hold holes and walks read 5.0 buckets on average (run throughput-t1). Three attempts missed.
+   * - lane register spread
+     - 32.2 ps at SS against the plan's 25 (flat clock report); the lane's own sign-off skew is 17.7 ps
+     - the lane's macros come 5 to 13 ps after its latest flop. Trial lane-011 balances them to 20.4 ps and is not yet taken into the signed-off lane.
    * - stamp age
      - search hits that waited 2^31 headers or more are compared wrongly
      - a limit of the design. No short test reaches it.
-   * - lane size
-     - 37,000 cells synthesized and 45,431 routed against 21,000 planned (lane-009)
-     - the lane's logic at ``ENTRIES_PER_BUCKET`` 4
-   * - top size
-     - 22,846 cells synthesized and 38,727 routed (engine-008) against 15,000 planned
-     - 15,636 of the routed cells are buffers, most of them placed by repair. Engine-004 had 46,406 routed cells and 11,973 hold buffers, 3,652 on engine-008.
 
 Beyond the sign-off, the following were not checked for integration: a capture with ``test_mode`` high, the insertion delay of ``apb_clk``, reset widths other than the one above, and the drop of the chip's own supply network. The power and IR figures are estimates resting on typical-only macro models.

@@ -539,10 +539,10 @@ Targets
      - measured
    * - clock
      - 900 MHz at SS, 0.63 V, 100 C, setup uncertainty 33 ps, hold 8 ps
-     - lane: met in sign-off, setup +39.0 ps at SS (lane-009). Engine: met in the flow's own timing after the ECO round, setup +25.9 ps at SS, and between registers in the flat timing of every mode (engine-008)
+     - lane: met in sign-off, setup +39.0 ps at SS (lane-009). Engine: met in sign-off, setup +36.5 ps at SS (engine-008)
    * - setup and hold
      - met in every mode at SS and FF after the last grid change
-     - lane: met in every mode, hold +5.4 ps at FF (lane-009). Engine: hold met, setup missed as above; flat between registers setup +8.7 ps, hold +13.7 ps at FF (engine-004)
+     - lane: met in every mode, hold +5.4 ps at FF (lane-009). Engine: met in every mode in sign-off, hold +11.5 ps at FF; flat between registers setup +25.9 ps at SS, hold +11.7 ps at FF (engine-008)
    * - header interval (``+test=throughput``)
      - 1.5 cycles or less
      - 1.793 on sign-off's seed, 1.799 mean and 1.863 worst over seeds 1 to 8, not met (throughput-t1)
@@ -557,7 +557,7 @@ Targets
      - lane 10.2% (lane-009), top 6.8% (engine-008)
    * - static IR drop at the power-virus load
      - 0.6% per rail in a lane, 1.8% at the top (3% at 1.25 times the load)
-     - lane 0.288% (lane-009), top 0.73% (engine-004)
+     - lane 0.289% VDD and 0.278% VSS (lane-009); top 0.761% VDD and 1.050% VSS (engine-008); both levels at 1.25 times the load 1.31% and 1.66%. Estimates, on typical-only macro views
    * - cells
      - lane 37,000 planned (21,000 first estimated, 42,000 at most), top 22,846 planned (15,000 first estimated, 30,000 at most)
      - lane 37,000 synthesized, 45,431 routed (lane-009). Top 22,846 synthesized (engine-004), 38,727 routed (engine-008)
@@ -572,4 +572,4 @@ Targets
      - 11.934 um vertical, 11.610 um horizontal (engine-008)
    * - port budgets
      - header 500 ps, host 445 ps, completion 555 ps, APB 4 ns
-     - lane: met (lane-009). Engine: header inputs missed as above (engine-004)
+     - lane: met (lane-009). Engine: met in sign-off, port-register skew 8.3 ps at SS against 55.6 (engine-008)

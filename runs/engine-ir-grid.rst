@@ -160,8 +160,8 @@ M9, on one colour scale of 15 mV, with the lane outlines and the bumps'
 source points (white) on M9. They are ``runs/engine_ir_grid_vdd_before.png``
 and ``runs/engine_ir_grid_vss_before.png`` for engine-004, and
 ``runs/engine_ir_grid_vdd_after.png`` and ``runs/engine_ir_grid_vss_after.png``
-for the spliced grid, drawn by ``scripts/ir_grid_map.py`` from the ir folder of
-each run:
+for the routed engine-008 of the final whole run (below), drawn by
+``scripts/ir_grid_map.py`` from the ir folder of each run:
 
 ::
 
@@ -192,3 +192,51 @@ generated again from that run's DEF, since the M9 straps have moved. The
 rebuilt node voltages of the maps are an approximation of sign-off's model:
 each strap is a line of nodes, each via array one resistor, and the top's
 M6 and all below it are replaced by loads at the M6-M7 vias.
+
+Final run
+---------
+
+The grid change went into every engine run from engine-005 on, with the
+bumps placed again on the moved M9 straps (``signoff/engine_bumps.toml``,
+from engine-008's DEF). The whole run of engine-008 (``signoff run
+signoff/engine.toml --record``, SIGNOFF OPEN with only the throughput goal
+open) routed, passed DRC and LVS on the new grid, and gave:
+
+::
+
+   PASS  ir           2 of 2 items passed
+           drop/VDD: 0.761 % (at most 1.8), 5.33 mV at u_lane3 (318.681, 213.144)
+           drop/VSS: 1.0496 % (at most 1.8), 7.35 mV at u_claims_unit.u_claims.u_macro (418.468, 320.64)
+   PASS  power        4 of 4 items passed
+           total: 108.5 mW on the run test=virus, mode func, corner TT
+
+.. list-table:: Drop per rail, the lane's own run and the top's, at the load and at 1.25 times
+   :header-rows: 1
+
+   * - rail
+     - lane (lane-009)
+     - top (engine-004)
+     - top (engine-008)
+     - lane + top at 1.25 times (engine-008)
+   * - VDD
+     - 0.289%
+     - 2.00%
+     - 0.761%
+     - 1.31%
+   * - VSS
+     - 0.278%
+     - 1.84%
+     - 1.050%
+     - 1.66%
+
+The limits are 0.6% in the lane, 1.8% at the top and 3% for their sum at
+1.25 times the load. The maps of the final run read 6.42 mV at the lanes'
+M6 pins on VDD, about 1.1 mV above sign-off's own figure, from the
+approximations listed above. The instance maps of the same run
+(``scripts/ir_map.py``, ``make -C flow/engine targets``) are
+``runs/engine_ir_vdd.png`` and ``runs/engine_ir_vss.png``.
+
+Every macro's power is the specification's figure (3.0, 3.5 and 1.5 mW, the
+claims register file at Liberty's higher 4.97 mW) on the platform's
+typical-only macro views, and each lane counts with the 21.28 mW of its own
+run, so the powers and the drops are estimates.

@@ -15,6 +15,6 @@ engine-004,2026-12-20,87efa8d with lane-009 views,engine,final after ECO; whole 
 engine-005,2026-12-20,working tree after f8ebb87 (clock scripts of 3eacd3d in progress) with lane-009 views,engine,final after ECO,8.6,0,11.3,1 edge (allowed),0,5180.5,41137,gate roots and gate-group balance; delay cells sized for their loads; trunk rule; insertion 637.1 skew 234.6 (descriptor macros late)
 engine-006,2026-12-20,as engine-005 with the clock trim in the ECO round,engine,final after ECO,31.7,0,11.3,1 edge (allowed),0,5164.6,40927,trim on extracted wires chased the west strip's two flops: insertion 662.9 skew 202.3
 engine-007,2026-12-20,as engine-006 with memory buffers and the small-region rule,engine,final after ECO,40.2,0,12.1,3 edges (allowed),0,5032.5,39476,descriptor macros still 140 ps late on a far leaf: insertion 638.8 skew 194.7
-engine-008,2026-12-20,3eacd3d with lane-009 views,engine,final after ECO,25.9,0,11.7,1 edge (allowed),0,4945.7,38727,memory roots: insertion 495.6 skew 63.5 trunk and H 238.5 at SS; flat timing met in all modes; 15636 buffers
+engine-008,2026-12-20,3eacd3d with lane-009 views,engine,final after ECO; whole sign-off (SIGNOFF OPEN),25.9,0,11.7,1 edge (allowed),0,4945.7,38727,memory roots: insertion 495.6 skew 63.5 trunk and H 238.5 at SS; flat timing met in all modes; 15636 buffers
 lane-010,2026-12-20,3eacd3d with a trial of lane macro clocks raised (not kept),lane,final and views,31.6,0,4.2,0,0,6732.2,45189,lane register spread 30.3 to 30.1 ps at SS; raised macro became the earliest; lane-009 kept
 lane-011,2026-12-20,b57a9e7 with a trial of lane macro clocks balanced from both sides (not kept),lane,final,37.1,0,9.0,0,0,6716.6,45138,lane register spread 20.4 ps at SS and 18.0 at FF against 30.3 and 24.3 in lane-009; not taken this round

@@ -1,25 +1,31 @@
 name,figure,value
-engine,bench_cycles,20773
-engine,bench_header_interval_cycles,1.43
-engine,bench_throughput_deepest_match_entry,7
-engine,bench_virus_window_completions,184
+engine,bench_cycles,20701
+engine,bench_header_completion_interval_cycles,1.792
+engine,bench_header_interval_cycles,1.793
+engine,bench_header_interval_with_fill_cycles,1.794
+engine,bench_throughput_bucket1_share,0.333
+engine,bench_throughput_bucket2_share,0.333
+engine,bench_throughput_bucket3_share,0.333
+engine,bench_throughput_deepest_bucket,3
+engine,bench_throughput_deepest_match_entry,12
+engine,bench_virus_window_completions,212
 engine,bench_virus_window_end_ns,21992.8
-engine,bench_virus_window_headers,193
-engine,bench_virus_window_host_operations,193
+engine,bench_virus_window_headers,204
+engine,bench_virus_window_host_operations,163
 engine,bench_virus_window_start_ns,17548.8
-engine,cell_area_um2,5603.12
+engine,cell_area_um2,4945.7
 engine,core_area_um2,180213
 engine,die_area_um2,184004
 engine,excepted_endpoints,5164
 engine,exceptions,10
-engine,hold_slack_ns,0.013191
+engine,hold_slack_ns,0.011454
 engine,max_delays_ns,11.111
 engine,period_ns,1.111
-engine,power_mw,20.5468
-engine,setup_slack_ns,-0.016722
+engine,power_mw,108.456
+engine,setup_slack_ns,0.036483
 engine,synth_cells,22837
 engine,timed_endpoints,37701
-engine,wire_length_um,673461
+engine,wire_length_um,664008
 lane,bench_cycles,20701
 lane,bench_header_completion_interval_cycles,1.792
 lane,bench_header_interval_cycles,1.793
