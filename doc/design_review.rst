@@ -65,7 +65,7 @@ First review
      - high
      - A waiting header keeps only its commit-queue slot. A search hit is decided without waiting for headers, and a header hit once no lane or dispatch holds an older unsettled header.
      - Claims model, rule ``WAIT_FOR_OLDER``. ``+test=claims``, ``case_older_header_queued`` ("older header queued for a stalled lane"). ``+test=throughput``, ``run_throughput`` ("throughput"), with one header in eight matching an any-source receive.
-     - decision rule closed. Rate open: 1.89 cycles a header against 1.5
+     - decision rule closed. Rate open: 1.793 cycles a header against 1.5 (row T1)
    * - R9
      - A hit sent just before a cancel arrives after the claim number has passed to a new any-source post, and wins it without a tag compare.
      - medium
@@ -82,8 +82,8 @@ First review
      - All lane pins, the clock included, were on the north edge, and the tree split at the root. With 5% derates on the unshared paths the top's registers had a 30 ps window of latency to keep flat skew under 100 ps.
      - medium
      - Lane clock pin at the middle of the west edge, a common trunk to an H in the horizontal channel, lane pin spread 15 ps and lane skew 25 ps, top registers balanced to the lanes' mean latency.
-     - Run lane-009 for the lane: skew 17.7 ps and mean latency 221 ps at SS in sign-off. Flat clock report of the routed engine (engine-004): insertion 651.2 ps and flat skew 216.5 ps at SS.
-     - open: the flat figures miss 595 ps and 100 ps (listed as flat-clock)
+     - Run lane-009 for the lane: skew 17.7 ps and mean latency 221 ps at SS in sign-off. Flat clock report of the routed engine (engine-008): insertion 495.6 ps and flat skew 63.5 ps at SS, lane pin spread 0.5 ps.
+     - insertion and flat skew met (row C1). Lane register spread 32.2 ps against 25 open (listed as flat-clock)
 
 Second review
 -------------
