@@ -74,6 +74,11 @@ load_ff = 10.0
 figure = "bench_header_interval_cycles"
 max = 1.5
 
+# every bench run that prints the header interval is a workload within the requirement's conditions
+[[goal]]
+figure = "bench_max_header_interval_cycles"
+max = 1.5
+
 # outline at RTL freeze: 542.592 x 339.120 um, 1.6:1, four lanes in a 2 x 2 block with channels under 12 um
 [[goal]]
 figure = "die_area_um2"
