@@ -109,6 +109,116 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# the macros' clock pins load their buffers differently from the registers'
+# leaves, so each macro is moved up a level of the tree when late and given a
+# delay cell when early, until all lie within the tolerance of the registers'
+# mean arrival
+proc rise_arrival {pin} {
+  foreach vertex [$pin vertices] {
+    if {$vertex ne "NULL"} {
+      set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+      if {$path ne "NULL"} {
+        return [expr {[$path arrival] * 1e12}]
+      }
+    }
+  }
+  utl::error FLW 933 "no clock arrival at [get_full_name $pin]"
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+set_propagated_clock [all_clocks]
+set macro_pins [lmap pin $::macro_clock_pins {string cat [lindex $pin 0] / [lindex $pin 1]}]
+set tolerance $::env(CLOCK_MACRO_TOLERANCE)
+array set last_offset {}
+array set undo {}
+array set settled {}
+for {set pass 0} {$pass < $::env(CLOCK_MACRO_PASSES)} {incr pass} {
+  sta::find_timing
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_full_name $pin] ni $macro_pins} {
+      set sum [expr {$sum + [rise_arrival $pin]}]
+      incr count
+    }
+  }
+  set mean [expr {$sum / $count}]
+
+  set changed 0
+  foreach pin $::macro_clock_pins {
+    lassign $pin name mterm
+    regsub -all {[^A-Za-z0-9_]} $name _ tag
+    if {[info exists settled($tag)]} {
+      continue
+    }
+    set arrival [rise_arrival [get_pins $name/$mterm]]
+    set offset [expr {$arrival - $mean}]
+    set input [[$block findInst ${tag}_clock_buffer] findITerm A]
+
+    # a step that left the macro further from the mean is taken back, and
+    # the macro keeps its place from then on
+    if {[info exists last_offset($tag)] && abs($offset) >= abs($last_offset($tag))} {
+      lassign $undo($tag) kind object
+      if {$kind eq "delay"} {
+        set spare [[$object getFirstOutput] getNet]
+        $input disconnect
+        $input connect [input_net $object]
+        odb::dbInst_destroy $object
+        odb::dbNet_destroy $spare
+      } else {
+        $input disconnect
+        $input connect $object
+      }
+      set settled($tag) 1
+      incr changed
+      puts [format "clock tree: %s/%s at %+.1f ps from the registers' mean %.1f, last step taken back" $name $mterm $offset $mean]
+      continue
+    }
+    if {abs($offset) <= $tolerance} {
+      set settled($tag) 1
+      continue
+    }
+
+    set last_offset($tag) $offset
+    if {$offset > 0} {
+      set driver [[$input getNet] getFirstOutput]
+      # a macro that an earlier pass gave a delay cell and is now late keeps
+      # it, since the pass without it was further off
+      if {$driver eq "NULL" || ![single_input [$driver getInst]]
+          || [string match ${tag}_clock_delay* [[$driver getInst] getName]]} {
+        set settled($tag) 1
+        continue
+      }
+      set undo($tag) [list raise [$input getNet]]
+      set upper [input_net [$driver getInst]]
+      $input disconnect
+      $input connect $upper
+      puts [format "clock tree: %s/%s at %+.1f ps from the registers' mean %.1f, moved up to %s" $name $mterm $offset $mean [$upper getName]]
+    } else {
+      set buffer [$block findInst ${tag}_clock_buffer]
+      lassign [$buffer getLocation] x y
+      set delay [insert_buffer -load_pins [get_pins ${tag}_clock_buffer/A] -buffer_cell $::env(CLOCK_MACRO_DELAY_BUFFER) \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${tag}_clock_delay_$pass]
+      set undo($tag) [list delay [$block findInst [get_full_name $delay]]]
+      puts [format "clock tree: %s/%s at %+.1f ps from the registers' mean %.1f, delay cell added" $name $mterm $offset $mean]
+    }
+    incr changed
+  }
+  if {!$changed} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # port budgets count from the mean clock arrival at the registers, which the
 # constraints measure only once the tree stands
 set ::clock_tree_built 1

@@ -67,6 +67,14 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# macro clock pins within 5 ps of the registers' mean arrival at SS: the
+# pins load their buffers more lightly than the registers' leaves, which left
+# the lane's register spread at 30 ps with the macros alone at its ends
+# (run lane-011)
+export CLOCK_MACRO_TOLERANCE = 5
+export CLOCK_MACRO_PASSES = 8
+export CLOCK_MACRO_DELAY_BUFFER = BUFx2_ASAP7_75t_SL
 # with the lane RTL of c2bf663 a margin of 10 ps left an input register 0.3 ps
 # short of hold at FF after routing (lane-009)
 export HOLD_SLACK_MARGIN = 15
