@@ -163,23 +163,18 @@ for {set pass 0} {$pass < $::env(CLOCK_MACRO_PASSES)} {incr pass} {
     set offset [expr {$arrival - $mean}]
     set input [[$block findInst ${tag}_clock_buffer] findITerm A]
 
-    # a step that left the macro further from the mean is taken back, and
-    # the macro keeps its place from then on
-    if {[info exists last_offset($tag)] && abs($offset) >= abs($last_offset($tag))} {
-      lassign $undo($tag) kind object
-      if {$kind eq "delay"} {
-        set spare [[$object getFirstOutput] getNet]
-        $input disconnect
-        $input connect [input_net $object]
-        odb::dbInst_destroy $object
-        odb::dbNet_destroy $spare
-      } else {
-        $input disconnect
-        $input connect $object
-      }
+    # a delay cell that left the macro further from the mean is taken out
+    # again, and the macro keeps its place from then on
+    if {[info exists undo($tag)] && abs($offset) >= abs($last_offset($tag))} {
+      set delay $undo($tag)
+      set spare [[$delay getFirstOutput] getNet]
+      $input disconnect
+      $input connect [input_net $delay]
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $spare
       set settled($tag) 1
       incr changed
-      puts [format "clock tree: %s/%s at %+.1f ps from the registers' mean %.1f, last step taken back" $name $mterm $offset $mean]
+      puts [format "clock tree: %s/%s at %+.1f ps from the registers' mean %.1f, last delay cell taken out" $name $mterm $offset $mean]
       continue
     }
     if {abs($offset) <= $tolerance} {
@@ -187,27 +182,28 @@ for {set pass 0} {$pass < $::env(CLOCK_MACRO_PASSES)} {incr pass} {
       continue
     }
 
+    # late: up a level of the tree, unless a delay cell already stands in
+    # front, since the pass before it was early; early: one more delay cell
     set last_offset($tag) $offset
     if {$offset > 0} {
       set driver [[$input getNet] getFirstOutput]
-      # a macro that an earlier pass gave a delay cell and is now late keeps
-      # it, since the pass without it was further off
-      if {$driver eq "NULL" || ![single_input [$driver getInst]]
-          || [string match ${tag}_clock_delay* [[$driver getInst] getName]]} {
+      if {[info exists undo($tag)] || $driver eq "NULL" || ![single_input [$driver getInst]]} {
         set settled($tag) 1
         continue
       }
-      set undo($tag) [list raise [$input getNet]]
       set upper [input_net [$driver getInst]]
       $input disconnect
       $input connect $upper
       puts [format "clock tree: %s/%s at %+.1f ps from the registers' mean %.1f, moved up to %s" $name $mterm $offset $mean [$upper getName]]
     } else {
-      set buffer [$block findInst ${tag}_clock_buffer]
-      lassign [$buffer getLocation] x y
+      # placed halfway to the driver of the buffer's net, off the macro's pins
+      lassign [[[[$input getNet] getFirstOutput] getInst] getLocation] driver_x driver_y
+      lassign [[$block findInst ${tag}_clock_buffer] getLocation] x y
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
       set delay [insert_buffer -load_pins [get_pins ${tag}_clock_buffer/A] -buffer_cell $::env(CLOCK_MACRO_DELAY_BUFFER) \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${tag}_clock_delay_$pass]
-      set undo($tag) [list delay [$block findInst [get_full_name $delay]]]
+      set undo($tag) [$block findInst [get_full_name $delay]]
       puts [format "clock tree: %s/%s at %+.1f ps from the registers' mean %.1f, delay cell added" $name $mterm $offset $mean]
     }
     incr changed

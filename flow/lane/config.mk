@@ -16,12 +16,14 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(LIB_DIR)/$(LANE_MACRO).lib
 export ADDITIONAL_LIBS = $(LIB_DIR)/$(LANE_MACRO).lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(LANE_MACRO).lef
 
-# floorplan: die sized from the netlist
+# floorplan: the die at the frozen outline, the netlist's own size reported
 export LANE_UTILIZATION = 54
 # the routed lane's cells cover 10.6% more than the synthesized netlist with its
 # scan flops (5,914 against 6,543 um2 in lane-008), so the die is sized for that
 export LANE_CELL_GROWTH = 11
 export LANE_ASPECT = 1.4
+# frozen outline of the specification, 186.354 x 133.110 um
+export LANE_DIE_HEIGHT = 133.110
 export LANE_CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(LANE_DIR)/size.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl

@@ -56,6 +56,13 @@ for {set pass 0} {$pass < 3} {incr pass} {
 set b [expr {2 * $margin * (1 + $aspect)}]
 set c [expr {4 * $margin * $margin - $core_area}]
 set die_height [expr {($b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
+puts [format "lane size: %.3f um tall from the netlist" $die_height]
+
+# the outline is frozen: the die keeps its height whatever the netlist asks,
+# and the routed utilization is checked against the target instead
+if {[info exists ::env(LANE_DIE_HEIGHT)] && $::env(LANE_DIE_HEIGHT) ne ""} {
+  set die_height $::env(LANE_DIE_HEIGHT)
+}
 set rows [expr {round(($die_height - 2 * $margin) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
