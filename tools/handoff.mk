@@ -5,7 +5,7 @@
 LEVEL ?= lane
 THREADS ?= 4
 
-.PHONY: handoff views parasitics activity readback readback-cases
+.PHONY: handoff views parasitics activity readback readback-cases activity-cases
 handoff:
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -50,10 +50,10 @@ LIBS := $(foreach corner,$(VIEW_CORNERS),$(OUT)/$(TOP)_$(corner).lib)
 PRODUCTS := $(OUT)/$(TOP).gds $(OUT)/$(TOP).v $(OUT)/$(TOP).lef $(LIBS) $(SPEFS) \
   $(addprefix $(OUT)/sdc/,$(notdir $(SDC_MODES) $(SDC_BASE))) $(OUT)/$(TOP)_virus.saif
 
-handoff: $(PRODUCTS)
+handoff: $(PRODUCTS) $(OUT)/activity.rpt
 views: $(OUT)/$(TOP).lef $(LIBS)
 parasitics: $(SPEFS)
-activity: $(OUT)/$(TOP)_virus.saif
+activity: $(OUT)/$(TOP)_virus.saif $(OUT)/activity.rpt
 
 # the routed level is only read, so its final folder must stand complete
 $(FINAL)/%:
@@ -105,6 +105,7 @@ $(OUT)/$(TOP).lef $(LIBS): $(WORK)/views/$(TOP).lef
 # activity of the level's instance over exactly that window. The lane's activity is
 # that of u_lane0 in the engine's run. Both runs read one copy of the bench and models.
 SIM_DIR := $(SCRATCH)/sim
+SIM_THREADS ?= $(THREADS)
 include $(COMMON)/test.mk
 
 VIRUS := $(SCRATCH)/virus
@@ -131,9 +132,29 @@ $(VIRUS)/window.log: $(SIM_CELLS)/cells.f $(VIRUS_NETLISTS) $(VIRUS_BENCH) $(VIR
 	grep '\[virus window\]\|^FIGURE virus_window_' $@.tmp
 	mv $@.tmp $@
 
+# activity of the cells' pins: the simulator writes the nets of each module and the
+# ports of the macros' models, but nothing inside a cell, and OpenROAD's read_saif
+# annotates a pin only from an entry under its own instance. Each pin of a cell or macro
+# of the handed-off netlists is therefore written with the activity of its net.
+ACTIVITY_SCOPE := $(subst .,/,$(VIRUS_SCOPE.$(LEVEL)))
+ACTIVITY_CELLS = $(call orfs_value,TC_NLDM_LIB_FILES)
+ACTIVITY_MACROS.lane := $(LANE_MACRO)
+ACTIVITY_MACROS.engine := $(ENGINE_MACROS) $(LANE_MACRO)
+ACTIVITY_BLOCKS.engine := $(LANE_VIEWS)/$(LANE_TOP).v
+ACTIVITY_LIBS = $(ACTIVITY_CELLS) $(foreach macro,$(ACTIVITY_MACROS.$(LEVEL)),$(call orfs_value,LIB_DIR)/$(macro).lib)
+ACTIVITY_NETLISTS = $(ACTIVITY_BLOCKS.$(LEVEL)) $(OUT)/$(TOP).v
+ACTIVITY_PINS := $(PROJECT_DIR)/tools/activity_pins.tcl
+ACTIVITY_READBACK := $(PROJECT_DIR)/tools/activity_readback.tcl
+
+# $(call map_activity,saif,nets saif,scope,netlists,top), its log in SAIF.log
+define map_activity
+( rm -f $(1) $(1).log; ACTIVITY_OUT=$(1) ACTIVITY_SAIF=$(2) ACTIVITY_SCOPE=$(3) ACTIVITY_NETLISTS="$(4)" \
+  ACTIVITY_TOP=$(5) ACTIVITY_LIBS="$(ACTIVITY_LIBS)" sta -no_init -no_splash -exit $(ACTIVITY_PINS) > $(1).log 2>&1 )
+endef
+
 # the activity run ends at the window's last edge, where the simulator stops with exit 1;
 # it must have reached that edge with no fault, and the activity must span the window
-$(OUT)/$(TOP)_virus.saif: $(VIRUS)/window.log
+$(OUT)/$(TOP)_virus.saif: $(VIRUS)/window.log $(ACTIVITY_NETLISTS) $(ACTIVITY_PINS)
 	@mkdir -p $(@D)
 	rm -f $@ $(VIRUS)/$(LEVEL).* $(VIRUS)/$(TOP)_virus.saif
 	set -e; \
@@ -149,9 +170,36 @@ $(OUT)/$(TOP)_virus.saif: $(VIRUS)/window.log
 	grep -q "^$$(grep '^FIGURE virus_window_end_ns' $<)$$" $(VIRUS)/$(LEVEL).log; \
 	grep -q "^(DURATION $$((end - start)))$$" $(VIRUS)/$(TOP)_virus.saif; \
 	echo "activity of $(VIRUS_SCOPE.$(LEVEL)) from $$start to $$end ps"
+	$(call map_activity,$(VIRUS)/$(LEVEL)_pins.saif,$(VIRUS)/$(TOP)_virus.saif,$(ACTIVITY_SCOPE),$(ACTIVITY_NETLISTS),$(TOP)) || \
+	  { tail -20 $(VIRUS)/$(LEVEL)_pins.saif.log; exit 1; }
+	grep '^activity pins: ' $(VIRUS)/$(LEVEL)_pins.saif.log
 	cp $(VIRUS)/$(LEVEL).cmd $(@D)/$(TOP)_virus.cmd
 	cat $(VIRUS)/run.f $(VIRUS)/files.f > $(@D)/$(TOP)_virus.f
-	mv $(VIRUS)/$(TOP)_virus.saif $@
+	mv $(VIRUS)/$(LEVEL)_pins.saif $@
+
+# read-back of the activity: OpenSTA reads the handed-off netlists with the typical cells
+# and the file under the scope of the level's instance in the bench. At least
+# ACTIVITY_MIN_SHARE percent of the signal pins of the cells and macros, and of the nets
+# that they drive, must be annotated from the file, among the level's own cells and in
+# each block instance.
+ACTIVITY_MIN_SHARE := 90
+
+# $(call read_activity,report,saif,scope,netlists,top), its log in REPORT.log and the
+# pins annotated and not in REPORT.pins
+define read_activity
+( rm -f $(1) $(1).log $(1).pins; ACTIVITY_REPORT=$(1) ACTIVITY_SAIF=$(2) ACTIVITY_SCOPE=$(3) ACTIVITY_NETLISTS="$(4)" \
+  ACTIVITY_TOP=$(5) ACTIVITY_LIBS="$(ACTIVITY_LIBS)" ACTIVITY_MIN_SHARE=$(ACTIVITY_MIN_SHARE) \
+  sta -no_init -no_splash -exit $(ACTIVITY_READBACK) > $(1).log 2>&1 )
+endef
+
+$(OUT)/activity.rpt: $(OUT)/$(TOP)_virus.saif $(ACTIVITY_NETLISTS) $(ACTIVITY_READBACK)
+	@mkdir -p $(WORK)/activity
+	$(call read_activity,$(WORK)/activity/activity.rpt,$<,$(ACTIVITY_SCOPE),$(ACTIVITY_NETLISTS),$(TOP)) || \
+	  { cat $(WORK)/activity/activity.rpt; tail -5 $(WORK)/activity/activity.rpt.log; exit 1; }
+	grep -q '^pass total: ' $(WORK)/activity/activity.rpt
+	! grep -q '^FAIL' $(WORK)/activity/activity.rpt
+	cp $(WORK)/activity/activity.rpt $@
+	cat $@
 
 # read-back of the engine's views: the port timing of its views under a wrapper against
 # its flat timing, from the handed-off netlists and parasitics, at the slow and fast
@@ -213,3 +261,35 @@ readback-cases:
 	grep -q '^FAIL off hdr_data\[3\] hold: flat 350.0, views untimed$$' $(SCRATCH)/cases/readback_off.log
 	test $$(grep -c '^FAIL' $(SCRATCH)/cases/readback_off.log) -eq 2
 	@echo "read-back cases: 1 passed and 1 failed where expected"
+
+# the activity on a small netlist of tests/cases with a block: the file of its bench run
+# passes once its pins are written, and fails as the simulator writes it (nets alone),
+# with the names escaped as the simulator escapes them, and under another scope
+ACTIVITY_CASE := $(SCRATCH)/cases/activity
+ACTIVITY_CASE_SCOPE := activity_case_tb/dut
+
+# $(call activity_case,name,saif): read-back of one file against the case's netlist
+activity_case = $(call read_activity,$(ACTIVITY_CASE)/$(1).rpt,$(2),$(ACTIVITY_CASE_SCOPE),$(CASES)/activity_case.v,activity_case)
+
+activity-cases: $(SIM_CELLS)/cells.f
+	rm -rf $(ACTIVITY_CASE)
+	mkdir -p $(ACTIVITY_CASE)
+	{ cat $<; printf '%s\n' $(CASES)/activity_case.v $(CASES)/activity_case_tb.sv; } > $(ACTIVITY_CASE)/files.f
+	$(call netlist_sim,$(ACTIVITY_CASE),files.f --timescale 1ns/1ps --activity nets.saif \
+	  --activity-scope $(subst /,.,$(ACTIVITY_CASE_SCOPE)),activity_case_tb,sim.log) || { tail -20 $(ACTIVITY_CASE)/sim.log; exit 1; }
+	$(call map_activity,$(ACTIVITY_CASE)/pins.saif,$(ACTIVITY_CASE)/nets.saif,$(ACTIVITY_CASE_SCOPE),$(CASES)/activity_case.v,activity_case) || \
+	  { cat $(ACTIVITY_CASE)/pins.saif.log; exit 1; }
+	grep -q '^activity pins: 17 written, 0 unconnected, 0 without a net in the file$$' $(ACTIVITY_CASE)/pins.saif.log
+	$(call activity_case,pins,$(ACTIVITY_CASE)/pins.saif) || { cat $(ACTIVITY_CASE)/pins.rpt $(ACTIVITY_CASE)/pins.rpt.log; exit 1; }
+	grep -q '^pass total: pins 17 of 17 (100.00%), driven nets 7 of 7 (100.00%)$$' $(ACTIVITY_CASE)/pins.rpt
+	! $(call activity_case,nets,$(ACTIVITY_CASE)/nets.saif)
+	grep '^FAIL' $(ACTIVITY_CASE)/nets.rpt
+	grep -q '^FAIL total: pins 0 of 17 (0.00%), driven nets 0 of 7 (0.00%)$$' $(ACTIVITY_CASE)/nets.rpt
+	! $(call activity_case,escaped,$(CASES)/activity_case_escaped.saif)
+	grep '^FAIL' $(ACTIVITY_CASE)/escaped.rpt
+	grep -q '^FAIL activity_case: pins 5 of 10 ' $(ACTIVITY_CASE)/escaped.rpt
+	grep -q '^FAIL u_block: pins 4 of 7 ' $(ACTIVITY_CASE)/escaped.rpt
+	! $(call activity_case,scope,$(CASES)/activity_case_scope.saif)
+	grep '^FAIL' $(ACTIVITY_CASE)/scope.rpt
+	grep -q '^FAIL total: pins 0 of 17 (0.00%), driven nets 0 of 7 (0.00%)$$' $(ACTIVITY_CASE)/scope.rpt
+	@echo "activity cases: 1 passed and 3 failed where expected"
