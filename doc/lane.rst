@@ -138,7 +138,7 @@ An append goes to slot ``tail_fill`` of the tail bucket, or to slot 0 of a bucke
 Walks
 -----
 
-Each list has two walk contexts. A context holds the operation's slot number, its key (communicator, source, tag, index), its compare mode, the bucket it stands at, the successor of that bucket and the list generation at its last read.
+Each list has two walk contexts. A context holds the operation's slot number, its key (communicator, source, tag, index), its compare mode, the bucket it stands at, the successor of that bucket, the list generation at its last read and the found entries of the bucket it reads next (see Found entries).
 
 .. list-table:: Compare modes
    :header-rows: 1
@@ -168,11 +168,11 @@ Each list has two walk contexts. A context holds the operation's slot number, it
    * - request
      - asks for the port to read its bucket (the list head for a walk from the start)
    * - wait
-     - the macro output is registered; the successor of the bucket and the compare key are taken
+     - the macro output is registered; the successor of the bucket, the compare key and the found entries of the bucket are taken
    * - compare
-     - the entries are compared under the current valid bits; with no match the successor is read in the same cycle if the port allows
+     - the entries are compared under the current valid bits less the found entries; with no match the successor is read in the same cycle if the port allows
 
-A walk step is a read cycle and a compare cycle. The read of the successor is issued in the compare cycle whatever the compare finds, so the port address never waits for the compare, and a read that follows a match is dropped. The two contexts alternate on the port, which can be read every cycle. A walk ends at the first match (its candidate) or after the tail bucket without one. A bucket without live entries that is neither the tail nor locked is passed over: the read goes to its successor instead. Such a bucket gains no entries, so nothing is missed.
+A walk step is a read cycle and a compare cycle. The read of the successor is issued in the compare cycle whatever the compare finds, so the port address never waits for the compare, and a read that follows a match is dropped. The two contexts alternate on the port, which can be read every cycle. A walk ends at the first match (its candidate) or after the tail bucket without one. A bucket that is neither the tail nor locked is passed over when it has no live entries, or when every live entry is found and the other context holds no older walk that may want the same entries: the read goes to its successor instead. Such a bucket gains no entries, so nothing is missed.
 
 .. list-table:: Port priority (each list, one operation a cycle)
    :header-rows: 1
@@ -194,6 +194,39 @@ A walk step is a read cycle and a compare cycle. The read of the successor is is
      - fill read otherwise
 
 Read data is registered in the cycle after a read and used only by the owner of that read.
+
+Found entries
+-------------
+
+A walk passes over the entries that older operations of the lane have found and will take. An entry counts as found for the walks of slots younger than the slot that holds it as its candidate, when that slot is done and is not a copy (a header's receive, a post's message, a cancel's receive), or when it is the claim copy of a header in the claim state. A search only marks its hit held at commit, so its candidate stays in sight. Older walks, such as a cancel's or that of an older header walking again, see the entry as before.
+
+The marks are not kept per entry. They are formed from the candidate locations of the commit queue, compared against the bucket being read and filtered by slot age, and a mark ends with its slot's state when the slot is sent back to walk again or commits.
+
+.. list-table:: Found-entry registers (each list)
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - register
+     - bits
+     - meaning
+   * - ``compare_hidden``
+     - entries a bucket
+     - found entries of the bucket in the read data, formed in the read cycle and registered with the macro output
+   * - ``compare_bypass``
+     - 1
+     - the other context's compare in the read cycle was on the same bucket, for an older slot, and not a search
+   * - ``found_valid``, ``found_slot_number``, ``found_at``
+     - 1 + 3 + 8
+     - find of the last compare cycle, which the commit queue shows one cycle later
+   * - ``context_hidden``
+     - 2 x entries a bucket
+     - found entries of the bucket that each context reads next, for passing it over
+
+The mask of a bucket being read is formed from the candidates in the queue and from the find of the previous cycle. A find in the read cycle itself, by the other context, reaches the compare through ``found_at`` and ``compare_bypass``, so the compare cycle gains one gate on each valid bit and nothing else.
+
+A context keeps the found entries of the bucket it reads next, taken in each read cycle for the successor, and at the start of a walk from the head for the head. A walk that starts from a restart position reads its first bucket. A kept mask misses the finds made after it was formed, which costs only a read. It is cleared while the fill unit is active and when a bucket is unlinked, because a move can put another entry into a found slot, and the tail gets none, because an emptied tail takes appends from slot 0 again.
+
+A found bucket is not passed over while the other context holds an older walk that may want the same entries, a cancel or a walk whose tag agrees in its low eight bits. A younger walk that passed such a walk would take the entry that the older walk then finds, and each later commit would send one more younger operation back to walk again. The test is a guess at the key, and a wrong guess costs a read or a repeated walk, never a result.
 
 Commit queue
 ------------
@@ -300,19 +333,21 @@ Ordering
 The lane gives each operation the outcome it would have if the lane handled one operation at a time in arrival order. The rules below make it so.
 
 1. Entries are removed, appended and marked held only at commit, in arrival order. A walk only finds a candidate.
-2. When a commit removes an entry, every later slot whose candidate is that entry goes back to queued and walks again from the candidate's bucket. The entries before the candidate did not match when the walk passed them and cannot match later, because an entry is added only at the tail.
+2. When a commit removes an entry, every later slot whose candidate is that entry goes back to queued and walks again from the candidate's bucket. The entries before the candidate did not match when the walk passed them, or were found by older operations (rule 8), and cannot match later, because an entry is added only at the tail.
 3. A walk sees a snapshot. A read returns the entries written before it, the successor of a bucket is taken in the cycle after its read, and an entry appended in the two cycles before a compare is left out of that compare because its word may not be in the read data. Appends go to the tail, so a walk that passed the tail without a candidate has missed only entries appended after its last read. Those are found by rule 4.
 4. The generation of a list counts its appends. An operation without a candidate whose list has seen an append since its last read walks again from its last bucket. At most seven older operations commit between that read and the commit, so four bits suffice.
 5. A cancel walks only as the oldest operation of the lane. Every older post has then appended and no later one has.
 6. A post or a search whose candidate is held waits at commit until the claim is decided, then takes the entry if it is still there, or walks again.
 7. A header refused for a full unexpected list waits while any entry of that list is held, because a held entry can still go to an any-source post.
+8. A walk passes over the entries found by older operations of its list (see Found entries). Each of them is removed at the finder's commit or leaves with a claim decision, and a finder goes back to queued only when its candidate is removed or taken over by rule 9. An operation handled after the finder would never see the entry, and a bucket whose live entries are all found gains no entries while it is not the tail.
+9. A slot whose candidate an older done slot also holds, neither of them a copy, goes back to queued at once and walks again from the candidate's bucket. The walks that its mark hid are younger than the older slot too, so the entry stays hidden from them.
 
 Rule 2 also orders headers of one source behind a claim. Two headers waiting on one copy that lose the claim walk again, and if both find the same receive, the older commits first and takes it.
 
 Claims
 ------
 
-A header whose candidate is an any-source copy enters the claim state and sends ``CU_HEADER_HIT`` with the copy's claim number and its stamp. The hit goes to the claim queue in the cycle after the compare when no other hit waits. Every slot can wait on a claim. The claims unit keeps four undecided hits of a lane, so the lane has at most three hits of waiting headers undecided and keeps the fourth place for its oldest header, whose hit the next decision may wait for. The other waiting headers send their hits as decisions free places, oldest first.
+A header whose candidate is an any-source copy enters the claim state and sends ``CU_HEADER_HIT`` with the copy's claim number and its stamp. The copy leaves every lane whether the claim is won or lost, so it is a found entry for the lane's younger headers, which walk past it. The hit goes to the claim queue in the cycle after the compare when no other hit waits. Every slot can wait on a claim. The claims unit keeps four undecided hits of a lane, so the lane has at most three hits of waiting headers undecided and keeps the fourth place for its oldest header, whose hit the next decision may wait for. The other waiting headers send their hits as decisions free places, oldest first.
 
 .. list-table:: Claim state in ``lane_claims``
    :header-rows: 1
@@ -449,7 +484,7 @@ Review cases
    * - R2
      - Removal and append happen only at commit in arrival order, so of a header and a post for each other the later one to commit finds the other. A walk that passed the tail before the append is sent to walk again from its last bucket by the generation check (ordering rules 3 and 4). A cancel walks only as the oldest operation (ordering rule 5), so a post committed just before it is in the list.
    * - R3
-     - Headers that lose a claim walk again. If two of them find the same receive, the older commits first and the younger walks again (ordering rule 2), so receives go to headers of one source in arrival order.
+     - Headers that lose a claim walk again. If two of them find the same receive, the younger walks again (ordering rules 2 and 9), so receives go to headers of one source in arrival order.
    * - R4
      - Merges and compaction keep the list able to hold 256 entries. An append that finds no room waits for compaction, which gives the fill unit port priority. A list left at 4, 1, 4, 1 live entries a bucket with the pool empty takes 96 more posts.
    * - R8

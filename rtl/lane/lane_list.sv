@@ -29,6 +29,11 @@ module lane_list
   output logic [GENERATION_WIDTH-1:0]   end_generation,
   output logic [1:0]                    end_mode,
 
+  // candidates of the commit queue's slots, out of reach of younger walks
+  input  logic [SLOTS-1:0]                      found_mark,
+  input  logic [SLOTS-1:0][LOCATION_WIDTH-1:0]  found_location,
+  input  logic [SLOT_WIDTH-1:0]                 queue_head,
+
   // appends so far, to tell whether a walk missed one
   output logic [GENERATION_WIDTH-1:0]   generation,
 
@@ -157,6 +162,7 @@ module lane_list
   logic [BW-1:0]               context_next [2];
   logic                        context_next_valid [2];
   logic [GENERATION_WIDTH-1:0] context_generation [2];
+  logic [E-1:0]                context_hidden [2];
 
   // macro port
   logic                        write_pending;
@@ -234,6 +240,41 @@ module lane_list
     return ENTRY_WIDTH'(stored);
   endfunction
 
+  function automatic logic older_slot(
+    input logic [SLOT_WIDTH-1:0] slot,
+    input logic [SLOT_WIDTH-1:0] walker,
+    input logic [SLOT_WIDTH-1:0] oldest
+  );
+    return SLOT_WIDTH'(slot - oldest) < SLOT_WIDTH'(walker - oldest);
+  endfunction
+
+  // entries of a bucket that operations older than the walker have found:
+  // the candidates in the commit queue and the find of the last cycle, which
+  // the queue does not show yet
+  function automatic logic [E-1:0] found_before(
+    input logic [BW-1:0]                          bucket,
+    input logic [SLOT_WIDTH-1:0]                  walker,
+    input logic [SLOT_WIDTH-1:0]                  oldest,
+    input logic [SLOTS-1:0]                       marks,
+    input logic [SLOTS-1:0][LOCATION_WIDTH-1:0]   locations,
+    input logic                                   last_valid,
+    input logic [SLOT_WIDTH-1:0]                  last_slot,
+    input logic [LOCATION_WIDTH-1:0]              last_location
+  );
+    logic [E-1:0] hidden;
+    hidden = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (marks[slot] && locations[slot][LOCATION_WIDTH-1:SLOT_BITS] == bucket
+          && older_slot(SLOT_WIDTH'(slot), walker, oldest)) begin
+        hidden[locations[slot][SLOT_BITS-1:0]] = 1'b1;
+      end
+    end
+    if (last_valid && last_location[LOCATION_WIDTH-1:SLOT_BITS] == bucket && older_slot(last_slot, walker, oldest)) begin
+      hidden[last_location[SLOT_BITS-1:0]] = 1'b1;
+    end
+    return hidden;
+  endfunction
+
   // context references keep the fill unit off a bucket
   logic [1:0]    context_active;
   logic [BW-1:0] context_target [2];
@@ -298,18 +339,32 @@ module lane_list
   logic          urgent;
   logic          append_new_bucket;
 
-  // an empty bucket other than the tail gains no entries, so the context
-  // first in line for the port reads its successor instead; a locked one
-  // may be the target of a move
+  // a bucket other than the tail gains no entries, so when each of its live
+  // entries is found by an older operation the context first in line for
+  // the port reads its successor instead; a locked one may be the target of
+  // a move. Found entries count only while the other context holds no older
+  // walk that may want the same entries, which would read the bucket and
+  // fall behind: every later commit would then send one more younger
+  // operation back to walk again. Eight tag bits and the cancel mode stand
+  // for the key here; a wrong guess costs a read or a walk, never a result.
   logic [BUCKETS-1:0] passable;
   logic [BW-1:0]      base_bucket [2];
   logic               skip_context;
+  logic [E-1:0]       skip_hidden;
   logic [BW-1:0]      skip_base;
   logic               skip_taken;
 
   always_comb begin
+    skip_context = context_state[0] != C_COMPARE && (context_state[1] == C_COMPARE || context_state[0] != C_REQUEST);
+    skip_hidden = context_hidden[skip_context];
+    if (context_state[!skip_context] != C_IDLE
+        && older_slot(context_slot[!skip_context], context_slot[skip_context], queue_head)
+        && (context_mode[!skip_context] == MODE_CANCEL
+         || context_key[!skip_context][K_TAG_LSB +: 8] == context_key[skip_context][K_TAG_LSB +: 8])) begin
+      skip_hidden = '0;
+    end
     for (int bucket = 0; bucket < BUCKETS; bucket++) begin
-      passable[bucket] = valid[bucket] == '0 && next_valid[bucket];
+      passable[bucket] = (valid[bucket] & ~skip_hidden) == '0 && next_valid[bucket];
     end
     for (int index = 0; index < 2; index++) begin
       if (context_state[index] == C_COMPARE) begin
@@ -318,7 +373,6 @@ module lane_list
         base_bucket[index] = context_target[index];
       end
     end
-    skip_context = context_state[0] != C_COMPARE && (context_state[1] == C_COMPARE || context_state[0] != C_REQUEST);
     skip_base = base_bucket[skip_context];
     skip_taken = passable[skip_base] && skip_base != tail && !locked(skip_base, fill_active, lock_first, lock_second);
   end
@@ -538,6 +592,11 @@ module lane_list
   logic [SLOT_WIDTH-1:0]       compare_slot_number;
   logic [GENERATION_WIDTH-1:0] compare_generation;
   logic [E-1:0]                compare_live;
+  logic [E-1:0]                compare_hidden;
+  logic                        compare_bypass;
+  logic                        found_valid;
+  logic [SLOT_WIDTH-1:0]       found_slot_number;
+  logic [LOCATION_WIDTH-1:0]   found_at;
   logic [E-1:0]                compare_match;
   logic                        compare_found;
   logic [SLOT_BITS-1:0]        compare_slot;
@@ -562,11 +621,34 @@ module lane_list
     compare_bucket <= context_bucket[waiting_context];
     compare_slot_number <= context_slot[waiting_context];
     compare_generation <= context_generation[waiting_context];
+    compare_hidden <= found_before(context_bucket[waiting_context], context_slot[waiting_context], queue_head,
+                                   found_mark, found_location, found_valid, found_slot_number, found_at);
+    // a find by the other context in this cycle reaches the compare through
+    // the registered find, to keep the compare cycle short
+    compare_bypass <= compare_valid && compare_mode != MODE_SEARCH && compare_bucket == context_bucket[waiting_context]
+                   && older_slot(compare_slot_number, context_slot[waiting_context], queue_head);
+  end
+
+  // a search only marks its hit held, so its finds hide nothing
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      found_valid <= 1'b0;
+    end else begin
+      found_valid <= compare_valid && compare_found && compare_mode != MODE_SEARCH;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    found_slot_number <= compare_slot_number;
+    found_at <= {compare_bucket, compare_slot};
   end
 
   always_comb begin
     compare_valid = context_state[0] == C_COMPARE || context_state[1] == C_COMPARE;
-    compare_live = valid[compare_bucket];
+    compare_live = valid[compare_bucket] & ~compare_hidden;
+    if (compare_bypass && found_valid) begin
+      compare_live[location_slot(found_at)] = 1'b0;
+    end
     // entries appended after the read are not in the read data
     for (int slot = 0; slot < E; slot++) begin
       if (appended_first_valid && appended_first == {compare_bucket, SLOT_BITS'(slot)}) begin
@@ -644,6 +726,26 @@ module lane_list
     end
   end
 
+  // found entries of the bucket that a context reads next, kept for the
+  // skip; the tail gets none, because an emptied tail takes appends from
+  // slot 0 again. A walk from a restart position gets none at its start,
+  // which keeps the position's lookup off this path.
+  logic [E-1:0]  start_hidden;
+  logic [E-1:0]  next_hidden;
+
+  always_comb begin
+    start_hidden = found_before(head, start_slot, queue_head,
+                                found_mark, found_location, found_valid, found_slot_number, found_at);
+    if (!start_from_head || head == tail) begin
+      start_hidden = '0;
+    end
+    next_hidden = found_before(waiting_next, context_slot[waiting_context], queue_head,
+                               found_mark, found_location, found_valid, found_slot_number, found_at);
+    if (waiting_next == tail) begin
+      next_hidden = '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       context_state[0] <= C_IDLE;
@@ -704,6 +806,17 @@ module lane_list
     assign context_slot[index] = slot_stored;
     assign context_key[index] = key_stored;
     assign context_mode[index] = mode_stored;
+
+    // a move or an unlink may change the bucket under a kept mask
+    always_ff @(posedge clk) begin
+      if (!rst_n || fill_active || unlink_now) begin
+        context_hidden[index] <= '0;
+      end else if (start_here) begin
+        context_hidden[index] <= start_hidden;
+      end else if (context_state[index] == C_WAIT) begin
+        context_hidden[index] <= next_hidden;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (start_here) begin

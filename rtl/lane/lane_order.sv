@@ -35,6 +35,11 @@ module lane_order
   input  logic [1:0][1:0]                        end_mode,
   input  logic [1:0]                             end_held,
 
+  // candidates of the slots, which the walks of younger slots pass over
+  output logic [1:0][SLOTS-1:0]                  found_mark,
+  output logic [SLOTS-1:0][LOCATION_WIDTH-1:0]   found_location,
+  output logic [SLOT_WIDTH-1:0]                  queue_head,
+
   // appends made to each list so far
   input  logic [1:0][GENERATION_WIDTH-1:0]       list_generation,
 
@@ -315,6 +320,24 @@ module lane_order
       endcase
     end
   end
+
+  // a candidate that its finder removes at commit, or a claim copy that
+  // leaves with the decision, is out of reach of every younger operation; a
+  // search only marks its hit held, so its candidate stays in sight
+  always_comb begin
+    for (int list = 0; list < 2; list++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        found_mark[list][slot] = slot_valid[slot] && kind_list(slot_kind[slot]) == list[0]
+                              && ((slot_state[slot] == S_DONE && slot_found[slot] && slot_kind[slot] != KIND_COPY)
+                               || slot_state[slot] == S_CLAIM);
+      end
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      found_location[slot] = slot_location[slot];
+    end
+  end
+
+  assign queue_head = head_slot;
 
   // commit of the oldest operation
   logic [SLOT_WIDTH-1:0]      head;
@@ -682,6 +705,30 @@ module lane_order
     end
   end
 
+  // a younger slot whose candidate an older one also holds walks again at
+  // once rather than at the older commit; the older walk passed the younger
+  // one, and each later commit would otherwise send one more younger slot
+  // back to the entry behind
+  logic [SLOTS-1:0] overtaken;
+
+  always_comb begin
+    logic [SLOT_WIDTH-1:0] age [SLOTS];
+    logic                  taking [SLOTS];
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      age[slot] = SLOT_WIDTH'(slot) - head_slot;
+      taking[slot] = slot_valid[slot] && slot_state[slot] == S_DONE && slot_found[slot] && slot_kind[slot] != KIND_COPY;
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      overtaken[slot] = 1'b0;
+      for (int other = 0; other < SLOTS; other++) begin
+        if (taking[slot] && taking[other] && age[other] < age[slot]
+            && kind_list(slot_kind[other]) == kind_list(slot_kind[slot]) && same_location[slot][other]) begin
+          overtaken[slot] = 1'b1;
+        end
+      end
+    end
+  end
+
   // registered for timing: a mark stays until the commit, so a mark a cycle
   // old is safe, and an arrival starts unsettled
   logic [SLOTS-1:0] settled_seen;
@@ -1010,6 +1057,9 @@ module lane_order
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       // candidates removed by another operation are searched for again
+      if (overtaken[slot]) begin
+        slot_state[slot] <= S_QUEUED;
+      end
       for (int list = 0; list < 2; list++) begin
         if (slot_state[slot] == S_DONE && slot_found[slot] && kind_list(slot_kind[slot]) == list[0]
             && ((consume_valid[list] && consume_location[list] == slot_location[slot])

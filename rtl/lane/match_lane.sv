@@ -117,6 +117,9 @@ module match_lane
   logic [1:0]                      end_held;
   logic [1:0][1:0]                 end_mode;
   logic [1:0][GENERATION_WIDTH-1:0] list_generation;
+  logic [1:0][SLOTS-1:0]           found_mark;
+  logic [SLOTS-1:0][LOCATION_WIDTH-1:0] found_location;
+  logic [SLOT_WIDTH-1:0]           queue_head;
   logic [1:0]                      append_valid;
   logic [1:0][ENTRY_WIDTH-1:0]     append_entry;
   logic [1:0]                      append_ready;
@@ -206,6 +209,9 @@ module match_lane
     .end_generation            (end_generation),
     .end_mode                  (end_mode),
     .end_held                  (end_held),
+    .found_mark                (found_mark),
+    .found_location            (found_location),
+    .queue_head                (queue_head),
     .list_generation           (list_generation),
     .append_valid              (append_valid),
     .append_entry              (append_entry),
@@ -327,6 +333,9 @@ module match_lane
       .end_generation          (end_generation[list]),
       .end_mode                (end_mode[list]),
       .end_held                (end_held[list]),
+      .found_mark              (found_mark[list]),
+      .found_location          (found_location),
+      .queue_head              (queue_head),
       .generation              (list_generation[list]),
       .append_valid            (append_valid[list]),
       .append_entry            (append_entry[list]),
