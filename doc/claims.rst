@@ -18,7 +18,7 @@ The top of the engine (``match_engine``) stamps and dispatches headers and host 
    * - ``host_dispatch``
      - host operation decode, posted-list credits, claim allocation, ``LIST_FULL``
    * - ``lane_spine``
-     - one register and one skid entry a lane towards ``hdr_`` and ``op_``, and the lane's recently sent headers
+     - one register and a queue of three entries a lane towards ``hdr_`` and ``op_``, and the lane's recently sent headers
    * - ``claims_unit``
      - claim numbers, searches, header candidates, decisions, claims register file
    * - ``oldest_header``
@@ -108,13 +108,15 @@ Each count is 256 after a core reset, and up to two returns and one take can mee
 Spine registers and the order of each lane
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each lane has one spine register that drives both its ``hdr_`` and ``op_`` inputs, with ``hdr_valid`` or ``op_valid`` raised according to what it holds, and one skid entry behind it. An operation or a header is loaded only while the skid entry is empty. It goes into the spine register when that register is empty or is being taken by the lane in that cycle, and into the skid entry otherwise. The skid entry moves into the spine register when the lane takes it. Dispatch therefore looks only at the registered state of the skid entries, and the lanes' ``hdr_ready`` and ``op_ready`` pins reach only the spine registers. A host operation and a header of one entry never load the same lane in the same cycle.
+Each lane has one spine register that drives both its ``hdr_`` and ``op_`` inputs, with ``hdr_valid`` or ``op_valid`` raised according to what it holds, and a queue of three entries behind it. An operation or a header is loaded only while the last queue entry is empty. It goes into the spine register when that register is empty or is being taken by the lane in that cycle and the queue is empty, and into the first free queue entry otherwise. The queue moves up by one entry when the lane takes the spine register. Dispatch therefore looks only at the registered state of the queue, and the lanes' ``hdr_ready`` and ``op_ready`` pins reach only the spine registers. A host operation and a header of one entry load the same lane in one cycle only while the last two queue entries are empty, the operation ahead of the header.
+
+The queue lets a lane that waits, for example on a claim decision, take a few more items, so that it holds the head of the dispatch buffer, and with it the headers of the other lanes, less often.
 
 The order of each lane equals the acceptance order restricted to that lane for these reasons.
 
 - The buffer hands out entries in acceptance order, and the next entry is not looked at until both parts of the head entry are done.
 - Within an entry, the header may go only in the cycle in which the host operation is done or later, and not into a register that the host operation loads in that cycle.
-- Every item for a lane passes the lane's skid entry and single spine register, which pass items to the lane in the order they were loaded, one a cycle.
+- Every item for a lane passes the lane's queue and single spine register, which pass items to the lane in the order they were loaded, one a cycle.
 - A copy is one item in each lane's order. A later item for a lane waits at the head of the buffer behind the entry that holds the copy, so it cannot overtake the copy in any lane.
 
 Because one register serves both buses of a lane, a lane never sees ``hdr_valid`` and ``op_valid`` together.
@@ -122,7 +124,7 @@ Because one register serves both buses of a lane, a lane never sees ``hdr_valid`
 Recently sent headers
 ^^^^^^^^^^^^^^^^^^^^^
 
-The claims unit must see every header from its dispatch until it is settled in its lane. A header in a spine register or skid entry is reported by dispatch, the older one first. Once the lane takes it, the spine register keeps reporting its stamp for four cycles, which covers the lane's report (at the latest the second edge after the transfer) and the report register in the top. If another header is sent during those cycles the count restarts and the older stamp is kept. A lane's own report is older than any header that dispatch holds for it, so the lane's report is used whenever it is valid.
+The claims unit must see every header from its dispatch until it is settled in its lane. A header in a spine register or queue entry is reported by dispatch, the oldest one first. Once the lane takes it, the spine register keeps reporting its stamp for four cycles, which covers the lane's report (at the latest the second edge after the transfer) and the report register in the top. If another header is sent during those cycles the count restarts and the older stamp is kept. A lane's own report is older than any header that dispatch holds for it, so the lane's report is used whenever it is valid.
 
 Claims unit
 -----------
@@ -190,7 +192,7 @@ A lane has at most four header hits undecided at once (Matching lane, section Cl
 Oldest unfinished header
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-The oldest unfinished header *g* is the oldest of the lanes' ``claim_oldest_stamp`` reports and the headers that dispatch still holds, taken per lane as described above. It is formed over two register stages after the report registers, so it lags the lanes by three cycles. A stale *g* is never younger than the true one, because no header can become older than the headers already counted, and a header is counted from dispatch on without a gap.
+The oldest unfinished header *g* is the oldest of the lanes' ``claim_oldest_stamp`` reports and the headers that dispatch still holds, taken per lane as described above. It is formed in one register stage after the report registers, so it lags the lanes by two cycles. A stale *g* is never younger than the true one, because no header can become older than the headers already counted, and a header is counted from dispatch on without a gap.
 
 Decision rule
 ^^^^^^^^^^^^^
@@ -217,7 +219,7 @@ At most one decision is made a cycle, and only while no lane's ``claim_down`` sk
      - all four search results are in and none is a hit
      - the claim becomes posted, with no message to the lanes
 
-Since every candidate is an unfinished header, *g* is never younger than a candidate, and a candidate can be decided only as *g* itself. The candidate that equals *g* is picked in one cycle and decided in the next. Its header stays *g* until it is decided, and a decision made in between for its claim cancels the pick. All candidates of a decided claim are removed. A ``CU_HEADER_HIT`` handled in the cycle of its claim's decision is removed one cycle later and cannot be picked in between.
+Since every candidate is an unfinished header, *g* is never younger than a candidate, and a candidate can be decided only as *g* itself. The candidate that equals *g* is picked and decided in the same cycle. A decision made in the cycle before for its claim, which has not yet removed the claim's candidates, cancels the pick. All candidates of a decided claim are removed. A ``CU_HEADER_HIT`` handled in the cycle of its claim's decision is removed one cycle later and cannot be picked in between.
 
 A header hit is compared against all other candidates of its claim, against the cancel, and against every header that could still hit the claim, because any older header that is still walking holds *g* below the candidate. A search hit does not wait for headers, because the search stands for the any-source post, which was accepted before every header that can hit its copies.
 
@@ -255,17 +257,14 @@ Claim timing
      - message at the queue head, candidate written
      - message at the queue head, slot complete
    * - 4
-     - pick of the candidate equal to *g*
+     - decision into the ``claim_down`` registers
      - decision into the ``claim_down`` registers
    * - 5
-     - decision into the ``claim_down`` registers
+     - ``claim_down`` register taken by the lane
      - ``claim_down`` register taken by the lane
    * - 6
-     - ``claim_down`` register taken by the lane
      - decision register in the lane
-   * - 7
      - decision register in the lane
-     -
 
 These are the cycles without contention. A lane whose previous message was just taken keeps the offer when no other lane presents a message, and then saves cycle 2. A search still running, an older header still walking, a full ``claim_down`` register or another message at the queue head delay the decision.
 

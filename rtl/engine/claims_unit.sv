@@ -406,19 +406,10 @@ module claims_unit
     end
   end
 
-  // the pick is registered and used in the next cycle. Its header stays the oldest until decided,
-  // and a decision made meanwhile for its claim is caught by the registered last decision.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pick_valid <= 1'b0;
-      pick_claim <= 6'd0;
-      pick_lane <= 2'd0;
-    end else begin
-      pick_valid <= header_found && oldest_valid;
-      pick_claim <= candidate_claim[oldest_lane][header_entry];
-      pick_lane <= oldest_lane;
-    end
-  end
+  // a decision made in the cycle before for the pick's claim is caught by the registered last decision
+  assign pick_valid = header_found && oldest_valid;
+  assign pick_claim = candidate_claim[oldest_lane][header_entry];
+  assign pick_lane = oldest_lane;
 
   // decision, one a cycle, while no lane's skid entry is full. The skid entries let this test come
   // from flops, so the lanes' claim_down_ready pins reach only their own registers.

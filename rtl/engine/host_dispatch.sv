@@ -16,7 +16,9 @@ module host_dispatch
   input  logic [31:0]                 position_stamp,
 
   input  logic [3:0]                  spine_free,
+  input  logic [3:0]                  spine_room,
   output logic [3:0]                  spine_load,
+  output logic [3:0]                  spine_op_load,
   output logic [3:0]                  spine_take_header,
   output logic [LANE_OP_WIDTH-1:0]    lane_op,
 
@@ -135,11 +137,12 @@ module host_dispatch
     end
   end
 
-  // a header goes after the host operation of its own cycle
-  assign header_issue = header_valid && (!head_valid || host_done) && spine_free[header_lane] && ((op_load & header_lane_onehot) == 4'b0000);
+  // a header goes after the host operation of its own cycle, into the same lane only with room for both
+  assign header_issue = header_valid && (!head_valid || host_done) && spine_free[header_lane] && (((op_load & header_lane_onehot) == 4'b0000) || spine_room[header_lane]);
 
   assign spine_take_header = header_issue ? header_lane_onehot : 4'b0000;
   assign spine_load = op_load | spine_take_header;
+  assign spine_op_load = op_load;
 
   always_comb begin
     lane_op = '0;

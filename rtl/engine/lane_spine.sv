@@ -1,16 +1,19 @@
 module lane_spine
   import tme_pkg::*;
-(
+#(
+  parameter int QUEUE = 3
+) (
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      clock_override,
   input  logic                      scan_en,
 
-  input  logic                      load,
-  input  logic                      take_header,
+  input  logic                      op_load,
+  input  logic                      header_load,
   input  logic [LANE_HDR_WIDTH-1:0] lane_header,
   input  logic [LANE_OP_WIDTH-1:0]  lane_op,
   output logic                      free,
+  output logic                      room,
 
   output logic                      lane_hdr_valid,
   input  logic                      lane_hdr_ready,
@@ -24,41 +27,59 @@ module lane_spine
   output logic [31:0]               oldest_stamp
 );
 
+  if (QUEUE < 2) begin : g_queue_check
+    $error("lane_spine needs a queue of at least two entries");
+  end
+
   // a header stays visible here until the lane's own oldest-header report covers it
   localparam logic [2:0] SHADOW_CYCLES = 3'd4;
 
   logic                      valid;
   logic                      holds_header;
   logic [LANE_HDR_WIDTH-1:0] data;
-  logic                      skid_valid;
-  logic                      skid_holds_header;
-  logic [LANE_HDR_WIDTH-1:0] skid_data;
-  logic [LANE_HDR_WIDTH-1:0] load_data;
+  logic [QUEUE-1:0]          queue_valid;
+  logic [QUEUE-1:0]          queue_holds_header;
+  logic [LANE_HDR_WIDTH-1:0] queue_data [QUEUE];
+  logic [LANE_HDR_WIDTH-1:0] op_data;
+  logic [LANE_HDR_WIDTH-1:0] first_data;
+  logic                      first_header;
+  logic                      any_load;
+  logic                      both_load;
   logic                      sent;
   logic                      head_open;
   logic                      head_load;
-  logic                      skid_load;
+  logic                      head_from_load;
+  logic                      pop;
+  logic [QUEUE-1:0]          kept_valid;
+  logic [QUEUE-1:0]          push_first;
+  logic [QUEUE-1:0]          push_second;
   logic                      data_clock;
-  logic                      skid_clock;
+  logic                      queue_clock;
   logic [31:0]               data_stamp;
-  logic [31:0]               skid_stamp;
+  logic                      queue_header_found;
+  logic [31:0]               queue_stamp;
   logic [2:0]                shadow_count;
   logic [31:0]               shadow_stamp;
   logic                      shadow_active;
 
-  // the skid entry behind the lane register lets free come from a flop, so the lanes' ready pins
-  // never reach dispatch
-  assign free = !skid_valid;
+  // free and room come from the queue's valid flops, so the lanes' ready pins never reach dispatch.
+  // Room allows a host operation and a header to load together, the operation first.
+  assign free = !queue_valid[QUEUE-1];
+  assign room = !queue_valid[QUEUE-2];
 
   assign sent = valid && (holds_header ? lane_hdr_ready : lane_op_ready);
   assign head_open = !valid || sent;
-  assign head_load = head_open && (skid_valid || load);
-  assign skid_load = load && !head_open;
+  assign any_load = op_load || header_load;
+  assign both_load = op_load && header_load;
+  assign head_load = head_open && (queue_valid[0] || any_load);
+  assign head_from_load = head_open && !queue_valid[0] && any_load;
+  assign pop = head_open && queue_valid[0];
 
   assign data_stamp = data[LH_STAMP_LSB +: 32];
-  assign skid_stamp = skid_data[LH_STAMP_LSB +: 32];
   assign header_sent = sent && holds_header;
-  assign load_data = take_header ? lane_header : {{(LANE_HDR_WIDTH-LANE_OP_WIDTH){1'b0}}, lane_op};
+  assign op_data = {{(LANE_HDR_WIDTH-LANE_OP_WIDTH){1'b0}}, lane_op};
+  assign first_data = op_load ? op_data : lane_header;
+  assign first_header = !op_load;
 
   // one register feeds both buses, and the valids say which one carries it
   assign lane_hdr_valid = valid && holds_header;
@@ -66,20 +87,44 @@ module lane_spine
   assign lane_hdr_data = data;
   assign lane_op_data = data[LANE_OP_WIDTH-1:0];
 
+  // queue entries shift towards entry 0, and loads go to the first entries left free; a load that
+  // goes straight to the lane register leaves only the header of a pair for the queue
+  assign kept_valid = pop ? (queue_valid >> 1) : queue_valid;
+
+  always_comb begin
+    for (int entry = 0; entry < QUEUE; entry++) begin
+      push_first[entry] = 1'b0;
+      push_second[entry] = 1'b0;
+      if (!kept_valid[entry] && (entry == 0 || kept_valid[(entry + QUEUE - 1) % QUEUE])) begin
+        push_first[entry] = head_from_load ? both_load : any_load;
+      end
+      if (!kept_valid[entry] && entry > 0 && !kept_valid[(entry + QUEUE - 1) % QUEUE]
+          && (entry == 1 || kept_valid[(entry + QUEUE - 2) % QUEUE])) begin
+        push_second[entry] = both_load && !head_from_load;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= 1'b0;
       holds_header <= 1'b0;
-      skid_valid <= 1'b0;
-      skid_holds_header <= 1'b0;
+      queue_valid <= '0;
+      queue_holds_header <= '0;
     end else begin
       if (head_open) begin
-        valid <= skid_valid || load;
-        holds_header <= skid_valid ? skid_holds_header : take_header;
-        skid_valid <= 1'b0;
-      end else if (load) begin
-        skid_valid <= 1'b1;
-        skid_holds_header <= take_header;
+        valid <= queue_valid[0] || any_load;
+        holds_header <= queue_valid[0] ? queue_holds_header[0] : first_header;
+      end
+      queue_valid <= kept_valid | push_first | push_second;
+      for (int entry = 0; entry < QUEUE; entry++) begin
+        if (push_first[entry]) begin
+          queue_holds_header[entry] <= head_from_load || first_header;
+        end else if (push_second[entry]) begin
+          queue_holds_header[entry] <= 1'b1;
+        end else if (pop) begin
+          queue_holds_header[entry] <= entry < QUEUE - 1 && queue_holds_header[(entry + 1) % QUEUE];
+        end
       end
     end
   end
@@ -93,20 +138,38 @@ module lane_spine
 
   always_ff @(posedge data_clock) begin
     if (head_load) begin
-      data <= skid_valid ? skid_data : load_data;
+      data <= queue_valid[0] ? queue_data[0] : first_data;
     end
   end
 
-  clock_gate u_skid_gate (
+  clock_gate u_queue_gate (
     .clk         (clk),
-    .enable      (skid_load || clock_override),
+    .enable      (any_load || pop || clock_override),
     .test_enable (scan_en),
-    .gated_clk   (skid_clock)
+    .gated_clk   (queue_clock)
   );
 
-  always_ff @(posedge skid_clock) begin
-    if (skid_load) begin
-      skid_data <= load_data;
+  always_ff @(posedge queue_clock) begin
+    for (int entry = 0; entry < QUEUE; entry++) begin
+      if (push_first[entry]) begin
+        queue_data[entry] <= head_from_load ? lane_header : first_data;
+      end else if (push_second[entry]) begin
+        queue_data[entry] <= lane_header;
+      end else if (pop && entry < QUEUE - 1) begin
+        queue_data[entry] <= queue_data[(entry + 1) % QUEUE];
+      end
+    end
+  end
+
+  // oldest header waiting in the queue
+  always_comb begin
+    queue_header_found = 1'b0;
+    queue_stamp = queue_data[0][LH_STAMP_LSB +: 32];
+    for (int entry = QUEUE - 1; entry >= 0; entry--) begin
+      if (queue_valid[entry] && queue_holds_header[entry]) begin
+        queue_header_found = 1'b1;
+        queue_stamp = queue_data[entry][LH_STAMP_LSB +: 32];
+      end
     end
   end
 
@@ -127,8 +190,8 @@ module lane_spine
     end
   end
 
-  // the shadow is older than the lane register, which is older than the skid entry
-  assign oldest_valid = shadow_active || (valid && holds_header) || (skid_valid && skid_holds_header);
+  // the shadow is older than the lane register, which is older than the queue
+  assign oldest_valid = shadow_active || (valid && holds_header) || queue_header_found;
 
   always_comb begin
     if (shadow_active) begin
@@ -136,7 +199,7 @@ module lane_spine
     end else if (valid && holds_header) begin
       oldest_stamp = data_stamp;
     end else begin
-      oldest_stamp = skid_stamp;
+      oldest_stamp = queue_stamp;
     end
   end
 

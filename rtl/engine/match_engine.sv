@@ -57,6 +57,8 @@ module match_engine
   logic [31:0]                       position_stamp;
   logic [3:0]                        spine_free;
   logic [3:0]                        spine_load;
+  logic [3:0]                        spine_room;
+  logic [3:0]                        spine_op_load;
   logic [3:0]                        spine_take_header;
   logic [LANE_OP_WIDTH-1:0]          lane_op;
   logic [3:0]                        header_event;
@@ -213,7 +215,9 @@ module match_engine
     .position_valid        (position_valid),
     .position_stamp        (position_stamp),
     .spine_free            (spine_free),
+    .spine_room            (spine_room),
     .spine_load            (spine_load),
+    .spine_op_load         (spine_op_load),
     .spine_take_header     (spine_take_header),
     .lane_op               (lane_op),
     .credit_return_match   (credit_return_match),
@@ -243,11 +247,12 @@ module match_engine
       .rst_n          (core_reset_n),
       .clock_override (clock_override),
       .scan_en        (scan_en),
-      .load           (spine_load[lane]),
-      .take_header    (spine_take_header[lane]),
+      .op_load        (spine_op_load[lane]),
+      .header_load    (spine_take_header[lane]),
       .lane_header    (lane_header),
       .lane_op        (lane_op),
       .free           (spine_free[lane]),
+      .room           (spine_room[lane]),
       .lane_hdr_valid (lane_hdr_valid[lane]),
       .lane_hdr_ready (lane_hdr_ready[lane]),
       .lane_hdr_data  (lane_hdr_data[lane]),

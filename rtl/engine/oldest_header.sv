@@ -37,15 +37,10 @@ module oldest_header (
   end
 
   // a lane's own headers are older than any that dispatch still holds for it
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      per_lane_valid <= 4'b0000;
-      per_lane_stamp <= '0;
-    end else begin
-      for (int lane = 0; lane < 4; lane++) begin
-        per_lane_valid[lane] <= report_valid[lane] || dispatch_oldest_valid[lane];
-        per_lane_stamp[lane] <= report_valid[lane] ? report_stamp[lane] : dispatch_oldest_stamp[lane];
-      end
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      per_lane_valid[lane] = report_valid[lane] || dispatch_oldest_valid[lane];
+      per_lane_stamp[lane] = report_valid[lane] ? report_stamp[lane] : dispatch_oldest_stamp[lane];
     end
   end
 
