@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-Two Murphi models check the claims protocol and the walk pipeline of a lane. The claims model follows the messages between two lanes and the claims unit, and the lane model follows one lane cycle by cycle. Both compare the engine with the sequential semantics of the specification, in which every accepted operation is handled alone and in acceptance order. ``make -C model`` runs them with Rumur outside CI. The generated C is compiled with ``-O2 -mcx16`` and the verifiers run on four threads. Each run prints ``PASS`` or ``FAIL`` with its state count and time, and leaves its source, verifier and log in ``build/models``. ``make -C model check`` runs the two models in about six minutes, and ``make -C model`` adds the fault runs described under Rules, 24 minutes in all, most of it spent generating and compiling verifiers.
+Two Murphi models check the claims protocol and the walk pipeline of a lane. The claims model follows the messages between two lanes and the claims unit, and the lane model follows one lane cycle by cycle. Both compare the engine with the sequential semantics of the specification, in which every accepted operation is handled alone and in acceptance order. ``make -C model`` runs them with Rumur outside CI. The generated C is compiled with ``-O2 -mcx16`` and the verifiers run on four threads. Each run prints ``PASS`` or ``FAIL`` with its state count and time, and leaves its source, verifier and log in ``build/models``. ``make -C model check`` runs the two models, and ``make -C model`` adds the fault runs described under Rules. Most of the time goes into generating and compiling verifiers. The times of the runs are given with each model.
 
 Properties
 ----------
@@ -13,11 +13,11 @@ Properties
    * - property
      - check
    * - ownership
-     - A message or a receive is matched at most once, an any-source receive completes at most once, and in the lane model no entry is taken twice in one cycle. At quiescence every receive that the reference completed has completed, so an any-source receive completes exactly once.
+     - A message or a receive is matched at most once, an any-source receive completes at most once, and in the lane model no entry is taken twice in one cycle, a valid slot holds one entry and every candidate is a live entry of its list. At quiescence every receive that the reference completed has completed, so an any-source receive completes exactly once.
    * - data
-     - Every completion is compared with the reference when it is produced. At quiescence the posted and unexpected entries, the open any-source receives and every cancel result equal the reference.
+     - Every completion, refusal and cancel result is compared with the reference when it is produced. At quiescence the posted and unexpected entries, the open any-source receives and every cancel result equal the reference.
    * - order
-     - An invariant that does not use the reference: two messages of one source that both match two receives are paired with them in posting order.
+     - An invariant that does not use the reference: two messages of one source that both match two receives are paired with them in posting order. In the lane model, a walk end gives up its candidate only in a cycle in which the entry leaves the list or is marked held, or while an older walk end of its list holds the same entry.
    * - deadlock
      - Claims model: the only state without a successor is quiescence (Rumur's stuck-state check, with an idle rule enabled only at quiescence). Lane model: every reachable state can reach quiescence (a liveness property, since the clock always ticks).
    * - messages
@@ -79,11 +79,17 @@ An early version with all six operations in one run had passed 139 million state
 Lane model
 ----------
 
-``model/lane.m`` follows one lane clock by clock with both lists. A list has two buckets of two entries, with valid bits, next pointers, head, tail, tail fill and free pool in registers and the entries in one single-ported macro. Each list has two walk contexts, which read on alternate cycles and compare in the cycle after their read under the valid bits of that cycle. The lane has an in-order commit queue that commits one operation a cycle, an append register for each list that is written by read-modify-write and compared by walks in its slot until then, held bits, two claim-wait registers and a merge unit. The claims unit is reduced to what the lane sees of it. It applies the decision rule of the claims protocol to this lane's search result and hits, and to one candidate of another lane (a header or an any-source cancel) placed at a chosen position among this lane's headers, or to a search hit in another lane.
+``model/lane.m`` follows one lane clock by clock with both lists, in the scheme of Matching lane, section Ordering. A walk only finds a candidate, and entries are removed, appended and marked held at commit in arrival order. A list has two buckets of two entries, with valid bits, next pointers, head, tail, tail fill, free pool and the append generation in registers and the entries in one single-ported macro. Each list has two walk contexts, which read on alternate cycles and compare in the cycle after their read under the valid bits of that cycle. The lane has an in-order commit queue that commits one operation a cycle, an append register for each list that is written by read-modify-write and compared by walks in its slot until then, held bits and a merge unit. The claims unit is reduced to what the lane sees of it. It applies the decision rule of the claims protocol to this lane's search result and hits, and to one candidate of another lane (a header or an any-source cancel) placed at a chosen position among this lane's headers, or to a search hit in another lane.
 
-Every stage reads the registers as they stood at the start of the cycle, in this order: claims unit, compare, macro port, context allocation, commit, decision, copy removal, arrival. A context read has the macro port first, then the append register's read-modify-write, then merge and compaction.
+An operation keeps its candidate in its queue slot from its walk end until it commits or walks again. A header whose candidate is a claim copy keeps it while it waits on the claim. A walk does not see an entry that is the candidate of an older operation of its list (the found-entry mask), so a run of operations with one key finds successive entries. The context takes the mask of its bucket in the read cycle from the registered candidates, and the compare adds the candidate that the other context found in the read cycle (the bypass). A bucket that is not the tail, is not locked and holds only removed or masked entries is passed over, and the context reads its successor in the same cycle. The lane does not pass a found bucket while the other context holds an older walk that may want the same entries. The model leaves this guard out, because it only turns a pass into a read.
 
-A scenario is four operations, each a header (tag 0 or 1), a post (tag 0 or 1) or one any-source copy (tag 0), arriving at any cycles in order, one of seven prefilled list layouts and the fate of the claim. Five configurations restrict the scenarios, and one run checks all of them.
+A removal at commit sends every later operation with the same candidate back to walk from the candidate's bucket. A walk end whose candidate an older walk end of its list also holds, neither of them a copy, goes back in the next cycle without waiting for the older commit (ordering rule 9), and walks again from that bucket. An operation without a candidate whose list has seen an append since its last read walks again from that bucket, or from the head when the list was empty. A claim decision removes the copy, and the lane's other headers waiting on it walk again from the copy's bucket. A cancel starts its walk only as the oldest operation of the lane. Restart positions and waiting reads follow the entries that the merge unit moves.
+
+A header whose walk ends at a copy waits on the claim in its slot and sends ``CU_HEADER_HIT``, oldest first and one a cycle. The last free hit place is kept for the oldest header that is not settled. Settled headers are those of Matching lane, section Claims, and the claims unit decides only when no header ranked below the winner is unsettled. The winner of ``CD_WON_HEADER`` is the oldest header of the lane waiting on the claim, and the model requires it to be the header that the claims unit chose.
+
+Every stage reads the registers as they stood at the start of the cycle, in this order: claims unit, compare, macro port, walk start, early requeue, commit, decision, header hit, arrival. A context read has the macro port first, then the append register's read-modify-write, then merge and compaction.
+
+A scenario is four operations, each a header (tag 0 or 1), a post (tag 0 or 1), one any-source copy (tag 0) or one cancel of the first prefilled receive, arriving at any cycles in order, one of eight prefilled list layouts and the fate of the claim. Seven configurations restrict the scenarios, and one run checks all of them.
 
 .. list-table::
    :header-rows: 1
@@ -100,14 +106,22 @@ A scenario is four operations, each a header (tag 0 or 1), a post (tag 0 or 1) o
    * - 3
      - a copy, first or second, with posts and tag-0 headers against unexpected messages, every claim fate
    * - 4
-     - as 1 with one claim-wait register, so that headers wait at the copy in their context or at the commit stage
+     - as 1 with two hit places, so that the place kept for the oldest header is used
+   * - 5
+     - a cancel, not last, with headers and posts, its receive absent, in a full bucket, or in a head bucket of two receives of one key
+   * - 6
+     - two tag-0 headers, then tag-0 headers or posts, against one tag-0 receive or two in the head bucket with a receive of the other tag behind them
 
-The run ``lane`` explores 649,588 states in 90 s. Generating and compiling its verifier takes about 100 s, and each claims configuration about 25 s. The figures of both tables are from one run of ``make -C model`` on the models of commit 16ba24b, which have not changed since, on the 15-core build machine, which was shared with other jobs.
+The covers of the run include the cases of the mask: a third header of one key that passes both receives found by the older two, a bucket of found entries passed over, a find hidden by the bypass, an older cancel that finds the receive of a younger header and sends it walking again, an older header walking again that finds a younger header's receive, a younger walk end sent back while the older one cannot yet commit, a header that passes a copy found by an older header, and a post that shares its candidate with a search. The early requeue before the older commit is reached, for one, in configuration 2, with the oldest operation a post that waits for a compaction to make room.
+
+The run ``lane`` explores 675,828 states with no error. The search takes about 86 s and the liveness proof 100 s more on two threads, and generating and compiling the verifier about 106 s, 4 min 52 s in all. These figures are from ``make -C model lane THREADS=2`` on the model as described here, on the 15-core build machine while it was shared with other jobs (load about 18). The claims figures above are from one run of ``make -C model`` on the models of commit 16ba24b, and the claims model has not changed since.
+
+The mask was seen to fail the data check when it also hid an entry from older walks, in a build of the model outside the repository: a post that walked the unexpected list again after an append passed the message that a younger post had found, and the younger post took it.
 
 Rules
 -----
 
-Each rule below is a constant of its model, set to 1. ``make -C model faults`` runs each model with one rule set to 0 and requires the named check to fail. These runs also show that each check can fail.
+Each rule below is a constant of its model, set to 1. ``make -C model faults`` runs each model with one rule set to 0 and requires the named check to fail. These runs also show that each check can fail. ``MERGE_HOLDOFF`` has no such run. Without it the lane model still passes, because in its timing a context compares in the cycle right after its read and a merge step needs the port, so no move falls between a read and its compare. ``REQUEUE_YOUNGER`` keeps walks from being repeated and does not change a result. A run of ``lane`` with it set to 0 and the covers off, made by hand before the check on given-up finds was added, passed with 675,907 states, so its fault run fails only on that check.
 
 .. list-table::
    :header-rows: 1
@@ -120,10 +134,6 @@ Each rule below is a constant of its model, set to 1. ``make -C model faults`` r
    * - ``HIT_FROM_CONTEXT``
      - claims
      - A header at a copy with no free claim-wait register sends no hit. Younger headers hold the registers, their claims wait for the older header, and it waits for a register.
-     - deadlock
-   * - ``HIT_WHEN_WAITING``
-     - lane
-     - The same through the commit stage: a header whose cross-check finds the copy waits there without a hit.
      - deadlock
    * - ``REPORT_UNTIL_SEEN``
      - claims
@@ -161,36 +171,44 @@ Each rule below is a constant of its model, set to 1. ``make -C model faults`` r
      - claims
      - Younger headers compare past older ones (with the data check off).
      - order
-   * - ``RESERVE_FOR_OLDER``
+   * - ``SEARCH_FIND_VISIBLE``
      - lane
-     - A younger walk takes an entry appended after an older operation's walk ended, in the cycle or before the older operation's cross-check takes it.
+     - A search's find is masked like any other. A younger post passes the message, which the copy's commit only marks held, and takes a later one. The claim goes to another lane, the message is released, and the sequential order gives it to that post.
+     - data
+   * - ``REQUEUE_YOUNGER``
+     - lane
+     - Of two walk ends that hold one entry, the older goes back to queued instead of the younger. It finds the entry again, and while an older operation cannot commit it loses its find to the younger walk again and again. Results stay right, because the older commit still removes the entry and sends the younger walking.
+     - order
+   * - ``RESTART_ON_REMOVAL``
+     - lane
+     - A removal leaves later operations with the same candidate as they are (ordering rule 2). Among walk ends the early requeue of ordering rule 9 comes first, so the run uses configuration 3, where a won search removes the held message that a younger post waits on.
      - ownership
-   * - ``ORDERING_RULE``
+   * - ``GENERATION_CHECK``
      - lane
-     - A context compares ahead of an older context (also run with the data check off).
-     - data, order
-   * - ``CROSS_CHECK``
-     - lane
-     - No cross-check at commit.
+     - An operation without a candidate commits although its list has seen an append since its last read (ordering rule 4).
      - data
    * - ``APPEND_BYPASS``
      - lane
      - Walks do not compare the append register.
      - data
-   * - ``COPY_STAYS_VISIBLE``
-     - lane
-     - The copy is removed when the decision is applied, so a later header passes it while older waiters have not resumed.
-     - data
    * - ``MERGE_HOLDOFF``
      - lane
-     - Merges move buckets under walks and waiting headers.
+     - Merges start under walks and held entries, and contexts read the buckets of a merge in progress.
+     - none in this model
+   * - ``READ_FOLLOWS_MOVE``
+     - lane
+     - A context that waits on a locked bucket keeps it as its target when the merge moves its entries to the predecessor and returns it to the pool.
      - data
+   * - ``HIT_RESERVE``
+     - lane
+     - No hit place is kept for the oldest unsettled header. With two places, a younger header's hit takes the last one, the decision waits for the older header, and its hit waits for a place.
+     - deadlock
    * - ``PACK_TAIL``
      - lane
      - Compaction only moves entries into a predecessor, so a hole in the tail bucket behind full buckets is never closed and the append waits for ever.
      - deadlock
 
-Eight of these rows are counterexamples that the models found in the rules as they stood before the fixes below: ``HIT_FROM_CONTEXT``, ``HIT_WHEN_WAITING``, ``REPORT_UNTIL_SEEN``, ``SEARCH_WAITS_ON_HELD``, ``CANCEL_COVERS_POSITION``, ``REFUSE_BEFORE_SEARCH``, ``RESERVE_FOR_OLDER`` and ``PACK_TAIL``. The two deadlocks share one case. Each is written as a test in ``tests/cases``. The other rows are rules of the first design, which the models confirm.
+The cases below are counterexamples that the models found in the rules as they stood before the fixes. Six of them are rows of the table: ``HIT_FROM_CONTEXT``, ``REPORT_UNTIL_SEEN``, ``SEARCH_WAITS_ON_HELD``, ``CANCEL_COVERS_POSITION``, ``REFUSE_BEFORE_SEARCH`` and ``PACK_TAIL``. The cases ``model_claim_wait_full`` (its second deadlock) and ``model_reserved_entry`` were found by the earlier lane model, which removed entries at compare, and that scheme is no longer modelled. Each is written as a test in ``tests/cases``. ``SEARCH_FIND_VISIBLE`` is a counterexample to the found-entry mask as first proposed, which hid every find from younger walks, and the bench runs it as the case "post behind a search's find" (Verification, section Directed cases) rather than as a file in ``tests/cases``. The other rows are rules of the design, which the models confirm.
 
 .. list-table::
    :header-rows: 1
@@ -213,24 +231,28 @@ Eight of these rows are counterexamples that the models found in the rules as th
    * - ``model_tail_hole``
      - When the pool is empty and the list holds fewer than 256 entries, compaction also packs the tail bucket in place, so that its free slots come after its last entry.
 
-The lane RTL described in Matching lane, section Ordering, takes a different route. Entries are removed only at commit, a walk that loses its candidate walks again, and the copy leaves when the decision is applied. That removes the need for ``RESERVE_FOR_OLDER`` and for the copy to stay visible, and its tail packing and hit places match the fixes above. The lane model checks the scheme of the first design, with removal at compare, and not those restart rules.
+The lane described in Matching lane, section Ordering, removes entries only at commit, sends a walk that loses its candidate walking again, and removes the copy when the decision is applied. That removes the need for the reservation of ``model_reserved_entry``, and its tail packing and hit places match the fixes above. The lane model follows this scheme.
 
 Decisions
 ---------
 
-The first design left these points open. The models take them as follows.
+The design left these points open. The models take them as follows.
 
 - An any-source post and an any-source cancel reach the claims unit in their acceptance cycle, and the copies enter every lane's dispatch queue at the post's position.
-- ``claim_oldest`` counts a header until it commits, because the cross-check at commit can still find a copy.
-- A late hit for a decided claim is dropped, and the lane resumes the header.
-- A header whose commit cross-check finds a live copy waits on the claim at the commit stage and, if it loses, continues the cross-check after the copy. A copy whose decision is applied is skipped.
-- A header that reaches a copy whose decision is applied, while older waiters have not resumed, gives up its context and queues behind them without a hit.
-- A context that the ordering rule holds reads its bucket again in its next read slot.
-- The cross-check window starts in the cycle that the walk gets its context.
+- In the claims model ``claim_oldest`` counts a header until it commits. The lane model counts the headers that are not settled.
+- A late hit for a decided claim is dropped, and the lane sends the header walking again.
 - An appended entry becomes valid when its word is written. Until then walks compare the append register in its slot.
-- A merge started in a cycle keeps the list, and the commit's append waits. Merges use the valid bits of their write cycle and skip buckets where a context stands or that hold a copy with waiting headers.
-- A waiting header resumes at the copy's bucket and slot as recorded when it stopped. Contexts are handed out oldest first.
-- A search that holds an entry marks it in its compare cycle, and its result goes out at commit.
+- A merge started in a cycle keeps the list, and the commit's append waits. Merges use the valid bits of their write cycle and skip buckets where a context stands or that hold a held entry.
+- Contexts are handed out oldest first, one walk start a list each cycle.
+- A search that holds an entry marks it at commit, and its result goes out with the copy's append.
+- The found-entry mask of a walk holds the candidates of the older operations of its list, which are the walk ends with a candidate and the headers waiting on a claim copy.
+- A search's find is not masked, so a younger post finds the held message and waits at commit until the claim is decided (ordering rule 6).
+- The mask has no owner, so an older walk that finds an entry found by a younger one takes it as its candidate too, and the younger goes back to queued in the next cycle.
+- The mask is taken in the read cycle from the registered candidates, and the compare adds only the find of the read cycle by the other context of the list.
+- A bucket is passed over with the mask of the read cycle, without the bypass, and never when it is the tail or locked.
+- A masked find ends when its entry is removed or when the find goes back because an older walk end holds the entry. The older find hides the entry from every walk that the younger one hid it from, so a mask a cycle old never hides an entry that no older operation holds.
+- A walk of an empty list ends at its start with the list generation of that cycle, and if it walks again it starts from the head.
+- A header that loses a claim walks again from the copy's bucket, which the decision has just emptied of the copy.
 
 Limits
 ------
@@ -238,9 +260,9 @@ Limits
 Both models are small so that they finish in minutes. They leave out the following.
 
 - Claims model: credits and ``LIST_FULL`` for posts, specific cancels, ``HEADER_REFUSED``, the completion unit and descriptors, the stamp wrap, lanes beyond two and claims beyond two, and the cycle timing of spine registers, which is replaced by arbitrary delays.
-- Lane model: cancels, back-pressure on ``match_ready`` and ``claim_up_ready`` (the hit queue holds four), more than one claim, lists beyond two buckets of two entries, compaction chains longer than one pair, the two macros of a list (one port is modelled), reset and BIST. Scenarios that would overfill the posted list are left out, because the top's credits stop them.
+- Lane model: the guard that keeps a context from passing a found bucket (see Lane model), any-source cancels and cancels of a receive other than the first prefilled one, back-pressure on ``match_ready`` and ``claim_up_ready`` (the hit queue holds four), more than one claim, lists beyond two buckets of two entries, compaction chains longer than one pair, the unlinking of empty buckets by the fill scan, the two macros of a list (one port is modelled), reset and BIST. Scenarios that would overfill the posted list are left out, because the top's credits stop them.
+- Lane model timing: the commit is one stage, without the split into plan and act or the plans held back during an act. Walk ends and settled marks take effect in the cycle of the compare, not a cycle later, so the lane's rule for a header that found the copy in the cycle before the decision is not reached, and a younger walk end goes back one cycle sooner after the older compare than in the lane, though in the same cycle after both walk ends are in the queue. Walks start in the cycle after arrival, not from the input register. The append uses a read-modify-write register, not ``tail_even`` and the left-out slots of ordering rule 3. The generation counts appends exactly, with four operations and no wrap.
 - Deadlock is checked as a state without successor, or as quiescence being reachable. A schedule that could reach quiescence but never does, such as a merge unit that is never given a cycle, is not found.
-- A ``RESUME_IN_ORDER`` fault could not be shown at this size. With two headers the ordering rule alone keeps them in order, and a third header needs a fifth operation.
 
 Scenario files
 --------------

@@ -30,15 +30,14 @@ faults:
 	$(CHECK) claims claims_fault_post_takes_held "data:" ANYS=1 COVERS=0 HELD_WAIT=0
 	$(CHECK) claims claims_fault_two_search_winners "ownership: receive matched twice" POSTS=0 ANYS=1 COVERS=0 CHECK_DATA=0 ONE_WINNER=0
 	$(CHECK) claims claims_fault_header_order "order:" ANYS=1 COVERS=0 CHECK_DATA=0 LANE_ORDER=0
-	$(CHECK) lane lane_fault_no_reservation "ownership: entry taken twice" CONFIG=0 COVERS=0 RESERVE_FOR_OLDER=0
-	$(CHECK) lane lane_fault_no_ordering_rule "data:" CONFIG=0 COVERS=0 ORDERING_RULE=0
-	$(CHECK) lane lane_fault_no_ordering_rule_order "order:" CONFIG=0 COVERS=0 CHECK_DATA=0 ORDERING_RULE=0
-	$(CHECK) lane lane_fault_no_cross_check "data:" CONFIG=0 COVERS=0 CROSS_CHECK=0
+	$(CHECK) lane lane_fault_search_find_hidden "data:" CONFIG=3 COVERS=0 SEARCH_FIND_VISIBLE=0
+	$(CHECK) lane lane_fault_older_requeued "order: a find given up" CONFIG=2 COVERS=0 REQUEUE_YOUNGER=0
+	$(CHECK) lane lane_fault_no_restart "ownership:" CONFIG=3 COVERS=0 RESTART_ON_REMOVAL=0
+	$(CHECK) lane lane_fault_no_generation "data:" CONFIG=0 COVERS=0 GENERATION_CHECK=0
 	$(CHECK) lane lane_fault_no_append_bypass "data:" CONFIG=0 COVERS=0 APPEND_BYPASS=0
 	$(CHECK) lane lane_fault_post_takes_held "data:" CONFIG=3 COVERS=0 HELD_WAIT=0
-	$(CHECK) lane lane_fault_copy_cleared_at_decision "data:" CONFIG=1 COVERS=0 COPY_STAYS_VISIBLE=0
-	$(CHECK) lane lane_fault_merge_under_walk "data:" CONFIG=2 COVERS=0 MERGE_HOLDOFF=0
-	$(CHECK) lane lane_fault_hit_on_register "liveness property" CONFIG=4 COVERS=0 HIT_WHEN_WAITING=0
+	$(CHECK) lane lane_fault_read_stays "data:" CONFIG=2 COVERS=0 READ_FOLLOWS_MOVE=0
+	$(CHECK) lane lane_fault_no_hit_reserve "liveness property" CONFIG=4 COVERS=0 HIT_RESERVE=0
 	$(CHECK) lane lane_fault_no_tail_packing "liveness property" CONFIG=2 COVERS=0 PACK_TAIL=0
 
 clean:

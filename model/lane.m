@@ -6,10 +6,10 @@ const
   SLOTS: 2;
   CAPACITY: BUCKETS * SLOTS;
   CONTEXTS: 2;
-  CLAIM_WAITS: 2;
   UPQ: 4;
-  LAYOUTS: 7;
-  CONFIGS: 5;
+  HIT_PLACES: 4;
+  LAYOUTS: 8;
+  CONFIGS: 7;
   -- one configuration, or all of them at -1
   CONFIG: -1;
 
@@ -18,38 +18,39 @@ const
   CHECK_DATA: 1;
 
   -- rule choices, 1 = the rule as this model checks it
-  ORDERING_RULE: 1;
-  CROSS_CHECK: 1;
+  SEARCH_FIND_VISIBLE: 1;
+  REQUEUE_YOUNGER: 1;
+  RESTART_ON_REMOVAL: 1;
+  GENERATION_CHECK: 1;
   APPEND_BYPASS: 1;
   HELD_WAIT: 1;
-  COPY_STAYS_VISIBLE: 1;
   MERGE_HOLDOFF: 1;
-  RESERVE_FOR_OLDER: 1;
-  HIT_WHEN_WAITING: 1;
+  READ_FOLLOWS_MOVE: 1;
+  HIT_RESERVE: 1;
   PACK_TAIL: 1;
 
 type
   item_t: 1..ITEMS;
+  itemx_t: 0..ITEMS;
   op_t: 1..NOPS;
   opx_t: 0..NOPS;
   bkt_t: 0..BUCKETS-1;
   ptr_t: 0..BUCKETS;
   slot_t: 0..SLOTS-1;
-  from_t: 0..SLOTS;
   count_t: 0..CAPACITY;
   ctx_t: 0..CONTEXTS-1;
-  cw_t: 0..CLAIM_WAITS-1;
+  gen_t: 0..NOPS;
   tag_t: 0..1;
-  code_t: 0..4;
+  code_t: 0..5;
   layout_t: 0..LAYOUTS-1;
   fate_code_t: 0..NOPS+2;
   config_t: 0..CONFIGS-1;
 
   list_t: enum { PRQ, UMQ };
-  kind_t: enum { K_NONE, K_HEADER, K_POST, K_COPY };
-  op_phase_t: enum { O_NONE, O_QUEUED, O_WALK, O_CWAIT, O_MATCH, O_END, O_DONE };
-  ctx_phase_t: enum { X_IDLE, X_READ, X_CMP, X_WAIT };
-  claim_phase_t: enum { CP_NONE, CP_LIVE, CP_DRAIN, CP_GONE };
+  kind_t: enum { K_NONE, K_HEADER, K_POST, K_COPY, K_CANCEL };
+  op_phase_t: enum { O_NONE, O_QUEUED, O_WALK, O_END, O_CLAIM, O_WON, O_DONE };
+  ctx_phase_t: enum { X_IDLE, X_READ, X_CMP };
+  claim_phase_t: enum { CP_NONE, CP_LIVE, CP_GONE };
   cu_state_t: enum { CU_NONE, CU_OPEN, CU_DECIDED, CU_ACKED };
   up_kind_t: enum { CU_SEARCH_RESULT, CU_HEADER_HIT, CU_CANCEL_ACK };
   outcome_t: enum { CD_LOST, CD_WON_SEARCH, CD_WON_HEADER };
@@ -57,6 +58,7 @@ type
   merge_kind_t: enum { M_IDLE, M_MERGE, M_COMPACT, M_PACK };
 
   words_t: array [slot_t] of item_t;
+  marks_t: array [slot_t] of boolean;
 
   list_r: record
     data: array [bkt_t] of words_t;
@@ -64,7 +66,7 @@ type
     next: array [bkt_t] of ptr_t;
     head: ptr_t;
     tail: ptr_t;
-    fill: from_t;
+    fill: 0..SLOTS;
     free: array [bkt_t] of boolean;
   end;
 
@@ -72,10 +74,14 @@ type
     phase: ctx_phase_t;
     op: op_t;
     bkt: bkt_t;
-    from: from_t;
-    wait: slot_t;
-    witem: item_t;
+    gen: gen_t;
     rdata: words_t;
+    mask: marks_t;
+  end;
+
+  find_r: record
+    op: opx_t;
+    item: item_t;
   end;
 
   append_r: record
@@ -107,21 +113,17 @@ type
     parity: 0..1;
     arrived: opx_t;
     ophase: array [op_t] of op_phase_t;
-    omatch: array [op_t] of item_t;
-    obegun: array [op_t] of boolean;
-    xseen: array [op_t] of array [op_t] of boolean;
-    oresume: array [op_t] of boolean;
-    ocommit: array [op_t] of boolean;
-    oxfrom: array [op_t] of boolean;
+    ocand: array [op_t] of item_t;
+    opos: array [op_t] of bkt_t;
+    ogen: array [op_t] of gen_t;
     ohit: array [op_t] of boolean;
-    oloc_bkt: array [op_t] of bkt_t;
-    oloc_from: array [op_t] of from_t;
     list: array [list_t] of list_r;
+    gen: array [list_t] of gen_t;
     ctx: array [list_t] of array [ctx_t] of context_r;
+    found: array [list_t] of find_r;
     app: array [list_t] of append_r;
     merge: array [list_t] of merge_r;
     held: array [item_t] of boolean;
-    cw: array [cw_t] of op_t;
     claim: claim_phase_t;
     up: array [0..UPQ-1] of up_r;
     upcount: 0..UPQ;
@@ -133,6 +135,7 @@ type
     cu_best: op_t;
     partner: array [item_t] of item_t;
     refused: array [op_t] of boolean;
+    cancelled: array [op_t] of boolean;
   end;
 
 var
@@ -149,11 +152,12 @@ var
   fate_rank: opx_t;
   valid_scenario: boolean;
   config: config_t;
-  wait_limit: 1..CLAIM_WAITS;
+  hit_places: 2..HIT_PLACES;
 
   -- sequential reference
   exp_partner: array [item_t] of item_t;
   exp_refused: array [op_t] of boolean;
+  exp_cancelled: array [op_t] of boolean;
   exp_live: array [item_t] of boolean;
 
   s: lane_r;
@@ -163,7 +167,7 @@ var
 
 function list_of(x: op_t): list_t;
 begin
-  if kind[x] = K_HEADER then
+  if kind[x] = K_HEADER | kind[x] = K_CANCEL then
     return PRQ;
   else
     return UMQ;
@@ -172,18 +176,26 @@ end;
 
 function receive_matches(r: item_t; h: item_t): boolean;
 begin
-  return kind[h] = K_HEADER & kind[r] != K_HEADER & tag[r] = tag[h] &
+  return kind[h] = K_HEADER & (kind[r] = K_POST | kind[r] = K_COPY) & tag[r] = tag[h] &
          (kind[r] = K_COPY | source[r] = source[h]);
+end;
+
+-- a cancel names the first prefilled receive
+function cancel_target(): item_t;
+begin
+  return NOPS + 1;
 end;
 
 -- entry e matches the key of operation x
 function key_matches(x: op_t; e: item_t): boolean;
 begin
-  if kind[x] = K_HEADER then
+  switch kind[x]
+  case K_HEADER:
     return receive_matches(e, x);
-  else
-    return receive_matches(x, e);
-  endif;
+  case K_CANCEL:
+    return e = cancel_target() & kind[e] = K_POST;
+  endswitch;
+  return receive_matches(x, e);
 end;
 
 
@@ -216,22 +228,6 @@ begin
   return n;
 end;
 
-function bucket_rank(st: lane_r; l: list_t; b: bkt_t): 0..BUCKETS;
-var x: ptr_t;
-    n: 0..BUCKETS;
-begin
-  n := 0;
-  x := st.list[l].head;
-  while x != BUCKETS & n < BUCKETS do
-    if x = b then
-      return n;
-    endif;
-    x := st.list[l].next[x];
-    n := n + 1;
-  endwhile;
-  return BUCKETS;
-end;
-
 -- item e is a live entry of list l (in a slot or in the append register)
 function is_entry(st: lane_r; l: list_t; e: item_t): boolean;
 begin
@@ -243,18 +239,20 @@ begin
   endexists endexists;
 end;
 
-procedure locate(st: lane_r; l: list_t; e: item_t; var b: bkt_t; var i: slot_t; var found: boolean);
+-- bucket of a live entry
+function bucket_of(st: lane_r; l: list_t; e: item_t): bkt_t;
 begin
-  found := false;
-  for x: bkt_t do
-    for y: slot_t do
-      if !found & !st.list[l].free[x] & st.list[l].valid[x][y] & st.list[l].data[x][y] = e then
-        found := true;
-        b := x;
-        i := y;
+  if st.app[l].busy & st.app[l].item = e & !st.app[l].taken then
+    return st.app[l].bkt;
+  endif;
+  for b: bkt_t do
+    for i: slot_t do
+      if !st.list[l].free[b] & st.list[l].valid[b][i] & st.list[l].data[b][i] = e then
+        return b;
       endif;
     endfor;
   endfor;
+  error "ownership: entry is not in its list";
 end;
 
 function merge_pinned(st: lane_r; l: list_t; b: bkt_t): boolean;
@@ -266,6 +264,42 @@ begin
     return true;
   endif;
   return st.merge[l].kind != M_PACK & st.merge[l].second = b;
+end;
+
+
+-- found entries
+
+function has_candidate(st: lane_r; z: op_t): boolean;
+begin
+  return (st.ophase[z] = O_END | st.ophase[z] = O_CLAIM) & !isundefined(st.ocand[z]);
+end;
+
+-- the find of operation z hides the entry from the walk of operation x; a search's find stays
+-- visible, because its commit only holds the message, which a lost claim releases to a younger post
+function hides(z: op_t; x: op_t): boolean;
+begin
+  return z < x & (SEARCH_FIND_VISIBLE = 0 | kind[z] != K_COPY);
+end;
+
+function marked(st: lane_r; l: list_t; x: op_t; e: item_t): boolean;
+begin
+  return exists z: op_t do
+    list_of(z) = l & hides(z, x) & has_candidate(st, z) & st.ocand[z] = e
+  endexists;
+end;
+
+-- the find of the cycle before the compare, not yet in the mask
+function bypassed(st: lane_r; l: list_t; x: op_t; e: item_t): boolean;
+begin
+  return st.found[l].op != 0 & hides(st.found[l].op, x) & st.found[l].item = e;
+end;
+
+-- the older walk end z holds the candidate of the younger walk end y, neither of them a copy; it reads s
+-- directly, because with the lane state as a parameter the run took twice as long
+function shares(z: op_t; y: op_t): boolean;
+begin
+  return z < y & s.ophase[z] = O_END & s.ophase[y] = O_END & kind[z] != K_COPY & kind[y] != K_COPY &
+         !isundefined(s.ocand[z]) & !isundefined(s.ocand[y]) & s.ocand[z] = s.ocand[y];
 end;
 
 
@@ -285,20 +319,25 @@ end;
 
 -- an entry leaves its list; two takes of one entry in a cycle are a race
 procedure take(var st: lane_r; l: list_t; e: item_t; var taken: array [item_t] of boolean);
-var b: bkt_t;
-    i: slot_t;
-    found: boolean;
+var done: boolean;
 begin
   assert !taken[e] "ownership: entry taken twice in one cycle";
   taken[e] := true;
+  done := false;
   if st.app[l].busy & st.app[l].item = e & !st.app[l].taken then
     st.app[l].taken := true;
-  else
-    locate(st, l, e, b, i, found);
-    assert found "ownership: taken entry is not in its list";
-    st.list[l].valid[b][i] := false;
-    undefine st.list[l].data[b][i];
+    done := true;
   endif;
+  for b: bkt_t do
+    for i: slot_t do
+      if !done & !st.list[l].free[b] & st.list[l].valid[b][i] & st.list[l].data[b][i] = e then
+        st.list[l].valid[b][i] := false;
+        undefine st.list[l].data[b][i];
+        done := true;
+      endif;
+    endfor;
+  endfor;
+  assert done "ownership: taken entry is not in its list";
   st.held[e] := false;
 end;
 
@@ -312,14 +351,70 @@ begin
 end;
 
 
+-- settled headers
+
+function open_op(st: lane_r; z: op_t): boolean;
+begin
+  return st.ophase[z] != O_NONE & st.ophase[z] != O_DONE;
+end;
+
+function header_ready(st: lane_r; y: op_t): boolean;
+var own: boolean;
+begin
+  if st.ophase[y] = O_WON then
+    return true;
+  endif;
+  if st.ophase[y] != O_END then
+    return false;
+  endif;
+  if !isundefined(st.ocand[y]) then
+    return !exists z: op_t do
+      z < y & open_op(st, z) &
+      (kind[z] = K_CANCEL |
+       (kind[z] = K_HEADER & st.ophase[z] = O_END & !isundefined(st.ocand[z]) & st.ocand[z] = st.ocand[y]))
+    endexists;
+  endif;
+  own := st.ogen[y] = st.gen[PRQ];
+  return own & !exists z: op_t do
+    z < y & open_op(st, z) & (kind[z] = K_POST | kind[z] = K_COPY)
+  endexists;
+end;
+
+-- a settled header cannot reach a claim copy before it commits
+function settled(st: lane_r; x: op_t): boolean;
+begin
+  if st.ophase[x] = O_DONE | st.ophase[x] = O_WON then
+    return true;
+  endif;
+  if !header_ready(st, x) then
+    return false;
+  endif;
+  if isundefined(st.ocand[x]) then
+    return true;
+  endif;
+  return forall z: op_t do
+    (z < x & kind[z] = K_HEADER & open_op(st, z)) -> header_ready(st, z)
+  endforall;
+end;
+
+function oldest_unsettled(st: lane_r): opx_t;
+begin
+  for z: op_t do
+    if kind[z] = K_HEADER & !settled(st, z) then
+      return z;
+    endif;
+  endfor;
+  return 0;
+end;
+
+
 -- claims unit seen from this lane
 
+-- a header of lower rank, arrived or still in dispatch, that is not settled
 function header_pending(st: lane_r; bound: opx_t): boolean;
 begin
   return exists x: op_t do
-    kind[x] = K_HEADER & hrank[x] < bound &
-    (st.ophase[x] = O_NONE | st.ophase[x] = O_QUEUED | st.ophase[x] = O_WALK |
-     st.ophase[x] = O_CWAIT | st.ophase[x] = O_END)
+    kind[x] = K_HEADER & hrank[x] < bound & !settled(st, x)
   endexists;
 end;
 
@@ -351,53 +446,11 @@ begin
 end;
 
 
--- context state
-
--- an entry committed after an older operation's walk began belongs to that operation's cross-check;
--- a copy is shared through the claims unit instead
-function reserved(st: lane_r; x: op_t; e: item_t): boolean;
-begin
-  if RESERVE_FOR_OLDER = 0 | e > NOPS | kind[e] = K_COPY then
-    return false;
-  endif;
-  return exists z: op_t do
-    z < x & list_of(z) = list_of(x) & st.xseen[z][e] & key_matches(z, e) &
-    st.ophase[z] != O_MATCH & st.ophase[z] != O_DONE
-  endexists;
-end;
+-- contexts and merges
 
 function stands_at(c: context_r): boolean;
 begin
-  return c.phase = X_READ | c.phase = X_CMP | c.phase = X_WAIT;
-end;
-
-function free_wait(st: lane_r): 0..CLAIM_WAITS;
-begin
-  for r: cw_t do
-    if r < wait_limit & isundefined(st.cw[r]) then
-      return r;
-    endif;
-  endfor;
-  return CLAIM_WAITS;
-end;
-
-function copy_waiters(st: lane_r): boolean;
-begin
-  if exists r: cw_t do !isundefined(st.cw[r]) endexists then
-    return true;
-  endif;
-  if exists c: ctx_t do st.ctx[PRQ][c].phase = X_WAIT endexists then
-    return true;
-  endif;
-  return exists x: op_t do
-    (st.ophase[x] = O_QUEUED & st.oresume[x]) | (st.ophase[x] = O_END & st.ocommit[x])
-  endexists;
-end;
-
-function copy_in_bucket(st: lane_r; b: bkt_t): boolean;
-begin
-  return copy_op != 0 & (st.claim = CP_LIVE | st.claim = CP_DRAIN) &
-         exists i: slot_t do st.list[PRQ].valid[b][i] & st.list[PRQ].data[b][i] = copy_op endexists;
+  return c.phase = X_READ | c.phase = X_CMP;
 end;
 
 function bucket_pinned(st: lane_r; l: list_t; b: bkt_t): boolean;
@@ -408,7 +461,9 @@ begin
   if exists c: ctx_t do stands_at(st.ctx[l][c]) & st.ctx[l][c].bkt = b endexists then
     return true;
   endif;
-  return l = PRQ & copy_waiters(st) & copy_in_bucket(st, b);
+  return exists i: slot_t do
+    st.list[l].valid[b][i] & st.held[st.list[l].data[b][i]]
+  endexists;
 end;
 
 -- 0 none, 1 merge, 2 compaction into the predecessor, 3 packing the tail in place
@@ -442,6 +497,17 @@ begin
   return 0;
 end;
 
+-- a bucket that is not the tail and whose entries are all removed or found is passed over
+function passable(st: lane_r; l: list_t; x: op_t; b: bkt_t): boolean;
+begin
+  if b = st.list[l].tail | st.list[l].next[b] = BUCKETS | merge_pinned(st, l, b) then
+    return false;
+  endif;
+  return forall i: slot_t do
+    st.list[l].valid[b][i] -> marked(st, l, x, st.list[l].data[b][i])
+  endforall;
+end;
+
 
 -- quiescence
 
@@ -460,7 +526,7 @@ begin
        exists c: ctx_t do s.ctx[l][c].phase != X_IDLE endexists endexists then
     return false;
   endif;
-  if s.claim = CP_DRAIN | decision_of(s) != 0 then
+  if decision_of(s) != 0 then
     return false;
   endif;
   return true;
@@ -518,6 +584,12 @@ begin
     s.list[UMQ].head := 0; s.list[UMQ].tail := 0; s.list[UMQ].fill := 1;
     kind[p+1] := K_POST; tag[p+1] := 1; place(PRQ, 0, 0, p+1);
     s.list[PRQ].head := 0; s.list[PRQ].tail := 0; s.list[PRQ].fill := 1;
+  case 7:
+    -- two receives of one key filling the head bucket, and one of the other tag behind them
+    kind[p] := K_POST; tag[p] := 0; place(PRQ, 0, 0, p);
+    kind[p+1] := K_POST; tag[p+1] := 0; place(PRQ, 0, 1, p+1);
+    kind[p+2] := K_POST; tag[p+2] := 1; place(PRQ, 1, 0, p+2);
+    s.list[PRQ].head := 0; s.list[PRQ].next[0] := 1; s.list[PRQ].tail := 1; s.list[PRQ].fill := 1;
   endswitch;
 end;
 
@@ -597,11 +669,12 @@ begin
 
   for x: op_t do
     rank[x] := NPRE + x;
-    if kind[x] = K_HEADER then
+    found := false;
+    switch kind[x]
+    case K_HEADER:
       competitor(prq, np, copy_live, headers);
       hrank[x] := headers;
       headers := headers + 1;
-      found := false;
       for k: 0..CAPACITY-1 do
         if !found & k < np then
           if receive_matches(prq[k], x) then
@@ -623,11 +696,22 @@ begin
           nu := nu + 1;
         endif;
       endif;
+
+    case K_CANCEL:
+      for k: 0..CAPACITY-1 do
+        if !found & k < np then
+          if key_matches(x, prq[k]) then
+            found := true;
+            exp_cancelled[x] := true;
+            drop(prq, np, k);
+          endif;
+        endif;
+      endfor;
+
     else
       if kind[x] = K_COPY then
         copy_rank := headers;
       endif;
-      found := false;
       if !(kind[x] = K_COPY & fate = F_ELSEWHERE) then
         for k: 0..CAPACITY-1 do
           if !found & k < nu then
@@ -652,7 +736,7 @@ begin
           endif;
         endif;
       endif;
-    endif;
+    endswitch;
   endfor;
   competitor(prq, np, copy_live, headers);
   header_total := headers;
@@ -670,41 +754,51 @@ begin
   endfor;
 end;
 
+function count_code(c1: code_t; c2: code_t; c3: code_t; c4: code_t; c: code_t): 0..NOPS;
+var n: 0..NOPS;
+begin
+  n := 0;
+  if c1 = c then n := n + 1; endif;
+  if c2 = c then n := n + 1; endif;
+  if c3 = c then n := n + 1; endif;
+  if c4 = c then n := n + 1; endif;
+  return n;
+end;
+
 function code_allowed(g: config_t; c1: code_t; c2: code_t; c3: code_t; c4: code_t; n: layout_t; f: fate_code_t): boolean;
 var copies: 0..NOPS;
-    headers: 0..NOPS;
-    copy_at: 0..NOPS;
+    cancels: 0..NOPS;
 begin
-  copies := 0;
-  headers := 0;
-  copy_at := 0;
-  if c1 = 4 then copies := copies + 1; endif;
-  if c2 = 4 then copies := copies + 1; endif;
-  if c3 = 4 then copies := copies + 1; endif;
-  if c4 = 4 then copies := copies + 1; endif;
-  if copies > 1 then
+  copies := count_code(c1, c2, c3, c4, 4);
+  cancels := count_code(c1, c2, c3, c4, 5);
+  if copies > 1 | cancels > 1 | (f > 0 & copies = 0) then
     return false;
   endif;
-  if f > 0 & copies = 0 then
-    return false;
-  endif;
-
   if CONFIG != -1 & CONFIG != g then
     return false;
   endif;
+
   switch g
   case 0:
-    -- walks, contexts, commit order and cross-check: headers and posts on the posted list
-    return copies = 0 & (n = 0 | n = 1 | n = 4 | n = 5 | n = 6);
+    -- walks, restarts and generations: headers and posts
+    return copies = 0 & cancels = 0 & (n = 0 | n = 1 | n = 4 | n = 5 | n = 6);
   case 1, 4:
-    -- claim copy, claim-wait registers and resumption (4: one claim-wait register)
+    -- claim copy found by headers, every claim fate (4: two hit places)
     return c1 = 4 & (c2 = 0 | c2 = 2) & c3 = 0 & (c4 = 0 | c4 = 2) & c2 + c4 <= 2 & (n = 0 | n = 5 | n = 6);
   case 2:
     -- merge and compaction under walks and appends
-    return copies = 0 & (n = 2 | n = 3);
+    return copies = 0 & cancels = 0 & (n = 2 | n = 3);
   case 3:
-    -- held unexpected entry
-    return (c1 = 4 | c2 = 4) & (n = 4 | n = 5 | n = 6) & c1 != 1 & c2 != 1 & c3 != 1 & c4 != 1 & c1 != 3 & c3 != 3 & c4 != 3;
+    -- held unexpected entry and the search's find
+    return (c1 = 4 | c2 = 4) & cancels = 0 & (n = 4 | n = 5 | n = 6) &
+           c1 != 1 & c2 != 1 & c3 != 1 & c4 != 1 & c1 != 3 & c3 != 3 & c4 != 3;
+  case 5:
+    -- a cancel and headers that find its receive
+    return cancels = 1 & copies = 0 & c4 != 5 & (n = 0 | n = 1 | n = 7) &
+           count_code(c1, c2, c3, c4, 1) + count_code(c1, c2, c3, c4, 0) >= 1;
+  case 6:
+    -- a run of headers of one key against two receives of that key
+    return c1 = 0 & c2 = 0 & (c3 = 0 | c3 = 2) & (c4 = 0 | c4 = 2) & c3 + c4 <= 2 & (n = 1 | n = 7);
   endswitch;
   return false;
 end;
@@ -727,11 +821,12 @@ ruleset g: config_t; c1: code_t; c2: code_t; c3: code_t; c4: code_t; n: layout_t
 
     valid_scenario := code_allowed(g, c1, c2, c3, c4, n, f);
     config := g;
-    wait_limit := CLAIM_WAITS;
+    hit_places := HIT_PLACES;
     if g = 4 then
-      wait_limit := 1;
+      hit_places := 2;
     endif;
     copy_op := 0;
+    copy_rank := 0;
     fate := F_NONE;
     fate_rank := 0;
 
@@ -748,9 +843,11 @@ ruleset g: config_t; c1: code_t; c2: code_t; c3: code_t; c4: code_t; n: layout_t
         endfor;
       endfor;
       s.list[l].fill := 0;
+      s.gen[l] := 0;
       for c: ctx_t do
         s.ctx[l][c].phase := X_IDLE;
       endfor;
+      s.found[l].op := 0;
       s.app[l].busy := false;
       s.merge[l].kind := M_IDLE;
     endfor;
@@ -759,16 +856,11 @@ ruleset g: config_t; c1: code_t; c2: code_t; c3: code_t; c4: code_t; n: layout_t
     endfor;
     for x: op_t do
       s.ophase[x] := O_NONE;
-      s.obegun[x] := false;
-      s.oresume[x] := false;
-      s.ocommit[x] := false;
-      s.oxfrom[x] := false;
       s.ohit[x] := false;
       s.refused[x] := false;
+      s.cancelled[x] := false;
       exp_refused[x] := false;
-      for y: op_t do
-        s.xseen[x][y] := false;
-      endfor;
+      exp_cancelled[x] := false;
     endfor;
     s.claim := CP_NONE;
     s.upcount := 0;
@@ -788,6 +880,7 @@ ruleset g: config_t; c1: code_t; c2: code_t; c3: code_t; c4: code_t; n: layout_t
         case 2: kind[x] := K_POST; tag[x] := 0;
         case 3: kind[x] := K_POST; tag[x] := 1;
         case 4: kind[x] := K_COPY; tag[x] := 0; copy_op := x;
+        case 5: kind[x] := K_CANCEL;
         endswitch;
       endfor;
       if f = 1 then
@@ -810,7 +903,7 @@ endruleset;
 
 -- the compare of the context whose compare slot comes next
 
-function entry_at(st: lane_r; l: list_t; c: ctx_t; i: slot_t): 0..ITEMS;
+function entry_at(st: lane_r; l: list_t; c: ctx_t; i: slot_t): itemx_t;
 var cx: context_r;
 begin
   cx := st.ctx[l][c];
@@ -824,32 +917,38 @@ begin
   return 0;
 end;
 
--- first slot, in posting order, whose entry matches the context's key
-function first_match(st: lane_r; l: list_t; c: ctx_t): from_t;
-var e: 0..ITEMS;
+-- first slot, in posting order, whose entry matches the context's key and is not hidden
+function first_match(st: lane_r; l: list_t; c: ctx_t): 0..SLOTS;
+var e: itemx_t;
+    x: op_t;
 begin
+  x := st.ctx[l][c].op;
   for i: slot_t do
-    if i >= st.ctx[l][c].from then
-      e := entry_at(st, l, c, i);
-      if e != 0 then
-        if key_matches(st.ctx[l][c].op, e) then
-          return i;
-        endif;
+    e := entry_at(st, l, c, i);
+    if e != 0 then
+      if key_matches(x, e) & !st.ctx[l][c].mask[i] & !bypassed(st, l, x, e) then
+        return i;
       endif;
     endif;
   endfor;
   return SLOTS;
 end;
 
-function blocked(st: lane_r; l: list_t; c: ctx_t): boolean;
+-- a matching entry that this walk may not see
+function first_hidden(st: lane_r; l: list_t; c: ctx_t): itemx_t;
+var e: itemx_t;
+    x: op_t;
 begin
-  if ORDERING_RULE = 0 then
-    return false;
-  endif;
-  return exists d: ctx_t do
-    d != c & stands_at(st.ctx[l][d]) & st.ctx[l][d].op < st.ctx[l][c].op &
-    bucket_rank(st, l, st.ctx[l][d].bkt) <= bucket_rank(st, l, st.ctx[l][c].bkt)
-  endexists;
+  x := st.ctx[l][c].op;
+  for i: slot_t do
+    e := entry_at(st, l, c, i);
+    if e != 0 then
+      if key_matches(x, e) & (st.ctx[l][c].mask[i] | bypassed(st, l, x, e)) then
+        return e;
+      endif;
+    endif;
+  endfor;
+  return 0;
 end;
 
 
@@ -861,33 +960,44 @@ begin
   s.ctx[l][c].phase := X_IDLE;
 end;
 
-procedure resume(y: op_t);
-begin
-  s.ohit[y] := false;
-  if s.ocommit[y] then
-    -- stopped by the commit cross-check: go on checking past the copy
-    s.ocommit[y] := false;
-    s.oxfrom[y] := true;
-    s.ophase[y] := O_END;
-  else
-    s.ophase[y] := O_QUEUED;
-    s.oresume[y] := true;
-  endif;
-end;
-
 procedure finish(x: op_t);
 begin
   s.ophase[x] := O_DONE;
-  undefine s.omatch[x];
-  undefine s.oloc_bkt[x];
-  undefine s.oloc_from[x];
-  s.oresume[x] := false;
-  s.ocommit[x] := false;
-  s.oxfrom[x] := false;
+  undefine s.ocand[x];
+  undefine s.opos[x];
+  undefine s.ogen[x];
   s.ohit[x] := false;
-  for y: op_t do
-    s.xseen[x][y] := false;
-  endfor;
+end;
+
+-- back to the queue, to walk again from bucket b
+procedure requeue(x: op_t; b: bkt_t);
+begin
+  s.ophase[x] := O_QUEUED;
+  s.opos[x] := b;
+  undefine s.ocand[x];
+  undefine s.ogen[x];
+  s.ohit[x] := false;
+end;
+
+-- the walk that found nothing goes on from the bucket it read last, or from the head
+procedure redo(x: op_t);
+begin
+  s.ophase[x] := O_QUEUED;
+  undefine s.ogen[x];
+end;
+
+-- every other operation whose candidate was entry e walks again from its bucket
+procedure removed(e: item_t; b: bkt_t);
+begin
+  if RESTART_ON_REMOVAL = 1 then
+    for y: op_t do
+      if s.ophase[y] = O_END & !isundefined(s.ocand[y]) then
+        if s.ocand[y] = e then
+          requeue(y, b);
+        endif;
+      endif;
+    endfor;
+  endif;
 end;
 
 procedure claims_unit(o: lane_r; decide: boolean);
@@ -939,141 +1049,74 @@ begin
   endif;
 end;
 
-procedure compare(o: lane_r; l: list_t; var taken: array [item_t] of boolean);
+procedure compare(o: lane_r; l: list_t);
 var c: ctx_t;
     cx: context_r;
     x: op_t;
-    e: item_t;
     m: item_t;
-    found: boolean;
-    hit: from_t;
-    r: 0..CLAIM_WAITS;
+    hit: 0..SLOTS;
 begin
   c := 1 - o.parity;
   cx := o.ctx[l][c];
+  s.found[l].op := 0;
+  undefine s.found[l].item;
 
   if cx.phase = X_CMP then
     x := cx.op;
+    hit := first_match(o, l, c);
 
-    if blocked(o, l, c) then
-      s.ctx[l][c].phase := X_READ;
-      undefine s.ctx[l][c].rdata;
-      return;
-    endif;
-
-    -- first match in posting order under the current valid bits
-    hit := SLOTS;
-    found := false;
-    if first_match(o, l, c) < SLOTS then
-      found := true;
-      hit := first_match(o, l, c);
-      m := entry_at(o, l, c, hit);
-    endif;
-
-    if found & reserved(o, x, m) then
-      s.ctx[l][c].phase := X_READ;
-      undefine s.ctx[l][c].rdata;
-    elsif !found then
+    if hit = SLOTS then
       if o.list[l].next[cx.bkt] = BUCKETS then
         s.ophase[x] := O_END;
+        s.ogen[x] := cx.gen;
+        s.opos[x] := cx.bkt;
         make_idle(l, c);
       else
         s.ctx[l][c].phase := X_READ;
         s.ctx[l][c].bkt := o.list[l].next[cx.bkt];
-        s.ctx[l][c].from := 0;
+        undefine s.ctx[l][c].gen;
         undefine s.ctx[l][c].rdata;
-      endif;
-
-    elsif kind[x] = K_HEADER & kind[m] = K_POST then
-      take(s, PRQ, m, taken);
-      s.ophase[x] := O_MATCH;
-      s.omatch[x] := m;
-      make_idle(l, c);
-
-    elsif kind[x] = K_HEADER then
-      s.oloc_bkt[x] := cx.bkt;
-      s.oloc_from[x] := hit + 1;
-      if o.claim = CP_DRAIN then
-        -- decided copy: queue behind the waiters already resuming
-        s.ophase[x] := O_QUEUED;
-        s.oresume[x] := true;
-        make_idle(l, c);
-      else
-        assert o.claim = CP_LIVE "header reaches a copy that is not live";
-        r := free_wait(s);
-        if r < CLAIM_WAITS then
-          s.cw[r] := x;
-          s.ophase[x] := O_CWAIT;
-          send_up(s, CU_HEADER_HIT, x, true);
-          make_idle(l, c);
-        else
-          s.ctx[l][c].phase := X_WAIT;
-          s.ctx[l][c].wait := hit;
-          if HIT_WHEN_WAITING = 1 then
-            s.ohit[x] := true;
-            send_up(s, CU_HEADER_HIT, x, true);
-          endif;
-        endif;
-      endif;
-
-    elsif kind[x] = K_POST then
-      if o.held[m] & HELD_WAIT = 1 then
-        s.ctx[l][c].phase := X_WAIT;
-        s.ctx[l][c].wait := hit;
-        s.ctx[l][c].witem := m;
-      else
-        take(s, UMQ, m, taken);
-        s.ophase[x] := O_MATCH;
-        s.omatch[x] := m;
-        make_idle(l, c);
+        undefine s.ctx[l][c].mask;
       endif;
 
     else
-      assert !taken[m] "ownership: entry held and taken in one cycle";
-      taken[m] := true;
-      s.held[m] := true;
-      s.ophase[x] := O_MATCH;
-      s.omatch[x] := m;
+      m := entry_at(o, l, c, hit);
+      s.ocand[x] := m;
+      s.opos[x] := cx.bkt;
+      s.found[l].op := x;
+      s.found[l].item := m;
+      if kind[m] = K_COPY then
+        assert o.claim = CP_LIVE "header finds a copy that is not live";
+        s.ophase[x] := O_CLAIM;
+        s.ohit[x] := false;
+      else
+        s.ophase[x] := O_END;
+      endif;
       make_idle(l, c);
     endif;
+  endif;
+end;
 
-  elsif cx.phase = X_WAIT then
-    x := cx.op;
-    if kind[x] = K_POST then
-      if is_entry(o, l, cx.witem) then
-        if !o.held[cx.witem] & !reserved(o, x, cx.witem) then
-          take(s, UMQ, cx.witem, taken);
-          s.ophase[x] := O_MATCH;
-          s.omatch[x] := cx.witem;
-          make_idle(l, c);
-        endif;
-      else
-        s.ctx[l][c].phase := X_READ;
-        s.ctx[l][c].from := cx.wait + 1;
-        undefine s.ctx[l][c].wait;
-        undefine s.ctx[l][c].witem;
-        undefine s.ctx[l][c].rdata;
-      endif;
-    elsif o.claim = CP_LIVE then
-      r := free_wait(s);
-      if r < CLAIM_WAITS then
-        s.cw[r] := x;
-        s.ophase[x] := O_CWAIT;
-        if !o.ohit[x] then
-          s.ohit[x] := true;
-          send_up(s, CU_HEADER_HIT, x, true);
-        endif;
-        make_idle(l, c);
+procedure move_positions(l: list_t; from: bkt_t; into: bkt_t);
+begin
+  for x: op_t do
+    if list_of(x) = l & s.ophase[x] != O_DONE & !isundefined(s.opos[x]) then
+      if s.opos[x] = from then
+        s.opos[x] := into;
       endif;
     endif;
-  endif;
+  endfor;
+  for c: ctx_t do
+    if READ_FOLLOWS_MOVE = 1 & s.ctx[l][c].phase = X_READ & s.ctx[l][c].bkt = from then
+      s.ctx[l][c].bkt := into;
+    endif;
+  endfor;
 end;
 
 procedure merge_step(o: lane_r; l: list_t);
 var m: merge_r;
     w: words_t;
     k: 0..SLOTS;
-    keep: 0..SLOTS;
 begin
   m := o.merge[l];
   if m.kind = M_PACK then
@@ -1106,7 +1149,6 @@ begin
         k := k + 1;
       endif;
     endfor;
-    keep := k;
     for i: slot_t do
       if s.list[l].valid[m.second][i] & k < SLOTS then
         w[k] := m.rsecond[i];
@@ -1118,6 +1160,8 @@ begin
     for i: slot_t do
       s.list[l].valid[m.first][i] := i < k;
     endfor;
+    -- restart positions and waiting reads follow the moved entries
+    move_positions(l, m.second, m.first);
     if m.kind = M_MERGE | live_in(s, l, m.second) = 0 then
       s.list[l].next[m.first] := s.list[l].next[m.second];
       if s.list[l].tail = m.second then
@@ -1152,17 +1196,52 @@ begin
   endif;
 end;
 
+-- a context read takes the bucket, the generation and the mask of the entries found by older walks
+procedure read_bucket(o: lane_r; l: list_t; c: ctx_t; b: bkt_t);
+var x: op_t;
+    a: append_r;
+begin
+  x := o.ctx[l][c].op;
+  a := o.app[l];
+  s.ctx[l][c].bkt := b;
+  s.ctx[l][c].rdata := o.list[l].data[b];
+  s.ctx[l][c].gen := o.gen[l];
+  for i: slot_t do
+    if o.list[l].valid[b][i] then
+      s.ctx[l][c].mask[i] := marked(o, l, x, o.list[l].data[b][i]);
+    elsif a.busy & !a.taken & a.bkt = b & a.slot = i then
+      s.ctx[l][c].mask[i] := marked(o, l, x, a.item);
+    else
+      s.ctx[l][c].mask[i] := false;
+    endif;
+  endfor;
+  s.ctx[l][c].phase := X_CMP;
+end;
+
 procedure port(o: lane_r; l: list_t; start: boolean);
 var c: ctx_t;
     b: bkt_t;
     w: words_t;
     mk: 0..3;
+    reading: boolean;
 begin
   c := o.parity;
-  if o.ctx[l][c].phase = X_READ & !merge_pinned(o, l, o.ctx[l][c].bkt) then
-    s.ctx[l][c].rdata := o.list[l].data[o.ctx[l][c].bkt];
-    s.ctx[l][c].phase := X_CMP;
+  reading := false;
+  if o.ctx[l][c].phase = X_READ then
+    b := o.ctx[l][c].bkt;
+    if !merge_pinned(o, l, b) then
+      if passable(o, l, o.ctx[l][c].op, b) then
+        b := o.list[l].next[b];
+      endif;
+      if !merge_pinned(o, l, b) then
+        read_bucket(o, l, c, b);
+        reading := true;
+      endif;
+    endif;
+  endif;
 
+  if reading then
+    -- port taken by the context
   elsif o.app[l].busy then
     b := o.app[l].bkt;
     if !o.app[l].read then
@@ -1202,63 +1281,6 @@ begin
   endif;
 end;
 
-procedure allocate(l: list_t);
-var x: opx_t;
-begin
-  for c: ctx_t do
-    if s.ctx[l][c].phase = X_IDLE then
-      x := 0;
-      for y: op_t do
-        if x = 0 & s.ophase[y] = O_QUEUED & list_of(y) = l then
-          x := y;
-        endif;
-      endfor;
-      if x != 0 then
-        s.obegun[x] := true;
-        if s.oresume[x] then
-          s.oresume[x] := false;
-          s.ophase[x] := O_WALK;
-          s.ctx[l][c].phase := X_READ;
-          s.ctx[l][c].op := x;
-          s.ctx[l][c].bkt := s.oloc_bkt[x];
-          s.ctx[l][c].from := s.oloc_from[x];
-          undefine s.oloc_bkt[x];
-          undefine s.oloc_from[x];
-        elsif s.list[l].head = BUCKETS then
-          s.ophase[x] := O_END;
-        else
-          s.ophase[x] := O_WALK;
-          s.ctx[l][c].phase := X_READ;
-          s.ctx[l][c].op := x;
-          s.ctx[l][c].bkt := s.list[l].head;
-          s.ctx[l][c].from := 0;
-        endif;
-      endif;
-    endif;
-  endfor;
-end;
-
-
--- cross-check at commit: first entry, in posting order, committed since the walk began
-function cross_candidate(st: lane_r; x: op_t): opx_t;
-begin
-  if CROSS_CHECK = 0 then
-    return 0;
-  endif;
-  for z: op_t do
-    if st.xseen[x][z] & key_matches(x, z) & is_entry(st, list_of(x), z) then
-      if kind[x] = K_HEADER then
-        if !(st.oxfrom[x] & z <= copy_op) & !(kind[z] = K_COPY & st.claim = CP_DRAIN) then
-          return z;
-        endif;
-      elsif kind[x] = K_POST | !st.held[z] then
-        return z;
-      endif;
-    endif;
-  endfor;
-  return 0;
-end;
-
 function oldest_open(st: lane_r): opx_t;
 begin
   for z: op_t do
@@ -1267,6 +1289,44 @@ begin
     endif;
   endfor;
   return 0;
+end;
+
+-- one walk start a list each cycle, oldest first; a cancel starts only as the oldest operation
+procedure allocate(l: list_t);
+var x: opx_t;
+    c: 0..CONTEXTS;
+begin
+  x := 0;
+  for y: op_t do
+    if x = 0 & s.ophase[y] = O_QUEUED & list_of(y) = l & (kind[y] != K_CANCEL | oldest_open(s) = y) then
+      x := y;
+    endif;
+  endfor;
+  c := CONTEXTS;
+  for d: ctx_t do
+    if c = CONTEXTS & s.ctx[l][d].phase = X_IDLE then
+      c := d;
+    endif;
+  endfor;
+  if x = 0 | c = CONTEXTS then
+    return;
+  endif;
+
+  if !isundefined(s.opos[x]) then
+    s.ophase[x] := O_WALK;
+    s.ctx[l][c].phase := X_READ;
+    s.ctx[l][c].op := x;
+    s.ctx[l][c].bkt := s.opos[x];
+    undefine s.opos[x];
+  elsif s.list[l].head = BUCKETS then
+    s.ophase[x] := O_END;
+    s.ogen[x] := s.gen[l];
+  else
+    s.ophase[x] := O_WALK;
+    s.ctx[l][c].phase := X_READ;
+    s.ctx[l][c].op := x;
+    s.ctx[l][c].bkt := s.list[l].head;
+  endif;
 end;
 
 -- a merge started in this cycle keeps the list until it ends
@@ -1314,106 +1374,112 @@ begin
   s.app[l].slot := i;
   s.app[l].read := false;
   s.app[l].taken := false;
+  s.gen[l] := s.gen[l] + 1;
+end;
 
-  -- entries committed since a walk began are checked again at its commit
-  for z: op_t do
-    if z > x & s.obegun[z] & s.ophase[z] != O_DONE & list_of(z) = l then
-      s.xseen[z][x] := true;
-    endif;
-  endfor;
+-- walk again from the bucket read last, because the list has grown since
+function stale(o: lane_r; x: op_t): boolean;
+begin
+  return GENERATION_CHECK = 1 & o.ogen[x] != o.gen[list_of(x)];
 end;
 
 procedure commit(o: lane_r; var taken: array [item_t] of boolean);
 var x: opx_t;
-    y: opx_t;
-    r: 0..CLAIM_WAITS;
-    hit: boolean;
+    e: item_t;
+    b: bkt_t;
+    found: boolean;
 begin
   x := oldest_open(o);
   if x = 0 then
     return;
   endif;
-  if o.ophase[x] != O_MATCH & o.ophase[x] != O_END then
+  if o.ophase[x] != O_END & o.ophase[x] != O_WON then
     return;
   endif;
+  found := !isundefined(o.ocand[x]);
+  if found then
+    e := o.ocand[x];
+  endif;
 
-  if kind[x] = K_HEADER then
-    if o.ophase[x] = O_MATCH then
-      result(s, o.omatch[x], x);
+  switch kind[x]
+  case K_HEADER:
+    if o.ophase[x] = O_WON then
+      result(s, copy_op, x);
       finish(x);
-      return;
-    endif;
-
-    y := cross_candidate(o, x);
-
-    if y != 0 & kind[y] = K_POST then
-      take(s, PRQ, y, taken);
-      result(s, y, x);
+    elsif found then
+      b := bucket_of(s, PRQ, e);
+      take(s, PRQ, e, taken);
+      result(s, e, x);
+      removed(e, b);
       finish(x);
-    elsif y != 0 then
-      -- the hit goes out at once, even while the header waits here for a claim-wait register
-      r := free_wait(s);
-      s.ocommit[x] := true;
-      if !o.ohit[x] & (r < CLAIM_WAITS | HIT_WHEN_WAITING = 1) then
-        s.ohit[x] := true;
-        send_up(s, CU_HEADER_HIT, x, true);
-      endif;
-      if r < CLAIM_WAITS then
-        s.cw[r] := x;
-        s.ophase[x] := O_CWAIT;
-      endif;
+    elsif stale(o, x) then
+      redo(x);
     elsif live_count(o, UMQ) = CAPACITY then
-      assert CHECK_DATA = 0 | exp_refused[x] "data: header refused where the sequential order appends it";
-      s.refused[x] := true;
-      finish(x);
+      -- a held entry can still go to the claim's receive
+      if !exists u: item_t do o.held[u] endexists then
+        assert CHECK_DATA = 0 | exp_refused[x] "data: header refused where the sequential order appends it";
+        s.refused[x] := true;
+        finish(x);
+      endif;
     elsif can_append(o, UMQ) then
+      assert CHECK_DATA = 0 | !exp_refused[x] "data: header appended where the sequential order refuses it";
       append(UMQ, x);
       finish(x);
     endif;
 
-  elsif kind[x] = K_POST then
-    if o.ophase[x] = O_MATCH then
-      result(s, x, o.omatch[x]);
-      finish(x);
-      return;
-    endif;
-
-    y := cross_candidate(o, x);
-    if y != 0 then
-      if !(o.held[y] & HELD_WAIT = 1) then
-        take(s, UMQ, y, taken);
-        result(s, x, y);
+  case K_POST:
+    if found then
+      if !(o.held[e] & HELD_WAIT = 1) then
+        b := bucket_of(s, UMQ, e);
+        take(s, UMQ, e, taken);
+        result(s, x, e);
+        removed(e, b);
         finish(x);
       endif;
+    elsif stale(o, x) then
+      redo(x);
     elsif can_append(o, PRQ) then
       append(PRQ, x);
       finish(x);
     endif;
 
-  else
-    hit := o.ophase[x] = O_MATCH;
-    y := 0;
-    if !hit then
-      y := cross_candidate(o, x);
-    endif;
-    if can_append(o, PRQ) & s.upcount < UPQ then
-      if y != 0 then
-        assert !taken[y] "ownership: entry held and taken in one cycle";
-        taken[y] := true;
-        s.held[y] := true;
-        hit := true;
+  case K_COPY:
+    if !found & stale(o, x) then
+      redo(x);
+    elsif can_append(o, PRQ) & s.upcount < UPQ then
+      if found then
+        assert !taken[e] "ownership: entry held and taken in one cycle";
+        assert !o.held[e] "ownership: entry held twice";
+        taken[e] := true;
+        s.held[e] := true;
       endif;
       append(PRQ, x);
-      send_up(s, CU_SEARCH_RESULT, x, hit);
+      send_up(s, CU_SEARCH_RESULT, x, found);
       s.claim := CP_LIVE;
       finish(x);
     endif;
-  endif;
+
+  case K_CANCEL:
+    if found then
+      b := bucket_of(s, PRQ, e);
+      take(s, PRQ, e, taken);
+      assert CHECK_DATA = 0 | exp_cancelled[x] "data: cancel takes a receive that the sequential order does not";
+      s.cancelled[x] := true;
+      removed(e, b);
+      finish(x);
+    elsif stale(o, x) then
+      redo(x);
+    else
+      assert CHECK_DATA = 0 | !exp_cancelled[x] "data: cancel finds nothing where the sequential order takes a receive";
+      finish(x);
+    endif;
+  endswitch;
 end;
 
 procedure apply_decision(o: lane_r; var taken: array [item_t] of boolean);
 var u: item_t;
-    w: op_t;
+    w: opx_t;
+    b: bkt_t;
     found: boolean;
 begin
   assert o.claim = CP_LIVE "unexpected decision: no live copy";
@@ -1429,67 +1495,66 @@ begin
     endif;
   endfor;
 
+  -- the winner is the lane's oldest header waiting on the claim
+  w := 0;
+  for x: op_t do
+    if w = 0 & s.ophase[x] = O_CLAIM then
+      w := x;
+    endif;
+  endfor;
+
   switch o.down_outcome
   case CD_WON_SEARCH:
     assert found "unexpected decision: won search without a held entry";
+    b := bucket_of(s, UMQ, u);
     take(s, UMQ, u, taken);
     result(s, copy_op, u);
+    removed(u, b);
   case CD_LOST:
     if found then
       s.held[u] := false;
     endif;
   case CD_WON_HEADER:
-    w := o.down_op;
     assert !found "unexpected decision: header won while a search hit is held";
-    assert (exists r: cw_t do !isundefined(s.cw[r]) & s.cw[r] = w endexists) |
-           (exists c: ctx_t do s.ctx[PRQ][c].phase = X_WAIT & s.ctx[PRQ][c].op = w endexists) |
-           (s.ophase[w] = O_END & s.ocommit[w] & s.ohit[w])
-           "unexpected decision: winning header is not waiting on the copy";
-    for r: cw_t do
-      if !isundefined(s.cw[r]) then
-        if s.cw[r] = w then
-          undefine s.cw[r];
-        endif;
-      endif;
-    endfor;
-    for c: ctx_t do
-      if s.ctx[PRQ][c].phase = X_WAIT & s.ctx[PRQ][c].op = w then
-        make_idle(PRQ, c);
-      endif;
-    endfor;
-    s.ophase[w] := O_MATCH;
-    s.omatch[w] := copy_op;
-    s.ocommit[w] := false;
+    assert w != 0 & w = o.down_op "unexpected decision: winner is not the oldest header waiting on the copy";
+    s.ophase[w] := O_WON;
     s.ohit[w] := false;
-    undefine s.oloc_bkt[w];
-    undefine s.oloc_from[w];
+    undefine s.opos[w];
   endswitch;
 
-  -- every other waiter resumes after the copy, oldest first when contexts are handed out
+  -- the copy leaves, and every other header waiting on it walks again from its bucket
+  b := bucket_of(s, PRQ, copy_op);
+  take(s, PRQ, copy_op, taken);
   for x: op_t do
-    if s.ophase[x] = O_END & s.ocommit[x] then
-      resume(x);
+    if s.ophase[x] = O_CLAIM then
+      requeue(x, b);
     endif;
   endfor;
-  for r: cw_t do
-    if !isundefined(s.cw[r]) then
-      resume(s.cw[r]);
-      undefine s.cw[r];
-    endif;
-  endfor;
-  for c: ctx_t do
-    if s.ctx[PRQ][c].phase = X_WAIT then
-      resume(s.ctx[PRQ][c].op);
-      make_idle(PRQ, c);
-    endif;
-  endfor;
+  s.claim := CP_GONE;
+  send_up(s, CU_CANCEL_ACK, copy_op, false);
+end;
 
-  if COPY_STAYS_VISIBLE = 1 then
-    s.claim := CP_DRAIN;
-  else
-    take(s, PRQ, copy_op, taken);
-    s.claim := CP_GONE;
-    send_up(s, CU_CANCEL_ACK, copy_op, false);
+-- hits of waiting headers go out oldest first; the last place is kept for the oldest unsettled header
+procedure send_hit();
+var x: opx_t;
+    out: 0..NOPS;
+begin
+  x := 0;
+  out := 0;
+  for y: op_t do
+    if s.ophase[y] = O_CLAIM then
+      if s.ohit[y] then
+        out := out + 1;
+      elsif x = 0 then
+        x := y;
+      endif;
+    endif;
+  endfor;
+  if x != 0 & s.upcount < UPQ then
+    if out + 1 < hit_places | (HIT_RESERVE = 1 & oldest_unsettled(s) = x) then
+      s.ohit[x] := true;
+      send_up(s, CU_HEADER_HIT, x, true);
+    endif;
   endif;
 end;
 
@@ -1526,7 +1591,27 @@ ruleset deliver: boolean; decide: boolean; start_prq: boolean; start_umq: boolea
   ==>
   var o: lane_r;
       taken: array [item_t] of boolean;
+      shared: array [op_t] of boolean;
+      back: array [op_t] of boolean;
   begin
+    -- walk ends whose candidate an older walk end also holds, from the registers at the start of the cycle
+    for x: op_t do
+      shared[x] := false;
+      back[x] := false;
+    endfor;
+    for z: op_t do
+      for y: op_t do
+        if shares(z, y) then
+          shared[y] := true;
+          if REQUEUE_YOUNGER = 1 then
+            back[y] := true;
+          else
+            back[z] := true;
+          endif;
+        endif;
+      endfor;
+    endfor;
+
     o := s;
     for e: item_t do
       taken[e] := false;
@@ -1535,7 +1620,7 @@ ruleset deliver: boolean; decide: boolean; start_prq: boolean; start_umq: boolea
     claims_unit(o, decide);
 
     for l: list_t do
-      compare(o, l, taken);
+      compare(o, l);
     endfor;
 
     for l: list_t do
@@ -1546,23 +1631,35 @@ ruleset deliver: boolean; decide: boolean; start_prq: boolean; start_umq: boolea
       allocate(l);
     endfor;
 
+    -- the younger walks again at once rather than at the older commit; the walks that its find hid
+    -- are younger than the older finder too
+    for x: op_t do
+      if back[x] & s.ophase[x] = O_END then
+        requeue(x, s.opos[x]);
+      endif;
+    endfor;
+
     commit(o, taken);
 
     if o.down then
       apply_decision(o, taken);
     endif;
 
-    -- the copy leaves the list once every header waiting on it has resumed
-    if s.claim = CP_DRAIN & !copy_waiters(s) then
-      take(s, PRQ, copy_op, taken);
-      s.claim := CP_GONE;
-      send_up(s, CU_CANCEL_ACK, copy_op, false);
-    endif;
+    send_hit();
 
     if deliver then
       s.arrived := s.arrived + 1;
       s.ophase[s.arrived] := O_QUEUED;
     endif;
+
+    -- a find is given up only when its entry leaves or an older walk end holds it too
+    for x: op_t do
+      if s.ophase[x] = O_QUEUED & (o.ophase[x] = O_END | o.ophase[x] = O_CLAIM) then
+        if !isundefined(o.ocand[x]) then
+          assert taken[o.ocand[x]] | shared[x] "order: a find given up to a younger walk";
+        endif;
+      endif;
+    endfor;
 
     normalize();
     s.parity := 1 - o.parity;
@@ -1577,7 +1674,7 @@ invariant "data: quiet state equals the sequential reference"
   (forall e: item_t do
      (isundefined(s.partner[e]) = isundefined(exp_partner[e])) &
      (!isundefined(s.partner[e]) -> s.partner[e] = exp_partner[e]) &
-     (e <= NOPS -> s.refused[e] = exp_refused[e]) &
+     (e <= NOPS -> (s.refused[e] = exp_refused[e] & s.cancelled[e] = exp_cancelled[e])) &
      (kind[e] = K_HEADER -> is_entry(s, UMQ, e) = exp_live[e]) &
      (kind[e] = K_POST -> is_entry(s, PRQ, e) = exp_live[e]) &
      (kind[e] = K_COPY -> (is_entry(s, PRQ, e) & s.claim = CP_LIVE) = exp_live[e])
@@ -1599,6 +1696,11 @@ invariant "ownership: a valid slot holds one entry"
      endforall endforall)
   endforall endforall endforall;
 
+invariant "ownership: a candidate is a live entry of its list"
+  forall x: op_t do
+    has_candidate(s, x) -> is_entry(s, list_of(x), s.ocand[x])
+  endforall;
+
 -- scenarios each configuration must reach
 
 function comparing(st: lane_r; l: list_t): boolean;
@@ -1606,39 +1708,107 @@ begin
   return st.ctx[l][1 - st.parity].phase = X_CMP;
 end;
 
-function wait_kind(st: lane_r; k: kind_t): boolean;
+function hidden_at_compare(st: lane_r; l: list_t): itemx_t;
 begin
-  return exists c: ctx_t do
-    st.ctx[UMQ][c].phase = X_WAIT & kind[st.ctx[UMQ][c].op] = k
+  if !comparing(st, l) then
+    return 0;
+  endif;
+  return first_hidden(st, l, 1 - st.parity);
+end;
+
+-- the compare finds an entry that a younger operation holds as its candidate
+function finds_younger_candidate(st: lane_r; l: list_t; k: kind_t): boolean;
+var c: ctx_t;
+    e: itemx_t;
+begin
+  c := 1 - st.parity;
+  if !comparing(st, l) | first_match(st, l, c) = SLOTS | kind[st.ctx[l][c].op] != k then
+    return false;
+  endif;
+  e := entry_at(st, l, c, first_match(st, l, c));
+  return exists z: op_t do
+    z > st.ctx[l][c].op & has_candidate(st, z) & st.ocand[z] = e
   endexists;
 end;
 
-cover "ordering rule holds a younger walk"
-  COVERS = 0 | (config = 0 & (exists l: list_t do comparing(s, l) & blocked(s, l, 1 - s.parity) endexists));
+function passes_found_bucket(st: lane_r; l: list_t): boolean;
+var c: ctx_t;
+    b: bkt_t;
+begin
+  c := st.parity;
+  if st.ctx[l][c].phase != X_READ then
+    return false;
+  endif;
+  b := st.ctx[l][c].bkt;
+  return passable(st, l, st.ctx[l][c].op, b) & live_in(st, l, b) > 0;
+end;
+
+-- the oldest operation found nothing, and the list has grown since its last read
+function commit_redo(st: lane_r; k: kind_t): boolean;
+var x: opx_t;
+begin
+  x := oldest_open(st);
+  return x != 0 & kind[x] = k & st.ophase[x] = O_END & isundefined(st.ocand[x]) & stale(st, x);
+end;
+
+cover "walk passes a receive found by an older header"
+  COVERS = 0 | (config = 6 & hidden_at_compare(s, PRQ) != 0);
+
+cover "third header of one key passes both receives"
+  COVERS = 0 | (config = 6 & comparing(s, PRQ) & s.ctx[PRQ][1 - s.parity].op = 3 &
+                first_match(s, PRQ, 1 - s.parity) = SLOTS & hidden_at_compare(s, PRQ) != 0);
+
+cover "bucket of found entries passed over"
+  COVERS = 0 | (config = 6 & passes_found_bucket(s, PRQ));
+
+cover "find of the cycle before hidden by the bypass"
+  COVERS = 0 | (exists l: list_t do comparing(s, l) & first_hidden(s, l, 1 - s.parity) != 0 &
+                  bypassed(s, l, s.ctx[l][1 - s.parity].op, first_hidden(s, l, 1 - s.parity)) endexists);
+
+cover "older cancel finds the receive a younger header found"
+  COVERS = 0 | (config = 5 & finds_younger_candidate(s, PRQ, K_CANCEL));
+
+cover "cancel takes the receive of a younger header, which walks again"
+  COVERS = 0 | (config = 5 & exists x: op_t do exists y: op_t do
+                 kind[x] = K_CANCEL & s.cancelled[x] & kind[y] = K_HEADER & y > x &
+                 s.ophase[y] = O_QUEUED & !isundefined(s.opos[y]) endexists endexists);
+
+cover "older header walking again finds a younger header's receive"
+  COVERS = 0 | ((config = 0 | config = 6) & finds_younger_candidate(s, PRQ, K_HEADER));
+
+cover "younger walk end sent back before the older commits"
+  COVERS = 0 | exists z: op_t do exists y: op_t do
+                 shares(z, y) & oldest_open(s) != z endexists endexists;
+
+cover "header passes a copy found by an older header"
+  COVERS = 0 | (config = 1 & hidden_at_compare(s, PRQ) = copy_op & copy_op != 0);
+
+cover "older header finds a copy a younger header waits on"
+  COVERS = 0 | ((config = 1 | config = 4) & finds_younger_candidate(s, PRQ, K_HEADER) &
+                entry_at(s, PRQ, 1 - s.parity, first_match(s, PRQ, 1 - s.parity)) = copy_op);
+
+cover "post and search share a message"
+  COVERS = 0 | (config = 3 & exists x: op_t do exists y: op_t do
+                 kind[x] = K_COPY & kind[y] = K_POST & has_candidate(s, x) & has_candidate(s, y) &
+                 s.ocand[x] = s.ocand[y] endexists endexists);
+
+cover "header walks again after an append"
+  COVERS = 0 | (config = 0 & commit_redo(s, K_HEADER));
+
+cover "post walks again after an append"
+  COVERS = 0 | (config = 0 & commit_redo(s, K_POST));
 
 cover "walk compares the append register"
   COVERS = 0 | (config = 0 & (exists l: list_t do
     comparing(s, l) & s.app[l].busy & !s.app[l].taken & s.app[l].bkt = s.ctx[l][1 - s.parity].bkt
   endexists));
 
-cover "walk waits for an older cross-check"
-  COVERS = 0 | (config = 0 & (exists l: list_t do
-    comparing(s, l) & !blocked(s, l, 1 - s.parity) & first_match(s, l, 1 - s.parity) < SLOTS &
-    reserved(s, s.ctx[l][1 - s.parity].op,
-             entry_at(s, l, 1 - s.parity, first_match(s, l, 1 - s.parity)))
-  endexists));
-
-cover "cross-check finds a receive"
-  COVERS = 0 | (config = 0 & ((oldest_open(s) != 0 & kind[oldest_open(s)] = K_HEADER &
-                 s.ophase[oldest_open(s)] = O_END & cross_candidate(s, oldest_open(s)) != 0)));
-
-cover "cross-check finds a message"
-  COVERS = 0 | (config = 0 & ((oldest_open(s) != 0 & kind[oldest_open(s)] = K_POST &
-                 s.ophase[oldest_open(s)] = O_END & cross_candidate(s, oldest_open(s)) != 0)));
-
 cover "post commits while a header compares"
   COVERS = 0 | (config = 0 & ((oldest_open(s) != 0 & kind[oldest_open(s)] = K_POST & comparing(s, PRQ) &
-                 (s.ophase[oldest_open(s)] = O_END | s.ophase[oldest_open(s)] = O_MATCH))));
+                 s.ophase[oldest_open(s)] = O_END)));
+
+cover "header refused with the unexpected list full"
+  COVERS = 0 | (config = 0 & (exists x: op_t do s.refused[x] endexists));
 
 cover "merge"
   COVERS = 0 | (config = 2 & (exists l: list_t do s.merge[l].kind = M_MERGE endexists));
@@ -1651,38 +1821,19 @@ cover "tail packed in place"
 
 cover "append waits for compaction"
   COVERS = 0 | (config = 2 & (exists l: list_t do
-    s.merge[l].kind = M_COMPACT & oldest_open(s) != 0 &
-    (s.ophase[oldest_open(s)] = O_END | s.ophase[oldest_open(s)] = O_MATCH)
+    s.merge[l].kind = M_COMPACT & oldest_open(s) != 0 & s.ophase[oldest_open(s)] = O_END
   endexists));
 
+cover "restart position follows a merge"
+  COVERS = 0 | (config = 2 & (exists l: list_t do s.merge[l].kind != M_IDLE & s.merge[l].step = 2 &
+                 exists x: op_t do s.ophase[x] = O_QUEUED & !isundefined(s.opos[x]) endexists endexists));
+
 cover "two headers wait on one copy"
-  COVERS = 0 | (config = 1 & (forall r: cw_t do !isundefined(s.cw[r]) endforall));
-
-cover "header stopped at commit by the copy"
-  COVERS = 0 | (config = 1 & (exists x: op_t do s.ophase[x] = O_CWAIT & s.ocommit[x] endexists));
-
-cover "header reaches a decided copy"
-  COVERS = 0 | (config = 1 & ((s.claim = CP_DRAIN & comparing(s, PRQ) & first_match(s, PRQ, 1 - s.parity) < SLOTS &
-                 entry_at(s, PRQ, 1 - s.parity, first_match(s, PRQ, 1 - s.parity)) = copy_op)));
-
-cover "waiter resumes behind the decided copy"
-  COVERS = 0 | (config = 1 & ((s.claim = CP_DRAIN & exists x: op_t do s.ophase[x] = O_WALK & kind[x] = K_HEADER endexists)));
+  COVERS = 0 | (config = 1 & (exists x: op_t do exists y: op_t do
+                 x < y & s.ophase[x] = O_CLAIM & s.ophase[y] = O_CLAIM endexists endexists));
 
 cover "late header hit"
   COVERS = 0 | (config = 1 & ((s.cu = CU_DECIDED & s.upcount > 0 & s.up[0].kind = CU_HEADER_HIT)));
-
-cover "header refused with the unexpected list full"
-  COVERS = 0 | (config = 0 & (exists x: op_t do s.refused[x] endexists));
-
-cover "header waits at the copy in its context"
-  COVERS = 0 | (config = 4 & (exists c: ctx_t do s.ctx[PRQ][c].phase = X_WAIT endexists));
-
-cover "header waits at the commit stage for a claim-wait register"
-  COVERS = 0 | (config = 4 & (exists x: op_t do s.ophase[x] = O_END & s.ocommit[x] & s.ohit[x] endexists));
-
-cover "header at the commit stage wins the claim"
-  COVERS = 0 | (config = 4 & ((s.down & s.down_outcome = CD_WON_HEADER &
-                               s.ophase[s.down_op] = O_END & s.ocommit[s.down_op])));
 
 cover "header hit wins"
   COVERS = 0 | (config = 1 & ((s.down & s.down_outcome = CD_WON_HEADER)));
@@ -1690,21 +1841,24 @@ cover "header hit wins"
 cover "claim lost"
   COVERS = 0 | ((config = 1 | config = 3) & ((s.down & s.down_outcome = CD_LOST)));
 
+cover "oldest header takes the kept hit place"
+  COVERS = 0 | (config = 4 & exists x: op_t do exists y: op_t do
+                 x < y & s.ophase[x] = O_CLAIM & s.ohit[x] & s.ophase[y] = O_CLAIM & s.ohit[y] endexists endexists);
+
 cover "search hit wins"
   COVERS = 0 | (config = 3 & ((s.down & s.down_outcome = CD_WON_SEARCH)));
 
-cover "post waits at a held entry"
-  COVERS = 0 | (config = 3 & (wait_kind(s, K_POST)));
+cover "post waits at commit at a held entry"
+  COVERS = 0 | (config = 3 & oldest_open(s) != 0 & kind[oldest_open(s)] = K_POST &
+                has_candidate(s, oldest_open(s)) & s.held[s.ocand[oldest_open(s)]]);
 
 cover "held entry released to a waiting post"
-  COVERS = 0 | (config = 3 & ((wait_kind(s, K_POST) & s.down & s.down_outcome = CD_LOST)));
+  COVERS = 0 | (config = 3 & s.down & s.down_outcome = CD_LOST & exists x: op_t do
+                 kind[x] = K_POST & has_candidate(s, x) & s.held[s.ocand[x]] endexists);
 
 cover "held entry taken while a post waits"
-  COVERS = 0 | (config = 3 & ((wait_kind(s, K_POST) & s.down & s.down_outcome = CD_WON_SEARCH)));
-
-cover "search cross-check holds a message"
-  COVERS = 0 | (config = 3 & ((oldest_open(s) != 0 & kind[oldest_open(s)] = K_COPY &
-                 s.ophase[oldest_open(s)] = O_END & cross_candidate(s, oldest_open(s)) != 0)));
+  COVERS = 0 | (config = 3 & s.down & s.down_outcome = CD_WON_SEARCH & exists x: op_t do
+                 kind[x] = K_POST & has_candidate(s, x) & s.held[s.ocand[x]] endexists);
 
 liveness "deadlock: every state can reach quiescence"
   quiet();
