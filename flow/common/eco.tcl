@@ -32,6 +32,11 @@ global_route -start_incremental
 if { [info exists ::env(ECO_CLOCK_TCL)] } {
   source $::env(ECO_CLOCK_TCL)
 }
+# slew and load on the extracted wires, which the estimates of the earlier stages miss
+# on long scan-enable branches (engine-016)
+if { [info exists ::env(ECO_REPAIR_DESIGN)] } {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 

@@ -114,7 +114,7 @@ FINAL_VARIABLES := ADDITIONAL_GDS=$(LANE_GDS) GDS_ALLOW_EMPTY='fake.*'
 # placement estimates left regions up to 50 ps off (engine-005)
 ECO_SCRIPT := $(COMMON)/eco.tcl
 ECO_INPUTS := $(ENGINE_DIR)/clock_trim.tcl $(ENGINE_DIR)/clock_procs.tcl
-ECO_VARIABLES := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_CLOCK_TCL=$(ENGINE_DIR)/clock_trim.tcl
+ECO_VARIABLES := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_CLOCK_TCL=$(ENGINE_DIR)/clock_trim.tcl ECO_REPAIR_DESIGN=1
 
 include $(COMMON)/route.mk
 
