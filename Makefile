@@ -4,6 +4,7 @@
 # make units      cells of each unit at synthesis, both levels
 # make handoff    views, layouts, netlists, parasitics, constraints and power-virus
 #                 activity of both routed levels for integration, in build/handoff
+# make throughput header-rate workloads over seeds 1 to 8, table in build/throughput
 
 THREADS ?= 8
 SIGNOFF := signoff run
@@ -87,4 +88,14 @@ handoff: handoff-cases
 	$(MAKE) -f tools/handoff.mk LEVEL=engine THREADS=$(HANDOFF_THREADS)
 
 handoff-cases:
-	$(MAKE) -f tools/handoff.mk readback-cases
+	$(MAKE) -f tools/handoff.mk readback-cases activity-cases
+
+# every header-rate workload over seeds 1 to 8; fails on a failed run, a missing
+# figure or a held workload over the goal
+THROUGHPUT := build/throughput
+THROUGHPUT_JOBS ?= 3
+.PHONY: throughput
+throughput:
+	mkdir -p $(THROUGHPUT)
+	verilator --binary --timing -Wno-fatal -f tb/files.f --top-module tme_tb -Mdir $(THROUGHPUT)/obj -o tb -j $(THROUGHPUT_JOBS)
+	python3 scripts/throughput_table.py --bench $(THROUGHPUT)/obj/tb --out $(THROUGHPUT) --seeds 1-8 --jobs $(THROUGHPUT_JOBS)

@@ -61,12 +61,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=throughput",
+      "+test=throughput_bucket3",
+      "+test=throughput_same_key",
+      "+test=throughput_occupancy",
       "+test=virus",
       "+test=lists",
       "+test=claims",
-      "+test=fields",
-      "+test=core_reset",
-      "+test=apb_reset",
+      "+test=resets",
       "+test=bist",
       "+test=random +seed=1",
       "+test=random +seed=2"

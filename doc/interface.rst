@@ -562,7 +562,7 @@ Core reset
    A core reset alone empties every list, the claims table and all queues, returns all credits and claim numbers, clears the stamp count and the counters, and keeps the descriptors. Operations and completions in flight are lost. ``hdr_ready``, ``host_ready`` and ``cpl_valid`` are low during the reset and until the lists are initialized, which takes at most 500 ``clk`` cycles after ``rst_n`` rises. The first transfer after the reset waits for ready. APB registers keep their values. An APB access to a *core* register during the core reset completes at once with ``apb_pslverr`` 1. An access to a *core* register that is waiting when the core reset is asserted also completes with ``apb_pslverr`` 1, and a descriptor write that it carried may or may not have been made.
 
 APB reset
-   An APB reset alone returns ``CONTROL``, ``DESC_INDEX``, ``DESC_DATA0`` to ``DESC_DATA3`` and ``DESC_RDATA0`` to ``DESC_RDATA3`` to their reset values and leaves matching running. An APB transfer in progress is abandoned, and a descriptor write that it carried may or may not have been made. ``apb_pready`` is low during the reset and the two ``apb_clk`` cycles of the synchronizer, so a transfer started in the first cycle after ``apb_rst_n`` rises is extended and then completes normally. If ``CONTROL`` bit 1 was set, the APB reset returns the engine from the ``mbist`` mode as described in `BIST`_.
+   An APB reset alone returns ``CONTROL``, ``DESC_INDEX``, ``DESC_DATA0`` to ``DESC_DATA3`` and ``DESC_RDATA0`` to ``DESC_RDATA3`` to their reset values and leaves matching running. An APB transfer in progress is abandoned, and a descriptor write that it carried may or may not have been made. No other descriptor changes. This holds because the core takes the held index and data within five ``clk`` cycles of the request edge, before the next ``apb_clk`` edge at which the reset can clear them, so it requires five ``clk`` periods to be shorter than one ``apb_clk`` period (5.6 ns against 10 ns at the specified clocks). ``apb_pready`` is low during the reset and the two ``apb_clk`` cycles of the synchronizer, so a transfer started in the first cycle after ``apb_rst_n`` rises is extended and then completes normally. If ``CONTROL`` bit 1 was set, the APB reset returns the engine from the ``mbist`` mode as described in `BIST`_.
 
 Modes
 -----

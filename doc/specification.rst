@@ -273,26 +273,108 @@ A header whose match lies in bucket *k* holds a walk context for 2 *k* cycles of
 
 At the target rate a lane receives one header every 6 cycles. Each costs the posted macros at most 3 reads, or 0.5 of their cycles. Posts come at half the header rate, one every 12 cycles a lane, and an append costs one write, or 0.08 of the cycles, because the even entry of the tail word is kept in a register. About 0.42 of the macro cycles is then left for merges and compaction.
 
-Dispatch forwards one header and one host operation a cycle on separate buses. The run ``+test=throughput`` of the testbench starts each lane with 160 posted entries and spreads sources evenly. Each header matches one of the first twelve live entries of its lane, in whichever of the first three buckets has had the fewest matches, so that each bucket takes a third. One header in eight matches an any-source receive, and posts come at half the header rate. The run prints ``FIGURE header_interval_cycles X``, the cycles per header between the 10% and 90% points of its 768 accepted headers (Verification, section Figures), which the sign-off goal ``bench_header_interval_cycles`` holds at 1.5 or less.
+Dispatch forwards one header and one host operation a cycle on separate buses.
 
-.. list-table::
+Header-rate runs
+^^^^^^^^^^^^^^^^
+
+The target is measured by testbench runs that place each header's match in the buckets of the reference model. The model keeps each lane's posted list as buckets of four entries, holes included, in the state that the lane would reach if it handled one operation at a time in arrival order (Matching lane, section Ordering). An append takes the next slot of the tail bucket, or slot 0 of a new bucket when the tail is full. A bucket leaves the list when its last entry is removed, except the tail, which stays until its four slots have been used, as the lane keeps its tail and the tail's fill. The model makes no merges, so it never holds an entry nearer the head than the lane does. A receive leaves the model when the header that takes it is accepted, and the bucket that held it at that moment, counted from 1 at the head, is the header's bucket.
+
+In the runs held to the target, every header's bucket is 1, 2 or 3. Each header's lane is drawn at random among the lanes that hold a fitting receive, and a lane that is six headers or more ahead of the least used lane is passed over, so that each lane takes a quarter of the headers. One header in eight takes an any-source receive, at a place drawn at random in each group of eight headers. When no lane holds a fitting receive with a source in the buckets that the run allows, a header takes an any-source receive ahead of its group, at most two groups ahead. A receive with a source carries one of four tags, so that a key recurs in a list, and any-source receives carry tags of their own. Posts come at half the header rate, and one post in eight is an any-source post, because headers take any-source receives and a lane's own receives from the front in the ratio 4 to 7. A list therefore loses about one entry for every six headers, and a run is as long as its lists allow. The links are never idle and the completion link never stalls.
+
+A run of *N* headers measures over a window from accepted header *N*/10 to accepted header 9 *N*/10, counted from 0. Its figure ``header_interval_cycles`` is the larger of two intervals: the cycles a header between the first and last accepted header of the window, and the cycles a header between the matched completions of the same numbers. At each header accepted in the window, the run takes the live entries and buckets of every lane's list in the model, and it prints the fewest and most of them (``mix_window_entries_min`` and the like). The sign-off goal ``bench_max_header_interval_cycles`` takes the worst of the four runs below, and no other run prints ``header_interval_cycles``.
+
+.. list-table:: Runs held to the target
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 16 12 24 28 20
 
-   * - figure of ``+test=throughput``
-     - measured
-     - run
-   * - ``header_interval_cycles``, seed 1
-     - 1.793
-     - bench of commit 1ff7ac7, sign-off's seed (throughput-t1)
-   * - ``header_interval_cycles``, seeds 1 to 8
-     - 1.799 mean, 1.863 worst
-     - bench of commit 1ff7ac7 (throughput-t1)
-   * - ``throughput_bucket1_share`` to ``throughput_bucket3_share``
-     - 0.333 each
-     - bench of commit 1ff7ac7, seed 1 (throughput-t1)
+   * - run
+     - headers, window
+     - lists at the start, each lane
+     - matches
+     - lists in the window, each lane
+   * - ``+test=throughput`` (mix)
+     - 768, 76 to 691
+     - 105 receives and 60 any-source receives, spread evenly
+     - in the bucket of 1 to 3 with the fewest matches so far that holds a fitting receive, a third in each
+     - 32 to 168 entries, at most 48 buckets
+   * - ``+test=throughput_bucket3``
+     - 768, 76 to 691
+     - 8 receives on a communicator that no header uses (buckets 1 and 2), then as in the mix
+     - all in bucket 3
+     - 40 to 176 entries, at most 48 buckets
+   * - ``+test=throughput_same_key``
+     - 768, 76 to 691
+     - about 105 receives in blocks of 4 to 8 with one source and one tag, a new tag for each block and the lanes in turn, and 60 any-source receives
+     - up to four runs in flight, each the headers of one block's source and tag, which take the block's receives in turn; a header picks at random among the runs whose next receive lies in buckets 1 to 3, and a new run takes the oldest untaken block that starts in buckets 1 to 3 of a lane drawn at random
+     - 24 to 176 entries, at most 48 buckets
+   * - ``+test=throughput_occupancy``
+     - 240, 24 to 216
+     - 70 receives with 40 any-source receives among them, then 126 receives
+     - as in the mix, a third in each; posts of receives go to the shortest list
+     - 193 to 240 entries, 49 to 64 buckets
 
-The target is missed. A matched entry stays valid until its header commits, 20 to 40 cycles after acceptance, and a bucket leaves the list only when it is empty, so the front buckets hold holes and a walk reads 5.0 buckets on average against the three counted above. Both posted-list walk contexts are then busy 68 to 81% of cycles and ``hdr_ready`` is low 44.2% of cycles (run throughput-t1, which also gives the attempts made).
+A list of 193 live entries needs 49 buckets even when fully packed, so in the high-occupancy run the lane's pool never holds more than 15 buckets, a quarter or less, and the fill unit merges through the window. The any-source receives are placed among the first 110 entries of each list, which the headers of the run reach, because the copies consumed at the front would otherwise run out. The lists of the other three runs stay at 48 buckets or fewer in the model, so that their pools stay above a quarter.
+
+A held run fails when a header's bucket is not 1, 2 or 3, when a lane's share of the headers or a bucket share that the table states is off by more than 0.03, when fewer than one header in eight, or more than two headers above that, take an any-source receive, when a list leaves the range of the table in the window, or when a header is not matched. Every completion is checked against the reference model as in every other run.
+
+Three runs state limits of the engine under their own figures, with the same window and figure rule. They are not held to the target and are not in the sign-off list.
+
+.. list-table:: Runs stated as limits
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - run
+     - figure
+     - workload
+   * - ``+test=throughput_twelve``
+     - ``twelve_entries_header_interval_cycles``
+     - The workload of run throughput-t1: 768 headers, matches among the first twelve live entries of the lane regardless of holes, a third in each group of four, unique tags, lanes in a fresh random order every four headers, one any-source post in seven.
+   * - ``+test=throughput_same_tag_any``
+     - ``same_tag_any_header_interval_cycles``
+     - 512 headers. Any-source receives are posted in threes with one tag. In each group of sixteen headers, three consecutive headers of three lanes carry the tag of the oldest complete three, so that they hit one copy within one claim round trip and take the three receives in turn. The other headers are placed as in the mix. Lists start with 65 receives a lane and 60 any-source receives.
+   * - ``+test=throughput_unexpected``
+     - ``unexpected_header_interval_cycles``
+     - The mix, with 32 messages a lane in the unexpected lists on a communicator that no post uses, so that every post walks eight buckets of the unexpected list before it appends.
+
+.. list-table:: Cycles a header, seeds 1 to 8 (run throughput-t3)
+   :header-rows: 1
+   :widths: 34 14 14 14
+
+   * - run
+     - seed 1 (sign-off)
+     - mean
+     - worst
+   * - ``+test=throughput`` (mix)
+     - 1.354
+     - 1.372
+     - 1.407
+   * - ``+test=throughput_bucket3``
+     - 1.416
+     - 1.434
+     - 1.468
+   * - ``+test=throughput_same_key``
+     - 1.636
+     - 1.650
+     - 1.719
+   * - ``+test=throughput_occupancy``
+     - 1.615
+     - 1.718
+     - 1.854
+   * - ``+test=throughput_twelve`` (limit)
+     - 1.746
+     - 1.727
+     - 1.766
+   * - ``+test=throughput_same_tag_any`` (limit)
+     - 2.494
+     - 2.517
+     - 2.594
+   * - ``+test=throughput_unexpected`` (limit)
+     - 1.590
+     - 1.593
+     - 1.607
+
+The mix and bucket 3 meet the target on every seed, and same key and high occupancy miss it. In these two runs the lanes are the limit. A lane's commit head waits on a claim decision in about a quarter of its cycles, because a claim goes to the oldest unfinished header of all lanes and so waits for the walks of older headers in the other lanes. Headers of one key no longer walk again often (about 5% of the walks), because found entries are hidden from younger walks. The details are in run throughput-t3.
 
 Walk-cycle budget
 ^^^^^^^^^^^^^^^^^

@@ -85,9 +85,9 @@ Each run is one plusargs entry, to which ``+period_ns`` is added.
      - As stated per case, every completion, counters.
      - R2, R4, R7, R10, S1, S5
    * - ``+test=claims``
-     - Directed cases on any-source receives and claims (table below).
+     - The cases of ``+test=fields``, then directed cases on any-source receives, claims and the order of entries that walks have found (table below).
      - As stated per case, every completion, counters.
-     - R1, R3, R6, R8, R9, S2, S3, S6
+     - R1, R3, R5, R6, R8, R9, S2, S3, S6
    * - ``+test=fields``
      - Register map, then walking ones and zeros through every completion field over all four descriptor macros.
      - Register values, unmapped and unaligned addresses, read-only and write-only behaviour, descriptor read-back, every completion bit.
@@ -100,6 +100,10 @@ Each run is one plusargs entry, to which ``+period_ns`` is added.
      - Random traffic, then ``apb_rst_n`` asserted during a descriptor command, twice. The first APB access starts in the first ``apb_clk`` cycle after the reset ends.
      - That access completes with ``CONTROL`` at 0, the APB registers at their reset values, matching unaffected, and the abandoned descriptor holds either its old or its new value.
      - reset requirement
+   * - ``+test=resets``
+     - The cases of ``+test=core_reset`` and ``+test=apb_reset``, then an APB reset in each ``clk`` cycle of a descriptor write (table below).
+     - As in those runs and as stated for the case.
+     - reset requirement, A1
    * - ``+test=bist``
      - Traffic, then ``CONTROL`` bit 1, ``BIST_START``, polling ``BIST_DONE`` while a header is held on the link, then ``CONTROL`` bit 1 cleared, descriptors rewritten and traffic again.
      - Links closed in the ``mbist`` mode, ``BIST_DONE`` 0x1F, ``BIST_FAIL`` 0 on all 21 bits, ``STATUS``, lists and counters cleared on leaving, the held header taken only afterwards.
@@ -108,6 +112,8 @@ Each run is one plusargs entry, to which ``+period_ns`` is added.
      - 4,200 random operations of all five kinds over 12 sources and a small key space, with idle cycles on both links, ``cpl_ready`` low in 30% of cycles and for bursts of 100 to 400 cycles, and descriptor rewrites and register reads over APB meanwhile. Then 500 more at full rate on both links, 85% of them in lane 0, with lists of up to 120 entries before most headers and posts are aimed at a waiting entry, and ``cpl_ready`` low in 3% of cycles.
      - Every completion, counters.
      - R5, R9
+
+``+test=fields``, ``+test=core_reset`` and ``+test=apb_reset`` are parts of ``claims`` and ``resets`` and are not entries of the run list. They, ``+test=apb_reset_write`` (the APB reset case alone) and ``+test=ordering`` (the eight cases on found entries alone) can be run by hand.
 
 Directed cases
 ^^^^^^^^^^^^^^
@@ -226,10 +232,50 @@ Each case prints its name when it starts. Each also checks that the model itself
      - lists
      - Twelve rounds, each after a core reset. Every posted list holds 20 receives in five buckets, and the four of the fifth bucket are taken. The scan keeps to the first four buckets, so the emptied tail keeps its full fill count. A post then opens a new bucket, one cycle later each round, so that the append falls once in every cycle of the scan's twelve-cycle loop, and a header must take it.
      - (interface, Merges and compaction against walks)
+   * - latency without contention
+     - lists
+     - In each lane, twelve times with the start one cycle later each time, a receive is posted to an idle engine and a header takes it, then a header is appended and a post takes it. The entry is always the first of its list, so both walk one bucket from the lane's input register. Each must complete exactly 14 cycles after its acceptance (``ISOLATED_LATENCY_CYCLES``), which is the lane's 7 cycles (Matching lane, section Latency and rate) and 7 in the top. The twelve starts cover every phase of the list scan's loop, in which a walk may be held back for a cycle only when the scan can act.
+     - (Matching lane, Latency and rate)
    * - R9 claim number reuse under load
      - claims
      - 160 any-source posts back to back, each with headers from two lanes, an any-source cancel before or after a header, or a post and header pair in between.
      - R9
+   * - same-key runs
+     - claims
+     - Four rounds. Each of six sources, two in lane 0 and two in lane 1, has a run of four to eight receives of one key, the runs interleaved behind 0 to 27 other receives. As many headers of each source follow back to back, interleaved. In odd rounds a post that walks 120 messages holds the commits of lanes 0 and 1, so that younger headers walk while older ones hold their receives. In one round two more headers of every second source are appended, and posts take them later. Then runs of posts take runs of messages in the same way, behind a header that walks 120 receives. Header or post *k* of a source must take entry *k* of its run.
+     - (Matching lane, Ordering)
+   * - cancel older than the header that found its receive
+     - claims
+     - Eight rounds in lane 1 with one to three receives of one key behind 0 to 26 others. A post that walks 100 messages, a cancel of the first or the second receive and two headers of the key follow, so that the headers find their receives while the cancel waits to become the oldest operation. The cancel must take its receive, and the headers the receives left in posting order, or be appended and taken in order by posts.
+     - (Matching lane, Ordering)
+   * - walks past found and emptied buckets
+     - claims
+     - Six rounds in lane 3, each after a core reset, so that the receives stand in known buckets. Headers take a full bucket of four receives, and a younger header must pass it to reach receives two buckets on while a long post holds the commits (once with an older cancel of the fourth receive), to reach the receive that an older post appends during its walk (two buckets on, in the next bucket or in the free slot of the tail bucket itself), or to reach receives behind a bucket that commits have emptied, with a cancel between the headers. Each header must take its receive in posting order.
+     - (Matching lane, Ordering)
+   * - claim copy found by an older header
+     - claims
+     - Six rounds in lane 2, behind 0 or 9 other receives: any-source receive A, then R1, R2 and R3 of one source and a receive of a second source, all of one key. Three headers of the first source and one of the second follow back to back. A is won by the first header, won by an older header of lane 3 that walks 40 receives first, or cancelled by an any-source cancel accepted with the first header or a cycle before it. The first source's headers must take A or R1, then R1 to R3 in order, and the second source's header its own receive.
+     - (Matching lane, Claims)
+   * - post behind a search's find
+     - claims
+     - Two rounds in lane 1, each with two messages of one key waiting, and in the first round an older message of that key in lane 2. A post that walks 100 messages holds the commits of lane 1. An any-source post follows, and eight cycles later a post for the key, so that the post walks while the copy's search find waits to commit. In the first round the claim goes to lane 2, and the post must take the first message, which the lost claim releases, and not the second. In the second round the search wins and the post must walk again to the second message.
+     - (Matching lane, Found entries)
+   * - post close behind a find
+     - claims
+     - After a core reset, three rounds in lane 2, each with two messages of one key in the unexpected list, which is one bucket. A post for the key is accepted, and a second one two, three or four cycles later, so that the first post's find reaches the second post's compare through the other context's compare in the same cycle or through the registered find of the cycle before. The second post walks one bucket from the lane's input register and must complete within 14 cycles (``ISOLATED_LATENCY_CYCLES``). A walk again costs at least five cycles more. The claims run gave 13, 14 and 14 cycles.
+     - (Matching lane, Found entries)
+   * - same location number in the other list
+     - claims
+     - Three rounds in lane 1, each after a core reset, so that receive R stands in location 0 of the posted list and message M in location 0 of the unexpected list. 97 fillers put a post that walks all messages (the hold) in slot 5 of the commit queue. The hold, post P for M (slot 6), headers for two more receives (slots 7 and 0) and header H for R (slot 1) follow, H 0, 2 or 4 cycles later in turn. Once the hold commits, the four commit one a cycle, so the completions of P and H must be at most 3 cycles apart. A walk again of H costs 5 to 7 cycles, and the three delays put its end in different cycles of such a walk. The claims run gave 3 cycles in every round.
+     - (Matching lane, Ordering)
+   * - walk again past a younger find
+     - claims
+     - After a core reset, lane 1 holds message 1 of a key and three of other tags in bucket 0, and messages 2 and 3 of the key alone in buckets 1 and 2 (the other six entries are taken), then 98 fillers. An any-source post (slot 4), the hold (slot 5) and posts A, B and C of the key (slots 6, 7 and 0) follow. The copy's search finds message 1 and commits, A finds message 1 and waits for the claim, B finds message 2, and C passes bucket 1 and finds message 3. The search wins while the hold still walks and keeps the head at slot 5. A walks again and takes message 2, so B walks again from bucket 1 and must take message 3, which C (younger, with the lower slot number) has found, and C must be appended.
+     - (Matching lane, Found entries)
+   * - bucket with one of two receives found
+     - claims
+     - After a core reset, lane 0 holds four receives of other tags in bucket 0, receives 0 and 1 of a key alone in bucket 1 (the other two entries are taken) and receive 2 in bucket 2, then 119 fillers, which put a header that walks all receives (the hold) in slot 2 of the commit queue. The hold, header A (slot 3) and header B (slot 4) of the key follow. A finds receive 0 while the hold walks, and B, which reads bucket 0 after that find, must still read bucket 1 and take receive 1.
+     - (Matching lane, Found entries)
    * - R5 completion fields
      - fields
      - 70 descriptors with a single one or zero in bits 69:0 and random upper bits, read back over APB, and pairs whose communicator, source, tag and payload walk a one or a zero, plus cancels and refusals with walking index and source.
@@ -238,6 +284,10 @@ Each case prints its name when it starts. Each also checks that the model itself
      - fields
      - ``ID``, unmapped and unaligned addresses, writes to read-only registers, reads of write-only ones, unnamed bits, ``DESC_COMMAND`` with neither and both bits, ``BIST_START`` outside the ``mbist`` mode, traffic with the clock-gate override.
      - (interface, APB registers)
+   * - APB reset in each cycle of a descriptor write
+     - resets
+     - 22 descriptors are watched: 0, 1023, and four targets, one in each macro, with their neighbours and the same address in two other macros. Each trial writes one target, sets up its ``DESC_COMMAND`` access and asserts ``apb_rst_n`` 0.2 ns after the *k*-th ``clk`` edge from that setup, *k* = 0, 1, 2 and on until a trial in which the write completed first (56 trials at 1.111 ns). Then the target is read over APB, every other watched descriptor through a completion, and the target is written again and read through a completion, and over APB in every eighth trial. All watched descriptors are read over APB at the end. The target must hold its old or its new value whole, the new one if the access completed before the reset, no other watched descriptor may change, and the next write must land.
+     - A1
 
 Figures
 -------
@@ -250,20 +300,20 @@ Figures
      - run
      - meaning
    * - ``header_interval_cycles``
-     - throughput
-     - Cycles per header between the acceptance of header 76 and that of header 691 (10% and 90% of the run), divided by the 615 headers between them. It is the steady rate of the link, without the fill and drain of the engine. The target is 1.5 or less. The run does not fail on it.
-   * - ``header_completion_interval_cycles``
-     - throughput
-     - The same on the completions of the run in the order they leave the engine.
-   * - ``header_interval_with_fill_cycles``
-     - throughput
-     - Cycles from the first accepted header to the last completion, divided by 768.
-   * - ``throughput_deepest_match_entry``
-     - throughput
-     - The deepest position, counted from 1 at the head among the live entries of its lane (copies counted), at which a header of the run matched.
-   * - ``throughput_deepest_bucket``, ``throughput_bucket1_share`` to ``throughput_bucket3_share``
-     - throughput
-     - The deepest bucket of four live entries that a match reached, and the share of the matches in each.
+     - throughput, throughput_bucket3, throughput_same_key, throughput_occupancy
+     - The larger of the accepted and completed intervals of the run's window, in cycles a header (specification, section Header-rate runs). Sign-off takes ``bench_header_interval_cycles`` from the first of these runs and ``bench_max_header_interval_cycles`` over all four; both are held at 1.5 or less. The runs do not fail on it.
+   * - ``RUN_accepted_interval_cycles``, ``RUN_completed_interval_cycles``
+     - the same four, RUN being ``mix``, ``bucket3``, ``same_key`` or ``occupancy``
+     - The two intervals of which ``header_interval_cycles`` is the larger.
+   * - ``RUN_window_headers``, ``RUN_window_entries_min``, ``RUN_window_entries_max``, ``RUN_window_buckets_min``, ``RUN_window_buckets_max``
+     - the same four
+     - Headers in the window, and the fewest and most live entries and buckets of any lane's list in the reference model at the headers of the window.
+   * - ``RUN_deepest_bucket``, ``RUN_bucket1_share`` to ``RUN_bucket3_share``, ``RUN_lane0_share`` to ``RUN_lane3_share``, ``RUN_any_share``
+     - the same four
+     - The deepest bucket of the model that a match reached, the share of the matches in each bucket, each lane's share of the headers and the share that took an any-source receive.
+   * - ``twelve_entries_header_interval_cycles``, ``same_tag_any_header_interval_cycles``, ``unexpected_header_interval_cycles``
+     - throughput_twelve, throughput_same_tag_any, throughput_unexpected
+     - The same figure for the workloads stated as limits, which are not in sign-off's run list and are run by make throughput.
    * - ``virus_window_start_ns``, ``virus_window_end_ns``
      - virus
      - The window of the power workload in simulated time.
@@ -274,14 +324,12 @@ Figures
      - every run
      - ``clk`` cycles of the run.
 
-The positions are those of the reference model, in live entries. A bucket of the engine can also hold the gaps left by removed entries until the lane's scan packs it, so a walk may read more buckets than the position shows. The statistics build below counts the buckets read.
-
-The throughput run is as long as its mix allows. Posts come at half the header rate, so every list loses one entry for each eight headers, and an any-source receive counts in every list. For one header in eight to find a copy among the first twelve entries of its lane, copies must make up about 4/11 of the entries that reach the head, and the 64 claim numbers bound the copies in a list. Lists of 160 entries with 56 copies end the run with about 30 entries a lane. A trial of the mix on the list contents alone, without the engine, left a header of some seeds without a fitting entry in runs of 880 headers or more.
+make throughput runs all seven workloads over seeds 1 to 8 and writes the sign-off seed, the mean and the worst of each to ``build/throughput/table.rst``; it fails when a run fails, a figure is missing, or a held workload's worst is over 1.5. Run records throughput-t2 and throughput-t3 give the figures and the attempts.
 
 Engine statistics
 ^^^^^^^^^^^^^^^^^
 
-Sign-off builds the bench without looking inside the engine. Built with ``+define+TME_BENCH_PROBES``, the top module copies internal strobes and stalls into ``tme_sense_if``, and the throughput and virus runs add the figures below, sampled at every falling edge of ``clk`` in the window of the run's figures. Without the define the runs print a note instead.
+Sign-off builds the bench without looking inside the engine. Built with ``+define+TME_BENCH_PROBES``, the top module copies internal strobes and stalls into ``tme_sense_if``, and the header-rate and virus runs add the figures below, with RUN the run's prefix (``mix``, ``bucket3``, ``same_key``, ``occupancy``, ``twelve_entries``, ``same_tag_any``, ``unexpected``), sampled at every falling edge of ``clk`` in the window of the run's figures. Without the define the runs print a note instead.
 
 .. list-table::
    :header-rows: 1
@@ -290,24 +338,27 @@ Sign-off builds the bench without looking inside the engine. Built with ``+defin
    * - FIGURE line
      - run
      - meaning
-   * - ``throughput_window_cycles``
-     - throughput
+   * - ``RUN_window_cycles``
+     - header-rate runs
      - Cycles in the window of ``header_interval_cycles``.
-   * - ``throughput_header_stall_share``
-     - throughput
+   * - ``RUN_header_stall_share``
+     - header-rate runs
      - Share of the cycles with ``hdr_valid`` high and ``hdr_ready`` low.
-   * - ``throughput_dispatch_full_share``
-     - throughput
+   * - ``RUN_dispatch_full_share``
+     - header-rate runs
      - Share of the cycles in which both entries of the dispatch buffer are held.
-   * - ``throughput_dispatch_header_wait_share``, ``throughput_dispatch_wait_spine_share``, ``throughput_dispatch_wait_host_share``, ``throughput_dispatch_wait_same_lane_share``
-     - throughput
-     - Share of the cycles in which the head header of dispatch is not issued, and of those in which its lane's spine register and skid entry are full, the host operation of its entry is not done, or that operation loads the same lane (the reasons can overlap).
-   * - ``throughput_lane_not_ready_share``, ``throughput_lane_contexts_full_share``
-     - throughput
+   * - ``RUN_dispatch_header_wait_share``, ``RUN_dispatch_wait_spine_share``, ``RUN_dispatch_wait_host_share``, ``RUN_dispatch_wait_same_lane_share``
+     - header-rate runs
+     - Share of the cycles in which the head header of dispatch is not issued, and of those in which its lane's spine register and queue are full, the host operation of its entry is not done, or that operation loads the same lane (the reasons can overlap).
+   * - ``RUN_lane_not_ready_share``, ``RUN_lane_contexts_full_share``
+     - header-rate runs
      - Mean over the lanes of the share of cycles with the lane's input not ready, and with both posted-list walk contexts busy.
-   * - ``throughput_posted_compares_per_walk``
-     - throughput
+   * - ``RUN_posted_compares_per_walk``
+     - header-rate runs
      - Mean over the lanes of the posted-list compare cycles per walk end, which is the buckets a walk reads.
+   * - ``RUN_header_walks``, ``RUN_walks_over_three_buckets``, ``RUN_walks_repeated``
+     - header-rate runs
+     - Posted-list walks of the window's headers, those that read more than three buckets, and those that were repeated, each printed again by cause.
    * - ``virus_window_cycles``
      - virus
      - Cycles in the virus window.
@@ -321,9 +372,141 @@ Sign-off builds the bench without looking inside the engine. Built with ``+defin
      - virus
      - Share of the cycles in which the claims register file (``fakeregfile_64x64``) is read or written.
 
-On the RTL of commit b7fa9f7, the sign-off bench run of ``+test=throughput`` (seed 1) measures 1.793 cycles a header, and seeds 1 to 8 of the same run in Verilator give a mean of 1.799 and a worst of 1.863, so the target is not met. In the statistics build of seed 1, posted-list walks read 5.0 buckets on average for matches that all lie within twelve live entries, no entry was moved by a merge in the window, and both posted-list contexts of a lane were busy in 75% of the cycles. The virus window of the same build and RTL accesses a list macro in 0.850 of its cycles on average (0.792 at the lowest), a descriptor macro in 0.009 (one read for each completion, 212 in the window) and the claims register file in 0.293.
+On the RTL of commit c7ecbae the held runs give 1.354 (mix), 1.416 (bucket 3), 1.636 (same key) and 1.615 (high occupancy) cycles a header on sign-off's seed, and 1.407, 1.468, 1.719 and 1.854 as the worst of seeds 1 to 8, so the target is met by the mix and bucket 3 and missed by the other two (run throughput-t3, with the statistics behind each miss).
 
 The throughput run also prints, for each lane, the cycles in which its commit queue held six slots or more, the state of the oldest slot while it did not commit, the stalls of its match and claim channels, and the posted-list walks by buckets read. The virus run prints each list macro's share.
+
+Mutants
+-------
+
+Sign-off draws mutants of the RTL at two levels, the engine and the lane (30 over all logic and 20 in control logic each), and counts a mutant as caught when a run of the list fails or hangs. The draws on the RTL with the found-entry mask left the survivors below. Each was located in the RTL and its effect traced to the ports. A survivor is answered by a test where its effect can be seen at the ports in a short run. The answer was checked twice: on a copy of the RTL with the one expression changed by hand (in every lane, as the lane's draw applies it), and on the sign-off mutant netlist with ``+signoff_mutant``. In both the case fails with the mutant and passes without it.
+
+The mutants of the found-entry mask (lane 26 and 30, engine 30) and of the early walk again (lane 15 and 99, engine 92) mostly change how many walks an operation takes. The age of a slot is its distance from the head of the commit queue modulo 8, so a mutant of the head in an age test moves some ages by two places. Where that makes a younger slot look older, a walk passes over an entry that it must take, and only in such an arrangement of slot numbers does a result change. The cases that answer them fix the slot numbers by counting the operations of the lane after a core reset, and keep the head in place with an operation that walks the whole list (the hold). The others are answered by a bound on the cycles that a short sequence takes on an idle lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 17 22 22 24
+
+   * - level
+     - draw, number
+     - place
+     - what it changes
+     - why it survived
+     - answer and result on the mutant
+   * - lane
+     - all, 11
+     - slot state in ``lane_order``, the walk again on a removal, the whole term inverted for one slot and list
+     - That slot is set back to queued in every cycle in which no later update writes its state, except when its candidate is being removed, so its operation walks again until it is done in the cycle in which it is planned.
+     - Walks only, as far as traced by reading the RTL. The earlier draw counted it as caught in the resets run through a model fault in the APB reset case, which no longer occurs with the present RTL of the top.
+     - Not answered.
+   * - lane
+     - all, 15
+     - ``overtaken`` in ``lane_order``, the pair of slot 1 (younger) and slot 6 (older), ``kind == KIND_POST`` inverted in the list of slot 1
+     - Slot 1 counts as an operation of the other list. A header in slot 1 is sent back to walk again in every cycle in which slot 6 holds a post whose message has the same location number in the unexpected list. A post or header in slot 1 whose candidate slot 6 also holds walks again only at slot 6's commit (ordering rule 2) instead of at once (rule 9).
+     - Walks only, never a result: a header sent back finds the same receive again. No run checked the timing of such a pair.
+     - Case "same location number in the other list" (claims). The completions of P and H are 8, 8 and 3 cycles apart, and the run fails. 3 cycles in every round on the real RTL.
+   * - lane
+     - all, 16
+     - ``oldest_slot`` in ``lane_order``, bit 2 inverted
+     - The fourth place for an undecided hit is kept for the slot four places from the oldest unsettled header, not for that header.
+     - The fourth place is needed only when three hits of the lane are out as the oldest header hits. An earlier count with counters in a copy of the RTL found that only in the claims run, without a change of outcome. It was not counted again on this RTL.
+     - Not answered. A case needs four claims of one lane undecided, with the oldest header's hit last, and a decision that waits for it.
+   * - lane
+     - all, 18
+     - ``pairs_ready`` in ``lane_order``, one read of ``slot_state[slot]`` from slot ``slot`` ^ 2
+     - For one slot, a header counts as settled or not by the state of the slot two places away.
+     - It acts only through ``claim_oldest_stamp`` and the place kept for the oldest header's hit, and only while a claim waits for that header. A wrong mark there delays a decision or lets it be taken one header too early. An earlier count found the situation only in the claims run.
+     - Not answered.
+   * - lane
+     - all, 26
+     - ``next_hidden`` of the unexpected list, age of slot 0 with ``head_slot`` bit 1 stuck at 1
+     - With the head in slot 1, 4 or 5, a find of slot 0 is hidden from the walk of slot 7, which is older. A walk of slot 7 then passes over a bucket whose live entries slot 0 has found. With the head in slot 0, the finds of slot 0 are not hidden from younger walks, which costs a read.
+     - Slot 7 must walk after slot 0 has found its entry, which needs slot 7 sent back to walk again while the head stays in slot 1, 4 or 5.
+     - Case "walk again past a younger find" (claims). Post C takes message 3, post B's result never comes, and the run fails. Passes on the real RTL.
+   * - lane
+     - all, 29
+     - ``hit_slot`` in ``lane_order``, bit 2 inverted
+     - A hit that waited in its slot goes out with the claim and stamp of the slot four places away, and that slot's pending mark is cleared instead.
+     - A hit waits only when another hit waits or the lane's claims queue is full. An earlier count found that only in the claims run, without a change of outcome.
+     - Not answered.
+   * - lane
+     - all, 30
+     - ``compare_hidden`` of the unexpected list, age of the find of the previous cycle with ``head_slot`` bit 1 inverted
+     - The find of the previous cycle moves two places in age. On an idle lane the find of the oldest slot is not hidden from the next one, which finds the same message, commits behind it and walks again. With the slots arranged for it, a find of a younger post is hidden from an older walk, which then takes a later message.
+     - The find reaches a compare through this path only when the second walk reads the bucket in the cycle in which the first compares it, and no run checked the latency of such a pair.
+     - Case "post close behind a find" (claims). The second post, two cycles behind the first, takes 20 cycles, and the run fails. 13 cycles on the real RTL.
+   * - lane
+     - control, 99
+     - ``overtaken`` in ``lane_order``, the pair of slot 7 (younger) and slot 0 (older), the same-list test stuck at 1
+     - Slot 7 is sent back to walk again while slot 0 holds a candidate of the same location number in the other list.
+     - Walks only. Slot 0 is older than slot 7 only with the head in slot 0, so slot 0 must wait at the head with its candidate (a post on a held message) while seven younger operations arrive.
+     - Not answered. Case "same location number in the other list" covers the pair of slots 1 and 6 only.
+   * - lane
+     - control, 102
+     - ``generation`` of the posted list, bit 3 stuck at 0 in cycles without an append
+     - The append count drops bit 3 one cycle after it is set, so a walk that read in such a cycle is found stale and walks again.
+     - Walks only. The reverse, a walk taken as current after appends, needs 8 appends between its read and its commit, and the commit queue of 8 slots allows 7.
+     - Not answered.
+   * - lane
+     - control, 103
+     - ``scan_unlink_second`` of the unexpected list, ``!seen_second_tail`` stuck at 0
+     - The scan never unlinks an empty bucket behind another.
+     - Timing only. Walks pass an empty bucket, and urgent compaction merges its successor's entries into it, so a list of 255 entries still takes an append.
+     - Not answered.
+   * - lane
+     - control, 105
+     - ``scan_second_reading`` of the posted list, the bucket test of context 1 inverted
+     - The scan unlinks an empty bucket that context 1 has just read, and does not unlink one while context 1 reads another bucket.
+     - Timing only. A context that has read a bucket has already taken its successor, and an empty bucket other than the tail gains no entries, so the first change is safe. The second delays an unlink by one loop of the scan.
+     - Not answered.
+   * - engine
+     - all, 3
+     - ``mbist_march`` of the claims register file, ``done`` stuck at 1
+     - ``BIST_DONE`` bit 4 and ``STATUS`` bit 1 take the descriptor controller's ``done`` alone.
+     - Equivalent. Both controllers start on the same ``BIST_START``, reset together and share the gated clock. A March C- run takes 20 cycles a word over both backgrounds, 1,280 cycles for the 64 words of the register file and 5,120 for the 256 of the descriptor macros, so the claims controller is done 3,840 cycles before the descriptor controller in every run, and its ``done`` is read only in the AND with the other.
+     - None possible.
+   * - engine
+     - all, 20
+     - ``entry_matches`` in the unexpected list of lane 1, bit 0 of the ``posted`` constant inverted in the cancel result
+     - An unexpected entry would match a cancel by the bits where a posted entry holds its index.
+     - Equivalent. Only ``OP_CANCEL`` walks in the cancel mode, and a cancel walks the posted list only. A walk of the unexpected list takes its mode from a post or a copy.
+     - None possible.
+   * - engine
+     - all, 30
+     - ``next_hidden`` of the posted list of lane 0, bit 1 of the mask inverted where the find of slot 3 is added
+     - When slot 3 has found an entry in the bucket that a context reads next and is older than that walk, entry 1 of the bucket counts as found if slots 0 to 2 had not found it, and as not found if they had. A header can then pass over a bucket whose live entry 1 it must take.
+     - The wrong mask matters only for the pass-over test, which needs every other live entry of the bucket found, the bucket not the tail, slot 3's find in it and a younger header of lane 0 behind.
+     - Case "bucket with one of two receives found" (claims), checked by hand on a copy of the RTL with the change in every lane. Header B takes receive 2 and the run fails. Passes on the real RTL.
+   * - engine
+     - control, 92
+     - ``overtaken`` in lane 3, ``taking[slot] && taking[other]`` stuck at 1 for one pair of slots
+     - The slot is sent back to walk again whenever the older slot of the pair holds the same stored location in its list, whatever the state of either.
+     - Walks only, as far as traced by reading the RTL: the slot walks again under the same rules and finds the same candidate. Not checked in a run.
+     - Not answered.
+   * - engine
+     - control, 95
+     - ``lane_list`` fill unit, pick of a move into the first bucket stuck at 1 as the load condition of ``fill_target``
+     - ``fill_target`` is also loaded when the fill finds nothing to move and goes to finish.
+     - Equivalent. ``fill_target`` is used only in the target read, the move write and the move report, and every way there passes a move branch of the pick, which loads it again.
+     - None possible.
+   * - engine
+     - control, 101
+     - ``skip_now`` without ``fill_state == F_SCAN``
+     - An unlink of an empty second bucket would redirect contexts while the fill unit runs.
+     - Equivalent. The scan is in phase ``S_DO`` only in ``F_SCAN``: it enters it from ``S_ACT`` in that state and leaves it in the next cycle, and the other fill states keep it in ``S_LOOK``.
+     - None possible.
+   * - engine
+     - control, 104
+     - ``scan_stay`` in the posted list of lane 3, the pack term stuck at 0
+     - In urgent compaction, a scan that must pack the tail while a context refers to it goes back to the head instead of staying, so the pack and the waiting append come one pass of the scan over the list later (four cycles a bucket).
+     - Timing only. An earlier count found the condition in no cycle of the runs, and it was not counted again on this RTL.
+     - Not answered. It needs a walk on the tail bucket of an almost full list just as the scan decides, and a bound on the append's delay.
+
+With these cases the sign-off mutant check of the lane catches 26 of 30 over all logic and 16 of 20 in control logic, and that of the engine 28 of 30 and 16 of 20 (both with ``--only lock,design,bench,coverage,mutants`` on the RTL with the found-entry mask). The lane passes the bar of 85% over all logic by one mutant. Two verdicts of the lane changed with the RTL of the top and not with the bench: mutant 11 had been caught in the resets run and now survives, and mutant 94 of the control draw, which had survived, is now caught in the throughput_occupancy run.
+
+The equivalent mutants rest on properties that hold only over many cycles (the march lengths, the modes in which each list is walked, the fill and scan states), which the sign-off proof does not decide within its time on the whole engine.
+
+The latency case catches mutant 12 of the lane's draw with one post of its 96 operations (lane 0, first start), because the starts of the case fall on the scan's decision cycle less often than their offsets suggest. It therefore depends on the phase in which the lane's scan meets the case, and a change of the scan's loop can let that mutant pass again.
 
 Not covered
 -----------
@@ -338,6 +521,9 @@ The following are not checked by the testbench.
 - The free order of a descriptor rewrite against a completion in flight, a second ``BIST_START`` during a run, and an APB reset in the ``mbist`` mode are not exercised.
 - In the power virus the posted lists stay at 244 to 247 entries, below the margin in which an early refusal would be accepted.
 - The throughput run places its matches by live entries and cannot see from the ports how many buckets a walk reads. Only the statistics build counts them.
+- The APB reset case runs at the specified clocks, where ``DESC_INDEX`` and ``DESC_DATA`` are cleared at an ``apb_clk`` edge and the core has used them at most about five ``clk`` cycles after the request edge, before the next ``apb_clk`` edge. Run by hand with ``clk`` slowed to 2.5 ns or 3.0 ns, the case fails in three or four trials with descriptor 0 overwritten by zeros. A run of the list may not change its clocks, so no run checks that margin.
+- The cases on found entries are written for a lane that hides an entry found by a walk from the younger walks of the lane. A lane without that mark passes them by walking again. Whether they meet the mark's races, such as a younger walk comparing a bucket in the cycle in which an older walk finds an entry there, depends on the lane's timing, and nothing at the ports shows it.
+- The cases "same location number in the other list" and "walk again past a younger find" place their operations in chosen slots of the commit queue by counting the operations of the lane since a core reset, and "post close behind a find" relies on the spacing of two posts at the lane. If the queue depth, the lists' bucket size or the engine's dispatch changes, they can pass without meeting their arrangement, and only the count of operations is checked.
 - The cases "post behind an emptied tail" and "post for a message that a merge is moving" meet their race only in some phases of the lanes' list scan. A core reset fixes the phase and the rounds step through the scan's twelve-cycle loop over four buckets. If that loop changes, the cases can pass without meeting the race, and nothing at the ports shows it.
 
 Running

@@ -34,16 +34,36 @@ package tme_bench_pkg;
   localparam int TRAFFIC_THROUGHPUT = 2;
   localparam int TRAFFIC_VIRUS = 3;
   localparam int RANDOM_LIST_SOFT_LIMIT = 48;
-  localparam int THROUGHPUT_HEADERS = 768;
-  localparam int THROUGHPUT_PREFILL = 160;
-  localparam int THROUGHPUT_PREFILL_ANY = 56;
-  localparam int THROUGHPUT_ANY_LIMIT = 60;
-  localparam int THROUGHPUT_ANY_POST_EVERY = 7;
+  localparam int WORKLOAD_MIX = 0;
+  localparam int WORKLOAD_BUCKET3 = 1;
+  localparam int WORKLOAD_SAME_KEY = 2;
+  localparam int WORKLOAD_OCCUPANCY = 3;
+  localparam int WORKLOAD_TWELVE = 4;
+  localparam int WORKLOAD_SAME_TAG_ANY = 5;
+  localparam int WORKLOAD_UNEXPECTED = 6;
   localparam int THROUGHPUT_BUCKETS = 3;
-  localparam int THROUGHPUT_BUCKET_ENTRIES = 4;
-  localparam int THROUGHPUT_FRONT = THROUGHPUT_BUCKETS * THROUGHPUT_BUCKET_ENTRIES;
+  localparam int THROUGHPUT_DEPTHS = 10;
+  localparam int THROUGHPUT_ANY_LIMIT = 60;
+  localparam int THROUGHPUT_ANY_AHEAD = 2;
+  localparam int REPEAT_TAKEN = 0;
+  localparam int REPEAT_APPENDED = 1;
+  localparam int REPEAT_CLAIM = 2;
+  localparam int REPEAT_ENDED_LATE = 3;
+  localparam int REPEAT_COPY_GONE = 4;
+  localparam int REPEAT_UNKNOWN = 5;
+  localparam int REPEAT_CAUSES = 6;
+  localparam int THROUGHPUT_LANE_LEAD = 6;
+  localparam int THROUGHPUT_RUNS_IN_FLIGHT = 4;
+  localparam int THROUGHPUT_TAG_CHOICES = 4;
+  localparam int THROUGHPUT_MESSAGES = 32;
+  localparam int TWELVE_FRONT = 12;
   localparam real THROUGHPUT_SHARE_TOLERANCE = 0.03;
   localparam bit [15:0] THROUGHPUT_COMM = 16'h7A11;
+  localparam bit [15:0] THROUGHPUT_PINNED_COMM = 16'h7A33;
+  localparam bit [15:0] THROUGHPUT_UNEXPECTED_COMM = 16'h7A22;
+  localparam bit [31:0] THROUGHPUT_TAGS = 32'h1000_0000;
+  localparam bit [31:0] THROUGHPUT_UNIQUE_TAGS = 32'h2000_0000;
+  localparam bit [31:0] THROUGHPUT_TRIPLE_TAGS = 32'h4000_0000;
   localparam bit [15:0] VIRUS_FILL_UNEXPECTED = 16'h0F0F;
   localparam bit [15:0] VIRUS_FILL_POSTED = 16'hF0F0;
   localparam bit [15:0] VIRUS_RUN = 16'h5AA5;
@@ -51,6 +71,10 @@ package tme_bench_pkg;
   localparam int VIRUS_POSTED_FILL = 244;
   localparam int VIRUS_WINDOW_CYCLES = 4000;
   localparam int CASE_POOL = 64;
+  // below the stall limit, so that the ordering cases still report what the engine gave
+  localparam int ORDER_IDLE_LIMIT = 8000;
+  // seven cycles in the lane for a walk of one bucket from its input register, seven in the top
+  localparam int ISOLATED_LATENCY_CYCLES = 14;
 
   class tme_bench;
 
@@ -114,6 +138,7 @@ package tme_bench_pkg;
       cpl_waiting_data = '0;
       last_progress_cycle = 0;
       trace = 1'b0;
+      keep_completions = 1'b0;
       foreach (status_seen[i]) begin
         status_seen[i] = 0;
       end
@@ -140,27 +165,15 @@ package tme_bench_pkg;
       end
       next_seq = '0;
       payload_counter = '0;
-      throughput_headers_sent = 0;
-      throughput_posts_sent = 0;
-      throughput_specific_posts = 0;
-      throughput_any_missed = 0;
-      throughput_group_any = 1'b0;
-      foreach (throughput_bucket_matches[lane, bucket]) begin
-        throughput_bucket_matches[lane][bucket] = 0;
-      end
+      throughput_clear();
+      throughput_any_posts = 0;
       probe_on = 1'b0;
       probe_clear();
-      throughput_any_matches = 0;
-      throughput_deepest = 0;
-      throughput_tag = '0;
       virus_header_count = 0;
       virus_host_count = 0;
       virus_post_count = 0;
       foreach (virus_lane_parity[i]) begin
         virus_lane_parity[i] = 0;
-      end
-      foreach (throughput_lane_order[i]) begin
-        throughput_lane_order[i] = i;
       end
     endfunction
     tme_ref_model model;
@@ -346,6 +359,8 @@ package tme_bench_pkg;
     bit         trace;
     int         status_seen[16];
     bit [159:0] cpl_waiting_data;
+    bit         keep_completions;
+    bit [159:0] completions_log[$];
 
     function bit take_header(output bit [127:0] word);
       if (hdr_queue.size() > 0) begin
@@ -416,6 +431,9 @@ package tme_bench_pkg;
                      host_data_value[HOST_SOURCE_LSB +: 20], host_data_value[HOST_TAG_LSB +: 32]);
           end
           model.host(host_data_value);
+          if (throughput_view != null) begin
+            throughput_view.host(host_data_value);
+          end
           last_progress_cycle = cycle;
           host_accepted++;
           host_fire_cycle = cycle;
@@ -431,14 +449,13 @@ package tme_bench_pkg;
           last_progress_cycle = cycle;
           headers_accepted++;
           hdr_fire_cycle = cycle;
+          if (throughput_view != null && measuring) begin
+            throughput_waiting[hdr_data_value[HDR_PAYLOAD_LSB +: 24]] = hdr_data_value;
+          end else if (throughput_view != null) begin
+            throughput_view.header(hdr_data_value);
+          end
           if (measuring) begin
-            throughput_accepted_at.push_back(cycle);
-            if (throughput_accepted_at.size() == THROUGHPUT_HEADERS / 10 + 1) begin
-              probe_on = 1'b1;
-            end
-            if (throughput_accepted_at.size() == (9 * THROUGHPUT_HEADERS) / 10 + 1) begin
-              probe_on = 1'b0;
-            end
+            throughput_accepted();
           end
           if (measuring && first_header_cycle < 0) begin
             first_header_cycle = cycle;
@@ -451,6 +468,9 @@ package tme_bench_pkg;
             $display("%s completion %s", now(), tme_ref_model::describe(sense.cpl_data));
           end
           status_seen[sense.cpl_data[CPL_STATUS_LSB +: 4]]++;
+          if (keep_completions) begin
+            completions_log.push_back(sense.cpl_data);
+          end
           last_completion_cycle = cycle;
           if (measuring && sense.cpl_data[CPL_STATUS_LSB +: 4] == STATUS_MATCHED) begin
             throughput_completed_at.push_back(cycle);
@@ -1224,6 +1244,25 @@ package tme_bench_pkg;
     longint probe_claims_read;
     longint probe_claims_write;
 
+    // header walks of the throughput runs: repeated walks and walks over three buckets, by cause
+    longint probe_header_walks;
+    longint probe_repeats[REPEAT_CAUSES];
+    longint probe_long_repeats[REPEAT_CAUSES];
+    longint probe_long_uncommitted;
+    longint probe_long_other;
+    longint probe_long_empty;
+    longint probe_long_past[5];
+    bit     probe_seen;
+    bit [7:0]  probe_prior_valid[LANES];
+    bit [23:0] probe_prior_states[LANES];
+    bit [1:0]  probe_prior_redo[LANES];
+    bit [2:0]  probe_prior_plan[LANES];
+    bit        probe_prior_claim_consume[LANES];
+    bit        probe_first_walk[LANES][8];
+    int        probe_view_bucket[LANES][2];
+    int        probe_walk_empty[LANES][2];
+    int        probe_last_repeat[LANES][8];
+
     function void probe_clear();
       probe_cycles = 0;
       probe_header_offered = 0;
@@ -1270,6 +1309,24 @@ package tme_bench_pkg;
       probe_claims_macro = 0;
       probe_claims_read = 0;
       probe_claims_write = 0;
+      probe_header_walks = 0;
+      probe_long_uncommitted = 0;
+      probe_long_other = 0;
+      probe_long_empty = 0;
+      probe_seen = 1'b0;
+      foreach (probe_long_past[i]) begin
+        probe_long_past[i] = 0;
+      end
+      for (int cause = 0; cause < REPEAT_CAUSES; cause++) begin
+        probe_repeats[cause] = 0;
+        probe_long_repeats[cause] = 0;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int slot = 0; slot < 8; slot++) begin
+          probe_first_walk[lane][slot] = 1'b1;
+          probe_last_repeat[lane][slot] = REPEAT_UNKNOWN;
+        end
+      end
     endfunction
 
     // sampled at the falling edge, where the state, the inputs and the strobes of one cycle have settled
@@ -1306,7 +1363,15 @@ package tme_bench_pkg;
         // buckets read by each posted-list walk, from its start or restart to its end
         if (sense.lane_compare[lane]) begin
           probe_walk_length[lane][sense.lane_compare_context[lane]]++;
+          if (probe_walk_length[lane][sense.lane_compare_context[lane]] == 1) begin
+            probe_view_bucket[lane][sense.lane_compare_context[lane]] = probe_view_bucket_now(lane);
+            probe_walk_empty[lane][sense.lane_compare_context[lane]] = 0;
+          end
+          probe_walk_empty[lane][sense.lane_compare_context[lane]] += sense.lane_walk_empty[lane];
           if (sense.lane_walk_end[lane]) begin
+            probe_walk_ended(lane, probe_walk_length[lane][sense.lane_compare_context[lane]],
+                             probe_view_bucket[lane][sense.lane_compare_context[lane]],
+                             probe_walk_empty[lane][sense.lane_compare_context[lane]]);
             probe_walk_lengths[probe_walk_length[lane][sense.lane_compare_context[lane]] < 8 ?
                                probe_walk_length[lane][sense.lane_compare_context[lane]] : 8]++;
             probe_walk_length[lane][sense.lane_compare_context[lane]] = 0;
@@ -1328,6 +1393,97 @@ package tme_bench_pkg;
       probe_claims_macro += sense.claims_read === 1'b1 || sense.claims_write === 1'b1;
       probe_claims_read += sense.claims_read === 1'b1;
       probe_claims_write += sense.claims_write === 1'b1;
+      probe_repeated();
+    endfunction
+
+    // a header slot back in the queued state is walked again; the cause is read from the previous cycle
+    function void probe_repeated();
+      bit [2:0] state_was;
+      bit [2:0] state_now;
+      int cause;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int slot = 0; slot < 8; slot++) begin
+          state_was = probe_prior_states[lane][3*slot +: 3];
+          state_now = sense.lane_slot_states[lane][3*slot +: 3];
+          if (probe_seen && probe_prior_valid[lane][slot] && sense.lane_slot_valid[lane][slot]
+              && sense.lane_slot_kinds[lane][2*slot +: 2] == 2'd0 && state_now == 3'd0 && state_was != 3'd0) begin
+            if (state_was == 3'd1) begin
+              cause = REPEAT_ENDED_LATE;
+            end else if (state_was == 3'd3) begin
+              cause = REPEAT_CLAIM;
+            end else if (probe_prior_redo[lane] && probe_prior_plan[lane] == slot) begin
+              cause = REPEAT_APPENDED;
+            end else if (probe_prior_claim_consume[lane]) begin
+              cause = REPEAT_COPY_GONE;
+            end else begin
+              cause = REPEAT_TAKEN;
+            end
+            probe_repeats[cause]++;
+            probe_last_repeat[lane][slot] = cause;
+          end
+        end
+        probe_prior_valid[lane] = sense.lane_slot_valid[lane];
+        probe_prior_states[lane] = sense.lane_slot_states[lane];
+        probe_prior_redo[lane] = sense.lane_redo[lane];
+        probe_prior_plan[lane] = sense.lane_plan_slot[lane];
+        probe_prior_claim_consume[lane] = sense.lane_claim_consume[lane];
+      end
+      probe_seen = 1'b1;
+    endfunction
+
+    // bucket of the receive of the header now comparing, in the lists as the lane holds them, 0 for none
+    function int probe_view_bucket_now(int lane);
+      int payload;
+      longint order;
+      bit [127:0] word;
+      payload = sense.lane_walk_payload[lane];
+      if (throughput_view == null || !throughput_waiting.exists(payload)) begin
+        return 0;
+      end
+      word = throughput_waiting[payload];
+      order = throughput_view.receive_for(word[HDR_COMM_LSB +: 16], word[HDR_SOURCE_LSB +: 20], word[HDR_TAG_LSB +: 32]);
+      return order < 0 ? 0 : throughput_view.bucket_of(lane, order);
+    endfunction
+
+    // a header walk over three buckets: a repeated walk, or a first walk behind receives that the model
+    // gave to headers the lane had not yet committed when the walk began, or neither
+    function void probe_walk_ended(int lane, int length, int bucket, int empty);
+      int slot;
+      if (sense.lane_walk_kind[lane] != 2'd0 || throughput_view == null) begin
+        return;
+      end
+      probe_header_walks++;
+      if (length <= THROUGHPUT_BUCKETS) begin
+        return;
+      end
+      slot = sense.lane_walk_slot[lane];
+      if (!probe_first_walk[lane][slot]) begin
+        probe_long_repeats[probe_last_repeat[lane][slot]]++;
+        return;
+      end
+      probe_long_past[length - bucket < 4 ? (length - bucket < 0 ? 0 : length - bucket) : 4]++;
+      if (length <= bucket) begin
+        probe_long_uncommitted++;
+      end else if (length <= bucket + empty) begin
+        probe_long_empty++;
+      end else begin
+        probe_long_other++;
+      end
+    endfunction
+
+    // through the whole throughput run: walk starts, and header commits into the view of the lists
+    function void probe_follow();
+      int payload;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (sense.lane_start[lane]) begin
+          probe_first_walk[lane][sense.lane_start_slot[lane]] = sense.lane_start_from_head[lane];
+        end
+        payload = sense.lane_commit_payload[lane];
+        if (sense.lane_commit_header[lane] && throughput_waiting.exists(payload)) begin
+          throughput_view.header(throughput_waiting[payload]);
+          throughput_waiting.delete(payload);
+        end
+      end
     endfunction
 
     task probe_watch();
@@ -1335,6 +1491,9 @@ package tme_bench_pkg;
         @(negedge sense.clk);
         if (probe_on && sense.probes === 1'b1) begin
           probe_sample();
+        end
+        if (measuring && throughput_view != null && sense.probes === 1'b1) begin
+          probe_follow();
         end
       end
     endtask
@@ -1345,6 +1504,9 @@ package tme_bench_pkg;
 
     function void report_probes(string run);
       string states[5] = '{"queued", "walking", "done", "claim", "won"};
+      string repeat_names[REPEAT_CAUSES] = '{"candidate taken by an older commit", "list appended since the last read",
+                                             "claim decided for another", "candidate gone at the walk's end",
+                                             "copy removed by a decision", "cause not seen"};
       string line;
       real share;
       real lowest;
@@ -1357,14 +1519,14 @@ package tme_bench_pkg;
         fail($sformatf("%s: no cycle in the statistics window", run));
         return;
       end
-      if (run == "throughput") begin
-        $display("FIGURE throughput_window_cycles %0d", probe_cycles);
-        $display("FIGURE throughput_header_stall_share %0.3f", per_cycle(probe_header_stalled));
-        $display("FIGURE throughput_dispatch_full_share %0.3f", per_cycle(probe_dispatch_full));
-        $display("FIGURE throughput_dispatch_header_wait_share %0.3f", per_cycle(probe_head_waiting));
-        $display("FIGURE throughput_dispatch_wait_spine_share %0.3f", per_cycle(probe_head_spine));
-        $display("FIGURE throughput_dispatch_wait_host_share %0.3f", per_cycle(probe_head_host));
-        $display("FIGURE throughput_dispatch_wait_same_lane_share %0.3f", per_cycle(probe_head_same_lane));
+      if (run != "virus") begin
+        $display("FIGURE %s_window_cycles %0d", run, probe_cycles);
+        $display("FIGURE %s_header_stall_share %0.3f", run, per_cycle(probe_header_stalled));
+        $display("FIGURE %s_dispatch_full_share %0.3f", run, per_cycle(probe_dispatch_full));
+        $display("FIGURE %s_dispatch_header_wait_share %0.3f", run, per_cycle(probe_head_waiting));
+        $display("FIGURE %s_dispatch_wait_spine_share %0.3f", run, per_cycle(probe_head_spine));
+        $display("FIGURE %s_dispatch_wait_host_share %0.3f", run, per_cycle(probe_head_host));
+        $display("FIGURE %s_dispatch_wait_same_lane_share %0.3f", run, per_cycle(probe_head_same_lane));
         for (int lane = 0; lane < LANES; lane++) begin
           note($sformatf("lane %0d: spine busy %0d, lane not ready %0d, header held at lane %0d, commit queue mean %0.2f, six or more %0d, both contexts busy %0d, walk start waiting %0d",
                          lane, probe_lane_busy[lane], probe_lane_not_ready[lane], probe_lane_holds_header[lane],
@@ -1382,17 +1544,17 @@ package tme_bench_pkg;
         for (int lane = 0; lane < LANES; lane++) begin
           sum += per_cycle(probe_lane_not_ready[lane]);
         end
-        $display("FIGURE throughput_lane_not_ready_share %0.3f", sum / LANES);
+        $display("FIGURE %s_lane_not_ready_share %0.3f", run, sum / LANES);
         sum = 0.0;
         for (int lane = 0; lane < LANES; lane++) begin
           sum += per_cycle(probe_lane_contexts_full[lane]);
         end
-        $display("FIGURE throughput_lane_contexts_full_share %0.3f", sum / LANES);
+        $display("FIGURE %s_lane_contexts_full_share %0.3f", run, sum / LANES);
         sum = 0.0;
         for (int lane = 0; lane < LANES; lane++) begin
           sum += probe_lane_walks[lane] == 0 ? 0.0 : real'(probe_lane_compares[lane]) / real'(probe_lane_walks[lane]);
         end
-        $display("FIGURE throughput_posted_compares_per_walk %0.3f", sum / LANES);
+        $display("FIGURE %s_posted_compares_per_walk %0.3f", run, sum / LANES);
         line = "";
         for (int length = 1; length < 9; length++) begin
           line = {line, $sformatf(" %0d%s %0d", length, length == 8 ? "+" : ":", probe_walk_lengths[length])};
@@ -1402,6 +1564,26 @@ package tme_bench_pkg;
           note($sformatf("lane %0d: %0d posted-list walk starts, %0d of them restarts, %0d entry moves, %0d bucket unlinks",
                          lane, probe_lane_starts[lane], probe_lane_restarts[lane], probe_lane_moves[lane], probe_lane_unlinks[lane]));
         end
+        sum = 0.0;
+        line = "";
+        for (int cause = 0; cause < REPEAT_CAUSES; cause++) begin
+          sum += probe_repeats[cause];
+          line = {line, $sformatf("; %s %0d", repeat_names[cause], probe_repeats[cause])};
+        end
+        $display("FIGURE %s_header_walks %0d", run, probe_header_walks);
+        $display("FIGURE %s_walks_repeated %0d", run, longint'(sum));
+        note($sformatf("header walks repeated: %0d%s", longint'(sum), line));
+        sum = probe_long_uncommitted + probe_long_empty + probe_long_other;
+        line = "";
+        for (int cause = 0; cause < REPEAT_CAUSES; cause++) begin
+          sum += probe_long_repeats[cause];
+          line = {line, $sformatf("; repeated after %s %0d", repeat_names[cause], probe_long_repeats[cause])};
+        end
+        $display("FIGURE %s_walks_over_three_buckets %0d", run, longint'(sum));
+        note($sformatf("header walks over three buckets: %0d; first walks behind receives of headers not yet committed %0d; and buckets read without a live entry %0d; first walks past both %0d%s",
+                       longint'(sum), probe_long_uncommitted, probe_long_empty, probe_long_other, line));
+        note($sformatf("first walks over three buckets by buckets read beyond the receive's bucket in the lane's lists at the walk's first read: none %0d, one %0d, two %0d, three %0d, more %0d",
+                       probe_long_past[0], probe_long_past[1], probe_long_past[2], probe_long_past[3], probe_long_past[4]));
       end else begin
         sum = 0.0;
         lowest = 1.0;
@@ -1434,22 +1616,367 @@ package tme_bench_pkg;
       end
     endfunction
 
-    // throughput: prefilled lists, every match within the first three buckets of its lane
+    // throughput workloads; the held ones keep every match within the first three buckets of the model
 
-    int        throughput_headers_sent;
-    int        throughput_posts_sent;
-    int        throughput_specific_posts;
-    int        throughput_any_matches;
-    int        throughput_any_missed;
-    int        throughput_deepest;
-    int        throughput_lane_order[4];
-    bit        throughput_group_any;
-    int        throughput_bucket_matches[LANES][THROUGHPUT_BUCKETS];
-    bit [31:0] throughput_tag;
-    longint    throughput_accepted_at[$];
-    longint    throughput_completed_at[$];
-    bit        front_any[$];
-    int        front_at[$];
+    typedef struct {
+      int        lane;
+      bit [19:0] source;
+      bit [31:0] tag;
+    } throughput_run_t;
+
+    int              throughput_workload;
+    string           throughput_name;
+    bit              throughput_held;
+    int              throughput_headers;
+    int              throughput_first;
+    int              throughput_last;
+    int              throughput_entries_low;
+    int              throughput_entries_high;
+    int              throughput_buckets_low;
+    int              throughput_buckets_high;
+    int              throughput_headers_sent;
+    int              throughput_posts_sent;
+    int              throughput_specific_posts;
+    int              throughput_any_missed;
+    int              throughput_any_place;
+    int              throughput_any_ahead;
+    int              throughput_any_early;
+    bit              throughput_group_any;
+    int              throughput_lane_offered[LANES];
+    int              throughput_lane_accepted[LANES];
+    int              throughput_bucket_picks[THROUGHPUT_BUCKETS + 1];
+    int              throughput_bucket_accepted[THROUGHPUT_DEPTHS];
+    int              throughput_any_accepted;
+    int              throughput_outside;
+    int              throughput_entries_min;
+    int              throughput_entries_max;
+    int              throughput_buckets_min;
+    int              throughput_buckets_max;
+    bit [31:0]       throughput_tag;
+    longint          throughput_choices[$];
+    int              throughput_lanes[$];
+    throughput_run_t throughput_runs[$];
+    bit [127:0]      throughput_block[$];
+    int              throughput_burst[$];
+    bit [31:0]       throughput_burst_tag;
+    longint          throughput_accepted_at[$];
+    longint          throughput_completed_at[$];
+
+    // the posted lists as the lanes hold them, with each header's receive taken when the lane commits the
+    // header, for the statistics build
+    tme_ref_model    throughput_view;
+    bit [127:0]      throughput_waiting[int];
+
+    // the limit workload over the first twelve live entries
+    int              twelve_lane_order[LANES];
+    int              twelve_bucket_matches[LANES][THROUGHPUT_BUCKETS];
+    int              twelve_deepest;
+    bit              front_any[$];
+    int              front_at[$];
+
+    function void throughput_clear();
+      throughput_workload = WORKLOAD_MIX;
+      throughput_name = "mix";
+      throughput_held = 1'b1;
+      throughput_headers = 0;
+      throughput_first = 0;
+      throughput_last = 0;
+      throughput_entries_low = 0;
+      throughput_entries_high = LIST_ENTRIES;
+      throughput_buckets_low = 0;
+      throughput_buckets_high = LIST_ENTRIES / BUCKET_ENTRIES;
+      throughput_headers_sent = 0;
+      throughput_posts_sent = 0;
+      throughput_specific_posts = 0;
+      throughput_any_missed = 0;
+      throughput_any_place = 0;
+      throughput_any_ahead = 0;
+      throughput_any_early = 0;
+      throughput_group_any = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        throughput_lane_offered[lane] = 0;
+        throughput_lane_accepted[lane] = 0;
+        twelve_lane_order[lane] = lane;
+        for (int bucket = 0; bucket < THROUGHPUT_BUCKETS; bucket++) begin
+          twelve_bucket_matches[lane][bucket] = 0;
+        end
+      end
+      foreach (throughput_bucket_picks[i]) begin
+        throughput_bucket_picks[i] = 0;
+      end
+      foreach (throughput_bucket_accepted[i]) begin
+        throughput_bucket_accepted[i] = 0;
+      end
+      throughput_any_accepted = 0;
+      throughput_outside = 0;
+      throughput_entries_min = LIST_ENTRIES;
+      throughput_entries_max = 0;
+      throughput_buckets_min = LIST_ENTRIES;
+      throughput_buckets_max = 0;
+      throughput_tag = '0;
+      throughput_burst_tag = '0;
+      twelve_deepest = 0;
+      throughput_view = null;
+    endfunction
+
+    // acceptance of a header while a throughput run measures, after the model has taken it
+    function void throughput_accepted();
+      int index;
+      int bucket;
+      int entries;
+      int buckets;
+      index = throughput_accepted_at.size();
+      throughput_accepted_at.push_back(cycle);
+      if (index == throughput_first) begin
+        probe_on = 1'b1;
+      end
+      if (index == throughput_last) begin
+        probe_on = 1'b0;
+      end
+      bucket = model.match_bucket;
+      throughput_lane_accepted[model.match_lane]++;
+      throughput_bucket_accepted[bucket < THROUGHPUT_DEPTHS ? bucket : THROUGHPUT_DEPTHS - 1]++;
+      throughput_any_accepted += model.match_any;
+      if (bucket < 1 || bucket > THROUGHPUT_BUCKETS) begin
+        throughput_outside++;
+        if (throughput_held) begin
+          fail($sformatf("%s: header %0d of lane %0d matched in bucket %0d of the model", throughput_name, index,
+                         model.match_lane, bucket));
+        end
+      end
+      if (index >= throughput_first && index <= throughput_last) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          entries = model.posted_count(lane);
+          buckets = model.bucket_count(lane);
+          throughput_entries_min = entries < throughput_entries_min ? entries : throughput_entries_min;
+          throughput_entries_max = entries > throughput_entries_max ? entries : throughput_entries_max;
+          throughput_buckets_min = buckets < throughput_buckets_min ? buckets : throughput_buckets_min;
+          throughput_buckets_max = buckets > throughput_buckets_max ? buckets : throughput_buckets_max;
+        end
+      end
+      model.check_buckets();
+    endfunction
+
+    // receives of one bucket (from 1) of a lane that a header would take now, into throughput_choices
+    function int throughput_fitting(int lane, int bucket, bit any);
+      receive_t entry;
+      longint order;
+      bit [19:0] source;
+      throughput_choices.delete();
+      if (bucket < 1 || bucket > model.bucket_count(lane)) begin
+        return 0;
+      end
+      for (int slot = 0; slot < BUCKET_ENTRIES; slot++) begin
+        order = model.buckets[lane][bucket - 1].entry[slot];
+        if (order >= 0 && model.receive_at(lane, order, entry) && entry.any == any && entry.comm == THROUGHPUT_COMM) begin
+          source = any ? source_in_lane(lane, 0) : entry.source;
+          if (model.receive_for(entry.comm, source, entry.tag) == order) begin
+            throughput_choices.push_back(order);
+          end
+        end
+      end
+      return throughput_choices.size();
+    endfunction
+
+    // a lane at random from throughput_lanes, leaving out lanes that are too far ahead of the others
+    function int throughput_draw_lane();
+      int fewest;
+      int allowed[$];
+      int pick;
+      fewest = throughput_lane_offered[0];
+      for (int lane = 1; lane < LANES; lane++) begin
+        fewest = throughput_lane_offered[lane] < fewest ? throughput_lane_offered[lane] : fewest;
+      end
+      foreach (throughput_lanes[i]) begin
+        if (throughput_lane_offered[throughput_lanes[i]] - fewest < THROUGHPUT_LANE_LEAD) begin
+          allowed.push_back(throughput_lanes[i]);
+        end
+      end
+      if (allowed.size() == 0) begin
+        allowed = throughput_lanes;
+      end
+      pick = random_below(allowed.size());
+      return allowed[pick];
+    endfunction
+
+    // lane and receive of the next header within the first three buckets, or in only_bucket alone; the
+    // bucket furthest behind its share goes first
+    function bit throughput_pick(bit any, int only_bucket, output int lane, output longint order);
+      int best;
+      int pick;
+      throughput_lanes.delete();
+      for (int candidate = 0; candidate < LANES; candidate++) begin
+        for (int bucket = 1; bucket <= THROUGHPUT_BUCKETS; bucket++) begin
+          if ((only_bucket == 0 || bucket == only_bucket) && throughput_fitting(candidate, bucket, any) > 0) begin
+            throughput_lanes.push_back(candidate);
+            break;
+          end
+        end
+      end
+      lane = 0;
+      order = -1;
+      if (throughput_lanes.size() == 0) begin
+        return 1'b0;
+      end
+      lane = throughput_draw_lane();
+      best = 0;
+      for (int bucket = 1; bucket <= THROUGHPUT_BUCKETS; bucket++) begin
+        if ((only_bucket == 0 || bucket == only_bucket) && throughput_fitting(lane, bucket, any) > 0
+            && (best == 0 || throughput_bucket_picks[bucket] < throughput_bucket_picks[best])) begin
+          best = bucket;
+        end
+      end
+      void'(throughput_fitting(lane, best, any));
+      pick = random_below(throughput_choices.size());
+      order = throughput_choices[pick];
+      throughput_bucket_picks[best]++;
+      return 1'b1;
+    endfunction
+
+    function bit [127:0] throughput_word(int lane, longint order);
+      receive_t entry;
+      bit [19:0] source;
+      int pick;
+      void'(model.receive_at(lane, order, entry));
+      source = entry.source;
+      if (entry.any) begin
+        pick = random_below(8);
+        source = source_in_lane(lane, pick);
+      end
+      return header_word(entry.comm, source, entry.tag);
+    endfunction
+
+    // one header in eight takes a copy, at a place in its group drawn when the group starts, or in an
+    // earlier group when the front buckets hold nothing else
+    function bit throughput_any_due();
+      if (throughput_headers_sent % 8 == 0) begin
+        throughput_group_any = throughput_any_ahead > 0;
+        throughput_any_ahead -= throughput_any_ahead > 0;
+        throughput_any_place = random_below(8);
+      end
+      return !throughput_group_any && throughput_headers_sent % 8 >= throughput_any_place;
+    endfunction
+
+    // same key: a run is the block of receives of one key, and headers take them in turn
+    function bit throughput_start_run();
+      receive_t entry;
+      throughput_run_t run;
+      throughput_lanes.delete();
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (throughput_fresh_block(lane, entry)) begin
+          throughput_lanes.push_back(lane);
+        end
+      end
+      if (throughput_lanes.size() == 0) begin
+        return 1'b0;
+      end
+      run.lane = throughput_draw_lane();
+      void'(throughput_fresh_block(run.lane, entry));
+      run.source = entry.source;
+      run.tag = entry.tag;
+      throughput_runs.push_back(run);
+      return 1'b1;
+    endfunction
+
+    // the oldest receive within the first three buckets that heads a block not yet taken by a run
+    function bit throughput_fresh_block(int lane, output receive_t found);
+      receive_t entry;
+      longint order;
+      bit active;
+      for (int bucket = 1; bucket <= THROUGHPUT_BUCKETS && bucket <= model.bucket_count(lane); bucket++) begin
+        for (int slot = 0; slot < BUCKET_ENTRIES; slot++) begin
+          order = model.buckets[lane][bucket - 1].entry[slot];
+          if (order >= 0 && model.receive_at(lane, order, entry) && !entry.any && entry.comm == THROUGHPUT_COMM
+              && model.receive_for(entry.comm, entry.source, entry.tag) == order) begin
+            active = 1'b0;
+            foreach (throughput_runs[i]) begin
+              if (throughput_runs[i].source == entry.source && throughput_runs[i].tag == entry.tag) begin
+                active = 1'b1;
+              end
+            end
+            if (!active) begin
+              found = entry;
+              return 1'b1;
+            end
+          end
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function bit throughput_same_key(output bit [127:0] word);
+      longint order;
+      int feasible[$];
+      int pick;
+      int run;
+      int bucket;
+      for (int i = throughput_runs.size() - 1; i >= 0; i--) begin
+        if (model.receive_for(THROUGHPUT_COMM, throughput_runs[i].source, throughput_runs[i].tag) < 0) begin
+          throughput_runs.delete(i);
+        end
+      end
+      while (throughput_runs.size() < THROUGHPUT_RUNS_IN_FLIGHT && throughput_start_run()) begin
+      end
+      for (int attempt = 0; attempt < 2; attempt++) begin
+        feasible.delete();
+        foreach (throughput_runs[i]) begin
+          order = model.receive_for(THROUGHPUT_COMM, throughput_runs[i].source, throughput_runs[i].tag);
+          bucket = model.bucket_of(throughput_runs[i].lane, order);
+          if (bucket >= 1 && bucket <= THROUGHPUT_BUCKETS) begin
+            feasible.push_back(i);
+          end
+        end
+        if (feasible.size() > 0 || !throughput_start_run()) begin
+          break;
+        end
+      end
+      if (feasible.size() == 0) begin
+        return 1'b0;
+      end
+      pick = random_below(feasible.size());
+      run = feasible[pick];
+      throughput_lane_offered[throughput_runs[run].lane]++;
+      word = header_word(THROUGHPUT_COMM, throughput_runs[run].source, throughput_runs[run].tag);
+      return 1'b1;
+    endfunction
+
+    // same tag: three copies of one tag, taken by three headers of three lanes one after the other
+    function bit throughput_same_tag_burst(output bit [127:0] word);
+      int lane;
+      int pick;
+      if (throughput_burst.size() == 0) begin
+        throughput_burst_tag = '0;
+        foreach (model.any_posted[i]) begin
+          if (model.any_posted[i].comm == THROUGHPUT_COMM && i + 2 < model.any_posted.size()
+              && model.any_posted[i + 2].tag == model.any_posted[i].tag) begin
+            throughput_burst_tag = model.any_posted[i].tag;
+            break;
+          end
+        end
+        if (throughput_burst_tag == '0) begin
+          return 1'b0;
+        end
+        throughput_lanes.delete();
+        for (int i = 0; i < LANES; i++) begin
+          throughput_lanes.push_back(i);
+        end
+        for (int i = 0; i < 3; i++) begin
+          lane = throughput_draw_lane();
+          throughput_burst.push_back(lane);
+          foreach (throughput_lanes[k]) begin
+            if (throughput_lanes[k] == lane) begin
+              throughput_lanes.delete(k);
+              break;
+            end
+          end
+        end
+      end
+      lane = throughput_burst.pop_front();
+      pick = random_below(8);
+      throughput_lane_offered[lane]++;
+      word = header_word(THROUGHPUT_COMM, source_in_lane(lane, pick), throughput_burst_tag);
+      return 1'b1;
+    endfunction
 
     // the first entries of a lane's posted list in list order, with their places in the model's queues
     function void throughput_front(int lane);
@@ -1459,7 +1986,7 @@ package tme_bench_pkg;
       front_at.delete();
       specific = 0;
       any = 0;
-      while (front_any.size() < THROUGHPUT_FRONT
+      while (front_any.size() < TWELVE_FRONT
              && (specific < model.posted[lane].size() || any < model.any_posted.size())) begin
         if (any < model.any_posted.size()
             && (specific >= model.posted[lane].size() || model.any_posted[any].order < model.posted[lane][specific].order)) begin
@@ -1480,46 +2007,43 @@ package tme_bench_pkg;
       best = -1;
       for (int bucket = 0; bucket < THROUGHPUT_BUCKETS; bucket++) begin
         found = 1'b0;
-        for (int i = bucket * THROUGHPUT_BUCKET_ENTRIES; i < (bucket + 1) * THROUGHPUT_BUCKET_ENTRIES && i < front_any.size(); i++) begin
+        for (int i = bucket * BUCKET_ENTRIES; i < (bucket + 1) * BUCKET_ENTRIES && i < front_any.size(); i++) begin
           if (front_any[i] == any) begin
             found = 1'b1;
           end
         end
-        if (found && (best < 0 || throughput_bucket_matches[lane][bucket] < throughput_bucket_matches[lane][best])) begin
+        if (found && (best < 0 || twelve_bucket_matches[lane][bucket] < twelve_bucket_matches[lane][best])) begin
           best = bucket;
         end
       end
       return best;
     endfunction
 
-    // lanes in a fresh random order every four headers; the first header of every eight whose lane has a
-    // copy among its first twelve entries takes it, and each header goes to the bucket of its lane that is
-    // furthest behind its third
-    function bit throughput_header(output bit [127:0] word);
+    // the workload of throughput-t1: lanes in a fresh random order every four headers, the first header of
+    // every eight whose lane has a copy among its first twelve live entries takes it, and each header goes
+    // to the group of four live entries of its lane that is furthest behind its third
+    function bit twelve_header(output bit [127:0] word);
       int lane;
       int pick;
       int bucket;
       int position;
       bit any;
       int candidates[$];
-      if (throughput_headers_sent >= THROUGHPUT_HEADERS) begin
-        return 1'b0;
-      end
       if (throughput_headers_sent % 4 == 0) begin
         for (int i = 0; i < 4; i++) begin
-          throughput_lane_order[i] = i;
+          twelve_lane_order[i] = i;
         end
         for (int i = 3; i > 0; i--) begin
           pick = random_below(i + 1);
-          lane = throughput_lane_order[i];
-          throughput_lane_order[i] = throughput_lane_order[pick];
-          throughput_lane_order[pick] = lane;
+          lane = twelve_lane_order[i];
+          twelve_lane_order[i] = twelve_lane_order[pick];
+          twelve_lane_order[pick] = lane;
         end
       end
       if (throughput_headers_sent % 8 == 0) begin
         throughput_group_any = 1'b0;
       end
-      lane = throughput_lane_order[throughput_headers_sent % 4];
+      lane = twelve_lane_order[throughput_headers_sent % 4];
       throughput_front(lane);
 
       any = 1'b0;
@@ -1535,12 +2059,10 @@ package tme_bench_pkg;
         bucket = throughput_bucket_with(lane, 1'b0);
       end
       if (bucket < 0) begin
-        fail($sformatf("throughput: lane %0d holds no receive with a source among its first %0d entries", lane, THROUGHPUT_FRONT));
-        throughput_headers_sent = THROUGHPUT_HEADERS;
         return 1'b0;
       end
 
-      for (int i = bucket * THROUGHPUT_BUCKET_ENTRIES; i < (bucket + 1) * THROUGHPUT_BUCKET_ENTRIES && i < front_any.size(); i++) begin
+      for (int i = bucket * BUCKET_ENTRIES; i < (bucket + 1) * BUCKET_ENTRIES && i < front_any.size(); i++) begin
         if (front_any[i] == any) begin
           candidates.push_back(i);
         end
@@ -1551,146 +2073,445 @@ package tme_bench_pkg;
         pick = random_below(8);
         word = header_word(THROUGHPUT_COMM, source_in_lane(lane, pick), model.any_posted[front_at[position]].tag);
         throughput_group_any = 1'b1;
-        throughput_any_matches++;
       end else begin
         word = header_word(THROUGHPUT_COMM, model.posted[lane][front_at[position]].source, model.posted[lane][front_at[position]].tag);
       end
-      throughput_bucket_matches[lane][bucket]++;
-      if (position + 1 > throughput_deepest) begin
-        throughput_deepest = position + 1;
+      throughput_lane_offered[lane]++;
+      twelve_bucket_matches[lane][bucket]++;
+      if (position + 1 > twelve_deepest) begin
+        twelve_deepest = position + 1;
+      end
+      return 1'b1;
+    endfunction
+
+    function void throughput_dump_front();
+      receive_t entry;
+      longint order;
+      string line;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int bucket = 1; bucket <= 4 && bucket <= model.bucket_count(lane); bucket++) begin
+          line = "";
+          for (int slot = 0; slot < BUCKET_ENTRIES; slot++) begin
+            order = model.buckets[lane][bucket - 1].entry[slot];
+            if (order < 0) begin
+              line = {line, " hole"};
+            end else begin
+              void'(model.receive_at(lane, order, entry));
+              line = {line, $sformatf(" %0d:%s%05h/%08h first %0d", order, entry.any ? "any " : "", entry.source, entry.tag,
+                                      model.receive_for(entry.comm, entry.any ? source_in_lane(lane, 0) : entry.source, entry.tag) == order)};
+            end
+          end
+          note($sformatf("lane %0d bucket %0d fill %0d:%s", lane, bucket, model.buckets[lane][bucket - 1].fill, line));
+        end
+      end
+    endfunction
+
+    function bit throughput_header(output bit [127:0] word);
+      int lane;
+      longint order;
+      bit any_due;
+      bit found;
+      if (throughput_headers_sent >= throughput_headers) begin
+        return 1'b0;
+      end
+      found = 1'b0;
+      if (throughput_workload == WORKLOAD_TWELVE) begin
+        found = twelve_header(word);
+      end else if (throughput_workload == WORKLOAD_SAME_TAG_ANY) begin
+        if (throughput_headers_sent % 16 == 0) begin
+          throughput_any_place = random_below(14);
+        end
+        if (throughput_headers_sent % 16 >= throughput_any_place && throughput_headers_sent % 16 < throughput_any_place + 3) begin
+          found = throughput_same_tag_burst(word);
+          if (!found) begin
+            throughput_any_missed++;
+          end
+        end
+        if (!found && throughput_pick(1'b0, 0, lane, order)) begin
+          throughput_lane_offered[lane]++;
+          word = throughput_word(lane, order);
+          found = 1'b1;
+        end
+      end else begin
+        any_due = throughput_any_due();
+        if (any_due && throughput_pick(1'b1, throughput_workload == WORKLOAD_BUCKET3 ? 3 : 0, lane, order)) begin
+          throughput_group_any = 1'b1;
+          throughput_lane_offered[lane]++;
+          word = throughput_word(lane, order);
+          found = 1'b1;
+        end else if (any_due && throughput_headers_sent % 8 == 7) begin
+          throughput_any_missed++;
+        end
+        if (!found && throughput_workload == WORKLOAD_SAME_KEY) begin
+          found = throughput_same_key(word);
+        end else if (!found && throughput_pick(1'b0, throughput_workload == WORKLOAD_BUCKET3 ? 3 : 0, lane, order)) begin
+          throughput_lane_offered[lane]++;
+          word = throughput_word(lane, order);
+          found = 1'b1;
+        end
+        if (!found && throughput_any_ahead < THROUGHPUT_ANY_AHEAD
+            && throughput_pick(1'b1, throughput_workload == WORKLOAD_BUCKET3 ? 3 : 0, lane, order)) begin
+          throughput_any_ahead += throughput_group_any;
+          throughput_group_any = 1'b1;
+          throughput_any_early++;
+          throughput_lane_offered[lane]++;
+          word = throughput_word(lane, order);
+          found = 1'b1;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("%s: no lane holds a receive for header %0d within the first three buckets", throughput_name,
+                       throughput_headers_sent));
+        throughput_dump_front();
+        throughput_headers_sent = throughput_headers;
+        return 1'b0;
       end
       throughput_headers_sent++;
       return 1'b1;
     endfunction
 
-    // posts at half the header rate, every seventh any-source, the others round the lanes
-    function bit throughput_host(output bit [127:0] word);
+    // posts: one in eight any-source, so that copies reach the head of a list in the proportion in which
+    // headers take them (4 to 7 against a lane's receives), and the specific ones round the lanes with one
+    // of four tags. High occupancy posts the specific ones to the shortest list.
+    int throughput_any_posts;
+
+    function bit throughput_any_post(int count);
+      case (throughput_workload)
+        WORKLOAD_TWELVE: return count % 7 == 6 && model.any_count() < THROUGHPUT_ANY_LIMIT;
+        WORKLOAD_SAME_TAG_ANY: return count % 16 >= 13
+                                      && (throughput_any_posts % 3 != 0 || model.any_count() <= THROUGHPUT_ANY_LIMIT - 3);
+        default: return count % 8 == 7 && model.any_count() < THROUGHPUT_ANY_LIMIT;
+      endcase
+    endfunction
+
+    function bit [127:0] throughput_post_word(bit any, int index);
+      bit [127:0] word;
       int lane;
       int pick;
+      int size;
+      bit [31:0] tag;
+      if (any) begin
+        if (throughput_workload == WORKLOAD_SAME_TAG_ANY) begin
+          tag = THROUGHPUT_TRIPLE_TAGS | 32'(throughput_any_posts / 3);
+        end else if (throughput_workload == WORKLOAD_TWELVE) begin
+          tag = THROUGHPUT_TAGS + throughput_tag;
+          throughput_tag++;
+        end else begin
+          throughput_tag++;
+          tag = THROUGHPUT_UNIQUE_TAGS | throughput_tag;
+        end
+        throughput_any_posts++;
+        return post_any_word(THROUGHPUT_COMM, tag, index);
+      end
+      lane = throughput_specific_posts % LANES;
+      if (throughput_workload == WORKLOAD_OCCUPANCY && measuring) begin
+        for (int other = 0; other < LANES; other++) begin
+          if (model.posted_count(other) < model.posted_count(lane)) begin
+            lane = other;
+          end
+        end
+      end
+      pick = random_below(8);
+      case (throughput_workload)
+        WORKLOAD_SAME_KEY: begin
+          if (throughput_block.size() == 0) begin
+            size = 4 + random_below(5);
+            throughput_tag++;
+            for (int k = 0; k < size; k++) begin
+              throughput_block.push_back(post_word(THROUGHPUT_COMM, source_in_lane(lane, pick), THROUGHPUT_UNIQUE_TAGS | throughput_tag, 0));
+            end
+            throughput_specific_posts++;
+          end
+          word = throughput_block.pop_front();
+          word[HOST_INDEX_LSB +: 10] = 10'(index);
+          return word;
+        end
+        WORKLOAD_TWELVE: begin
+          tag = THROUGHPUT_TAGS + throughput_tag;
+          throughput_tag++;
+        end
+        default: begin
+          tag = THROUGHPUT_TAGS + 32'(random_below(THROUGHPUT_TAG_CHOICES));
+        end
+      endcase
+      throughput_specific_posts++;
+      return post_word(THROUGHPUT_COMM, source_in_lane(lane, pick), tag, index);
+    endfunction
+
+    function bit throughput_host(output bit [127:0] word);
+      int index;
+      bit any;
       if (!measuring || 2 * throughput_posts_sent >= throughput_headers_sent) begin
         return 1'b0;
       end
-      if (throughput_posts_sent % THROUGHPUT_ANY_POST_EVERY == THROUGHPUT_ANY_POST_EVERY - 1
-          && model.any_count() < THROUGHPUT_ANY_LIMIT) begin
-        word = post_any_word(THROUGHPUT_COMM, throughput_tag, pool[throughput_posts_sent % pool.size()]);
-      end else begin
-        lane = throughput_specific_posts % LANES;
-        pick = random_below(8);
-        word = post_word(THROUGHPUT_COMM, source_in_lane(lane, pick), throughput_tag,
-                         pool[throughput_posts_sent % pool.size()]);
-        throughput_specific_posts++;
-      end
-      throughput_tag++;
+      index = pool[throughput_posts_sent % pool.size()];
+      any = throughput_any_post(throughput_posts_sent);
+      word = throughput_post_word(any, index);
       throughput_posts_sent++;
       return 1'b1;
     endfunction
 
-    // cycles per transfer between the transfers at 10% and 90% of the run
-    function real steady_interval(longint at[$], int total);
-      int first;
-      int last;
-      first = total / 10;
-      last = (9 * total) / 10;
-      if (at.size() <= last) begin
+    // messages on a communicator of their own first, then the front buckets that bucket 3 leaves alone,
+    // then receives with the copies spread evenly among them, then receives alone
+    task throughput_prefill(int specific_per_lane, int copies, int pinned_per_lane, int unexpected_per_lane,
+                            int back_per_lane);
+      int units;
+      int total;
+      int placed;
+      int posts;
+      for (int k = 0; k < unexpected_per_lane; k++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          send_header(THROUGHPUT_UNEXPECTED_COMM, source_in_lane(lane, k % 8), THROUGHPUT_TAGS + 32'(k));
+        end
+      end
+      posts = 0;
+      for (int k = 0; k < pinned_per_lane; k++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          send_host(post_word(THROUGHPUT_PINNED_COMM, source_in_lane(lane, k % 8), THROUGHPUT_TAGS, pool[posts % pool.size()]));
+          posts++;
+        end
+      end
+      units = throughput_workload == WORKLOAD_SAME_TAG_ANY ? copies / 3 : copies;
+      total = LANES * specific_per_lane + units;
+      placed = 0;
+      for (int k = 0; k < total; k++) begin
+        if (placed < units && (2 * k + 1) * units >= (2 * placed + 1) * total) begin
+          repeat (throughput_workload == WORKLOAD_SAME_TAG_ANY ? 3 : 1) begin
+            send_host(throughput_post_word(1'b1, pool[posts % pool.size()]));
+            posts++;
+          end
+          placed++;
+        end else begin
+          send_host(throughput_post_word(1'b0, pool[posts % pool.size()]));
+          posts++;
+        end
+      end
+      for (int k = 0; k < LANES * back_per_lane; k++) begin
+        send_host(throughput_post_word(1'b0, pool[posts % pool.size()]));
+        posts++;
+      end
+    endtask
+
+    // cycles per header between the window's first and last header
+    function real throughput_interval(longint at[$]);
+      if (at.size() <= throughput_last) begin
         return -1.0;
       end
-      return real'(at[last] - at[first]) / real'(last - first);
+      return real'(at[throughput_last] - at[throughput_first]) / real'(throughput_last - throughput_first);
     endfunction
 
-    task run_throughput();
-      real interval;
-      real completion_interval;
-      real whole_interval;
+    function void throughput_share(string what, int count, int total, real expected);
       real share;
-      int lane;
-      int pick;
-      int total;
-      int any_placed;
-      int bucket_total[THROUGHPUT_BUCKETS];
-      int deepest_bucket;
+      share = total == 0 ? 0.0 : real'(count) / real'(total);
+      $display("FIGURE %s_%s_share %0.3f", throughput_name, what, share);
+      expect_model(share >= expected - THROUGHPUT_SHARE_TOLERANCE && share <= expected + THROUGHPUT_SHARE_TOLERANCE,
+                   $sformatf("%s: %s share %0.3f against %0.3f", throughput_name, what, share, expected));
+    endfunction
 
-      // prefill: every lane holds THROUGHPUT_PREFILL receives, the copies of the any-source ones spread
-      // evenly through each list
-      start_case("throughput prefill");
-      prepare_pool(32);
-      throughput_tag = 32'h1000_0000;
-      total = LANES * (THROUGHPUT_PREFILL - THROUGHPUT_PREFILL_ANY) + THROUGHPUT_PREFILL_ANY;
-      any_placed = 0;
-      for (int k = 0; k < total; k++) begin
-        if (any_placed < THROUGHPUT_PREFILL_ANY && (2 * k + 1) * THROUGHPUT_PREFILL_ANY >= (2 * any_placed + 1) * total) begin
-          send_host(post_any_word(THROUGHPUT_COMM, throughput_tag, pool[k % pool.size()]));
-          any_placed++;
-        end else begin
-          pick = random_below(8);
-          send_host(post_word(THROUGHPUT_COMM, source_in_lane(throughput_specific_posts % LANES, pick), throughput_tag,
-                              pool[k % pool.size()]));
-          throughput_specific_posts++;
+    task run_throughput(string test);
+      real accepted_interval;
+      real completed_interval;
+      real interval;
+      int specific_per_lane;
+      int copies;
+      int pinned;
+      int messages;
+      int deepest;
+      int any_expected;
+      int prefill_entries;
+      int back;
+      string figure;
+
+      throughput_clear();
+      throughput_any_posts = 0;
+      throughput_runs.delete();
+      throughput_block.delete();
+      throughput_burst.delete();
+      specific_per_lane = 105;
+      copies = 60;
+      back = 0;
+      pinned = 0;
+      messages = 0;
+      throughput_headers = 768;
+      figure = "header_interval_cycles";
+      throughput_entries_low = 32;
+      throughput_entries_high = 168;
+      throughput_buckets_high = 48;
+      case (test)
+        "throughput_bucket3": begin
+          throughput_workload = WORKLOAD_BUCKET3;
+          throughput_name = "bucket3";
+          pinned = 2 * BUCKET_ENTRIES;
+          throughput_entries_low = 40;
+          throughput_entries_high = 176;
         end
-        throughput_tag++;
-      end
-      wait_idle();
-      throughput_specific_posts = 0;
-      for (lane = 0; lane < LANES; lane++) begin
-        expect_model(model.posted_count(lane) == THROUGHPUT_PREFILL, $sformatf("throughput prefill of lane %0d", lane));
-      end
+        "throughput_same_key": begin
+          throughput_workload = WORKLOAD_SAME_KEY;
+          throughput_name = "same_key";
+          throughput_entries_low = 24;
+          throughput_entries_high = 176;
+        end
+        "throughput_occupancy": begin
+          throughput_workload = WORKLOAD_OCCUPANCY;
+          throughput_name = "occupancy";
+          specific_per_lane = 70;
+          copies = 40;
+          back = 126;
+          throughput_headers = 240;
+          throughput_entries_low = 193;
+          throughput_entries_high = 240;
+          throughput_buckets_low = 49;
+          throughput_buckets_high = LIST_ENTRIES / BUCKET_ENTRIES;
+        end
+        "throughput_twelve": begin
+          throughput_workload = WORKLOAD_TWELVE;
+          throughput_name = "twelve_entries";
+          throughput_held = 1'b0;
+          throughput_entries_low = 0;
+          throughput_entries_high = LIST_ENTRIES;
+          throughput_buckets_high = LIST_ENTRIES / BUCKET_ENTRIES;
+          specific_per_lane = 104;
+          copies = 56;
+          figure = "twelve_entries_header_interval_cycles";
+        end
+        "throughput_same_tag_any": begin
+          throughput_workload = WORKLOAD_SAME_TAG_ANY;
+          throughput_name = "same_tag_any";
+          throughput_held = 1'b0;
+          throughput_entries_low = 0;
+          throughput_entries_high = LIST_ENTRIES;
+          throughput_buckets_high = LIST_ENTRIES / BUCKET_ENTRIES;
+          specific_per_lane = 65;
+          throughput_headers = 512;
+          figure = "same_tag_any_header_interval_cycles";
+        end
+        "throughput_unexpected": begin
+          throughput_workload = WORKLOAD_UNEXPECTED;
+          throughput_name = "unexpected";
+          throughput_held = 1'b0;
+          throughput_entries_low = 0;
+          throughput_entries_high = LIST_ENTRIES;
+          throughput_buckets_high = LIST_ENTRIES / BUCKET_ENTRIES;
+          messages = THROUGHPUT_MESSAGES;
+          figure = "unexpected_header_interval_cycles";
+        end
+        default: begin
+          throughput_workload = WORKLOAD_MIX;
+          throughput_name = "mix";
+        end
+      endcase
+      throughput_first = throughput_headers / 10;
+      throughput_last = (9 * throughput_headers) / 10;
 
-      start_case("throughput");
+      start_case($sformatf("throughput prefill, %s", throughput_name));
+      if (sense.probes === 1'b1) begin
+        throughput_view = new();
+        foreach (throughput_view.descriptor_known[i]) begin
+          throughput_view.descriptor_known[i] = 1'b1;
+        end
+      end
+      prepare_pool(32);
+      throughput_prefill(specific_per_lane, copies, pinned, messages, back);
+      wait_idle(100000);
+      prefill_entries = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        prefill_entries += model.posted_count(lane);
+        expect_model(model.unexpected_count(lane) == messages, $sformatf("%s prefill: unexpected list of lane %0d", throughput_name, lane));
+      end
+      expect_model(prefill_entries == LANES * (specific_per_lane + back + pinned + copies) || throughput_workload == WORKLOAD_SAME_KEY,
+                   $sformatf("%s prefill: %0d entries in the posted lists", throughput_name, prefill_entries));
+      throughput_specific_posts = 0;
+
+      start_case($sformatf("throughput, %s", throughput_name));
       hdr_idle_percent = 0;
       host_idle_percent = 0;
       cpl_stall_percent = 0;
       throughput_accepted_at.delete();
       throughput_completed_at.delete();
+      probe_clear();
       measuring = 1'b1;
       first_header_cycle = -1;
       traffic = TRAFFIC_THROUGHPUT;
-      while (throughput_headers_sent < THROUGHPUT_HEADERS) begin
+      while (throughput_headers_sent < throughput_headers) begin
         wait_cycles(16);
       end
       traffic = TRAFFIC_NONE;
       wait_idle();
       measuring = 1'b0;
-      interval = steady_interval(throughput_accepted_at, THROUGHPUT_HEADERS);
-      completion_interval = steady_interval(throughput_completed_at, THROUGHPUT_HEADERS);
-      whole_interval = real'(last_completion_cycle - first_header_cycle) / THROUGHPUT_HEADERS;
-      note($sformatf("%0d headers, %0d posts, %0d headers matched any-source receives, deepest match at entry %0d of its lane",
-                     throughput_headers_sent, throughput_posts_sent, throughput_any_matches, throughput_deepest));
+      probe_on = 1'b0;
+
+      accepted_interval = throughput_interval(throughput_accepted_at);
+      completed_interval = throughput_interval(throughput_completed_at);
+      interval = accepted_interval > completed_interval ? accepted_interval : completed_interval;
+      deepest = 0;
+      foreach (throughput_bucket_accepted[bucket]) begin
+        if (throughput_bucket_accepted[bucket] > 0) begin
+          deepest = bucket;
+        end
+      end
+      note($sformatf("%0d headers, %0d posts, %0d headers took copies, deepest match in bucket %0d%s of the model",
+                     throughput_headers_sent, throughput_posts_sent, throughput_any_accepted, deepest,
+                     deepest == THROUGHPUT_DEPTHS - 1 ? " or later" : ""));
+      note($sformatf("window of headers %0d to %0d: lists of %0d to %0d entries and %0d to %0d buckets",
+                     throughput_first, throughput_last, throughput_entries_min, throughput_entries_max,
+                     throughput_buckets_min, throughput_buckets_max));
       note($sformatf("lists at the end: %0d, %0d, %0d and %0d entries, %0d any-source receives",
                      model.posted_count(0), model.posted_count(1), model.posted_count(2), model.posted_count(3), model.any_count()));
 
       // the workload must have done what it claims
-      for (lane = 0; lane < LANES; lane++) begin
-        expect_model(model.unexpected_count(lane) == 0, "a throughput header found no receive");
+      expect_model(throughput_headers_sent == throughput_headers && throughput_accepted_at.size() == throughput_headers
+                   && throughput_completed_at.size() == throughput_headers,
+                   $sformatf("%s: %0d headers sent, %0d accepted and %0d matched of %0d", throughput_name, throughput_headers_sent,
+                             throughput_accepted_at.size(), throughput_completed_at.size(), throughput_headers));
+      for (int lane = 0; lane < LANES; lane++) begin
+        expect_model(model.unexpected_count(lane) == messages, $sformatf("%s: a header found no receive in lane %0d", throughput_name, lane));
       end
-      expect_model(throughput_headers_sent == THROUGHPUT_HEADERS && throughput_completed_at.size() == THROUGHPUT_HEADERS,
-                   $sformatf("throughput: %0d headers sent and %0d matched of %0d", throughput_headers_sent,
-                             throughput_completed_at.size(), THROUGHPUT_HEADERS));
-      expect_model(throughput_any_matches == THROUGHPUT_HEADERS / 8 && throughput_any_missed == 0,
-                   $sformatf("throughput: %0d headers matched any-source receives, %0d groups of eight had none",
-                             throughput_any_matches, throughput_any_missed));
-      expect_model(throughput_deepest <= THROUGHPUT_FRONT, $sformatf("throughput: a match at entry %0d", throughput_deepest));
-      deepest_bucket = 0;
-      foreach (bucket_total[bucket]) begin
-        bucket_total[bucket] = 0;
-        for (lane = 0; lane < LANES; lane++) begin
-          bucket_total[bucket] += throughput_bucket_matches[lane][bucket];
-        end
-        if (bucket_total[bucket] > 0) begin
-          deepest_bucket = bucket + 1;
-        end
-        share = real'(bucket_total[bucket]) / THROUGHPUT_HEADERS;
-        expect_model(share >= 1.0 / THROUGHPUT_BUCKETS - THROUGHPUT_SHARE_TOLERANCE && share <= 1.0 / THROUGHPUT_BUCKETS + THROUGHPUT_SHARE_TOLERANCE,
-                     $sformatf("throughput: share %0.3f of matches in bucket %0d", share, bucket + 1));
-      end
+      expect_model(!throughput_held || throughput_outside == 0,
+                   $sformatf("%s: %0d matches outside the first three buckets", throughput_name, throughput_outside));
+      any_expected = throughput_workload == WORKLOAD_SAME_TAG_ANY ? 3 * throughput_headers / 16 : throughput_headers / 8;
+      expect_model(throughput_any_missed == 0 && throughput_any_accepted >= any_expected
+                   && throughput_any_accepted <= any_expected + THROUGHPUT_ANY_AHEAD,
+                   $sformatf("%s: %0d headers took copies against %0d, %0d groups of eight without one", throughput_name,
+                             throughput_any_accepted, any_expected, throughput_any_missed));
+      note($sformatf("%0d copies taken ahead of their group of eight", throughput_any_early));
+      expect_model(throughput_entries_min >= throughput_entries_low && throughput_entries_max <= throughput_entries_high
+                   && throughput_buckets_min >= throughput_buckets_low && throughput_buckets_max <= throughput_buckets_high,
+                   $sformatf("%s: window lists of %0d to %0d entries and %0d to %0d buckets against %0d to %0d and %0d to %0d",
+                             throughput_name, throughput_entries_min, throughput_entries_max, throughput_buckets_min,
+                             throughput_buckets_max, throughput_entries_low, throughput_entries_high, throughput_buckets_low,
+                             throughput_buckets_high));
 
-      $display("FIGURE header_interval_cycles %0.3f", interval);
-      $display("FIGURE header_completion_interval_cycles %0.3f", completion_interval);
-      $display("FIGURE header_interval_with_fill_cycles %0.3f", whole_interval);
-      $display("FIGURE throughput_deepest_match_entry %0d", throughput_deepest);
-      $display("FIGURE throughput_deepest_bucket %0d", deepest_bucket);
-      foreach (bucket_total[bucket]) begin
-        $display("FIGURE throughput_bucket%0d_share %0.3f", bucket + 1, real'(bucket_total[bucket]) / THROUGHPUT_HEADERS);
+      $display("FIGURE %s %0.3f", figure, interval);
+      $display("FIGURE %s_accepted_interval_cycles %0.3f", throughput_name, accepted_interval);
+      $display("FIGURE %s_completed_interval_cycles %0.3f", throughput_name, completed_interval);
+      $display("FIGURE %s_window_headers %0d", throughput_name, throughput_last - throughput_first);
+      $display("FIGURE %s_window_entries_min %0d", throughput_name, throughput_entries_min);
+      $display("FIGURE %s_window_entries_max %0d", throughput_name, throughput_entries_max);
+      $display("FIGURE %s_window_buckets_min %0d", throughput_name, throughput_buckets_min);
+      $display("FIGURE %s_window_buckets_max %0d", throughput_name, throughput_buckets_max);
+      $display("FIGURE %s_deepest_bucket %0d", throughput_name, deepest);
+      if (throughput_workload == WORKLOAD_TWELVE) begin
+        $display("FIGURE %s_deepest_entry %0d", throughput_name, twelve_deepest);
       end
-      report_probes("throughput");
+      for (int bucket = 1; bucket <= THROUGHPUT_BUCKETS; bucket++) begin
+        if (throughput_workload == WORKLOAD_BUCKET3) begin
+          throughput_share($sformatf("bucket%0d", bucket), throughput_bucket_accepted[bucket], throughput_headers, bucket == 3 ? 1.0 : 0.0);
+        end else if (throughput_workload == WORKLOAD_TWELVE) begin
+          throughput_share($sformatf("group%0d", bucket), twelve_bucket_matches[0][bucket - 1] + twelve_bucket_matches[1][bucket - 1]
+                           + twelve_bucket_matches[2][bucket - 1] + twelve_bucket_matches[3][bucket - 1], throughput_headers, 1.0 / 3.0);
+        end else if (throughput_workload != WORKLOAD_SAME_KEY && throughput_workload != WORKLOAD_SAME_TAG_ANY) begin
+          throughput_share($sformatf("bucket%0d", bucket), throughput_bucket_accepted[bucket], throughput_headers, 1.0 / 3.0);
+        end else begin
+          $display("FIGURE %s_bucket%0d_share %0.3f", throughput_name, bucket, real'(throughput_bucket_accepted[bucket]) / throughput_headers);
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        throughput_share($sformatf("lane%0d", lane), throughput_lane_accepted[lane], throughput_headers, 0.25);
+      end
+      $display("FIGURE %s_any_share %0.3f", throughput_name, real'(throughput_any_accepted) / throughput_headers);
+      report_probes(throughput_name);
+      throughput_view = null;
+      throughput_waiting.delete();
       drain_lists();
     endtask
 
@@ -1848,6 +2669,35 @@ package tme_bench_pkg;
         send_header(comm, source_in_lane(lane, 0), first_tag + k);
       end
     endtask
+
+    // checks against the completions that the engine gave while keep_completions was set
+    // and against the model's own prediction, so that a case that no longer tests its point fails as a setup error
+    function void expect_completion(bit [159:0] value, string what);
+      bit predicted;
+      predicted = 1'b0;
+      foreach (model.history[i]) begin
+        if (model.history[i] == value) begin
+          predicted = 1'b1;
+        end
+      end
+      expect_model(predicted, $sformatf("%s: model predicts %s", what, tme_ref_model::describe(value)));
+      foreach (completions_log[i]) begin
+        if (completions_log[i] == value) begin
+          return;
+        end
+      end
+      fail($sformatf("%s: the engine gave no completion %s", what, tme_ref_model::describe(value)));
+    endfunction
+
+    // a header taking a receive and a post taking that header's message give the same fields
+    function void expect_matched(bit [127:0] header, int index, string what);
+      expect_completion(tme_ref_model::completion(STATUS_MATCHED, 10'(index), header[HDR_SOURCE_LSB +: 20], header[HDR_TAG_LSB +: 32],
+                                                  header[HDR_PAYLOAD_LSB +: 24], model.descriptor[index][69:0]), what);
+    endfunction
+
+    function void expect_cancelled(int index, bit [19:0] source, bit [31:0] tag, string what);
+      expect_completion(tme_ref_model::completion(STATUS_CANCELLED, 10'(index), source, tag, '0, model.descriptor[index][69:0]), what);
+    endfunction
 
     // R1: a specific post right behind an any-source post that finds the same message
     task case_r1_held_entry();
@@ -2763,6 +3613,42 @@ package tme_bench_pkg;
       drain_lists();
     endtask
 
+    // a header or post whose entry is first in an idle list, offered in every phase of the list scan's
+    // loop, must complete in exactly the latency without contention
+    task case_isolated_latency();
+      bit [15:0] comm;
+      bit [19:0] source;
+      longint latency;
+      start_case("latency without contention");
+      comm = 16'h1A7E;
+      for (int lane = 0; lane < LANES; lane++) begin
+        source = source_in_lane(lane, 15);
+        for (int phase = 0; phase < 12; phase++) begin
+          send_host(post_word(comm, source, 32'h1A00 + phase, pool[phase]));
+          wait_idle();
+          wait_cycles(phase);
+          send_header(comm, source, 32'h1A00 + phase);
+          wait_idle();
+          latency = last_completion_cycle - hdr_fire_cycle;
+          if (latency != ISOLATED_LATENCY_CYCLES) begin
+            fail($sformatf("lane %0d phase %0d: header took %0d cycles to its completion, expected %0d", lane, phase,
+                           latency, ISOLATED_LATENCY_CYCLES));
+          end
+          send_header(comm, source, 32'h1B00 + phase);
+          wait_idle();
+          wait_cycles(phase);
+          send_host(post_word(comm, source, 32'h1B00 + phase, pool[phase]));
+          wait_idle();
+          latency = last_completion_cycle - host_fire_cycle;
+          if (latency != ISOLATED_LATENCY_CYCLES) begin
+            fail($sformatf("lane %0d phase %0d: post took %0d cycles to its completion, expected %0d", lane, phase,
+                           latency, ISOLATED_LATENCY_CYCLES));
+          end
+        end
+      end
+      expect_model(model.was_predicted(STATUS_MATCHED, 10'(pool[11]), source), "last post matched its message");
+    endtask
+
     // S2: a header that loses its claim while younger headers have finished and wait to commit
     task case_lost_claim_no_hang();
       bit [15:0] comm;
@@ -2820,6 +3706,690 @@ package tme_bench_pkg;
                      model.was_predicted(STATUS_MATCHED, 10'(pool[61]), younger), "S6 outcome");
         drain_lists();
       end
+    endtask
+
+    // entries found by walks that still wait to commit
+
+    task post_fillers(int lane, bit [15:0] comm, int count, bit [31:0] first_tag);
+      for (int k = 0; k < count; k++) begin
+        send_host(post_word(comm, source_in_lane(lane, 30), first_tag + k, pool[63]));
+      end
+    endtask
+
+    // a post that walks a long unexpected list without a match and commits late, so that the younger
+    // operations of its lane find their entries and wait behind it. The messages are added after the
+    // receives of a round are posted, because a post that appends gives no completion and the bench
+    // cannot see when it has walked them all.
+    task fill_for_hold(int lane, int messages);
+      if (model.unexpected_count(lane) < messages) begin
+        fill_unexpected(lane, 16'h0B0B, messages - model.unexpected_count(lane), 32'h0B00_0000 + 32'(model.unexpected_count(lane)));
+      end
+    endtask
+
+    task send_hold(int lane);
+      send_host(post_word(16'h0B0B, source_in_lane(lane, 31), 32'h0BFF_FFFF, pool[62]));
+    endtask
+
+    // header k of a source takes receive k of its run, with the runs of six sources in flight together,
+    // two of them in lane 0 and two in lane 1; in odd rounds the commits of both lanes are held. The
+    // receives of all rounds are posted first, each round's behind fillers. Then runs of posts over the
+    // unexpected list.
+    task case_same_key_runs();
+      bit [15:0] comm;
+      bit [19:0] sources[6];
+      int lane_of[6] = '{0, 0, 1, 2, 3, 1};
+      int fillers[4] = '{0, 6, 13, 27};
+      int run_length[4][6];
+      int extra[6];
+      int index[4][6][10];
+      bit [127:0] headers[6][10];
+      bit [31:0] tag;
+      int next;
+      start_case("same-key runs");
+      keep_completions = 1'b1;
+      completions_log.delete();
+      comm = 16'h5A5E;
+      foreach (sources[s]) begin
+        sources[s] = source_in_lane(lane_of[s], 24 + s);
+      end
+      next = 0;
+      for (int round = 0; round < 4; round++) begin
+        tag = 32'h5A00_0000 + 32'(round);
+        for (int lane = 0; lane < LANES; lane++) begin
+          post_fillers(lane, comm, fillers[round], 32'h5B00_0000 + 32'(round << 8));
+        end
+        foreach (sources[s]) begin
+          run_length[round][s] = 4 + (s + round) % 5;
+        end
+        for (int k = 0; k < 8; k++) begin
+          foreach (sources[s]) begin
+            if (k < run_length[round][s]) begin
+              index[round][s][k] = pool[next % 60];
+              next++;
+              send_host(post_word(comm, sources[s], tag, index[round][s][k]));
+            end
+          end
+          if (k % 3 == 2) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+              post_fillers(lane, comm, 1, 32'h5C00_0000 + 32'(round << 8) + 32'(k));
+            end
+          end
+        end
+      end
+      wait_idle(ORDER_IDLE_LIMIT);
+      fill_for_hold(0, 120);
+      fill_for_hold(1, 120);
+      wait_idle(ORDER_IDLE_LIMIT);
+
+      for (int round = 0; round < 4; round++) begin
+        tag = 32'h5A00_0000 + 32'(round);
+        foreach (sources[s]) begin
+          extra[s] = (round == 2 && s % 2 == 0) ? 2 : 0;
+        end
+        if (round % 2 == 1) begin
+          send_hold(0);
+          send_hold(1);
+          flush_links();
+        end
+        for (int k = 0; k < 10; k++) begin
+          foreach (sources[s]) begin
+            if (k < run_length[round][s] + extra[s]) begin
+              headers[s][k] = header_word(comm, sources[s], tag);
+              hdr_queue.push_back(headers[s][k]);
+            end
+          end
+        end
+        wait_idle(ORDER_IDLE_LIMIT);
+        foreach (sources[s]) begin
+          for (int k = 0; k < run_length[round][s]; k++) begin
+            expect_matched(headers[s][k], index[round][s][k], $sformatf("round %0d source %0d header %0d", round, s, k));
+          end
+        end
+
+        // headers beyond the run wait in arrival order
+        foreach (sources[s]) begin
+          for (int k = run_length[round][s]; k < run_length[round][s] + extra[s]; k++) begin
+            index[round][s][k] = pool[next % 60];
+            next++;
+            send_host(post_word(comm, sources[s], tag, index[round][s][k]));
+          end
+        end
+        wait_idle(ORDER_IDLE_LIMIT);
+        foreach (sources[s]) begin
+          for (int k = run_length[round][s]; k < run_length[round][s] + extra[s]; k++) begin
+            expect_matched(headers[s][k], index[round][s][k], $sformatf("round %0d source %0d post for header %0d", round, s, k));
+          end
+        end
+      end
+      drain_lists();
+
+      // post k of a source takes message k of its run, the commits of lane 0 held by a long header walk
+      tag = 32'h5A00_0010;
+      for (int k = 0; k < 8; k++) begin
+        foreach (sources[s]) begin
+          if (k < 4 + s % 5) begin
+            headers[s][k] = header_word(comm, sources[s], tag);
+            hdr_queue.push_back(headers[s][k]);
+          end
+        end
+      end
+      post_fillers(0, 16'h0C0C, 120, 32'h0C00_0000);
+      wait_idle(ORDER_IDLE_LIMIT);
+      send_header(16'h0C0C, source_in_lane(0, 31), 32'h0CFF_FFFF);
+      flush_links();
+      for (int k = 0; k < 8; k++) begin
+        foreach (sources[s]) begin
+          if (k < 4 + s % 5) begin
+            index[0][s][k] = pool[next % 60];
+            next++;
+            send_host(post_word(comm, sources[s], tag, index[0][s][k]));
+          end
+        end
+      end
+      wait_idle(ORDER_IDLE_LIMIT);
+      foreach (sources[s]) begin
+        for (int k = 0; k < 4 + s % 5; k++) begin
+          expect_matched(headers[s][k], index[0][s][k], $sformatf("posts: source %0d post %0d", s, k));
+        end
+      end
+      drain_lists();
+      keep_completions = 1'b0;
+    endtask
+
+    // a cancel that arrived before a header still takes the receive that the header found, and the
+    // headers go on to the receives left, in posting order, or to the unexpected list. The receives of
+    // all rounds are posted first, each round's behind fillers.
+    task case_cancel_before_finder();
+      bit [15:0] comm;
+      bit [19:0] source;
+      bit [31:0] tag;
+      bit [127:0] headers[2];
+      int depth[4] = '{0, 3, 9, 26};
+      int index[8][3];
+      int left[$];
+      int receives;
+      int cancelled;
+      start_case("cancel older than the header that found its receive");
+      keep_completions = 1'b1;
+      completions_log.delete();
+      comm = 16'hC0C0;
+      source = source_in_lane(1, 20);
+      for (int round = 0; round < 8; round++) begin
+        post_fillers(1, comm, depth[round % 4], 32'hC100_0000 + 32'(round << 8));
+        for (int k = 0; k < 1 + round % 3; k++) begin
+          index[round][k] = pool[3 * round + k];
+          send_host(post_word(comm, source, 32'hC000_0000 + 32'(round), index[round][k]));
+        end
+      end
+      wait_idle(ORDER_IDLE_LIMIT);
+      fill_for_hold(1, 100);
+      wait_idle(ORDER_IDLE_LIMIT);
+
+      for (int round = 0; round < 8; round++) begin
+        tag = 32'hC000_0000 + 32'(round);
+        receives = 1 + round % 3;
+        cancelled = (round >= 4 && receives > 1) ? 1 : 0;
+        left.delete();
+        for (int k = 0; k < receives; k++) begin
+          if (k != cancelled) begin
+            left.push_back(index[round][k]);
+          end
+        end
+        send_hold(1);
+        send_host(cancel_word(source, index[round][cancelled]));
+        flush_links();
+        foreach (headers[h]) begin
+          headers[h] = header_word(comm, source, tag);
+          hdr_queue.push_back(headers[h]);
+        end
+        wait_idle(ORDER_IDLE_LIMIT);
+        expect_cancelled(index[round][cancelled], source, tag, $sformatf("round %0d cancel", round));
+        foreach (headers[h]) begin
+          if (h >= left.size()) begin
+            left.push_back(pool[40 + 2 * round + h]);
+            send_host(post_word(comm, source, tag, pool[40 + 2 * round + h]));
+          end
+        end
+        wait_idle(ORDER_IDLE_LIMIT);
+        foreach (headers[h]) begin
+          expect_matched(headers[h], left[h], $sformatf("round %0d header %0d", round, h));
+        end
+      end
+      drain_lists();
+      keep_completions = 1'b0;
+    endtask
+
+    // a claim copy that an older header found is passed over by the lane's younger headers, which take the
+    // receives behind it; the claim is won, lost to an older header of another lane, or lost to an
+    // any-source cancel accepted before the first header
+    task case_copy_found_by_older_header();
+      bit [15:0] comm;
+      bit [19:0] source;
+      bit [19:0] other;
+      bit [19:0] winner;
+      bit [31:0] tag;
+      bit [127:0] older;
+      bit [127:0] first;
+      bit [127:0] second;
+      bit [127:0] third;
+      bit [127:0] beside;
+      bit same;
+      int outcome;
+      string outcomes[3] = '{"won", "lost to an older header", "lost to a cancel"};
+      string name;
+      start_case("claim copy found by an older header");
+      keep_completions = 1'b1;
+      completions_log.delete();
+      comm = 16'hC1C1;
+      source = source_in_lane(2, 21);
+      other = source_in_lane(2, 22);
+      winner = source_in_lane(3, 21);
+      for (int round = 0; round < 6; round++) begin
+        outcome = round % 3;
+        name = $sformatf("round %0d (%s)", round, outcomes[outcome]);
+        tag = 32'hC100_0000 + 32'(round);
+        if (outcome == 1) begin
+          post_fillers(3, comm, 40, 32'hC200_0000 + 32'(round << 8));
+        end
+        post_fillers(2, comm, 9 * (round / 3), 32'hC300_0000 + 32'(round << 8));
+        send_host(post_any_word(comm, tag, pool[10]));
+        send_host(post_word(comm, source, tag, pool[11]));
+        send_host(post_word(comm, source, tag, pool[12]));
+        send_host(post_word(comm, other, tag, pool[13]));
+        send_host(post_word(comm, source, tag, pool[14]));
+        wait_idle(ORDER_IDLE_LIMIT);
+        first = header_word(comm, source, tag);
+        if (outcome == 1) begin
+          older = header_word(comm, winner, tag);
+          hdr_queue.push_back(older);
+        end
+        if (outcome == 2) begin
+          send_pair(first, cancel_any_word(pool[10]), round / 3, same);
+          expect_model(host_fire_cycle <= hdr_fire_cycle, $sformatf("%s: cancel accepted before the first header", name));
+        end else begin
+          hdr_queue.push_back(first);
+        end
+        second = header_word(comm, source, tag);
+        beside = header_word(comm, other, tag);
+        third = header_word(comm, source, tag);
+        hdr_queue.push_back(second);
+        hdr_queue.push_back(beside);
+        hdr_queue.push_back(third);
+        wait_idle(ORDER_IDLE_LIMIT);
+        expect_matched(beside, pool[13], $sformatf("%s: header of the other source", name));
+        case (outcome)
+          0: begin
+            expect_matched(first, pool[10], $sformatf("%s: first header", name));
+            expect_matched(second, pool[11], $sformatf("%s: second header", name));
+            expect_matched(third, pool[12], $sformatf("%s: third header", name));
+          end
+          1: begin
+            expect_matched(older, pool[10], $sformatf("%s: header of the other lane", name));
+            expect_matched(first, pool[11], $sformatf("%s: first header", name));
+            expect_matched(second, pool[12], $sformatf("%s: second header", name));
+            expect_matched(third, pool[14], $sformatf("%s: third header", name));
+          end
+          default: begin
+            expect_completion(tme_ref_model::completion(STATUS_CANCELLED, 10'(pool[10]), '0, tag, '0, model.descriptor[pool[10]][69:0]),
+                              $sformatf("%s: any-source cancel", name));
+            expect_matched(first, pool[11], $sformatf("%s: first header", name));
+            expect_matched(second, pool[12], $sformatf("%s: second header", name));
+            expect_matched(third, pool[14], $sformatf("%s: third header", name));
+          end
+        endcase
+        drain_lists();
+      end
+      keep_completions = 1'b0;
+    endtask
+
+    // a walk passes a bucket whose entries older walks have found, or that removals have emptied, and still
+    // finds the entries behind it and the append of an older post made during its walk; an older cancel
+    // still finds an entry in such a bucket. Each round starts from a core reset, so that the receives
+    // stand in known buckets.
+    task case_found_bucket_passed();
+      bit [15:0] comm;
+      bit [19:0] source;
+      bit [31:0] tag;
+      bit [127:0] headers[$];
+      int receives[6] = '{6, 6, 4, 4, 3, 9};
+      int gap[6] = '{4, 4, 4, 0, 0, 0};
+      int taken[$];
+      string name;
+      start_case("walks past found and emptied buckets");
+      keep_completions = 1'b1;
+      comm = 16'hB0B0;
+      source = source_in_lane(3, 23);
+      for (int round = 0; round < 6; round++) begin
+        name = $sformatf("round %0d", round);
+        quiet_core_reset();
+        completions_log.delete();
+        tag = 32'hB000_0000 + 32'(round);
+        headers.delete();
+        taken.delete();
+
+        // four to a bucket from bucket 0; in rounds 0 to 2 the second bucket holds only other tags
+        for (int k = 0; k < receives[round]; k++) begin
+          if (k == 4) begin
+            post_fillers(3, comm, gap[round], 32'hB100_0000);
+          end
+          send_host(post_word(comm, source, tag, pool[k]));
+        end
+        if (receives[round] == 4) begin
+          post_fillers(3, comm, gap[round], 32'hB100_0000);
+        end
+        if (round <= 1) begin
+          post_fillers(3, comm, 2, 32'hB200_0000);
+        end
+        if (round <= 4) begin
+          fill_unexpected(3, 16'h0B0B, 60, 32'h0B00_0000);
+        end
+        wait_idle(ORDER_IDLE_LIMIT);
+
+        case (round)
+          0, 1: begin
+            send_host(post_word(16'h0B0B, source_in_lane(3, 31), 32'h0BFF_FFFF, pool[62]));
+            if (round == 1) begin
+              send_host(cancel_word(source, pool[3]));
+            end
+            flush_links();
+            for (int k = 0; k < 6; k++) begin
+              headers.push_back(header_word(comm, source, tag));
+              hdr_queue.push_back(headers[k]);
+            end
+          end
+          2, 3, 4: begin
+            send_host(post_word(comm, source, tag, pool[20]));
+            flush_links();
+            for (int k = 0; k < receives[round] + 1; k++) begin
+              headers.push_back(header_word(comm, source, tag));
+              hdr_queue.push_back(headers[k]);
+            end
+          end
+          default: begin
+            for (int k = 0; k < 4; k++) begin
+              headers.push_back(header_word(comm, source, tag));
+              hdr_queue.push_back(headers[k]);
+            end
+            flush_links();
+            send_host(cancel_word(source, pool[4]));
+            flush_links();
+            for (int k = 4; k < 6; k++) begin
+              headers.push_back(header_word(comm, source, tag));
+              hdr_queue.push_back(headers[k]);
+            end
+          end
+        endcase
+        wait_idle(ORDER_IDLE_LIMIT);
+
+        // receives in posting order, less the cancelled one, then the older post's receive
+        for (int k = 0; k < receives[round]; k++) begin
+          if (!(round == 1 && k == 3) && !(round == 5 && k == 4)) begin
+            taken.push_back(pool[k]);
+          end
+        end
+        if (round >= 2 && round <= 4) begin
+          taken.push_back(pool[20]);
+        end
+        if (round == 1) begin
+          expect_cancelled(pool[3], source, tag, $sformatf("%s: older cancel", name));
+          send_host(post_word(comm, source, tag, pool[21]));
+          taken.push_back(pool[21]);
+          wait_idle(ORDER_IDLE_LIMIT);
+        end
+        if (round == 5) begin
+          expect_cancelled(pool[4], source, tag, $sformatf("%s: cancel behind an emptied bucket", name));
+        end
+        foreach (headers[k]) begin
+          expect_matched(headers[k], taken[k], $sformatf("%s: header %0d", name, k));
+        end
+        drain_lists();
+      end
+      keep_completions = 1'b0;
+    endtask
+
+    // a post that walks while an older copy's search find waits to commit must still see the message,
+    // because the find only marks it held. Round 0 is the lane model's counterexample: the claim goes to
+    // an older message of another lane, the message is released, and the post takes it and not the later
+    // message behind it. In round 1 the search wins and the post walks again to the later message.
+    task case_post_behind_search_find();
+      bit [15:0] comm;
+      bit [19:0] source;
+      bit [31:0] tag;
+      bit [127:0] elsewhere;
+      bit [127:0] found;
+      bit [127:0] behind;
+      string name;
+      start_case("post behind a search's find");
+      keep_completions = 1'b1;
+      completions_log.delete();
+      comm = 16'h5EA5;
+      source = source_in_lane(1, 25);
+      for (int round = 0; round < 2; round++) begin
+        name = $sformatf("round %0d", round);
+        tag = 32'h5EA0_0000 + 32'(round);
+        if (round == 0) begin
+          elsewhere = header_word(comm, source_in_lane(2, 25), tag);
+          hdr_queue.push_back(elsewhere);
+        end
+        found = header_word(comm, source, tag);
+        behind = header_word(comm, source, tag);
+        hdr_queue.push_back(found);
+        hdr_queue.push_back(behind);
+        wait_idle(ORDER_IDLE_LIMIT);
+        fill_for_hold(1, 100);
+        wait_idle(ORDER_IDLE_LIMIT);
+
+        // the hold keeps the copy's find uncommitted while the post walks
+        send_hold(1);
+        flush_links();
+        send_host(post_any_word(comm, tag, pool[50]));
+        flush_links();
+        wait_cycles(8);
+        send_host(post_word(comm, source, tag, pool[51]));
+        wait_idle(ORDER_IDLE_LIMIT);
+
+        if (round == 0) begin
+          expect_matched(elsewhere, pool[50], $sformatf("%s: any-source post takes the older message of lane 2", name));
+          expect_matched(found, pool[51], $sformatf("%s: post takes the released message", name));
+        end else begin
+          expect_matched(found, pool[50], $sformatf("%s: any-source post takes the message its search found", name));
+          expect_matched(behind, pool[51], $sformatf("%s: post takes the message behind", name));
+        end
+        drain_lists();
+      end
+      keep_completions = 1'b0;
+    endtask
+
+    // a post offered one to three cycles behind another for the same key, on an idle lane whose
+    // unexpected list is one bucket: the first post's find reaches the second one's compare in the
+    // same or the next cycle, so the second takes the next message in the latency without contention
+    task case_post_behind_find();
+      bit [15:0] comm;
+      bit [19:0] source;
+      bit [31:0] tag;
+      longint first_fire;
+      longint latency;
+      start_case("post close behind a find");
+      quiet_core_reset();
+      comm = 16'hF1F1;
+      source = source_in_lane(2, 26);
+      for (int gap = 1; gap <= 3; gap++) begin
+        tag = 32'hF100_0000 + 32'(gap);
+        send_header(comm, source, tag);
+        send_header(comm, source, tag);
+        wait_idle();
+        host_queue.push_back(post_word(comm, source, tag, pool[2 * gap]));
+        while (host_queue.size() != 0) begin
+          @(posedge sense.clk);
+        end
+        wait_cycles(gap);
+        first_fire = host_fire_cycle;
+        host_queue.push_back(post_word(comm, source, tag, pool[2 * gap + 1]));
+        wait_idle();
+        latency = last_completion_cycle - host_fire_cycle;
+        note($sformatf("gap %0d: second post %0d cycles behind the first, %0d cycles to its completion", gap,
+                       host_fire_cycle - first_fire, latency));
+        if (latency > ISOLATED_LATENCY_CYCLES) begin
+          fail($sformatf("second post %0d cycles behind the first took %0d cycles to its completion, at most %0d",
+                         host_fire_cycle - first_fire, latency, ISOLATED_LATENCY_CYCLES));
+        end
+      end
+    endtask
+
+    // an older post that walks again after a won search must not pass over the message that a younger post
+    // found. Lane 1 after a core reset holds the searched message in bucket 0 and one message of the key
+    // alone in each of buckets 1 and 2, behind fillers. The copy commits and the hold then keeps the other
+    // commits back while posts A, B and C find the three messages; the won search sends A to bucket 1, A
+    // takes B's message, and B walks again from bucket 1. The fillers put the copy in slot 4, the hold in
+    // slot 5, A in slot 6, B in slot 7 and C in slot 0, where B is older than C by the queue's age although
+    // C has the lower slot number.
+    task case_walk_again_past_younger_find();
+      bit [15:0] comm;
+      bit [19:0] source;
+      bit [31:0] tag;
+      bit [127:0] searched;
+      bit [127:0] second;
+      bit [127:0] third;
+      int ahead;
+      start_case("walk again past a younger find");
+      quiet_core_reset();
+      keep_completions = 1'b1;
+      completions_log.delete();
+      comm = 16'hF2F2;
+      source = source_in_lane(1, 27);
+      tag = 32'hF200_0000;
+
+      // bucket 0: the searched message and three of other tags; buckets 1 and 2: one of the key behind
+      // three that are taken again
+      searched = header_word(comm, source, tag);
+      hdr_queue.push_back(searched);
+      for (int k = 1; k < 4; k++) begin
+        send_header(comm, source, tag + k);
+      end
+      second = header_word(comm, source, tag);
+      hdr_queue.push_back(second);
+      for (int k = 0; k < 3; k++) begin
+        send_header(comm, source, tag + 16 + k);
+      end
+      third = header_word(comm, source, tag);
+      hdr_queue.push_back(third);
+      for (int k = 0; k < 3; k++) begin
+        send_header(comm, source, tag + 20 + k);
+      end
+      wait_idle(ORDER_IDLE_LIMIT);
+      for (int k = 0; k < 3; k++) begin
+        send_host(post_word(comm, source, tag + 16 + k, pool[30 + k]));
+        send_host(post_word(comm, source, tag + 20 + k, pool[33 + k]));
+      end
+      wait_idle(ORDER_IDLE_LIMIT);
+      fill_unexpected(1, 16'h0B0B, 98, 32'h0B00_0000);
+      ahead = 18 + 98;
+      wait_idle(ORDER_IDLE_LIMIT);
+      expect_model(ahead % 8 == 4, "copy in slot 4");
+
+      send_host(post_any_word(comm, tag, pool[50]));
+      send_hold(1);
+      send_host(post_word(comm, source, tag, pool[51]));
+      send_host(post_word(comm, source, tag, pool[52]));
+      send_host(post_word(comm, source, tag, pool[53]));
+      wait_idle(ORDER_IDLE_LIMIT);
+      expect_matched(searched, pool[50], "any-source post takes the searched message");
+      expect_matched(second, pool[51], "post A takes the message of bucket 1");
+      expect_matched(third, pool[52], "post B takes the message of bucket 2");
+      drain_lists();
+      keep_completions = 1'b0;
+    endtask
+
+    // completion cycles while a case watches
+    longint watched_cycles[$];
+    bit     watching;
+
+    task watch_completions();
+      longint count;
+      count = completions_seen;
+      while (watching) begin
+        @(posedge sense.clk);
+        #0.1;
+        if (completions_seen != count) begin
+          count = completions_seen;
+          watched_cycles.push_back(last_completion_cycle);
+        end
+      end
+    endtask
+
+    // a header whose receive has the same location number in the posted list as the message of an older
+    // post in the unexpected list is not sent to walk again. Lane 1 after a core reset holds receive R in
+    // posted location 0 and message M in unexpected location 0, then fillers for the hold. The hold keeps
+    // the commits back while post P (slot 6) finds M, and headers in slots 7 and 0 and header H (slot 1)
+    // find their receives; once the hold commits, the four commit one a cycle. H is offered up to six
+    // cycles later in turn, so that a header walking again would be caught in each phase of its walk.
+    task case_same_location_other_list();
+      bit [15:0] comm;
+      bit [19:0] source;
+      bit [31:0] tag;
+      bit [127:0] headers[3];
+      int ahead;
+      longint spread;
+      start_case("same location number in the other list");
+      keep_completions = 1'b1;
+      comm = 16'hF3F3;
+      source = source_in_lane(1, 28);
+      for (int round = 0; round < 3; round++) begin
+        tag = 32'hF300_0000 + 32'(round << 4);
+        quiet_core_reset();
+        completions_log.delete();
+        send_host(post_word(comm, source, tag, pool[40]));
+        send_host(post_word(comm, source, tag + 1, pool[41]));
+        send_host(post_word(comm, source, tag + 2, pool[42]));
+        wait_idle(ORDER_IDLE_LIMIT);
+        send_header(comm, source, tag + 3);
+        fill_unexpected(1, 16'h0B0B, 97, 32'h0B00_0000);
+        ahead = 101;
+        wait_idle(ORDER_IDLE_LIMIT);
+        expect_model(ahead % 8 == 5, "hold in slot 5");
+
+        send_hold(1);
+        send_host(post_word(comm, source, tag + 3, pool[43]));
+        flush_links();
+        headers[0] = header_word(comm, source, tag + 1);
+        headers[1] = header_word(comm, source, tag + 2);
+        headers[2] = header_word(comm, source, tag);
+        hdr_queue.push_back(headers[0]);
+        hdr_queue.push_back(headers[1]);
+        flush_links();
+        wait_cycles(2 * round);
+        hdr_queue.push_back(headers[2]);
+        watched_cycles.delete();
+        watching = 1'b1;
+        fork
+          watch_completions();
+        join_none
+        wait_idle(ORDER_IDLE_LIMIT);
+        watching = 1'b0;
+        wait_cycles(2);
+        expect_matched(headers[0], pool[41], $sformatf("round %0d: header in slot 7", round));
+        expect_matched(headers[1], pool[42], $sformatf("round %0d: header in slot 0", round));
+        expect_matched(headers[2], pool[40], $sformatf("round %0d: header H", round));
+        if (watched_cycles.size() != 4) begin
+          fail($sformatf("round %0d: %0d completions, expected 4", round, watched_cycles.size()));
+        end else begin
+          spread = watched_cycles[3] - watched_cycles[0];
+          note($sformatf("round %0d: completions of P and H %0d cycles apart", round, spread));
+          if (spread > 3) begin
+            fail($sformatf("round %0d: the completions of P and H are %0d cycles apart, at most 3 when the four commit one a cycle",
+                           round, spread));
+          end
+        end
+        drain_lists();
+      end
+      keep_completions = 1'b0;
+    endtask
+
+    // a header must not pass over a bucket in which an older header found one receive and the receive
+    // beside it is still live. Lane 0 after a core reset holds four receives of other tags in bucket 0,
+    // receives 0 and 1 of a key alone in bucket 1 (the other two entries are taken) and receive 2 in
+    // bucket 2, then 119 fillers, which put a header that walks all receives (the hold) in slot 2. The hold,
+    // header A (slot 3) and header B (slot 4) of the key follow; A finds receive 0 and B must take receive 1.
+    task case_pass_over_half_found_bucket();
+      bit [15:0] comm;
+      bit [19:0] source;
+      bit [31:0] tag;
+      bit [127:0] first;
+      bit [127:0] second;
+      int ahead;
+      start_case("bucket with one of two receives found");
+      quiet_core_reset();
+      keep_completions = 1'b1;
+      completions_log.delete();
+      comm = 16'hF4F4;
+      source = source_in_lane(0, 29);
+      tag = 32'hF400_0000;
+      for (int k = 1; k < 5; k++) begin
+        send_host(post_word(comm, source, tag + k, pool[20 + k]));
+      end
+      send_host(post_word(comm, source, tag, pool[25]));
+      send_host(post_word(comm, source, tag, pool[26]));
+      send_host(post_word(comm, source, tag + 8, pool[27]));
+      send_host(post_word(comm, source, tag + 9, pool[28]));
+      send_host(post_word(comm, source, tag, pool[29]));
+      post_fillers(0, 16'h0C0C, 119, 32'h0C00_0000);
+      wait_idle(ORDER_IDLE_LIMIT);
+      send_header(comm, source, tag + 8);
+      send_header(comm, source, tag + 9);
+      wait_idle(ORDER_IDLE_LIMIT);
+      ahead = 9 + 119 + 2;
+      expect_model(ahead % 8 == 2, "hold in slot 2");
+
+      send_header(16'h0C0C, source_in_lane(0, 31), 32'h0CFF_FFFF);
+      first = header_word(comm, source, tag);
+      second = header_word(comm, source, tag);
+      hdr_queue.push_back(first);
+      hdr_queue.push_back(second);
+      wait_idle(ORDER_IDLE_LIMIT);
+      expect_matched(first, pool[25], "header A takes receive 0");
+      expect_matched(second, pool[26], "header B takes receive 1");
+      drain_lists();
+      keep_completions = 1'b0;
     endtask
 
     // R5: every completion field, walking ones and zeros, over all four descriptor macros
@@ -3144,6 +4714,231 @@ package tme_bench_pkg;
       check_counters();
     endtask
 
+    // values that differ from the old one in every word and have no word at zero, the reset value of DESC_DATA
+    function bit [127:0] a1_value(int trial, int index, int pass);
+      bit [127:0] value;
+      for (int word = 0; word < 4; word++) begin
+        value[32*word +: 32] = {8'hA1, 4'(pass), 4'(word), 6'(trial), 10'(index)} ^ (32'h0101_0000 << word);
+      end
+      return value;
+    endfunction
+
+    // back-to-back accesses, each set up in the cycle in which the one before it ended
+    task quick_access(bit write, bit [11:0] address, bit [31:0] wdata, output bit [31:0] rdata);
+      bit slverr;
+      bit completed;
+      apb_access(write, address, wdata, rdata, slverr, completed, 1'b1);
+      if (!completed || slverr) begin
+        fail($sformatf("access to 0x%03h, write %b: completed %b pslverr %b", address, write, completed, slverr));
+      end
+    endtask
+
+    task read_descriptor(int index, output bit [127:0] value);
+      bit [31:0] data;
+      quick_access(1'b1, REG_DESC_INDEX, 32'(index), data);
+      quick_access(1'b1, REG_DESC_COMMAND, 32'h2, data);
+      for (int word = 0; word < 4; word++) begin
+        quick_access(1'b0, REG_DESC_RDATA + 12'(4 * word), '0, data);
+        value[32*word +: 32] = data;
+      end
+    endtask
+
+    // DESC_INDEX is already set
+    task quick_descriptor_write(int index, bit [127:0] value);
+      bit [31:0] data;
+      model.forget_descriptor(index);
+      for (int word = 0; word < 4; word++) begin
+        quick_access(1'b1, REG_DESC_DATA + 12'(4 * word), value[32*word +: 32], data);
+        data_shadow[word] = value[32*word +: 32];
+        data_shadow_valid[word] = 1'b1;
+      end
+      quick_access(1'b1, REG_DESC_COMMAND, 32'h1, data);
+      model.write_descriptor(index, value);
+    endtask
+
+    // A1: apb_rst_n asserted in each clk cycle of a descriptor write's handshake in turn, one write a trial,
+    // from the cycle after the command's setup until a trial in which the write completed first
+    task case_apb_reset_descriptor_write();
+      int targets[4] = '{5, 300, 600, 1018};
+      int watched[$];
+      int target;
+      int offset;
+      int handshake_cycles;
+      int kept_old;
+      int kept_new;
+      int lane;
+      bit [31:0] tag;
+      bit [127:0] previous;
+      bit [127:0] attempted;
+      bit [127:0] seen;
+      bit [127:0] header;
+      bit command_done;
+      bit command_completed;
+      bit command_slverr;
+      bit finished_first;
+      bit [31:0] data;
+      int errors_before;
+      int index;
+      string outcomes;
+      string changed;
+      start_case("APB reset in each cycle of a descriptor write");
+      traffic = TRAFFIC_NONE;
+      junk_when_idle = 1'b0;
+      hdr_idle_percent = 0;
+      host_idle_percent = 0;
+      cpl_stall_percent = 0;
+      wait_idle();
+      keep_completions = 1'b1;
+      completions_log.delete();
+
+      // the targets' neighbours, the same address in the other macros, and index 0, where a write whose
+      // index had been reset would land
+      watched.push_back(0);
+      watched.push_back(1023);
+      foreach (targets[i]) begin
+        watched.push_back(targets[i]);
+        watched.push_back(targets[i] - 1);
+        watched.push_back(targets[i] + 1);
+        watched.push_back(targets[i] ^ 32'h100);
+        watched.push_back(targets[i] ^ 32'h200);
+      end
+      watched = watched.unique();
+      foreach (watched[i]) begin
+        quick_access(1'b1, REG_DESC_INDEX, 32'(watched[i]), data);
+        quick_descriptor_write(watched[i], descriptor_value(watched[i]) ^ {32'h0, 32'(i), 64'h0});
+      end
+
+      kept_old = 0;
+      kept_new = 0;
+      handshake_cycles = -1;
+      outcomes = "";
+      changed = "";
+      finished_first = 1'b0;
+      for (offset = 0; offset < 120 && !finished_first; offset++) begin
+        target = targets[offset % 4];
+        errors_before = errors;
+        previous = model.descriptor[target];
+        attempted = a1_value(offset, target, 0);
+        for (int word = 0; word < 4; word++) begin
+          expect_model(attempted[32*word +: 32] != previous[32*word +: 32] && attempted[32*word +: 32] != 0,
+                       "A1 new value differs from the old one and from zero in every word");
+        end
+        model.forget_descriptor(target);
+        quick_access(1'b1, REG_DESC_INDEX, 32'(target), data);
+        for (int word = 0; word < 4; word++) begin
+          quick_access(1'b1, REG_DESC_DATA + 12'(4 * word), attempted[32*word +: 32], data);
+        end
+
+        // the command, and the reset offset clk cycles after its setup
+        command_done = 1'b0;
+        command_completed = 1'b0;
+        fork
+          begin
+            apb_write(REG_DESC_COMMAND, 32'h1, command_slverr, command_completed);
+            command_done = 1'b1;
+          end
+        join_none
+        wait (apb_psel_value === 1'b1 && apb_paddr_value == REG_DESC_COMMAND);
+        repeat (offset) @(posedge sense.clk);
+        #0.2;
+        finished_first = command_done;
+        if (command_done && handshake_cycles < 0) begin
+          handshake_cycles = offset;
+        end
+        apb_rst_n_value = 1'b0;
+        apb_psel_value = 1'b0;
+        apb_penable_value = 1'b0;
+        -> drive_update;
+        repeat (2) @(posedge sense.apb_clk);
+        while (apb_busy) begin
+          @(posedge sense.apb_clk);
+        end
+        for (int word = 0; word < 4; word++) begin
+          data_shadow[word] = '0;
+          data_shadow_valid[word] = 1'b1;
+        end
+        #(DRIVE_DELAY_NS);
+        apb_rst_n_value = 1'b1;
+        -> drive_update;
+        if (finished_first && (!command_completed || command_slverr)) begin
+          fail($sformatf("descriptor command before the reset: completed %b pslverr %b", command_completed, command_slverr));
+        end
+
+        // the written descriptor: old or new whole, and new if the access had completed
+        read_descriptor(target, seen);
+        if (seen == previous && !finished_first) begin
+          kept_old++;
+          outcomes = {outcomes, "o"};
+        end else if (seen == attempted) begin
+          kept_new++;
+          outcomes = {outcomes, "n"};
+        end else begin
+          outcomes = {outcomes, "X"};
+          fail($sformatf("reset %0d clk cycles after the setup of the write of descriptor %0d%s: read 0x%032h, old 0x%032h, new 0x%032h",
+                         offset, target, finished_first ? " (write completed before the reset)" : "", seen, previous, attempted));
+        end
+        model.write_descriptor(target, seen);
+
+        // every other watched descriptor unchanged, read by a completion, while the next write is made
+        foreach (watched[i]) begin
+          if (watched[i] != target) begin
+            lane = i % LANES;
+            tag = 32'hA100_0000 + 32'(offset * 64 + i);
+            send_host(post_word(16'hA1A1, source_in_lane(lane, 16), tag, watched[i]));
+            send_header(16'hA1A1, source_in_lane(lane, 16), tag);
+          end
+        end
+
+        // the next write lands
+        quick_descriptor_write(target, a1_value(offset, target, 1));
+        flush_links();
+        header = header_word(16'hA1A1, source_in_lane(offset % LANES, 17), 32'hA1FF_0000 + 32'(offset));
+        send_host(post_word(16'hA1A1, source_in_lane(offset % LANES, 17), 32'hA1FF_0000 + 32'(offset), target));
+        hdr_queue.push_back(header);
+        wait_idle(2000);
+        expect_matched(header, target, "A1 next write");
+        if (offset % 8 == 7) begin
+          read_descriptor(target, seen);
+          if (seen != model.descriptor[target]) begin
+            fail($sformatf("descriptor %0d read 0x%032h after the next write, expected 0x%032h", target, seen, model.descriptor[target]));
+          end
+        end
+
+        // a changed descriptor is named, and every watched one written again for the next trial
+        if (errors != errors_before) begin
+          outcomes[outcomes.len() - 1] = outcomes[outcomes.len() - 1] - 8'h20;
+          foreach (completions_log[i]) begin
+            index = completions_log[i][CPL_INDEX_LSB +: 10];
+            if (completions_log[i][CPL_TAG_LSB +: 32] >> 12 == 32'hA100_0000 >> 12 && index != target &&
+                completions_log[i][CPL_BUFFER_LSB +: 70] != model.descriptor[index][69:0]) begin
+              changed = {changed, $sformatf(" offset %0d: descriptor %0d read 0x%018h instead of 0x%018h;", offset, index,
+                                            completions_log[i][CPL_BUFFER_LSB +: 70], model.descriptor[index][69:0])};
+            end
+          end
+          foreach (watched[i]) begin
+            write_descriptor(watched[i], model.descriptor[watched[i]]);
+          end
+        end
+        completions_log.delete();
+      end
+      if (!finished_first) begin
+        fail("the descriptor write did not complete within 120 clk cycles of its setup");
+      end
+      note($sformatf("%0d trials, write completed %0d clk cycles after its setup; descriptor kept old %0d, took new %0d; by offset (capital: other descriptors changed): %s",
+                     offset, handshake_cycles, kept_old, kept_new, outcomes));
+      if (changed != "") begin
+        note($sformatf("changed:%s", changed));
+      end
+      foreach (watched[i]) begin
+        read_descriptor(watched[i], seen);
+        if (seen != model.descriptor[watched[i]]) begin
+          fail($sformatf("descriptor %0d read 0x%032h at the end, expected 0x%032h", watched[i], seen, model.descriptor[watched[i]]));
+        end
+      end
+      expect_register(REG_CONTROL, 32'h0, 32'h3, "CONTROL after the APB resets");
+      keep_completions = 1'b0;
+    endtask
+
     task case_bist();
       bit [31:0] data;
       bit slverr;
@@ -3232,8 +5027,9 @@ package tme_bench_pkg;
       $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
       case (test_name)
-        "throughput": begin
-          run_throughput();
+        "throughput", "throughput_bucket3", "throughput_same_key", "throughput_occupancy", "throughput_twelve",
+        "throughput_same_tag_any", "throughput_unexpected": begin
+          run_throughput(test_name);
           finish_run();
         end
         "virus": begin
@@ -3264,6 +5060,33 @@ package tme_bench_pkg;
           case_apb_reset(1);
           finish_run();
         end
+        "apb_reset_write": begin
+          prepare_pool(CASE_POOL);
+          case_apb_reset_descriptor_write();
+          finish_run();
+        end
+        "ordering": begin
+          prepare_pool(CASE_POOL);
+          case_same_key_runs();
+          case_cancel_before_finder();
+          case_found_bucket_passed();
+          case_copy_found_by_older_header();
+          case_post_behind_find();
+          case_same_location_other_list();
+          case_walk_again_past_younger_find();
+          case_pass_over_half_found_bucket();
+          finish_run();
+        end
+        "resets": begin
+          prepare_pool(CASE_POOL);
+          case_core_reset(0);
+          case_core_reset(1);
+          case_status_release();
+          case_apb_reset(0);
+          case_apb_reset(1);
+          case_apb_reset_descriptor_write();
+          finish_run();
+        end
         "bist": begin
           prepare_pool(CASE_POOL);
           case_bist();
@@ -3286,10 +5109,13 @@ package tme_bench_pkg;
           case_every_list_full();
           case_emptied_tail();
           case_post_on_merging_bucket();
+          case_isolated_latency();
           finish_run();
         end
         "claims": begin
           prepare_pool(CASE_POOL);
+          case_registers();
+          case_r5_fields();
           case_r1_held_entry();
           case_r3_cancel_releases_two();
           case_claim_lost_to_older_header("two headers behind a claim lost to an older header", 16'h0333, 0, 3, 0);
@@ -3301,6 +5127,15 @@ package tme_bench_pkg;
           case_four_undecided_hits();
           case_r6_stamp_wrap();
           case_r9_number_reuse();
+          case_same_key_runs();
+          case_cancel_before_finder();
+          case_found_bucket_passed();
+          case_copy_found_by_older_header();
+          case_post_behind_search_find();
+          case_post_behind_find();
+          case_same_location_other_list();
+          case_walk_again_past_younger_find();
+          case_pass_over_half_found_bucket();
           finish_run();
         end
         "fields": begin

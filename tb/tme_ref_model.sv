@@ -7,6 +7,7 @@ package tme_ref_model_pkg;
 
   // how far below the limit a list may be when the engine refuses early
   localparam int LATE_REFUSAL_MARGIN = 8;
+  localparam int BUCKET_ENTRIES = 4;
 
   typedef struct {
     bit          any;
@@ -32,10 +33,18 @@ package tme_ref_model_pkg;
     string       cause;
   } expected_t;
 
+  // a bucket of a lane's posted list: receives by posting order, -1 for a hole
+  typedef struct {
+    longint      entry[BUCKET_ENTRIES];
+    int          fill;
+    int          live;
+  } bucket_t;
+
   class tme_ref_model;
 
     receive_t    posted[LANES][$];
     receive_t    any_posted[$];
+    bucket_t     buckets[LANES][$];
     message_t    unexpected[LANES][$];
     expected_t   expected[$];
     bit [159:0]  history[$];
@@ -55,6 +64,12 @@ package tme_ref_model_pkg;
     int unsigned late_refusals;
     string       faults[$];
 
+    // where the last header's receive stood when the header was accepted, bucket 0 without a match
+    int          match_lane;
+    int          match_bucket;
+    bit          match_any;
+    longint      match_order;
+
     function new();
       foreach (descriptor_known[i]) begin
         descriptor_known[i] = 1'b0;
@@ -72,6 +87,7 @@ package tme_ref_model_pkg;
     function void core_reset();
       for (int lane = 0; lane < LANES; lane++) begin
         posted[lane].delete();
+        buckets[lane].delete();
         unexpected[lane].delete();
         headers_count[lane] = 0;
         matches_count[lane] = 0;
@@ -81,6 +97,160 @@ package tme_ref_model_pkg;
       wrap_count = '0;
       last_seq = '0;
       post_order = 0;
+      match_lane = 0;
+      match_bucket = 0;
+      match_any = 1'b0;
+      match_order = -1;
+    endfunction
+
+    // buckets, by the lane's rules without merges: an append takes the tail's next slot or a new bucket
+    // when the tail is full, and a bucket leaves when its last entry goes. An empty tail stays until its
+    // slots are used up, as the lane keeps its tail and the tail's fill.
+
+    function void bucket_append(int lane, longint order);
+      bucket_t bucket;
+      int last;
+      last = buckets[lane].size() - 1;
+      if (last >= 0 && buckets[lane][last].fill < BUCKET_ENTRIES) begin
+        buckets[lane][last].entry[buckets[lane][last].fill] = order;
+        buckets[lane][last].fill++;
+        buckets[lane][last].live++;
+        return;
+      end
+      if (last >= 0 && buckets[lane][last].live == 0) begin
+        buckets[lane].delete(last);
+      end
+      foreach (bucket.entry[i]) begin
+        bucket.entry[i] = -1;
+      end
+      bucket.entry[0] = order;
+      bucket.fill = 1;
+      bucket.live = 1;
+      buckets[lane].push_back(bucket);
+    endfunction
+
+    function void bucket_remove(int lane, longint order);
+      for (int b = 0; b < buckets[lane].size(); b++) begin
+        for (int slot = 0; slot < BUCKET_ENTRIES; slot++) begin
+          if (buckets[lane][b].entry[slot] == order) begin
+            buckets[lane][b].entry[slot] = -1;
+            buckets[lane][b].live--;
+            if (buckets[lane][b].live == 0 && b != buckets[lane].size() - 1) begin
+              buckets[lane].delete(b);
+            end
+            return;
+          end
+        end
+      end
+      faults.push_back($sformatf("receive %0d not in the buckets of lane %0d", order, lane));
+    endfunction
+
+    // bucket of a receive counted from 1 at the head, 0 when it is not in the list
+    function int bucket_of(int lane, longint order);
+      for (int b = 0; b < buckets[lane].size(); b++) begin
+        for (int slot = 0; slot < BUCKET_ENTRIES; slot++) begin
+          if (buckets[lane][b].entry[slot] == order) begin
+            return b + 1;
+          end
+        end
+      end
+      return 0;
+    endfunction
+
+    function int bucket_count(int lane);
+      return buckets[lane].size();
+    endfunction
+
+    // the buckets must hold exactly the lane's receives and the copies, in posting order
+    function void check_buckets();
+      longint seen[$];
+      int specific;
+      int any;
+      for (int lane = 0; lane < LANES; lane++) begin
+        seen.delete();
+        foreach (buckets[lane][b]) begin
+          for (int slot = 0; slot < BUCKET_ENTRIES; slot++) begin
+            if (buckets[lane][b].entry[slot] >= 0) begin
+              seen.push_back(buckets[lane][b].entry[slot]);
+            end
+          end
+        end
+        specific = 0;
+        any = 0;
+        foreach (seen[i]) begin
+          if (specific < posted[lane].size() && posted[lane][specific].order == seen[i]) begin
+            specific++;
+          end else if (any < any_posted.size() && any_posted[any].order == seen[i]) begin
+            any++;
+          end else begin
+            faults.push_back($sformatf("buckets of lane %0d out of step at receive %0d", lane, seen[i]));
+            return;
+          end
+        end
+        if (specific != posted[lane].size() || any != any_posted.size()) begin
+          faults.push_back($sformatf("buckets of lane %0d hold %0d of %0d receives and %0d of %0d copies", lane,
+                                     specific, posted[lane].size(), any, any_posted.size()));
+        end
+      end
+    endfunction
+
+    // the receive that a header of this key would take now, as places in posted[lane] and any_posted
+    function void find_receive(int lane, bit [15:0] comm, bit [19:0] source, bit [31:0] tag,
+                               output int specific_at, output int any_at);
+      specific_at = -1;
+      for (int i = 0; i < posted[lane].size(); i++) begin
+        if (posted[lane][i].comm == comm && posted[lane][i].source == source && posted[lane][i].tag == tag) begin
+          specific_at = i;
+          break;
+        end
+      end
+      any_at = -1;
+      foreach (any_posted[i]) begin
+        if (any_posted[i].comm == comm && any_posted[i].tag == tag) begin
+          any_at = i;
+          break;
+        end
+      end
+      if (specific_at >= 0 && any_at >= 0) begin
+        if (any_posted[any_at].order < posted[lane][specific_at].order) begin
+          specific_at = -1;
+        end else begin
+          any_at = -1;
+        end
+      end
+    endfunction
+
+    // posting order of that receive, -1 for none
+    function longint receive_for(bit [15:0] comm, bit [19:0] source, bit [31:0] tag);
+      int lane;
+      int specific_at;
+      int any_at;
+      lane = lane_of_source(source);
+      find_receive(lane, comm, source, tag, specific_at, any_at);
+      if (specific_at >= 0) begin
+        return posted[lane][specific_at].order;
+      end
+      if (any_at >= 0) begin
+        return any_posted[any_at].order;
+      end
+      return -1;
+    endfunction
+
+    // a live receive of a lane's list by posting order
+    function bit receive_at(int lane, longint order, output receive_t entry);
+      foreach (posted[lane][i]) begin
+        if (posted[lane][i].order == order) begin
+          entry = posted[lane][i];
+          return 1'b1;
+        end
+      end
+      foreach (any_posted[i]) begin
+        if (any_posted[i].order == order) begin
+          entry = any_posted[i];
+          return 1'b1;
+        end
+      end
+      return 1'b0;
     endfunction
 
     function void write_descriptor(int index, bit [127:0] value);
@@ -164,38 +334,33 @@ package tme_ref_model_pkg;
       lane = lane_of_source(message.source);
       headers_count[lane]++;
 
-      specific_at = -1;
-      for (int i = 0; i < posted[lane].size(); i++) begin
-        if (posted[lane][i].comm == message.comm && posted[lane][i].source == message.source &&
-            posted[lane][i].tag == message.tag) begin
-          specific_at = i;
-          break;
-        end
+      find_receive(lane, message.comm, message.source, message.tag, specific_at, any_at);
+      match_lane = lane;
+      match_bucket = 0;
+      match_any = any_at >= 0;
+      match_order = -1;
+      if (specific_at >= 0) begin
+        match_order = posted[lane][specific_at].order;
+      end else if (any_at >= 0) begin
+        match_order = any_posted[any_at].order;
       end
-      any_at = -1;
-      foreach (any_posted[i]) begin
-        if (any_posted[i].comm == message.comm && any_posted[i].tag == message.tag) begin
-          any_at = i;
-          break;
-        end
-      end
-      if (specific_at >= 0 && any_at >= 0) begin
-        if (any_posted[any_at].order < posted[lane][specific_at].order) begin
-          specific_at = -1;
-        end else begin
-          any_at = -1;
-        end
+      if (match_order >= 0) begin
+        match_bucket = bucket_of(lane, match_order);
       end
 
       if (specific_at >= 0) begin
         value = completion(STATUS_MATCHED, posted[lane][specific_at].index, message.source, message.tag,
                            message.payload, buffer_of(posted[lane][specific_at].index));
+        bucket_remove(lane, posted[lane][specific_at].order);
         posted[lane].delete(specific_at);
         predict(value, $sformatf("header seq 0x%04h stamp 0x%08h matched a receive in lane %0d",
                                  message.seq, message.stamp, lane));
       end else if (any_at >= 0) begin
         value = completion(STATUS_MATCHED, any_posted[any_at].index, message.source, message.tag,
                            message.payload, buffer_of(any_posted[any_at].index));
+        for (int other = 0; other < LANES; other++) begin
+          bucket_remove(other, any_posted[any_at].order);
+        end
         any_posted.delete(any_at);
         predict(value, $sformatf("header seq 0x%04h stamp 0x%08h matched an any-source receive from lane %0d",
                                  message.seq, message.stamp, lane));
@@ -256,6 +421,7 @@ package tme_ref_model_pkg;
       entry.index = index;
       entry.order = post_order++;
       posted[lane].push_back(entry);
+      bucket_append(lane, entry.order);
     endfunction
 
     function void post_any(bit [15:0] comm, bit [31:0] tag, bit [9:0] index);
@@ -305,6 +471,9 @@ package tme_ref_model_pkg;
       entry.index = index;
       entry.order = post_order++;
       any_posted.push_back(entry);
+      for (int other = 0; other < LANES; other++) begin
+        bucket_append(other, entry.order);
+      end
     endfunction
 
     function void cancel(bit [19:0] source, bit [9:0] index);
@@ -314,6 +483,7 @@ package tme_ref_model_pkg;
         if (posted[lane][i].index == index) begin
           predict(completion(STATUS_CANCELLED, index, posted[lane][i].source, posted[lane][i].tag, '0, buffer_of(index)),
                   $sformatf("cancel of index %0d in lane %0d", index, lane));
+          bucket_remove(lane, posted[lane][i].order);
           posted[lane].delete(i);
           return;
         end
@@ -327,6 +497,9 @@ package tme_ref_model_pkg;
         if (any_posted[i].index == index) begin
           predict(completion(STATUS_CANCELLED, index, '0, any_posted[i].tag, '0, buffer_of(index)),
                   $sformatf("any-source cancel of index %0d", index));
+          for (int other = 0; other < LANES; other++) begin
+            bucket_remove(other, any_posted[i].order);
+          end
           any_posted.delete(i);
           return;
         end
@@ -436,6 +609,7 @@ package tme_ref_model_pkg;
         for (int i = 0; i < posted[lane].size(); i++) begin
           if (posted[lane][i].index == index && posted[lane][i].source == source && posted[lane][i].tag == tag &&
               posted_count(lane) >= LIST_ENTRIES - LATE_REFUSAL_MARGIN) begin
+            bucket_remove(lane, posted[lane][i].order);
             posted[lane].delete(i);
             late_refusals++;
             return 1'b1;
@@ -444,6 +618,9 @@ package tme_ref_model_pkg;
         if (source == '0 && near_full_any()) begin
           for (int i = 0; i < any_posted.size(); i++) begin
             if (any_posted[i].index == index && any_posted[i].tag == tag) begin
+              for (int other = 0; other < LANES; other++) begin
+                bucket_remove(other, any_posted[i].order);
+              end
               any_posted.delete(i);
               late_refusals++;
               return 1'b1;

@@ -72,6 +72,21 @@ module tme_tb;
   assign sense.lane_move[n] = dut.u_lane``n.move_valid[0]; \
   assign sense.lane_unlink[n] = dut.u_lane``n.unlink_valid[0]; \
   assign sense.lane_held_room[n] = dut.u_lane``n.held_room; \
+  assign sense.lane_start_slot[n] = dut.u_lane``n.start_slot[0]; \
+  assign sense.lane_walk_slot[n] = dut.u_lane``n.g_list[0].u_list.compare_slot_number; \
+  assign sense.lane_walk_kind[n] = dut.u_lane``n.u_order.slot_kind[dut.u_lane``n.g_list[0].u_list.compare_slot_number]; \
+  assign sense.lane_walk_payload[n] = dut.u_lane``n.u_order.slot_extra[dut.u_lane``n.g_list[0].u_list.compare_slot_number][23:0]; \
+  assign sense.lane_walk_empty[n] = dut.u_lane``n.g_list[0].u_list.compare_live == '0; \
+  assign sense.lane_slot_valid[n] = dut.u_lane``n.u_order.slot_valid; \
+  for (genvar slot = 0; slot < 8; slot++) begin : g_slot_probe``n \
+    assign sense.lane_slot_states[n][3*slot +: 3] = dut.u_lane``n.u_order.slot_state[slot]; \
+    assign sense.lane_slot_kinds[n][2*slot +: 2] = dut.u_lane``n.u_order.slot_kind[slot]; \
+  end \
+  assign sense.lane_redo[n] = dut.u_lane``n.u_order.commit_redo; \
+  assign sense.lane_plan_slot[n] = dut.u_lane``n.u_order.plan_slot; \
+  assign sense.lane_claim_consume[n] = dut.u_lane``n.claim_consume_valid[0]; \
+  assign sense.lane_commit_header[n] = dut.u_lane``n.u_order.commit_fire && dut.u_lane``n.u_order.slot_kind[dut.u_lane``n.u_order.head_slot] == 2'd0; \
+  assign sense.lane_commit_payload[n] = dut.u_lane``n.u_order.head_extra[23:0]; \
   assign sense.list_macro_enable[4*n +: 4] = {dut.u_lane``n.u_unexpected_hi.u_macro.ce_in, dut.u_lane``n.u_unexpected_lo.u_macro.ce_in, \
                                               dut.u_lane``n.u_posted_hi.u_macro.ce_in, dut.u_lane``n.u_posted_lo.u_macro.ce_in};
 
