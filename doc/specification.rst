@@ -28,14 +28,14 @@ Levels and names
      - ``lane``
      - four ``fakeram7_64x256`` (lists)
 
-The lane is hardened once and placed four times. The first estimate put a lane at 21,000 cells with its four macros and the top at 15,000 cells with its five macros, 36,000 unique cells and about 99,000 placed cells. The planned size is now the synthesized one: a lane of 37,000 cells, four of them its macros (run lane-009), and a top of 22,846 cells, nine of them its five macros and the four lanes (run engine-004), 59,846 unique cells. The lane is 1.76 times its estimate and the top 1.52 times. With the routed lane of 45,431 cells (lane-009) and the routed top of 38,727 cells, 15,636 of them buffers (engine-008), the engine holds 220,451 placed cells and 21 macros, 2.2 times the first estimate.
+The lane is hardened once and placed four times. The first estimate put a lane at 21,000 cells with its four macros and the top at 15,000 cells with its five macros, 36,000 unique cells and about 99,000 placed cells. The planned size is now the synthesized one: a lane of 37,000 cells, four of them its macros (run lane-009), and a top of 22,846 cells, nine of them its five macros and the four lanes (run engine-004), 59,846 unique cells. The lane is 1.76 times its estimate and the top 1.52 times. With the routed lane of 45,431 cells (lane-009) and the routed top of 38,727 cells, 15,636 of them buffers (engine-008), the engine held 220,451 placed cells and 21 macros, 2.2 times the first estimate. With the found-entry marks of the lane and the spine queues of the top (commits e45c96b and c7ecbae), the lane synthesizes to 37,887 cells and the top to 26,913, and routed the lane holds 45,671 cells (lane-016) and the top 43,311, 16,314 of them buffers (engine-017), so the engine holds 225,995 placed cells, 2.3 times the first estimate.
 
 Each SRAM, clock gate and synchronizer is instantiated through a wrapper (``sram_64x256``, ``sram_256x128``, ``regfile_64x64``, ``clock_gate``, ``sync_cell``, ``reset_sync``). The project keeps its own behavioural model of each macro with the pins of its LEF.
 
 Cells by unit
 ^^^^^^^^^^^^^
 
-The tables give the cells of each unit at synthesis, with every module kept as its own block, so that a unit's cells are those of its own RTL. No optimisation crosses a kept border, so the totals are 5.6% (lane) and 1.1% (top) over the flat netlists that the flow builds. The figures come from ``make -C flow/lane units`` and ``make -C flow/engine units`` on the RTL of c2bf663, with the synthesis settings of lane-009 and engine-004.
+The tables give the cells of each unit at synthesis, with every module kept as its own block, so that a unit's cells are those of its own RTL. No optimisation crosses a kept border, so the totals are 7.9% (lane) and 5.0% (top) over the flat netlists that the flow builds. The figures come from ``make -C flow/lane units`` and ``make -C flow/engine units`` on the RTL of commit c7ecbae, with the synthesis settings of lane-016 and engine-017.
 
 .. list-table:: Lane
    :header-rows: 1
@@ -48,32 +48,32 @@ The tables give the cells of each unit at synthesis, with every module kept as i
      - share
    * - unexpected list (``lane_list``)
      - ``g_list[1].u_list``
-     - 11,801
-     - 2,350
-     - 30%
-   * - commit queue and commit stage (``lane_order``)
-     - ``u_order``
-     - 9,946
-     - 2,201
-     - 25%
+     - 12,705
+     - 2,375
+     - 31%
    * - posted list (``lane_list``)
      - ``g_list[0].u_list``
-     - 9,358
-     - 1,858
-     - 24%
+     - 10,144
+     - 1,883
+     - 25%
+   * - commit queue and commit stage (``lane_order``)
+     - ``u_order``
+     - 10,036
+     - 2,201
+     - 25%
    * - claim decisions and held entries (``lane_claims``)
      - ``u_claims``
-     - 3,469
+     - 3,458
      - 834
-     - 9%
+     - 8%
    * - input registers and memory test multiplexer
      - ``match_lane`` itself
-     - 1,786
+     - 1,797
      - 223
-     - 5%
+     - 4%
    * - March C- controller (``mbist_march``)
      - ``u_bist``
-     - 1,700
+     - 1,707
      - 22
      - 4%
    * - result queue (``lane_fifo``)
@@ -93,13 +93,13 @@ The tables give the cells of each unit at synthesis, with every module kept as i
      -
    * - all, borders kept
      -
-     - 39,087
-     - 7,820
+     - 40,874
+     - 7,870
      -
-   * - flat netlist (lane-009)
+   * - flat netlist (lane-016)
      -
-     - 37,000
-     - 7,820
+     - 37,887
+     - 7,870
      -
 
 Registers are a fifth of the lane. The two lists take more than half of its cells. Each holds the valid bits of its 256 entries, the successor of each bucket, the free-bucket pool, two walk contexts with their keys and registered read data, the compare of four entries and the fill unit. The unexpected list also holds the held bits, and its read side registers 124 bits of an entry against the posted list's 85. The commit queue holds, for each of its eight slots, the operation's key and the whole candidate entry, and compares every slot with each removal, move and unlink.
@@ -115,78 +115,78 @@ Registers are a fifth of the lane. The two lists take more than half of its cell
      - share
    * - claims unit with its register file, cancel unit and oldest-header tracker (``claims_unit``)
      - ``u_claims_unit``
-     - 8,795
-     - 2,002
-     - 38%
-   * - spine registers (``lane_spine``), four
+     - 9,165
+     - 1,861
+     - 32%
+   * - spine registers and queues (``lane_spine``), four
      - ``g_spine[0..3].u_spine``
-     - 4,545
-     - 1,148
-     - 20%
+     - 9,012
+     - 2,156
+     - 32%
    * - completion unit (``completion_unit``)
      - ``u_completion``
-     - 3,094
+     - 3,249
      - 783
-     - 13%
+     - 12%
    * - dispatch buffer (``dispatch_buffer``)
      - ``u_dispatch_buffer``
-     - 1,357
+     - 1,443
      - 394
-     - 6%
+     - 5%
    * - event counters (``lane_counters``)
      - ``u_counters``
-     - 1,353
+     - 1,410
      - 268
-     - 6%
+     - 5%
    * - APB registers (``apb_regs``)
      - ``u_apb_regs``
-     - 1,285
+     - 1,229
      - 317
-     - 6%
+     - 4%
    * - BIST of the top's macros (``engine_bist``)
      - ``u_bist``
-     - 983
+     - 1,036
      - 95
      - 4%
    * - APB access to the core (``apb_core_port``)
      - ``u_apb_core_port``
-     - 645
+     - 653
      - 147
-     - 3%
+     - 2%
    * - host dispatch (``host_dispatch``)
      - ``u_host_dispatch``
-     - 497
+     - 507
      - 110
      - 2%
    * - header dispatch (``header_dispatch``)
      - ``u_header_dispatch``
-     - 309
+     - 312
      - 81
      - 1%
    * - descriptor macros (``descriptor_store``)
      - ``u_descriptor_store``
-     - 156
+     - 155
      - 0
      - 1%
    * - reset synchronizers (``engine_reset``)
      - ``u_reset``
-     - 43
+     - 42
      - 15
      -
    * - ``match_engine`` itself, with the four lanes
      -
-     - 37
+     - 38
      - 0
      -
    * - all, borders kept
      -
-     - 23,099
-     - 5,360
+     - 28,251
+     - 6,227
      -
-   * - flat netlist (engine-004)
+   * - flat netlist (engine-017)
      -
-     - 22,846
-     - 5,360
+     - 26,913
+     - 6,227
      -
 
 The claims unit and the spine registers take more than half of the top.
@@ -450,7 +450,7 @@ The posted pair lies in the south half and the unexpected pair in the north half
 
 Every signal pin is on the north edge, and the clock pin is at the middle of the west edge. The lane has 482 signal pins, which on 155 um are 0.32 um apart on average, or 6.7 tracks of M5 (48 nm pitch).
 
-The floorplan step sizes the lane by the same rule from its netlist, with the cells grown by the 11% that repair, the clock tree and hold buffers add (Lane implementation flow, section Floorplan). In run lane-009 the 37,000 synthesized cells gave a die of 186.354 x 133.110 um, and the routed lane of 45,431 cells (6,736 um2) fills 54.0% of its core. The lane is 20% wider than the estimate.
+The floorplan step sized the lane by the same rule from its netlist, with the cells grown by the 11% that repair, the clock tree and hold buffers add (Lane implementation flow, section Floorplan). In run lane-009 the 37,000 synthesized cells gave a die of 186.354 x 133.110 um, and the routed lane of 45,431 cells (6,736 um2) filled 54.0% of its core. The lane is 20% wider than the estimate. That outline is frozen. With the found-entry marks the lane synthesizes to 37,887 cells, the rule would ask for 134.059 um of height, and the lane keeps its outline instead: the placed lane fills 53.1% of its core (the project's floorplan check) and the routed lane of 45,671 cells (6,858.5 um2) 54.6% (run lane-016).
 
 Top
 ^^^
@@ -605,7 +605,7 @@ The claims protocol and the lane's walk pipeline are model-checked in Murphi bef
    * - lane
      - Walks are held off the buckets of a merge or compaction.
 
-The lane model checks the scheme of the first design, with removal at compare, a cross-check at commit and an append register. The lane RTL removes entries only at commit and walks again instead, so the lane rules above are not model-checked for the RTL (Protocol models, section Rules).
+The lane model checks the lane's own scheme cycle by cycle: walks only find, entries leave at commit in arrival order, found entries are hidden from younger walks with the read-cycle bypass, found buckets are passed over, and a younger slot that holds an older slot's candidate walks again at once (Protocol models, section Lane model). The skip guard on an older walk of the other context is left out of the model, because it only turns a skip into a read.
 
 The reference model of the testbench is a SystemVerilog class that carries out the operations one at a time as Interface, section Operation, states. The testbench compares the completions with it as a set and checks the lanes' event counters when the engine is idle (Verification). The cases that cover the design review are listed in Design review.
 

@@ -209,3 +209,126 @@ met setup by +37.1 ps at SS. It was not taken into the signed-off lane in
 this round, because the change makes the lane a new layout that needs its
 own whole run and a new engine run on its views; the rule is the next step
 for the lane's register spread.
+
+The macro rule in the lane (lane-012 to lane-016, engine-016)
+-------------------------------------------------------------
+
+The rule of lane-011 went into the lane's tree stage (``flow/common/clock_repair.tcl``)
+with two changes. A step that leaves a macro further from the registers' mean
+than before is taken back, and a delay cell is placed halfway between the
+macro's clock buffer and the driver of its net. In the first form, with the
+cell at the buffer, the cells crowded the pins of ``u_posted_lo`` and four
+gcell edges went over capacity (lane-015, first pass); at the driver, a cell
+and its longer wire were worth 24 to 38 ps, and the spread stayed at 25.1 ps.
+On the lane with found-entry marks (lane-016, identical to lane-015) one
+level up overshot by 24 to 35 ps, one or two delay cells brought each macro
+back, and the lane's own report gives a register spread of 16.2 ps at SS and
+13.0 ps at FF, with setup +32.3 ps and hold +11.6 ps at FF.
+
+The lane's outline stays at 186.354 x 133.110 um (``LANE_DIE_HEIGHT``).
+Sized from the netlist, the die grew to 187.866 x 134.190 um (lane-013), and
+the engine's global route then failed on single nets over gcell edges of no
+capacity in the channels (engine-013). With the frozen outline the project's
+floorplan check reads 53.1% placed, and the routed lane fills 54.6% of its
+core.
+
+Flat clock of the routed engine, ``scripts/clock_report.tcl``, before (engine-008
+on lane-009, commit 3eacd3d) and after (engine-016 on lane-016, commit c7ecbae):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - figure (ps)
+     - SS before
+     - SS after
+     - TT before
+     - TT after
+     - FF before
+     - FF after
+   * - trunk and H (plan 250)
+     - 238.5
+     - 282.8
+     - 188.9
+     - 223.4
+     - 163.7
+     - 193.3
+   * - lane tree (plan 250)
+     - 233.9
+     - 217.3
+     - 180.0
+     - 166.5
+     - 150.6
+     - 139.1
+   * - lane register spread (plan 25)
+     - 32.2
+     - 20.2
+     - 27.1
+     - 16.1
+     - 25.3
+     - 15.1
+   * - lane pin spread (plan 15)
+     - 0.5
+     - 0.4
+     - 0.6
+     - 0.4
+     - 0.8
+     - 0.5
+   * - top registers, earliest to latest
+     - 456.8 to 475.1
+     - 471.7 to 504.6
+     - 358.0 to 378.7
+     - 364.5 to 394.8
+     - 304.1 to 327.3
+     - 305.6 to 337.3
+   * - north free flops, mean
+     - 469.2
+     - 498.6
+     - 368.2
+     - 391.1
+     - 314.2
+     - 333.4
+   * - north gated flops, mean
+     - 465.3
+     - 492.4
+     - 366.5
+     - 381.9
+     - 314.0
+     - 322.4
+   * - east free flops, mean
+     - 461.5
+     - 483.7
+     - 362.4
+     - 380.2
+     - 309.2
+     - 324.2
+   * - east gated flops, mean
+     - 468.6
+     - 483.1
+     - 367.3
+     - 374.7
+     - 313.0
+     - 315.4
+   * - insertion (595)
+     - 495.6
+     - 511.2
+     - 386.6
+     - 397.9
+     - 329.4
+     - 338.7
+   * - flat skew (100)
+     - 63.5
+     - 75.4
+     - 51.8
+     - 60.4
+     - 46.9
+     - 55.9
+
+The lane's register spread is met at every corner. Trunk and H now miss the
+plan's 250 ps at SS by 32.8 ps. The top's north strip holds the spine queues
+of commit c7ecbae (1,344 free and 3,540 gated flops against 1,467 and 2,591),
+its gated branches came out about 27 ps later, and the balance delays both
+legs of the H until the lanes' registers meet the latest region, while the
+lanes' own tree is 16.6 ps shorter. The split between the trunk and the lane
+tree is the plan's; insertion and flat skew, the specification's targets,
+are met. Making the north region's gated branches faster is not tried.

@@ -18,3 +18,11 @@ engine-007,2026-12-20,as engine-006 with memory buffers and the small-region rul
 engine-008,2026-12-20,3eacd3d with lane-009 views,engine,final after ECO; whole sign-off (SIGNOFF OPEN),25.9,0,11.7,1 edge (allowed),0,4945.7,38727,memory roots: insertion 495.6 skew 63.5 trunk and H 238.5 at SS; flat timing met in all modes; 15636 buffers
 lane-010,2026-12-20,3eacd3d with a trial of lane macro clocks raised (not kept),lane,final and views,31.6,0,4.2,0,0,6732.2,45189,lane register spread 30.3 to 30.1 ps at SS; raised macro became the earliest; lane-009 kept
 lane-011,2026-12-20,b57a9e7 with a trial of lane macro clocks balanced from both sides (not kept),lane,final,37.1,0,9.0,0,0,6716.6,45138,lane register spread 20.4 ps at SS and 18.0 at FF against 30.3 and 24.3 in lane-009; not taken this round
+lane-012,2026-12-20,30f8c07 with the macro clock balance of 2f6d1b0 (trial),lane,final and views,23.7,0,8.1,0,0,6718.3,45078,macro clock pins moved up or given a delay cell at the buffer: register spread 17.1 ps at SS and 17.0 at FF against 30.3 and 24.3 in lane-009
+lane-013,2026-12-20,2f6d1b0 with the found-entry mask RTL (trial),lane,final and views,18.8,0,13.9,0,0,6915.1,46183,die sized from the netlist grew to 187.866 x 134.190 um; spread 16.0 ps at SS; not kept
+engine-013,2026-12-20,2f6d1b0 with lane-013 views (trial),engine,global route (failed),,,,7 edges,,,,the larger lane left single nets on gcell edges of no capacity in the channels (GRT-0116); the lane's outline is frozen from then on
+lane-014,2026-12-20,a07c59a's outline with the delay cells at the macro buffer,lane,final and views,23.8,0,12.5,0,0,6875.1,45716,frozen outline; placed utilization 53.1% (project check); routed 54.6%; one level up overshot by 24 to 35 ps and was taken back: spread 26.1 ps at SS
+lane-015,2026-12-20,a07c59a (trial of the committed flow),lane,final and views,32.3,0,11.6,0,0,6858.5,45671,delay cells halfway to the net's driver: spread 16.2 ps at SS and 13.0 at FF; at the driver: 25.1; at the buffer: 4 gcell edges over at the posted_lo pins
+lane-016,2026-12-21,e45c96b (make lane),lane,final and views,32.3,0,11.6,0,0,6858.5,45671,identical to lane-015; found-entry marks; placed utilization 53.1%
+engine-016,2026-12-21,c7ecbae with lane-016 views (make engine),engine,final after ECO; sign-off's layout checks (not kept),32.3,0,11.3,2 edges (allowed),0,5759.4,44392,flat timing met in every mode (setup +32.3 hold +11.3); flat clock at SS: insertion 511.2 skew 75.4 lane skew 20.2 trunk and H 282.8 (plan 250); sign-off electrical failed: 37 scan-enable pins at 0.378 ns against 0.32 at SS and hdr_valid without a port buffer
+engine-017,2026-12-21,4439696 flow on c7ecbae RTL with lane-016 views (make engine),engine,final after ECO,59.9,0,10.8,2 edges (allowed),0,5700.7,43311,port buffers of hdr_valid and test_mode restored after placement; the ECO's slew repair added 4 buffers and resized 3 cells; 620 hold buffers in the ECO
