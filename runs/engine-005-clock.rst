@@ -210,7 +210,7 @@ this round, because the change makes the lane a new layout that needs its
 own whole run and a new engine run on its views; the rule is the next step
 for the lane's register spread.
 
-The macro rule in the lane (lane-012 to lane-016, engine-016)
+The macro rule in the lane (lane-012 to lane-016, engine-017)
 -------------------------------------------------------------
 
 The rule of lane-011 went into the lane's tree stage (``flow/common/clock_repair.tcl``)
@@ -233,7 +233,7 @@ floorplan check reads 53.1% placed, and the routed lane fills 54.6% of its
 core.
 
 Flat clock of the routed engine, ``scripts/clock_report.tcl``, before (engine-008
-on lane-009, commit 3eacd3d) and after (engine-016 on lane-016, commit c7ecbae):
+on lane-009, commit 3eacd3d) and after (engine-017 on lane-016, the flow of commit 4439696 on the RTL of c7ecbae):
 
 .. list-table::
    :header-rows: 1
@@ -248,18 +248,18 @@ on lane-009, commit 3eacd3d) and after (engine-016 on lane-016, commit c7ecbae):
      - FF after
    * - trunk and H (plan 250)
      - 238.5
-     - 282.8
+     - 280.7
      - 188.9
-     - 223.4
+     - 221.8
      - 163.7
-     - 193.3
+     - 191.9
    * - lane tree (plan 250)
      - 233.9
-     - 217.3
+     - 217.6
      - 180.0
-     - 166.5
+     - 166.8
      - 150.6
-     - 139.1
+     - 139.2
    * - lane register spread (plan 25)
      - 32.2
      - 20.2
@@ -269,65 +269,65 @@ on lane-009, commit 3eacd3d) and after (engine-016 on lane-016, commit c7ecbae):
      - 15.1
    * - lane pin spread (plan 15)
      - 0.5
-     - 0.4
-     - 0.6
-     - 0.4
-     - 0.8
      - 0.5
+     - 0.6
+     - 0.6
+     - 0.8
+     - 0.7
    * - top registers, earliest to latest
      - 456.8 to 475.1
-     - 471.7 to 504.6
+     - 458.2 to 492.0
      - 358.0 to 378.7
-     - 364.5 to 394.8
+     - 360.8 to 385.4
      - 304.1 to 327.3
-     - 305.6 to 337.3
+     - 303.9 to 330.4
    * - north free flops, mean
      - 469.2
-     - 498.6
+     - 484.2
      - 368.2
-     - 391.1
+     - 381.4
      - 314.2
-     - 333.4
+     - 326.5
    * - north gated flops, mean
      - 465.3
-     - 492.4
+     - 479.5
      - 366.5
-     - 381.9
+     - 373.2
      - 314.0
-     - 322.4
+     - 316.2
    * - east free flops, mean
      - 461.5
-     - 483.7
+     - 482.0
      - 362.4
-     - 380.2
+     - 378.8
      - 309.2
-     - 324.2
+     - 323.1
    * - east gated flops, mean
      - 468.6
-     - 483.1
+     - 480.7
      - 367.3
-     - 374.7
+     - 372.7
      - 313.0
-     - 315.4
+     - 313.6
    * - insertion (595)
      - 495.6
-     - 511.2
+     - 509.3
      - 386.6
-     - 397.9
+     - 396.4
      - 329.4
-     - 338.7
+     - 337.4
    * - flat skew (100)
      - 63.5
-     - 75.4
+     - 84.3
      - 51.8
-     - 60.4
+     - 61.0
      - 46.9
-     - 55.9
+     - 55.5
 
 The lane's register spread is met at every corner. Trunk and H now miss the
-plan's 250 ps at SS by 32.8 ps. The top's north strip holds the spine queues
+plan's 250 ps at SS by 30.7 ps. The top's north strip holds the spine queues
 of commit c7ecbae (1,344 free and 3,540 gated flops against 1,467 and 2,591),
-its gated branches came out about 27 ps later, and the balance delays both
+its registers came out about 15 ps later, and the balance delays both
 legs of the H until the lanes' registers meet the latest region, while the
 lanes' own tree is 16.6 ps shorter. The split between the trunk and the lane
 tree is the plan's; insertion and flat skew, the specification's targets,
