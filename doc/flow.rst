@@ -75,10 +75,11 @@ inverters below a driver is counted once, by what the net joins (scan
 chains, lane pins, the claims unit and so on) and by the reach from the
 driver to its farthest load. Each repeater is also counted by the step that
 placed it, read from its name (hold repair, slew repair, setup rebuffering,
-synthesis), and the report lists the pins that the hold buffers lead to. On the top it counts 20,504 repeaters on signal nets in run engine-008
-against 27,974 in engine-004, with 3,652 hold buffers against 11,973. Most
-of the pins behind the hold buffers of engine-008 are scan inputs (2,973
-``SI`` pins).
+synthesis), and the report lists the pins that the hold buffers lead to. On
+the top it counts 21,976 repeaters on signal nets in run engine-017, against
+27,974 in engine-004 and 20,504 in engine-008, with 5,249 hold buffers
+against 11,973 and 3,652. Most of the pins behind the hold buffers of
+engine-017 are scan inputs (4,190 of 6,834 pins are ``SI`` pins).
 
 Synthesis
 ---------
@@ -102,12 +103,22 @@ the specification, section "Cells by unit".
 Floorplan
 ---------
 
-The die is sized from the netlist in the floorplan step (``size.tcl``). The
-cell area counts each ``DFFHQN`` as the ``SDFH`` that replaces it, the taps
+The die keeps the frozen outline of 186.354 x 133.110 um, set by its height
+(``LANE_DIE_HEIGHT``) and the aspect ratio of 1.4:1, so that the top's
+floorplan does not move when the lane's netlist changes. A die sized from
+the netlist (187.866 x 134.190 um in run lane-013) left single nets over
+gcell edges of no capacity in the top's channels, and the engine's global
+route failed (run engine-013). The floorplan step (``size.tcl``) still
+reports the size that the netlist asks for. The cell area counts each
+``DFFHQN`` as the ``SDFH`` that replaces it and is grown by 11%
+(``LANE_CELL_GROWTH``) for repair, the clock tree and hold buffers, the taps
 are estimated at one every 25 um of each row and one at each end, and the
-core is made large enough for cells, taps and macros to fill 54% of it at an
-aspect ratio of 1.4:1. The core lies 1.08 um (four rows) inside the die on
-every side, which keeps the supply straps clear of the pins.
+core is made large enough for cells, taps and macros to fill 54% of it. For
+the netlist of lane-016 this asks for a die 134.059 um tall, against the
+outline's 133.110 um. The placement check holds the utilization instead,
+and reads 53.1% on the placed lane and 54.5% on the routed lane of lane-016.
+The core lies 1.08 um (four rows) inside the die on every side, which keeps
+the supply straps clear of the pins.
 
 The four ``fakeram7_64x256`` macros are found by their names and placed by
 their role in the data flow (``macros.tcl``). The posted pair stands at the
@@ -217,15 +228,26 @@ built (``flow/common/clock_prepare.tcl``), because the tree builder would
 give them a tree of their own, clocked apart from the registers. Once the
 tree stands, each macro clock pin is driven by a copy of the leaf buffer
 nearest to it, fed from the same net and placed in front of the pin
-(``flow/common/clock_repair.tcl``). The constraints are then read again, so
-that the port budgets count from the mean register latency of the built
+(``flow/common/clock_repair.tcl``). A macro pin loads its buffer more
+lightly than the registers' leaves load theirs, so each macro is then moved
+up a level of the tree while it comes more than 5 ps after the registers'
+mean arrival at SS (``CLOCK_MACRO_TOLERANCE``), or given a ``BUFx2`` SLVT
+delay cell while it comes more than 5 ps before it, for up to eight passes
+(``CLOCK_MACRO_PASSES``). The delay cell is placed halfway between the
+macro's buffer and the driver of the buffer's net, off the macro's pins, and
+a step that leaves the macro further from the mean is taken back. Without
+this step the macros were the lane's latest registers, and the register
+spread was 30.3 ps at SS (run lane-009). The constraints are then read
+again, so that the port budgets count from the mean register latency of the built
 tree, and setup and hold are repaired at SS and FF. The flow's own repair
 after the tree is skipped (``SKIP_CTS_REPAIR_TIMING``), since it would run
 with the budgets of the ideal clock.
 
-Hold is repaired with 10 ps in hand (``HOLD_SLACK_MARGIN``). Flat timing at
+Hold is repaired with 15 ps in hand (``HOLD_SLACK_MARGIN``). Flat timing at
 the top reads hold inside a block 4 to 6 ps worse than the block alone, and
 routing took 3 ps of what repair had left on global routes (run lane-002).
+With 10 ps, an input register stood 0.3 ps short of hold at FF after routing
+(run lane-009).
 
 The top builds its clock in the same stage with scripts of its own, given in
 Engine floorplan, section Clock. Before the tree builder, ``clock_tree.tcl``
@@ -249,9 +271,16 @@ Global routing keeps 15% of each layer's tracks for detailed routing
 (``flow/common/fastroute.tcl``), at both levels. Congestion is judged at
 global routing: the ``grt`` stage fails if its last route leaves more gcell
 edges over their adjusted capacity than the level allows
-(``GRT_EDGES_OVER``), or any such edge without free tracks
-(``reports/congestion_post_recover_power.rpt``). The lane allows two, after
-lane-008's walker column, and the top ten, after engine-003's crossing; the
+(``GRT_EDGES_OVER``, counted in ``reports/congestion_post_recover_power.rpt``),
+or more edges short of tracks before the adjustment than it allows
+(``GRT_EDGES_SHORT``, read from the router's last overflow summary). The lane
+allows two edges over and none short, after lane-008's walker column. The top
+allows ten over, after engine-003's crossing, and one short: an edge of no
+capacity on the north lanes' south edge carries one net in engine-008 and
+engine-017, and detailed routing routes it cleanly. The earlier test of edges
+without free tracks looked for a message that the router does not print, so it
+could not fail; the present test, run on the log of engine-017 with none
+allowed, stops the stage. The
 router's own count after detailed routing and sign-off's routing check
 judge what is left. Global placement pads every cell by one site on each
 side, which spreads the walkers north of the middle of the column (run
@@ -265,18 +294,22 @@ A level that names ``ECO_SCRIPT`` runs one ECO round on the routed database
 before the final stage (``flow/common/eco.tcl``, stage ``eco``). It extracts
 the routed database at both corners and removes the fillers. A level that
 names ``ECO_CLOCK_TCL`` then has that script trim its clock on the extracted
-wires. The round repairs setup and hold with margins of its own
-(``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``), places only the new and resized
+wires, and a level that names ``ECO_REPAIR_DESIGN`` repairs slew and load on
+them, which the estimates of the earlier stages miss on long scan-enable
+branches (run engine-016). The round repairs setup and hold with margins of
+its own (``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``), places only the new and resized
 cells around the locked rest, removes the wires of every signal and clock net
 on such a cell and routes them again, and puts the fillers back. The top
-uses it with margins of 5 ps for setup and 8 ps for hold, and with
-``clock_trim.tcl``, which runs the root and lane steps of the clock balance
+uses it with margins of 5 ps for setup and 8 ps for hold, with the slew
+repair, and with ``clock_trim.tcl``, which runs the root and lane steps of the clock balance
 again on the extracted wires (Engine floorplan, section Clock). The trim's
 delay cells are new cells, so the clock nets on them are routed again with
 the rest. On engine-004, before the trim existed, the round took setup from
 -9.8 to +0.4 ps at SS and hold from -19.2 to +13.8 ps at FF, with 551 hold
-buffers. On engine-008 the flow's timing after the round reads setup
-+25.9 ps at SS and hold +31.1 ps at SS and +11.7 ps at FF.
+buffers. On engine-017 the slew repair of the round added 4 buffers and
+resized 3 cells, the hold repair added 620 hold buffers, and the flow's
+timing after the round reads setup +59.9 ps at SS and hold +27.2 ps at SS
+and +10.8 ps at FF.
 
 The ``final`` stage writes ``6_final.odb``, ``6_final.def``,
 ``6_final.gds``, the netlist ``6_final.v`` and the extracted parasitics
@@ -374,7 +407,7 @@ and the models of the macros in ``rtl/models``. The simulator is named in
 Results
 -------
 
-.. list-table:: Routed lane, run lane-009, flow's own report
+.. list-table:: Routed lane, run lane-016 (commit e45c96b), flow's own report
    :header-rows: 1
    :widths: 50 20 20
 
@@ -382,30 +415,35 @@ Results
      - SS
      - FF
    * - setup WNS, TNS
-     - +29.8 ps, 0
-     - +217.4 ps, 0
+     - +32.3 ps, 0
+     - +217.5 ps, 0
    * - hold WNS
-     - 34.7 ps
-     - 3.8 ps
+     - 35.4 ps
+     - 11.6 ps
    * - mean register clock latency
-     - 219.9 ps
-     - 141.4 ps
+     - 203.4 ps
+     - 130.1 ps
    * - spread of register clock latencies
-     - 30.3 ps
-     - 24.3 ps
+     - 16.2 ps
+     - 13.0 ps
    * - cells (area)
-     - 45,431 (6,736 um2)
+     - 45,671 (6,858.5 um2)
+     -
+   * - SLVT cells
+     - 4,993 (10.9%)
      -
    * - gcell edges over capacity, router violations
      - 0, 0
      -
 
-Sign-off's whole run on the same lane passed every check, with setup
+Sign-off's whole run on the lane of lane-009 passed every check, with setup
 +39.0 ps at SS and hold +5.4 ps at FF.
 
 Latencies are taken midway between early and late, with derates, as
-sign-off takes them. The worst setup path is the search for a free bucket
-over the pool of a list, a chain of 16 gates at SS.
+sign-off takes them. The worst setup path runs from a claim register of the
+claim decisions (``u_claims.claim``) through the commit stage's plan to the
+location register of its act (``u_order.act_location``), a chain of 28 cells
+at SS.
 
 Checks
 ------

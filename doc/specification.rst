@@ -450,7 +450,7 @@ The posted pair lies in the south half and the unexpected pair in the north half
 
 Every signal pin is on the north edge, and the clock pin is at the middle of the west edge. The lane has 482 signal pins, which on 155 um are 0.32 um apart on average, or 6.7 tracks of M5 (48 nm pitch).
 
-The floorplan step sized the lane by the same rule from its netlist, with the cells grown by the 11% that repair, the clock tree and hold buffers add (Lane implementation flow, section Floorplan). In run lane-009 the 37,000 synthesized cells gave a die of 186.354 x 133.110 um, and the routed lane of 45,431 cells (6,736 um2) filled 54.0% of its core. The lane is 20% wider than the estimate. That outline is frozen. With the found-entry marks the lane synthesizes to 37,887 cells, the rule would ask for 134.059 um of height, and the lane keeps its outline instead: the placed lane fills 53.1% of its core (the project's floorplan check) and the routed lane of 45,671 cells (6,858.5 um2) 54.6% (run lane-016).
+The floorplan step sized the lane by the same rule from its netlist, with the cells grown by the 11% that repair, the clock tree and hold buffers add (Lane implementation flow, section Floorplan). In run lane-009 the 37,000 synthesized cells gave a die of 186.354 x 133.110 um, and the routed lane of 45,431 cells (6,736 um2) filled 54.0% of its core. The lane is 20% wider than the estimate. That outline is frozen. With the found-entry marks the lane synthesizes to 37,887 cells, the rule would ask for 134.059 um of height, and the lane keeps its outline instead: the placed lane fills 53.1% of its core (the project's floorplan check) and the routed lane of 45,671 cells (6,858.5 um2) 54.5% (run lane-016).
 
 Top
 ^^^
@@ -459,7 +459,7 @@ The four lanes stand in a 2 x 2 block, all in R0, with 12 um channels, which is 
 
 The top's own cells take about 2,140 um2 (15,000 cells at 0.14 um2) and its macros 5,852 um2. Outside the lanes (68,820 um2) the top has 46,850 um2, of which its own logic uses 17%. With the lanes counted as macros the die is 66% utilized.
 
-The engine floorplan derives the die from the lane's abstract by the rules of Engine floorplan, section Sizes. On the abstract of run lane-009 it gives a die of 542.592 x 339.120 um (1.6:1) with channels of 11.934 um (vertical) and 11.610 um (horizontal), a west strip of 25.056 um, a north strip of 56.970 um and an east strip of 128.574 um. The north strip is wider than the plan's 35 um because every wire between the west and east halves crosses it or the horizontal channel (run engine-003).
+The engine floorplan derives the die from the lane's abstract by the rules of Engine floorplan, section Sizes. On the abstract of run lane-016, whose outline is that of lane-009, run engine-017 has a die of 542.592 x 339.120 um (1.6:1) with channels of 11.934 um (vertical) and 11.610 um (horizontal), a west strip of 25.056 um, a north strip of 56.970 um and an east strip of 128.574 um. The north strip is wider than the plan's 35 um because every wire between the west and east halves crosses it or the horizontal channel (run engine-003).
 
 The north lanes' pins face the north strip directly. The south lanes' pins face the centre channel and reach the north strip on M7 over the north lanes, which route only up to M6. The 482 signals of a south lane need 20% of the 2,421 M7 tracks (64 nm pitch) over a lane's width, and the rest carry the top grid's M7 straps. No top signal crosses a lane horizontally.
 
@@ -494,7 +494,7 @@ With the lanes' west edges at x = 25 um and x = 192 um and their pins at y = 55.
 
 Insertion delay is 250 + 250 = 500 ps against the limit of 595 ps, a margin of 95 ps. Pessimism removal cancels the derate of the trunk, which all registers share. Between registers of two lanes the unshared path is a branch of the H and the lane tree. If the 250 ps of trunk and H divide as their wire lengths, the branch has 98 ps, and the unshared 348 ps give 10% or 35 ps between the late and the early derate. The skew is then 15 + 25 + 35 = 75 ps against the limit of 100 ps, which leaves 25 ps for the top's registers around the lanes' mean latency (first estimate).
 
-The routed lane of run lane-009 measures a mean register latency of 221 ps at SS with derates against its 250 ps, and a skew of 17.7 ps in sign-off (30.3 ps between the flow's registers alone) against its 25 ps. On the routed top of run engine-008 the flat report reads the trunk and H at 238.5 ps to the lane pins, the lane tree at 233.9 ps, an insertion delay of 495.6 ps and a flat skew of 63.5 ps at SS, all within their limits. The skew inside a lane reads 32.2 ps in the same report, over its 25 ps, with the lane of lane-009 unchanged. On engine-004, where the clock gates hung on the region trees beside the flops, the report read 394.3 ps, 651.2 ps and 216.5 ps.
+In sign-off the routed lane of run lane-009 measures a mean register latency of 221 ps at SS with derates against its 250 ps, and a skew of 17.7 ps against its 25 ps. The lane of run lane-016, whose macro clock pins are balanced to its registers (Lane implementation flow, section Clock tree), reads a mean register latency of 203.4 ps and a spread of 16.2 ps between its registers at SS in the flow's own report. On the routed top of run engine-017 the flat report reads the lane tree at 217.6 ps, the skew inside a lane at 20.2 ps, an insertion delay of 509.3 ps and a flat skew of 84.3 ps at SS, all within their limits. The trunk and H read 280.7 ps to the lane pins, over their 250 ps. The top's north strip holds the spine queues, and its latest registers come near 490 ps, so the balance delays both legs of the H until the lanes' registers meet them. On engine-004, where the clock gates hung on the region trees beside the flops, the report read 394.3 ps for the trunk and H, 651.2 ps of insertion and 216.5 ps of flat skew.
 
 The lanes farthest from the corner are fed through the longest wire, and the buffers of the vertical channel sit beside the macros that draw the most current in the power-virus load. Their drop is a known risk of the IR sign-off.
 

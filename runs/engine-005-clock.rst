@@ -229,8 +229,8 @@ The lane's outline stays at 186.354 x 133.110 um (``LANE_DIE_HEIGHT``).
 Sized from the netlist, the die grew to 187.866 x 134.190 um (lane-013), and
 the engine's global route then failed on single nets over gcell edges of no
 capacity in the channels (engine-013). With the frozen outline the project's
-floorplan check reads 53.1% placed, and the routed lane fills 54.6% of its
-core.
+floorplan check reads 53.1% placed, and the routed lane of lane-016 fills
+54.5% of its core (lane-014: 54.6%).
 
 Flat clock of the routed engine, ``scripts/clock_report.tcl``, before (engine-008
 on lane-009, commit 3eacd3d) and after (engine-017 on lane-016, the flow of commit 4439696 on the RTL of c7ecbae):
@@ -329,6 +329,6 @@ plan's 250 ps at SS by 30.7 ps. The top's north strip holds the spine queues
 of commit c7ecbae (1,344 free and 3,540 gated flops against 1,467 and 2,591),
 its registers came out about 15 ps later, and the balance delays both
 legs of the H until the lanes' registers meet the latest region, while the
-lanes' own tree is 16.6 ps shorter. The split between the trunk and the lane
+lanes' own tree is 16.3 ps shorter. The split between the trunk and the lane
 tree is the plan's; insertion and flat skew, the specification's targets,
 are met. Making the north region's gated branches faster is not tried.

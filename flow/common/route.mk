@@ -23,11 +23,12 @@ $(BUILD)/cts/timing.rpt: $(BUILD)/cts/report.key
 
 # global route with repair on its wires. Congestion is judged here: more gcell
 # edges over their adjusted capacity in the last route than the level allows
-# (GRT_EDGES_OVER, default none), or any edge without free tracks, stops the
-# flow. The router writes the report of its last route only where it finds
-# such edges.
+# (GRT_EDGES_OVER, default none), or more edges short of tracks even before
+# the adjustment (GRT_EDGES_SHORT, default none), stops the flow. The router
+# writes the report of its last route only where it finds such edges.
 CONGESTION := $(BUILD)/grt/reports/congestion_post_recover_power.rpt
 GRT_EDGES_OVER ?= 0
+GRT_EDGES_SHORT ?= 0
 
 $(BUILD)/grt/key: $(BUILD)/cts/4_cts.odb FORCE
 	$(call key,$@,$(BUILD)/cts/key $(FLOW_FILES),$(SETTINGS))
@@ -39,9 +40,10 @@ $(BUILD)/grt/5_1_grt.odb: $(BUILD)/grt/key
 	edges=$$(grep -cs 'violation type' $(CONGESTION) || true); \
 	  echo "global route: $${edges:-0} gcell edges over the adjusted capacity, $(GRT_EDGES_OVER) allowed"; \
 	  test $${edges:-0} -le $(GRT_EDGES_OVER) || { rm -f $@; exit 1; }
-	! grep -q "edges exceed the adjusted capacity" $(@D)/logs/5_1_grt.log || \
-	  grep "edges exceed the adjusted capacity" $(@D)/logs/5_1_grt.log | tail -1 | grep -q "all have free tracks" || \
-	  { echo "global route: an edge over capacity has no free track"; rm -f $@; exit 1; }
+	short=$$(grep 'GRT-9038\] Overflow' $(@D)/logs/5_1_grt.log | tail -1 | sed -n 's/.*, \([0-9][0-9]*\) edges short of tracks\.$$/\1/p'); \
+	  test -n "$$short" || { echo "global route: no overflow summary of the last route in the log"; rm -f $@; exit 1; }; \
+	  echo "global route: $$short gcell edges short of tracks, $(GRT_EDGES_SHORT) allowed"; \
+	  test $$short -le $(GRT_EDGES_SHORT) || { rm -f $@; exit 1; }
 
 $(BUILD)/grt/report.key: $(BUILD)/grt/5_1_grt.odb FORCE
 	$(call key,$@,$(BUILD)/grt/key $(REPORT_FILES),$(SETTINGS))

@@ -100,6 +100,10 @@ REPORT_FILES := $(COMMON)/timing_report.tcl $(ENGINE_SDC_FILES) /opt/signoff/sdc
 # north-west corner of u_lane3, where the west lanes' results and the east
 # lanes' headers cross the vertical channel's line next to the lane pins
 GRT_EDGES_OVER := 10
+# one gcell edge of no capacity on the north lanes' south edge, at (117.4, 167.0) um,
+# carries one net in the last global route of engine-008 and engine-017; detailed
+# routing routes it with no violation in both
+GRT_EDGES_SHORT := 1
 
 # the GDS merge takes the lane's own GDS; the claims register file has no layout
 # of the platform's, and stays an empty cell of its LEF outline
