@@ -34,8 +34,13 @@ if { [info exists ::env(ECO_CLOCK_TCL)] } {
 }
 # slew and load on the extracted wires, which the estimates of the earlier stages miss
 # on long scan-enable branches (engine-016)
+# The scan enable and test mode are constants under the mode's case analysis, and
+# repair passes constant nets by, so their trees are repaired with the case lifted.
 if { [info exists ::env(ECO_REPAIR_DESIGN)] } {
+  set test_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_ports
   repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+  set_case_analysis 0 $test_ports
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
