@@ -165,8 +165,8 @@ the throughput goal open.
      - The top's clock gates hung on each region's tree beside the flops, so every gated flop came a gate and a tree after the free ones. Insertion reached 651.2 ps and flat skew 216.5 ps at SS (engine-004).
      - high
      - Each region's free flops, clock gates and memories on roots of their own, balanced to each other and to the lanes, and trimmed on the extracted wires in the ECO round.
-     - Flat clock report of engine-008 and engine-017 (``scripts/clock_report.tcl``, record engine-005-clock). The whole sign-off runs of engine-008 and engine-017.
-     - fixed: 495.6 ps and 63.5 ps on engine-008, 509.3 ps and 84.3 ps on engine-017. Lane register spread 20.2 ps at SS on engine-017 (32.2 before), with the macro clocks balanced in the lane (lane-016). Trunk and H 280.7 ps against the plan's 250 open on engine-017
+     - Flat clock report of engine-008 and engine-018 (``scripts/clock_report.tcl``, record engine-005-clock). The whole sign-off runs of engine-008 and engine-018.
+     - fixed: 495.6 ps and 63.5 ps on engine-008, 509.3 ps and 84.3 ps on engine-018. Lane register spread 20.2 ps at SS on engine-018 (32.2 before), with the macro clocks balanced in the lane (lane-016). Trunk and H 280.7 ps against the plan's 250 open on engine-018
    * - C2
      - Clock slew reached 168.4 ps at TT against 60 ps on 396 clock pins, at the ``BUFx4`` delay cells of the leaf balance (engine-004).
      - medium

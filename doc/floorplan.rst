@@ -34,7 +34,7 @@ lane pins and the top's tracks line up.
    descriptor columns and the completion unit between them.
 
 With the lane's abstract of 186.354 x 133.110 um (1.4:1, run lane-016), the
-floorplan run of engine-017 gives these sizes.
+floorplan run of engine-018 gives these sizes.
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +285,7 @@ gated flop came a gate and a tree after the free ones, and insertion reached
 651.2 ps (run engine-004). A memory's clock pin loads as much as fifty
 flops, and hung on a leaf of the register tree it came 115 to 140 ps after
 the flops (runs engine-005 to engine-007). The west strip holds five flops
-(run engine-017) and has only the root of its free flops.
+(run engine-018) and has only the root of its free flops.
 
 The trunk, H and tap nets run hundreds of microns, and their wires set most
 of their delay. They are routed under a rule of twice the width and twice the
@@ -332,7 +332,7 @@ on the extracted wires of the routed database before its timing repair
 
    * - figure at SS with derates
      - limit (ps)
-     - engine-017 (ps)
+     - engine-018 (ps)
    * - trunk and H, clock pin to lane pins
      - 250
      - 280.7
@@ -352,7 +352,7 @@ on the extracted wires of the routed database before its timing repair
      - 100
      - 84.3
 
-Every figure of run engine-017, on the lane of lane-016, is met except the
+Every figure of run engine-018, on the lane of lane-016, is met except the
 trunk and H, which exceed their 250 ps by 30.7 ps. The north strip holds the
 spine queues, and its registers come out about 15 ps later than in
 engine-008, so the lane step of the balance delays both legs of the H until
@@ -363,7 +363,7 @@ section Clock tree) brings the skew inside a lane within its 25 ps. The mean
 latencies of the top's free, gated and memory registers lie between 475.2
 and 488.7 ps in every strip, and engine-004 read 651.2 ps of insertion and
 216.5 ps of flat skew. The record of runs engine-005 to engine-008 gives the
-figures at TT and FF, the runs between, and engine-017 against engine-008.
+figures at TT and FF, the runs between, and engine-018 against engine-008.
 
 ``scripts/clock_report.tcl`` reports these figures flat, from the top's
 netlist with each lane's own netlist and parasitics (``read_spef -path`` for

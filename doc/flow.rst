@@ -76,10 +76,10 @@ chains, lane pins, the claims unit and so on) and by the reach from the
 driver to its farthest load. Each repeater is also counted by the step that
 placed it, read from its name (hold repair, slew repair, setup rebuffering,
 synthesis), and the report lists the pins that the hold buffers lead to. On
-the top it counts 21,976 repeaters on signal nets in run engine-017, against
+the top it counts 21,983 repeaters on signal nets in run engine-018, against
 27,974 in engine-004 and 20,504 in engine-008, with 5,249 hold buffers
 against 11,973 and 3,652. Most of the pins behind the hold buffers of
-engine-017 are scan inputs (4,190 of 6,834 pins are ``SI`` pins).
+engine-018 are scan inputs (4,190 of 6,834 pins are ``SI`` pins).
 
 Synthesis
 ---------
@@ -277,9 +277,9 @@ or more edges short of tracks before the adjustment than it allows
 allows two edges over and none short, after lane-008's walker column. The top
 allows ten over, after engine-003's crossing, and one short: an edge of no
 capacity on the north lanes' south edge carries one net in engine-008 and
-engine-017, and detailed routing routes it cleanly. The earlier test of edges
+engine-018, and detailed routing routes it cleanly. The earlier test of edges
 without free tracks looked for a message that the router does not print, so it
-could not fail; the present test, run on the log of engine-017 with none
+could not fail; the present test, run on the log of engine-018 with none
 allowed, stops the stage. The
 router's own count after detailed routing and sign-off's routing check
 judge what is left. Global placement pads every cell by one site on each
@@ -306,9 +306,11 @@ again on the extracted wires (Engine floorplan, section Clock). The trim's
 delay cells are new cells, so the clock nets on them are routed again with
 the rest. On engine-004, before the trim existed, the round took setup from
 -9.8 to +0.4 ps at SS and hold from -19.2 to +13.8 ps at FF, with 551 hold
-buffers. On engine-017 the slew repair of the round added 4 buffers and
-resized 3 cells, the hold repair added 620 hold buffers, and the flow's
-timing after the round reads setup +59.9 ps at SS and hold +27.2 ps at SS
+buffers. On engine-017 the slew repair of the round, with the scan enable still
+constant, added 4 buffers and resized 3 cells and left 152 scan-enable pins
+over the limit in sign-off; on engine-018, with the case lifted, it added 11
+buffers and resized 13 cells, the hold repair added 620 hold buffers, and the flow's
+timing after the round reads setup +60.1 ps at SS and hold +27.2 ps at SS
 and +10.8 ps at FF.
 
 The ``final`` stage writes ``6_final.odb``, ``6_final.def``,

@@ -1,7 +1,7 @@
 Chip integration
 ================
 
-The engine (``match_engine``) is placed in the NIC as a hard block, one for each port, so the chip holds two copies. A copy is a die of 542.592 x 339.120 um (1.6:1) that contains the four lanes, the top's own logic and 21 SRAM macros. Signals route on M1 to M7 and leave at pins on the die edges, and M8 and M9 carry only supply, which enters from bumps over the whole block. Everything below is given for one engine placed in R0, with the origin at the die's south-west corner. Figures come from run engine-017 (the flow of commit 4439696 on the RTL of commit c7ecbae), the routed top on the lane of run lane-016 (commit e45c96b), unless another run is named. Figures of sign-off name the whole run that gave them.
+The engine (``match_engine``) is placed in the NIC as a hard block, one for each port, so the chip holds two copies. A copy is a die of 542.592 x 339.120 um (1.6:1) that contains the four lanes, the top's own logic and 21 SRAM macros. Signals route on M1 to M7 and leave at pins on the die edges, and M8 and M9 carry only supply, which enters from bumps over the whole block. Everything below is given for one engine placed in R0, with the origin at the die's south-west corner. Figures come from run engine-018 (the flow of commit a01cebf on the RTL of commit c7ecbae), the routed top on the lane of run lane-016 (commit e45c96b), unless another run is named. Figures of sign-off name the whole run that gave them.
 
 The block is handed over as the final files of the engine flow, with the lane's own files beside them.
 
@@ -31,7 +31,7 @@ Pins
 
 All 589 signal pins lie on the die edge. Pins on the west and east edges are on M4 and those on the north and south edges on M5. Each pin is 0.024 um wide and 0.084 um deep, and the pins of the links and of the lanes' scan chains stand 0.096 um apart, which is two tracks. The edges carry the links next to the logic that serves them: headers on the west, host operations and APB on the north, completions on the east, and the clock, the core reset and all test pins on the south. The pin constraints are those of Engine floorplan, section Pins.
 
-The tables below were written by ``scripts/pin_table.py`` from the routed DEF of run engine-017 (``python3 scripts/pin_table.py build/engine_flow/final/6_final.def``). Each row is a group of pins with no gap wider than 10 um between neighbours, listed in the order in which they stand along the edge. A part-select gives its bits in that order, so ``hdr_data[127:0]`` has bit 127 at the south end.
+The tables below were written by ``scripts/pin_table.py`` from the routed DEF of run engine-018 (``python3 scripts/pin_table.py build/engine_flow/final/6_final.def``). Each row is a group of pins with no gap wider than 10 um between neighbours, listed in the order in which they stand along the edge. A part-select gives its bits in that order, so ``hdr_data[127:0]`` has bit 127 at the south end.
 
 .. list-table:: West edge (x = 0), south to north
    :header-rows: 1
@@ -123,7 +123,7 @@ The tables below were written by ``scripts/pin_table.py`` from the routed DEF of
      - 464.844
      - 464.844
 
-The supply pins are the M9 straps of the top's grid, which run the height of the die (from y = 2.151 um to 337.620 um on VDD and to 336.969 um on VSS in the DEF of engine-017).
+The supply pins are the M9 straps of the top's grid, which run the height of the die (from y = 2.151 um to 337.620 um on VDD and to 336.969 um on VSS in the DEF of engine-018).
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +150,7 @@ Clocks and port budgets
 
 ``clk`` enters on the south edge at x = 4.572 um on M5, 2.4 um east of the core's west end, where the trunk of the engine's clock tree starts (Engine floorplan, section Clock). ``rst_n`` stands 2.4 um east of it. ``apb_clk`` enters on the north edge at x = 443.532 um, at the west end of the APB pins. The two clocks are asynchronous, and the chip does not need to balance them against each other.
 
-The flat clock report of run engine-017 (``scripts/clock_report.tcl`` with derates, one corner a session) gives the delay from the ``clk`` pin to the engine's registers. The chip's clock must allow an insertion delay to the latest register of 509.3 ps at SS, 396.4 ps at TT and 337.4 ps at FF. The specification's limit of 595 ps at SS is met, where engine-004 read 651.2 ps.
+The flat clock report of run engine-018 (``scripts/clock_report.tcl`` with derates, one corner a session) gives the delay from the ``clk`` pin to the engine's registers. The chip's clock must allow an insertion delay to the latest register of 509.3 ps at SS, 396.4 ps at TT and 337.4 ps at FF. The specification's limit of 595 ps at SS is met, where engine-004 read 651.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +239,7 @@ Supply
 Bumps
 ^^^^^
 
-VDD and VSS bumps alternate on a 50 um grid over the whole block, in a checkerboard, and feed the M9 straps. ``scripts/bumps.py`` writes them from the routed DEF into ``signoff/engine_bumps.toml``, which sign-off reads as the engine's power sources. The grid is centred on the die. Every M9 strap of a bump's net under its 16 um pad gets four source points along the pad. On the DEF of engine-017 the script gives the grid below, the same as on engine-008.
+VDD and VSS bumps alternate on a 50 um grid over the whole block, in a checkerboard, and feed the M9 straps. ``scripts/bumps.py`` writes them from the routed DEF into ``signoff/engine_bumps.toml``, which sign-off reads as the engine's power sources. The grid is centred on the die. Every M9 strap of a bump's net under its 16 um pad gets four source points along the pad. On the DEF of engine-018 the script gives the grid below, the same as on engine-008.
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +325,7 @@ Both levels meet their shares. The sums stay under 3% at 1.25 times the load wit
 Resets
 ------
 
-``rst_n`` resets the core domain (``clk``) and ``apb_rst_n`` the APB domain (``apb_clk``). Each is asserted asynchronously and released through the two-stage ``reset_sync`` of its own clock. Apart from nine registers with an asynchronous clear, the registers are reset synchronously, so a reset acts only while its clock runs. No minimum width is specified. The four-state test of engine-017's final netlist held both resets for 16 ``apb_clk`` cycles with both clocks running and found no control output unknown in the 200 cycles after release. No other width was checked.
+``rst_n`` resets the core domain (``clk``) and ``apb_rst_n`` the APB domain (``apb_clk``). Each is asserted asynchronously and released through the two-stage ``reset_sync`` of its own clock. Apart from nine registers with an asynchronous clear, the registers are reset synchronously, so a reset acts only while its clock runs. No minimum width is specified. The four-state test of engine-018's final netlist held both resets for 16 ``apb_clk`` cycles with both clocks running and found no control output unknown in the 200 cycles after release. No other width was checked.
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +389,7 @@ The engine has three modes, chosen by two pins and one APB bit. ``scan_en`` and 
 
 The ``shift`` mode is entered by raising both pins and running both clocks at 10 ns. In it the reset synchronizers pass ``rst_n`` and ``apb_rst_n`` straight through, and every clock gate is open, because its test enable is ``scan_en``. The ``mbist`` mode is entered over APB as given below. Capture with ``scan_en`` and ``test_mode`` at 0 is timed as the ``func`` mode. No mode with ``test_mode`` high and ``scan_en`` low is constrained, so such a capture is not timed.
 
-The engine has 40 chains. Chain *k* of lane *L* is chain 8 *L* + *k*, chains 32 to 38 hold the top's ``clk`` flops and chain 39 its ``apb_clk`` flops. The scan flops (``SDFHx*``) have only an inverted output, so a chain of an odd number of flops returns its input inverted. The lengths below are those that the scan trace of engine-017's final netlist found (``make -C flow/engine scan-shift``: 40 chains, 37,698 flops). The shift simulation of that netlist then compared 4,262 bits with no mismatch.
+The engine has 40 chains. Chain *k* of lane *L* is chain 8 *L* + *k*, chains 32 to 38 hold the top's ``clk`` flops and chain 39 its ``apb_clk`` flops. The scan flops (``SDFHx*``) have only an inverted output, so a chain of an odd number of flops returns its input inverted. The lengths below are those that the scan trace of engine-018's final netlist found (``make -C flow/engine scan-shift``: 40 chains, 37,698 flops). The shift simulation of that netlist then compared 4,262 bits with no mismatch.
 
 .. list-table::
    :header-rows: 1
@@ -539,7 +539,7 @@ The engine is not signed off. The whole sign-off of run engine-008 (``signoff ru
      - 1.793 cycles a header on the sign-off seed in the whole run of engine-008, against 1.5. On the RTL of commit c7ecbae the worst over seeds 1 to 8 of the runs held to the target is 1.719 (same key) and 1.854 (high occupancy), while the mix (1.407) and bucket 3 (1.468) meet it (run throughput-t3, specification, section Header-rate runs).
      - a claim waits until its header is the oldest unfinished header of all lanes, so a lane's commit head waits on a claim decision in about a quarter of its cycles. Three attempts each were made (runs throughput-t2 and throughput-t3).
    * - trunk and H of the clock
-     - 280.7 ps at SS against the plan's 250 (flat clock report of engine-017). Insertion delay 509.3 ps and flat skew 84.3 ps are within their limits, and the lane register spread is 20.2 ps against 25.
+     - 280.7 ps at SS against the plan's 250 (flat clock report of engine-018). Insertion delay 509.3 ps and flat skew 84.3 ps are within their limits, and the lane register spread is 20.2 ps against 25.
      - the north strip holds the spine queues, and its latest registers lie near 490 ps, so the balance delays both legs of the H until the lanes' registers meet them. One attempt was made.
    * - stamp age
      - search hits that waited 2^31 headers or more are compared wrongly

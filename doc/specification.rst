@@ -28,14 +28,14 @@ Levels and names
      - ``lane``
      - four ``fakeram7_64x256`` (lists)
 
-The lane is hardened once and placed four times. The first estimate put a lane at 21,000 cells with its four macros and the top at 15,000 cells with its five macros, 36,000 unique cells and about 99,000 placed cells. The planned size is now the synthesized one: a lane of 37,000 cells, four of them its macros (run lane-009), and a top of 22,846 cells, nine of them its five macros and the four lanes (run engine-004), 59,846 unique cells. The lane is 1.76 times its estimate and the top 1.52 times. With the routed lane of 45,431 cells (lane-009) and the routed top of 38,727 cells, 15,636 of them buffers (engine-008), the engine held 220,451 placed cells and 21 macros, 2.2 times the first estimate. With the found-entry marks of the lane and the spine queues of the top (commits e45c96b and c7ecbae), the lane synthesizes to 37,887 cells and the top to 26,913, and routed the lane holds 45,671 cells (lane-016) and the top 43,311, 16,314 of them buffers (engine-017), so the engine holds 225,995 placed cells, 2.3 times the first estimate.
+The lane is hardened once and placed four times. The first estimate put a lane at 21,000 cells with its four macros and the top at 15,000 cells with its five macros, 36,000 unique cells and about 99,000 placed cells. The planned size is now the synthesized one: a lane of 37,000 cells, four of them its macros (run lane-009), and a top of 22,846 cells, nine of them its five macros and the four lanes (run engine-004), 59,846 unique cells. The lane is 1.76 times its estimate and the top 1.52 times. With the routed lane of 45,431 cells (lane-009) and the routed top of 38,727 cells, 15,636 of them buffers (engine-008), the engine held 220,451 placed cells and 21 macros, 2.2 times the first estimate. With the found-entry marks of the lane and the spine queues of the top (commits e45c96b and c7ecbae), the lane synthesizes to 37,887 cells and the top to 26,913, and routed the lane holds 45,671 cells (lane-016) and the top 43,318, 16,321 of them buffers (engine-018), so the engine holds 226,002 placed cells, 2.3 times the first estimate.
 
 Each SRAM, clock gate and synchronizer is instantiated through a wrapper (``sram_64x256``, ``sram_256x128``, ``regfile_64x64``, ``clock_gate``, ``sync_cell``, ``reset_sync``). The project keeps its own behavioural model of each macro with the pins of its LEF.
 
 Cells by unit
 ^^^^^^^^^^^^^
 
-The tables give the cells of each unit at synthesis, with every module kept as its own block, so that a unit's cells are those of its own RTL. No optimisation crosses a kept border, so the totals are 7.9% (lane) and 5.0% (top) over the flat netlists that the flow builds. The figures come from ``make -C flow/lane units`` and ``make -C flow/engine units`` on the RTL of commit c7ecbae, with the synthesis settings of lane-016 and engine-017.
+The tables give the cells of each unit at synthesis, with every module kept as its own block, so that a unit's cells are those of its own RTL. No optimisation crosses a kept border, so the totals are 7.9% (lane) and 5.0% (top) over the flat netlists that the flow builds. The figures come from ``make -C flow/lane units`` and ``make -C flow/engine units`` on the RTL of commit c7ecbae, with the synthesis settings of lane-016 and engine-018.
 
 .. list-table:: Lane
    :header-rows: 1
@@ -183,7 +183,7 @@ Registers are a fifth of the lane. The two lists take more than half of its cell
      - 28,251
      - 6,227
      -
-   * - flat netlist (engine-017)
+   * - flat netlist (engine-018)
      -
      - 26,913
      - 6,227
@@ -459,7 +459,7 @@ The four lanes stand in a 2 x 2 block, all in R0, with 12 um channels, which is 
 
 The top's own cells take about 2,140 um2 (15,000 cells at 0.14 um2) and its macros 5,852 um2. Outside the lanes (68,820 um2) the top has 46,850 um2, of which its own logic uses 17%. With the lanes counted as macros the die is 66% utilized.
 
-The engine floorplan derives the die from the lane's abstract by the rules of Engine floorplan, section Sizes. On the abstract of run lane-016, whose outline is that of lane-009, run engine-017 has a die of 542.592 x 339.120 um (1.6:1) with channels of 11.934 um (vertical) and 11.610 um (horizontal), a west strip of 25.056 um, a north strip of 56.970 um and an east strip of 128.574 um. The north strip is wider than the plan's 35 um because every wire between the west and east halves crosses it or the horizontal channel (run engine-003).
+The engine floorplan derives the die from the lane's abstract by the rules of Engine floorplan, section Sizes. On the abstract of run lane-016, whose outline is that of lane-009, run engine-018 has a die of 542.592 x 339.120 um (1.6:1) with channels of 11.934 um (vertical) and 11.610 um (horizontal), a west strip of 25.056 um, a north strip of 56.970 um and an east strip of 128.574 um. The north strip is wider than the plan's 35 um because every wire between the west and east halves crosses it or the horizontal channel (run engine-003).
 
 The north lanes' pins face the north strip directly. The south lanes' pins face the centre channel and reach the north strip on M7 over the north lanes, which route only up to M6. The 482 signals of a south lane need 20% of the 2,421 M7 tracks (64 nm pitch) over a lane's width, and the rest carry the top grid's M7 straps. No top signal crosses a lane horizontally.
 
@@ -494,7 +494,7 @@ With the lanes' west edges at x = 25 um and x = 192 um and their pins at y = 55.
 
 Insertion delay is 250 + 250 = 500 ps against the limit of 595 ps, a margin of 95 ps. Pessimism removal cancels the derate of the trunk, which all registers share. Between registers of two lanes the unshared path is a branch of the H and the lane tree. If the 250 ps of trunk and H divide as their wire lengths, the branch has 98 ps, and the unshared 348 ps give 10% or 35 ps between the late and the early derate. The skew is then 15 + 25 + 35 = 75 ps against the limit of 100 ps, which leaves 25 ps for the top's registers around the lanes' mean latency (first estimate).
 
-In sign-off the routed lane of run lane-009 measures a mean register latency of 221 ps at SS with derates against its 250 ps, and a skew of 17.7 ps against its 25 ps. The lane of run lane-016, whose macro clock pins are balanced to its registers (Lane implementation flow, section Clock tree), reads a mean register latency of 203.4 ps and a spread of 16.2 ps between its registers at SS in the flow's own report. On the routed top of run engine-017 the flat report reads the lane tree at 217.6 ps, the skew inside a lane at 20.2 ps, an insertion delay of 509.3 ps and a flat skew of 84.3 ps at SS, all within their limits. The trunk and H read 280.7 ps to the lane pins, over their 250 ps. The top's north strip holds the spine queues, and its latest registers come near 490 ps, so the balance delays both legs of the H until the lanes' registers meet them. On engine-004, where the clock gates hung on the region trees beside the flops, the report read 394.3 ps for the trunk and H, 651.2 ps of insertion and 216.5 ps of flat skew.
+In sign-off the routed lane of run lane-009 measures a mean register latency of 221 ps at SS with derates against its 250 ps, and a skew of 17.7 ps against its 25 ps. The lane of run lane-016, whose macro clock pins are balanced to its registers (Lane implementation flow, section Clock tree), reads a mean register latency of 203.4 ps and a spread of 16.2 ps between its registers at SS in the flow's own report. On the routed top of run engine-018 the flat report reads the lane tree at 217.6 ps, the skew inside a lane at 20.2 ps, an insertion delay of 509.3 ps and a flat skew of 84.3 ps at SS, all within their limits. The trunk and H read 280.7 ps to the lane pins, over their 250 ps. The top's north strip holds the spine queues, and its latest registers come near 490 ps, so the balance delays both legs of the H until the lanes' registers meet them. On engine-004, where the clock gates hung on the region trees beside the flops, the report read 394.3 ps for the trunk and H, 651.2 ps of insertion and 216.5 ps of flat skew.
 
 The lanes farthest from the corner are fed through the longest wire, and the buffers of the vertical channel sit beside the macros that draw the most current in the power-virus load. Their drop is a known risk of the IR sign-off.
 

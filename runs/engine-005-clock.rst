@@ -210,7 +210,7 @@ this round, because the change makes the lane a new layout that needs its
 own whole run and a new engine run on its views; the rule is the next step
 for the lane's register spread.
 
-The macro rule in the lane (lane-012 to lane-016, engine-017)
+The macro rule in the lane (lane-012 to lane-016, engine-018)
 -------------------------------------------------------------
 
 The rule of lane-011 went into the lane's tree stage (``flow/common/clock_repair.tcl``)
@@ -233,7 +233,7 @@ floorplan check reads 53.1% placed, and the routed lane of lane-016 fills
 54.5% of its core (lane-014: 54.6%).
 
 Flat clock of the routed engine, ``scripts/clock_report.tcl``, before (engine-008
-on lane-009, commit 3eacd3d) and after (engine-017 on lane-016, the flow of commit 4439696 on the RTL of c7ecbae):
+on lane-009, commit 3eacd3d) and after (engine-018 on lane-016, the flow of commit a01cebf on the RTL of c7ecbae):
 
 .. list-table::
    :header-rows: 1
