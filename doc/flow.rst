@@ -438,8 +438,8 @@ Results
      - 0, 0
      -
 
-Sign-off's whole run on the lane of lane-009 passed every check, with setup
-+39.0 ps at SS and hold +5.4 ps at FF.
+Sign-off's whole run on lane-016 passed every check, with setup +37.2 ps
+at SS and hold +12.0 ps at FF (lane-009: +39.0 ps and +5.4 ps).
 
 Latencies are taken midway between early and late, with derates, as
 sign-off takes them. The worst setup path runs from a claim register of the

@@ -379,7 +379,7 @@ The mix and bucket 3 meet the target on every seed, and same key and high occupa
 Walk-cycle budget
 ^^^^^^^^^^^^^^^^^
 
-A walk step is fixed at two cycles, so both cycles must close at 1111 ps less the 33 ps setup uncertainty, 1078 ps. In the read cycle the macro's clock-to-output of 218 ps becomes 240 ps with the 10% derate of a macro that has a typical view only, which leaves 838 ps to register the data at the macro. The compare cycle starts at that register and ends at the macro's address pins with a setup of 50 ps (55 ps derated). About 970 ps remain for two crossings of the 88 um column between the macros, the compare of four entries against the key, the first-match select, and the next-pointer and address multiplexers (first estimate, resting on the typical-only macro model). The routed lane of run lane-009 meets setup at SS with 39.0 ps to spare in sign-off. Paths at the macros remain estimates, because the macros have a typical view only.
+A walk step is fixed at two cycles, so both cycles must close at 1111 ps less the 33 ps setup uncertainty, 1078 ps. In the read cycle the macro's clock-to-output of 218 ps becomes 240 ps with the 10% derate of a macro that has a typical view only, which leaves 838 ps to register the data at the macro. The compare cycle starts at that register and ends at the macro's address pins with a setup of 50 ps (55 ps derated). About 970 ps remain for two crossings of the 88 um column between the macros, the compare of four entries against the key, the first-match select, and the next-pointer and address multiplexers (first estimate, resting on the typical-only macro model). The routed lane of run lane-016 meets setup at SS with 37.2 ps to spare in sign-off (lane-009: 39.0 ps). Paths at the macros remain estimates, because the macros have a typical view only.
 
 Clocks, resets and modes
 ------------------------
@@ -494,7 +494,7 @@ With the lanes' west edges at x = 25 um and x = 192 um and their pins at y = 55.
 
 Insertion delay is 250 + 250 = 500 ps against the limit of 595 ps, a margin of 95 ps. Pessimism removal cancels the derate of the trunk, which all registers share. Between registers of two lanes the unshared path is a branch of the H and the lane tree. If the 250 ps of trunk and H divide as their wire lengths, the branch has 98 ps, and the unshared 348 ps give 10% or 35 ps between the late and the early derate. The skew is then 15 + 25 + 35 = 75 ps against the limit of 100 ps, which leaves 25 ps for the top's registers around the lanes' mean latency (first estimate).
 
-In sign-off the routed lane of run lane-009 measures a mean register latency of 221 ps at SS with derates against its 250 ps, and a skew of 17.7 ps against its 25 ps. The lane of run lane-016, whose macro clock pins are balanced to its registers (Lane implementation flow, section Clock tree), reads a mean register latency of 203.4 ps and a spread of 16.2 ps between its registers at SS in the flow's own report. On the routed top of run engine-018 the flat report reads the lane tree at 217.6 ps, the skew inside a lane at 20.2 ps, an insertion delay of 509.3 ps and a flat skew of 84.3 ps at SS, all within their limits. The trunk and H read 280.7 ps to the lane pins, over their 250 ps. The top's north strip holds the spine queues, and its latest registers come near 490 ps, so the balance delays both legs of the H until the lanes' registers meet them. On engine-004, where the clock gates hung on the region trees beside the flops, the report read 394.3 ps for the trunk and H, 651.2 ps of insertion and 216.5 ps of flat skew.
+The routed lane of run lane-016, whose macro clock pins are balanced to its registers (Lane implementation flow, section Clock tree), measures a mean register latency of 204.6 ps at SS with derates against its 250 ps and a skew of 15.0 ps against its 25 ps in sign-off, and a spread of 16.2 ps between its registers at SS in the flow's own report (lane-009: 221 ps and 17.7 ps in sign-off, 30.3 ps in the flow). On the routed top of run engine-018 the flat report reads the lane tree at 217.6 ps, the skew inside a lane at 20.2 ps, an insertion delay of 509.3 ps and a flat skew of 84.3 ps at SS, all within their limits. The trunk and H read 280.7 ps to the lane pins, over their 250 ps. The top's north strip holds the spine queues, and its latest registers come near 490 ps, so the balance delays both legs of the H until the lanes' registers meet them. On engine-004, where the clock gates hung on the region trees beside the flops, the report read 394.3 ps for the trunk and H, 651.2 ps of insertion and 216.5 ps of flat skew.
 
 The lanes farthest from the corner are fed through the longest wire, and the buffers of the vertical channel sit beside the macros that draw the most current in the power-virus load. Their drop is a known risk of the IR sign-off.
 
