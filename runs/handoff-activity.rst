@@ -46,6 +46,14 @@ commit 30f8c07 (``make -f tools/handoff.mk ... activity``, two threads).
 The pins that are not annotated are two unconnected carry outputs of full
 adders in each lane, which have no net.
 
+On the closing layouts, ``make handoff`` on lane-016 and engine-018 (commit
+a3633f4, two threads) annotates 210,586 of 210,589 pins and 46,841 of 46,841
+driven nets of the lane, and 1,002,450 of 1,002,462 pins and 231,295 of
+231,295 driven nets of the engine with its lanes; each lane instance reads
+as the lane alone. The same run's read-back of the engine's timing views
+failed by 0.01 point (2.01% on ``scan_in[39]`` setup at FF), which is listed
+in ``signoff/pending``.
+
 Failing cases
 -------------
 
