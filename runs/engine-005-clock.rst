@@ -332,3 +332,11 @@ legs of the H until the lanes' registers meet the latest region, while the
 lanes' own tree is 16.3 ps shorter. The split between the trunk and the lane
 tree is the plan's; insertion and flat skew, the specification's targets,
 are met. Making the north region's gated branches faster is not tried.
+
+Trial engine-019 gave the region trees ``BUFx16f`` and ``BUFx24`` besides the
+three smaller buffers (``ENGINE_CLOCK_TREE_BUFFERS`` on the command line, same
+commit as engine-018). At the tree stage the latest region came at 524.8 ps
+against 533.8, and the H took seven delay buffers instead of eight, about 9 ps
+of the 31 ps that the trunk and H are over. Its global route then left three
+gcell edges short of tracks against the one allowed, and the trial stopped
+there. It is not kept.
