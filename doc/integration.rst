@@ -300,20 +300,20 @@ The specification allows a static drop of 3% per rail at 1.25 times the power-vi
    :widths: 30 16 16 18 20
 
    * - static drop at 0.7 V
-     - lane (lane-009)
-     - top (engine-008)
+     - lane (lane-016)
+     - top (engine-018)
      - sum at the load
      - sum at 1.25 times the load
    * - VDD
-     - 0.289%
-     - 0.761% (5.33 mV)
-     - 1.05%
-     - 1.31%
-   * - VSS
-     - 0.278%
-     - 1.050% (7.35 mV)
+     - 0.291%
+     - 0.771% (5.40 mV)
+     - 1.06%
      - 1.33%
-     - 1.66%
+   * - VSS
+     - 0.288%
+     - 1.047% (7.33 mV)
+     - 1.34%
+     - 1.67%
    * - limit
      - 0.6%
      - 1.8%
