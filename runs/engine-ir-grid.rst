@@ -240,3 +240,13 @@ Every macro's power is the specification's figure (3.0, 3.5 and 1.5 mW, the
 claims register file at Liberty's higher 4.97 mW) on the platform's
 typical-only macro views, and each lane counts with the 21.28 mW of its own
 run, so the powers and the drops are estimates.
+
+Closing layouts
+---------------
+
+The grid is unchanged on engine-018 and lane-016. The whole run of
+engine-018, with each lane at the 21.51 mW of lane-016's own run, reads
+0.771% (5.40 mV) on VDD and 1.047% (7.33 mV) on VSS, and the lane 0.291% and
+0.288%; summed at 1.25 times the load that is 1.33% and 1.67% against 3%. The
+maps ``runs/engine_ir_vdd.png``, ``runs/engine_ir_vss.png`` and
+``runs/lane_ir_vdd.png``, ``runs/lane_ir_vss.png`` are of these runs.
