@@ -141,9 +141,9 @@ Closure review
 The rows below come from the routed engine and its sign-off runs, and from
 the throughput workload of the testbench. Each names the run records that
 give its figures. T1 carries the rate of row R8 and C1 the flat clock of row
-R11 on the current layout (run engine-008, commit 3eacd3d). The whole
-sign-off run of that layout gave SIGNOFF OPEN, with 28 checks passed and only
-the throughput goal open.
+R11. The whole sign-off run of the closing layout (engine-018, started at
+commit a01cebf) gave SIGNOFF OPEN, with 28 checks passed and only the goal on
+the worst header interval open.
 
 .. list-table::
    :header-rows: 1
@@ -171,14 +171,14 @@ the throughput goal open.
      - Clock slew reached 168.4 ps at TT against 60 ps on 396 clock pins, at the ``BUFx4`` delay cells of the leaf balance (engine-004).
      - medium
      - Delay cells sized for the one to three pins that they drive, and the leaf balance removed.
-     - Sign-off's clocks check in the whole run of engine-008.
-     - fixed: 27.4 ps at TT, no clock pin over 60 ps; port-register skew 8.3 ps at SS against 55.6
+     - Sign-off's clocks check in the whole runs of engine-008 and engine-018.
+     - fixed: 28.6 ps at TT on engine-018 (27.4 on engine-008), no clock pin over 60 ps; port-register skew 13.3 ps at SS against 55.6
    * - C3
      - Sixteen header inputs missed setup by up to 16.7 ps at SS. Their capture flops were clocked at 451 ps against the 537 ps mean from which the port budgets count (engine-004).
      - high
      - The regions balanced to the lanes' registers, which puts the top's registers at 456.8 to 475.1 ps at SS (engine-008).
-     - Sign-off's slack check in the whole run of engine-008.
-     - fixed: setup +36.5 ps at SS, hold +11.5 ps at FF, every mode
+     - Sign-off's slack check in the whole runs of engine-008 and engine-018.
+     - fixed: setup +66.9 ps at SS, hold +10.6 ps, every mode (engine-018)
    * - B1
      - The routed top held 11,973 hold buffers, placed against the spread of its clock.
      - medium
@@ -189,14 +189,14 @@ the throughput goal open.
      - Sign-off brings each lane's current into the top's grid on the lane's M6 pins at its centre line, 0.6 to 4.8 um from the nearest M7 strap. The top's drop reached 2.00% on VDD and 1.84% on VSS against 1.8% (engine-004).
      - high
      - M7 straps of the lanes' own with a pair on each lane's centre line, and M8 and M9 1.92 um wide at a 6 um pitch.
-     - Run engine-ir-grid, the new grid spliced into engine-004. The whole sign-off run of engine-008.
-     - fixed: 0.761% on VDD and 1.050% on VSS in the whole run, 1.31% and 1.66% with the lane at 1.25 times the load
+     - Run engine-ir-grid, the new grid spliced into engine-004. The whole sign-off runs of engine-008 and engine-018.
+     - fixed: 0.771% on VDD and 1.047% on VSS in the whole run of engine-018, 1.33% and 1.67% with the lane at 1.25 times the load
    * - L1
      - The lvs check found 972 n-wells inside the lanes without a tap. Sign-off knows a tap only by a master of the top's database, which held the RVT tap, and the lanes' taps are LVT.
      - high
      - The top uses the lane's LVT tap master.
-     - Run engine-lvs-wells, a copy of engine-004 with LVT taps. The whole sign-off run of engine-008.
-     - fixed: 0 untied n-wells in the whole run
+     - Run engine-lvs-wells, a copy of engine-004 with LVT taps. The whole sign-off runs of engine-008 and engine-018.
+     - fixed: 0 untied n-wells in both whole runs
    * - X1
      - The timing exceptions of both levels stood in their constraint files without one list of their modes, endpoints and reasons.
      - low

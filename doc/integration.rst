@@ -179,7 +179,7 @@ The flat clock report of run engine-018 (``scripts/clock_report.tcl`` with derat
 
 The trunk and H exceed their share of 250 ps at SS by 30.7 ps. The balance delays both legs of the H until the lanes' registers meet the top's latest registers in the north strip, which holds the spine queues, so the split between the trunk and the lane tree differs from the budget of the specification, section Clock tree. The insertion delay and the flat skew are within their limits. No insertion delay of ``apb_clk`` has been reported.
 
-A port budget is the delay outside the engine, counted from the mean clock arrival at the engine's registers, with the minimum at 0 for hold (Timing constraints, section Port budgets). In sign-off of run engine-008 the mean arrival at the 726 port registers of ``clk`` is 445.6 ps after the ``clk`` pin at SS (353.1 ps at TT, 303.5 ps at FF), and they lie within 8.3 ps of it, so the chip's registers on the links are timed as if clocked that late after the engine's pin. Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF. The engine owns the rest of the period less the 33 ps setup uncertainty.
+A port budget is the delay outside the engine, counted from the mean clock arrival at the engine's registers, with the minimum at 0 for hold (Timing constraints, section Port budgets). In sign-off of run engine-018 the mean arrival at the 727 port registers of ``clk`` is 453.3 ps after the ``clk`` pin at SS (356.4 ps at TT, 304.3 ps at FF), and they lie within 13.9 ps of it, so the chip's registers on the links are timed as if clocked that late after the engine's pin. Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF. The engine owns the rest of the period less the 33 ps setup uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +231,7 @@ A port budget is the delay outside the engine, counted from the mean clock arriv
      -
      - 4000
 
-Every link meets its budget in sign-off of run engine-008 (setup +36.5 ps at SS, hold +11.5 ps at FF). ``hdr_ready``, ``host_ready`` and ``cpl_valid`` are cleared at once when ``rst_n`` falls. That clear is not timed from the pin to the ports. Only the recovery check of ``rst_n`` at the three registers bounds it.
+Every link meets its budget in sign-off of run engine-018 (setup +66.9 ps at SS, hold +10.6 ps). ``hdr_ready``, ``host_ready`` and ``cpl_valid`` are cleared at once when ``rst_n`` falls. That clear is not timed from the pin to the ports. Only the recovery check of ``rst_n`` at the three registers bounds it.
 
 Supply
 ------
@@ -265,7 +265,7 @@ The script rounds the die to 11 x 7 pitches, which gives the 77 bumps of the spe
 Current at the power-virus load
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The power-virus load is the testbench run ``+test=virus`` at 900 MHz. Sign-off computes its power at the typical corner, 0.7 V, and the IR drop from that power. The engine's figure is that of the whole sign-off run of engine-008, after the lane's own whole run had written its power.
+The power-virus load is the testbench run ``+test=virus`` at 900 MHz. Sign-off computes its power at the typical corner, 0.7 V, and the IR drop from that power. The engine's figure is that of the whole sign-off run of engine-018, after the lane's own whole run (lane-016) had written its power.
 
 .. list-table::
    :header-rows: 1
@@ -275,20 +275,20 @@ The power-virus load is the testbench run ``+test=virus`` at 900 MHz. Sign-off c
      - mW
      - run
      - note
-   * - four lanes, 21.28 mW each
-     - 85.11
-     - lane-009
+   * - four lanes, 21.51 mW each
+     - 86.05
+     - lane-016
      - list macros at the specification's 3.0 mW each
    * - top's cells and its five macros
-     - 23.39
-     - engine-008
+     - 23.36
+     - engine-018
      - by difference, descriptors at the specification's 3.5 mW, claims register file at its Liberty 4.97 mW
    * - engine
-     - 108.5
-     - engine-008
+     - 109.4
+     - engine-018
      -
 
-This is a current of 155.0 mA on each of VDD and VSS at 0.7 V, 193.8 mA at 1.25 times the load, and on average 4.0 mA through a VDD bump and 4.1 mA through a VSS bump. The chip's two engines draw twice this. All of these figures are estimates, because the macros have typical-only models whose power is what Liberty and the specification's figures give, and because the activity comes from a simulation without cell delays, which leaves glitch power out.
+This is a current of 156.3 mA on each of VDD and VSS at 0.7 V, 195.4 mA at 1.25 times the load, and on average 4.0 mA through a VDD bump and 4.1 mA through a VSS bump. The chip's two engines draw twice this. All of these figures are estimates, because the macros have typical-only models whose power is what Liberty and the specification's figures give, and because the activity comes from a simulation without cell delays, which leaves glitch power out.
 
 IR budget
 ^^^^^^^^^
@@ -521,12 +521,12 @@ Registers marked *core* are reached through a handshake into ``clk`` and hold ``
    * - 20
      - claims register file ``u_claims_unit.u_claims``
 
-``BIST_FAIL`` keeps its value until the next start or until the engine leaves the ``mbist`` mode, so it must be read before ``CONTROL`` bit 1 is cleared. The testbench run ``+test=bist``, part of the sign-off of engine-008, shows that BIST completes and passes on fault-free models. No fault was injected, so the detection of a faulty macro has not been shown, and the length of a run has not been measured.
+``BIST_FAIL`` keeps its value until the next start or until the engine leaves the ``mbist`` mode, so it must be read before ``CONTROL`` bit 1 is cleared. The testbench run ``+test=bist``, part of the sign-off of engine-018, shows that BIST completes and passes on fault-free models. No fault was injected, so the detection of a faulty macro has not been shown, and the length of a run has not been measured.
 
 Open items
 ----------
 
-The engine is not signed off. The whole sign-off of run engine-008 (``signoff run signoff/engine.toml --record``, started at commit 90dca10) ended in SIGNOFF OPEN: 28 checks passed, and the only failure is the goal on the header interval, which ``signoff/pending`` lists. The lane's whole run on lane-009 gave SIGNOFF PASS. The items below were open at the time of writing.
+The engine is not signed off. The whole sign-off of run engine-018 (``signoff run signoff/engine.toml --record``, started at commit a01cebf) ended in SIGNOFF OPEN: 28 checks passed, and the only failure is the goal on the worst header interval, which ``signoff/pending`` lists. The lane's whole run on lane-016 gave SIGNOFF PASS. The items below were open at the time of writing.
 
 .. list-table::
    :header-rows: 1
@@ -536,7 +536,7 @@ The engine is not signed off. The whole sign-off of run engine-008 (``signoff ru
      - figure
      - cause as far as known
    * - header interval
-     - 1.793 cycles a header on the sign-off seed in the whole run of engine-008, against 1.5. On the RTL of commit c7ecbae the worst over seeds 1 to 8 of the runs held to the target is 1.719 (same key) and 1.854 (high occupancy), while the mix (1.407) and bucket 3 (1.468) meet it (run throughput-t3, specification, section Header-rate runs).
+     - 1.636 cycles a header on the sign-off seed (the same-key run) in the whole run of engine-018, against 1.5. On the RTL of commit c7ecbae the worst over seeds 1 to 8 of the runs held to the target is 1.719 (same key) and 1.854 (high occupancy), while the mix (1.407) and bucket 3 (1.468) meet it (run throughput-t3, specification, section Header-rate runs).
      - a claim waits until its header is the oldest unfinished header of all lanes, so a lane's commit head waits on a claim decision in about a quarter of its cycles. Three attempts each were made (runs throughput-t2 and throughput-t3).
    * - trunk and H of the clock
      - 280.7 ps at SS against the plan's 250 (flat clock report of engine-018). Insertion delay 509.3 ps and flat skew 84.3 ps are within their limits, and the lane register spread is 20.2 ps against 25.

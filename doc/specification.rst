@@ -621,37 +621,37 @@ Targets
      - measured
    * - clock
      - 900 MHz at SS, 0.63 V, 100 C, setup uncertainty 33 ps, hold 8 ps
-     - lane: met in sign-off, setup +39.0 ps at SS (lane-009). Engine: met in sign-off, setup +36.5 ps at SS (engine-008)
+     - lane: met in sign-off, setup +37.2 ps at SS (lane-016). Engine: met in sign-off, setup +66.9 ps at SS (engine-018)
    * - setup and hold
      - met in every mode at SS and FF after the last grid change
-     - lane: met in every mode, hold +5.4 ps at FF (lane-009). Engine: met in every mode in sign-off, hold +11.5 ps at FF; flat between registers setup +25.9 ps at SS, hold +11.7 ps at FF (engine-008)
-   * - header interval (``+test=throughput``)
+     - lane: met in every mode, hold +12.0 ps (lane-016). Engine: met in every mode in sign-off, hold +10.6 ps; flat between registers setup +32.3 ps at SS, hold +10.8 ps at FF (engine-018)
+   * - header interval (held runs)
      - 1.5 cycles or less
-     - 1.793 on sign-off's seed, 1.799 mean and 1.863 worst over seeds 1 to 8, not met (throughput-t1)
+     - worst of seeds 1 to 8: mix 1.407 and bucket 3 1.468 met, same key 1.719 and high occupancy 1.854 not met; sign-off's seed 1.354, 1.416, 1.636 and 1.615 (throughput-t3)
    * - insertion delay
      - 595 ps or less
-     - lane 221 ps mean at SS (lane-009). Flat 495.6 ps at SS (engine-008)
+     - lane 204.6 ps mean at SS (lane-016). Flat 509.3 ps at SS (engine-018)
    * - clock skew
      - 100 ps or less
-     - inside the lane 17.7 ps in sign-off (lane-009). Flat 63.5 ps at SS (engine-008)
+     - inside the lane 15.0 ps in sign-off (lane-016), 20.2 ps flat. Flat 84.3 ps at SS (engine-018)
    * - SLVT cells
      - 35% or less at each level
-     - lane 10.2% (lane-009), top 6.8% (engine-008)
+     - lane 10.9% (lane-016), top 4.6% (engine-018)
    * - static IR drop at the power-virus load
      - 0.6% per rail in a lane, 1.8% at the top (3% at 1.25 times the load)
-     - lane 0.289% VDD and 0.278% VSS (lane-009); top 0.761% VDD and 1.050% VSS (engine-008); both levels at 1.25 times the load 1.31% and 1.66%. Estimates, on typical-only macro views
+     - lane 0.291% VDD and 0.288% VSS (lane-016); top 0.771% VDD and 1.047% VSS (engine-018); both levels at 1.25 times the load 1.33% and 1.67%. Estimates, on typical-only macro views
    * - cells
      - lane 37,000 planned (21,000 first estimated, 42,000 at most), top 22,846 planned (15,000 first estimated, 30,000 at most)
-     - lane 37,000 synthesized, 45,431 routed (lane-009). Top 22,846 synthesized (engine-004), 38,727 routed (engine-008)
+     - lane 37,887 synthesized, 45,671 routed (lane-016). Top 26,913 synthesized, 43,318 routed (engine-018)
    * - lane utilization
      - 54%, 155 x 111 um (first estimate)
-     - 54.0% routed, 186.354 x 133.110 um (lane-009)
+     - 53.1% placed, 54.5% routed, 186.354 x 133.110 um frozen (lane-016)
    * - top die
      - 430 x 269 um (first estimate)
-     - 542.592 x 339.120 um (engine-008)
+     - 542.592 x 339.120 um (engine-018)
    * - channels between lanes
      - 12 um or less
-     - 11.934 um vertical, 11.610 um horizontal (engine-008)
+     - 11.934 um vertical, 11.610 um horizontal (engine-018)
    * - port budgets
      - header 500 ps, host 445 ps, completion 555 ps, APB 4 ns
-     - lane: met (lane-009). Engine: met in sign-off, port-register skew 8.3 ps at SS against 55.6 (engine-008)
+     - lane: met, port-register skew 6.2 ps (lane-016). Engine: met in sign-off, port-register skew 13.3 ps at SS against 55.6 (engine-018)
