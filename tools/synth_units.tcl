@@ -3,6 +3,16 @@
 # percent over the flat netlist of the level
 set_keep_hierarchy -all
 
+# parameters of the top for this count alone, one name=value a word. they are
+# given here and not in synth.tcl, which is in the key of the level's synthesis
+set parameters {}
+if { [info exists ::env(SYNTH_PARAMETERS)] } {
+  set parameters $::env(SYNTH_PARAMETERS)
+}
+foreach parameter $parameters {
+  read_rtl -parameter $parameter
+}
+
 source [file join [file dirname [info script]] synth.tcl]
 
 # cells, registers and area under each instance of the top. kept levels are
@@ -35,6 +45,9 @@ foreach unit [array names cells] {
 }
 set out [open $::env(SYNTH_UNITS) w]
 puts $out "# cells of each unit of $top, written by tools/synth_units.tcl"
+if { [llength $parameters] > 0 } {
+  puts $out "# parameters: [join $parameters]"
+}
 puts $out [join {unit cells registers area_um2 macros} \t]
 set total {0 0 0.0 0}
 
