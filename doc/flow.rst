@@ -100,6 +100,11 @@ instance of ``match_lane`` to ``build/lane/units/units.txt``.
 apart from the stages and is in none of their keys. Its figures are given in
 the specification, section "Cells by unit".
 
+``make -C flow/lane units ENTRIES_PER_BUCKET=2`` counts the lane at two
+entries a bucket, in ``build/lane/units_2``. The parameter reaches this run
+alone, and every other target of the lane refuses it, so the lane's own
+synthesis and layout stay at the default.
+
 Floorplan
 ---------
 

@@ -104,6 +104,8 @@ The tables give the cells of each unit at synthesis, with every module kept as i
 
 Registers are a fifth of the lane. The two lists take more than half of its cells. Each holds the valid bits of its 256 entries, the successor of each bucket, the free-bucket pool, two walk contexts with their keys and registered read data, the compare of four entries and the fill unit. The unexpected list also holds the held bits, and its read side registers 124 bits of an entry against the posted list's 85. The commit queue holds, for each of its eight slots, the operation's key and the whole candidate entry, and compares every slot with each removal, move and unlink.
 
+At two entries a bucket the same synthesis (``make -C flow/lane units ENTRIES_PER_BUCKET=2``) gives the lane 49,475 cells and 8,752 registers, and almost all of the growth is in the lists, which then hold 128 successors of 7 bits and a pool of 128 buckets each (run lane-units-2). Four entries a bucket therefore comes nearer the first estimate of 21,000 cells, and it is the setting that is laid out and closed.
+
 .. list-table:: Top
    :header-rows: 1
    :widths: 34 26 12 12 10

@@ -1,6 +1,8 @@
 # make synth, floorplan, place, check, cts, grt, route, final, views (or all)
 # builds the lane in build/lane; equiv and early check the placed lane
 # make scan-enable, scan-shift, four-state: netlist tests (flow/common/test.mk)
+# make units: cells of each unit at synthesis, in build/lane/units; with
+# ENTRIES_PER_BUCKET=2 the same at two entries a bucket, in build/lane/units_2
 
 include $(dir $(lastword $(MAKEFILE_LIST)))design.mk
 include $(PROJECT_DIR)/flow/common/stages.mk
@@ -13,6 +15,16 @@ SDC := $(LANE_SDC)
 RESETS := rst_n
 DONT_USE := $(LANE_DONT_USE)
 THREADS ?= 8
+
+# the bucket size reaches the units count alone, since every layout stage and
+# the sign-off read the lane at the RTL's default
+ifneq ($(ENTRIES_PER_BUCKET),)
+ifneq ($(filter-out units,$(or $(MAKECMDGOALS),all)),)
+$(error ENTRIES_PER_BUCKET is taken by the units target alone)
+endif
+UNITS_DIR := $(BUILD)/units_$(ENTRIES_PER_BUCKET)
+UNITS_PARAMETERS := ENTRIES_PER_BUCKET=$(ENTRIES_PER_BUCKET)
+endif
 
 include $(PROJECT_DIR)/tools/flow.mk
 include $(PROJECT_DIR)/tools/units.mk
