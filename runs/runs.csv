@@ -25,7 +25,7 @@ lane-014,2026-12-20,a07c59a's outline with the delay cells at the macro buffer,l
 lane-015,2026-12-20,a07c59a (trial of the committed flow),lane,final and views,32.3,0,11.6,0,0,6858.5,45671,delay cells halfway to the net's driver: spread 16.2 ps at SS and 13.0 at FF; at the driver: 25.1; at the buffer: 4 gcell edges over at the posted_lo pins
 lane-016,2026-12-21,e45c96b (make lane),lane,final and views; whole sign-off (SIGNOFF PASS),32.3,0,11.6,0,0,6858.5,45671,identical to lane-015; found-entry marks; utilization 53.1% placed and 54.5% routed
 engine-016,2026-12-21,c7ecbae with lane-016 views (make engine),engine,final after ECO; sign-off's layout checks (not kept),32.3,0,11.3,2 edges (allowed),0,5759.4,44392,flat timing met in every mode (setup +32.3 hold +11.3); flat clock at SS: insertion 511.2 skew 75.4 lane skew 20.2 trunk and H 282.8 (plan 250); sign-off electrical failed: 37 scan-enable pins at 0.378 ns against 0.32 at SS and hdr_valid without a port buffer
-engine-017,2026-12-21,4439696 flow on c7ecbae RTL with lane-016 views (make engine),engine,final after ECO; whole sign-off stopped after electrical failed,32.3,0,10.8,3 edges (allowed; 1 short of tracks),0,5700.7,43311,WNS is flat timing (flow's own +59.9); port buffers of hdr_valid and test_mode restored after placement; the ECO's slew repair added 4 buffers and resized 3 cells; 620 hold buffers in the ECO; flat timing met in every mode (setup +32.3 hold +10.8); flat clock at SS: insertion 509.3 skew 84.3 lane skew 20.2 trunk and H 280.7 (plan 250); sign-off electrical: 152 scan-enable pins up to 0.367 ns against 0.32 at SS, constant under case analysis so the ECO's repair passed them by
+engine-017,2026-12-21,4439696 flow on c7ecbae RTL with lane-016 views (make engine),engine,final after ECO; whole sign-off stopped after electrical failed,32.3,0,10.8,3 edges (allowed; 1 short of tracks),0,5700.7,43311,WNS is flat timing (flow's own +59.9); port buffers of hdr_valid and test_mode restored after placement; the ECO's slew repair added 4 buffers and resized 3 cells; 620 hold buffers in the ECO; flat timing met in every mode (setup +32.3 hold +10.8); flat clock at SS: insertion 509.3 skew 84.3 lane skew 20.2 trunk and H 280.7 (plan 250); sign-off electrical: 152 scan-enable pins up to 0.367 ns against 0.32 at SS and constant under case analysis so the ECO's repair passed them by
 engine-018,2026-12-21,a01cebf flow on c7ecbae RTL with lane-016 views (make engine),engine,final after ECO; whole sign-off (SIGNOFF OPEN: 28 passed and the worst header interval open),32.3,0,10.8,3 edges (allowed; 1 short of tracks),0,5701.4,43318,the ECO repairs the scan-enable tree with the case lifted (11 buffers and 13 resized); no slew over the limit in a timing session on the extracted database; flat timing and flat clock as engine-017 (setup +32.3 hold +10.8; insertion 509.3 skew 84.3 trunk and H 280.7)
 engine-019,2026-12-21,a01cebf with BUFx16f and BUFx24 in the region trees (trial),engine,global route (failed),,,,5 edges; 3 short of tracks,,,,latest region at 524.8 ps against 533.8 at the tree stage and 7 delay buffers in the H against 8; not kept
 lane-units-2,2026-12-21,d797e7b with the units parameter (make -C flow/lane units ENTRIES_PER_BUCKET=2),lane,synthesis by unit (no layout),,,,,,6956.5,49475,two entries a bucket; borders kept; 40874 cells and 5834.8 um2 at four in the same setup; not simulated at two
