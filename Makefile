@@ -1,4 +1,5 @@
 # make            every level from RTL to GDS, then the whole sign-off
+#                 (make RELEASE=1: the sign-off runs with the release bars)
 # make ci         the checks of every landing (the README's test command)
 # make model      the Murphi models (outside CI)
 # make units      cells of each unit at synthesis, both levels
@@ -14,6 +15,7 @@ OUT := build/signoff
 .PHONY: ci-lane-function ci-engine-function ci-lane ci-engine
 
 all: signoff picture
+	@$(VERDICTS_CHECK)
 
 model:
 	$(MAKE) -C model
@@ -44,14 +46,25 @@ bumps: engine
 
 # whole sign-off, lane first since the engine needs its verdict, each run
 # recording its figures in runs/signoff.csv; then the project's own checks of
-# the targets that sign-off does not measure
+# the targets that sign-off does not measure. A level that does not pass is
+# noted in build/verdicts and fails make at the end, so that one run gives the
+# figures of every check
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) --record $(if $(RELEASE),--release)
+VERDICTS := build/verdicts
+VERDICTS_CHECK = if ls $(VERDICTS)/*.failed >/dev/null 2>&1; then cat $(VERDICTS)/*.failed; exit 1; fi
+
 signoff: signoff-engine checks
+	@$(VERDICTS_CHECK)
 
 signoff-lane: lane
-	$(SIGNOFF) signoff/lane.toml -j $(THREADS) --record
+	@mkdir -p $(VERDICTS)
+	rm -f $(VERDICTS)/lane.failed
+	$(SIGNOFF) signoff/lane.toml $(SIGNOFF_FLAGS) || echo "lane: sign-off did not pass" > $(VERDICTS)/lane.failed
 
 signoff-engine: signoff-lane engine bumps
-	$(SIGNOFF) signoff/engine.toml -j $(THREADS) --record
+	rm -f $(VERDICTS)/engine.failed
+	$(SIGNOFF) signoff/engine.toml $(SIGNOFF_FLAGS) || echo "engine: sign-off did not pass" > $(VERDICTS)/engine.failed
 
 # scan shift, four-state reset and the scan_en tree of both routed levels, and
 # SLVT share, floorplan, flat timing, flat clock and IR maps; -k runs every
@@ -60,12 +73,12 @@ checks: signoff-engine
 	$(MAKE) -k -C flow/lane THREADS=$(THREADS) scan-shift four-state scan-enable targets
 	$(MAKE) -k -C flow/engine THREADS=$(THREADS) scan-shift four-state scan-enable targets
 
-# continuous integration: function checks with coverage and mutants, the lane
+# continuous integration: function checks with coverage and mutants, the claim order check, the lane
 # through global placement with its floorplan check, equivalence and early
 # checks, the netlist tests' own bad cases, and the engine's early checks on
 # its netlist, side by side
 ci:
-	$(MAKE) -j4 ci-lane-function ci-engine-function ci-lane ci-engine
+	$(MAKE) -j4 ci-lane-function ci-engine-function ci-lane ci-engine claim-order
 
 ci-lane-function:
 	$(SIGNOFF) signoff/lane.toml --only lock,design,bench,coverage,mutants --out $(OUT)/ci-lane-function -j 4
@@ -78,6 +91,17 @@ ci-lane:
 
 ci-engine:
 	$(MAKE) -j1 -C flow/engine THREADS=2 early
+
+# the claim order check reads the claims unit, which sign-off's bench may not reach, so it
+# stands in the statistics build of the bench, run over the engine's whole run list
+CLAIM_ORDER := build/claim_order
+.PHONY: claim-order
+claim-order:
+	rm -rf $(CLAIM_ORDER)
+	mkdir -p $(CLAIM_ORDER)
+	verilator --binary --timing -Wno-fatal +define+TME_BENCH_PROBES -f tb/files.f --top-module tme_tb \
+	  -Mdir $(CLAIM_ORDER)/obj -o tb -j 2 > $(CLAIM_ORDER)/build.log 2>&1 || { tail -20 $(CLAIM_ORDER)/build.log; exit 1; }
+	scripts/claim_order.sh $(CLAIM_ORDER)/obj/tb $(CLAIM_ORDER)/runs 2
 
 # handoff to integration from the routed levels, which it only reads, so it runs
 # after make engine; the engine's views are read back against its flat timing

@@ -30,6 +30,8 @@ Claims model
 
 ``model/claims.m`` holds two lanes, the claims unit, header and host dispatch, and one ordered channel each way for each lane. A lane is abstract. It commits its operations in arrival order, but header walks advance one posted entry at a time and can reach copies out of order, so that a younger header can hit while an older one is still walking. A younger header compares an entry only behind every older header of its lane that is still walking. A copy's search and the specific post walk the unexpected list under the same rule. The claims unit sees each lane's ``claim_oldest`` through a register that is updated after an arbitrary delay, and dispatch reports the headers it holds.
 
+Commit c7ecbae took two register stages off the claim path, the per-lane register of the oldest-header report and the register between the pick of the candidate equal to *g* and its decision. Neither changes what the messages can do, so the model was run again unchanged. Its sampled ``claim_oldest`` already takes any delay, the shorter one included, and at any time relative to the hits, and the claims unit decides a candidate in the same step in which it compares it with the sampled reports, as it now does in one cycle.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -66,15 +68,15 @@ An early version with all six operations in one run had passed 139 million state
    * - ``claims_concurrent``
      - 2 headers, 2 any-source posts, cancel, 2 numbers
      - 4,019,692
-     - 44 s
+     - 37 s
    * - ``claims_post``
      - 2 headers, 1 any-source post, specific post, cancel
      - 2,384,522
-     - 21 s
+     - 18 s
    * - ``claims_one_number``
      - as ``claims_concurrent`` with 1 claim number
      - 628,107
-     - 6 s
+     - 4 s
 
 Lane model
 ----------
@@ -114,7 +116,7 @@ A scenario is four operations, each a header (tag 0 or 1), a post (tag 0 or 1), 
 
 The covers of the run include the cases of the mask: a third header of one key that passes both receives found by the older two, a bucket of found entries passed over, a find hidden by the bypass, an older cancel that finds the receive of a younger header and sends it walking again, an older header walking again that finds a younger header's receive, a younger walk end sent back while the older one cannot yet commit, a header that passes a copy found by an older header, and a post that shares its candidate with a search. The early requeue before the older commit is reached, for one, in configuration 2, with the oldest operation a post that waits for a compaction to make room.
 
-The run ``lane`` explores 675,828 states with no error. The search takes about 86 s and the liveness proof 100 s more on two threads, and generating and compiling the verifier about 106 s, 4 min 52 s in all. These figures are from ``make -C model lane THREADS=2`` on the model as described here, on the 15-core build machine while it was shared with other jobs (load about 18). The claims figures above are from one run of ``make -C model`` on the models of commit 16ba24b, and the claims model has not changed since.
+The run ``lane`` explores 675,828 states with no error. The search takes about 86 s and the liveness proof 100 s more on two threads, and generating and compiling the verifier about 106 s, 4 min 52 s in all. These figures are from ``make -C model lane THREADS=2`` on the model as described here, on the 15-core build machine while it was shared with other jobs (load about 18). The claims figures above are from ``make -C model claims THREADS=4`` on the claims model of commit 16ba24b, which has not changed since, run again after commit c7ecbae. The three runs took 1 min 50 s in all with generating and compiling the verifiers, on the build machine at a load of about 7, and found no error. The ten fault runs of the claims model each failed with the check named in Rules.
 
 The mask was seen to fail the data check when it also hid an entry from older walks, in a build of the model outside the repository: a post that walked the unexpected list again after an append passed the message that a younger post had found, and the younger post took it.
 
@@ -260,6 +262,7 @@ Limits
 Both models are small so that they finish in minutes. They leave out the following.
 
 - Claims model: credits and ``LIST_FULL`` for posts, specific cancels, ``HEADER_REFUSED``, the completion unit and descriptors, the stamp wrap, lanes beyond two and claims beyond two, and the cycle timing of spine registers, which is replaced by arbitrary delays.
+- Claims model timing: dispatch reports a header from its acceptance until a sample of its lane's ``claim_oldest`` includes it (``REPORT_UNTIL_SEEN``). The top reports it from its load into a spine register, which leaves out only headers younger than every candidate, and for a fixed four cycles after the lane takes it. Whether those cycles cover the lane's report and the report register, the decision cancelled by a decision for the same claim in the cycle before, and the removal one cycle late of a hit handled in the cycle of its claim's decision are cycle timing that the model cannot represent. The testbench's claim order check covers them in simulation, in its statistics build (Verification, section Claim order check).
 - Lane model: the guard that keeps a context from passing a found bucket (see Lane model), any-source cancels and cancels of a receive other than the first prefilled one, back-pressure on ``match_ready`` and ``claim_up_ready`` (the hit queue holds four), more than one claim, lists beyond two buckets of two entries, compaction chains longer than one pair, the unlinking of empty buckets by the fill scan, the two macros of a list (one port is modelled), reset and BIST. Scenarios that would overfill the posted list are left out, because the top's credits stop them.
 - Lane model timing: the commit is one stage, without the split into plan and act or the plans held back during an act. Walk ends and settled marks take effect in the cycle of the compare, not a cycle later, so the lane's rule for a header that found the copy in the cycle before the decision is not reached, and a younger walk end goes back one cycle sooner after the older compare than in the lane, though in the same cycle after both walk ends are in the queue. Walks start in the cycle after arrival, not from the input register. The append uses a read-modify-write register, not ``tail_even`` and the left-out slots of ordering rule 3. The generation counts appends exactly, with four operations and no wrap.
 - Deadlock is checked as a state without successor, or as quiescence being reachable. A schedule that could reach quiescence but never does, such as a merge unit that is never given a cycle, is not found.

@@ -20,6 +20,8 @@ Testbench
      - Package ``tme_bench_pkg`` with class ``tme_bench``: link and APB drivers, acceptance monitor, traffic generators, directed cases and runs.
    * - ``tb/tme_ref_model.sv``
      - Package ``tme_ref_model_pkg`` with class ``tme_ref_model``: the reference model and the scoreboard.
+   * - ``tb/tme_claim_order.sv``
+     - Module ``tme_claim_order``: the decision rule of the claims protocol, checked in the statistics build (section Claim order check).
    * - ``tb/files.f``
      - File list for both simulators, RTL first. The clock-gate cell model is taken from the ASAP7 platform of the flow installation (``$FLOW_HOME``).
 
@@ -53,6 +55,118 @@ Checks in every cycle
      - ``hdr_ready`` and ``host_ready`` are low from 40 cycles after ``CONTROL`` bit 1 is set until it is cleared.
    * - The engine makes progress.
      - A run fails when no transfer and no completion has happened for 20,000 cycles while work waits, and at 400 us of simulated time (``+watchdog_ns``).
+
+Claim order check
+^^^^^^^^^^^^^^^^^
+
+The statistics build (see Running) adds the module ``tme_claim_order``, which checks the decision rule of the claims protocol in every run (Claims protocol, sections Oldest unfinished header and Decision rule). No header candidate may be decided while a header with an older stamp is unfinished in any lane. A header is unfinished from its acceptance on the header link until its lane has settled it. The check forms the oldest unfinished header of each cycle on its own, without the top's oldest-header logic, from three sources.
+
+- The headers accepted on the header link, with stamps that the check counts from their arrival sequences. Each is kept for its lane until one edge after the lane has taken it on ``hdr_``.
+- Each lane's ``claim_oldest_valid`` and ``claim_oldest_stamp``. The report must include a header from the first edge after its transfer (interface document, section Rules between top and lane), and every header whose ``CU_HEADER_HIT`` was taken while its claim is not decided.
+- The ``CU_HEADER_HIT`` messages on ``claim_up``, whose headers wait until their claim is decided.
+
+A decision is the write of the ``claim_down`` registers, which the check reads from the claims unit's decision strobe with the claim, the outcome and the stamp of the chosen candidate. A ``CD_WON_HEADER`` decision fails the run when the winner's lane sent no hit with that stamp for the claim, or when any source holds an older stamp in the cycle of the decision. Every source is read in that cycle, so the check allows no slack. A lane's report trails its settled marks by one register and can keep a header one cycle longer than the lane needs to, which the claims unit, two registers further on, cannot see any sooner.
+
+The check also fails the run when a lane takes a header out of link order or with another stamp, when a lane takes a decision other than the next one made, when a lane acknowledges a claim before its decision, and when a claim is decided again before its four acknowledgements. Each failure is counted as a bench error. Before the verdict a run prints what the check followed and counts its header decisions by the cycles since an older header was last unfinished, as in the last three columns below.
+
+.. list-table:: Claim order check on the RTL of commit c7ecbae, statistics build of the engine's run list
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - run
+     - hits
+     - header decisions
+     - other decisions
+     - after 3 cycles
+     - after 4 to 6
+     - after 7 or more
+   * - ``+test=throughput``
+     - 96
+     - 96
+     - 12
+     - 72
+     - 12
+     - 12
+   * - ``+test=throughput_bucket3``
+     - 96
+     - 96
+     - 12
+     - 48
+     - 17
+     - 31
+   * - ``+test=throughput_same_key``
+     - 96
+     - 96
+     - 12
+     - 75
+     - 11
+     - 10
+   * - ``+test=throughput_occupancy``
+     - 30
+     - 30
+     - 25
+     - 22
+     - 4
+     - 4
+   * - ``+test=virus``
+     - 0
+     - 0
+     - 19
+     - 0
+     - 0
+     - 0
+   * - ``+test=lists``
+     - 2
+     - 2
+     - 66
+     - 0
+     - 0
+     - 2
+   * - ``+test=claims``
+     - 85
+     - 58
+     - 194
+     - 6
+     - 0
+     - 52
+   * - ``+test=resets``
+     - 35
+     - 2
+     - 108
+     - 2
+     - 0
+     - 0
+   * - ``+test=bist``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``+test=random +seed=1``
+     - 109
+     - 4
+     - 375
+     - 0
+     - 0
+     - 4
+   * - ``+test=random +seed=2``
+     - 112
+     - 4
+     - 371
+     - 1
+     - 0
+     - 3
+
+Every run passes. No header decision comes sooner than three cycles after an older header was last unfinished. That is two cycles after the first cycle in which no source held the older header, one for the report register in the top and one for the register of *g*. With the per-lane register that commit c7ecbae removed put back, the fewest are four cycles, and every run passes.
+
+``make claim-order`` builds the statistics bench and runs the engine's run list on it, and fails unless every run passes and prints the check's totals. It is part of ``make ci``. The check was seen to fail on a copy of the RTL in which the spine keeps reporting a sent header for one cycle instead of four (``SHADOW_CYCLES``), so that for one cycle neither the spine nor the report register in the top holds it. ``+test=throughput_same_key`` then fails, and its completions are all as predicted:
+
+.. code-block:: text
+
+   ERROR at 5132.820 ns in throughput, same_key: claim order at 5132.265 ns: claim 12 decided for header 00000407 of lane 3 while header 00000406 is unfinished (reported by lane 1)
+
+``scripts/claim_order.sh`` on that build failed with this line for ``test-throughput_same_key``. The other ten runs pass, so the list meets such a gap once. With two cycles instead of four every run passes, because the report register in the top holds the lane's report of a header from the second edge after the transfer. The four cycles of the RTL leave two of margin. The other failures of the check were seen on copies of the RTL in which the lane's report leaves out the header in its input register, a lane counts a header waiting on a claim as settled, the ``claim_down`` word of lane 1 has its lowest bit inverted, the header that wraps the sequence keeps the old wrap count in its stamp, the winner of a header decision is the next lane, or a decision leaves its claim undecided. A lane that takes a header that the link did not deliver, and a decision that the claims unit did not make, were not provoked.
 
 Stimulus rules
 ^^^^^^^^^^^^^^
@@ -525,6 +639,10 @@ The following are not checked by the testbench.
 - The cases on found entries are written for a lane that hides an entry found by a walk from the younger walks of the lane. A lane without that mark passes them by walking again. Whether they meet the mark's races, such as a younger walk comparing a bucket in the cycle in which an older walk finds an entry there, depends on the lane's timing, and nothing at the ports shows it.
 - The cases "same location number in the other list" and "walk again past a younger find" place their operations in chosen slots of the commit queue by counting the operations of the lane since a core reset, and "post close behind a find" relies on the spacing of two posts at the lane. If the queue depth, the lists' bucket size or the engine's dispatch changes, they can pass without meeting their arrangement, and only the count of operations is checked.
 - The cases "post behind an emptied tail" and "post for a message that a merge is moving" meet their race only in some phases of the lanes' list scan. A core reset fixes the phase and the rounds step through the scan's twelve-cycle loop over four buckets. If that loop changes, the cases can pass without meeting the race, and nothing at the ports shows it.
+- The claim order check runs only in the statistics build, which ``make claim-order`` runs over the engine's whole run list in every landing. Sign-off builds the bench without ``TME_BENCH_PROBES``, because its bench may not look inside the engine, so neither sign-off's runs nor its mutant and netlist runs check the decision rule, and each of their runs prints that the check is not built. At the ports a decision shows only in completions that come many cycles later.
+- The claim order check covers header decisions. A cancel's wait for the headers up to its position, and the rule that no header younger than that position is decided while the cancel is in progress, are not checked.
+- The check takes a lane's settled headers from the lane's own ``claim_oldest_stamp``, apart from the first edge after a transfer and the headers that wait on a claim. A lane that reported another header as settled too early would let the claims unit decide too early, and the check would not see it.
+- A gap of one cycle in the oldest-header view is met once in the run list, in ``+test=throughput_same_key``, and not in ``+test=claims``. No directed case aims at it.
 
 Running
 -------
@@ -536,4 +654,4 @@ The sign-off command builds the bench in Verilator and runs each plusargs entry 
    verilator --binary --timing -Wno-fatal -f tb/files.f --top-module tme_tb -Mdir build/bench/obj -o tb -j 4
    build/bench/obj/tb +test=claims +period_ns=1.111
 
-The statistics build adds ``+define+TME_BENCH_PROBES`` to the first command. The four-state simulator takes the same file list with ``--top tme_tb`` (see tools/). A run passes when its last line is ``BENCH PASS``. Each error line gives the simulated time, the case and the expected and seen completion. ``+trace`` adds a line for every accepted transfer and every completion, and ``+watchdog_ns=N`` changes the time limit.
+The statistics build adds ``+define+TME_BENCH_PROBES`` to the first command, and with it the claim order check. The four-state simulator takes the same file list with ``--top tme_tb`` (see tools/). A run passes when its last line is ``BENCH PASS``. Each error line gives the simulated time, the case and the expected and seen completion. ``+trace`` adds a line for every accepted transfer and every completion, and ``+watchdog_ns=N`` changes the time limit.

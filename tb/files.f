@@ -34,5 +34,6 @@ rtl/engine/oldest_header.sv
 -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 tb/tme_ref_model.sv
 tb/tme_sense_if.sv
+tb/tme_claim_order.sv
 tb/tme_bench.sv
 tb/tme_tb.sv

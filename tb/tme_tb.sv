@@ -114,8 +114,54 @@ module tme_tb;
   `TME_LANE_PROBE(2)
   `TME_LANE_PROBE(3)
 `undef TME_LANE_PROBE
+
+  // decision rule of the claims protocol, from the lanes' pins and the claims unit's decisions
+  tme_claim_order claim_order (
+    .clk                 (sense.clk),
+    .lane_reset_n        (dut.lane_reset_n),
+    .hdr_valid           (hdr_valid),
+    .hdr_ready           (sense.hdr_ready),
+    .hdr_data            (hdr_data),
+    .lane_hdr_valid      (dut.lane_hdr_valid),
+    .lane_hdr_ready      (dut.lane_hdr_ready),
+    .lane_hdr_data       (dut.lane_hdr_data),
+    .claim_up_valid      (dut.lane_claim_up_valid),
+    .claim_up_ready      (dut.lane_claim_up_ready),
+    .claim_up_data       (dut.lane_claim_up_data),
+    .claim_down_valid    (dut.lane_claim_down_valid),
+    .claim_down_ready    (dut.lane_claim_down_ready),
+    .claim_down_data     (dut.lane_claim_down_data),
+    .claim_oldest_valid  (dut.lane_oldest_valid),
+    .claim_oldest_stamp  (dut.lane_oldest_stamp),
+    .decision            (dut.u_claims_unit.decision),
+    .decision_claim      (dut.u_claims_unit.decision_claim),
+    .decision_has_winner (dut.u_claims_unit.decision_has_winner),
+    .decision_winner     (dut.u_claims_unit.decision_winner),
+    .decision_outcome    (dut.u_claims_unit.decision_outcome),
+    .decision_stamp      (dut.u_claims_unit.candidate_stamp[dut.u_claims_unit.pick_lane][dut.u_claims_unit.header_entry])
+  );
+
+  // each failure of the check counts as one of the bench's, and its totals go out before the verdict
+  initial begin
+    bit reported;
+    reported = 1'b0;
+    forever begin
+      @(negedge sense.clk);
+      while (claim_order.messages.size() > 0) begin
+        bench.fail(claim_order.messages.pop_front());
+      end
+      if (!reported && bench.case_name == "end of run") begin
+        claim_order.report();
+        reported = 1'b1;
+      end
+    end
+  end
 `else
   assign sense.probes = 1'b0;
+
+  initial begin
+    $display("claim order check not built (TME_BENCH_PROBES)");
+  end
 `endif
 
   real period_ns;

@@ -1,0 +1,26 @@
+#!/bin/bash
+# claim_order.sh BENCH FOLDER JOBS: every run of the engine's list on the statistics build
+# of the bench, each of which must pass and print the claim order check's totals
+bench=$1
+folder=$2
+jobs=$3
+mkdir -p "$folder"
+python3 -c "import json; [print(p) for p in json.load(open('designs/engine.json'))['bench']['plusargs']]" > "$folder/runs"
+test -s "$folder/runs" || { echo "claim order: no runs in designs/engine.json"; exit 1; }
+
+run() {
+  name=$(echo "$1" | sed 's/+//g; s/ /,/g; s/=/-/g')
+  log=$3/$name.log
+  timeout 600 $2 $1 +period_ns=1.111 > "$log" 2>&1
+  status=$?
+  if [ $status -eq 0 ] && [ "$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)" = "BENCH PASS" ] && ! grep -q '^ERROR\|BENCH FAIL' "$log" && grep -q '^claim order: .* header decisions checked' "$log"; then
+    echo "pass $name: $(grep '^claim order: .* header decisions checked' "$log" | sed 's/^claim order: //')"
+  else
+    echo "FAIL $name (exit $status): $(grep -m1 '^ERROR\|BENCH FAIL\|not built' "$log")"
+  fi
+}
+export -f run
+
+tr '\n' '\0' < "$folder/runs" | xargs -0 -P "$jobs" -I{} bash -c 'run "$@"' _ {} "$bench" "$folder" | sort > "$folder/summary"
+cat "$folder/summary"
+test "$(grep -c '^pass ' "$folder/summary")" -eq "$(wc -l < "$folder/runs")"
