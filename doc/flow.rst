@@ -203,6 +203,18 @@ to 39. By flop count, its ``clk`` domain takes chains 32 to 38 and its
 ``apb_clk`` domain chain 39, as the interface gives them, and the hook stops
 if the split by count differs from ``SCAN_CLOCK_CHAINS``.
 
+After the engine's detailed placement, ``flow/engine/place_repair.tcl``
+repairs setup on the placed wires, since the lanes' pins and the die's edges
+lie up to 600 um apart, and then gives every data input a buffer at its pin.
+An input counts as buffered only by a buffer within ``PORT_BUFFER_REACH``
+(10 um) of its pin. Every other input gets a ``BUFx4_ASAP7_75t_SL``
+(``PORT_BUFFER_CELL``) at the pin, held against the later repairs, which
+had removed the one of ``hdr_valid`` (run engine-016). With the first buffer
+up to 108 um inside, the pin's net was mostly wire, which the engine's
+timing views lump into the pin's capacitance, and the views read setup up to
+6.8 ps harder than flat timing (run handoff-readback). In engine-020, 160
+inputs got a buffer at the pin.
+
 Clock tree
 ----------
 

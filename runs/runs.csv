@@ -29,3 +29,4 @@ engine-017,2026-12-21,4439696 flow on c7ecbae RTL with lane-016 views (make engi
 engine-018,2026-12-21,a01cebf flow on c7ecbae RTL with lane-016 views (make engine),engine,final after ECO; whole sign-off (SIGNOFF OPEN: 28 passed and the worst header interval open),32.3,0,10.8,3 edges (allowed; 1 short of tracks),0,5701.4,43318,the ECO repairs the scan-enable tree with the case lifted (11 buffers and 13 resized); no slew over the limit in a timing session on the extracted database; flat timing and flat clock as engine-017 (setup +32.3 hold +10.8; insertion 509.3 skew 84.3 trunk and H 280.7)
 engine-019,2026-12-21,a01cebf with BUFx16f and BUFx24 in the region trees (trial),engine,global route (failed),,,,5 edges; 3 short of tracks,,,,latest region at 524.8 ps against 533.8 at the tree stage and 7 delay buffers in the H against 8; not kept
 lane-units-2,2026-12-21,d797e7b with the units parameter (make -C flow/lane units ENTRIES_PER_BUCKET=2),lane,synthesis by unit (no layout),,,,,,6956.5,49475,two entries a bucket; borders kept; 40874 cells and 5834.8 um2 at four in the same setup; not simulated at two
+engine-020,2026-12-21,port buffers at the pins on c7ecbae RTL with lane-016 (make lane engine in a clean clone),engine,final after ECO; hand-off read-back passed (0.20%); sign-off slack and electrical passed,49.0,0,11.2,1 edge short of tracks (allowed),0,5701.6,43510,WNS and hold are the flow's own at SS and FF; 160 data inputs got a BUFx4_ASAP7_75t_SL at the pin (first buffer beyond 10 um); lane netlist and views byte for byte those of lane-016; a first trial with BUFx3 met setup by 14.2 ps and one with the buffers ahead of the placement repair left 2 global-route edges short of tracks

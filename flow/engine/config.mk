@@ -62,7 +62,8 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL = $(ENGINE_DIR)/place_repair.tcl
-export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
+export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_SL
+export PORT_BUFFER_REACH = 10
 
 # clock: own trunk and H, the tree builder grows the top's register trees below its taps
 export ENGINE_SDC
