@@ -69,7 +69,7 @@ A decision is the write of the ``claim_down`` registers, which the check reads f
 
 The check also fails the run when a lane takes a header out of link order or with another stamp, when a lane takes a decision other than the next one made, when a lane acknowledges a claim before its decision, and when a claim is decided again before its four acknowledgements. Each failure is counted as a bench error. Before the verdict a run prints what the check followed and counts its header decisions by the cycles since an older header was last unfinished, as in the last three columns below.
 
-.. list-table:: Claim order check on the RTL of commit c7ecbae, statistics build of the engine's run list
+.. list-table:: Claim order check on the RTL of commit c7ecbae, statistics build of the engine's run list with the mutant cases of the claims and lists runs
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
@@ -123,12 +123,12 @@ The check also fails the run when a lane takes a header out of link order or wit
      - 0
      - 2
    * - ``+test=claims``
-     - 85
-     - 58
-     - 194
-     - 6
+     - 91
+     - 64
+     - 195
+     - 11
      - 0
-     - 52
+     - 53
    * - ``+test=resets``
      - 35
      - 2
@@ -286,6 +286,10 @@ Each case prints its name when it starts. Each also checks that the model itself
      - claims
      - Three any-source receives at the front of lane 0's posted list and a fourth behind 150 receives. The oldest of four headers of lane 0 walks to the fourth copy while the other three hit the front copies and wait on it, so the lane holds four undecided hits. Each header must take its own receive. In the second round one more any-source receive gives the fourth copy another claim number.
      - (interface, Rules between top and lane)
+   * - fifth hit waiting for a place
+     - claims
+     - As the case above with a fifth header in lane 1: four any-source receives at the front of the posted list and a fifth behind 60 receives. The oldest of five headers walks to the fifth copy, three younger ones send their hits, and the hit of the youngest must wait in its slot until a decision frees a place. Each header must take its own receive.
+     - (Matching lane, Claims)
    * - R6 stamp across a sequence wrap
      - claims
      - A message waits in one lane while sequences jump by 0x4000 through a wrap. A younger message with a larger sequence waits in another lane. Two any-source posts must take them oldest first. Four rounds with the lanes changed, the last two after an extra wrap, so that the wrap count also passes from even to odd, and with an odd or even number of headers before the first message.
@@ -350,6 +354,10 @@ Each case prints its name when it starts. Each also checks that the model itself
      - lists
      - In each lane, twelve times with the start one cycle later each time, a receive is posted to an idle engine and a header takes it, then a header is appended and a post takes it. The entry is always the first of its list, so both walk one bucket from the lane's input register. Each must complete exactly 14 cycles after its acceptance (``ISOLATED_LATENCY_CYCLES``), which is the lane's 7 cycles (Matching lane, section Latency and rate) and 7 in the top. The twelve starts cover every phase of the list scan's loop, in which a walk may be held back for a cycle only when the scan can act.
      - (Matching lane, Latency and rate)
+   * - walk over unlinked buckets
+     - lists
+     - Four rounds in lane 2, each after a core reset: 20 messages in five buckets, posts take the eight messages of the second and third buckets, and the lane goes idle, in which the list scan unlinks both empty buckets. A post for the first message of the fourth bucket then walks two buckets and must complete exactly 16 cycles after its acceptance (``ISOLATED_LATENCY_CYCLES`` and 2 for the further bucket). The post starts one cycle later each round.
+     - (Matching lane, Fill unit; Latency and rate)
    * - R9 claim number reuse under load
      - claims
      - 160 any-source posts back to back, each with headers from two lanes, an any-source cancel before or after a header, or a post and header pair in between.
@@ -390,6 +398,18 @@ Each case prints its name when it starts. Each also checks that the model itself
      - claims
      - After a core reset, lane 0 holds four receives of other tags in bucket 0, receives 0 and 1 of a key alone in bucket 1 (the other two entries are taken) and receive 2 in bucket 2, then 119 fillers, which put a header that walks all receives (the hold) in slot 2 of the commit queue. The hold, header A (slot 3) and header B (slot 4) of the key follow. A finds receive 0 while the hold walks, and B, which reads bucket 0 after that find, must still read bucket 1 and take receive 1.
      - (Matching lane, Found entries)
+   * - found posts behind a hold
+     - claims
+     - Six rounds in lane 3, each after a core reset: messages 1 to 3 of three keys in bucket 0, then 62 fillers, so that the hold, a post for the last filler, takes slot 1 and posts 1 to 3 for the three messages slots 2 to 4. The posts follow the hold 0 to 5 cycles later in turn and find their messages while the hold walks. Once the hold commits, the four commit one a cycle, so the completions of the hold and post 3 must be at most 3 cycles apart. The claims run gave 3 cycles in every round.
+     - (Matching lane, Commit queue)
+   * - header behind a walk to the tail
+     - claims
+     - Six rounds in lane 3, each after a core reset: five receives in two buckets, then 64 fillers in the unexpected list, so that the hold, a post for the last filler, takes slot 5, header X, which matches no receive, slot 6 and header Y, which takes the receive of the tail bucket, slot 7. X walks to the tail without a match and so holds the location number of Y's candidate. The hold's removal from the unexpected list holds back the plan of X for one cycle and Y follows X, so the completions of the hold and Y must be at most 3 cycles apart. X and Y follow the hold 0 to 5 cycles later in turn. The claims run gave 3 cycles in every round.
+     - (Matching lane, Commit queue)
+   * - claim behind a header kept unsettled by an older post
+     - claims
+     - After a core reset, lane 1 holds messages M1 and M2 of one key behind six fillers. Any-source receive C is posted, lane 2's unexpected list is filled with 100 messages, and a hold is sent to lane 2 ahead of any-source receive A of M1's key, so that A's search in lane 2 commits late. A's search in lane 1 marks M1 held, and post P of that key (slot 2) waits on it at the head of the queue, behind it four cancels (slots 3 to 6) and header H (slot 7), which finds nothing. Header G of lane 0, younger than H, then hits C. H is not settled while P is in the queue, so C can be decided for G only after P commits, and G's completion must follow P's.
+     - (Matching lane, Claims; Claims protocol, Decision rule)
    * - R5 completion fields
      - fields
      - 70 descriptors with a single one or zero in bits 69:0 and random upper bits, read back over APB, and pairs whose communicator, source, tag and payload walk a one or a zero, plus cancels and refusals with walking index and source.
@@ -495,7 +515,7 @@ Mutants
 
 Sign-off draws mutants of the RTL at two levels, the engine and the lane (30 over all logic and 20 in control logic each), and counts a mutant as caught when a run of the list fails or hangs. The draws on the RTL with the found-entry mask left the survivors below. Each was located in the RTL and its effect traced to the ports. A survivor is answered by a test where its effect can be seen at the ports in a short run. The answer was checked twice: on a copy of the RTL with the one expression changed by hand (in every lane, as the lane's draw applies it), and on the sign-off mutant netlist with ``+signoff_mutant``. In both the case fails with the mutant and passes without it.
 
-The mutants of the found-entry mask (lane 26 and 30, engine 30) and of the early walk again (lane 15 and 99, engine 92) mostly change how many walks an operation takes. The age of a slot is its distance from the head of the commit queue modulo 8, so a mutant of the head in an age test moves some ages by two places. Where that makes a younger slot look older, a walk passes over an entry that it must take, and only in such an arrangement of slot numbers does a result change. The cases that answer them fix the slot numbers by counting the operations of the lane after a core reset, and keep the head in place with an operation that walks the whole list (the hold). The others are answered by a bound on the cycles that a short sequence takes on an idle lane.
+The mutants of the found-entry mask (lane 26 and 30, engine 30) and of the early walk again (lane 15 and 99, engine 92) mostly change how many walks an operation takes. The age of a slot is its distance from the head of the commit queue modulo 8, so a mutant of the head in an age test moves some ages by two places. Where that makes a younger slot look older, a walk passes over an entry that it must take, and only in such an arrangement of slot numbers does a result change. The cases that answer them fix the slot numbers by counting the operations of the lane after a core reset, and keep the head in place with an operation that walks the whole list (the hold). The mutants that send a slot to walk again in a loop (lane 11, engine 92) are answered in the same arrangement by the rate at which the operations behind the hold commit once it has committed. The others are answered by a bound on the cycles that a short sequence takes on an idle lane, by the order of a claim decision against an older commit (lane 18), or by an outcome (lane 29).
 
 .. list-table::
    :header-rows: 1
@@ -509,10 +529,10 @@ The mutants of the found-entry mask (lane 26 and 30, engine 30) and of the early
      - answer and result on the mutant
    * - lane
      - all, 11
-     - slot state in ``lane_order``, the walk again on a removal, the whole term inverted for one slot and list
-     - That slot is set back to queued in every cycle in which no later update writes its state, except when its candidate is being removed, so its operation walks again until it is done in the cycle in which it is planned.
-     - Walks only, as far as traced by reading the RTL. The earlier draw counted it as caught in the resets run through a model fault in the APB reset case, which no longer occurs with the present RTL of the top.
-     - Not answered.
+     - slot state in ``lane_order``, the walk again on a removal, the whole removal term inverted for slot 2 and the unexpected list (posts and copies)
+     - A post or copy in slot 2 that has found its entry is set back to queued in every cycle in which no later update writes its state, except when its candidate is being removed, so it walks again until it is done in the cycle in which it is planned. Behind an older operation its commit comes up to one walk late.
+     - Walks only. No run checked the rate at which operations that have found their entries commit behind a held head. The earlier draw counted it as caught in the resets run through a model fault in the APB reset case, which no longer occurs with the present RTL of the top.
+     - Case "found posts behind a hold" (claims). The completions of the hold and post 3 are 6, 6, 8 and 8 cycles apart in rounds 2 to 5, and the run fails. In rounds 0 and 1 the post's walk ends as the hold commits, and they give 3 cycles. 3 cycles in every round on the real RTL.
    * - lane
      - all, 15
      - ``overtaken`` in ``lane_order``, the pair of slot 1 (younger) and slot 6 (older), ``kind == KIND_POST`` inverted in the list of slot 1
@@ -521,16 +541,16 @@ The mutants of the found-entry mask (lane 26 and 30, engine 30) and of the early
      - Case "same location number in the other list" (claims). The completions of P and H are 8, 8 and 3 cycles apart, and the run fails. 3 cycles in every round on the real RTL.
    * - lane
      - all, 16
-     - ``oldest_slot`` in ``lane_order``, bit 2 inverted
-     - The fourth place for an undecided hit is kept for the slot four places from the oldest unsettled header, not for that header.
-     - The fourth place is needed only when three hits of the lane are out as the oldest header hits. An earlier count with counters in a copy of the RTL found that only in the claims run, without a change of outcome. It was not counted again on this RTL.
-     - Not answered. A case needs four claims of one lane undecided, with the oldest header's hit last, and a decision that waits for it.
+     - ``oldest_slot`` in ``lane_order``, bit 2 inverted after the mux of the place six from the head
+     - The fourth place for an undecided hit would be kept for the slot four places from the oldest unsettled header, when that header is six or seven places from the head.
+     - Equivalent. The fourth place is used only while three hits of the lane are out. Those hits belong to headers in the claim state, which are never settled, so the oldest unsettled header is then at most five places from the head, and the inverted value is replaced by a later mux of the chain.
+     - None possible. Traces of every run of the list (``+trace``, each transfer and completion with its time) on a copy of the RTL with the change equal those on the real RTL.
    * - lane
      - all, 18
-     - ``pairs_ready`` in ``lane_order``, one read of ``slot_state[slot]`` from slot ``slot`` ^ 2
-     - For one slot, a header counts as settled or not by the state of the slot two places away.
-     - It acts only through ``claim_oldest_stamp`` and the place kept for the oldest header's hit, and only while a claim waits for that header. A wrong mark there delays a decision or lets it be taken one header too early. An earlier count found the situation only in the claims run.
-     - Not answered.
+     - ``pairs_ready`` in ``lane_order``, slot 7 against slot 2, the read of ``slot_state[slot]`` taken from slot 5
+     - Header 7, done without a candidate, counts as settled while an older post or copy waits in slot 2, provided slot 5 is not done and no other older post, copy or unsettled header is in the queue. The claims unit can then decide a claim for a younger header of another lane before the post commits.
+     - It acts only through ``claim_oldest_stamp`` and the place kept for the oldest header's hit. The only entry that header 7 can still reach is the one that slot 2 appends, and the claim of a copy cannot be decided before that commit, so, as traced by reading the RTL, no result changes, only the order of a decision. No run checked that order.
+     - Case "claim behind a header kept unsettled by an older post" (claims). Header G's completion comes before post P's, and the run fails. After P's on the real RTL.
    * - lane
      - all, 26
      - ``next_hidden`` of the unexpected list, age of slot 0 with ``head_slot`` bit 1 stuck at 1
@@ -539,10 +559,10 @@ The mutants of the found-entry mask (lane 26 and 30, engine 30) and of the early
      - Case "walk again past a younger find" (claims). Post C takes message 3, post B's result never comes, and the run fails. Passes on the real RTL.
    * - lane
      - all, 29
-     - ``hit_slot`` in ``lane_order``, bit 2 inverted
-     - A hit that waited in its slot goes out with the claim and stamp of the slot four places away, and that slot's pending mark is cleared instead.
-     - A hit waits only when another hit waits or the lane's claims queue is full. An earlier count found that only in the claims run, without a change of outcome.
-     - Not answered.
+     - ``hit_slot`` in ``lane_order``, bit 2 inverted after the mux of the place one from the head
+     - A hit that waited in a slot other than the head goes out with the claim and stamp of the slot four places away, and that slot's pending mark is cleared instead, so the waiting header's own hit is never sent.
+     - A hit waits only when another hit waits, the lane's claims queue is full, or three hits are out and its header is not the oldest unsettled one. No run had a fifth header of one lane waiting on a claim.
+     - Case "fifth hit waiting for a place" (claims). The fifth header's hit goes out with the claim and stamp of the first header, which is dropped as decided, its own claim is never decided, and the run stops with three completions missing. Passes on the real RTL.
    * - lane
      - all, 30
      - ``compare_hidden`` of the unexpected list, age of the find of the previous cycle with ``head_slot`` bit 1 inverted
@@ -554,25 +574,25 @@ The mutants of the found-entry mask (lane 26 and 30, engine 30) and of the early
      - ``overtaken`` in ``lane_order``, the pair of slot 7 (younger) and slot 0 (older), the same-list test stuck at 1
      - Slot 7 is sent back to walk again while slot 0 holds a candidate of the same location number in the other list.
      - Walks only. Slot 0 is older than slot 7 only with the head in slot 0, so slot 0 must wait at the head with its candidate (a post on a held message) while seven younger operations arrive.
-     - Not answered. Case "same location number in the other list" covers the pair of slots 1 and 6 only.
+     - Not answered. As traced by reading the RTL and not run, slot 7 walks again in a loop of about six cycles, and its last walk ends within the six commits of slots 1 to 6, so the commit order and rate do not change. Its other effect is that header 7 counts as unsettled in all but one cycle of each loop, which delays a claim decision in another lane by up to one loop. The specification gives the claim latency only from the lane's hit register to the decision register, so a case would need a latency of a header's claim at the ports, which no document states. A run that compares such a claim with the same claim on an idle engine, while slot 0 of another lane waits at the head on a held message, would reach it.
    * - lane
      - control, 102
      - ``generation`` of the posted list, bit 3 stuck at 0 in cycles without an append
-     - The append count drops bit 3 one cycle after it is set, so a walk that read in such a cycle is found stale and walks again.
-     - Walks only. The reverse, a walk taken as current after appends, needs 8 appends between its read and its commit, and the commit queue of 8 slots allows 7.
-     - Not answered.
+     - The append count drops bit 3 in the first cycle without an append after it is set, so it counts modulo 8 and shows bit 3 only in cycles that follow an append.
+     - Equivalent. A walk records the count only when the port grants it a read, and no read is granted in the cycle after an append, in which the append writes its word, so every recorded count is below 8 and equals the true count modulo 8. At most seven appends fall between a walk's last read and the plan or settled test that compares the count, so the comparison gives the same answer with either count.
+     - None possible. Traces of every run of the list on a copy of the RTL with the change equal those on the real RTL.
    * - lane
      - control, 103
      - ``scan_unlink_second`` of the unexpected list, ``!seen_second_tail`` stuck at 0
      - The scan never unlinks an empty bucket behind another.
-     - Timing only. Walks pass an empty bucket, and urgent compaction merges its successor's entries into it, so a list of 255 entries still takes an append.
-     - Not answered.
+     - Timing only. Walks pass an empty bucket, and urgent compaction merges its successor's entries into it, so a list of 255 entries still takes an append. No run checked the latency of a walk behind emptied buckets.
+     - Case "walk over unlinked buckets" (lists). The post behind the two emptied buckets takes 18, 20, 18 and 18 cycles, and the run fails. 16 cycles in every round on the real RTL.
    * - lane
      - control, 105
      - ``scan_second_reading`` of the posted list, the bucket test of context 1 inverted
      - The scan unlinks an empty bucket that context 1 has just read, and does not unlink one while context 1 reads another bucket.
      - Timing only. A context that has read a bucket has already taken its successor, and an empty bucket other than the tail gains no entries, so the first change is safe. The second delays an unlink by one loop of the scan.
-     - Not answered.
+     - Not answered. The delay needs context 1 reading in the scan's decision cycle, so a busy lane, for which the latency table of the specification gives no figure. A walk that meets the empty bucket in that loop reads it, but a younger walk ends behind the older commits, so the read shows at the ports only for the oldest operation of the lane. A case needs that operation to walk past two or more just emptied buckets while context 1 reads elsewhere, and a bound on its walk under that load, which no document states.
    * - engine
      - all, 3
      - ``mbist_march`` of the claims register file, ``done`` stuck at 1
@@ -593,10 +613,10 @@ The mutants of the found-entry mask (lane 26 and 30, engine 30) and of the early
      - Case "bucket with one of two receives found" (claims), checked by hand on a copy of the RTL with the change in every lane. Header B takes receive 2 and the run fails. Passes on the real RTL.
    * - engine
      - control, 92
-     - ``overtaken`` in lane 3, ``taking[slot] && taking[other]`` stuck at 1 for one pair of slots
-     - The slot is sent back to walk again whenever the older slot of the pair holds the same stored location in its list, whatever the state of either.
-     - Walks only, as far as traced by reading the RTL: the slot walks again under the same rules and finds the same candidate. Not checked in a run.
-     - Not answered.
+     - ``overtaken`` in lane 3, ``taking[other]`` stuck at 1 for slot 7 (younger) against slot 6 (older)
+     - Slot 7, holding a candidate, is sent back to walk again whenever slot 6 is older and holds the same stored location in the same list, whatever slot 6's state. A header that walked to the tail without a match stores the first location of the tail bucket, so a younger header that takes the first entry there walks again until the older one commits.
+     - Walks only: the slot walks again under the same rules and finds the same candidate. No run checked the commit rate of such a pair.
+     - Case "header behind a walk to the tail" (claims), checked by hand on a copy of the RTL with the change in every lane. The completions of the hold and Y are 4, 5, 6, 7 and 8 cycles apart in rounds 1 to 5, and the run fails. 3 cycles in every round on the real RTL.
    * - engine
      - control, 95
      - ``lane_list`` fill unit, pick of a move into the first bucket stuck at 1 as the load condition of ``fill_target``
@@ -614,13 +634,15 @@ The mutants of the found-entry mask (lane 26 and 30, engine 30) and of the early
      - ``scan_stay`` in the posted list of lane 3, the pack term stuck at 0
      - In urgent compaction, a scan that must pack the tail while a context refers to it goes back to the head instead of staying, so the pack and the waiting append come one pass of the scan over the list later (four cycles a bucket).
      - Timing only. An earlier count found the condition in no cycle of the runs, and it was not counted again on this RTL.
-     - Not answered. It needs a walk on the tail bucket of an almost full list just as the scan decides, and a bound on the append's delay.
+     - Not answered. The specification bounds an append that waits for compaction only as about 1,500 cycles at 255 entries, and the one more pass of the scan that the mutant adds, about 260 cycles over 64 buckets, stays well within it. A case needs a walk on the tail bucket of an almost full posted list of lane 3 as the scan decides, and a bound on the wait for the pack, which no document states.
 
-With these cases the sign-off mutant check of the lane catches 26 of 30 over all logic and 16 of 20 in control logic, and that of the engine 28 of 30 and 16 of 20 (both with ``--only lock,design,bench,coverage,mutants`` on the RTL with the found-entry mask). The lane passes the bar of 85% over all logic by one mutant. Two verdicts of the lane changed with the RTL of the top and not with the bench: mutant 11 had been caught in the resets run and now survives, and mutant 94 of the control draw, which had survived, is now caught in the throughput_occupancy run.
+With these cases the sign-off mutant check of the lane catches 29 of 30 over all logic and 17 of 20 in control logic, and that of the engine 28 of 30 and 17 of 20 (both with ``--only lock,design,bench,coverage,mutants`` on the RTL with the found-entry mask, before these cases 26 of 30 and 16 of 20 for the lane and 28 of 30 and 16 of 20 for the engine). The mutants left are the equivalent ones and lane 99 and 105 and engine 104, for which no document states a bound that a case could check. Two verdicts of the lane had changed with the RTL of the top and not with the bench: mutant 11 had been caught in the resets run and then survived until case "found posts behind a hold" was added, and mutant 94 of the control draw, which had survived, is now caught in the throughput_occupancy run.
 
-The equivalent mutants rest on properties that hold only over many cycles (the march lengths, the modes in which each list is walked, the fill and scan states), which the sign-off proof does not decide within its time on the whole engine.
+The equivalent mutants rest on properties that hold only over many cycles (the march lengths, the modes in which each list is walked, the fill and scan states, the claim states of the commit queue, and the port's write in the cycle after an append), which the sign-off proof does not decide within its time on the whole engine or lane.
 
 The latency case catches mutant 12 of the lane's draw with one post of its 96 operations (lane 0, first start), because the starts of the case fall on the scan's decision cycle less often than their offsets suggest. It therefore depends on the phase in which the lane's scan meets the case, and a change of the scan's loop can let that mutant pass again.
+
+The cases "found posts behind a hold" and "header behind a walk to the tail" see a slot that walks again in a loop only in the rounds in which its last walk ends after the commit ahead of it: four of six rounds on lane mutant 11 and five of six on engine mutant 92. A change of the walk's timing moves those rounds, and the six offsets of each case are there so that some of them remain.
 
 Not covered
 -----------
@@ -637,7 +659,7 @@ The following are not checked by the testbench.
 - The throughput run places its matches by live entries and cannot see from the ports how many buckets a walk reads. Only the statistics build counts them.
 - The APB reset case runs at the specified clocks, where ``DESC_INDEX`` and ``DESC_DATA`` are cleared at an ``apb_clk`` edge and the core has used them at most about five ``clk`` cycles after the request edge, before the next ``apb_clk`` edge. Run by hand with ``clk`` slowed to 2.5 ns or 3.0 ns, the case fails in three or four trials with descriptor 0 overwritten by zeros. A run of the list may not change its clocks, so no run checks that margin.
 - The cases on found entries are written for a lane that hides an entry found by a walk from the younger walks of the lane. A lane without that mark passes them by walking again. Whether they meet the mark's races, such as a younger walk comparing a bucket in the cycle in which an older walk finds an entry there, depends on the lane's timing, and nothing at the ports shows it.
-- The cases "same location number in the other list" and "walk again past a younger find" place their operations in chosen slots of the commit queue by counting the operations of the lane since a core reset, and "post close behind a find" relies on the spacing of two posts at the lane. If the queue depth, the lists' bucket size or the engine's dispatch changes, they can pass without meeting their arrangement, and only the count of operations is checked.
+- The cases "same location number in the other list", "walk again past a younger find", "found posts behind a hold", "header behind a walk to the tail" and "claim behind a header kept unsettled by an older post" place their operations in chosen slots of the commit queue by counting the operations of the lane since a core reset, and "post close behind a find" relies on the spacing of two posts at the lane. If the queue depth, the lists' bucket size or the engine's dispatch changes, they can pass without meeting their arrangement, and only the count of operations is checked.
 - The cases "post behind an emptied tail" and "post for a message that a merge is moving" meet their race only in some phases of the lanes' list scan. A core reset fixes the phase and the rounds step through the scan's twelve-cycle loop over four buckets. If that loop changes, the cases can pass without meeting the race, and nothing at the ports shows it.
 - The claim order check runs only in the statistics build, which ``make claim-order`` runs over the engine's whole run list in every landing. Sign-off builds the bench without ``TME_BENCH_PROBES``, because its bench may not look inside the engine, so neither sign-off's runs nor its mutant and netlist runs check the decision rule, and each of their runs prints that the check is not built. At the ports a decision shows only in completions that come many cycles later.
 - The claim order check covers header decisions. A cancel's wait for the headers up to its position, and the rule that no header younger than that position is decided while the cancel is in progress, are not checked.

@@ -3497,6 +3497,34 @@ package tme_bench_pkg;
       end
     endtask
 
+    // as above with a fifth header, in lane 1: while three hits of younger headers are out and the oldest
+    // header still walks, the fifth header's hit must wait in its slot and go out when a decision frees a place
+    task case_fifth_hit_waits();
+      bit [15:0] comm;
+      bit [19:0] source[5];
+      bit [31:0] tag;
+      start_case("fifth hit waiting for a place");
+      comm = 16'h3434;
+      tag = 32'h3400;
+      for (int k = 0; k < 5; k++) begin
+        source[k] = source_in_lane(1, 21 + k);
+      end
+      for (int k = 1; k < 5; k++) begin
+        send_host(post_any_word(comm, tag + k, pool[k]));
+      end
+      fill_posted(1, comm, 60, 32'h3410_0000, 8);
+      send_host(post_any_word(comm, tag, pool[0]));
+      wait_idle();
+      for (int k = 0; k < 5; k++) begin
+        send_header(comm, source[k], tag + k);
+      end
+      wait_idle(ORDER_IDLE_LIMIT);
+      for (int k = 0; k < 5; k++) begin
+        expect_model(model.was_predicted(STATUS_MATCHED, 10'(pool[k]), source[k]), "each header took its own copy");
+      end
+      drain_lists();
+    endtask
+
     // older header walking to the copy while a younger one of lane 1 hits it at once
     task case_oldest_ahead_of_younger();
       bit [15:0] comm;
@@ -3647,6 +3675,48 @@ package tme_bench_pkg;
         end
       end
       expect_model(model.was_predicted(STATUS_MATCHED, 10'(pool[11]), source), "last post matched its message");
+    endtask
+
+    // two buckets emptied behind the first are unlinked by the list scan while the lane is idle, so that a
+    // post for a message behind them walks two buckets. Lane 2 after a core reset holds 20 messages in five
+    // buckets, and posts take the eight messages of the second and third. Once the lane is idle, a post for
+    // the first message of the fourth bucket must complete in the latency without contention and one more
+    // bucket. The last post starts one cycle later in each round.
+    task case_walk_after_unlinks();
+      bit [15:0] comm;
+      bit [19:0] source;
+      bit [31:0] tag;
+      bit [127:0] messages[20];
+      longint latency;
+      start_case("walk over unlinked buckets");
+      keep_completions = 1'b1;
+      comm = 16'hF6F6;
+      source = source_in_lane(2, 33);
+      for (int round = 0; round < 4; round++) begin
+        tag = 32'hF600_0000 + 32'(round << 8);
+        quiet_core_reset();
+        completions_log.delete();
+        for (int k = 0; k < 20; k++) begin
+          messages[k] = header_word(comm, source, tag + k);
+          hdr_queue.push_back(messages[k]);
+        end
+        wait_idle(ORDER_IDLE_LIMIT);
+        for (int k = 4; k < 12; k++) begin
+          send_host(post_word(comm, source, tag + k, pool[k]));
+        end
+        wait_idle(ORDER_IDLE_LIMIT);
+        wait_cycles(round);
+        send_host(post_word(comm, source, tag + 12, pool[12]));
+        wait_idle(ORDER_IDLE_LIMIT);
+        latency = last_completion_cycle - host_fire_cycle;
+        expect_matched(messages[12], pool[12], $sformatf("round %0d: post behind the emptied buckets", round));
+        if (latency != ISOLATED_LATENCY_CYCLES + 2) begin
+          fail($sformatf("round %0d: post walking two buckets took %0d cycles to its completion, expected %0d", round,
+                         latency, ISOLATED_LATENCY_CYCLES + 2));
+        end
+      end
+      drain_lists();
+      keep_completions = 1'b0;
     endtask
 
     // S2: a header that loses its claim while younger headers have finished and wait to commit
@@ -4392,6 +4462,199 @@ package tme_bench_pkg;
       keep_completions = 1'b0;
     endtask
 
+    // posts that have found their messages while an older post walks the whole list commit right behind it,
+    // one a cycle. Lane 3 after a core reset holds messages 1 to 3 of three keys in bucket 0, then 62 fillers,
+    // so that the hold, a post for the last filler, takes slot 1 and posts 1 to 3 slots 2 to 4. The posts
+    // follow the hold 0 to 5 cycles later in turn, so that a post walking again would meet the hold's commit
+    // in different phases of its walk.
+    task case_posts_behind_hold();
+      bit [15:0] comm;
+      bit [19:0] source;
+      bit [31:0] tag;
+      bit [127:0] messages[3];
+      int ahead;
+      longint spread;
+      start_case("found posts behind a hold");
+      keep_completions = 1'b1;
+      comm = 16'hF5F5;
+      source = source_in_lane(3, 32);
+      for (int round = 0; round < 6; round++) begin
+        tag = 32'hF500_0000 + 32'(round << 4);
+        quiet_core_reset();
+        completions_log.delete();
+        for (int k = 0; k < 3; k++) begin
+          messages[k] = header_word(comm, source, tag + k);
+          hdr_queue.push_back(messages[k]);
+        end
+        fill_unexpected(3, 16'h0D0D, 62, 32'h0D00_0000);
+        ahead = 65;
+        wait_idle(ORDER_IDLE_LIMIT);
+        expect_model(ahead % 8 == 1, "hold in slot 1");
+
+        send_host(post_word(16'h0D0D, source_in_lane(3, 0), 32'h0D00_0000 + 61, pool[44]));
+        flush_links();
+        wait_cycles(round);
+        for (int k = 0; k < 3; k++) begin
+          send_host(post_word(comm, source, tag + k, pool[45 + k]));
+        end
+        watched_cycles.delete();
+        watching = 1'b1;
+        fork
+          watch_completions();
+        join_none
+        wait_idle(ORDER_IDLE_LIMIT);
+        watching = 1'b0;
+        wait_cycles(2);
+        for (int k = 0; k < 3; k++) begin
+          expect_matched(messages[k], pool[45 + k], $sformatf("round %0d: post %0d", round, k + 1));
+        end
+        if (watched_cycles.size() != 4) begin
+          fail($sformatf("round %0d: %0d completions, expected 4", round, watched_cycles.size()));
+        end else begin
+          spread = watched_cycles[3] - watched_cycles[0];
+          note($sformatf("round %0d: completions of the hold and post 3 %0d cycles apart", round, spread));
+          if (spread > 3) begin
+            fail($sformatf("round %0d: the completions of the hold and post 3 are %0d cycles apart, at most 3 when the four commit one a cycle",
+                           round, spread));
+          end
+        end
+      end
+      drain_lists();
+      keep_completions = 1'b0;
+    endtask
+
+    // a header that found the first receive of the tail bucket commits right behind an older header that
+    // walked to the tail without a match and so holds the same location number. Lane 3 after a core reset
+    // holds five receives in two buckets, then 64 fillers in the unexpected list, so that the hold, a post
+    // for the last filler, takes slot 5, header X (no receive) slot 6 and header Y (for the fifth receive)
+    // slot 7. The hold's removal from the unexpected list holds back the plan of X for one cycle and Y follows
+    // X, so the completions of the hold and Y must be at most 3 cycles apart. X and Y follow the hold 0 to 5
+    // cycles later in turn.
+    task case_header_behind_tail_walk();
+      bit [15:0] comm;
+      bit [19:0] source;
+      bit [31:0] tag;
+      bit [127:0] taker;
+      int ahead;
+      longint spread;
+      start_case("header behind a walk to the tail");
+      keep_completions = 1'b1;
+      comm = 16'hF8F8;
+      source = source_in_lane(3, 35);
+      for (int round = 0; round < 6; round++) begin
+        tag = 32'hF800_0000 + 32'(round << 4);
+        quiet_core_reset();
+        completions_log.delete();
+        for (int k = 0; k < 5; k++) begin
+          send_host(post_word(comm, source, tag + k, pool[k]));
+        end
+        fill_unexpected(3, 16'h0D0D, 64, 32'h0D00_0000);
+        ahead = 69;
+        wait_idle(ORDER_IDLE_LIMIT);
+        expect_model(ahead % 8 == 5, "hold in slot 5");
+
+        send_host(post_word(16'h0D0D, source_in_lane(3, 0), 32'h0D00_0000 + 63, pool[44]));
+        flush_links();
+        wait_cycles(round);
+        send_header(comm, source, tag + 8);
+        taker = header_word(comm, source, tag + 4);
+        hdr_queue.push_back(taker);
+        watched_cycles.delete();
+        watching = 1'b1;
+        fork
+          watch_completions();
+        join_none
+        wait_idle(ORDER_IDLE_LIMIT);
+        watching = 1'b0;
+        wait_cycles(2);
+        expect_matched(taker, pool[4], $sformatf("round %0d: header Y", round));
+        if (watched_cycles.size() != 2) begin
+          fail($sformatf("round %0d: %0d completions, expected 2", round, watched_cycles.size()));
+        end else begin
+          spread = watched_cycles[1] - watched_cycles[0];
+          note($sformatf("round %0d: completions of the hold and Y %0d cycles apart", round, spread));
+          if (spread > 3) begin
+            fail($sformatf("round %0d: the completions of the hold and Y are %0d cycles apart, at most 3", round, spread));
+          end
+        end
+      end
+      drain_lists();
+      keep_completions = 1'b0;
+    endtask
+
+    function int logged_at(bit [159:0] value);
+      foreach (completions_log[i]) begin
+        if (completions_log[i] == value) begin
+          return i;
+        end
+      end
+      return -1;
+    endfunction
+
+    // a younger header of another lane must not win a claim while an older header of lane 1 that found
+    // nothing is kept unsettled by an older post. Lane 1 after a core reset holds messages M1 and M2 of one
+    // key behind six fillers. Any-source receive C is posted, then lane 2's unexpected list is filled, and a
+    // hold is sent to lane 2 ahead of any-source receive A of M1's key, so that A's search in lane 2 commits
+    // late. A's search in lane 1 marks M1 held, and post P of that key (slot 2) waits on it at the head of the
+    // queue, with four cancels (slots 3 to 6) and header H (slot 7), which finds nothing, behind it. Header G
+    // of lane 0, younger than H, then hits C. H is not settled while P is in the queue, so C is decided for G
+    // only after P commits, and G's completion must follow P's.
+    task case_claim_behind_unsettled_header();
+      bit [15:0] comm;
+      bit [19:0] source;
+      bit [127:0] first;
+      bit [127:0] second;
+      bit [127:0] younger;
+      int ahead;
+      int post_at;
+      int claim_at;
+      start_case("claim behind a header kept unsettled by an older post");
+      quiet_core_reset();
+      keep_completions = 1'b1;
+      completions_log.delete();
+      comm = 16'hF7F7;
+      source = source_in_lane(1, 34);
+      fill_unexpected(1, 16'h0E0E, 6, 32'h0E00_0000);
+      first = header_word(comm, source, 32'hF7A0);
+      second = header_word(comm, source, 32'hF7A0);
+      hdr_queue.push_back(first);
+      hdr_queue.push_back(second);
+      wait_idle(ORDER_IDLE_LIMIT);
+      send_host(post_any_word(comm, 32'hF7C0, pool[50]));
+      wait_idle(ORDER_IDLE_LIMIT);
+      fill_unexpected(2, 16'h0B0B, 100, 32'h0B00_0000);
+      wait_idle(ORDER_IDLE_LIMIT);
+      ahead = 6 + 2 + 2;
+      expect_model(ahead % 8 == 2, "post P in slot 2");
+
+      send_hold(2);
+      send_host(post_any_word(comm, 32'hF7A0, pool[51]));
+      send_host(post_word(comm, source, 32'hF7A0, pool[52]));
+      for (int k = 0; k < 4; k++) begin
+        send_host(cancel_word(source, pool[53 + k]));
+      end
+      flush_links();
+      send_header(comm, source, 32'hF7B0);
+      flush_links();
+      younger = header_word(comm, source_in_lane(0, 34), 32'hF7C0);
+      hdr_queue.push_back(younger);
+      wait_idle(ORDER_IDLE_LIMIT);
+      expect_matched(first, pool[51], "A's search takes M1");
+      expect_matched(second, pool[52], "post P takes M2");
+      expect_matched(younger, pool[50], "header G takes C");
+      post_at = logged_at(tme_ref_model::completion(STATUS_MATCHED, 10'(pool[52]), second[HDR_SOURCE_LSB +: 20],
+                                                    second[HDR_TAG_LSB +: 32], second[HDR_PAYLOAD_LSB +: 24],
+                                                    model.descriptor[pool[52]][69:0]));
+      claim_at = logged_at(tme_ref_model::completion(STATUS_MATCHED, 10'(pool[50]), younger[HDR_SOURCE_LSB +: 20],
+                                                     younger[HDR_TAG_LSB +: 32], younger[HDR_PAYLOAD_LSB +: 24],
+                                                     model.descriptor[pool[50]][69:0]));
+      if (post_at >= 0 && claim_at >= 0 && claim_at < post_at) begin
+        fail("header G's claim was decided before post P committed, while the older header H was not settled");
+      end
+      drain_lists();
+      keep_completions = 1'b0;
+    endtask
+
     // R5: every completion field, walking ones and zeros, over all four descriptor macros
     task case_r5_fields();
       bit [15:0] comm;
@@ -5110,6 +5373,7 @@ package tme_bench_pkg;
           case_emptied_tail();
           case_post_on_merging_bucket();
           case_isolated_latency();
+          case_walk_after_unlinks();
           finish_run();
         end
         "claims": begin
@@ -5125,6 +5389,7 @@ package tme_bench_pkg;
           case_oldest_ahead_of_younger();
           case_held_places_full();
           case_four_undecided_hits();
+          case_fifth_hit_waits();
           case_r6_stamp_wrap();
           case_r9_number_reuse();
           case_same_key_runs();
@@ -5136,6 +5401,9 @@ package tme_bench_pkg;
           case_same_location_other_list();
           case_walk_again_past_younger_find();
           case_pass_over_half_found_bucket();
+          case_posts_behind_hold();
+          case_header_behind_tail_walk();
+          case_claim_behind_unsettled_header();
           finish_run();
         end
         "fields": begin
