@@ -1,5 +1,6 @@
 # make            every level from RTL to GDS, then the whole sign-off
-#                 (make RELEASE=1: the sign-off runs with the release bars)
+#                 (make RELEASE=1: the sign-off runs with the release bars,
+#                 against the committed record of their figures)
 # make ci         the checks of every landing (the README's test command)
 # make model      the Murphi models (outside CI)
 # make units      cells of each unit at synthesis, both levels
@@ -45,12 +46,14 @@ bumps: engine
 	diff build/engine_flow/final/bumps.toml signoff/engine_bumps.toml
 
 # whole sign-off, lane first since the engine needs its verdict, each run
-# recording its figures in runs/signoff.csv; then the project's own checks of
+# recording its figures in runs/signoff.csv, or with RELEASE=1 held to the
+# release bars, which compare the figures with that record and so may not
+# write it; then the project's own checks of
 # the targets that sign-off does not measure. A level that does not pass is
 # noted in build/verdicts and fails make at the end, so that one run gives the
 # figures of every check
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) --record $(if $(RELEASE),--release)
+SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(RELEASE),--release,--record)
 VERDICTS := build/verdicts
 VERDICTS_CHECK = if ls $(VERDICTS)/*.failed >/dev/null 2>&1; then cat $(VERDICTS)/*.failed; exit 1; fi
 
