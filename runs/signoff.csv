@@ -70,19 +70,19 @@ engine,bench_virus_window_end_ns,21877.3
 engine,bench_virus_window_headers,204
 engine,bench_virus_window_host_operations,163
 engine,bench_virus_window_start_ns,17433.3
-engine,cell_area_um2,5701.38
+engine,cell_area_um2,5701.64
 engine,core_area_um2,180213
 engine,die_area_um2,184004
 engine,excepted_endpoints,5164
 engine,exceptions,10
-engine,hold_slack_ns,0.010631
+engine,hold_slack_ns,0.010884
 engine,max_delays_ns,11.111
 engine,period_ns,1.111
-engine,power_mw,109.395
-engine,setup_slack_ns,0.066939
+engine,power_mw,109.408
+engine,setup_slack_ns,0.050006
 engine,synth_cells,26904
 engine,timed_endpoints,42903
-engine,wire_length_um,688809
+engine,wire_length_um,688343
 lane,bench_bucket3_accepted_interval_cycles,1.416
 lane,bench_bucket3_any_share,0.125
 lane,bench_bucket3_bucket1_share,0
