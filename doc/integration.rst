@@ -1,7 +1,7 @@
 Chip integration
 ================
 
-The engine (``match_engine``) is placed in the NIC as a hard block, one for each port, so the chip holds two copies. A copy is a die of 542.592 x 339.120 um (1.6:1) that contains the four lanes, the top's own logic and 21 SRAM macros. Signals route on M1 to M7 and leave at pins on the die edges, and M8 and M9 carry only supply, which enters from bumps over the whole block. Everything below is given for one engine placed in R0, with the origin at the die's south-west corner. Figures come from run engine-018 (the flow of commit a01cebf on the RTL of commit c7ecbae), the routed top on the lane of run lane-016 (commit e45c96b), unless another run is named. Figures of sign-off name the whole run that gave them.
+The engine (``match_engine``) is placed in the NIC as a hard block, one for each port, so the chip holds two copies. A copy is a die of 542.592 x 339.120 um (1.6:1) that contains the four lanes, the top's own logic and 21 SRAM macros. Signals route on M1 to M7 and leave at pins on the die edges, and M8 and M9 carry only supply, which enters from bumps over the whole block. Everything below is given for one engine placed in R0, with the origin at the die's south-west corner. Figures come from the release runs of release 1.0 (commit 9a489b8, ``make RELEASE=1``): engine-021, the routed top on the RTL of commit c7ecbae, and lane-017, the lane of commit e45c96b, which rebuilt lane-016 byte for byte. Another run is named where a figure comes from it.
 
 The block is handed over as the final files of the engine flow, with the lane's own files beside them.
 
@@ -24,14 +24,14 @@ The block is handed over as the final files of the engine flow, with the lane's 
    * - ``constraints/engine_func.sdc``, ``engine_shift.sdc``, ``engine_mbist.sdc``
      - the engine's constraints in its three modes
 
-The flow writes no abstract or timing view of the engine itself. The engine's timing at the chip level is therefore that of its netlist with both levels' parasitics, as the flat timing of ``make -C flow/engine targets`` reads it.
+``make handoff`` writes the files that the chip needs of both levels into ``build/handoff/lane`` and ``build/handoff/engine``: the layout, the netlist, the abstract, a timing view and parasitics for each corner, the constraints of every mode and the activity of the power-virus run. Each timing view is written in a session with its corner alone, from the functional constraints without driving cells. The engine's views are read back against flat timing of the hand-off netlists and parasitics, and every port check agrees within 2%. Every data input drives a buffer within 10 um of its pin, so the capacitance that a view gives an input pin is that buffer's input and a few microns of wire. Flat timing of the two netlists with both levels' parasitics, as ``make -C flow/engine targets`` reads it, remains the reference for the engine at the chip level.
 
 Pins
 ----
 
 All 589 signal pins lie on the die edge. Pins on the west and east edges are on M4 and those on the north and south edges on M5. Each pin is 0.024 um wide and 0.084 um deep, and the pins of the links and of the lanes' scan chains stand 0.096 um apart, which is two tracks. The edges carry the links next to the logic that serves them: headers on the west, host operations and APB on the north, completions on the east, and the clock, the core reset and all test pins on the south. The pin constraints are those of Engine floorplan, section Pins.
 
-The tables below were written by ``scripts/pin_table.py`` from the routed DEF of run engine-018 (``python3 scripts/pin_table.py build/engine_flow/final/6_final.def``). Each row is a group of pins with no gap wider than 10 um between neighbours, listed in the order in which they stand along the edge. A part-select gives its bits in that order, so ``hdr_data[127:0]`` has bit 127 at the south end.
+The tables below were written by ``scripts/pin_table.py`` from the routed DEF of run engine-021 (``python3 scripts/pin_table.py build/engine_flow/final/6_final.def``). Each row is a group of pins with no gap wider than 10 um between neighbours, listed in the order in which they stand along the edge. A part-select gives its bits in that order, so ``hdr_data[127:0]`` has bit 127 at the south end.
 
 .. list-table:: West edge (x = 0), south to north
    :header-rows: 1
@@ -123,7 +123,7 @@ The tables below were written by ``scripts/pin_table.py`` from the routed DEF of
      - 464.844
      - 464.844
 
-The supply pins are the M9 straps of the top's grid, which run the height of the die (from y = 2.151 um to 337.620 um on VDD and to 336.969 um on VSS in the DEF of engine-018).
+The supply pins are the M9 straps of the top's grid, which run the height of the die (from y = 2.151 um to 337.620 um on VDD and to 336.969 um on VSS in the DEF of engine-021).
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +150,7 @@ Clocks and port budgets
 
 ``clk`` enters on the south edge at x = 4.572 um on M5, 2.4 um east of the core's west end, where the trunk of the engine's clock tree starts (Engine floorplan, section Clock). ``rst_n`` stands 2.4 um east of it. ``apb_clk`` enters on the north edge at x = 443.532 um, at the west end of the APB pins. The two clocks are asynchronous, and the chip does not need to balance them against each other.
 
-The flat clock report of run engine-018 (``scripts/clock_report.tcl`` with derates, one corner a session) gives the delay from the ``clk`` pin to the engine's registers. The chip's clock must allow an insertion delay to the latest register of 509.3 ps at SS, 396.4 ps at TT and 337.4 ps at FF. The specification's limit of 595 ps at SS is met, where engine-004 read 651.2 ps.
+The flat clock report of run engine-021 (``scripts/clock_report.tcl`` with derates, one corner a session) gives the delay from the ``clk`` pin to the engine's registers. The chip's clock must allow an insertion delay to the latest register of 511.5 ps at SS, 398.2 ps at TT and 339.0 ps at FF. The specification's limit of 595 ps at SS is met, where engine-004 read 651.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -162,24 +162,24 @@ The flat clock report of run engine-018 (``scripts/clock_report.tcl`` with derat
      - FF
      - limit at SS
    * - insertion delay, ``clk`` pin to the latest register
-     - 509.3
-     - 396.4
-     - 337.4
+     - 511.5
+     - 398.2
+     - 339.0
      - 595
    * - trunk and H, ``clk`` pin to the lane pins
-     - 280.7
-     - 221.8
-     - 191.9
+     - 283.0
+     - 223.6
+     - 193.5
      - 250
    * - skew between registers, flat
-     - 84.3
-     - 61.0
-     - 55.5
+     - 77.2
+     - 59.3
+     - 54.0
      - 100
 
-The trunk and H exceed their share of 250 ps at SS by 30.7 ps. The balance delays both legs of the H until the lanes' registers meet the top's latest registers in the north strip, which holds the spine queues, so the split between the trunk and the lane tree differs from the budget of the specification, section Clock tree. The insertion delay and the flat skew are within their limits. No insertion delay of ``apb_clk`` has been reported.
+The trunk and H exceed their share of 250 ps at SS by 33.0 ps. The balance delays both legs of the H until the lanes' registers meet the top's latest registers in the north strip, which holds the spine queues, so the split between the trunk and the lane tree differs from the budget of the specification, section Clock tree. The insertion delay and the flat skew are within their limits. No insertion delay of ``apb_clk`` has been reported.
 
-A port budget is the delay outside the engine, counted from the mean clock arrival at the engine's registers, with the minimum at 0 for hold (Timing constraints, section Port budgets). In sign-off of run engine-018 the mean arrival at the 727 port registers of ``clk`` is 453.3 ps after the ``clk`` pin at SS (356.4 ps at TT, 304.3 ps at FF), and they lie within 13.9 ps of it, so the chip's registers on the links are timed as if clocked that late after the engine's pin. Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF. The engine owns the rest of the period less the 33 ps setup uncertainty.
+A port budget is the delay outside the engine, counted from the mean clock arrival at the engine's registers, with the minimum at 0 for hold (Timing constraints, section Port budgets). In sign-off of run engine-021 the mean arrival at the 727 port registers of ``clk`` is 465.3 ps after the ``clk`` pin at SS (365.3 ps at TT, 311.2 ps at FF), and they lie within 19.7 ps of it at SS, so the chip's registers on the links are timed as if clocked that late after the engine's pin. Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF. The engine owns the rest of the period less the 33 ps setup uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +231,7 @@ A port budget is the delay outside the engine, counted from the mean clock arriv
      -
      - 4000
 
-Every link meets its budget in sign-off of run engine-018 (setup +66.9 ps at SS, hold +10.6 ps). ``hdr_ready``, ``host_ready`` and ``cpl_valid`` are cleared at once when ``rst_n`` falls. That clear is not timed from the pin to the ports. Only the recovery check of ``rst_n`` at the three registers bounds it.
+Every link meets its budget in sign-off of run engine-021 (setup +50.0 ps at SS, hold +10.9 ps). ``hdr_ready``, ``host_ready`` and ``cpl_valid`` are cleared at once when ``rst_n`` falls. That clear is not timed from the pin to the ports. Only the recovery check of ``rst_n`` at the three registers bounds it.
 
 Supply
 ------
@@ -239,7 +239,7 @@ Supply
 Bumps
 ^^^^^
 
-VDD and VSS bumps alternate on a 50 um grid over the whole block, in a checkerboard, and feed the M9 straps. ``scripts/bumps.py`` writes them from the routed DEF into ``signoff/engine_bumps.toml``, which sign-off reads as the engine's power sources. The grid is centred on the die. Every M9 strap of a bump's net under its 16 um pad gets four source points along the pad. On the DEF of engine-018 the script gives the grid below, the same as on engine-008.
+VDD and VSS bumps alternate on a 50 um grid over the whole block, in a checkerboard, and feed the M9 straps. ``scripts/bumps.py`` writes them from the routed DEF into ``signoff/engine_bumps.toml``, which sign-off reads as the engine's power sources. The grid is centred on the die. Every M9 strap of a bump's net under its 16 um pad gets four source points along the pad. On the DEF of engine-021 the script gives the grid below, the same as on engine-008.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +265,7 @@ The script rounds the die to 11 x 7 pitches, which gives the 77 bumps of the spe
 Current at the power-virus load
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The power-virus load is the testbench run ``+test=virus`` at 900 MHz. Sign-off computes its power at the typical corner, 0.7 V, and the IR drop from that power. The engine's figure is that of the whole sign-off run of engine-018, after the lane's own whole run (lane-016) had written its power.
+The power-virus load is the testbench run ``+test=virus`` at 900 MHz. Sign-off computes its power at the typical corner, 0.7 V, and the IR drop from that power. The engine's figure is that of the release sign-off of engine-021, after the lane's own release run (lane-017) had written its power.
 
 .. list-table::
    :header-rows: 1
@@ -277,15 +277,15 @@ The power-virus load is the testbench run ``+test=virus`` at 900 MHz. Sign-off c
      - note
    * - four lanes, 21.51 mW each
      - 86.05
-     - lane-016
+     - lane-017
      - list macros at the specification's 3.0 mW each
    * - top's cells and its five macros
      - 23.36
-     - engine-018
+     - engine-021
      - by difference, descriptors at the specification's 3.5 mW, claims register file at its Liberty 4.97 mW
    * - engine
      - 109.4
-     - engine-018
+     - engine-021
      -
 
 This is a current of 156.3 mA on each of VDD and VSS at 0.7 V, 195.4 mA at 1.25 times the load, and on average 4.0 mA through a VDD bump and 4.1 mA through a VSS bump. The chip's two engines draw twice this. All of these figures are estimates, because the macros have typical-only models whose power is what Liberty and the specification's figures give, and because the activity comes from a simulation without cell delays, which leaves glitch power out.
@@ -300,8 +300,8 @@ The specification allows a static drop of 3% per rail at 1.25 times the power-vi
    :widths: 30 16 16 18 20
 
    * - static drop at 0.7 V
-     - lane (lane-016)
-     - top (engine-018)
+     - lane (lane-017)
+     - top (engine-021)
      - sum at the load
      - sum at 1.25 times the load
    * - VDD
@@ -325,7 +325,7 @@ Both levels meet their shares. The sums stay under 3% at 1.25 times the load wit
 Resets
 ------
 
-``rst_n`` resets the core domain (``clk``) and ``apb_rst_n`` the APB domain (``apb_clk``). Each is asserted asynchronously and released through the two-stage ``reset_sync`` of its own clock. Apart from nine registers with an asynchronous clear, the registers are reset synchronously, so a reset acts only while its clock runs. No minimum width is specified. The four-state test of engine-018's final netlist held both resets for 16 ``apb_clk`` cycles with both clocks running and found no control output unknown in the 200 cycles after release. No other width was checked.
+``rst_n`` resets the core domain (``clk``) and ``apb_rst_n`` the APB domain (``apb_clk``). Each is asserted asynchronously and released through the two-stage ``reset_sync`` of its own clock. Apart from nine registers with an asynchronous clear, the registers are reset synchronously, so a reset acts only while its clock runs. No minimum width is specified. The four-state test of engine-021's final netlist held both resets for 16 ``apb_clk`` cycles with both clocks running and found no control output unknown in the 200 cycles after release. No other width was checked.
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +389,7 @@ The engine has three modes, chosen by two pins and one APB bit. ``scan_en`` and 
 
 The ``shift`` mode is entered by raising both pins and running both clocks at 10 ns. In it the reset synchronizers pass ``rst_n`` and ``apb_rst_n`` straight through, and every clock gate is open, because its test enable is ``scan_en``. The ``mbist`` mode is entered over APB as given below. Capture with ``scan_en`` and ``test_mode`` at 0 is timed as the ``func`` mode. No mode with ``test_mode`` high and ``scan_en`` low is constrained, so such a capture is not timed.
 
-The engine has 40 chains. Chain *k* of lane *L* is chain 8 *L* + *k*, chains 32 to 38 hold the top's ``clk`` flops and chain 39 its ``apb_clk`` flops. The scan flops (``SDFHx*``) have only an inverted output, so a chain of an odd number of flops returns its input inverted. The lengths below are those that the scan trace of engine-018's final netlist found (``make -C flow/engine scan-shift``: 40 chains, 37,698 flops). The shift simulation of that netlist then compared 4,262 bits with no mismatch.
+The engine has 40 chains. Chain *k* of lane *L* is chain 8 *L* + *k*, chains 32 to 38 hold the top's ``clk`` flops and chain 39 its ``apb_clk`` flops. The scan flops (``SDFHx*``) have only an inverted output, so a chain of an odd number of flops returns its input inverted. The lengths below are those that the scan trace of engine-021's final netlist found (``make -C flow/engine scan-shift``: 40 chains, 37,698 flops). The shift simulation of that netlist then compared 4,262 bits with no mismatch.
 
 .. list-table::
    :header-rows: 1
@@ -521,12 +521,12 @@ Registers marked *core* are reached through a handshake into ``clk`` and hold ``
    * - 20
      - claims register file ``u_claims_unit.u_claims``
 
-``BIST_FAIL`` keeps its value until the next start or until the engine leaves the ``mbist`` mode, so it must be read before ``CONTROL`` bit 1 is cleared. The testbench run ``+test=bist``, part of the sign-off of engine-018, shows that BIST completes and passes on fault-free models. No fault was injected, so the detection of a faulty macro has not been shown, and the length of a run has not been measured.
+``BIST_FAIL`` keeps its value until the next start or until the engine leaves the ``mbist`` mode, so it must be read before ``CONTROL`` bit 1 is cleared. The testbench run ``+test=bist``, part of the release sign-off of engine-021, shows that BIST completes and passes on fault-free models. No fault was injected, so the detection of a faulty macro has not been shown, and the length of a run has not been measured.
 
 Open items
 ----------
 
-The engine is not signed off. The whole sign-off of run engine-018 (``signoff run signoff/engine.toml --record``, started at commit a01cebf) ended in SIGNOFF OPEN: 28 checks passed, and the only failure is the goal on the worst header interval, which ``signoff/pending`` lists. The lane's whole run on lane-016 gave SIGNOFF PASS. The items below were open at the time of writing.
+The engine is not signed off. Its release sign-off (run engine-021, ``signoff run signoff/engine.toml --release`` at commit 9a489b8) ended in SIGNOFF FAIL with 29 checks passed, and the only failed check is the goal on the worst header interval, which ``signoff/pending`` lists. The lane's release sign-off (lane-017) gave SIGNOFF PASS. The items below are open at release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -536,13 +536,19 @@ The engine is not signed off. The whole sign-off of run engine-018 (``signoff ru
      - figure
      - cause as far as known
    * - header interval
-     - 1.636 cycles a header on the sign-off seed (the same-key run) in the whole run of engine-018, against 1.5. On the RTL of commit c7ecbae the worst over seeds 1 to 8 of the runs held to the target is 1.719 (same key) and 1.854 (high occupancy), while the mix (1.407) and bucket 3 (1.468) meet it (run throughput-t3, specification, section Header-rate runs).
+     - 1.636 cycles a header on the sign-off seed (the same-key run) in the release sign-off, against 1.5. On the RTL of commit c7ecbae the worst over seeds 1 to 8 of the runs held to the target is 1.719 (same key) and 1.854 (high occupancy), while the mix (1.407) and bucket 3 (1.468) meet it (run throughput-t3, specification, section Header-rate runs).
      - a claim waits until its header is the oldest unfinished header of all lanes, so a lane's commit head waits on a claim decision in about a quarter of its cycles. Three attempts each were made (runs throughput-t2 and throughput-t3).
    * - trunk and H of the clock
-     - 280.7 ps at SS against the plan's 250 (flat clock report of engine-018). Insertion delay 509.3 ps and flat skew 84.3 ps are within their limits, and the lane register spread is 20.2 ps against 25.
-     - the north strip holds the spine queues, and its latest registers lie near 490 ps, so the balance delays both legs of the H until the lanes' registers meet them. One attempt was made.
+     - 283.0 ps at SS against the plan's 250 (flat clock report of engine-021). Insertion delay 511.5 ps and flat skew 77.2 ps are within their limits, and the lane register spread is 20.2 ps against 25.
+     - the north strip holds the spine queues, and its latest registers lie near 503 ps, so the balance delays both legs of the H until the lanes' registers meet them. Two attempts were made.
    * - stamp age
      - search hits that waited 2^31 headers or more are compared wrongly
      - a limit of the design. No short test reaches it.
+   * - APB reset during a descriptor write
+     - safe only while five ``clk`` periods are shorter than one ``apb_clk`` period (5.6 ns against 10 ns at the specified clocks)
+     - the core takes the held index and data within five ``clk`` cycles, before the next ``apb_clk`` edge at which the reset can clear them (Interface, section Resets). No run of the list varies the clocks.
+   * - mutants without a test
+     - lane 99 and 105 and engine 104 in control logic; lane 16 and 102 and engine 3, 20, 95 and 101 argued equivalent
+     - no stated bound reaches the first three (Verification, section Mutants)
 
 Beyond the sign-off, the following were not checked for integration: a capture with ``test_mode`` high, the insertion delay of ``apb_clk``, reset widths other than the one above, and the drop of the chip's own supply network. The power and IR figures are estimates resting on typical-only macro models.

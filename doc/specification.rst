@@ -28,7 +28,7 @@ Levels and names
      - ``lane``
      - four ``fakeram7_64x256`` (lists)
 
-The lane is hardened once and placed four times. The first estimate put a lane at 21,000 cells with its four macros and the top at 15,000 cells with its five macros, 36,000 unique cells and about 99,000 placed cells. The planned size is now the synthesized one: a lane of 37,000 cells, four of them its macros (run lane-009), and a top of 22,846 cells, nine of them its five macros and the four lanes (run engine-004), 59,846 unique cells. The lane is 1.76 times its estimate and the top 1.52 times. With the routed lane of 45,431 cells (lane-009) and the routed top of 38,727 cells, 15,636 of them buffers (engine-008), the engine held 220,451 placed cells and 21 macros, 2.2 times the first estimate. With the found-entry marks of the lane and the spine queues of the top (commits e45c96b and c7ecbae), the lane synthesizes to 37,887 cells and the top to 26,913, and routed the lane holds 45,671 cells (lane-016) and the top 43,318, 16,321 of them buffers (engine-018), so the engine holds 226,002 placed cells, 2.3 times the first estimate.
+The lane is hardened once and placed four times. The first estimate put a lane at 21,000 cells with its four macros and the top at 15,000 cells with its five macros, 36,000 unique cells and about 99,000 placed cells. The planned size is now the synthesized one: a lane of 37,000 cells, four of them its macros (run lane-009), and a top of 22,846 cells, nine of them its five macros and the four lanes (run engine-004), 59,846 unique cells. The lane is 1.76 times its estimate and the top 1.52 times. With the routed lane of 45,431 cells (lane-009) and the routed top of 38,727 cells, 15,636 of them buffers (engine-008), the engine held 220,451 placed cells and 21 macros, 2.2 times the first estimate. With the found-entry marks of the lane and the spine queues of the top (commits e45c96b and c7ecbae), the lane synthesizes to 37,887 cells and the top to 26,913, and routed the lane holds 45,671 cells (lane-016) and the top 43,318, 16,321 of them buffers (engine-018), so the engine holds 226,002 placed cells, 2.3 times the first estimate. With a buffer at each long input of the top (engine-020, the layout of release 1.0), the top holds 43,510 cells, 16,543 of them buffers, and the engine 226,194.
 
 Each SRAM, clock gate and synchronizer is instantiated through a wrapper (``sram_64x256``, ``sram_256x128``, ``regfile_64x64``, ``clock_gate``, ``sync_cell``, ``reset_sync``). The project keeps its own behavioural model of each macro with the pins of its LEF.
 
@@ -623,37 +623,37 @@ Targets
      - measured
    * - clock
      - 900 MHz at SS, 0.63 V, 100 C, setup uncertainty 33 ps, hold 8 ps
-     - lane: met in sign-off, setup +37.2 ps at SS (lane-016). Engine: met in sign-off, setup +66.9 ps at SS (engine-018)
+     - lane: met in sign-off, setup +37.2 ps at SS (lane-017). Engine: met in sign-off, setup +50.0 ps at SS (engine-021)
    * - setup and hold
      - met in every mode at SS and FF after the last grid change
-     - lane: met in every mode, hold +12.0 ps (lane-016). Engine: met in every mode in sign-off, hold +10.6 ps; flat between registers setup +32.3 ps at SS, hold +10.8 ps at FF (engine-018)
+     - lane: met in every mode, hold +12.0 ps (lane-017). Engine: met in every mode in sign-off, hold +10.9 ps; flat between registers setup +32.3 ps at SS, hold +11.2 ps at FF (engine-021)
    * - header interval (held runs)
      - 1.5 cycles or less
-     - worst of seeds 1 to 8: mix 1.407 and bucket 3 1.468 met, same key 1.719 and high occupancy 1.854 not met; sign-off's seed 1.354, 1.416, 1.636 and 1.615 (throughput-t3)
+     - worst of seeds 1 to 8: mix 1.407 and bucket 3 1.468 met, same key 1.719 and high occupancy 1.854 not met; sign-off's seed 1.354, 1.416, 1.636 and 1.615 (throughput-t3, and the release sign-off of engine-021)
    * - insertion delay
      - 595 ps or less
-     - lane 204.6 ps mean at SS (lane-016). Flat 509.3 ps at SS (engine-018)
+     - lane 204.6 ps mean at SS (lane-017). Flat 511.5 ps at SS (engine-021)
    * - clock skew
      - 100 ps or less
-     - inside the lane 15.0 ps in sign-off (lane-016), 20.2 ps flat. Flat 84.3 ps at SS (engine-018)
+     - inside the lane 15.0 ps in sign-off (lane-017), 20.2 ps flat. Flat 77.2 ps at SS (engine-021)
    * - SLVT cells
      - 35% or less at each level
-     - lane 10.9% (lane-016), top 4.6% (engine-018)
+     - lane 10.9% (lane-017), top 5.9% (engine-021)
    * - static IR drop at the power-virus load
      - 0.6% per rail in a lane, 1.8% at the top (3% at 1.25 times the load)
-     - lane 0.291% VDD and 0.288% VSS (lane-016); top 0.771% VDD and 1.047% VSS (engine-018); both levels at 1.25 times the load 1.33% and 1.67%. Estimates, on typical-only macro views
+     - lane 0.291% VDD and 0.288% VSS (lane-017); top 0.771% VDD and 1.047% VSS (engine-021); both levels at 1.25 times the load 1.33% and 1.67%. Estimates, on typical-only macro views
    * - cells
      - lane 37,000 planned (21,000 first estimated, 42,000 at most), top 22,846 planned (15,000 first estimated, 30,000 at most)
-     - lane 37,887 synthesized, 45,671 routed (lane-016). Top 26,913 synthesized, 43,318 routed (engine-018)
+     - lane 37,887 synthesized, 45,671 routed (lane-017). Top 26,913 synthesized, 43,510 routed (engine-021)
    * - lane utilization
      - 54%, 155 x 111 um (first estimate)
-     - 53.1% placed, 54.5% routed, 186.354 x 133.110 um frozen (lane-016)
+     - 53.1% placed, 54.5% routed, 186.354 x 133.110 um frozen (lane-017)
    * - top die
      - 430 x 269 um (first estimate)
-     - 542.592 x 339.120 um (engine-018)
+     - 542.592 x 339.120 um (engine-021)
    * - channels between lanes
      - 12 um or less
-     - 11.934 um vertical, 11.610 um horizontal (engine-018)
+     - 11.934 um vertical, 11.610 um horizontal (engine-021)
    * - port budgets
      - header 500 ps, host 445 ps, completion 555 ps, APB 4 ns
-     - lane: met, port-register skew 6.2 ps (lane-016). Engine: met in sign-off, port-register skew 13.3 ps at SS against 55.6 (engine-018)
+     - lane: met, port-register skew 6.2 ps (lane-017). Engine: met in sign-off, port-register skew 19.7 ps at SS against 55.6 (engine-021)

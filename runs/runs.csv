@@ -30,3 +30,5 @@ engine-018,2026-12-21,a01cebf flow on c7ecbae RTL with lane-016 views (make engi
 engine-019,2026-12-21,a01cebf with BUFx16f and BUFx24 in the region trees (trial),engine,global route (failed),,,,5 edges; 3 short of tracks,,,,latest region at 524.8 ps against 533.8 at the tree stage and 7 delay buffers in the H against 8; not kept
 lane-units-2,2026-12-21,d797e7b with the units parameter (make -C flow/lane units ENTRIES_PER_BUCKET=2),lane,synthesis by unit (no layout),,,,,,6956.5,49475,two entries a bucket; borders kept; 40874 cells and 5834.8 um2 at four in the same setup; not simulated at two
 engine-020,2026-12-21,port buffers at the pins on c7ecbae RTL with lane-016 (make lane engine in a clean clone),engine,final after ECO; hand-off read-back passed (0.20%); sign-off slack and electrical passed,49.0,0,11.2,1 edge short of tracks (allowed),0,5701.6,43510,WNS and hold are the flow's own at SS and FF; 160 data inputs got a BUFx4_ASAP7_75t_SL at the pin (first buffer beyond 10 um); lane netlist and views byte for byte those of lane-016; a first trial with BUFx3 met setup by 14.2 ps and one with the buffers ahead of the placement repair left 2 global-route edges short of tracks
+lane-017,2026-12-21,9a489b8 (release 1.0; make RELEASE=1 in a clean clone),lane,final; release sign-off SIGNOFF PASS (29 passed),37.2,0,12.0,0,0,6858.5,45671,WNS and hold from sign-off at SS and FF; netlist DEF and views byte for byte those of lane-016; mutants 29 of 30 and 17 of 20; make handoff passed
+engine-021,2026-12-21,9a489b8 (release 1.0; make RELEASE=1 in a clean clone),engine,final after ECO; release sign-off SIGNOFF FAIL (29 passed; goals failed on the open header interval),50.0,0,10.9,1 edge short of tracks (allowed),0,5701.6,43510,WNS and hold from sign-off at SS and FF; netlist and DEF byte for byte those of engine-020; flat setup +32.3 hold +11.2; flat clock at SS insertion 511.5 skew 77.2 trunk and H 283.0 (plan 250); hand-off read-back 0.20%
