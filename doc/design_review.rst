@@ -64,7 +64,7 @@ First review
      - A header waiting on a claim keeps its walk context for the round trip, and header hits waited for searches of up to 128 cycles, so any-source traffic holds the rate below one header every 1.5 cycles. The assumption that a search hit is always older than a waiting header hit does not hold, because lanes finish headers out of arrival order.
      - high
      - A waiting header keeps only its commit-queue slot. A search hit is decided without waiting for headers, and a header hit once no lane or dispatch holds an older unsettled header.
-     - Claims model, rule ``WAIT_FOR_OLDER``. ``+test=claims``, ``case_older_header_queued`` ("older header queued for a stalled lane"). ``+test=throughput``, ``run_throughput`` ("throughput"), with one header in eight matching an any-source receive.
+     - Claims model, rule ``WAIT_FOR_OLDER``. ``+test=claims``, ``case_older_header_queued`` ("older header queued for a stalled lane"). ``+test=throughput``, ``run_throughput`` ("throughput"), with one header in eight matching an any-source receive. The claim order check of the bench's statistics build (``make claim-order``) holds every header decision of the run list to the rule.
      - decision rule closed. Rate open: 1.793 cycles a header against 1.5 (row T1)
    * - R9
      - A hit sent just before a cancel arrives after the claim number has passed to a new any-source post, and wins it without a tag compare.
@@ -143,7 +143,9 @@ the throughput workload of the testbench. Each names the run records that
 give its figures. T1 carries the rate of row R8 and C1 the flat clock of row
 R11. The whole sign-off run of the closing layout (engine-018, started at
 commit a01cebf) gave SIGNOFF OPEN, with 28 checks passed and only the goal on
-the worst header interval open.
+the worst header interval open. The release sign-off of release 1.0
+(engine-021) gave SIGNOFF FAIL under the release bars for the same goal, with
+29 checks passed.
 
 .. list-table::
    :header-rows: 1
