@@ -29,7 +29,8 @@
     "rtl/engine/lane_counters.sv",
     "rtl/engine/lane_spine.sv",
     "rtl/engine/match_engine.sv",
-    "rtl/engine/oldest_header.sv"
+    "rtl/engine/oldest_header.sv",
+    "rtl/engine/header_record.sv"
   ],
   "inc": [],
   "clocks": [

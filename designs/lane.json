@@ -47,6 +47,7 @@
       "rtl/engine/lane_spine.sv",
       "rtl/engine/match_engine.sv",
       "rtl/engine/oldest_header.sv",
+      "rtl/engine/header_record.sv",
       "tb/tme_ref_model.sv",
       "tb/tme_sense_if.sv",
       "tb/tme_bench.sv",

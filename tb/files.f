@@ -31,6 +31,7 @@ rtl/engine/lane_counters.sv
 rtl/engine/lane_spine.sv
 rtl/engine/match_engine.sv
 rtl/engine/oldest_header.sv
+rtl/engine/header_record.sv
 -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 tb/tme_ref_model.sv
 tb/tme_sense_if.sv

@@ -21,7 +21,7 @@ module claim_cancel
   output logic [5:0]                  read_address,
   input  logic [63:0]                 read_data,
 
-  output logic                        header_allowed,
+  output logic                        active,
   output logic                        decide_request,
   output logic [5:0]                  decide_claim,
   input  logic                        decide_grant,
@@ -88,7 +88,7 @@ module claim_cancel
 
   // the index register also serves the waiting result, so a new cancel waits for it to leave
   assign busy = (state != IDLE) || result_valid;
-  assign header_allowed = (state == IDLE) || !past_position;
+  assign active = (state != IDLE);
   assign result_free = !result_valid || result_ready;
 
   assign target_taken = !claim_busy[target] || claim_decided[target];

@@ -1,7 +1,9 @@
 module claims_unit
   import tme_pkg::*;
 #(
-  parameter int SEARCH_SLOTS = 8
+  parameter int SEARCH_SLOTS = 8,
+  parameter int RECORD_DEPTH = 12,
+  parameter int LOCATE_BITS = 8
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
@@ -34,6 +36,14 @@ module claims_unit
   input  logic [3:0]                           dispatch_oldest_valid,
   input  logic [3:0][31:0]                     dispatch_oldest_stamp,
 
+  input  logic [1:0]                           record_next_lane,
+  input  logic [LOCATE_BITS-1:0]               record_next_locate,
+  output logic                                 record_room,
+  input  logic [3:0]                           record_append,
+  input  logic [LOCATE_BITS-1:0]               record_append_locate,
+  input  logic [47:0]                          record_append_key,
+  input  logic [3:0]                           record_taken,
+
   output logic [3:0]                           credit_return,
 
   output logic                                 result_valid,
@@ -49,15 +59,19 @@ module claims_unit
 );
 
   localparam int SLOT_BITS = $clog2(SEARCH_SLOTS);
+  localparam int RECORD_ENTRIES = 4 * RECORD_DEPTH;
+  localparam int RECORD_ORDER_BITS = 8;
+  localparam int RECORD_KEY_BITS = 12;
+  localparam int QUEUE_WIDTH = CLAIM_UP_WIDTH + 4 + RECORD_ORDER_BITS + RECORD_KEY_BITS;
 
   // lane messages, offered ready one lane at a time into a two-entry queue
   logic [3:0]                     up_capture_lane;
   logic                           up_capture;
-  logic [CLAIM_UP_WIDTH+1:0]      up_captured;
+  logic [QUEUE_WIDTH-1:0]         up_captured;
   logic [1:0]                     queue_count;
   logic [1:0]                     queue_count_next;
-  logic [CLAIM_UP_WIDTH+1:0]      queue_head;
-  logic [CLAIM_UP_WIDTH+1:0]      queue_tail;
+  logic [QUEUE_WIDTH-1:0]         queue_head;
+  logic [QUEUE_WIDTH-1:0]         queue_tail;
   logic [3:0]                     up_after;
   logic [3:0]                     offer_candidates;
   logic [3:0]                     offer_upper;
@@ -76,6 +90,10 @@ module claims_unit
   logic                           message_header;
   logic                           message_ack;
   logic                           message_live;
+  logic [RECORD_ORDER_BITS-1:0]   message_order;
+  logic [RECORD_KEY_BITS-1:0]     message_key;
+  logic                           message_after_cancel;
+  logic                           message_found;
 
   // claim state
   logic [CLAIMS-1:0]              claim_busy;
@@ -102,25 +120,37 @@ module claims_unit
   // header candidates, four a lane
   logic [3:0][3:0]                candidate_valid;
   logic [5:0]                     candidate_claim [4][4];
-  logic [31:0]                    candidate_stamp [4][4];
   logic [3:0][3:0]                candidate_searching;
   logic [3:0][3:0]                candidate_insert;
   logic [3:0][3:0]                candidate_clock;
   logic [3:0]                     candidate_free_found;
   logic [1:0]                     candidate_free [4];
+  logic [RECORD_ENTRIES-1:0]      candidate_mask [4][4];
+  logic [3:0][3:0]                candidate_after_cancel;
+  logic [3:0][3:0]                candidate_eligible;
   logic                           header_insert;
   logic                           insert_searching;
-  logic [3:0]                     header_ready;
-  logic [1:0]                     header_entry;
-  logic                           header_found;
+  logic                           insert_eligible;
+  logic [1:0]                     pick_start;
+  logic [3:0]                     lane_eligible;
+  logic [1:0]                     lane_first [4];
+  logic [5:0]                     lane_claim [4];
   logic                           pick_valid;
   logic [5:0]                     pick_claim;
   logic [1:0]                     pick_lane;
 
-  // oldest unfinished header
+  // oldest unfinished header, for the cancel
   logic                           oldest_valid;
   logic [31:0]                    oldest_stamp;
-  logic [1:0]                     oldest_lane;
+
+  // header record
+  logic                           capture_found;
+  logic [RECORD_ORDER_BITS-1:0]   capture_order;
+  logic [RECORD_KEY_BITS-1:0]     capture_key;
+  logic                           capture_after_cancel;
+  logic [3:0][LOCATE_BITS-1:0]    capture_locate;
+  logic [RECORD_ENTRIES-1:0]      record_older;
+  logic [RECORD_ENTRIES-1:0]      record_leaving;
 
   // decisions
   logic                           down_free;
@@ -150,7 +180,7 @@ module claims_unit
   logic [5:0]                     cancel_claim;
   logic                           cancel_target_searching;
   logic                           message_searching;
-  logic                           header_allowed;
+  logic                           cancel_active;
 
   // stamps wrap, so age is the sign of the difference
   function automatic logic older(input logic [31:0] first, input logic [31:0] second);
@@ -165,7 +195,7 @@ module claims_unit
     up_captured = '0;
     for (int lane = 0; lane < 4; lane++) begin
       if (claim_up_ready[lane]) begin
-        up_captured = {2'(lane), claim_up_data[lane]};
+        up_captured = {capture_found, capture_after_cancel, capture_key, capture_order, 2'(lane), claim_up_data[lane]};
       end
     end
   end
@@ -217,6 +247,13 @@ module claims_unit
     if ((queue_count == 2'd1) && !message_valid) begin
       queue_tail <= up_captured;
     end
+
+    // a waiting message's after-cancel mark must not outlive its cancel, or a later cancel would
+    // block a candidate older than its position while waiting for that candidate to finish
+    if (!cancel_valid && !cancel_active) begin
+      queue_head[QUEUE_WIDTH - 2] <= 1'b0;
+      queue_tail[QUEUE_WIDTH - 2] <= 1'b0;
+    end
   end
 
   // the queue head is handled unless it is a live header hit whose lane has no free candidate entry
@@ -226,6 +263,10 @@ module claims_unit
   assign message_claim = queue_head[CU_CLAIM_LSB +: 6];
   assign message_hit = queue_head[CU_HIT_BIT];
   assign message_stamp = queue_head[CU_STAMP_LSB +: 32];
+  assign message_order = queue_head[CLAIM_UP_WIDTH + 2 +: RECORD_ORDER_BITS];
+  assign message_key = queue_head[CLAIM_UP_WIDTH + 2 + RECORD_ORDER_BITS +: RECORD_KEY_BITS];
+  assign message_after_cancel = queue_head[QUEUE_WIDTH - 2];
+  assign message_found = queue_head[QUEUE_WIDTH - 1];
   assign message_live = claim_busy[message_claim] && !claim_decided[message_claim];
   assign message_valid = message_present && !((message_kind == CU_HEADER_HIT) && message_live && !candidate_free_found[message_lane]);
   assign message_search = message_valid && (message_kind == CU_SEARCH_RESULT);
@@ -243,8 +284,46 @@ module claims_unit
     .dispatch_oldest_valid (dispatch_oldest_valid),
     .dispatch_oldest_stamp (dispatch_oldest_stamp),
     .oldest_valid          (oldest_valid),
-    .oldest_stamp          (oldest_stamp),
-    .oldest_lane           (oldest_lane)
+    .oldest_stamp          (oldest_stamp)
+  );
+
+  // every header from dispatch until its lane's report has passed it; a hit's own entry is found
+  // as the message is taken, a cycle before it is handled
+  for (genvar lane = 0; lane < 4; lane++) begin : g_capture
+    assign capture_locate[lane] = claim_up_data[lane][CU_STAMP_LSB +: LOCATE_BITS];
+  end
+
+  header_record #(
+    .DEPTH       (RECORD_DEPTH),
+    .KEY_BITS    (RECORD_KEY_BITS),
+    .LOCATE_BITS (LOCATE_BITS),
+    .ORDER_BITS  (RECORD_ORDER_BITS)
+  ) u_record (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .clock_override       (clock_override),
+    .scan_en              (scan_en),
+    .next_lane            (record_next_lane),
+    .next_locate          (record_next_locate),
+    .next_room            (record_room),
+    .append               (record_append),
+    .append_locate        (record_append_locate),
+    .append_key           (record_append_key),
+    .cancel_start         (cancel_valid),
+    .cancel_active        (cancel_active),
+    .taken                (record_taken),
+    .lane_oldest_valid    (claim_oldest_valid),
+    .lane_oldest_stamp    (claim_oldest_stamp),
+    .capture_lane         (claim_up_ready),
+    .capture_locate       (capture_locate),
+    .capture_found        (capture_found),
+    .capture_order        (capture_order),
+    .capture_key          (capture_key),
+    .capture_after_cancel (capture_after_cancel),
+    .lookup_order         (message_order),
+    .lookup_key           (message_key),
+    .lookup_older         (record_older),
+    .leaving              (record_leaving)
   );
 
   // search slots
@@ -338,6 +417,10 @@ module claims_unit
   assign header_insert = message_header && message_live;
   assign insert_searching = message_searching && !(resolve_posted && (resolve_claim == message_claim));
 
+  // a new candidate is eligible at once when no older header of its key is recorded
+  assign insert_eligible = message_found && (record_older == '0) && !insert_searching
+                        && !(message_after_cancel && cancel_active) && !(decision && (decision_claim == message_claim));
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_candidate_lane
     always_comb begin
       candidate_free_found[lane] = 1'b0;
@@ -353,20 +436,38 @@ module claims_unit
     for (genvar entry = 0; entry < 4; entry++) begin : g_entry
       assign candidate_insert[lane][entry] = header_insert && (message_lane == 2'(lane)) && (candidate_free[lane] == 2'(entry));
 
+      logic decided_now;
+      logic [RECORD_ENTRIES-1:0] mask_now;
+
+      assign decided_now = (decision && (candidate_claim[lane][entry] == decision_claim)) || (last_decision && (candidate_claim[lane][entry] == last_decision_claim));
+      assign mask_now = candidate_mask[lane][entry] & ~record_leaving;
+
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           candidate_valid[lane][entry] <= 1'b0;
           candidate_searching[lane][entry] <= 1'b0;
+          candidate_mask[lane][entry] <= '0;
+          candidate_after_cancel[lane][entry] <= 1'b0;
+          candidate_eligible[lane][entry] <= 1'b0;
         end else if (candidate_insert[lane][entry]) begin
           candidate_valid[lane][entry] <= 1'b1;
           candidate_searching[lane][entry] <= insert_searching;
+          candidate_mask[lane][entry] <= record_older;
+          candidate_after_cancel[lane][entry] <= message_after_cancel;
+          candidate_eligible[lane][entry] <= insert_eligible;
         end else begin
-          if ((decision && (candidate_claim[lane][entry] == decision_claim)) || (last_decision && (candidate_claim[lane][entry] == last_decision_claim))) begin
+          if (decided_now) begin
             candidate_valid[lane][entry] <= 1'b0;
           end
           if (resolve_posted && (candidate_claim[lane][entry] == resolve_claim)) begin
             candidate_searching[lane][entry] <= 1'b0;
           end
+          candidate_mask[lane][entry] <= mask_now;
+          if (!cancel_valid && !cancel_active) begin
+            candidate_after_cancel[lane][entry] <= 1'b0;
+          end
+          candidate_eligible[lane][entry] <= candidate_valid[lane][entry] && !candidate_searching[lane][entry] && (mask_now == '0)
+                                          && !(candidate_after_cancel[lane][entry] && cancel_active) && !decided_now;
         end
       end
 
@@ -377,39 +478,53 @@ module claims_unit
         .gated_clk   (candidate_clock[lane][entry])
       );
 
-      logic [5:0]  claim_word;
-      logic [31:0] stamp_word;
+      logic [5:0] claim_word;
 
       always_ff @(posedge candidate_clock[lane][entry]) begin
         if (candidate_insert[lane][entry]) begin
           claim_word <= message_claim;
-          stamp_word <= message_stamp;
         end
       end
 
       assign candidate_claim[lane][entry] = claim_word;
-      assign candidate_stamp[lane][entry] = stamp_word;
     end
   end
 
-  // a header wins only as the oldest unfinished header of all lanes. Stamps are unique, so a
-  // stamp that dispatch reports never equals a candidate's.
+  // pick among eligible candidates, the lanes taken in turn so that none waits on another's
+  // stream of eligible headers; each lane's first candidate and its claim are found side by side
   always_comb begin
-    header_found = 1'b0;
-    header_entry = 2'd0;
-    for (int entry = 3; entry >= 0; entry--) begin
-      header_ready[entry] = candidate_valid[oldest_lane][entry] && !candidate_searching[oldest_lane][entry] && (candidate_stamp[oldest_lane][entry] == oldest_stamp) && !(last_decision && (candidate_claim[oldest_lane][entry] == last_decision_claim));
-      if (header_ready[entry]) begin
-        header_found = 1'b1;
-        header_entry = 2'(entry);
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_eligible[lane] = (candidate_eligible[lane] != 4'b0000);
+      lane_first[lane] = 2'd0;
+      for (int entry = 3; entry >= 0; entry--) begin
+        if (candidate_eligible[lane][entry]) begin
+          lane_first[lane] = 2'(entry);
+        end
+      end
+      lane_claim[lane] = candidate_claim[lane][lane_first[lane]];
+    end
+  end
+
+  always_comb begin
+    pick_valid = 1'b0;
+    pick_lane = 2'd0;
+    for (int offset = 3; offset >= 0; offset--) begin
+      if (lane_eligible[2'(pick_start + 2'(offset))]) begin
+        pick_valid = 1'b1;
+        pick_lane = 2'(pick_start + 2'(offset));
       end
     end
   end
 
-  // a decision made in the cycle before for the pick's claim is caught by the registered last decision
-  assign pick_valid = header_found && oldest_valid;
-  assign pick_claim = candidate_claim[oldest_lane][header_entry];
-  assign pick_lane = oldest_lane;
+  assign pick_claim = lane_claim[pick_lane];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_start <= 2'd0;
+    end else if (decide_header) begin
+      pick_start <= pick_lane + 2'd1;
+    end
+  end
 
   // decision, one a cycle, while no lane's skid entry is full. The skid entries let this test come
   // from flops, so the lanes' claim_down_ready pins reach only their own registers.
@@ -419,7 +534,7 @@ module claims_unit
   assign decide_search = done_slot_found && slot_hit[done_slot] && down_free;
   assign resolve_posted = done_slot_found && !slot_hit[done_slot];
   assign decide_cancel = !decide_search && cancel_request && down_free;
-  assign decide_header = !decide_search && !decide_cancel && down_free && pick_valid && !(last_decision && (pick_claim == last_decision_claim)) && header_allowed;
+  assign decide_header = !decide_search && !decide_cancel && down_free && pick_valid;
   assign decision = decide_search || decide_cancel || decide_header;
 
   always_comb begin
@@ -583,7 +698,7 @@ module claims_unit
     .read_enable            (rf_read_enable),
     .read_address           (rf_read_address),
     .read_data              (rf_read_data),
-    .header_allowed         (header_allowed),
+    .active                 (cancel_active),
     .decide_request         (cancel_request),
     .decide_claim           (cancel_claim),
     .decide_grant           (decide_cancel),

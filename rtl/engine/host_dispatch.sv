@@ -30,6 +30,7 @@ module host_dispatch
   input  logic [5:0]                  claim_next,
   input  logic                        search_slot_available,
   input  logic                        cancel_busy,
+  input  logic                        record_room,
   output logic                        alloc_valid,
   output logic [5:0]                  alloc_claim,
   output logic [9:0]                  alloc_index,
@@ -137,8 +138,9 @@ module host_dispatch
     end
   end
 
-  // a header goes after the host operation of its own cycle, into the same lane only with room for both
-  assign header_issue = header_valid && (!head_valid || host_done) && spine_free[header_lane] && (((op_load & header_lane_onehot) == 4'b0000) || spine_room[header_lane]);
+  // a header goes after the host operation of its own cycle, into the same lane only with room for
+  // both, and only with room in the claims unit's record of its lane
+  assign header_issue = header_valid && (!head_valid || host_done) && record_room && spine_free[header_lane] && (((op_load & header_lane_onehot) == 4'b0000) || spine_room[header_lane]);
 
   assign spine_take_header = header_issue ? header_lane_onehot : 4'b0000;
   assign spine_load = op_load | spine_take_header;

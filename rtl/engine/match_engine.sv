@@ -62,6 +62,7 @@ module match_engine
   logic [3:0]                        spine_take_header;
   logic [LANE_OP_WIDTH-1:0]          lane_op;
   logic [3:0]                        header_event;
+  logic                              record_room;
   logic [3:0]                        dispatch_oldest_valid;
   logic [3:0][31:0]                  dispatch_oldest_stamp;
   logic                              dispatch_result_valid;
@@ -227,6 +228,7 @@ module match_engine
     .claim_next            (claim_next),
     .search_slot_available (search_slot_available),
     .cancel_busy           (cancel_busy),
+    .record_room           (record_room),
     .alloc_valid           (alloc_valid),
     .alloc_claim           (alloc_claim),
     .alloc_index           (alloc_index),
@@ -293,6 +295,13 @@ module match_engine
     .claim_oldest_stamp    (lane_oldest_stamp),
     .dispatch_oldest_valid (dispatch_oldest_valid),
     .dispatch_oldest_stamp (dispatch_oldest_stamp),
+    .record_next_lane      (head_header_lane),
+    .record_next_locate    (head_header[HDR_SEQ_LSB +: 8]),
+    .record_room           (record_room),
+    .record_append         (spine_take_header),
+    .record_append_locate  (lane_header[LH_STAMP_LSB +: 8]),
+    .record_append_key     ({lane_header[LH_COMM_LSB +: 16], lane_header[LH_TAG_LSB +: 32]}),
+    .record_taken          (header_event),
     .credit_return         (credit_return_ack),
     .result_valid          (claims_result_valid),
     .result_ready          (claims_result_ready),

@@ -8,8 +8,7 @@ module oldest_header (
   input  logic [3:0][31:0] dispatch_oldest_stamp,
 
   output logic             oldest_valid,
-  output logic [31:0]      oldest_stamp,
-  output logic [1:0]       oldest_lane
+  output logic [31:0]      oldest_stamp
 );
 
   logic [3:0]       report_valid;
@@ -64,15 +63,12 @@ module oldest_header (
     if (!rst_n) begin
       oldest_valid <= 1'b0;
       oldest_stamp <= 32'd0;
-      oldest_lane <= 2'd0;
     end else begin
       oldest_valid <= (per_lane_valid != 4'b0000);
       oldest_stamp <= 32'd0;
-      oldest_lane <= 2'd0;
       for (int lane = 0; lane < 4; lane++) begin
         if (winner[lane]) begin
           oldest_stamp <= per_lane_stamp[lane];
-          oldest_lane <= 2'(lane);
         end
       end
     end
