@@ -95,14 +95,20 @@ ci-lane:
 ci-engine:
 	$(MAKE) -j1 -C flow/engine THREADS=2 early
 
-# the claim order check reads the claims unit, which sign-off's bench may not reach, so it
-# stands in the statistics build of the bench, run over the engine's whole run list
+# the claim order check reads the claims unit and the lanes' commit queues, which sign-off's bench
+# may not reach, so it stands in the statistics build of the bench, run over the engine's whole run
+# list; CLAIM_ORDER_RTL=folder builds it on another copy of rtl/, such as a mutant, and
+# CLAIM_ORDER_FILES=list takes another file list, whose rtl/ paths then point into that folder
 CLAIM_ORDER := build/claim_order
+CLAIM_ORDER_RTL := rtl
+CLAIM_ORDER_FILES := tb/files.f
 .PHONY: claim-order
 claim-order:
 	rm -rf $(CLAIM_ORDER)
 	mkdir -p $(CLAIM_ORDER)
-	verilator --binary --timing -Wno-fatal +define+TME_BENCH_PROBES -f tb/files.f --top-module tme_tb \
+	test -f $(CLAIM_ORDER_RTL)/engine/claims_unit.sv || { echo "claim order: no RTL in $(CLAIM_ORDER_RTL)"; exit 1; }
+	sed 's#^rtl/#$(patsubst %/,%,$(CLAIM_ORDER_RTL))/#' $(CLAIM_ORDER_FILES) > $(CLAIM_ORDER)/files.f
+	verilator --binary --timing -Wno-fatal +define+TME_BENCH_PROBES -f $(CLAIM_ORDER)/files.f --top-module tme_tb \
 	  -Mdir $(CLAIM_ORDER)/obj -o tb -j 2 > $(CLAIM_ORDER)/build.log 2>&1 || { tail -20 $(CLAIM_ORDER)/build.log; exit 1; }
 	scripts/claim_order.sh $(CLAIM_ORDER)/obj/tb $(CLAIM_ORDER)/runs 2
 

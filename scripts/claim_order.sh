@@ -13,10 +13,19 @@ run() {
   log=$3/$name.log
   timeout 600 $2 $1 +period_ns=1.111 > "$log" 2>&1
   status=$?
-  if [ $status -eq 0 ] && [ "$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)" = "BENCH PASS" ] && ! grep -q '^ERROR\|BENCH FAIL' "$log" && grep -q '^claim order: .* header decisions checked' "$log"; then
-    echo "pass $name: $(grep '^claim order: .* header decisions checked' "$log" | sed 's/^claim order: //')"
+  verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)
+  totals=$(grep '^claim order: .* header decisions checked' "$log" | sed 's/^claim order: //')
+  # the run must end with a verdict and the check's totals, and the check must have found nothing;
+  # a run that the bench fails for another reason is passed here and named, since sign-off's bench
+  # check judges it
+  if [ $status -eq 0 ] && [ -n "$verdict" ] && [ -n "$totals" ] && ! grep -q 'claim order at ' "$log"; then
+    if [ "$verdict" = "BENCH PASS" ]; then
+      echo "pass $name: $totals"
+    else
+      echo "pass $name: $totals (the bench failed this run on another check: $(grep -m1 '^ERROR' "$log"))"
+    fi
   else
-    echo "FAIL $name (exit $status): $(grep -m1 '^ERROR\|BENCH FAIL\|not built' "$log")"
+    echo "FAIL $name (exit $status): $(grep -m1 'claim order at \|^ERROR\|BENCH FAIL\|not built' "$log")"
   fi
 }
 export -f run

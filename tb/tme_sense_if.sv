@@ -48,6 +48,8 @@ interface tme_sense_if;
   logic [3:0][7:0]               lane_slot_valid;
   logic [3:0][23:0]              lane_slot_states;
   logic [3:0][15:0]              lane_slot_kinds;
+  logic [3:0][7:0][31:0]         lane_slot_stamps;
+  logic [3:0][7:0]               lane_slot_settled;
   logic [3:0]                    lane_redo;
   logic [3:0][2:0]               lane_plan_slot;
   logic [3:0]                    lane_claim_consume;

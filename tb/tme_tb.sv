@@ -81,7 +81,9 @@ module tme_tb;
   for (genvar slot = 0; slot < 8; slot++) begin : g_slot_probe``n \
     assign sense.lane_slot_states[n][3*slot +: 3] = dut.u_lane``n.u_order.slot_state[slot]; \
     assign sense.lane_slot_kinds[n][2*slot +: 2] = dut.u_lane``n.u_order.slot_kind[slot]; \
+    assign sense.lane_slot_stamps[n][slot] = dut.u_lane``n.u_order.slot_extra[slot][55:24]; \
   end \
+  assign sense.lane_slot_settled[n] = dut.u_lane``n.u_order.settled; \
   assign sense.lane_redo[n] = dut.u_lane``n.u_order.commit_redo; \
   assign sense.lane_plan_slot[n] = dut.u_lane``n.u_order.plan_slot; \
   assign sense.lane_claim_consume[n] = dut.u_lane``n.claim_consume_valid[0]; \
@@ -115,13 +117,17 @@ module tme_tb;
   `TME_LANE_PROBE(3)
 `undef TME_LANE_PROBE
 
-  // decision rule of the claims protocol, from the lanes' pins and the claims unit's decisions
+  // decision rule of the claims protocol, from the links, the lanes' pins and commit queues, and the
+  // claims unit
   tme_claim_order claim_order (
     .clk                 (sense.clk),
     .lane_reset_n        (dut.lane_reset_n),
     .hdr_valid           (hdr_valid),
     .hdr_ready           (sense.hdr_ready),
     .hdr_data            (hdr_data),
+    .host_valid          (host_valid),
+    .host_ready          (sense.host_ready),
+    .host_data           (host_data),
     .lane_hdr_valid      (dut.lane_hdr_valid),
     .lane_hdr_ready      (dut.lane_hdr_ready),
     .lane_hdr_data       (dut.lane_hdr_data),
@@ -133,12 +139,18 @@ module tme_tb;
     .claim_down_data     (dut.lane_claim_down_data),
     .claim_oldest_valid  (dut.lane_oldest_valid),
     .claim_oldest_stamp  (dut.lane_oldest_stamp),
+    .slot_valid          (sense.lane_slot_valid),
+    .slot_kinds          (sense.lane_slot_kinds),
+    .slot_states         (sense.lane_slot_states),
+    .slot_stamps         (sense.lane_slot_stamps),
+    .slot_settled        (sense.lane_slot_settled),
     .decision            (dut.u_claims_unit.decision),
     .decision_claim      (dut.u_claims_unit.decision_claim),
     .decision_has_winner (dut.u_claims_unit.decision_has_winner),
     .decision_winner     (dut.u_claims_unit.decision_winner),
     .decision_outcome    (dut.u_claims_unit.decision_outcome),
-    .decision_stamp      (dut.u_claims_unit.candidate_stamp[dut.u_claims_unit.pick_lane][dut.u_claims_unit.header_entry])
+    .cancel_result_valid (dut.claims_result_valid),
+    .cancel_result_ready (dut.claims_result_ready)
   );
 
   // each failure of the check counts as one of the bench's, and its totals go out before the verdict
