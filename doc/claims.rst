@@ -16,13 +16,15 @@ The top of the engine (``match_engine``) stamps and dispatches headers and host 
    * - ``header_dispatch``
      - stamp, lane and lane header format
    * - ``host_dispatch``
-     - host operation decode, posted-list credits, claim allocation, ``LIST_FULL``
+     - host operation decode, posted-list credits, claim allocation, ``LIST_FULL``, header issue
    * - ``lane_spine``
      - one register and a queue of three entries a lane towards ``hdr_`` and ``op_``, and the lane's recently sent headers
    * - ``claims_unit``
      - claim numbers, searches, header candidates, decisions, claims register file
+   * - ``header_record``
+     - record of the dispatched headers of each lane with their keys, for the header candidates
    * - ``oldest_header``
-     - oldest unfinished header of all lanes
+     - oldest unfinished header of all lanes, for the cancel unit
    * - ``claim_cancel``
      - any-source cancels
    * - ``completion_unit``
@@ -112,6 +114,8 @@ Each lane has one spine register that drives both its ``hdr_`` and ``op_`` input
 
 The queue lets a lane that waits, for example on a claim decision, take a few more items, so that it holds the head of the dispatch buffer, and with it the headers of the other lanes, less often.
 
+A header is also loaded only while the claims unit's header record has room for it (``record_room``, see section Header record). The host operation of its entry is handled first as usual. A header that waits for room keeps its entry at the head of the buffer, and the entries behind it wait as well.
+
 The order of each lane equals the acceptance order restricted to that lane for these reasons.
 
 - The buffer hands out entries in acceptance order, and the next entry is not looked at until both parts of the head entry are done.
@@ -183,16 +187,90 @@ The four ``claim_up`` channels are taken one message a cycle. ``claim_up_ready``
    * - ``CU_SEARCH_RESULT``
      - marks the lane in the claim's search slot. A hit replaces the slot's best hit when the slot has none or when its stamp is older.
    * - ``CU_HEADER_HIT``
-     - enters the lane's candidate table (four entries a lane) with the claim and the stamp. It is dropped when the claim is already decided. A hit for a claim not yet decided waits at the head of the queue while the lane's table is full.
+     - enters the lane's candidate table (four entries a lane) with the claim and the older headers of its key found in the header record. It is dropped when the claim is already decided. A hit for a claim not yet decided waits at the head of the queue while the lane's table is full.
    * - ``CU_CANCEL_ACK``
      - returns a credit of the lane and counts the acknowledgement. The fourth frees the claim number.
 
 A lane has at most four header hits undecided at once (Matching lane, section Claims). An entry is removed when its claim is decided, before the lane applies the decision, so a table never holds more entries than its lane counts as undecided, and a hit for a claim not yet decided always finds a free entry.
 
+Header record
+^^^^^^^^^^^^^
+
+The key of a header is its communicator and tag. A header and a receive match only when both are equal, since there is no wildcard tag, so a header that hits a copy of claim *c* has the key of *c*. A candidate of *c* therefore has to wait only for the older unfinished headers of that key, and the header record (``u_record``) shows which of them exist. A header is unfinished from its dispatch until its lane has settled it (Matching lane, section Claims).
+
+The record keeps one list of twelve entries for each lane, 48 entries in all, in dispatch order. A header is appended to its lane's list in the cycle in which it is loaded into the lane's spine register or queue. The entry receives the value of an 8-bit order count, which advances with every header dispatched. The key is held as a 12-bit hash of the 48-bit key, with the communicator in bits 47:32 and the tag in bits 31:0, in which key bit *i* is added by exclusive OR into hash bit *i* mod 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - header record entry
+     - bits
+     - content
+   * - valid
+     - 1
+     - the entry holds a header
+   * - low stamp
+     - 8
+     - stamp bits 7:0 of the header
+   * - key hash
+     - 12
+     - communicator and tag of the header, folded
+   * - order count
+     - 8
+     - the order count at the header's dispatch
+   * - after cancel
+     - 1
+     - the header was dispatched in the cycle in which an any-source cancel was handed over or while the cancel unit was active
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - register of each lane
+     - bits
+     - content
+   * - head, tail
+     - 4 each
+     - oldest entry and next free entry of the list
+   * - count
+     - 4
+     - entries held
+   * - taken count
+     - 4
+     - entries held whose headers the lane has taken
+   * - shadow count
+     - 3
+     - set to 4 when the lane takes a header, then counted down to 0
+   * - report
+     - 9
+     - the lane's ``claim_oldest_valid`` and bits 7:0 of its ``claim_oldest_stamp``, registered as in the oldest-header logic
+
+When the lane takes a header from its spine register, the oldest entry of the lane that is not yet taken counts as taken. Only a taken entry can leave, because the lane reports a header only once it has taken it. The head entry of a lane leaves when it is taken and either of these holds:
+
+- The registered report is valid and its low stamp bits differ from the head's. The report then shows a younger header of the lane, because the older ones have left and the entries of a lane have distinct low stamp bits.
+- The report is invalid and four cycles have passed since the lane last took a header. This is the spine register's shadow time (section Recently sent headers), which covers the report's lag from the transfer edge through the lane's report, at the latest on the second edge after the transfer, to the report register.
+
+A lane's report never passes a header that is not settled, so no entry leaves early. At most one entry of each lane leaves a cycle, and entries leave in order, so a finished header behind an older unfinished header of its lane stays recorded, which only adds waiting. The leaving entries are decided from the registered reports and are registered in turn (``leaving``). They clear the candidates' masks in the next cycle.
+
+A message's own entry is found in the cycle in which the claims unit takes it from its lane, by the lane and the low 8 bits of the stamp, and the entry's order count, key hash and after-cancel mark go into the message queue with the message. The entry cannot leave or change before the message is handled, because its header waits on the claim and is not settled. When a ``CU_HEADER_HIT`` is at the head of the queue, the older entries are those whose order count is behind that of the hit's entry, and the candidate's mask is the set of older entries, in every lane, with the same key hash. The mask is written with the candidate, and its bits clear as those entries leave. No entry joins a mask later, because every header dispatched after the hit's own is younger. Finding the entry a cycle early keeps the compare with all 48 entries and the test of the whole mask within the cycle in which the candidate is written.
+
+Dispatch loads a header only while the record has room for it (``record_room``). Room is lacking while
+
+- the list of the header's lane holds twelve entries,
+- an entry of that lane has the same low stamp bits as the header, so that a hit always finds exactly one entry, or
+- the order count is 124 or more ahead of the count of the oldest recorded header. This test is registered, so it shows the record of the cycle before.
+
+The depth of twelve entries a lane is about what a lane and its spine can hold at once, eight commit-queue slots (Matching lane, section Commit queue) and four spine places. Finished headers stay recorded during the report's lag and behind older unfinished headers of their lane, so a full list can still stop dispatch. In run throughput-t4, record depths of 8, 10 and 12 gave a worst interval in the same-key run of 1.502, 1.496 and 1.481 cycles a header over seeds 1 to 8, and a depth of 12 gave the figures of an unbounded record in every run held to the target.
+
+Equal keys always have equal hashes, so a hash collision makes a candidate wait for a header of another key and never changes a result. A candidate is compared with at most 47 other entries, and two different keys spread evenly share a 12-bit hash once in 4096 cases, so fewer than 1.2% of the candidates wait for a false older header. Keys that differ only in bits *i* and *i* + 12, or in another set of bits that cancels in the fold, always share a hash.
+
+The 8-bit order count gives the age of two entries by the sign of their difference while they are fewer than 128 headers apart. The limit of 124 leaves room for the header dispatched while the registered test catches up, so every pair of recorded headers stays within that range. With arrival sequences that increase by one a header, the window also keeps the recorded headers within 125 sequence numbers, and the low stamp bits of a lane's entries then never clash.
+
 Oldest unfinished header
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-The oldest unfinished header *g* is the oldest of the lanes' ``claim_oldest_stamp`` reports and the headers that dispatch still holds, taken per lane as described above. It is formed in one register stage after the report registers, so it lags the lanes by two cycles. A stale *g* is never younger than the true one, because no header can become older than the headers already counted, and a header is counted from dispatch on without a gap.
+The oldest unfinished header *g* is used only by the cancel unit. It is the oldest of the lanes' ``claim_oldest_stamp`` reports and the headers that dispatch still holds, taken per lane as described in section Recently sent headers. It is formed in one register stage after the report registers, so it lags the lanes by two cycles. A stale *g* is never younger than the true one, because no header can become older than the headers already counted, and a header is counted from dispatch on without a gap. The header candidates do not use *g*.
 
 Decision rule
 ^^^^^^^^^^^^^
@@ -213,22 +291,31 @@ At most one decision is made a cycle, and only while no lane's ``claim_down`` sk
      - the cancel unit's target claim is posted and every header up to the cancel's position has finished
      - ``CD_LOST`` to every lane, ``CANCELLED`` from the top
    * - 3
-     - a candidate whose stamp equals *g*, whose claim is posted, and which no cancel in progress precedes
+     - an eligible header candidate
      - ``CD_WON_HEADER`` to its lane, ``CD_LOST`` to the others
    * - none
      - all four search results are in and none is a hit
      - the claim becomes posted, with no message to the lanes
 
-Since every candidate is an unfinished header, *g* is never younger than a candidate, and a candidate can be decided only as *g* itself. The candidate that equals *g* is picked and decided in the same cycle. A decision made in the cycle before for its claim, which has not yet removed the claim's candidates, cancels the pick. All candidates of a decided claim are removed. A ``CU_HEADER_HIT`` handled in the cycle of its claim's decision is removed one cycle later and cannot be picked in between.
+A header candidate is eligible when
 
-A header hit is compared against all other candidates of its claim, against the cancel, and against every header that could still hit the claim, because any older header that is still walking holds *g* below the candidate. A search hit does not wait for headers, because the search stands for the any-source post, which was accepted before every header that can hit its copies.
+- its mask is empty, that is, no older unfinished header of its key is recorded,
+- its claim is posted, that is, the claim's search is complete,
+- it is not blocked by a cancel in progress (section Any-source cancel), and
+- its claim is not decided.
+
+Eligibility is a register of each candidate (``candidate_eligible``), so the pick starts from flops. It is written with the candidate from the record lookup, and afterwards it is formed every cycle from the candidate's state, with the mask taken without the entries leaving in that cycle so that it does not wait for the mask register. A claim decided in that cycle or the one before, whose candidates are not yet removed, clears it. Among the eligible candidates the pick takes the lanes in turn, starting with the lane after that of the last header decision, and within a lane the lowest table entry. The pick is decided in the same cycle unless a decision of priority 1 or 2 takes the cycle. All candidates of a decided claim are removed. A ``CU_HEADER_HIT`` handled in the cycle of its claim's decision is written not eligible and removed one cycle later.
+
+A header can take an any-source receive only when it has the receive's key, so the headers that could still take claim *c* ahead of a candidate are the older unfinished headers of that key. The candidate waits while any of them is recorded, and when none is, it is the oldest header that takes the receive, which is the outcome given in Interface, section Where requests meet. Every header waiting on a claim has the claim's key, and the mask of a younger one holds the older one, so the winner in its lane is the oldest header of that lane waiting on the claim. Headers of other keys do not delay the decision. A lane can therefore receive ``CD_WON_HEADER`` for a header while an older header of another key still walks in the lane (Matching lane, section Claims). A search hit does not wait for headers, because the search stands for the any-source post, which was accepted before every header that can hit its copies.
 
 Any-source cancel
 ^^^^^^^^^^^^^^^^^
 
 The cancel unit reads all 64 claim entries in turn and chooses, among the claims that are busy and not decided and have the cancel's index, the one with the oldest allocation count. No claim is allocated while a cancel is in progress, so the counts are compared by their distance below the current count. The scan takes 66 cycles.
 
-With a target found, the cancel waits until the target is no longer searching and every header at or before the cancel's position has finished, that is, until *g* is younger than the position or there is no unfinished header. It is then decided with priority 2. If the target is decided first, by its own search or by a header at or before the position, the cancel scans again and takes the next oldest claim with its index, or completes as ``NOT_FOUND`` when there is none. While a cancel is in progress, no header decision is made for a header younger than the cancel's position. A header at or before the position is decided as usual, and a header after it waits for the cancel.
+With a target found, the cancel waits until the target is no longer searching and every header at or before the cancel's position has finished, that is, until *g* is younger than the position or there is no unfinished header. It is then decided with priority 2. If the target is decided first, by its own search or by a header at or before the position, the cancel scans again and takes the next oldest claim with its index, or completes as ``NOT_FOUND`` when there is none.
+
+While the cancel unit is active, that is, from the cycle after the handover until the cancel is decided or its ``NOT_FOUND`` result is written, a candidate whose header is younger than the cancel's position is not eligible. These are the headers whose record entries carry the after-cancel mark. The position is the stamp of the last header dispatched before the cancel, and a header of the cancel's own entry comes after it, so the headers dispatched in the cycle of the handover or later are exactly those younger than the position. A message takes the mark from the record when the claims unit takes it, and the candidate copies it from the message. The marks in the record, in the message queue and in the candidate table are cleared in a cycle in which no cancel is handed over or active. A new cancel is handed over only after the last one's result has left, so at least one such cycle lies between two cancels and no mark survives from one cancel to the next. A mark that survived would block a candidate older than the next cancel's position while that cancel waits for the candidate's header to finish, and neither would be decided. The block is applied to each candidate before the pick, so a header at or before the position is decided as usual, and a header after it waits for the cancel.
 
 This gives the sequential outcome. A header before the cancel wins against it as the older candidate, and a header after it finds the receive cancelled. The position is compared with *g* and not with the candidates, so a header that is still walking before the cancel keeps it waiting.
 
@@ -251,13 +338,13 @@ Claim timing
      - hit register in the lane
      - result register in the lane
    * - 2
-     - ``claim_up_ready`` offered to the lane
+     - ``claim_up_ready`` offered to the lane, record entry found
      - ``claim_up_ready`` offered to the lane
    * - 3
-     - message at the queue head, candidate written
+     - message at the queue head, compare with the record, candidate written with its eligibility
      - message at the queue head, slot complete
    * - 4
-     - decision into the ``claim_down`` registers
+     - pick, decision into the ``claim_down`` registers
      - decision into the ``claim_down`` registers
    * - 5
      - ``claim_down`` register taken by the lane
@@ -266,14 +353,22 @@ Claim timing
      - decision register in the lane
      - decision register in the lane
 
-These are the cycles without contention. A lane whose previous message was just taken keeps the offer when no other lane presents a message, and then saves cycle 2. A search still running, an older header still walking, a full ``claim_down`` register or another message at the queue head delay the decision.
+These are the cycles without contention. A lane whose previous message was just taken keeps the offer when no other lane presents a message, and then saves cycle 2. The decision is delayed by a search of the claim still running, an older unfinished header of the claim's key, a cancel in progress when the candidate is younger than the cancel's position, a full ``claim_down`` register, another message at the queue head, or another decision that takes the cycle. Headers of other keys do not delay it.
 
 Progress
 ^^^^^^^^
 
-The decision rule cannot deadlock. Take the oldest unfinished header *h* of the engine, which is *g*. Every operation that *h* can wait for is older than *h*: the copy that *h* hit, the search of that copy's claim in every lane, and the commits ahead of *h* in its lane. The walks of older headers have ended, so no older header waits on a claim. The searches of older copies depend only on operations older than those copies, and by the same argument taken over the acceptance order they all end. When *h* hits a copy, its claim's search results therefore all arrive. If a search hit, the claim is decided with priority 1. If not, *h* is a candidate equal to *g*. A cancel that precedes *h* has a position before *h*, and since every header up to that position has finished, the cancel is decided first with priority 2. Otherwise *h* is decided with priority 3. A header that loses resumes its walk and either ends it or hits the next copy, of which there are at most 64, so *h* finishes and the oldest unfinished header moves on.
+The decision rule cannot deadlock. The proof is by induction over the acceptance order. Let *h* be the oldest unfinished header of the engine, and assume that every operation accepted before *h* ends. It is shown that *h* finishes.
 
-The blocking rules do not break this. A candidate waits only for an older header, the cancel only for headers up to its position, and a header decision waits for a cancel only when the header is younger than the cancel, whose own wait is for older headers. A full candidate table holds only headers that are waiting on claims in that lane, and the oldest of them is decided when it becomes *g*. A full search-slot set or a cancel in progress stops only the host link, and no operation in the lanes waits for a later host operation.
+Every operation that *h* can wait for in its lane is older than *h*: the copy that *h* hit, the search of that copy's claim in every lane, and the commits ahead of *h* in its lane. These end by the assumption, so when *h* hits a copy of claim *c*, all four search results of *c* arrive. If one of them is a hit, *c* is decided with priority 1.
+
+Otherwise *h* becomes a candidate of *c*, and its mask holds only older headers of its key. Every older header has finished, because *h* is the oldest unfinished header, and so *h* is also the oldest unfinished header of its key. The entries of the record leave on the lanes' reports alone. A lane's report never passes a header that is not finished, so no entry leaves early, and the entry of a finished header leaves once every older header of its lane has finished, which again depends only on older operations. Every entry in the mask of *h* therefore leaves, and the mask becomes empty.
+
+A cancel blocks *h* only when *h* is younger than the cancel's position. The cancel then waits for its target's search, an older operation, and for the headers up to its position, which are older than *h* and have finished. It is then decided with priority 2. If its target is decided first, it scans again, and since no claim is allocated while a cancel is in progress, it runs out of targets after at most 64 scans. The block ends with the cancel.
+
+The candidate of *h* is then eligible and stays eligible until *c* is decided. Every decision needs a claim whose search is complete, and the search of a copy behind *h* in its lane cannot complete while *h* waits, because the lane commits in order. The claims that can be decided before *c* are therefore among those whose copies the lane of *h* had already committed, at most 64, and each is decided once. A decision is made in every cycle in which one is possible and the lanes take the ``claim_down`` registers, so *c* is decided. If *h* loses, it resumes its walk and either ends it or hits the next copy, of which there are at most 64, so *h* finishes and the oldest unfinished header moves on.
+
+The blocking rules do not break this. A candidate waits only for older headers of its key, the cancel only for headers up to its position, and a candidate waits for a cancel only when it is younger than the cancel's position, whose own wait is for older headers. A full candidate table holds only headers that are waiting on claims in that lane, and the lane keeps one place for its oldest header (Matching lane, section Claims). The record's waits, a full search-slot set and a cancel in progress stop only dispatch at the head of the buffer. A header that waits for record room is younger than every recorded header, whose entries leave as shown above, and no operation in the lanes waits for a later header or host operation.
 
 Limits
 ^^^^^^
@@ -292,6 +387,14 @@ Limits
      - 4 a lane
    * - cancels in progress
      - 1, further any-source posts and cancels wait
+   * - headers in the header record
+     - 12 a lane, further headers of the lane wait at dispatch
+   * - low stamp bits of the recorded headers of a lane
+     - distinct, a header whose stamp bits 7:0 equal those of a recorded header of its lane waits at dispatch
+   * - span of the recorded headers
+     - dispatch waits while the oldest recorded header is 124 or more headers behind the order count
+   * - key hash
+     - 12 bits, a collision adds waiting and never changes a result
    * - age of a search hit
      - compared correctly over 2^31 headers
    * - age of two receives with one index

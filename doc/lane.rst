@@ -384,7 +384,7 @@ Decisions are applied one at a time, and only while both fill units are idle, wh
    * - ``CD_LOST``
      - the waiting headers walk again; the copy is removed and the held entry, if any, is released
 
-The winner of ``CD_WON_HEADER`` is identified by its place in the queue and not by the stamp in the decision. The claims unit decides only when no header older than the winner is left unsettled in any lane, and a waiting header is not settled, so the winner is the oldest header of its lane waiting on that claim.
+The winner of ``CD_WON_HEADER`` is identified by its place in the queue and not by the stamp in the decision. The key of a header is its communicator and tag, and every header waiting on a claim has the key of the claim's copy. The claims unit decides a header only when no older header with that key is left unsettled in any lane (Claims protocol, section Decision rule), and a waiting header is not settled, so the winner is the oldest header of its lane waiting on that claim. Headers of other keys do not hold the decision back. A decision can therefore arrive for a header while an older header of another key still walks in the lane. The winner then goes to won, and its result waits in its slot until the older operations have committed, as every result does.
 
 The copy leaves when the decision is applied. A header whose walk found the copy in that cycle or the cycle before walks on when its walk end is applied, without a hit. A hit still waiting to be sent when the decision is applied is dropped, so every hit for a claim is sent before its decision is applied. ``CU_CANCEL_ACK`` is sent after the decision is applied, on the same queue as the hits and the search results, and therefore follows every hit of the claim. A won search's ``MATCHED`` result goes ahead of the commit stage's result in the result queue.
 

@@ -262,9 +262,9 @@ With arrival sequences that increase by one a header, the stamp wraps after 2^32
 Claim timing
 ^^^^^^^^^^^^
 
-Without contention a claim may take at most seven cycles from a lane's hit register to the decision register in every lane. A header hit uses all seven (hit register, offer of ``claim_up_ready``, queue head and candidate table, pick, ``claim_down`` register, its transfer, decision register in the lane), and the last search result uses six. The cycles are given in Claims protocol, section Claim timing. No cycle is left spare.
+Without contention a claim may take at most seven cycles from a lane's hit register to the decision register in every lane. A header hit uses all seven (hit register, offer of ``claim_up_ready``, queue head with the header record lookup and the candidate table, pick, ``claim_down`` register, its transfer, decision register in the lane), and the last search result uses six. The cycles are given in Claims protocol, section Claim timing. No cycle is left spare.
 
-A search still running and an older header still walking are contention. The decision then waits two cycles for each bucket that remains of that walk, and the seven cycles follow. A header waiting on a claim waits in its commit-queue slot and not in a walk context, so the claim's round trip does not reduce the walk rate.
+A search still running and an older unfinished header of the claim's key, that is, with the claim's communicator and tag, are contention. The decision then waits two cycles for each bucket that remains of that header's walk, and for its lane's report to pass the header (Claims protocol, section Header record). Older headers of other keys do not delay the decision. A header waiting on a claim waits in its commit-queue slot and not in a walk context, so the claim's round trip does not reduce the walk rate.
 
 Throughput
 ----------
@@ -376,7 +376,7 @@ Three runs state limits of the engine under their own figures, with the same win
      - 1.593
      - 1.607
 
-The mix and bucket 3 meet the target on every seed, and same key and high occupancy miss it. In these two runs the lanes are the limit. A lane's commit head waits on a claim decision in about a quarter of its cycles, because a claim goes to the oldest unfinished header of all lanes and so waits for the walks of older headers in the other lanes. Headers of one key no longer walk again often (about 5% of the walks), because found entries are hidden from younger walks. The details are in run throughput-t3.
+The mix and bucket 3 meet the target on every seed, and same key and high occupancy miss it. The figures of this section are those of run throughput-t3. Release 1.1 changes the claims unit's decision rule (Claims protocol, section Decision rule), and its figures are given in run throughput-t4, from which the figures of this section will be updated.
 
 Walk-cycle budget
 ^^^^^^^^^^^^^^^^^
