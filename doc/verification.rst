@@ -59,55 +59,133 @@ Checks in every cycle
 Claim order check
 ^^^^^^^^^^^^^^^^^
 
-The statistics build (see Running) adds the module ``tme_claim_order``, which checks the decision rule of the claims protocol in every run (Claims protocol, sections Oldest unfinished header and Decision rule). No header candidate may be decided while a header with an older stamp is unfinished in any lane. A header is unfinished from its acceptance on the header link until its lane has settled it. The check forms the oldest unfinished header of each cycle on its own, without the top's oldest-header logic, from three sources.
+The statistics build (see Running) adds the module ``tme_claim_order``, which checks the decision rule of the claims protocol in every run (Claims protocol, section Decision rule). No header candidate of a claim may be decided while an older header with the claim's key is unfinished in dispatch or in any lane. The key is the communicator and the tag. A header that hits a copy of the claim has the claim's key, so the check takes the key from the candidate's own header. The rule that waits for every older header, whatever its key, is stricter and passes the check as well.
 
-- The headers accepted on the header link, with stamps that the check counts from their arrival sequences. Each is kept for its lane until one edge after the lane has taken it on ``hdr_``.
-- Each lane's ``claim_oldest_valid`` and ``claim_oldest_stamp``. The report must include a header from the first edge after its transfer (interface document, section Rules between top and lane), and every header whose ``CU_HEADER_HIT`` was taken while its claim is not decided.
-- The ``CU_HEADER_HIT`` messages on ``claim_up``, whose headers wait until their claim is decided.
+A header is unfinished from its acceptance on the header link until its lane settles it (Matching lane, section Claims). The check follows every header on its own. It counts the stamp from the arrival sequence on the link and takes the key from the communicator and tag fields, and it follows the header through the lane's ``hdr_`` transfer and input register into its slot of the lane's commit queue. There it reads the lane's settled mark. The slots' valid bits, kinds, states, stamps and settled marks in ``lane_order`` are probes of the statistics build. Every state is read in the cycle of the decision, so the check allows no slack.
 
-A decision is the write of the ``claim_down`` registers, which the check reads from the claims unit's decision strobe with the claim, the outcome and the stamp of the chosen candidate. A ``CD_WON_HEADER`` decision fails the run when the winner's lane sent no hit with that stamp for the claim, or when any source holds an older stamp in the cycle of the decision. Every source is read in that cycle, so the check allows no slack. A lane's report trails its settled marks by one register and can keep a header one cycle longer than the lane needs to, which the claims unit, two registers further on, cannot see any sooner.
+Since the check takes the settled mark as the truth, it also holds the lane to it and to its own pins.
 
-The check also fails the run when a lane takes a header out of link order or with another stamp, when a lane takes a decision other than the next one made, when a lane acknowledges a claim before its decision, and when a claim is decided again before its four acknowledgements. Each failure is counted as a bench error. Before the verdict a run prints what the check followed and counts its header decisions by the cycles since an older header was last unfinished, as in the last three columns below.
-
-.. list-table:: Claim order check on the RTL of commit c7ecbae, statistics build of the engine's run list with the mutant cases of the claims and lists runs
+.. list-table:: Checks of the lanes
    :header-rows: 1
-   :widths: 28 12 12 12 12 12 12
+   :widths: 40 60
+
+   * - rule
+     - fails when
+   * - Headers reach a lane in link order.
+     - a lane takes a header other than the next one of its lane on the link, with another stamp, key or none at all
+   * - A header enters the commit queue from the input register.
+     - a header is not in a slot two edges after its transfer, or a slot holds a header that the link did not deliver
+   * - The report is the oldest unsettled header.
+     - ``claim_oldest_valid`` and ``claim_oldest_stamp`` differ from the oldest unsettled header of the queue, or else the header in the input register, of the cycle before
+   * - A new header is reported at once.
+     - the report does not include a header from the second edge after its transfer on ``hdr_`` (Interface, section Rules between top and lane)
+   * - A header that waits on a claim is not settled.
+     - the report does not include a header whose ``CU_HEADER_HIT`` was taken while its claim is not decided
+   * - A settled header stays settled until it commits.
+     - a settled mark is taken back, or set on a header that is queued or walking
+
+A decision is the write of the ``claim_down`` registers, which the check reads from the claims unit's decision strobe with the claim and the outcome. The claims unit keeps no stamps. The winning lane applies ``CD_WON_HEADER`` to its oldest header waiting on the claim (Matching lane, section Claims), so the check takes the decided header as the oldest hit of the winning lane for that claim that the claims unit took before the cycle of the decision. An any-source cancel is in progress from its acceptance on the host link until the claims unit writes its result. Its position is the stamp of the last header accepted in an earlier cycle. Headers accepted after the cancel are dispatched only once the cancel unit has taken it, so the earlier start changes nothing.
+
+.. list-table:: Checks of the decisions
+   :header-rows: 1
+   :widths: 30 70
+
+   * - decision
+     - fails when
+   * - ``CD_WON_HEADER``
+     - the winner's lane sent no hit with that stamp for the claim, an older header with the same key is unfinished, or a cancel is in progress and the header is younger than its position
+   * - ``CD_LOST`` to every lane
+     - no cancel is in progress, or a header at or before the cancel's position is unfinished
+   * - any
+     - the claim is decided again before its four acknowledgements, a lane takes a decision other than the next one made, or a lane acknowledges a claim before its decision
+
+The check also keeps a mirror of the header record as the claims protocol specifies it (Claims protocol, section Header record) and compares the record with it in every cycle. The mirror is built from the top's signals alone. A header is appended to its lane's list when ``spine_take_header`` loads it into the lane's spine, with its stamp and key from ``lane_header``, and ``header_event`` marks the lane's oldest entry not yet taken. The mirror takes the key hash from the full key and the age from a dispatch count of its own, so it shares neither the record's hash logic nor its order count.
+
+.. list-table:: Header record mirror, per lane
+   :header-rows: 1
+   :widths: 30 70
+
+   * - state
+     - content
+   * - entries
+     - stamp, key and taken mark of each header, in dispatch order, with the slot that the entry occupies. Slots are written in turn from 0 to 11 and wrap, as the record's tail pointer does.
+   * - report
+     - the lane's ``claim_oldest_valid`` and bits 7:0 of its ``claim_oldest_stamp`` at the edge before
+   * - shadow count
+     - 4 from an edge at which the lane takes a header, then one less at each edge down to 0
+
+At each edge the head entry of a lane leaves when it is taken and either the report is valid with low stamp bits other than the head's, or the report is invalid and the shadow count is 0. The edge's append and take follow, and then the report and the shadow count take their new values. The mirror is cleared with the lanes' reset, as the rest of the check is.
+
+.. list-table:: Checks of the header record
+   :header-rows: 1
+   :widths: 34 66
+
+   * - rule
+     - fails when
+   * - The record holds the protocol's entries.
+     - in any cycle a lane's ``count`` or the valid bits of its twelve entries (``entry_valid``) in ``u_record`` differ from the mirror
+   * - A candidate's mask is the set of older entries of its key hash.
+     - at a candidate's insertion (``candidate_insert``) ``record_older`` differs from the mirror's entries, in every lane, that are older than the hit's own entry and have its key hash
+   * - A hit finds exactly one entry.
+     - the hit's lane holds no entry or more than one with the low 8 bits of the hit's stamp (``message_stamp``), or the one found has another stamp
+   * - Dispatch appends only with room.
+     - a header is appended to a full list, or to a list that holds an entry with the same low stamp bits
+   * - A lane takes only recorded headers.
+     - a lane takes a header while every entry of its list is taken
+
+After a difference in a count or in the valid bits the mirror no longer follows the record, so the check reports that difference once and compares again from the next reset of the lanes.
+
+Each failure is counted as a bench error. Before the verdict a run prints the check's totals. It counts the header decisions whose hit arrived, at the edge at which the claims unit took it, behind an older unfinished header of the same key, and those behind older unfinished headers of other keys only. It counts the decisions made ahead of an older unfinished header of another key, which the rule allows. Two histograms give the header decisions by the cycles since an older header of the same key, and of any key, was last unfinished, where 0 is the cycle of the decision and the last column holds 7 or more cycles and decisions with no such header. A last line counts the any-source cancels, their decisions and the header decisions made while one was in progress. The first line also gives the candidate masks compared with the mirror and those of them not empty, and a second line the cycles in which the record was compared and the entries appended and left.
+
+.. list-table:: Claim order check on the RTL of commit 56290b1, ``make claim-order`` on a copy of that commit's rtl/ and file list
+   :header-rows: 1
+   :widths: 22 8 10 10 10 10 10 10 10
 
    * - run
      - hits
      - header decisions
      - other decisions
-     - after 3 cycles
-     - after 4 to 6
+     - behind other keys only
+     - after 4 cycles
+     - after 5 or 6
      - after 7 or more
+     - cancels, decided
    * - ``+test=throughput``
      - 96
      - 96
      - 12
+     - 61
      - 72
-     - 12
-     - 12
+     - 10
+     - 14
+     - 12, 12
    * - ``+test=throughput_bucket3``
      - 96
      - 96
      - 12
+     - 35
      - 48
-     - 17
-     - 31
+     - 14
+     - 34
+     - 12, 12
    * - ``+test=throughput_same_key``
      - 96
      - 96
      - 12
+     - 71
      - 75
-     - 11
-     - 10
+     - 7
+     - 14
+     - 12, 12
    * - ``+test=throughput_occupancy``
      - 30
      - 30
      - 25
+     - 20
      - 22
-     - 4
-     - 4
+     - 3
+     - 5
+     - 25, 25
    * - ``+test=virus``
      - 0
      - 0
@@ -115,27 +193,35 @@ The check also fails the run when a lane takes a header out of link order or wit
      - 0
      - 0
      - 0
+     - 0
+     - 19, 19
    * - ``+test=lists``
      - 2
      - 2
      - 66
      - 0
      - 0
+     - 0
      - 2
+     - 64, 64
    * - ``+test=claims``
      - 91
      - 64
      - 195
      - 11
+     - 11
      - 0
      - 53
+     - 97, 11
    * - ``+test=resets``
      - 35
      - 2
      - 108
+     - 1
      - 2
      - 0
      - 0
+     - 134, 1
    * - ``+test=bist``
      - 0
      - 0
@@ -143,30 +229,165 @@ The check also fails the run when a lane takes a header out of link order or wit
      - 0
      - 0
      - 0
+     - 0
+     - 0, 0
    * - ``+test=random +seed=1``
      - 109
      - 4
      - 375
      - 0
      - 0
+     - 0
      - 4
+     - 368, 0
    * - ``+test=random +seed=2``
      - 112
      - 4
      - 371
      - 1
+     - 1
      - 0
      - 3
+     - 390, 1
 
-Every run passes. No header decision comes sooner than three cycles after an older header was last unfinished. That is two cycles after the first cycle in which no source held the older header, one for the report register in the top and one for the register of *g*. With the per-lane register that commit c7ecbae removed put back, the fewest are four cycles, and every run passes.
+Every run passes. The three columns of cycles count by any key. No header decision had an older unfinished header of its own key when its hit arrived, none was made ahead of an older unfinished header of any key, and the histogram by the same key holds every decision in its last column. No decision comes sooner than four cycles after an older header was last unfinished. The lane's report register, the report register in the top and the register of *g* lie between the first settled cycle and the decision. The header decisions made while a cancel was in progress number 16 in ``+test=claims``, 3 and 2 in the random runs and 2 in ``+test=resets``.
 
-``make claim-order`` builds the statistics bench and runs the engine's run list on it, and fails unless every run passes and prints the check's totals. It is part of ``make ci``. The check was seen to fail on a copy of the RTL in which the spine keeps reporting a sent header for one cycle instead of four (``SHADOW_CYCLES``), so that for one cycle neither the spine nor the report register in the top holds it. ``+test=throughput_same_key`` then fails, and its completions are all as predicted:
+That table comes from the check before the header record mirror. The mirror's figures below come from the whole check, ``make claim-order`` on the RTL of commit 57b3641.
+
+.. list-table:: Header record mirror on the RTL of commit 57b3641, ``make claim-order``
+   :header-rows: 1
+   :widths: 30 16 18 18 18
+
+   * - run
+     - cycles compared
+     - entries appended, left
+     - candidate masks compared
+     - masks not empty
+   * - ``+test=throughput``
+     - 6,842
+     - 768, 768
+     - 96
+     - 2
+   * - ``+test=throughput_bucket3``
+     - 7,184
+     - 768, 768
+     - 96
+     - 1
+   * - ``+test=throughput_same_key``
+     - 6,984
+     - 768, 768
+     - 96
+     - 0
+   * - ``+test=throughput_occupancy``
+     - 28,657
+     - 240, 240
+     - 30
+     - 0
+   * - ``+test=virus``
+     - 20,147
+     - 1,229, 1,229
+     - 0
+     - 0
+   * - ``+test=lists``
+     - 110,374
+     - 8,804, 8,804
+     - 2
+     - 0
+   * - ``+test=claims``
+     - 97,399
+     - 2,995, 2,995
+     - 86
+     - 13
+   * - ``+test=resets``
+     - 58,972
+     - 2,184, 2,177
+     - 27
+     - 6
+   * - ``+test=bist``
+     - 21,324
+     - 61, 61
+     - 0
+     - 0
+   * - ``+test=random +seed=1``
+     - 34,335
+     - 1,949, 1,949
+     - 82
+     - 24
+   * - ``+test=random +seed=2``
+     - 34,988
+     - 1,961, 1,961
+     - 88
+     - 24
+
+Every run passes, and the mirror finds no difference. ``+test=claims`` passes the check and fails on a bench case outside it, 'claim behind a header kept unsettled by an older post'. Seven entries are cleared by the resets of ``+test=resets`` without leaving. The record is compared only with probes that the RTL of commit 57b3641 has, so the statistics build does not compile on the RTL of earlier commits.
+
+``make claim-order`` builds the statistics bench and runs the engine's run list on it, and fails unless every run passes and prints the check's totals. It is part of ``make ci``. ``CLAIM_ORDER_RTL=folder`` builds the bench on another copy of rtl/, such as a mutant, by pointing the rtl/ lines of the file list there. ``CLAIM_ORDER_FILES=list`` takes another file list, for a copy whose files differ from ``tb/files.f``, and ``CLAIM_ORDER=folder`` moves the build and the logs from ``build/claim_order``.
+
+.. code-block:: sh
+
+   make claim-order CLAIM_ORDER_RTL=build/mutant/rtl CLAIM_ORDER=build/mutant/claim_order
+
+The check was seen to fail on a copy of the RTL of commit 56290b1 in which the claims unit decides a candidate when its stamp equals the oldest unfinished header of its own lane, read from the per-lane views of ``oldest_header`` through one register, instead of *g*. ``+test=claims`` and ``+test=resets`` fail, the first on the key rule and the second on the cancel's position, each before any completion differs from the model.
 
 .. code-block:: text
 
-   ERROR at 5132.820 ns in throughput, same_key: claim order at 5132.265 ns: claim 12 decided for header 00000407 of lane 3 while header 00000406 is unfinished (reported by lane 1)
+   ERROR at 31997.911 ns in two headers behind a claim lost to an older header: claim order at 31997.356 ns: claim 0 decided for header 0000043e of lane 0 while header 0000043d of the same key (communicator 0333 tag 00000033) is not settled in slot 2 of lane 3
+   ERROR at 17350.487 ns in core reset 1: claim order at 17349.932 ns: claim 0 decided for header 000005b4 of lane 0, which is after the position 000005b0 of the any-source cancel of index 745 in progress
 
-``scripts/claim_order.sh`` on that build failed with this line for ``test-throughput_same_key``. The other ten runs pass, so the list meets such a gap once. With two cycles instead of four every run passes, because the report register in the top holds the lane's report of a header from the second edge after the transfer. The four cycles of the RTL leave two of margin. The other failures of the check were seen on copies of the RTL in which the lane's report leaves out the header in its input register, a lane counts a header waiting on a claim as settled, the ``claim_down`` word of lane 1 has its lowest bit inverted, the header that wraps the sequence keeps the old wrap count in its stamp, the winner of a header decision is the next lane, or a decision leaves its claim undecided. A lane that takes a header that the link did not deliver, and a decision that the claims unit did not make, were not provoked.
+The other nine runs pass on that copy. Further copies of the same RTL were run with the check. With the lane's report leaving out the header in its input register, every run fails on the report. With a header that waits on a claim counted as settled, nine runs fail because the report leaves out a waiting header. With a walking header counted as settled, every run fails on the settled mark. With the spine reporting a sent header for one cycle instead of four (``SHADOW_CYCLES``), every run passes. The one decision that this copy makes too early, in ``+test=throughput_same_key``, has no older unfinished header of its own key, which the rule allows, and the run counts it as one decision made ahead of a header of another key, 0 cycles after that header was last unfinished.
+
+The header record mirror was seen to fail on two copies of the RTL of commit 57b3641, each run with ``make claim-order CLAIM_ORDER_RTL=folder``. In the first the key hash leaves out tag bit 0, since its fold loop starts at bit 1. Equal keys still share a hash, so the copy decides nothing too early, and the decision checks pass on it. In the second an entry leaves one cycle early, since the leaving rule reads the lanes' ``claim_oldest_valid`` and ``claim_oldest_stamp`` pins in place of the report registers and the shadow count starts at 3. An early leave shortens a candidate's wait by one cycle, which in no run of the list brings a decision before an older header of its key is settled, so the decision checks pass on this copy as well.
+
+.. list-table:: Header record mirror on copies of the RTL of commit 57b3641
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - copy
+     - runs that fail
+     - runs that pass
+   * - key hash without tag bit 0
+     - eight, each on candidate masks only, from 3 differences in ``+test=throughput_occupancy`` to 27 in ``+test=throughput_same_key``
+     - ``+test=virus``, ``+test=lists`` and ``+test=bist``, whose 2 candidates have empty masks in both
+   * - entry leaving one cycle early
+     - all eleven, each on the record's count and valid bits only
+     - none
+
+The first failing line of each run is shown here.
+
+.. code-block:: text
+
+   key hash without tag bit 0
+   +test=throughput: ERROR at 5122.821 ns in throughput, mix: claim order at 5122.266 ns: lane 2 candidate for header 0000040f (communicator 7a11 tag 2000000b, hash 68a) waits on record entries 200000000000 where the protocol gives 000000000000
+   +test=throughput_bucket3: ERROR at 5139.486 ns in throughput, bucket3: claim order at 5138.931 ns: lane 3 candidate for header 000003f5 (communicator 7a11 tag 20000008, hash 689) waits on record entries 000020000000 where the protocol gives 000000000000
+   +test=throughput_same_key: ERROR at 5081.714 ns in throughput, same_key: claim order at 5081.159 ns: lane 2 candidate for header 000003f0 (communicator 7a11 tag 20000016, hash 697) waits on record entries 000000000100 where the protocol gives 000000000000
+   +test=throughput_occupancy: ERROR at 5456.121 ns in throughput, occupancy: claim order at 5455.566 ns: lane 0 candidate for header 000003e9 (communicator 7a11 tag 20000007, hash 686) waits on record entries 000200000000 where the protocol gives 000000000000
+   +test=claims: ERROR at 35222.033 ns in older header queued for a stalled lane: claim order at 35221.478 ns: lane 2 candidate for header 0000046c (communicator 6666 tag 00000066, hash 000) waits on record entries 000000010000 where the protocol gives 000000810000
+   +test=resets: ERROR at 8581.364 ns in core reset 0: claim order at 8580.809 ns: lane 1 candidate for header 000003be (communicator 00a5 tag 00000000, hash 50a) waits on record entries 000000000010 where the protocol gives 008000000010
+   +test=random +seed=1: ERROR at 2202.002 ns in random: claim order at 2201.447 ns: lane 0 candidate for header 00000401 (communicator ff5a tag 00000000, hash 5f5) waits on record entries 020200008000 where the protocol gives 000000000000
+   +test=random +seed=2: ERROR at 1280.983 ns in random: claim order at 1280.428 ns: lane 1 candidate for header 00000765 (communicator ff5a tag ffffffff, hash 50a) waits on record entries 000000000001 where the protocol gives 000001000001
+
+   entry leaving one cycle early
+   +test=throughput: ERROR at 5000.611 ns in throughput, mix: claim order at 5000.056 ns: lane 0 header record holds 4 entries in slots 000000011110 where the protocol gives 5 in slots 000000011111
+   +test=throughput_bucket3: ERROR at 5037.274 ns in throughput, bucket3: claim order at 5036.719 ns: lane 3 header record holds 3 entries in slots 000000001110 where the protocol gives 4 in slots 000000001111
+   +test=throughput_same_key: ERROR at 4999.500 ns in throughput, same_key: claim order at 4998.945 ns: lane 1 header record holds 3 entries in slots 000000001110 where the protocol gives 4 in slots 000000001111
+   +test=throughput_occupancy: ERROR at 5379.462 ns in throughput, occupancy: claim order at 5378.907 ns: lane 2 header record holds 3 entries in slots 000000001110 where the protocol gives 4 in slots 000000001111
+   +test=virus: ERROR at 6481.574 ns in virus fill: claim order at 6481.019 ns: lane 0 header record holds 4 entries in slots 000000011110 where the protocol gives 5 in slots 000000011111
+   +test=lists: ERROR at 8562.477 ns in R2 same-cycle post and header: claim order at 8561.922 ns: lane 2 header record holds 5 entries in slots 000000111110 where the protocol gives 6 in slots 000000111111
+   +test=claims: ERROR at 10272.306 ns in register map: claim order at 10271.751 ns: lane 0 header record holds 4 entries in slots 000000011110 where the protocol gives 5 in slots 000000011111
+   +test=resets: ERROR at 8552.478 ns in core reset 0: claim order at 8551.923 ns: lane 1 header record holds 2 entries in slots 000000000110 where the protocol gives 3 in slots 000000000111
+   +test=bist: ERROR at 8553.589 ns in BIST: claim order at 8553.034 ns: lane 2 header record holds 4 entries in slots 000000011110 where the protocol gives 5 in slots 000000011111
+   +test=random +seed=1: ERROR at 1288.760 ns in random: claim order at 1288.205 ns: lane 1 header record holds 1 entries in slots 000000000010 where the protocol gives 2 in slots 000000000011
+   +test=random +seed=2: ERROR at 1282.094 ns in random: claim order at 1281.539 ns: lane 2 header record holds 1 entries in slots 000000000010 where the protocol gives 2 in slots 000000000011
+
+The hash copy also leaves out of some masks an older entry of another key whose true hash is the candidate's, as in ``+test=claims``, ``+test=resets`` and ``+test=random +seed=2`` above. That takes waiting away, but never on a header of the candidate's own key. The slots in these lines run from 11 on the left to 0, and the masks give lane 3 in the first three hexadecimal digits.
+
+The check has these limits.
+
+- The settled mark is the lane's own. The check holds it to the report, to the queued and walking states and to the headers that wait on a claim, but not to the other conditions of its table (Matching lane, section Claims, table Settled headers). A lane that settled a done header too early, for example while an older header holds the same candidate, would let the claims unit decide too early unseen.
+- The decision checks fail only on a decision made too early. The header record mirror fails a record whose entries or masks differ from the protocol's either way, but it compares only the count, the valid bits and the mask written with a candidate. The entries' stamps, hashes, order counts and after-cancel marks, the window of order counts that holds back dispatch, the clearing of the masks as entries leave, the candidates' eligibility and the pick are held only to the decision checks. A claims unit that waits for more headers there passes, and shows only in the counts of decisions made ahead of another key's header. A change that takes one cycle off a path with more than one cycle of margin passes the decision checks as well, and the histograms show the margin left.
+- No header decision of the run list waited on an older header of its own key with the RTL of commit 56290b1, so the key part of the rule is met only by copies of the RTL that break it. ``+test=throughput_same_tag_any``, which is not in the list, gives none either.
+- The end of a cancel is read from the claims unit's result register, an internal signal of the top. The decided header is the check's own choice, the oldest hit of the winning lane for the claim, so a lane that applied ``CD_WON_HEADER`` to another of its waiting headers would not show here.
+- The mirror follows the protocol's leaving rule cycle by cycle, as the RTL of commit 57b3641 implements it. A record that met the rule with another timing, for example with a second report register, fails the check even where it decides correctly.
 
 Stimulus rules
 ^^^^^^^^^^^^^^

@@ -35,7 +35,16 @@ module tme_claim_order
   input  logic [1:0]                       decision_winner,
   input  logic [1:0]                       decision_outcome,
   input  logic                             cancel_result_valid,
-  input  logic                             cancel_result_ready
+  input  logic                             cancel_result_ready,
+
+  input  logic [3:0]                       record_append,
+  input  logic [LANE_HDR_WIDTH-1:0]        record_header,
+  input  logic [3:0]                       record_taken,
+  input  logic [3:0][3:0]                  record_count,
+  input  logic [47:0]                      record_valid,
+  input  logic [3:0][3:0]                  candidate_insert,
+  input  logic [31:0]                      candidate_stamp,
+  input  logic [47:0]                      candidate_older
 );
 
   localparam int HISTORY = 8;
@@ -43,6 +52,9 @@ module tme_claim_order
   localparam bit [1:0] KIND_HEADER = 2'd0;
   localparam bit [2:0] STATE_QUEUED = 3'd0;
   localparam bit [2:0] STATE_WALK = 3'd1;
+  localparam int RECORD_DEPTH = 12;
+  localparam int KEY_BITS = 12;
+  localparam int SHADOW_CYCLES = 4;
 
   typedef struct {
     bit [31:0] stamp;
@@ -74,6 +86,14 @@ module tme_claim_order
     bit        other_key;
   } hit_t;
 
+  typedef struct {
+    bit [31:0] stamp;
+    bit [47:0] key;
+    bit        taken;
+    int        slot;
+    longint    order;
+  } record_entry_t;
+
   // failures for the bench, which reports each one as its own
   string     messages[$];
 
@@ -96,6 +116,15 @@ module tme_claim_order
   bit        report_valid[LANES];
   bit [31:0] report_stamp[LANES];
 
+  // the header record as the claims protocol gives it
+  record_entry_t record[LANES][$];
+  int            record_tail[LANES];
+  int            record_shadow[LANES];
+  bit            record_report_valid[LANES];
+  bit [7:0]      record_report_locate[LANES];
+  longint        record_order;
+  bit            record_lost;
+
   longint    headers_followed;
   longint    hits_seen;
   longint    header_decisions;
@@ -108,6 +137,11 @@ module tme_claim_order
   longint    header_decisions_in_cancel;
   longint    key_slack_count[HISTORY];
   longint    any_slack_count[HISTORY];
+  longint    record_cycles;
+  longint    record_appended;
+  longint    record_left;
+  longint    masks_compared;
+  longint    masks_not_empty;
 
   // stamps wrap, so age is the sign of the difference
   function automatic bit older(bit [31:0] first, bit [31:0] second);
@@ -139,6 +173,24 @@ module tme_claim_order
     return $sformatf("communicator %04h tag %08h", key[47:32], key[31:0]);
   endfunction
 
+  function automatic bit [KEY_BITS-1:0] key_hash(bit [47:0] key);
+    bit [KEY_BITS-1:0] hash;
+    hash = '0;
+    for (int bit_index = 0; bit_index < 48; bit_index++) begin
+      hash[bit_index % KEY_BITS] ^= key[bit_index];
+    end
+    return hash;
+  endfunction
+
+  function automatic bit [RECORD_DEPTH-1:0] record_slots(int lane);
+    bit [RECORD_DEPTH-1:0] slots;
+    slots = '0;
+    foreach (record[lane][k]) begin
+      slots[record[lane][k].slot] = 1'b1;
+    end
+    return slots;
+  endfunction
+
   function automatic int find_header(int lane, bit [31:0] stamp);
     for (int k = 0; k < headers[lane].size(); k++) begin
       if (headers[lane][k].stamp == stamp) begin
@@ -146,6 +198,18 @@ module tme_claim_order
       end
     end
     return -1;
+  endfunction
+
+  function void clear_record();
+    record_order = 0;
+    record_lost = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      record[lane].delete();
+      record_tail[lane] = 0;
+      record_shadow[lane] = 0;
+      record_report_valid[lane] = 1'b0;
+      record_report_locate[lane] = '0;
+    end
   endfunction
 
   function void clear();
@@ -165,6 +229,7 @@ module tme_claim_order
       decided[number] = 1'b0;
       acks[number] = 0;
     end
+    clear_record();
   endfunction
 
   initial begin
@@ -179,6 +244,11 @@ module tme_claim_order
     cancels_followed = 0;
     cancel_decisions = 0;
     header_decisions_in_cancel = 0;
+    record_cycles = 0;
+    record_appended = 0;
+    record_left = 0;
+    masks_compared = 0;
+    masks_not_empty = 0;
     for (int age = 0; age < HISTORY; age++) begin
       key_slack_count[age] = 0;
       any_slack_count[age] = 0;
@@ -523,6 +593,128 @@ module tme_claim_order
     end
   end
 
+  // The mirror holds the record of the cycle that the edge ends, so the RTL's registers are compared
+  // with it before it takes the edge's changes. After a difference it no longer follows the RTL,
+  // and it waits for the next reset of the lanes.
+  always @(posedge clk) begin
+    bit [RECORD_DEPTH-1:0] slots;
+    bit [4*RECORD_DEPTH-1:0] mask;
+    bit [KEY_BITS-1:0] hash;
+    bit [31:0] stamp;
+    bit        leave;
+    bit        found;
+    int        hit_lane;
+    int        own;
+    int        same_locate;
+
+    if (lane_reset_n != 4'b1111) begin
+      clear_record();
+    end else begin
+      // entries held
+      record_cycles += longint'(!record_lost);
+      for (int lane = 0; lane < LANES; lane++) begin
+        slots = record_slots(lane);
+        if (!record_lost && (int'(record_count[lane]) != record[lane].size() || record_valid[lane*RECORD_DEPTH +: RECORD_DEPTH] != slots)) begin
+          fail($sformatf("lane %0d header record holds %0d entries in slots %012b where the protocol gives %0d in slots %012b",
+                         lane, record_count[lane], record_valid[lane*RECORD_DEPTH +: RECORD_DEPTH], record[lane].size(), slots));
+          record_lost = 1'b1;
+        end
+      end
+
+      // a new candidate's mask, the older entries of its hash in every lane
+      if (candidate_insert != '0 && !record_lost) begin
+        hit_lane = 0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (candidate_insert[lane] != 4'b0000) begin
+            hit_lane = lane;
+          end
+        end
+        own = -1;
+        same_locate = 0;
+        foreach (record[hit_lane][k]) begin
+          if (record[hit_lane][k].stamp[7:0] == candidate_stamp[7:0]) begin
+            own = k;
+            same_locate++;
+          end
+        end
+        if (same_locate != 1 || record[hit_lane][own].stamp != candidate_stamp) begin
+          fail($sformatf("lane %0d candidate for header %08h finds %0d entries of its lane with stamp bits %02h in the protocol's record%s",
+                         hit_lane, candidate_stamp, same_locate, candidate_stamp[7:0],
+                         same_locate == 1 ? $sformatf(", holding header %08h", record[hit_lane][own].stamp) : ""));
+        end else begin
+          hash = key_hash(record[hit_lane][own].key);
+          mask = '0;
+          for (int lane = 0; lane < LANES; lane++) begin
+            foreach (record[lane][k]) begin
+              if (record[lane][k].order < record[hit_lane][own].order && key_hash(record[lane][k].key) == hash) begin
+                mask[lane*RECORD_DEPTH + record[lane][k].slot] = 1'b1;
+              end
+            end
+          end
+          if (candidate_older != mask) begin
+            fail($sformatf("lane %0d candidate for header %08h (%s, hash %03h) waits on record entries %012h where the protocol gives %012h",
+                           hit_lane, candidate_stamp, key_text(record[hit_lane][own].key), hash, candidate_older, mask));
+          end
+          masks_compared++;
+          masks_not_empty += longint'(mask != '0);
+        end
+      end
+
+      // changes of the edge, the leaving head first
+      for (int lane = 0; lane < LANES; lane++) begin
+        leave = record[lane].size() > 0 && record[lane][0].taken
+             && (record_report_valid[lane] ? (record_report_locate[lane] != record[lane][0].stamp[7:0]) : (record_shadow[lane] == 0));
+        if (leave) begin
+          void'(record[lane].pop_front());
+          record_left++;
+        end
+
+        if (record_append[lane]) begin
+          stamp = record_header[LH_STAMP_LSB +: 32];
+          if (record[lane].size() == RECORD_DEPTH) begin
+            fail($sformatf("lane %0d appends header %08h to a full header record", lane, stamp));
+            record_lost = 1'b1;
+          end
+          foreach (record[lane][k]) begin
+            if (record[lane][k].stamp[7:0] == stamp[7:0]) begin
+              fail($sformatf("lane %0d appends header %08h while its record holds header %08h with the same stamp bits 7:0",
+                             lane, stamp, record[lane][k].stamp));
+            end
+          end
+          record[lane].push_back('{stamp: stamp, key: {record_header[LH_COMM_LSB +: 16], record_header[LH_TAG_LSB +: 32]},
+                                taken: 1'b0, slot: record_tail[lane], order: record_order});
+          record_tail[lane] = (record_tail[lane] + 1) % RECORD_DEPTH;
+          record_appended++;
+        end
+
+        if (record_taken[lane]) begin
+          found = 1'b0;
+          foreach (record[lane][k]) begin
+            if (!found && !record[lane][k].taken) begin
+              found = 1'b1;
+              record[lane][k].taken = 1'b1;
+            end
+          end
+          if (!found) begin
+            fail($sformatf("lane %0d takes a header that its header record does not hold untaken", lane));
+            record_lost = 1'b1;
+          end
+        end
+
+        if (record_taken[lane]) begin
+          record_shadow[lane] = SHADOW_CYCLES;
+        end else if (record_shadow[lane] != 0) begin
+          record_shadow[lane]--;
+        end
+        record_report_valid[lane] = claim_oldest_valid[lane];
+        record_report_locate[lane] = claim_oldest_stamp[lane][7:0];
+      end
+      if (record_append != 4'b0000) begin
+        record_order++;
+      end
+    end
+  end
+
   function void report();
     string same_key;
     string any_key;
@@ -532,8 +724,9 @@ module tme_claim_order
       same_key = {same_key, $sformatf(" %0d", key_slack_count[age])};
       any_key = {any_key, $sformatf(" %0d", any_slack_count[age])};
     end
-    $display("claim order: %0d headers followed, %0d hits, %0d header decisions checked, %0d other decisions",
-             headers_followed, hits_seen, header_decisions, other_decisions);
+    $display("claim order: %0d headers followed, %0d hits, %0d header decisions checked, %0d other decisions, %0d candidate masks compared, %0d not empty",
+             headers_followed, hits_seen, header_decisions, other_decisions, masks_compared, masks_not_empty);
+    $display("claim order: header record compared in %0d cycles, %0d entries appended, %0d left", record_cycles, record_appended, record_left);
     $display("claim order: header decisions whose hit arrived behind an older unfinished header of their key: %0d, of other keys only: %0d",
              waited_same_key, waited_other_key);
     $display("claim order: header decisions made ahead of an older unfinished header of another key: %0d", decided_ahead);

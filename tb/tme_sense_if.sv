@@ -63,5 +63,6 @@ interface tme_sense_if;
   logic [3:0]                    descriptor_enable;
   logic                          claims_read;
   logic                          claims_write;
+  logic [3:0][3:0]               record_count;
 
 endinterface

@@ -117,8 +117,12 @@ module tme_tb;
   `TME_LANE_PROBE(3)
 `undef TME_LANE_PROBE
 
+  for (genvar lane = 0; lane < 4; lane++) begin : g_record_probe
+    assign sense.record_count[lane] = dut.u_claims_unit.u_record.count[lane];
+  end
+
   // decision rule of the claims protocol, from the links, the lanes' pins and commit queues, and the
-  // claims unit
+  // claims unit and its header record
   tme_claim_order claim_order (
     .clk                 (sense.clk),
     .lane_reset_n        (dut.lane_reset_n),
@@ -150,7 +154,15 @@ module tme_tb;
     .decision_winner     (dut.u_claims_unit.decision_winner),
     .decision_outcome    (dut.u_claims_unit.decision_outcome),
     .cancel_result_valid (dut.claims_result_valid),
-    .cancel_result_ready (dut.claims_result_ready)
+    .cancel_result_ready (dut.claims_result_ready),
+    .record_append       (dut.spine_take_header),
+    .record_header       (dut.lane_header),
+    .record_taken        (dut.header_event),
+    .record_count        (sense.record_count),
+    .record_valid        (dut.u_claims_unit.u_record.entry_valid),
+    .candidate_insert    (dut.u_claims_unit.candidate_insert),
+    .candidate_stamp     (dut.u_claims_unit.message_stamp),
+    .candidate_older     (dut.u_claims_unit.record_older)
   );
 
   // each failure of the check counts as one of the bench's, and its totals go out before the verdict
