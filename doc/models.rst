@@ -30,7 +30,13 @@ Claims model
 
 ``model/claims.m`` holds two lanes, the claims unit, header and host dispatch, and one ordered channel each way for each lane. A lane is abstract. It commits its operations in arrival order, but header walks advance one posted entry at a time and can reach copies out of order, so that a younger header can hit while an older one is still walking. A younger header compares an entry only behind every older header of its lane that is still walking. A copy's search and the specific post walk the unexpected list under the same rule. The claims unit sees each lane's ``claim_oldest`` through a register that is updated after an arbitrary delay, and dispatch reports the headers it holds.
 
-Commit c7ecbae took two register stages off the claim path, the per-lane register of the oldest-header report and the register between the pick of the candidate equal to *g* and its decision. Neither changes what the messages can do, so the model was run again unchanged. Its sampled ``claim_oldest`` already takes any delay, the shorter one included, and at any time relative to the hits, and the claims unit decides a candidate in the same step in which it compares it with the sampled reports, as it now does in one cycle.
+The claims unit decides a header candidate by its key, the pair of communicator and tag, which the model folds into the tag. A candidate is decided once no header that is older than it and has its key is in the record, and a search hit waits for no header. The record holds every header from its acceptance until it leaves, in dispatch order for each lane. An entry leaves on a sampled ``claim_oldest`` of its lane that is valid and younger than it, or on a sampled report that is invalid once the lane's shadow has passed. Only headers that the lane has taken can leave, and a valid report leaves the headers behind it recorded, so a finished header behind an older unfinished one of its lane stays in the record.
+
+The shadow is the time for which the spine register keeps reporting a header after the lane takes it. The model has no cycles, and it gives the shadow the same end as the report of ``REPORT_UNTIL_SEEN``. A taken header is in its lane's shadow until a sample of ``claim_oldest`` has been taken after the lane took it. Samples come after an arbitrary delay, so the lane's report can lag the take by any time, and the shadow covers that lag, as the four cycles of the top are meant to.
+
+The any-source cancel still waits until *g*, the oldest of the sampled reports and of the headers that dispatch reports, is younger than its position. While it is in progress, a candidate whose own stamp is younger than the position is not eligible. This block applies to the candidates of every claim, not only to the cancel's target, and it is applied to each candidate before the pick. Any eligible candidate of any claim can be decided in a step, so the runs cover every pick order. The model checks the record in the step of the decision. This stands for the top's registered eligibility, because the record gains entries only younger than every candidate, so a candidate that was eligible a cycle before is still eligible.
+
+Commit c7ecbae took two register stages off the claim path, the per-lane register of the oldest-header report and the register between the pick of the candidate and its decision. Neither changes what the messages can do, so the model was run again unchanged at the time. Its sampled ``claim_oldest`` takes any delay, the shorter one included, and at any time relative to the hits.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +47,7 @@ Commit c7ecbae took two register stages off the claim path, the per-lane registe
    * - lanes
      - 2
    * - headers
-     - 2, each in either lane (the first in lane 0 by symmetry when there is no specific post) with tag 0 or 1
+     - 2, each in either lane (the first in lane 0 by symmetry when there is no specific post) with tag 0 or 1, which stands for the key
    * - any-source posts
      - 2 (tag of the first fixed to 0 by symmetry)
    * - specific post
@@ -67,16 +73,41 @@ An early version with all six operations in one run had passed 139 million state
      - time
    * - ``claims_concurrent``
      - 2 headers, 2 any-source posts, cancel, 2 numbers
-     - 4,019,692
-     - 37 s
+     - 4,242,020
+     - 71 s
    * - ``claims_post``
      - 2 headers, 1 any-source post, specific post, cancel
-     - 2,384,522
-     - 18 s
+     - 2,460,815
+     - 33 s
    * - ``claims_one_number``
      - as ``claims_concurrent`` with 1 claim number
-     - 628,107
-     - 4 s
+     - 664,468
+     - 8 s
+
+Headers of both keys are in flight in every run. Each run must reach the covers below, apart from the last, which needs two claim numbers and two any-source posts and is reached in ``claims_concurrent``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - cover
+     - state
+   * - ``header decided past an older header of another key``
+     - A candidate is decided while an older header of the other key is unfinished or still in dispatch.
+   * - ``candidate held back by an older header of its key walking``
+     - The older header walks and is its lane's sampled report.
+   * - ``candidate held back by a header in dispatch``
+     - The older header of the key has not yet been taken by its lane.
+   * - ``candidate held back by a header in its lane's shadow``
+     - The lane was idle when its report was sampled, has since taken a header of the claim's key, and its sampled report is still invalid.
+   * - ``finished header kept behind an older unfinished one of its lane``
+     - A finished header stays recorded because an older header of its lane is unfinished.
+   * - ``record entry leaves on a valid report``, ``record entry leaves on an invalid report``
+     - Both ways out of the record are taken.
+   * - ``cancel held back by the dispatch report``
+     - Every sampled report is at or beyond the cancel's position, and a header that dispatch still reports keeps the cancel waiting.
+   * - ``two candidates of different keys eligible around a cancel``
+     - Header A has hit the copy of claim T and header B, of the other key, that of claim U. Both are eligible by key, and an any-source cancel in progress was accepted between them, so A can be decided and B is blocked.
 
 Lane model
 ----------
@@ -87,11 +118,11 @@ An operation keeps its candidate in its queue slot from its walk end until it co
 
 A removal at commit sends every later operation with the same candidate back to walk from the candidate's bucket. A walk end whose candidate an older walk end of its list also holds, neither of them a copy, goes back in the next cycle without waiting for the older commit (ordering rule 9), and walks again from that bucket. An operation without a candidate whose list has seen an append since its last read walks again from that bucket, or from the head when the list was empty. A claim decision removes the copy, and the lane's other headers waiting on it walk again from the copy's bucket. A cancel starts its walk only as the oldest operation of the lane. Restart positions and waiting reads follow the entries that the merge unit moves.
 
-A header whose walk ends at a copy waits on the claim in its slot and sends ``CU_HEADER_HIT``, oldest first and one a cycle. The last free hit place is kept for the oldest header that is not settled. Settled headers are those of Matching lane, section Claims, and the claims unit decides only when no header ranked below the winner is unsettled. The winner of ``CD_WON_HEADER`` is the oldest header of the lane waiting on the claim, and the model requires it to be the header that the claims unit chose.
+A header whose walk ends at a copy waits on the claim in its slot and sends ``CU_HEADER_HIT``, oldest first and one a cycle. The last free hit place is kept for the oldest header that is not settled. Settled headers are those of Matching lane, section Claims. The claims unit decides a header of this lane only when no header of the claim's key ranked below it is recorded, and a header is recorded until it and every header ranked below it are settled, since the top's record of a lane leaves in order. The candidate of another lane at its chosen position still waits for every header ranked below it, which is the cancel's rule and more than a header of another lane waits for. The winner of ``CD_WON_HEADER`` is the oldest header of the lane waiting on the claim, and the model requires it to be the header that the claims unit chose.
 
 Every stage reads the registers as they stood at the start of the cycle, in this order: claims unit, compare, macro port, walk start, early requeue, commit, decision, header hit, arrival. A context read has the macro port first, then the append register's read-modify-write, then merge and compaction.
 
-A scenario is four operations, each a header (tag 0 or 1), a post (tag 0 or 1), one any-source copy (tag 0) or one cancel of the first prefilled receive, arriving at any cycles in order, one of eight prefilled list layouts and the fate of the claim. Seven configurations restrict the scenarios, and one run checks all of them.
+A scenario is four operations, each a header (tag 0 or 1), a post (tag 0 or 1), one any-source copy (tag 0) or one cancel of the first prefilled receive, arriving at any cycles in order, one of eight prefilled list layouts and the fate of the claim. Eight configurations restrict the scenarios, and one run checks all of them.
 
 .. list-table::
    :header-rows: 1
@@ -113,10 +144,12 @@ A scenario is four operations, each a header (tag 0 or 1), a post (tag 0 or 1), 
      - a cancel, not last, with headers and posts, its receive absent, in a full bucket, or in a head bucket of two receives of one key
    * - 6
      - two tag-0 headers, then tag-0 headers or posts, against one tag-0 receive or two in the head bucket with a receive of the other tag behind them
+   * - 7
+     - a copy, a tag-1 header or post, a header of either tag and a tag-0 header, lists empty, every claim fate
 
-The covers of the run include the cases of the mask: a third header of one key that passes both receives found by the older two, a bucket of found entries passed over, a find hidden by the bypass, an older cancel that finds the receive of a younger header and sends it walking again, an older header walking again that finds a younger header's receive, a younger walk end sent back while the older one cannot yet commit, a header that passes a copy found by an older header, and a post that shares its candidate with a search. The early requeue before the older commit is reached, for one, in configuration 2, with the oldest operation a post that waits for a compaction to make room.
+The covers of the run include the cases of the mask: a third header of one key that passes both receives found by the older two, a bucket of found entries passed over, a find hidden by the bypass, an older cancel that finds the receive of a younger header and sends it walking again, an older header walking again that finds a younger header's receive, a younger walk end sent back while the older one cannot yet commit, a header that passes a copy found by an older header, and a post that shares its candidate with a search. The early requeue before the older commit is reached, for one, in configuration 2, with the oldest operation a post that waits for a compaction to make room. In configuration 7 a tag-0 header wins the claim while an older tag-1 header is queued or walking, because it walks again after an append, and the won header then waits for the older commit (covers ``header won while an older header of another key walks`` and ``won header waits for an older commit``). Configuration 7 alone has 6,569 states.
 
-The run ``lane`` explores 675,828 states with no error. The search takes about 86 s and the liveness proof 100 s more on two threads, and generating and compiling the verifier about 106 s, 4 min 52 s in all. These figures are from ``make -C model lane THREADS=2`` on the model as described here, on the 15-core build machine while it was shared with other jobs (load about 18). The claims figures above are from ``make -C model claims THREADS=4`` on the claims model of commit 16ba24b, which has not changed since, run again after commit c7ecbae. The three runs took 1 min 50 s in all with generating and compiling the verifiers, on the build machine at a load of about 7, and found no error. The ten fault runs of the claims model each failed with the check named in Rules.
+The run ``lane`` explores 682,390 states with no error, 6,562 more than without configuration 7. The search and the liveness proof take 165 s on four threads. Generating the verifier takes 95 s and compiling it 101 s, 6 min 7 s in all. These figures are from ``make -C model lane`` on the 15-core build machine while it was shared with other jobs (load 12 to 15). At that load the lane model without configuration 7 took 94 s to generate and 90 s to compile, so the longer total comes from building the verifier on a loaded machine and not from the added scenarios. The claims figures above are from ``make -C model claims THREADS=4`` at a load of about 16. The three runs took 3 min 28 s in all with generating and compiling the verifiers, and found no error. The fourteen fault runs of the claims model each failed with the check named in Rules, in 7 min 26 s in all. The nine fault runs of the lane model, run again with configuration 7 in the model, each failed with its check, in 32 min 30 s in all, most of it spent building the nine verifiers.
 
 The mask was seen to fail the data check when it also hid an entry from older walks, in a build of the model outside the repository: a post that walked the unexpected list again after an append passed the message that a younger post had found, and the younger post took it.
 
@@ -135,11 +168,11 @@ Each rule below is a constant of its model, set to 1. ``make -C model faults`` r
      - check that fails
    * - ``HIT_FROM_CONTEXT``
      - claims
-     - A header at a copy with no free claim-wait register sends no hit. Younger headers hold the registers, their claims wait for the older header, and it waits for a register.
+     - A header at a copy with no free claim-wait register sends no hit. A younger header holds the register, its claim waits for the older header, as a header of its key or through a cancel between them, and the older header waits for a register.
      - deadlock
    * - ``REPORT_UNTIL_SEEN``
      - claims
-     - Dispatch drops a header from its report when the lane accepts it, before the lane's ``claim_oldest`` reaches the claims unit, and a cancel is decided in that gap.
+     - Dispatch drops a header from its report, and its shadow ends, when the lane accepts it, before the lane's ``claim_oldest`` reaches the claims unit. A cancel is decided in that gap.
      - data
    * - ``SEARCH_WAITS_ON_HELD``
      - claims
@@ -159,7 +192,23 @@ Each rule below is a constant of its model, set to 1. ``make -C model faults`` r
      - messages
    * - ``WAIT_FOR_OLDER``
      - claims
-     - Decisions ignore older headers still walking.
+     - Decisions ignore older headers still walking, the cancel's wait on *g* and the record alike.
+     - data
+   * - ``KEY_WAIT``
+     - claims
+     - A header candidate is decided once its claim's search results are in, without waiting for older headers of its key. A header of the key in the other lane, older and still walking, loses the receive to a younger one.
+     - data
+   * - ``RECORD_SHADOW``
+     - claims
+     - A record entry leaves on an invalid report without waiting for the shadow. A header that an idle lane has just taken leaves at once on the report sampled before, and a younger header of its key wins.
+     - data
+   * - ``BLOCK_BEFORE_PICK``
+     - claims
+     - The pick takes the youngest candidate that its key allows, and the cancel's block is applied after it. With the cancel accepted between candidate A of claim T and candidate B of claim U, the pick keeps choosing B, which the cancel blocks, and the cancel waits for A.
+     - deadlock
+   * - ``BLOCK_FROM_CANDIDATE``
+     - claims
+     - The cancel's block compares *g* with the position instead of the candidate's stamp. An older header of the other key keeps *g* before the position, and a candidate younger than the cancel wins the cancel's target.
      - data
    * - ``HELD_WAIT``
      - both
@@ -210,6 +259,8 @@ Each rule below is a constant of its model, set to 1. ``make -C model faults`` r
      - Compaction only moves entries into a predecessor, so a hole in the tail bucket behind full buckets is never closed and the append waits for ever.
      - deadlock
 
+A compare on part of the key has no fault run. Equal keys have equal parts, so such a compare can only make a candidate wait for more headers, and the oldest unfinished header of the engine still has no older header to wait for. The model's key is one bit, so the only shorter compare is none at all. A run by hand with the settings of ``claims_concurrent``, the covers off and no key compare passed with 3,943,452 states in 53 s.
+
 The cases below are counterexamples that the models found in the rules as they stood before the fixes. Six of them are rows of the table: ``HIT_FROM_CONTEXT``, ``REPORT_UNTIL_SEEN``, ``SEARCH_WAITS_ON_HELD``, ``CANCEL_COVERS_POSITION``, ``REFUSE_BEFORE_SEARCH`` and ``PACK_TAIL``. The cases ``model_claim_wait_full`` (its second deadlock) and ``model_reserved_entry`` were found by the earlier lane model, which removed entries at compare, and that scheme is no longer modelled. Each is written as a test in ``tests/cases``. ``SEARCH_FIND_VISIBLE`` is a counterexample to the found-entry mask as first proposed, which hid every find from younger walks, and the bench runs it as the case "post behind a search's find" (Verification, section Directed cases) rather than as a file in ``tests/cases``. The other rows are rules of the design, which the models confirm.
 
 .. list-table::
@@ -242,6 +293,9 @@ The design left these points open. The models take them as follows.
 
 - An any-source post and an any-source cancel reach the claims unit in their acceptance cycle, and the copies enter every lane's dispatch queue at the post's position.
 - In the claims model ``claim_oldest`` counts a header until it commits. The lane model counts the headers that are not settled.
+- The claims model records a header from its acceptance. The top records it from its load into a spine register, and the headers that this leaves out are younger than every candidate.
+- The pick among eligible candidates is left open, and any of them can be decided.
+- A cancel in progress blocks the younger candidates of every claim, not only those of its target.
 - A late hit for a decided claim is dropped, and the lane sends the header walking again.
 - An appended entry becomes valid when its word is written. Until then walks compare the append register in its slot.
 - A merge started in a cycle keeps the list, and the commit's append waits. Merges use the valid bits of their write cycle and skip buckets where a context stands or that hold a held entry.
@@ -261,9 +315,9 @@ Limits
 
 Both models are small so that they finish in minutes. They leave out the following.
 
-- Claims model: credits and ``LIST_FULL`` for posts, specific cancels, ``HEADER_REFUSED``, the completion unit and descriptors, the stamp wrap, lanes beyond two and claims beyond two, and the cycle timing of spine registers, which is replaced by arbitrary delays.
-- Claims model timing: dispatch reports a header from its acceptance until a sample of its lane's ``claim_oldest`` includes it (``REPORT_UNTIL_SEEN``). The top reports it from its load into a spine register, which leaves out only headers younger than every candidate, and for a fixed four cycles after the lane takes it. Whether those cycles cover the lane's report and the report register, the decision cancelled by a decision for the same claim in the cycle before, and the removal one cycle late of a hit handled in the cycle of its claim's decision are cycle timing that the model cannot represent. The testbench's claim order check covers them in simulation, in its statistics build (Verification, section Claim order check).
-- Lane model: the guard that keeps a context from passing a found bucket (see Lane model), any-source cancels and cancels of a receive other than the first prefilled one, back-pressure on ``match_ready`` and ``claim_up_ready`` (the hit queue holds four), more than one claim, lists beyond two buckets of two entries, compaction chains longer than one pair, the unlinking of empty buckets by the fill scan, the two macros of a list (one port is modelled), reset and BIST. Scenarios that would overfill the posted list are left out, because the top's credits stop them.
+- Claims model: credits and ``LIST_FULL`` for posts, specific cancels, ``HEADER_REFUSED``, the completion unit and descriptors, the stamp wrap, lanes beyond two and claims beyond two, headers beyond two (so no candidate waits for a finished header of its key that the record keeps behind an unfinished header of the other key), the size of the record and the dispatch stall on a full record, the cancel's scan and its rescan for another claim with its index, and the cycle timing of spine registers, which is replaced by arbitrary delays.
+- Claims model timing: dispatch reports a header from its acceptance until a sample of its lane's ``claim_oldest`` includes it (``REPORT_UNTIL_SEEN``), and the same sample ends the header's shadow for the record. The top reports it from its load into a spine register, which leaves out only headers younger than every candidate, and for a fixed four cycles after the lane takes it. Whether those cycles cover the lane's report and the report register, the decision cancelled by a decision for the same claim in the cycle before, and the removal one cycle late of a hit handled in the cycle of its claim's decision are cycle timing that the model cannot represent. The testbench's claim order check covers them in simulation, in its statistics build (Verification, section Claim order check). To the model, a shadow that ends before the report includes the header, by one cycle or more, is the fault of ``RECORD_SHADOW``, and this model does not check whether four cycles are enough for the record.
+- Lane model: the guard that keeps a context from passing a found bucket (see Lane model), the key rule for the candidate of another lane, any-source cancels and cancels of a receive other than the first prefilled one, back-pressure on ``match_ready`` and ``claim_up_ready`` (the hit queue holds four), more than one claim, lists beyond two buckets of two entries, compaction chains longer than one pair, the unlinking of empty buckets by the fill scan, the two macros of a list (one port is modelled), reset and BIST. Scenarios that would overfill the posted list are left out, because the top's credits stop them.
 - Lane model timing: the commit is one stage, without the split into plan and act or the plans held back during an act. Walk ends and settled marks take effect in the cycle of the compare, not a cycle later, so the lane's rule for a header that found the copy in the cycle before the decision is not reached, and a younger walk end goes back one cycle sooner after the older compare than in the lane, though in the same cycle after both walk ends are in the queue. Walks start in the cycle after arrival, not from the input register. The append uses a read-modify-write register, not ``tail_even`` and the left-out slots of ordering rule 3. The generation counts appends exactly, with four operations and no wrap.
 - Deadlock is checked as a state without successor, or as quiescence being reachable. A schedule that could reach quiescence but never does, such as a merge unit that is never given a cycle, is not found.
 

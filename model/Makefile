@@ -30,6 +30,10 @@ faults:
 	$(CHECK) claims claims_fault_post_takes_held "data:" ANYS=1 COVERS=0 HELD_WAIT=0
 	$(CHECK) claims claims_fault_two_search_winners "ownership: receive matched twice" POSTS=0 ANYS=1 COVERS=0 CHECK_DATA=0 ONE_WINNER=0
 	$(CHECK) claims claims_fault_header_order "order:" ANYS=1 COVERS=0 CHECK_DATA=0 LANE_ORDER=0
+	$(CHECK) claims claims_fault_key_ignored "data:" POSTS=0 COVERS=0 KEY_WAIT=0
+	$(CHECK) claims claims_fault_record_no_shadow "data:" POSTS=0 COVERS=0 RECORD_SHADOW=0
+	$(CHECK) claims claims_fault_block_after_pick "deadlock" POSTS=0 COVERS=0 BLOCK_BEFORE_PICK=0
+	$(CHECK) claims claims_fault_block_from_oldest "data:" POSTS=0 COVERS=0 BLOCK_FROM_CANDIDATE=0
 	$(CHECK) lane lane_fault_search_find_hidden "data:" CONFIG=3 COVERS=0 SEARCH_FIND_VISIBLE=0
 	$(CHECK) lane lane_fault_older_requeued "order: a find given up" CONFIG=2 COVERS=0 REQUEUE_YOUNGER=0
 	$(CHECK) lane lane_fault_no_restart "ownership:" CONFIG=3 COVERS=0 RESTART_ON_REMOVAL=0

@@ -22,6 +22,10 @@ const
   REFUSE_BEFORE_SEARCH: 1;
   FREE_AFTER_ACKS: 1;
   WAIT_FOR_OLDER: 1;
+  KEY_WAIT: 1;
+  RECORD_SHADOW: 1;
+  BLOCK_BEFORE_PICK: 1;
+  BLOCK_FROM_CANDIDATE: 1;
   LANE_ORDER: 1;
   HELD_WAIT: 1;
   ONE_WINNER: 1;
@@ -104,6 +108,7 @@ var
   hmatch: array [hdr_t] of rcv_t;
   hheld: array [hdr_t] of any_t;
   hreport: array [hdr_t] of boolean;
+  hrecord: array [hdr_t] of boolean;
 
   -- any-source posts and their copies
   atag: array [any_t] of tag_t;
@@ -470,6 +475,69 @@ begin
   return forall l: lane_t do down[l].count < DEPTH endforall;
 end;
 
+-- the key of a header is its tag, with the communicator folded in
+function recorded_older_of_key(b: hdr_t): boolean;
+begin
+  if WAIT_FOR_OLDER = 0 | KEY_WAIT = 0 then
+    return false;
+  endif;
+  return exists h: hdr_t do
+    h < b & hphase[h] != H_IDLE & hrecord[h] & htag[h] = htag[b]
+  endexists;
+end;
+
+function cancel_blocks(b: hdr_t): boolean;
+begin
+  return exists n: num_t do
+    claim[n].state = CL_ACTIVE & claim[n].cancel &
+    (BLOCK_FROM_CANDIDATE = 1 -> b >= claim[n].cancel_pos) &
+    (BLOCK_FROM_CANDIDATE = 0 -> !older_than_bound(claim[n].cancel_pos))
+  endexists;
+end;
+
+-- all search results in, none a hit, and a header hit
+function candidate(n: num_t): boolean;
+begin
+  return claim[n].state = CL_ACTIVE & !isundefined(claim[n].best) &
+         (forall l: lane_t do claim[n].search[l] = S_MISS endforall);
+end;
+
+function key_eligible(n: num_t): boolean;
+begin
+  return candidate(n) & !recorded_older_of_key(claim[n].best);
+end;
+
+-- one pick order: the youngest candidate that its key allows
+function youngest_pick(n: num_t): boolean;
+begin
+  return forall m: num_t do key_eligible(m) -> claim[m].best <= claim[n].best endforall;
+end;
+
+function header_decidable(n: num_t): boolean;
+begin
+  return key_eligible(n) & !cancel_blocks(claim[n].best) &
+         (BLOCK_BEFORE_PICK = 1 | youngest_pick(n));
+end;
+
+-- 0 none, 1 search hit, 2 cancel, 3 header hit
+function decision_of(n: num_t): 0..3;
+begin
+  if claim[n].state != CL_ACTIVE | exists l: lane_t do claim[n].search[l] = S_NONE endexists then
+    return 0;
+  endif;
+  if exists l: lane_t do claim[n].search[l] = S_HIT endexists then
+    return 1;
+  endif;
+  if claim[n].cancel & (isundefined(claim[n].best) | claim[n].best >= claim[n].cancel_pos) &
+     !older_than_bound(claim[n].cancel_pos + CANCEL_COVERS_POSITION - 1) then
+    return 2;
+  endif;
+  if !isundefined(claim[n].best) & header_decidable(n) then
+    return 3;
+  endif;
+  return 0;
+end;
+
 
 -- quiescence and the final comparison
 
@@ -509,6 +577,7 @@ begin
   for h: hdr_t do
     hphase[h] := H_IDLE;
     hreport[h] := false;
+    hrecord[h] := false;
     hhit[h] := false;
     rumq[h] := false;
   endfor;
@@ -559,6 +628,7 @@ ruleset l: lane_t; t: tag_t do
     hacc[h] := accepted;
     hphase[h] := H_DISP;
     hreport[h] := true;
+    hrecord[h] := true;
     accepted := accepted + 1;
     headers := headers + 1;
     ref_header(h);
@@ -663,6 +733,34 @@ ruleset a: any_t do
 endruleset;
 
 
+-- record of headers from dispatch until finished
+
+-- a header the lane has taken is still in its spine's shadow
+function in_shadow(l: lane_t): boolean;
+begin
+  return exists h: hdr_t do in_lane(h, l) & hphase[h] != H_DISP & hreport[h] endexists;
+end;
+
+-- entries leave in dispatch order, on a valid report younger than them, or on an invalid report
+-- once the shadow has passed
+procedure retire(l: lane_t);
+begin
+  for h: hdr_t do
+    if in_lane(h, l) & hphase[h] != H_DISP & hrecord[h] then
+      if seen_oldest[l] < HEADERS then
+        if h < seen_oldest[l] then
+          hrecord[h] := false;
+          cover "record entry leaves on a valid report" true;
+        endif;
+      elsif RECORD_SHADOW = 0 | !in_shadow(l) then
+        hrecord[h] := false;
+        cover "record entry leaves on an invalid report" true;
+      endif;
+    endif;
+  endfor;
+end;
+
+
 -- dispatch to lanes
 
 ruleset l: lane_t do
@@ -691,6 +789,7 @@ ruleset l: lane_t do
       pphase := P_WALK;
       ppos := 0;
     endif;
+    retire(l);
   endrule;
 endruleset;
 
@@ -709,6 +808,7 @@ ruleset l: lane_t do
         endif;
       endfor;
     endif;
+    retire(l);
   endrule;
 endruleset;
 
@@ -977,21 +1077,16 @@ endruleset;
 
 ruleset n: num_t do
   rule "claims unit decides"
-    claim[n].state = CL_ACTIVE &
-    (forall l: lane_t do claim[n].search[l] != S_NONE endforall) &
-    all_down_space() &
-    ((exists l: lane_t do claim[n].search[l] = S_HIT endexists) |
-     ((claim[n].cancel & (isundefined(claim[n].best) | claim[n].best >= claim[n].cancel_pos) &
-       !older_than_bound(claim[n].cancel_pos + CANCEL_COVERS_POSITION - 1)) |
-      (!isundefined(claim[n].best) & !(claim[n].cancel & claim[n].best >= claim[n].cancel_pos) &
-       !older_than_bound(claim[n].best))))
+    decision_of(n) != 0 & all_down_space()
   ==>
   var winner: lane_t;
       found: boolean;
       a: any_t;
+      d: 0..3;
   begin
     a := claim[n].post;
-    if exists l: lane_t do claim[n].search[l] = S_HIT endexists then
+    d := decision_of(n);
+    if d = 1 then
       found := false;
       for l: lane_t do
         if claim[n].search[l] = S_HIT then
@@ -1015,7 +1110,7 @@ ruleset n: num_t do
         icancel := CR_NOT_FOUND;
         assert CHECK_DATA = 0 | icancel = rcancel "data: any-source cancel result differs";
       endif;
-    elsif claim[n].cancel & (isundefined(claim[n].best) | claim[n].best >= claim[n].cancel_pos) then
+    elsif d = 2 then
       cover "cancel wins" true;
       for l: lane_t do
         send_down(l, n, CD_LOST, 0);
@@ -1027,6 +1122,10 @@ ruleset n: num_t do
     else
       cover "header hit wins" true;
       cover "header hit wins over a pending cancel" COVERS = 0 | claim[n].cancel;
+      cover "header decided past an older header of another key"
+        COVERS = 0 | exists h: hdr_t do
+          h < claim[n].best & (unfinished(h) | hphase[h] = H_DISP) & htag[h] != htag[claim[n].best]
+        endexists;
       for l: lane_t do
         if l = claim[n].best_lane then
           send_down(l, n, CD_WON_HEADER, claim[n].best);
@@ -1058,20 +1157,51 @@ endrule;
 
 -- properties
 
-cover "decision held back by an older header in a lane"
+-- an unfinished header older than the candidate, with its key
+function holds_back(n: num_t; h: hdr_t): boolean;
+begin
+  return candidate(n) & h < claim[n].best & hrecord[h] & htag[h] = htag[claim[n].best] &
+         (unfinished(h) | hphase[h] = H_DISP);
+end;
+
+cover "candidate held back by an older header of its key walking"
+  COVERS = 0 | exists n: num_t do exists h: hdr_t do
+    holds_back(n, h) & hphase[h] = H_WALK & seen_oldest[hlane[h]] = h
+  endexists endexists;
+
+cover "candidate held back by a header in dispatch"
+  COVERS = 0 | exists n: num_t do exists h: hdr_t do
+    holds_back(n, h) & hphase[h] = H_DISP
+  endexists endexists;
+
+-- the lane was idle when its report was sampled and has taken a header of the claim's key since
+cover "candidate held back by a header in its lane's shadow"
+  COVERS = 0 | exists n: num_t do exists h: hdr_t do
+    holds_back(n, h) & hphase[h] != H_DISP & seen_oldest[hlane[h]] = HEADERS & hreport[h]
+  endexists endexists;
+
+cover "finished header kept behind an older unfinished one of its lane"
+  COVERS = 0 | exists h: hdr_t do exists k: hdr_t do
+    k < h & hrecord[h] & hphase[h] != H_DISP & !unfinished(h) & in_lane(k, hlane[h]) & unfinished(k)
+  endexists endexists;
+
+cover "cancel held back by the dispatch report"
   COVERS = 0 | exists n: num_t do
-    claim[n].state = CL_ACTIVE & !isundefined(claim[n].best) & !claim[n].cancel &
-    (forall l: lane_t do claim[n].search[l] = S_MISS endforall) &
-    (exists l: lane_t do seen_oldest[l] < claim[n].best endexists)
+    claim[n].state = CL_ACTIVE & claim[n].cancel &
+    (forall l: lane_t do claim[n].search[l] = S_MISS & seen_oldest[l] >= claim[n].cancel_pos endforall) &
+    report_oldest() < claim[n].cancel_pos
   endexists;
 
-cover "decision held back by the dispatch report"
-  COVERS = 0 | exists n: num_t do
-    claim[n].state = CL_ACTIVE & !isundefined(claim[n].best) &
-    (forall l: lane_t do claim[n].search[l] = S_MISS endforall) &
-    (forall l: lane_t do seen_oldest[l] >= claim[n].best endforall) &
-    report_oldest() < claim[n].best
-  endexists;
+-- headers A and B of different keys, the cancel accepted between them
+cover "two candidates of different keys eligible around a cancel"
+  COVERS = 0 | ANYS = 1 | NUMBERS = 1 |
+  exists n: num_t do exists m: num_t do
+    key_eligible(n) & key_eligible(m) & htag[claim[n].best] != htag[claim[m].best] &
+    exists k: num_t do
+      claim[k].state = CL_ACTIVE & claim[k].cancel &
+      claim[n].best < claim[k].cancel_pos & claim[m].best >= claim[k].cancel_pos
+    endexists
+  endexists endexists;
 
 cover "post waits at a held entry"
   COVERS = 0 | POSTS = 0 |

@@ -9,7 +9,7 @@ const
   UPQ: 4;
   HIT_PLACES: 4;
   LAYOUTS: 8;
-  CONFIGS: 7;
+  CONFIGS: 8;
   -- one configuration, or all of them at -1
   CONFIG: -1;
 
@@ -418,6 +418,16 @@ begin
   endexists;
 end;
 
+-- a header of the claim's key, ranked below the bound, that the claims unit still records; the lane's
+-- entries leave in order, so a settled header behind an unsettled one still counts
+function key_pending(st: lane_r; bound: opx_t): boolean;
+begin
+  return exists x: op_t do
+    kind[x] = K_HEADER & hrank[x] < bound & tag[x] = tag[copy_op] &
+    exists z: op_t do z <= x & kind[z] = K_HEADER & !settled(st, z) endexists
+  endexists;
+end;
+
 -- 0 none, 1 lost, 2 won search, 3 header won, 4 other lane's candidate won
 function decision_of(st: lane_r): 0..4;
 begin
@@ -437,7 +447,7 @@ begin
     return 4;
   endif;
   if !isundefined(st.cu_best) then
-    if header_pending(st, hrank[st.cu_best]) then
+    if key_pending(st, hrank[st.cu_best]) then
       return 0;
     endif;
     return 3;
@@ -799,6 +809,10 @@ begin
   case 6:
     -- a run of headers of one key against two receives of that key
     return c1 = 0 & c2 = 0 & (c3 = 0 | c3 = 2) & (c4 = 0 | c4 = 2) & c3 + c4 <= 2 & (n = 1 | n = 7);
+  case 7:
+    -- a copy, then a tag-1 header or post, and a tag-0 header that finds the copy while a
+    -- tag-1 header still walks
+    return c1 = 4 & (c2 = 1 | c2 = 3) & (c3 = 0 | c3 = 1) & c4 = 0 & n = 0;
   endswitch;
   return false;
 end;
@@ -1840,6 +1854,14 @@ cover "header hit wins"
 
 cover "claim lost"
   COVERS = 0 | ((config = 1 | config = 3) & ((s.down & s.down_outcome = CD_LOST)));
+
+cover "header won while an older header of another key walks"
+  COVERS = 0 | (config = 7 & s.down & s.down_outcome = CD_WON_HEADER & exists x: op_t do
+                 x < s.down_op & kind[x] = K_HEADER & tag[x] != tag[copy_op] &
+                 (s.ophase[x] = O_QUEUED | s.ophase[x] = O_WALK) endexists);
+
+cover "won header waits for an older commit"
+  COVERS = 0 | (config = 7 & exists y: op_t do s.ophase[y] = O_WON & oldest_open(s) != y endexists);
 
 cover "oldest header takes the kept hit place"
   COVERS = 0 | (config = 4 & exists x: op_t do exists y: op_t do
