@@ -301,8 +301,6 @@ module claims_unit
   ) u_record (
     .clk                  (clk),
     .rst_n                (rst_n),
-    .clock_override       (clock_override),
-    .scan_en              (scan_en),
     .next_lane            (record_next_lane),
     .next_locate          (record_next_locate),
     .next_room            (record_room),

@@ -8,8 +8,6 @@ module header_record
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
-  input  logic                          clock_override,
-  input  logic                          scan_en,
 
   input  logic [1:0]                    next_lane,
   input  logic [LOCATE_BITS-1:0]        next_locate,
@@ -53,7 +51,6 @@ module header_record
   logic [ORDER_BITS-1:0]        entry_order [ENTRIES];
   logic [ENTRIES-1:0]           entry_after_cancel;
   logic [ENTRIES-1:0]           entry_write;
-  logic [ENTRIES-1:0]           entry_clock;
 
   logic [POINTER_BITS-1:0]      head [4];
   logic [POINTER_BITS-1:0]      tail [4];
@@ -209,18 +206,13 @@ module header_record
       end
     end
 
-    clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (entry_write[entry] || clock_override),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clock[entry])
-    );
-
+    // the words stay on the free clock: 48 small gated groups left the north strip's gate tree
+    // 150 ps wide, which its balance could not close
     logic [LOCATE_BITS-1:0] locate_word;
     logic [KEY_BITS-1:0]    key_word;
     logic [ORDER_BITS-1:0]  order_word;
 
-    always_ff @(posedge entry_clock[entry]) begin
+    always_ff @(posedge clk) begin
       if (entry_write[entry]) begin
         locate_word <= append_locate;
         key_word <= append_hash;
