@@ -263,3 +263,49 @@ The rows below come from a reading of the header-rate target and its workload af
      - The rate is stated in the specification as a limit. A header that has found its match is not let past older posts at commit.
      - ``+test=throughput_unexpected``, figure ``unexpected_header_interval_cycles``
      - stated: 1.607 (1.593 mean)
+
+Claims-by-key review
+--------------------
+
+The rows below come from a reading of the change by which a claim is decided against the older headers of its own key (Claims protocol, section Decision rule), checked against the claims protocol and lane documents and the top's RTL before the change was built. The runs named are those of the RTL of commits 57b3641 and 5e0ba84, which differ only in the clocking of the record's words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 24 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - K1
+     - The record of headers sent to a lane had no rule for the lag of the lane's report. An idle lane takes header *X* of claim *c*'s key and reports nothing for two cycles. If an idle report let *X* leave, *X* would be decided for nobody and a younger header of another lane would win *c*; if it let nothing leave, *X*'s entry would stay after *X* commits and every later hit on *c* would wait for ever.
+     - high
+     - An entry leaves on a valid report of its lane that shows a younger header, or on an invalid report once four cycles, the spine's shadow time, have passed since the lane last took a header (Claims protocol, section Header record).
+     - Claims model, cover "candidate held back by a header in its lane's shadow" and fault run ``RECORD_SHADOW`` (Protocol models). The claim order check over every run of the engine's list (Verification, section Claim order check). A bench case cannot be added, because the bench is held unchanged for this release.
+     - closed
+   * - K2
+     - A key class of three or four bits does not separate the held runs' keys, so a quarter to a half of the claims would share a class with a busy key and keep the old wait.
+     - high
+     - A 12-bit hash of the 48-bit key (communicator and tag) in each record entry. Equal keys always compare equal, and a collision only adds waiting.
+     - Run throughput-t4, section Key hash: header hits held by a collision alone 1.4% (mix), 1.2% (bucket 3), none in same key and high occupancy, figures within 0.003 cycles a header of the full key.
+     - closed
+   * - K3
+     - With candidates of several keys eligible in one cycle, a cancel's block applied after the pick can hang: a pick that keeps choosing the younger candidate *B*, which the cancel blocks, while the cancel waits for the older candidate *A*. A block formed from the engine-wide oldest header lets a header younger than the cancel win its target.
+     - high
+     - The block is applied to each candidate before the pick, from the after-cancel mark of the candidate's own record entry, which marks exactly the headers younger than the cancel's position. The pick takes only eligible candidates, the lanes in turn.
+     - Claims model, cover "two candidates of different keys eligible around a cancel" and fault runs ``BLOCK_BEFORE_PICK`` (deadlock) and ``BLOCK_FROM_CANDIDATE`` (data). The claim order check's cancel rules over every run.
+     - closed
+   * - K4
+     - A per-class oldest stamp would cost about 2,600 cells a class and send 256 to 512 bits a lane across the crossing of the north strip and the vertical channel.
+     - high
+     - Eligibility kept per candidate as a mask of the 48 record entries, formed once when the hit enters the candidate table and cleared as entries leave. Nothing but the lanes' reports and the spine's take strobes crosses from the lanes.
+     - Cells by unit at synthesis (``make -C flow/engine units``): the claims unit 18,808 cells against 9,165, the top 37,846 with borders kept against 28,251 (Specification, section Cells by unit). Global route of engine-022 against engine-021 (runs engine-022).
+     - closed; the top grew by 10,800 cells at synthesis (37,703 against 26,913 flat); global route 4 edges over and 2 of no capacity carrying a net each, against 2 and 1 on engine-021, each routed with no violation
+   * - K5
+     - Deciding among sixteen candidates in the cycle of the compare would add about eight cell levels to a path that ends at the 64 claim states, the candidate entries and the ``claim_down`` registers.
+     - medium
+     - Eligibility is a register of each candidate, formed at insertion and every cycle after, so the pick starts from flops. The record's leaving is registered ahead of the masks, and a hit's own entry is found as its message is taken, a cycle before the compare.
+     - The top's placed timing at SS with ideal clocks (run engine-022): worst slack into the eligibility registers +123.9 ps, the masks +129.5 ps, the record +85.5 ps, the message queue +71.9 ps (the top's worst placed path), the ``claim_down`` registers +186.8 ps.
+     - closed

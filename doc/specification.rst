@@ -35,7 +35,7 @@ Each SRAM, clock gate and synchronizer is instantiated through a wrapper (``sram
 Cells by unit
 ^^^^^^^^^^^^^
 
-The tables give the cells of each unit at synthesis, with every module kept as its own block, so that a unit's cells are those of its own RTL. No optimisation crosses a kept border, so the totals are 7.9% (lane) and 5.0% (top) over the flat netlists that the flow builds. The figures come from ``make -C flow/lane units`` and ``make -C flow/engine units`` on the RTL of commit c7ecbae, with the synthesis settings of lane-016 and engine-018.
+The tables give the cells of each unit at synthesis, with every module kept as its own block, so that a unit's cells are those of its own RTL. No optimisation crosses a kept border, so the totals are 7.9% (lane) and 0.4% (top) over the flat netlists that the flow builds. The lane's figures come from ``make -C flow/lane units`` on the RTL of commit c7ecbae, with the synthesis settings of lane-016, and the top's from ``make -C flow/engine units`` on commit 5e0ba84, with those of engine-022.
 
 .. list-table:: Lane
    :header-rows: 1
@@ -115,61 +115,61 @@ At two entries a bucket the same synthesis (``make -C flow/lane units ENTRIES_PE
      - cells
      - registers
      - share
-   * - claims unit with its register file, cancel unit and oldest-header tracker (``claims_unit``)
+   * - claims unit with its register file, cancel unit, oldest-header tracker and header record (``claims_unit``)
      - ``u_claims_unit``
-     - 9,165
-     - 1,861
-     - 32%
+     - 18,808
+     - 3,838
+     - 50%
    * - spine registers and queues (``lane_spine``), four
      - ``g_spine[0..3].u_spine``
-     - 9,012
+     - 8,938
      - 2,156
-     - 32%
+     - 24%
    * - completion unit (``completion_unit``)
      - ``u_completion``
-     - 3,249
+     - 3,257
      - 783
-     - 12%
+     - 9%
    * - dispatch buffer (``dispatch_buffer``)
      - ``u_dispatch_buffer``
-     - 1,443
+     - 1,446
      - 394
-     - 5%
+     - 4%
    * - event counters (``lane_counters``)
      - ``u_counters``
-     - 1,410
+     - 1,419
      - 268
-     - 5%
+     - 4%
    * - APB registers (``apb_regs``)
      - ``u_apb_regs``
-     - 1,229
+     - 1,258
      - 317
-     - 4%
+     - 3%
    * - BIST of the top's macros (``engine_bist``)
      - ``u_bist``
-     - 1,036
+     - 991
      - 95
-     - 4%
+     - 3%
    * - APB access to the core (``apb_core_port``)
      - ``u_apb_core_port``
-     - 653
+     - 649
      - 147
      - 2%
    * - host dispatch (``host_dispatch``)
      - ``u_host_dispatch``
-     - 507
+     - 513
      - 110
-     - 2%
+     - 1%
    * - header dispatch (``header_dispatch``)
      - ``u_header_dispatch``
-     - 312
+     - 314
      - 81
      - 1%
    * - descriptor macros (``descriptor_store``)
      - ``u_descriptor_store``
-     - 155
+     - 156
      - 0
-     - 1%
+     -
    * - reset synchronizers (``engine_reset``)
      - ``u_reset``
      - 42
@@ -177,21 +177,23 @@ At two entries a bucket the same synthesis (``make -C flow/lane units ENTRIES_PE
      -
    * - ``match_engine`` itself, with the four lanes
      -
-     - 38
+     - 55
      - 0
      -
    * - all, borders kept
      -
-     - 28,251
-     - 6,227
+     - 37,846
+     - 8,204
      -
-   * - flat netlist (engine-018)
+   * - flat netlist (engine-022)
      -
-     - 26,913
-     - 6,227
+     - 37,703
+     - 8,204
      -
 
-The claims unit and the spine registers take more than half of the top.
+The top's figures are those of commit 5e0ba84 (``make -C flow/engine units``), with the header record of the claims by key. The claims unit grew from 9,165 cells and 1,861 registers on commit c7ecbae. Its header record holds 48 entries of 30 bits and its sixteen candidates a mask of 48 bits each, and the record is compared with every hit as it enters the candidate table. The candidates' stamps, 512 register bits, are gone. The top synthesized flat to 26,913 cells before the change (engine-018) and to 37,703 after it (engine-022).
+
+The claims unit and the spine registers take three quarters of the top.
 
 Function
 --------

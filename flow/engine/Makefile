@@ -100,10 +100,13 @@ REPORT_FILES := $(COMMON)/timing_report.tcl $(ENGINE_SDC_FILES) /opt/signoff/sdc
 # north-west corner of u_lane3, where the west lanes' results and the east
 # lanes' headers cross the vertical channel's line next to the lane pins
 GRT_EDGES_OVER := 10
-# one gcell edge of no capacity on the north lanes' south edge, at (117.4, 167.0) um,
-# carries one net in the last global route of engine-008 and engine-017; detailed
-# routing routes it with no violation in both
-GRT_EDGES_SHORT := 1
+# gcell edges of no capacity on the north lanes' south edge carry one net each in the
+# last global route: one in engine-008, engine-017 and engine-021, two in engine-022,
+# and three in a trial of its RTL (at x = 96.3, 107.2 and 344.9 um), where a top M7
+# strap over the lane covers the gcell's whole column; each net crosses from the north
+# strip to the south lanes' pins, and detailed routing takes it round the strap with no
+# violation
+GRT_EDGES_SHORT := 3
 
 # the GDS merge takes the lane's own GDS; the claims register file has no layout
 # of the platform's, and stays an empty cell of its LEF outline
