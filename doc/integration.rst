@@ -177,7 +177,7 @@ The flat clock report of run engine-021 (``scripts/clock_report.tcl`` with derat
      - 54.0
      - 100
 
-The trunk and H exceed their share of 250 ps at SS by 33.0 ps. The balance delays both legs of the H until the lanes' registers meet the top's latest registers in the north strip, which holds the spine queues, so the split between the trunk and the lane tree differs from the budget of the specification, section Clock tree. The insertion delay and the flat skew are within their limits. No insertion delay of ``apb_clk`` has been reported.
+The trunk and H exceed their share of 250 ps at SS by 33.0 ps. The balance delays both legs of the H until the lanes' registers meet the top's latest registers in the north strip, which holds the spine queues, so the split between the trunk and the lane tree differs from the budget of the specification, section Clock tree. The insertion delay and the flat skew are within their limits. No insertion delay of ``apb_clk`` has been reported. The layout of commit 5e0ba84 (run engine-022), which holds the header record of the claims by key and is not released, reads an insertion delay of 467.7 ps, trunk and H of 226.7 ps and a flat skew of 90.7 ps at SS, so its trunk and H meet their share.
 
 A port budget is the delay outside the engine, counted from the mean clock arrival at the engine's registers, with the minimum at 0 for hold (Timing constraints, section Port budgets). In sign-off of run engine-021 the mean arrival at the 727 port registers of ``clk`` is 465.3 ps after the ``clk`` pin at SS (365.3 ps at TT, 311.2 ps at FF), and they lie within 19.7 ps of it at SS, so the chip's registers on the links are timed as if clocked that late after the engine's pin. Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF. The engine owns the rest of the period less the 33 ps setup uncertainty.
 
@@ -536,11 +536,11 @@ The engine is not signed off. Its release sign-off (run engine-021, ``signoff ru
      - figure
      - cause as far as known
    * - header interval
-     - 1.636 cycles a header on the sign-off seed (the same-key run) in the release sign-off, against 1.5. On the RTL of commit c7ecbae the worst over seeds 1 to 8 of the runs held to the target is 1.719 (same key) and 1.854 (high occupancy), while the mix (1.407) and bucket 3 (1.468) meet it (run throughput-t3, specification, section Header-rate runs).
-     - a claim waits until its header is the oldest unfinished header of all lanes, so a lane's commit head waits on a claim decision in about a quarter of its cycles. Three attempts each were made (runs throughput-t2 and throughput-t3).
-   * - trunk and H of the clock
-     - 283.0 ps at SS against the plan's 250 (flat clock report of engine-021). Insertion delay 511.5 ps and flat skew 77.2 ps are within their limits, and the lane register spread is 20.2 ps against 25.
-     - the north strip holds the spine queues, and its latest registers lie near 503 ps, so the balance delays both legs of the H until the lanes' registers meet them. Two attempts were made.
+     - 1.568 cycles a header on the sign-off seed (the high-occupancy run) in the whole sign-off of engine-022, against 1.5. On the RTL of commit 5e0ba84 the worst over seeds 1 to 8 of the runs held to the target is 1.714 (high occupancy), while the mix (1.298), bucket 3 (1.415) and same key (1.481) meet it (run throughput-t4). Release 1.0 gave 1.636 on the sign-off seed.
+     - since commit 57b3641 a claim waits only for older headers of its own key, and the high-occupancy figure is the same with the ideal rule, so the lanes' walk rate at three quarters of their buckets is the limit. Four attempts were made (runs throughput-t2 to throughput-t4).
+   * - the bench's case "claim behind a header kept unsettled by an older post"
+     - ``+test=claims`` fails on it since commit 57b3641, so the bench and gatesim checks of both levels fail and their coverage and mutants are not measured
+     - the case requires a claim to wait for an older unsettled header of another key, the rule of release 1.0. The completion order that it checks is not promised by the interface. The bench is held unchanged for this release.
    * - stamp age
      - search hits that waited 2^31 headers or more are compared wrongly
      - a limit of the design. No short test reaches it.

@@ -28,7 +28,7 @@ Levels and names
      - ``lane``
      - four ``fakeram7_64x256`` (lists)
 
-The lane is hardened once and placed four times. The first estimate put a lane at 21,000 cells with its four macros and the top at 15,000 cells with its five macros, 36,000 unique cells and about 99,000 placed cells. The planned size is now the synthesized one: a lane of 37,000 cells, four of them its macros (run lane-009), and a top of 22,846 cells, nine of them its five macros and the four lanes (run engine-004), 59,846 unique cells. The lane is 1.76 times its estimate and the top 1.52 times. With the routed lane of 45,431 cells (lane-009) and the routed top of 38,727 cells, 15,636 of them buffers (engine-008), the engine held 220,451 placed cells and 21 macros, 2.2 times the first estimate. With the found-entry marks of the lane and the spine queues of the top (commits e45c96b and c7ecbae), the lane synthesizes to 37,887 cells and the top to 26,913, and routed the lane holds 45,671 cells (lane-016) and the top 43,318, 16,321 of them buffers (engine-018), so the engine holds 226,002 placed cells, 2.3 times the first estimate. With a buffer at each long input of the top (engine-020, the layout of release 1.0), the top holds 43,510 cells, 16,543 of them buffers, and the engine 226,194.
+The lane is hardened once and placed four times. The first estimate put a lane at 21,000 cells with its four macros and the top at 15,000 cells with its five macros, 36,000 unique cells and about 99,000 placed cells. The planned size is now the synthesized one: a lane of 37,000 cells, four of them its macros (run lane-009), and a top of 22,846 cells, nine of them its five macros and the four lanes (run engine-004), 59,846 unique cells. The lane is 1.76 times its estimate and the top 1.52 times. With the routed lane of 45,431 cells (lane-009) and the routed top of 38,727 cells, 15,636 of them buffers (engine-008), the engine held 220,451 placed cells and 21 macros, 2.2 times the first estimate. With the found-entry marks of the lane and the spine queues of the top (commits e45c96b and c7ecbae), the lane synthesizes to 37,887 cells and the top to 26,913, and routed the lane holds 45,671 cells (lane-016) and the top 43,318, 16,321 of them buffers (engine-018), so the engine holds 226,002 placed cells, 2.3 times the first estimate. With a buffer at each long input of the top (engine-020, the layout of release 1.0), the top holds 43,510 cells, 16,543 of them buffers, and the engine 226,194. With the claims decided by key and their header record (commit 5e0ba84), the top synthesizes to 37,703 cells and routed holds 56,197, 18,335 of them buffers (engine-022), so the engine holds 238,881 placed cells, 2.4 times the first estimate.
 
 Each SRAM, clock gate and synchronizer is instantiated through a wrapper (``sram_64x256``, ``sram_256x128``, ``regfile_64x64``, ``clock_gate``, ``sync_cell``, ``reset_sync``). The project keeps its own behavioural model of each macro with the pins of its LEF.
 
@@ -341,7 +341,7 @@ Three runs state limits of the engine under their own figures, with the same win
      - ``unexpected_header_interval_cycles``
      - The mix, with 32 messages a lane in the unexpected lists on a communicator that no post uses, so that every post walks eight buckets of the unexpected list before it appends.
 
-.. list-table:: Cycles a header, seeds 1 to 8 (run throughput-t3)
+.. list-table:: Cycles a header, seeds 1 to 8 (run throughput-t4, commit 5e0ba84)
    :header-rows: 1
    :widths: 34 14 14 14
 
@@ -350,35 +350,35 @@ Three runs state limits of the engine under their own figures, with the same win
      - mean
      - worst
    * - ``+test=throughput`` (mix)
-     - 1.354
-     - 1.372
-     - 1.407
+     - 1.298
+     - 1.270
+     - 1.298
    * - ``+test=throughput_bucket3``
-     - 1.416
-     - 1.434
-     - 1.468
+     - 1.387
+     - 1.393
+     - 1.415
    * - ``+test=throughput_same_key``
-     - 1.636
-     - 1.650
-     - 1.719
+     - 1.413
+     - 1.438
+     - 1.481
    * - ``+test=throughput_occupancy``
-     - 1.615
-     - 1.718
-     - 1.854
+     - 1.568
+     - 1.568
+     - 1.714
    * - ``+test=throughput_twelve`` (limit)
-     - 1.746
-     - 1.727
-     - 1.766
+     - 1.754
+     - 1.712
+     - 1.754
    * - ``+test=throughput_same_tag_any`` (limit)
-     - 2.494
-     - 2.517
-     - 2.594
+     - 2.154
+     - 2.082
+     - 2.154
    * - ``+test=throughput_unexpected`` (limit)
-     - 1.590
-     - 1.593
-     - 1.607
+     - 1.610
+     - 1.595
+     - 1.610
 
-The mix and bucket 3 meet the target on every seed, and same key and high occupancy miss it. The figures of this section are those of run throughput-t3. Release 1.1 changes the claims unit's decision rule (Claims protocol, section Decision rule), and its figures are given in run throughput-t4, from which the figures of this section will be updated.
+The mix, bucket 3 and same key meet the target on every seed, and high occupancy misses it. A claim waits only for the older unfinished headers of its own key (Claims protocol, section Decision rule), and no claim of the held runs waited for one. The high-occupancy figure is the same with an ideal claims unit, so the lanes are its limit. A lane's commit head there waits on a walk in about 0.36 of the cycles and on a claim decision in 0.16, and both of its posted-list walk contexts are busy in 0.52. Release 1.0, with a claim waiting for the oldest unfinished header of all lanes, gave 1.407, 1.468, 1.719 and 1.854 as the worst seeds of the four held runs (run throughput-t3).
 
 Walk-cycle budget
 ^^^^^^^^^^^^^^^^^
