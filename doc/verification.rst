@@ -883,9 +883,9 @@ The following are not checked by the testbench.
 - The cases "same location number in the other list", "walk again past a younger find", "found posts behind a hold", "header behind a walk to the tail" and "claim behind a header kept unsettled by an older post" place their operations in chosen slots of the commit queue by counting the operations of the lane since a core reset, and "post close behind a find" relies on the spacing of two posts at the lane. If the queue depth, the lists' bucket size or the engine's dispatch changes, they can pass without meeting their arrangement, and only the count of operations is checked.
 - The cases "post behind an emptied tail" and "post for a message that a merge is moving" meet their race only in some phases of the lanes' list scan. A core reset fixes the phase and the rounds step through the scan's twelve-cycle loop over four buckets. If that loop changes, the cases can pass without meeting the race, and nothing at the ports shows it.
 - The claim order check runs only in the statistics build, which ``make claim-order`` runs over the engine's whole run list in every landing. Sign-off builds the bench without ``TME_BENCH_PROBES``, because its bench may not look inside the engine, so neither sign-off's runs nor its mutant and netlist runs check the decision rule, and each of their runs prints that the check is not built. At the ports a decision shows only in completions that come many cycles later.
-- The claim order check covers header decisions. A cancel's wait for the headers up to its position, and the rule that no header younger than that position is decided while the cancel is in progress, are not checked.
-- The check takes a lane's settled headers from the lane's own ``claim_oldest_stamp``, apart from the first edge after a transfer and the headers that wait on a claim. A lane that reported another header as settled too early would let the claims unit decide too early, and the check would not see it.
-- A gap of one cycle in the oldest-header view is met once in the run list, in ``+test=throughput_same_key``, and not in ``+test=claims``. No directed case aims at it.
+- The claim order check takes each header's settled state from the lane's own settled marks, which it holds only to the rules of its table of lane checks. A lane that settled a finished header too early, for example while an older header still holds the same candidate, would not be seen.
+- No run of the list makes a candidate wait for an older unfinished header of its own key in record entry 30 (lane 2, slot 6), so a claims unit that left that entry out of the masks passes the bench and the claim order check alike (run engine-022, mutant of ``lookup_older``). In the whole list only 70 of 603 candidate masks hold any entry (``make claim-order`` on commit 5e0ba84).
+- Since commit 57b3641, ``+test=claims`` fails on the case "claim behind a header kept unsettled by an older post", which requires a claim to wait for an older unsettled header of another key. The bench is held unchanged, so the case stays and fails (``signoff/pending``).
 
 Running
 -------

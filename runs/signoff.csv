@@ -83,71 +83,71 @@ engine,setup_slack_ns,0.050006
 engine,synth_cells,26904
 engine,timed_endpoints,42903
 engine,wire_length_um,688343
-lane,bench_bucket3_accepted_interval_cycles,1.416
+lane,bench_bucket3_accepted_interval_cycles,1.387
 lane,bench_bucket3_any_share,0.125
 lane,bench_bucket3_bucket1_share,0
 lane,bench_bucket3_bucket2_share,0
 lane,bench_bucket3_bucket3_share,1
-lane,bench_bucket3_completed_interval_cycles,1.415
+lane,bench_bucket3_completed_interval_cycles,1.385
 lane,bench_bucket3_deepest_bucket,3
-lane,bench_bucket3_lane0_share,0.253
-lane,bench_bucket3_lane1_share,0.249
-lane,bench_bucket3_lane2_share,0.251
-lane,bench_bucket3_lane3_share,0.247
+lane,bench_bucket3_lane0_share,0.25
+lane,bench_bucket3_lane1_share,0.246
+lane,bench_bucket3_lane2_share,0.254
+lane,bench_bucket3_lane3_share,0.25
 lane,bench_bucket3_window_buckets_max,41
-lane,bench_bucket3_window_buckets_min,13
-lane,bench_bucket3_window_entries_max,162
-lane,bench_bucket3_window_entries_min,52
+lane,bench_bucket3_window_buckets_min,14
+lane,bench_bucket3_window_entries_max,161
+lane,bench_bucket3_window_entries_min,51
 lane,bench_bucket3_window_headers,615
 lane,bench_cycles,20746
-lane,bench_header_interval_cycles,1.354
-lane,bench_mix_accepted_interval_cycles,1.353
+lane,bench_header_interval_cycles,1.298
+lane,bench_mix_accepted_interval_cycles,1.293
 lane,bench_mix_any_share,0.125
 lane,bench_mix_bucket1_share,0.333
 lane,bench_mix_bucket2_share,0.333
 lane,bench_mix_bucket3_share,0.333
-lane,bench_mix_completed_interval_cycles,1.354
+lane,bench_mix_completed_interval_cycles,1.298
 lane,bench_mix_deepest_bucket,3
 lane,bench_mix_lane0_share,0.253
 lane,bench_mix_lane1_share,0.249
-lane,bench_mix_lane2_share,0.253
-lane,bench_mix_lane3_share,0.246
+lane,bench_mix_lane2_share,0.25
+lane,bench_mix_lane3_share,0.249
 lane,bench_mix_window_buckets_max,41
 lane,bench_mix_window_buckets_min,12
-lane,bench_mix_window_entries_max,154
+lane,bench_mix_window_entries_max,153
 lane,bench_mix_window_entries_min,43
 lane,bench_mix_window_headers,615
-lane,bench_occupancy_accepted_interval_cycles,1.552
+lane,bench_occupancy_accepted_interval_cycles,1.516
 lane,bench_occupancy_any_share,0.125
 lane,bench_occupancy_bucket1_share,0.333
 lane,bench_occupancy_bucket2_share,0.333
 lane,bench_occupancy_bucket3_share,0.333
-lane,bench_occupancy_completed_interval_cycles,1.615
+lane,bench_occupancy_completed_interval_cycles,1.568
 lane,bench_occupancy_deepest_bucket,3
-lane,bench_occupancy_lane0_share,0.263
-lane,bench_occupancy_lane1_share,0.242
-lane,bench_occupancy_lane2_share,0.237
-lane,bench_occupancy_lane3_share,0.258
+lane,bench_occupancy_lane0_share,0.258
+lane,bench_occupancy_lane1_share,0.254
+lane,bench_occupancy_lane2_share,0.254
+lane,bench_occupancy_lane3_share,0.233
 lane,bench_occupancy_window_buckets_max,60
-lane,bench_occupancy_window_buckets_min,50
+lane,bench_occupancy_window_buckets_min,51
 lane,bench_occupancy_window_entries_max,232
 lane,bench_occupancy_window_entries_min,198
 lane,bench_occupancy_window_headers,192
-lane,bench_same_key_accepted_interval_cycles,1.636
+lane,bench_same_key_accepted_interval_cycles,1.395
 lane,bench_same_key_any_share,0.125
-lane,bench_same_key_bucket1_share,0.457
-lane,bench_same_key_bucket2_share,0.333
-lane,bench_same_key_bucket3_share,0.21
-lane,bench_same_key_completed_interval_cycles,1.621
+lane,bench_same_key_bucket1_share,0.341
+lane,bench_same_key_bucket2_share,0.436
+lane,bench_same_key_bucket3_share,0.223
+lane,bench_same_key_completed_interval_cycles,1.413
 lane,bench_same_key_deepest_bucket,3
-lane,bench_same_key_lane0_share,0.253
-lane,bench_same_key_lane1_share,0.255
-lane,bench_same_key_lane2_share,0.242
-lane,bench_same_key_lane3_share,0.25
-lane,bench_same_key_window_buckets_max,42
-lane,bench_same_key_window_buckets_min,12
-lane,bench_same_key_window_entries_max,161
-lane,bench_same_key_window_entries_min,41
+lane,bench_same_key_lane0_share,0.249
+lane,bench_same_key_lane1_share,0.247
+lane,bench_same_key_lane2_share,0.257
+lane,bench_same_key_lane3_share,0.247
+lane,bench_same_key_window_buckets_max,40
+lane,bench_same_key_window_buckets_min,11
+lane,bench_same_key_window_entries_max,154
+lane,bench_same_key_window_entries_min,38
 lane,bench_same_key_window_headers,615
 lane,bench_virus_window_completions,205
 lane,bench_virus_window_end_ns,21877.3
