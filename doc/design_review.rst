@@ -232,37 +232,37 @@ The rows below come from a reading of the header-rate target and its workload af
      - high
      - Each lane's posted list kept as buckets in the reference model, holes included and without merges, with every match in its buckets 1 to 3 at acceptance. Lanes drawn at random with an even share, four tags, posts at half rate, one figure (the larger of the accepted and completed intervals) over a window whose lists are stated. Four runs held to the target, three stated as limits.
      - ``+test=throughput``, ``throughput_bucket3``, ``throughput_same_key`` and ``throughput_occupancy`` in sign-off's run list, the goal ``bench_max_header_interval_cycles``, and make throughput. Runs throughput-t2 and throughput-t3.
-     - workloads in place; mix met at 1.407 (1.372 mean); goal open through T3 and T5
+     - workloads in place; mix met at 1.298 (1.270 mean) on commit 5e0ba84 (run throughput-t4); goal open through T5
    * - T3
      - Eight headers of one source with the same communicator and tag, each to take the next of eight receives. Each younger header found receive 1 while header 1 waited 20 to 40 cycles to commit, and all walked again after each commit, so the lane served one header a commit.
      - high
      - Found-entry marks in the lane (commit e45c96b): an entry found by an older operation is hidden from younger walks, a bucket of found entries is passed over, and a younger slot holding an older slot's candidate walks again at once. Lane model extended first. Spine queues and a claim path two cycles shorter in the top (commit c7ecbae).
      - ``+test=throughput_same_key``. Lane model, configurations with a same-key run and an older cancel. ``+test=claims``, "same-key runs", "cancel older than the header that found its receive", "walks past found and emptied buckets" and "claim copy found by an older header".
-     - open: 1.719 (1.650 mean) against 1.5, from 2.776 before; three attempts (marks 1.894, spine queues 1.810, shorter claim path 1.719); a claim waits until its header is the oldest unfinished one of all lanes
+     - met: 1.481 (1.438 mean) with claims decided by key (run throughput-t4), after 1.719 with the spine queues and the shorter claim path (throughput-t3)
    * - T4
      - Every match in the third bucket costs each walk the plan's worst budget, which a third in each bucket does not show.
      - high
      - A run with every match in the third bucket held to the target. The spine queues of commit c7ecbae end the head-of-line stall of the dispatch buffer that limited it.
      - ``+test=throughput_bucket3``
-     - met: 1.468 (1.434 mean)
+     - met: 1.415 (1.393 mean) (run throughput-t4)
    * - T5
      - A list above three quarters of its buckets with holes in its front buckets makes the fill unit merge in the window, and each move holds two front buckets and the claim decisions.
      - high
      - A run that keeps every list at 49 to 64 buckets (193 live entries or more), held to the target.
      - ``+test=throughput_occupancy``
-     - open: 1.854 (1.718 mean) against 1.5; three attempts (marks 2.068, decisions taken with the acknowledgement in the lane 1.958 and not kept, spine queues and shorter claim path 1.854); the two merge changes (whole-bucket move, lock from the source read to the write) not built
+     - open: 1.714 (1.568 mean) against 1.5 on commit 5e0ba84, the same with an ideal claims unit, so the lanes are the limit; four attempts (marks 2.068, spine queues and shorter claim path 1.854, claims decided by key 1.714, and the lane taking decisions ahead of the next merge step 1.682 in a trial, not built); the two merge changes (whole-bucket move, lock from the source read to the write) not built
    * - T6
      - Eight any-source receives with one tag, hit by headers of several lanes within one claim round trip. All but one lane lose each copy and walk again, so the burst is served at one header a claim.
      - medium
      - A copy found by a header is hidden from the lane's younger headers (commit e45c96b). The rate of this pattern is stated in the specification as a limit.
      - ``+test=throughput_same_tag_any``, figure ``same_tag_any_header_interval_cycles``
-     - stated: 2.594 (2.517 mean)
+     - stated: 2.154 (2.082 mean) (run throughput-t4)
    * - T7
      - Posts at half rate against a non-empty unexpected list walk about fifteen buckets each, and the in-order commit holds headers that have found their match behind them.
      - medium
      - The rate is stated in the specification as a limit. A header that has found its match is not let past older posts at commit.
      - ``+test=throughput_unexpected``, figure ``unexpected_header_interval_cycles``
-     - stated: 1.607 (1.593 mean)
+     - stated: 1.610 (1.595 mean) (run throughput-t4)
 
 Claims-by-key review
 --------------------
