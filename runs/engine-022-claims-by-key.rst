@@ -137,27 +137,24 @@ Of the new logic, the record's window test never stops dispatch in any run (``he
 Sign-off
 --------
 
-``signoff run signoff/engine.toml -j 4 --record`` started on the final database beside the lane's whole runs, lane-018 and lane-019, on a shared machine. Its drc check, which cuts the merged layout into windows, had done 133 windows after two hours and twenty minutes when this record was written, and the run had not ended, so its verdict, its record and its report were not available. The checks that had ended:
+``signoff run signoff/engine.toml -j 4 --record`` ran on the final database beside the lane's whole runs lane-018 and lane-019, on a shared machine, and took 4 h 2 min, of which the drc check's 374 windows took 14,414 s:
 
 .. code-block:: text
 
-   PASS  lock         3 of 3 items passed, 0 s
-   PASS  size         2 of 2 items passed, 83 s
-   PASS  equiv        6 of 6 items passed, 1339 s
-   PASS  power        4 of 4 items passed, 1906 s
-   PASS  lvs          7 of 7 items passed, 2107 s
-   PASS  electrical   19 of 19 items passed, 2747 s
    PASS  slack        66 of 66 items passed, 2756 s
    OPEN  bench        14 of 15 items passed, 2769 s
    PASS  ir           2 of 2 items passed, 3967 s
    OPEN  coverage     1 of 2 items passed, 4057 s
-   PASS  routing      6 of 6 items passed, 6864 s
    OPEN  mutants      0 of 1 items passed, 6909 s
    OPEN  gatesim      20 of 22 items passed, 7448 s
    PASS  clocks       24 of 24 items passed, 8666 s
-   PASS  sdc          30 of 30 items passed, 8668 s
+   PASS  drc          3 of 3 items passed, 14414 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail bench_max_header_interval_cycles: 1.568 (at most 1.5)
+   SIGNOFF OPEN engine (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
 
-with placement, grid, crossings, parasitics, corners, rtl, macros, exceptions and constrained passed as well, 22 in all. The four open checks fail only on the bench's case that needs the decision rule of release 1.0, as ``signoff/pending`` says. Figures read from the run's own files, since its report was not yet written:
+Every open check fails only on items of ``signoff/pending``: the bench's case that needs the decision rule of release 1.0 in bench, gatesim, coverage and mutants, the lane's open run in levels, and the header interval of the high-occupancy run in goals. Against release 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -168,15 +165,27 @@ with placement, grid, crossings, parasitics, corners, rtl, macros, exceptions an
      - engine-022
    * - setup at SS, worst of func, mbist and shift
      - +50.0 ps
-     - +32.5 ps (``timing/func/SS/setup.rpt``)
-   * - hold at FF
+     - +32.5 ps
+   * - hold
      - +10.9 ps
-     - +12.1 ps (``timing/func/FF/hold.rpt``)
+     - +12.1 ps
+   * - port-register skew of ``clk`` at SS
+     - 19.7 ps
+     - 25.4 ps (limit 55.6)
+   * - clock slew at TT
+     - 28.4 ps
+     - 26.8 ps
    * - static IR, VDD and VSS
      - 0.771%, 1.047%
-     - 0.639% (4.47 mV), 1.067% (7.47 mV) (``ir/VDD.log``, ``ir/VSS.log``)
+     - 0.639% (4.47 mV), 1.067% (7.47 mV)
    * - with the lane at 1.25 times the load
      - 1.33%, 1.67%
      - 1.16%, 1.69%
+   * - power
+     - 109.41 mW with the four lanes
+     - 27.14 mW, the top alone
+   * - synthesized cells (sign-off's count)
+     - 26,904
+     - 37,694
 
-Setup lost 17.5 ps at SS. The worst path runs from the header input ``hdr_data[27]`` to the dispatch buffer's ``head_header_lane`` register (+32.5 ps), a port path whose budget counts from the mean clock arrival at the registers, and the third worst from ``u_lane1`` into the claims unit's message queue (+48.3 ps). The worst drop of both rails lies at the claims register file in the north strip, as in release 1.0, and VSS rose by 0.02 points with the 12,700 more cells of the top. The IR maps of this run are ``runs/engine_ir_vdd.png`` and ``runs/engine_ir_vss.png`` (``scripts/ir_map.py``). Power, port-register skew and clock slew passed their checks, and their figures are in the report that the run writes at its end.
+Setup lost 17.5 ps at SS. The worst path runs from the header input ``hdr_data[27]`` to the dispatch buffer's ``head_header_lane`` register (+32.5 ps), a port path whose budget counts from the mean clock arrival at the registers, and the third worst from ``u_lane1`` into the claims unit's message queue (+48.3 ps). The worst drop of both rails lies at the claims register file in the north strip, and VSS rose by 0.02 points with the 12,700 more cells of the top. The IR maps of this run are ``runs/engine_ir_vdd.png`` and ``runs/engine_ir_vss.png`` (``scripts/ir_map.py``). The power figure holds the top alone, because sign-off adds each lane's power from a lane run that its levels check accepts, and that check is open with the lane. At release 1.0 the top's own share was about 23.4 mW, 109.41 mW less four lanes at 21.51 mW.

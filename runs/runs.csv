@@ -32,6 +32,6 @@ lane-units-2,2026-12-21,d797e7b with the units parameter (make -C flow/lane unit
 engine-020,2026-12-21,port buffers at the pins on c7ecbae RTL with lane-016 (make lane engine in a clean clone),engine,final after ECO; hand-off read-back passed (0.20%); sign-off slack and electrical passed,49.0,0,11.2,1 edge short of tracks (allowed),0,5701.6,43510,WNS and hold are the flow's own at SS and FF; 160 data inputs got a BUFx4_ASAP7_75t_SL at the pin (first buffer beyond 10 um); lane netlist and views byte for byte those of lane-016; a first trial with BUFx3 met setup by 14.2 ps and one with the buffers ahead of the placement repair left 2 global-route edges short of tracks
 lane-017,2026-12-21,9a489b8 (release 1.0; make RELEASE=1 in a clean clone),lane,final; release sign-off SIGNOFF PASS (29 passed),37.2,0,12.0,0,0,6858.5,45671,WNS and hold from sign-off at SS and FF; netlist DEF and views byte for byte those of lane-016; mutants 29 of 30 and 17 of 20; make handoff passed
 engine-021,2026-12-21,9a489b8 (release 1.0; make RELEASE=1 in a clean clone),engine,final after ECO; release sign-off SIGNOFF FAIL (29 passed; goals failed on the open header interval),50.0,0,10.9,1 edge short of tracks (allowed),0,5701.6,43510,WNS and hold from sign-off at SS and FF; netlist and DEF byte for byte those of engine-020; flat setup +32.3 hold +11.2; flat clock at SS insertion 511.5 skew 77.2 trunk and H 283.0 (plan 250); hand-off read-back 0.20%
-engine-022,2026-12-21,5e0ba84 (make -C flow/engine all),engine,final after ECO; whole sign-off not ended when recorded (22 passed; bench gatesim coverage mutants open; drc running),31.8,0,12.3,4 edges over; 2 short (3 allowed),0,7455.9,56197,"WNS and hold are the flow's own at SS and FF; claims decided by key with the header record on the free clock; two runs before it: the working copy before 57b3641 reached final (59,367 cells, setup +36.7) and 57b3641 stopped at global route with 3 edges of no capacity under a top M7 strap, then after the allowance of three missed flat skew (146.3 ps at SS) with 85 gates in the north strip; flat timing setup +32.3 hold +12.3 every mode; flat clock at SS insertion 467.7 skew 90.7 trunk and H 226.7 lane skew 20.2"
-lane-018,2026-12-21,5e0ba84 (make lane; lane RTL and flow as lane-017),lane,final; whole sign-off (SIGNOFF FAIL),37.2,0,12.0,0,0,6858.5,45671,"WNS and hold from sign-off; failed bench and gatesim on the held case of +test=claims, coverage and mutants not measured, record on the moved bench figures; its pending rows were written after it started"
+engine-022,2026-12-21,5e0ba84 (make -C flow/engine all),engine,final after ECO; whole sign-off with --record (SIGNOFF OPEN: 23 passed; open bench gatesim coverage mutants levels goals),31.8,0,12.3,4 edges over; 2 short (3 allowed),0,7455.9,56197,"WNS and hold are the flow's own at SS and FF; claims decided by key with the header record on the free clock; two runs before it: the working copy before 57b3641 reached final (59,367 cells, setup +36.7) and 57b3641 stopped at global route with 3 edges of no capacity under a top M7 strap, then after the allowance of three missed flat skew (146.3 ps at SS) with 85 gates in the north strip; flat timing setup +32.3 hold +12.3 every mode; flat clock at SS insertion 467.7 skew 90.7 trunk and H 226.7 lane skew 20.2"
+lane-018,2026-12-21,5e0ba84 (make lane; lane RTL and flow as lane-017),lane,final; whole sign-off without --record (SIGNOFF FAIL),37.2,0,12.0,0,0,6858.5,45671,"WNS and hold from sign-off; failed bench and gatesim on the held case of +test=claims, coverage and mutants not measured, record on the moved bench figures; its pending rows were written after it started"
 lane-019,2026-12-21,5e0ba84 (the build of lane-018),lane,final; whole sign-off with --record (SIGNOFF OPEN: 24 passed),37.2,0,12.0,0,0,6858.5,45671,"WNS and hold from sign-off; open: bench and gatesim on the held case of +test=claims, coverage and mutants not measured; IR 0.291% VDD and 0.288% VSS, 21.51 mW; scan shift 0 mismatches, four-state clean, SLVT 10.9%"
