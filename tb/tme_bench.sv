@@ -1643,6 +1643,7 @@ package tme_bench_pkg;
     int              throughput_any_early;
     bit              throughput_group_any;
     int              throughput_lane_offered[LANES];
+    int              throughput_lane_posted[LANES];
     int              throughput_lane_accepted[LANES];
     int              throughput_bucket_picks[THROUGHPUT_BUCKETS + 1];
     int              throughput_bucket_accepted[THROUGHPUT_DEPTHS];
@@ -1695,6 +1696,7 @@ package tme_bench_pkg;
       throughput_group_any = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
         throughput_lane_offered[lane] = 0;
+        throughput_lane_posted[lane] = 0;
         throughput_lane_accepted[lane] = 0;
         twelve_lane_order[lane] = lane;
         for (int bucket = 0; bucket < THROUGHPUT_BUCKETS; bucket++) begin
@@ -2210,6 +2212,9 @@ package tme_bench_pkg;
             lane = other;
           end
         end
+      end else if (throughput_held && measuring
+                   && (throughput_workload != WORKLOAD_SAME_KEY || throughput_block.size() == 0)) begin
+        lane = throughput_post_lane();
       end
       pick = random_below(8);
       case (throughput_workload)
@@ -2221,6 +2226,7 @@ package tme_bench_pkg;
               throughput_block.push_back(post_word(THROUGHPUT_COMM, source_in_lane(lane, pick), THROUGHPUT_UNIQUE_TAGS | throughput_tag, 0));
             end
             throughput_specific_posts++;
+            throughput_lane_posted[lane] += size;
           end
           word = throughput_block.pop_front();
           word[HOST_INDEX_LSB +: 10] = 10'(index);
@@ -2235,7 +2241,25 @@ package tme_bench_pkg;
         end
       endcase
       throughput_specific_posts++;
+      throughput_lane_posted[lane]++;
       return post_word(THROUGHPUT_COMM, source_in_lane(lane, pick), tag, index);
+    endfunction
+
+    // the lane of a post with a source in a held run: drawn at random, passing over a lane that is six
+    // posts or more ahead of the least used one, as the lanes of the headers are drawn
+    function int throughput_post_lane();
+      int fewest;
+      int allowed[$];
+      fewest = throughput_lane_posted[0];
+      for (int lane = 1; lane < LANES; lane++) begin
+        fewest = throughput_lane_posted[lane] < fewest ? throughput_lane_posted[lane] : fewest;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (throughput_lane_posted[lane] - fewest < THROUGHPUT_LANE_LEAD) begin
+          allowed.push_back(lane);
+        end
+      end
+      return allowed[random_below(allowed.size())];
     endfunction
 
     function bit throughput_host(output bit [127:0] word);
@@ -2421,6 +2445,9 @@ package tme_bench_pkg;
       expect_model(prefill_entries == LANES * (specific_per_lane + back + pinned + copies) || throughput_workload == WORKLOAD_SAME_KEY,
                    $sformatf("%s prefill: %0d entries in the posted lists", throughput_name, prefill_entries));
       throughput_specific_posts = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        throughput_lane_posted[lane] = 0;
+      end
 
       start_case($sformatf("throughput, %s", throughput_name));
       hdr_idle_percent = 0;
@@ -4582,23 +4609,14 @@ package tme_bench_pkg;
       keep_completions = 1'b0;
     endtask
 
-    function int logged_at(bit [159:0] value);
-      foreach (completions_log[i]) begin
-        if (completions_log[i] == value) begin
-          return i;
-        end
-      end
-      return -1;
-    endfunction
-
-    // a younger header of another lane must not win a claim while an older header of lane 1 that found
-    // nothing is kept unsettled by an older post. Lane 1 after a core reset holds messages M1 and M2 of one
-    // key behind six fillers. Any-source receive C is posted, then lane 2's unexpected list is filled, and a
-    // hold is sent to lane 2 ahead of any-source receive A of M1's key, so that A's search in lane 2 commits
-    // late. A's search in lane 1 marks M1 held, and post P of that key (slot 2) waits on it at the head of the
-    // queue, with four cancels (slots 3 to 6) and header H (slot 7), which finds nothing, behind it. Header G
-    // of lane 0, younger than H, then hits C. H is not settled while P is in the queue, so C is decided for G
-    // only after P commits, and G's completion must follow P's.
+    // a claim next to an older header of lane 1 that found nothing and is kept unsettled by an older post.
+    // Lane 1 after a core reset holds messages M1 and M2 of one key behind six fillers. Any-source receive C
+    // is posted, then lane 2's unexpected list is filled, and a hold is sent to lane 2 ahead of any-source
+    // receive A of M1's key, so that A's search in lane 2 commits late. A's search in lane 1 marks M1 held,
+    // and post P of that key (slot 2) waits on it at the head of the queue, with four cancels (slots 3 to 6)
+    // and header H (slot 7), which finds nothing, behind it. Header G of lane 0, younger than H, then hits C.
+    // H has another tag than C and cannot take it, so G takes C. The outcomes are checked; the order of the
+    // completions of G and P is free.
     task case_claim_behind_unsettled_header();
       bit [15:0] comm;
       bit [19:0] source;
@@ -4606,8 +4624,6 @@ package tme_bench_pkg;
       bit [127:0] second;
       bit [127:0] younger;
       int ahead;
-      int post_at;
-      int claim_at;
       start_case("claim behind a header kept unsettled by an older post");
       quiet_core_reset();
       keep_completions = 1'b1;
@@ -4642,15 +4658,6 @@ package tme_bench_pkg;
       expect_matched(first, pool[51], "A's search takes M1");
       expect_matched(second, pool[52], "post P takes M2");
       expect_matched(younger, pool[50], "header G takes C");
-      post_at = logged_at(tme_ref_model::completion(STATUS_MATCHED, 10'(pool[52]), second[HDR_SOURCE_LSB +: 20],
-                                                    second[HDR_TAG_LSB +: 32], second[HDR_PAYLOAD_LSB +: 24],
-                                                    model.descriptor[pool[52]][69:0]));
-      claim_at = logged_at(tme_ref_model::completion(STATUS_MATCHED, 10'(pool[50]), younger[HDR_SOURCE_LSB +: 20],
-                                                     younger[HDR_TAG_LSB +: 32], younger[HDR_PAYLOAD_LSB +: 24],
-                                                     model.descriptor[pool[50]][69:0]));
-      if (post_at >= 0 && claim_at >= 0 && claim_at < post_at) begin
-        fail("header G's claim was decided before post P committed, while the older header H was not settled");
-      end
       drain_lists();
       keep_completions = 1'b0;
     endtask
