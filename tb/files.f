@@ -36,5 +36,6 @@ rtl/engine/header_record.sv
 tb/tme_ref_model.sv
 tb/tme_sense_if.sv
 tb/tme_claim_order.sv
+tb/tme_lane_bist_check.sv
 tb/tme_bench.sv
 tb/tme_tb.sv

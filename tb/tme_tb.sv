@@ -165,7 +165,16 @@ module tme_tb;
     .candidate_older     (dut.u_claims_unit.record_older)
   );
 
-  // each failure of the check counts as one of the bench's, and its totals go out before the verdict
+  // the lanes' readies from a memory test until the lane's next reset, at the lanes' pins
+  tme_lane_bist_check lane_bist_check (
+    .clk             (sense.clk),
+    .lane_reset_n    (dut.lane_reset_n),
+    .lane_bist_start (dut.lane_bist_start),
+    .lane_hdr_ready  (dut.lane_hdr_ready),
+    .lane_op_ready   (dut.lane_op_ready)
+  );
+
+  // each failure of the checks counts as one of the bench's, and their totals go out before the verdict
   initial begin
     bit reported;
     reported = 1'b0;
@@ -174,8 +183,12 @@ module tme_tb;
       while (claim_order.messages.size() > 0) begin
         bench.fail(claim_order.messages.pop_front());
       end
+      while (lane_bist_check.messages.size() > 0) begin
+        bench.fail(lane_bist_check.messages.pop_front());
+      end
       if (!reported && bench.case_name == "end of run") begin
         claim_order.report();
+        lane_bist_check.report();
         reported = 1'b1;
       end
     end

@@ -81,7 +81,8 @@ module match_lane
     decision_data <= claim_down_data;
   end
 
-  // memory test owns the macros from start to done
+  // memory test owns the macros from start until the next reset, because the
+  // test overwrites words that the lists' valid bits still name
   logic bist_mode;
   logic bist_enable;
   logic bist_write;
@@ -94,8 +95,6 @@ module match_lane
       bist_mode <= 1'b0;
     end else if (bist_start_held) begin
       bist_mode <= 1'b1;
-    end else if (bist_done) begin
-      bist_mode <= 1'b0;
     end
   end
 
