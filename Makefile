@@ -7,6 +7,7 @@
 # make handoff    views, layouts, netlists, parasitics, constraints and power-virus
 #                 activity of both routed levels for integration, in build/handoff
 # make throughput header-rate workloads over seeds 1 to 8, table in build/throughput
+# make throughput-spread  the held workloads that miss over seeds 1 to 1000, in build/throughput_spread
 
 THREADS ?= 8
 SIGNOFF := signoff run
@@ -132,3 +133,14 @@ throughput:
 	mkdir -p $(THROUGHPUT)
 	verilator --binary --timing -Wno-fatal -f tb/files.f --top-module tme_tb -Mdir $(THROUGHPUT)/obj -o tb -j $(THROUGHPUT_JOBS)
 	python3 scripts/throughput_table.py --bench $(THROUGHPUT)/obj/tb --out $(THROUGHPUT) --seeds 1-8 --jobs $(THROUGHPUT_JOBS)
+
+# the spread of the held workloads that miss the goal over seeds 1 to 8, over many more seeds
+THROUGHPUT_SPREAD := build/throughput_spread
+THROUGHPUT_SPREAD_SEEDS ?= 1-1000
+THROUGHPUT_SPREAD_WORKLOADS ?= throughput_same_key,throughput_occupancy
+.PHONY: throughput-spread
+throughput-spread:
+	mkdir -p $(THROUGHPUT_SPREAD)
+	verilator --binary --timing -Wno-fatal -f tb/files.f --top-module tme_tb -Mdir $(THROUGHPUT_SPREAD)/obj -o tb -j $(THROUGHPUT_JOBS)
+	python3 scripts/throughput_table.py --bench $(THROUGHPUT_SPREAD)/obj/tb --out $(THROUGHPUT_SPREAD) \
+	  --seeds $(THROUGHPUT_SPREAD_SEEDS) --workloads $(THROUGHPUT_SPREAD_WORKLOADS) --jobs $(THROUGHPUT_JOBS)

@@ -75,21 +75,30 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the logs and table.rst")
     parser.add_argument("--seeds", default="1-8")
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--workloads", help="tests to run, with commas between them; default: every workload")
     args = parser.parse_args()
 
     seeds = seed_list(args.seeds)
+    workloads = WORKLOADS
+    if args.workloads:
+        names = args.workloads.split(",")
+        workloads = [workload for workload in WORKLOADS if workload[0] in names]
+        unknown = set(names) - {workload[0] for workload in workloads}
+        if unknown:
+            print(f"FAIL unknown workloads: {', '.join(sorted(unknown))}")
+            return 1
     os.makedirs(args.out, exist_ok=True)
     logs = args.logs or args.out
     if args.bench:
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             jobs = [pool.submit(run_one, args.bench, args.out, test, seed)
-                    for test, _, _ in WORKLOADS for seed in seeds]
+                    for test, _, _ in workloads for seed in seeds]
             for job in jobs:
                 job.result()
 
     problems = []
     rows = []
-    for test, figure, held in WORKLOADS:
+    for test, figure, held in workloads:
         values = []
         for seed in seeds:
             path = log_name(logs, test, seed)
@@ -106,6 +115,7 @@ def main():
         first = None
         if seeds and seeds[0] == 1 and os.path.exists(log_name(logs, test, 1)):
             first, _ = read_log(log_name(logs, test, 1), figure)
+        over = sum(1 for value in values if value > GOAL)
         if values:
             mean = statistics.mean(values)
             worst = max(values)
@@ -113,7 +123,7 @@ def main():
             mean = worst = None
         if held and worst is not None and worst > GOAL:
             problems.append(f"{test}: worst {worst:.3f} cycles a header against the goal of {GOAL}")
-        rows.append((test, figure, held, first, mean, worst, len(values)))
+        rows.append((test, figure, held, first, mean, worst, over, len(values)))
 
     def show(value):
         return "missing" if value is None else f"{value:.3f}"
@@ -134,9 +144,10 @@ def main():
         "     - seed 1 (sign-off)",
         "     - mean",
         "     - worst",
+        f"     - seeds over {GOAL}",
         "     - seeds with a figure",
     ]
-    for test, figure, held, first, mean, worst, count in rows:
+    for test, figure, held, first, mean, worst, over, count in rows:
         lines += [
             f"   * - ``+test={test}``",
             f"     - ``{figure}``",
@@ -144,6 +155,7 @@ def main():
             f"     - {show(first)}",
             f"     - {show(mean)}",
             f"     - {show(worst)}",
+            f"     - {over}",
             f"     - {count} of {len(seeds)}",
         ]
     if problems:
@@ -151,8 +163,8 @@ def main():
     with open(os.path.join(args.out, "table.rst"), "w") as table:
         table.write("\n".join(lines) + "\n")
 
-    for test, figure, held, first, mean, worst, count in rows:
-        print(f"{test:26s} seed 1 {show(first):>8s}  mean {show(mean):>8s}  worst {show(worst):>8s}  {count}/{len(seeds)}")
+    for test, figure, held, first, mean, worst, over, count in rows:
+        print(f"{test:26s} seed 1 {show(first):>8s}  mean {show(mean):>8s}  worst {show(worst):>8s}  over {GOAL} {over:4d}  {count}/{len(seeds)}")
     for problem in problems:
         print(f"FAIL {problem}")
     return 1 if problems else 0
