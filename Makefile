@@ -7,7 +7,7 @@
 # make handoff    views, layouts, netlists, parasitics, constraints and power-virus
 #                 activity of both routed levels for integration, in build/handoff
 # make throughput header-rate workloads over seeds 1 to 8, table in build/throughput
-# make throughput-spread  the held workloads that miss over seeds 1 to 1000, in build/throughput_spread
+# make throughput-spread  the held workloads over seeds 1 to 1000, in build/throughput_spread
 
 THREADS ?= 8
 SIGNOFF := signoff run
@@ -77,12 +77,13 @@ checks: signoff-engine
 	$(MAKE) -k -C flow/lane THREADS=$(THREADS) scan-shift four-state scan-enable targets
 	$(MAKE) -k -C flow/engine THREADS=$(THREADS) scan-shift four-state scan-enable targets
 
-# continuous integration: function checks with coverage and mutants, the claim order check, the lane
+# continuous integration: function checks with coverage and mutants, the claim order check, the
+# extra cases of the bench, the lane
 # through global placement with its floorplan check, equivalence and early
 # checks, the netlist tests' own bad cases, and the engine's early checks on
 # its netlist, side by side
 ci:
-	$(MAKE) -j4 ci-lane-function ci-engine-function ci-lane ci-engine claim-order
+	$(MAKE) -j4 ci-lane-function ci-engine-function ci-lane ci-engine claim-order extra-cases
 
 ci-lane-function:
 	$(SIGNOFF) signoff/lane.toml --only lock,design,bench,coverage,mutants --out $(OUT)/ci-lane-function -j 4
@@ -124,6 +125,22 @@ handoff: handoff-cases
 handoff-cases:
 	$(MAKE) -f tools/handoff.mk readback-cases activity-cases
 
+# the extra cases of tb/tme_extra_cases.sv, built with TME_EXTRA_CASES; sign-off's bench builds without
+# them. Fails unless the run's last line before the simulator's own report is BENCH PASS
+EXTRA_CASES := build/extra_cases
+.PHONY: extra-cases
+extra-cases:
+	rm -rf $(EXTRA_CASES)
+	mkdir -p $(EXTRA_CASES)
+	verilator --binary --timing -Wno-fatal +define+TME_EXTRA_CASES -f tb/files.f --top-module tme_tb \
+	  -Mdir $(EXTRA_CASES)/obj -o tb -j 2 > $(EXTRA_CASES)/build.log 2>&1 || { tail -20 $(EXTRA_CASES)/build.log; exit 1; }
+	timeout 600 $(EXTRA_CASES)/obj/tb +test=extra_claims +period_ns=1.111 > $(EXTRA_CASES)/extra_claims.log 2>&1; \
+	  status=$$?; \
+	  last=$$(grep -v '^- ' $(EXTRA_CASES)/extra_claims.log | tail -1); \
+	  grep -m5 '^ERROR' $(EXTRA_CASES)/extra_claims.log; \
+	  echo "extra_claims: exit $$status, last line: $$last"; \
+	  test $$status -eq 0 && test "$$last" = "BENCH PASS"
+
 # every header-rate workload over seeds 1 to 8; fails on a failed run, a missing
 # figure or a held workload over the goal
 THROUGHPUT := build/throughput
@@ -134,10 +151,10 @@ throughput:
 	verilator --binary --timing -Wno-fatal -f tb/files.f --top-module tme_tb -Mdir $(THROUGHPUT)/obj -o tb -j $(THROUGHPUT_JOBS)
 	python3 scripts/throughput_table.py --bench $(THROUGHPUT)/obj/tb --out $(THROUGHPUT) --seeds 1-8 --jobs $(THROUGHPUT_JOBS)
 
-# the spread of the held workloads that miss the goal over seeds 1 to 8, over many more seeds
+# the spread of the held workloads over many more seeds than the goal counts
 THROUGHPUT_SPREAD := build/throughput_spread
 THROUGHPUT_SPREAD_SEEDS ?= 1-1000
-THROUGHPUT_SPREAD_WORKLOADS ?= throughput_same_key,throughput_occupancy
+THROUGHPUT_SPREAD_WORKLOADS ?= throughput,throughput_bucket3,throughput_same_key,throughput_occupancy
 .PHONY: throughput-spread
 throughput-spread:
 	mkdir -p $(THROUGHPUT_SPREAD)

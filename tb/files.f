@@ -38,4 +38,5 @@ tb/tme_sense_if.sv
 tb/tme_claim_order.sv
 tb/tme_lane_bist_check.sv
 tb/tme_bench.sv
+tb/tme_extra_cases.sv
 tb/tme_tb.sv

@@ -229,14 +229,22 @@ module tme_tb;
     end
   end
 
+`ifdef TME_EXTRA_CASES
+  tme_extra_cases_pkg::tme_extra_cases bench;
+`else
   tme_bench bench;
+`endif
 
   // the bench's values reach the ports from here; writes through a virtual interface were seen to leave
   // combinational logic behind them stale in one simulator
   initial begin
     bench = new(sense);
     fork
+`ifdef TME_EXTRA_CASES
+      bench.extra_main();
+`else
       bench.main();
+`endif
     join_none
     forever begin
       @(bench.drive_update);
