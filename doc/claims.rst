@@ -476,7 +476,7 @@ The APB register file runs in ``apb_clk``. Registers in that domain complete wit
 
 An access to a core register starts only when the acknowledge of any earlier access has fallen, which matters after an APB reset abandoned a transfer. The request code selects a descriptor command, a BIST start, or the read of ``BIST_DONE``, ``BIST_FAIL`` or a counter. The core side samples the code, performs the access, writes the response register, raises the acknowledge, and lowers it when the request has fallen. A descriptor command with both bits set writes and then reads. A write to a read-only core register, a read of a write-only one, a descriptor command with no bit set and a ``BIST_START`` write outside ``mbist`` mode complete in the APB domain without a handshake.
 
-``apb_pslverr`` is 1 only for an access to a core register while ``STATUS`` bit 0 shows the core in reset, either at the start of the access or while it waits for the acknowledge. Bit 0 comes from a second reset synchronizer, clocked by ``apb_clk`` and reset by ``rst_n`` itself, so it is set as soon as ``rst_n`` falls and cleared on the second ``apb_clk`` edge after ``rst_n`` rises, by which time the core is out of reset. The re-initialization when ``mbist`` mode ends does not show in bit 0. An access made then waits for it and completes normally. A transfer whose setup cycle fell in the APB reset or its synchronizer starts at its access phase and completes normally.
+``apb_pslverr`` is 1 only for an access to a core register while ``STATUS`` bit 0 shows the core in reset, either at the start of the access or while it waits for the acknowledge, and then for every access to a core address, a read of a write-only one or a write of a read-only one included. An access that finds the core in reset at its start completes without wait states, and one that is waiting completes within two ``apb_clk`` cycles of ``rst_n`` falling. Bit 0 comes from a second reset synchronizer, clocked by ``apb_clk`` and reset by ``rst_n`` itself, so it is set as soon as ``rst_n`` falls and cleared on the second ``apb_clk`` edge after ``rst_n`` rises, by which time the core is out of reset. The re-initialization when ``mbist`` mode ends does not show in bit 0. An access made then waits for it and completes normally. A transfer whose setup cycle fell in the APB reset or its synchronizer starts at its access phase and completes normally.
 
 Resets and modes
 ----------------

@@ -444,7 +444,7 @@ Full lists, credits and claim numbers
 
 Room in the posted lists is counted at the top in credits, one counter a lane, 256 after reset. Dispatch handles operations in acceptance order. An ``OP_POST`` takes a credit of its lane when it is handled, and an ``OP_POST_ANY`` takes one in all four lanes and one of 64 claim numbers together. A post that finds no credit, or an any-source post that finds a lane without a credit or no claim number, is refused whole with ``LIST_FULL``, even when a matching message waits in an unexpected list. This is decided before any search.
 
-A credit comes back when the receive that held it is removed, or when a post that took it matches an unexpected message instead. A claim number and the credits of an any-source receive come back when all four lanes have removed their copies, a few cycles after the completion. Returns therefore lag the model, and the engine can refuse a post with ``LIST_FULL`` where the model still has room. The reverse does not happen, because a credit is taken no later than the model takes the entry and returned no earlier.
+A credit comes back when the receive that held it is removed, or when a post that took it matches an unexpected message instead, two cycles before the completion of that receive or post transfers, whatever ``cpl_ready`` does. A claim number and the credits of an any-source receive come back when all four lanes have acknowledged the claim's cancel, which can be before or after its completion leaves. No bound in cycles is promised for that return, even with ``cpl_ready`` high, because a lane's acknowledgement waits behind its search results and hits on ``claim_up`` and for a fill action in progress, and a fill action's reads yield the list port to walks. A return is therefore in flight for every lane from the decision of the claim until its number is free. Returns lag the model, and the engine can refuse a post with ``LIST_FULL`` where the model still has room. The reverse does not happen, because a credit is taken no later than the model takes the entry and returned no earlier.
 
 The unexpected lists have no credits. A header that finds no receive is refused with ``HEADER_REFUSED`` when its lane's list holds 256 live entries as the header commits in the lane. While an entry of that list is held by an any-source search whose claim is not yet decided, such a header waits for the decision before it is appended or refused, because the held message may still leave the list. ``HEADER_REFUSED`` is therefore exact at all times.
 
@@ -530,7 +530,7 @@ The APB port follows the APB protocol with ``apb_pready`` and ``apb_pslverr``. A
      - RO
      - ``MATCHED`` results produced by lane *L*
 
-Unnamed bits read 0 and ignore writes. An unmapped address reads 0, ignores writes and completes with ``apb_pslverr`` 0. A write to a read-only register is ignored and a read of a write-only register returns 0, both with ``apb_pslverr`` 0. An access to a *core* register while the core is in reset completes at once with ``apb_pslverr`` 1 and ``apb_prdata`` 0, and has no effect. Any other access completes with ``apb_pslverr`` 0.
+Unnamed bits read 0 and ignore writes. An unmapped address reads 0, ignores writes and completes with ``apb_pslverr`` 0. Outside a core reset, a write to a read-only register is ignored and a read of a write-only register returns 0, both with ``apb_pslverr`` 0. An access to a *core* register while the core is in reset, a read of a write-only one or a write of a read-only one included, completes without wait states with ``apb_pslverr`` 1 and ``apb_prdata`` 0, and has no effect. One that is waiting when the reset is asserted completes within two ``apb_clk`` cycles of ``rst_n`` falling, with ``apb_pslverr`` 1. Any other access completes with ``apb_pslverr`` 0.
 
 ``CONTROL``
    Bit 0 keeps every gated clock of the engine running and changes no outcome. Bit 1 selects the ``mbist`` mode (see `BIST`_).
@@ -559,7 +559,7 @@ Resets
 ``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Each is asserted asynchronously and released through a two-stage synchronizer in its own clock. While either domain is in reset, no port of that domain takes a transfer.
 
 Core reset
-   A core reset alone empties every list, the claims table and all queues, returns all credits and claim numbers, clears the stamp count and the counters, and keeps the descriptors. Operations and completions in flight are lost. ``hdr_ready``, ``host_ready`` and ``cpl_valid`` are low during the reset and until the lists are initialized, which takes at most 500 ``clk`` cycles after ``rst_n`` rises. The first transfer after the reset waits for ready. APB registers keep their values. An APB access to a *core* register during the core reset completes at once with ``apb_pslverr`` 1. An access to a *core* register that is waiting when the core reset is asserted also completes with ``apb_pslverr`` 1, and a descriptor write that it carried may or may not have been made.
+   A core reset alone empties every list, the claims table and all queues, returns all credits and claim numbers, clears the stamp count and the counters, and keeps the descriptors. Operations and completions in flight are lost. ``hdr_ready``, ``host_ready`` and ``cpl_valid`` are low during the reset and until the lists are initialized, which takes at most 500 ``clk`` cycles after ``rst_n`` rises. The first transfer after the reset waits for ready. APB registers keep their values. An APB access to a *core* register during the core reset completes without wait states with ``apb_pslverr`` 1. An access to a *core* register that is waiting when the core reset is asserted completes within two ``apb_clk`` cycles of ``rst_n`` falling, also with ``apb_pslverr`` 1, and a descriptor write that it carried may or may not have been made.
 
 APB reset
    An APB reset alone returns ``CONTROL``, ``DESC_INDEX``, ``DESC_DATA0`` to ``DESC_DATA3`` and ``DESC_RDATA0`` to ``DESC_RDATA3`` to their reset values and leaves matching running. An APB transfer in progress is abandoned, and a descriptor write that it carried may or may not have been made. No other descriptor changes. This holds because the core takes the held index and data within five ``clk`` cycles of the request edge, before the next ``apb_clk`` edge at which the reset can clear them, so it requires five ``clk`` periods to be shorter than one ``apb_clk`` period (5.6 ns against 10 ns at the specified clocks). ``apb_pready`` is low during the reset and the two ``apb_clk`` cycles of the synchronizer, so a transfer started in the first cycle after ``apb_rst_n`` rises is extended and then completes normally. If ``CONTROL`` bit 1 was set, the APB reset returns the engine from the ``mbist`` mode as described in `BIST`_.
@@ -684,7 +684,7 @@ The top places four copies of ``match_lane``: ``u_lane0`` (southwest), ``u_lane1
      - ``LANE_SCAN_CHAINS`` (8)
      - scan chains, ``scan_out`` tied low in the RTL
 
-Every signal pin is on the lane's north edge, and every port but ``clk`` has 600 ps of the period outside the lane when the lane is timed alone (Timing constraints, section Lane budget). The lane drives each output from a register and registers each input next to its pin, except ``rst_n``, which it uses synchronously, and ``match_ready`` and ``claim_up_ready``, which move its output queues through a few gates. ``hdr_ready`` and ``op_ready`` are one register, so the lane relies on dispatch never to present both in one cycle. The top's ``match_ready`` and ``claim_up_ready`` are registered offers, high for at most one lane at a time and possibly while that lane's valid is low, and the lane holds valid and data until a transfer. All ``valid``, ``ready`` and ``claim_oldest_valid`` outputs of the lane are low from the first clock edge at which ``rst_n`` is low. After ``rst_n`` rises, each list of the lane is one empty bucket with all others in the pool, and ``hdr_ready`` and ``op_ready`` rise in the next cycle. The top opens its links only in a cycle in which all four lanes show both readies high. From ``bist_start`` until it is reset again, a lane takes no transfer, and ``hdr_ready`` falls within three cycles.
+Every signal pin is on the lane's north edge, and every port but ``clk`` has 600 ps of the period outside the lane when the lane is timed alone (Timing constraints, section Lane budget). The lane drives each output from a register and registers each input next to its pin, except ``rst_n``, which it uses synchronously, and ``match_ready`` and ``claim_up_ready``, which move its output queues through a few gates. ``hdr_ready`` and ``op_ready`` are one register, so the lane relies on dispatch never to present both in one cycle. The top's ``match_ready`` and ``claim_up_ready`` are registered offers, high for at most one lane at a time and possibly while that lane's valid is low, and the lane holds valid and data until a transfer. All ``valid``, ``ready`` and ``claim_oldest_valid`` outputs of the lane are low from the first clock edge at which ``rst_n`` is low. After ``rst_n`` rises, each list of the lane is one empty bucket with all others in the pool, and ``hdr_ready`` and ``op_ready`` are high from the first clock edge at which ``rst_n`` is high. The top opens its links only in a cycle in which all four lanes show both readies high. From ``bist_start`` until it is reset again, a lane takes no transfer, and ``hdr_ready`` falls within three cycles.
 
 Lane formats
 ^^^^^^^^^^^^

@@ -410,7 +410,7 @@ A settled header stays settled until it commits. The winner of a ``CD_WON_HEADER
 Fill unit
 ---------
 
-Matches leave holes, so a list could run out of buckets with far fewer than 256 live entries. The fill unit moves entries toward the head of the list in spare port cycles. It scans the list from the head. For each bucket *P* and its successor *Q* it looks up *Q*, registers a view of both, decides and acts, four cycles a step.
+Matches leave holes, so a list could run out of buckets with far fewer than 256 live entries. The fill unit moves entries toward the head of the list in spare port cycles. It scans the list from the head. For each bucket *P* and its successor *Q* it looks up *Q*, registers a view of both, decides and acts, four cycles for a step that acts and three for one that does not.
 
 .. list-table:: Scan actions
    :header-rows: 1
@@ -425,19 +425,19 @@ Matches leave holes, so a list could run out of buckets with far fewer than 256 
    * - merge
      - the pool is down to a quarter of the buckets, and *P* and *Q* hold at most ``ENTRIES_PER_BUCKET`` live entries between them
    * - compact
-     - an append waits for room (tail full, pool empty, fewer than 256 entries) and *P* has a free slot
+     - the tail is full, the pool is empty and the list holds fewer than 256 entries (urgent), whether or not an append waits, and *P* has a free slot
    * - pack the tail
-     - an append waits for room and the tail has holes below its fill
+     - urgent, and the tail has holes below its fill
    * - reset the fill
      - the tail is empty
 
-A merge or compaction first packs *P* by moving its entries down into its holes, then moves the oldest entries of *Q* into the free slots of *P* until *P* is full or *Q* is empty. An empty *Q* is unlinked and returned to the pool, and if *Q* was the tail, *P* becomes the tail. A move reads the source word and the target word, and the target word is written with the moved entry in the cycle it arrives. Slot order stays posting order, and the entries of *Q* stay behind those of *P*. While the pool has more than a quarter of the buckets free, the scan covers only the buckets of the first sixteen entries (four buckets at four entries a bucket, eight at two), where matches leave empty buckets behind.
+A merge or compaction first packs *P* by moving its entries down into its holes, then moves the oldest entries of *Q* into the free slots of *P* until *P* is full or *Q* is empty. An empty *Q* is unlinked and returned to the pool, and if *Q* was the tail, *P* becomes the tail. A move reads the source word and the target word, and the target word is written with the moved entry in the cycle it arrives. Slot order stays posting order, and the entries of *Q* stay behind those of *P*. Outside urgent compaction the scan covers only the buckets of the first sixteen entries (four buckets at four entries a bucket, eight at two), where matches leave empty buckets behind, so merges are made there too.
 
 During a merge or compaction *P* and *Q* are locked. Contexts do not read a locked bucket, and the commit stage does not remove, mark or append in one. A merge starts only when no context stands at *P* or *Q* or is about to read them, and no bucket with a held entry is moved. An empty successor is unlinked under a context that is only about to read it, which then goes to the successor of the unlinked bucket instead.
 
 Moves and unlinks are reported to the commit queue and to ``lane_claims`` a cycle after they happen. Candidate locations, restart positions and copy locations follow them. A walk does not start in the cycle of a move or unlink, nor in the cycle in which the scan decides on a pair whose registered view allows an action, because the new context is not yet counted as a reference there.
 
-With 255 live entries and one hole, an append needs the hole moved to the tail, one entry at a time through the list. This takes up to about 1,500 cycles at four entries a bucket, and it is the price of the bucket structure at that occupancy.
+With 255 live entries and one hole at the head, an append needs every entry moved once, one at a time through the list. In the worst case the scan first laps the list at three cycles a bucket, and then each pair takes a step of four cycles, a move of five cycles an entry and six cycles to finish and look at *P* again. The append therefore waits up to 2,104 cycles at four entries a bucket and 2,936 at two, longer by the time for which claim decisions hold the scan meanwhile, and operations behind it in the commit queue wait as long. This is the price of the bucket structure at that occupancy.
 
 Latency and rate
 ----------------
@@ -453,9 +453,11 @@ Latency and rate
    * - each further bucket of a walk
      - 2 more
    * - compare that finds a claim copy
-     - ``CU_HEADER_HIT`` in the ``claim_up`` output register, 2
+     - ``CU_HEADER_HIT`` in the ``claim_up`` output register, 1
    * - transfer of ``CD_WON_HEADER``
      - the winner's result in the ``match_`` output register, 3
+
+Cycles are counted from the clock edge of the transfer, or the edge that ends the compare cycle, to the edge that loads the output register.
 
 A list port reads one bucket a cycle, and each context reads at most every second cycle. The commit stage takes one operation a cycle while the plans allow it (see the table of plans held back). Appends, moves and claim reads take turns with walks on the port.
 
@@ -464,9 +466,9 @@ Input, output, reset and test
 
 Every input is registered at its pin, and every output is a register. ``hdr_ready``, ``op_ready`` and ``claim_down_ready`` are registers that count the transfer already possible in their cycle. ``match_ready`` and ``claim_up_ready`` move the output queues.
 
-``rst_n`` is used synchronously. While it is low, all valid and ready outputs and ``claim_oldest_valid`` are low after the first clock edge. After it rises, both lists are one empty bucket with all others in the pool, and ``hdr_ready`` and ``op_ready`` rise in the next cycle.
+``rst_n`` is used synchronously. While it is low, all valid and ready outputs and ``claim_oldest_valid`` are low after the first clock edge. After it rises, both lists are one empty bucket with all others in the pool, and ``hdr_ready`` and ``op_ready`` are high from the first clock edge at which ``rst_n`` is high.
 
-``bist_start`` starts March C- on the four macros. From then until ``bist_done`` rises, the controller drives the macros and the lane takes no transfer. The test overwrites the macros, so the lane must be reset before it is used again. ``bist_fail`` names ``posted_lo``, ``posted_hi``, ``unexpected_lo`` and ``unexpected_hi``.
+``bist_start`` starts March C- on the four macros, and the controller drives them until it raises ``bist_done``. The test overwrites the macros, so from ``bist_start`` until ``rst_n`` is low at a clock edge the lane takes no transfer, and ``hdr_ready`` and ``op_ready`` are low from the third cycle after the one with ``bist_start`` until then. ``bist_fail`` names ``posted_lo``, ``posted_hi``, ``unexpected_lo`` and ``unexpected_hi``.
 
 Clock gates, each a ``clock_gate`` with its test enable on ``scan_en``, stop the clocks of the registers that are loaded only now and then: the registered read data, the compare keys, the context keys, the append and move entries, the even tail entry and the commit queue fields that are written once a walk. ``scan_out`` is low in the RTL, and the chains are stitched in the layout.
 
