@@ -261,7 +261,7 @@ Dispatch loads a header only while the record has room for it (``record_room``).
 - an entry of that lane has the same low stamp bits as the header, so that a hit always finds exactly one entry, or
 - the order count is 124 or more ahead of the count of the oldest recorded header. This test is registered, so it shows the record of the cycle before.
 
-The depth of twelve entries a lane is about what a lane and its spine can hold at once, eight commit-queue slots (Matching lane, section Commit queue) and four spine places. Finished headers stay recorded during the report's lag and behind older unfinished headers of their lane, so a full list can still stop dispatch. In run throughput-t4, record depths of 8, 10 and 12 gave a worst interval in the same-key run of 1.502, 1.496 and 1.481 cycles a header over seeds 1 to 8, and a depth of 12 gave the figures of an unbounded record in every run held to the target.
+The depth of twelve entries a lane is about what a lane and its spine can hold at once, eight commit-queue slots (Matching lane, section Commit queue) and four spine places. Finished headers stay recorded during the report's lag and behind older unfinished headers of their lane, so a full list can still stop dispatch. In run throughput-t4, with posts to the lanes in turn, record depths of 8, 10 and 12 gave a worst interval in the same-key run of 1.502, 1.496 and 1.481 cycles a header over seeds 1 to 8, and a depth of 12 gave the figures of an unbounded record in every run held to the target.
 
 Equal keys always have equal hashes, so a hash collision makes a candidate wait for a header of another key and never changes a result. A candidate is compared with at most 47 other entries, and two different keys spread evenly share a 12-bit hash once in 4096 cases, so fewer than 1.2% of the candidates wait for a false older header. Keys that differ only in bits *i* and *i* + 12, or in another set of bits that cancels in the fold, always share a hash.
 

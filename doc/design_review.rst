@@ -232,37 +232,37 @@ The rows below come from a reading of the header-rate target and its workload af
      - high
      - Each lane's posted list kept as buckets in the reference model, holes included and without merges, with every match in its buckets 1 to 3 at acceptance. Lanes drawn at random with an even share, four tags, posts at half rate, one figure (the larger of the accepted and completed intervals) over a window whose lists are stated. Four runs held to the target, three stated as limits.
      - ``+test=throughput``, ``throughput_bucket3``, ``throughput_same_key`` and ``throughput_occupancy`` in sign-off's run list, the goal ``bench_max_header_interval_cycles``, and make throughput. Runs throughput-t2 and throughput-t3.
-     - workloads in place; mix met at 1.298 (1.270 mean) on commit 5e0ba84 (run throughput-t4); goal open through T5
+     - workloads in place, posts with a source to lanes drawn at random since the bench of commit 24bec33; mix met at 1.325 (1.300 mean) over seeds 1 to 8 and at most 1.364 over seeds 1 to 1000 on commit a871f0a (run throughput-t5); goal open through T3 and T5
    * - T3
      - Eight headers of one source with the same communicator and tag, each to take the next of eight receives. Each younger header found receive 1 while header 1 waited 20 to 40 cycles to commit, and all walked again after each commit, so the lane served one header a commit.
      - high
      - Found-entry marks in the lane (commit e45c96b): an entry found by an older operation is hidden from younger walks, a bucket of found entries is passed over, and a younger slot holding an older slot's candidate walks again at once. Lane model extended first. Spine queues and a claim path two cycles shorter in the top (commit c7ecbae).
      - ``+test=throughput_same_key``. Lane model, configurations with a same-key run and an older cancel. ``+test=claims``, "same-key runs", "cancel older than the header that found its receive", "walks past found and emptied buckets" and "claim copy found by an older header".
-     - met: 1.481 (1.438 mean) with claims decided by key (run throughput-t4), after 1.719 with the spine queues and the shorter claim path (throughput-t3)
+     - open: 1.502 (1.456 mean) over seeds 1 to 8, 1.598 worst and 181 seeds over 1.5 of 1000, with posts to lanes drawn at random (run throughput-t5); 1.481 with posts in turn (throughput-t4), 1.719 with the spine queues and the shorter claim path (throughput-t3)
    * - T4
      - Every match in the third bucket costs each walk the plan's worst budget, which a third in each bucket does not show.
      - high
      - A run with every match in the third bucket held to the target. The spine queues of commit c7ecbae end the head-of-line stall of the dispatch buffer that limited it.
      - ``+test=throughput_bucket3``
-     - met: 1.415 (1.393 mean) (run throughput-t4)
+     - met: 1.449 (1.413 mean) over seeds 1 to 8, at most 1.478 over seeds 1 to 1000 (run throughput-t5)
    * - T5
      - A list above three quarters of its buckets with holes in its front buckets makes the fill unit merge in the window, and each move holds two front buckets and the claim decisions.
      - high
      - A run that keeps every list at 49 to 64 buckets (193 live entries or more), held to the target.
      - ``+test=throughput_occupancy``
-     - open: 1.714 (1.568 mean) against 1.5 on commit 5e0ba84, the same with an ideal claims unit, so the lanes are the limit; four attempts (marks 2.068, spine queues and shorter claim path 1.854, claims decided by key 1.714, and the lane taking decisions ahead of the next merge step 1.682 in a trial, not built); the two merge changes (whole-bucket move, lock from the source read to the write) not built
+     - open: 1.714 (1.568 mean) over seeds 1 to 8 against 1.5, and 1.885 worst, 1.812 at the 99th percentile and 743 seeds over 1.5 of 1000 (run throughput-t5), the same with an ideal claims unit (throughput-t4), so the lanes are the limit; four attempts (marks 2.068, spine queues and shorter claim path 1.854, claims decided by key 1.714, and the lane taking decisions ahead of the next merge step 1.682 in a trial, not built); the two merge changes (whole-bucket move, lock from the source read to the write) not built
    * - T6
      - Eight any-source receives with one tag, hit by headers of several lanes within one claim round trip. All but one lane lose each copy and walk again, so the burst is served at one header a claim.
      - medium
      - A copy found by a header is hidden from the lane's younger headers (commit e45c96b). The rate of this pattern is stated in the specification as a limit.
      - ``+test=throughput_same_tag_any``, figure ``same_tag_any_header_interval_cycles``
-     - stated: 2.154 (2.082 mean) (run throughput-t4)
+     - stated: 2.154 (2.082 mean) (run throughput-t5)
    * - T7
      - Posts at half rate against a non-empty unexpected list walk about fifteen buckets each, and the in-order commit holds headers that have found their match behind them.
      - medium
      - The rate is stated in the specification as a limit. A header that has found its match is not let past older posts at commit.
      - ``+test=throughput_unexpected``, figure ``unexpected_header_interval_cycles``
-     - stated: 1.610 (1.595 mean) (run throughput-t4)
+     - stated: 1.610 (1.595 mean) (run throughput-t5)
 
 Claims-by-key review
 --------------------
@@ -301,8 +301,8 @@ The rows below come from a reading of the change by which a claim is decided aga
      - A per-class oldest stamp would cost about 2,600 cells a class and send 256 to 512 bits a lane across the crossing of the north strip and the vertical channel.
      - high
      - Eligibility kept per candidate as a mask of the 48 record entries, formed once when the hit enters the candidate table and cleared as entries leave. Nothing but the lanes' reports and the spine's take strobes crosses from the lanes.
-     - Cells by unit at synthesis (``make -C flow/engine units``): the claims unit 18,808 cells against 9,165, the top 37,846 with borders kept against 28,251 (Specification, section Cells by unit). Global route of engine-022 against engine-021 (runs engine-022).
-     - closed; the top grew by 10,800 cells at synthesis (37,703 against 26,913 flat); global route 4 edges over and 2 of no capacity carrying a net each, against 2 and 1 on engine-021, each routed with no violation
+     - Cells by unit at synthesis (``make -C flow/engine units``): the claims unit 18,744 cells against 9,165, the top 37,779 with borders kept against 28,251 (Specification, section Cells by unit, commit a871f0a). Global route of engine-022 and engine-023 against engine-021.
+     - closed; the top grew by about 10,000 cells at synthesis (37,703 on engine-022 and 36,752 on engine-023 against 26,913 flat); global route 4 edges over and 2 of no capacity carrying a net each on engine-022 and 1 and 1 on engine-023, against 2 and 1 on engine-021, each routed with no violation
    * - K5
      - Deciding among sixteen candidates in the cycle of the compare would add about eight cell levels to a path that ends at the 64 claim states, the candidate entries and the ``claim_down`` registers.
      - medium

@@ -296,8 +296,8 @@ allows ten over, after engine-003's crossing, and three short: where a top M7
 strap over a north lane covers a gcell's whole column, the gcell edge on the
 lane's south edge has no capacity, and a net from the north strip to the south
 lanes' pins that the global router takes straight down crosses it. One such
-edge carried a net in engine-008, engine-018 and engine-021, two in
-engine-022 and three in a trial of its RTL, and detailed routing took each
+edge carried a net in engine-008, engine-018, engine-021 and engine-023,
+two in engine-022 and three in a trial of its RTL, and detailed routing took each
 net round the strap with no violation. The earlier test of edges
 without free tracks looked for a message that the router does not print, so it
 could not fail; the present test, run on the log of engine-018 with none

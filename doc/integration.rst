@@ -1,7 +1,7 @@
 Chip integration
 ================
 
-The engine (``match_engine``) is placed in the NIC as a hard block, one for each port, so the chip holds two copies. A copy is a die of 542.592 x 339.120 um (1.6:1) that contains the four lanes, the top's own logic and 21 SRAM macros. Signals route on M1 to M7 and leave at pins on the die edges, and M8 and M9 carry only supply, which enters from bumps over the whole block. Everything below is given for one engine placed in R0, with the origin at the die's south-west corner. Figures come from the release runs of release 1.0 (commit 9a489b8, ``make RELEASE=1``): engine-021, the routed top on the RTL of commit c7ecbae, and lane-017, the lane of commit e45c96b, which rebuilt lane-016 byte for byte. Another run is named where a figure comes from it.
+The engine (``match_engine``) is placed in the NIC as a hard block, one for each port, so the chip holds two copies. A copy is a die of 542.592 x 339.120 um (1.6:1) that contains the four lanes, the top's own logic and 21 SRAM macros. Signals route on M1 to M7 and leave at pins on the die edges, and M8 and M9 carry only supply, which enters from bumps over the whole block. Everything below is given for one engine placed in R0, with the origin at the die's south-west corner. Figures come from the whole sign-off runs of the layouts on the RTL of commit a871f0a: engine-023, the routed top, and lane-020, the routed lane, which are not released. Release 1.0 is commit 9a489b8 (engine-021 and lane-017). Another run is named where a figure comes from it.
 
 The block is handed over as the final files of the engine flow, with the lane's own files beside them.
 
@@ -31,7 +31,7 @@ Pins
 
 All 589 signal pins lie on the die edge. Pins on the west and east edges are on M4 and those on the north and south edges on M5. Each pin is 0.024 um wide and 0.084 um deep, and the pins of the links and of the lanes' scan chains stand 0.096 um apart, which is two tracks. The edges carry the links next to the logic that serves them: headers on the west, host operations and APB on the north, completions on the east, and the clock, the core reset and all test pins on the south. The pin constraints are those of Engine floorplan, section Pins.
 
-The tables below were written by ``scripts/pin_table.py`` from the routed DEF of run engine-021 (``python3 scripts/pin_table.py build/engine_flow/final/6_final.def``). Each row is a group of pins with no gap wider than 10 um between neighbours, listed in the order in which they stand along the edge. A part-select gives its bits in that order, so ``hdr_data[127:0]`` has bit 127 at the south end.
+The tables below were written by ``scripts/pin_table.py`` from the routed DEF of run engine-023 (``python3 scripts/pin_table.py build/engine_flow/final/6_final.def``). Each row is a group of pins with no gap wider than 10 um between neighbours, listed in the order in which they stand along the edge. A part-select gives its bits in that order, so ``hdr_data[127:0]`` has bit 127 at the south end.
 
 .. list-table:: West edge (x = 0), south to north
    :header-rows: 1
@@ -45,8 +45,8 @@ The tables below were written by ``scripts/pin_table.py`` from the routed DEF of
    * - ``hdr_valid``, ``hdr_ready``, ``hdr_data[127:0]``
      - 130
      - M4
-     - 296.844
-     - 309.228
+     - 295.020
+     - 307.404
 
 .. list-table:: North edge (y = die height), west to east
    :header-rows: 1
@@ -60,13 +60,13 @@ The tables below were written by ``scripts/pin_table.py`` from the routed DEF of
    * - ``host_valid``, ``host_ready``, ``host_data[127:0]``
      - 130
      - M5
-     - 272.460
-     - 284.844
+     - 240.108
+     - 252.492
    * - ``apb_clk``, ``apb_penable``, ``apb_pready``, ``apb_psel``, ``apb_pslverr``, ``apb_pwrite``, ``apb_rst_n``, ``apb_paddr[11:0]``, ``apb_prdata[31:0]``, ``apb_pwdata[31:0]``
      - 83
      - M5
-     - 443.532
-     - 451.404
+     - 442.572
+     - 450.444
 
 .. list-table:: East edge (x = die width), south to north
    :header-rows: 1
@@ -107,23 +107,28 @@ The tables below were written by ``scripts/pin_table.py`` from the routed DEF of
      - M5
      - 221.964
      - 224.940
-   * - ``scan_in[32:37]``, ``scan_out[32:33]``, ``scan_out[35:36]``, ``scan_out[34]``, ``scan_out[37]``, ``scan_en``
-     - 13
+   * - ``scan_in[32:37]``, ``scan_out[32:37]``
+     - 12
      - M5
      - 412.908
-     - 426.252
-   * - ``test_mode``, ``scan_in[38:39]``, ``scan_out[39]``
-     - 4
+     - 415.500
+   * - ``scan_in[38]``, ``test_mode``
+     - 2
      - M5
-     - 438.540
-     - 451.884
-   * - ``scan_out[38]``
-     - 1
+     - 426.828
+     - 435.468
+   * - ``scan_in[39]``, ``scan_out[39]``
+     - 2
      - M5
-     - 464.844
-     - 464.844
+     - 445.836
+     - 454.668
+   * - ``scan_en``, ``scan_out[38]``
+     - 2
+     - M5
+     - 466.188
+     - 472.428
 
-The supply pins are the M9 straps of the top's grid, which run the height of the die (from y = 2.151 um to 337.620 um on VDD and to 336.969 um on VSS in the DEF of engine-021).
+The supply pins are the M9 straps of the top's grid, which run the height of the die (from y = 2.151 um to 337.620 um on VDD and to 336.969 um on VSS in the DEF of engine-023).
 
 .. list-table::
    :header-rows: 1
@@ -148,9 +153,9 @@ The supply pins are the M9 straps of the top's grid, which run the height of the
 Clocks and port budgets
 -----------------------
 
-``clk`` enters on the south edge at x = 4.572 um on M5, 2.4 um east of the core's west end, where the trunk of the engine's clock tree starts (Engine floorplan, section Clock). ``rst_n`` stands 2.4 um east of it. ``apb_clk`` enters on the north edge at x = 443.532 um, at the west end of the APB pins. The two clocks are asynchronous, and the chip does not need to balance them against each other.
+``clk`` enters on the south edge at x = 4.572 um on M5, 2.4 um east of the core's west end, where the trunk of the engine's clock tree starts (Engine floorplan, section Clock). ``rst_n`` stands 2.4 um east of it. ``apb_clk`` enters on the north edge at x = 442.572 um, at the west end of the APB pins. The two clocks are asynchronous, and the chip does not need to balance them against each other.
 
-The flat clock report of run engine-021 (``scripts/clock_report.tcl`` with derates, one corner a session) gives the delay from the ``clk`` pin to the engine's registers. The chip's clock must allow an insertion delay to the latest register of 511.5 ps at SS, 398.2 ps at TT and 339.0 ps at FF. The specification's limit of 595 ps at SS is met, where engine-004 read 651.2 ps.
+The flat clock report of run engine-023 (``scripts/clock_report.tcl`` with derates, one corner a session) gives the delay from the ``clk`` pin to the engine's registers. The chip's clock must allow an insertion delay to the latest register of 526.6 ps at SS, 411.1 ps at TT and 351.0 ps at FF. The specification's limit of 595 ps at SS is met, where engine-004 read 651.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -162,24 +167,24 @@ The flat clock report of run engine-021 (``scripts/clock_report.tcl`` with derat
      - FF
      - limit at SS
    * - insertion delay, ``clk`` pin to the latest register
-     - 511.5
-     - 398.2
-     - 339.0
+     - 526.6
+     - 411.1
+     - 351.0
      - 595
    * - trunk and H, ``clk`` pin to the lane pins
-     - 283.0
-     - 223.6
-     - 193.5
+     - 298.4
+     - 235.6
+     - 203.9
      - 250
    * - skew between registers, flat
-     - 77.2
-     - 59.3
-     - 54.0
+     - 80.6
+     - 63.4
+     - 58.4
      - 100
 
-The trunk and H exceed their share of 250 ps at SS by 33.0 ps. The balance delays both legs of the H until the lanes' registers meet the top's latest registers in the north strip, which holds the spine queues, so the split between the trunk and the lane tree differs from the budget of the specification, section Clock tree. The insertion delay and the flat skew are within their limits. No insertion delay of ``apb_clk`` has been reported. The layout of commit 5e0ba84 (run engine-022), which holds the header record of the claims by key and is not released, reads an insertion delay of 467.7 ps, trunk and H of 226.7 ps and a flat skew of 90.7 ps at SS, so its trunk and H meet their share.
+The trunk and H exceed their share of 250 ps at SS by 48.4 ps. The balance delays both legs of the H until the lanes' registers meet the top's latest registers, the gated flops of the north strip, which holds the claims unit and the spine queues, so the split between the trunk and the lane tree differs from the budget of the specification, section Clock tree. The insertion delay and the flat skew are within their limits. No insertion delay of ``apb_clk`` has been reported.
 
-A port budget is the delay outside the engine, counted from the mean clock arrival at the engine's registers, with the minimum at 0 for hold (Timing constraints, section Port budgets). In sign-off of run engine-021 the mean arrival at the 727 port registers of ``clk`` is 465.3 ps after the ``clk`` pin at SS (365.3 ps at TT, 311.2 ps at FF), and they lie within 19.7 ps of it at SS, so the chip's registers on the links are timed as if clocked that late after the engine's pin. Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF. The engine owns the rest of the period less the 33 ps setup uncertainty.
+A port budget is the delay outside the engine, counted from the mean clock arrival at the engine's registers, with the minimum at 0 for hold (Timing constraints, section Port budgets). In sign-off of run engine-023 the mean arrival at the 727 port registers of ``clk`` is 478.1 ps after the ``clk`` pin at SS (374.8 ps at TT, 319.1 ps at FF), and they lie within 9.0 ps of it at SS, so the chip's registers on the links are timed as if clocked that late after the engine's pin. Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF. The engine owns the rest of the period less the 33 ps setup uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +236,7 @@ A port budget is the delay outside the engine, counted from the mean clock arriv
      -
      - 4000
 
-Every link meets its budget in sign-off of run engine-021 (setup +50.0 ps at SS, hold +10.9 ps). ``hdr_ready``, ``host_ready`` and ``cpl_valid`` are cleared at once when ``rst_n`` falls. That clear is not timed from the pin to the ports. Only the recovery check of ``rst_n`` at the three registers bounds it.
+Every link meets its budget in sign-off of run engine-023 (setup +33.1 ps at SS, hold +13.5 ps). ``hdr_ready``, ``host_ready`` and ``cpl_valid`` are cleared at once when ``rst_n`` falls. That clear is not timed from the pin to the ports. Only the recovery check of ``rst_n`` at the three registers bounds it.
 
 Supply
 ------
@@ -239,7 +244,7 @@ Supply
 Bumps
 ^^^^^
 
-VDD and VSS bumps alternate on a 50 um grid over the whole block, in a checkerboard, and feed the M9 straps. ``scripts/bumps.py`` writes them from the routed DEF into ``signoff/engine_bumps.toml``, which sign-off reads as the engine's power sources. The grid is centred on the die. Every M9 strap of a bump's net under its 16 um pad gets four source points along the pad. On the DEF of engine-021 the script gives the grid below, the same as on engine-008.
+VDD and VSS bumps alternate on a 50 um grid over the whole block, in a checkerboard, and feed the M9 straps. ``scripts/bumps.py`` writes them from the routed DEF into ``signoff/engine_bumps.toml``, which sign-off reads as the engine's power sources. The grid is centred on the die. Every M9 strap of a bump's net under its 16 um pad gets four source points along the pad. On the DEF of engine-023 the script gives the grid below, the same as on engine-008.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +270,7 @@ The script rounds the die to 11 x 7 pitches, which gives the 77 bumps of the spe
 Current at the power-virus load
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The power-virus load is the testbench run ``+test=virus`` at 900 MHz. Sign-off computes its power at the typical corner, 0.7 V, and the IR drop from that power. The engine's figure is that of the release sign-off of engine-021, after the lane's own release run (lane-017) had written its power.
+The power-virus load is the testbench run ``+test=virus`` at 900 MHz. Sign-off computes its power at the typical corner, 0.7 V, and the IR drop from that power. The engine's figure is that of the whole sign-off of engine-023, after the lane's own whole run (lane-020) had passed and written its power.
 
 .. list-table::
    :header-rows: 1
@@ -275,20 +280,20 @@ The power-virus load is the testbench run ``+test=virus`` at 900 MHz. Sign-off c
      - mW
      - run
      - note
-   * - four lanes, 21.51 mW each
-     - 86.05
-     - lane-017
+   * - four lanes, 21.49 mW each
+     - 85.96
+     - lane-020
      - list macros at the specification's 3.0 mW each
    * - top's cells and its five macros
-     - 23.36
-     - engine-021
+     - 27.16
+     - engine-023
      - by difference, descriptors at the specification's 3.5 mW, claims register file at its Liberty 4.97 mW
    * - engine
-     - 109.4
-     - engine-021
+     - 113.1
+     - engine-023
      -
 
-This is a current of 156.3 mA on each of VDD and VSS at 0.7 V, 195.4 mA at 1.25 times the load, and on average 4.0 mA through a VDD bump and 4.1 mA through a VSS bump. The chip's two engines draw twice this. All of these figures are estimates, because the macros have typical-only models whose power is what Liberty and the specification's figures give, and because the activity comes from a simulation without cell delays, which leaves glitch power out.
+This is a current of 161.6 mA on each of VDD and VSS at 0.7 V, 202.0 mA at 1.25 times the load, and on average 4.1 mA through a VDD bump and 4.3 mA through a VSS bump. The chip's two engines draw twice this. All of these figures are estimates, because the macros have typical-only models whose power is what Liberty and the specification's figures give, and because the activity comes from a simulation without cell delays, which leaves glitch power out.
 
 IR budget
 ^^^^^^^^^
@@ -300,18 +305,18 @@ The specification allows a static drop of 3% per rail at 1.25 times the power-vi
    :widths: 30 16 16 18 20
 
    * - static drop at 0.7 V
-     - lane (lane-017)
-     - top (engine-021)
+     - lane (lane-020)
+     - top (engine-023)
      - sum at the load
      - sum at 1.25 times the load
    * - VDD
-     - 0.291%
-     - 0.771% (5.40 mV)
-     - 1.06%
-     - 1.33%
+     - 0.269%
+     - 0.774% (5.42 mV)
+     - 1.04%
+     - 1.30%
    * - VSS
-     - 0.288%
-     - 1.047% (7.33 mV)
+     - 0.267%
+     - 1.070% (7.49 mV)
      - 1.34%
      - 1.67%
    * - limit
@@ -320,12 +325,12 @@ The specification allows a static drop of 3% per rail at 1.25 times the power-vi
      - 2.4%
      - 3%
 
-Both levels meet their shares. The sums stay under 3% at 1.25 times the load with 1.3 to 1.7 points to spare, but the spare is not a budget for the chip, since the limits give the whole 3% to the two levels. The drops rest on the same estimated power as above (run engine-ir-grid).
+Both levels meet their shares. The sums stay under 3% at 1.25 times the load with 1.3 to 1.7 points to spare, but the spare is not a budget for the chip, since the limits give the whole 3% to the two levels. The drops rest on the same estimated power as above. The grid is that of run engine-ir-grid, and the maps of engine-023 are ``runs/engine_ir_vdd.png`` and ``runs/engine_ir_vss.png``.
 
 Resets
 ------
 
-``rst_n`` resets the core domain (``clk``) and ``apb_rst_n`` the APB domain (``apb_clk``). Each is asserted asynchronously and released through the two-stage ``reset_sync`` of its own clock. Apart from nine registers with an asynchronous clear, the registers are reset synchronously, so a reset acts only while its clock runs. No minimum width is specified. The four-state test of engine-021's final netlist held both resets for 16 ``apb_clk`` cycles with both clocks running and found no control output unknown in the 200 cycles after release. No other width was checked.
+``rst_n`` resets the core domain (``clk``) and ``apb_rst_n`` the APB domain (``apb_clk``). Each is asserted asynchronously and released through the two-stage ``reset_sync`` of its own clock. Apart from nine registers with an asynchronous clear, the registers are reset synchronously, so a reset acts only while its clock runs. A reset of any width acts while its clock runs, because the synchronizer is cleared at once and releases two edges after the pin rises. The four-state test of engine-023's final netlist held both resets for 16 ``apb_clk`` cycles with both clocks running and found no control output unknown in the 200 cycles after release. No other width was checked.
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +358,7 @@ Resets
      - links closed until the lists are initialized, at most 500 ``clk`` cycles after ``rst_n`` rises, and the first transfer waits for ready
      - a transfer started in the first ``apb_clk`` cycle after ``apb_rst_n`` rises is extended and completes normally
 
-While the core is in reset, an APB access to a *core* register completes at once with ``apb_pslverr`` 1 and ``apb_prdata`` 0 and has no effect, and so does one that was waiting when ``rst_n`` fell. ``STATUS`` bit 0 shows the core reset through a synchronizer in ``apb_clk``, and reads 1 until two ``apb_clk`` edges after ``rst_n`` rises. The first header after a core reset may carry any arrival sequence.
+While the core is in reset, an APB access to a *core* register, a read of a write-only one or a write of a read-only one included, completes without wait states with ``apb_pslverr`` 1 and ``apb_prdata`` 0 and has no effect, and one that was waiting when ``rst_n`` fell completes so within two ``apb_clk`` cycles. ``STATUS`` bit 0 shows the core reset through a synchronizer in ``apb_clk``, and reads 1 until two ``apb_clk`` edges after ``rst_n`` rises. The first header after a core reset may carry any arrival sequence.
 
 An APB reset also clears ``CONTROL`` bit 1. If the engine was in the ``mbist`` mode, it then leaves that mode and initializes its lists as after a core reset (`Memory BIST`_). An APB reset in the ``mbist`` mode is not exercised by the testbench.
 
@@ -389,7 +394,7 @@ The engine has three modes, chosen by two pins and one APB bit. ``scan_en`` and 
 
 The ``shift`` mode is entered by raising both pins and running both clocks at 10 ns. In it the reset synchronizers pass ``rst_n`` and ``apb_rst_n`` straight through, and every clock gate is open, because its test enable is ``scan_en``. The ``mbist`` mode is entered over APB as given below. Capture with ``scan_en`` and ``test_mode`` at 0 is timed as the ``func`` mode. No mode with ``test_mode`` high and ``scan_en`` low is constrained, so such a capture is not timed.
 
-The engine has 40 chains. Chain *k* of lane *L* is chain 8 *L* + *k*, chains 32 to 38 hold the top's ``clk`` flops and chain 39 its ``apb_clk`` flops. The scan flops (``SDFHx*``) have only an inverted output, so a chain of an odd number of flops returns its input inverted. The lengths below are those that the scan trace of engine-021's final netlist found (``make -C flow/engine scan-shift``: 40 chains, 37,698 flops). The shift simulation of that netlist then compared 4,262 bits with no mismatch.
+The engine has 40 chains. Chain *k* of lane *L* is chain 8 *L* + *k*, chains 32 to 38 hold the top's ``clk`` flops and chain 39 its ``apb_clk`` flops. The scan flops (``SDFHx*``) have only an inverted output, so a chain of an odd number of flops returns its input inverted. The lengths below are those that the scan trace of engine-023's final netlist found (``make -C flow/engine scan-shift``: 40 chains, 39,675 flops). The shift simulation of that netlist then compared 7,965 bits with no mismatch.
 
 .. list-table::
    :header-rows: 1
@@ -410,10 +415,15 @@ The engine has 40 chains. Chain *k* of lane *L* is chain 8 *L* + *k*, chains 32 
      - 984
      - not inverted
      - south edge, below the lane's column
-   * - 32 to 38
+   * - 32, 33, 35 and 37
      - ``clk``
-     - 843
+     - 1,125
      - inverted
+     - south edge, below the east strip
+   * - 34, 36 and 38
+     - ``clk``
+     - 1,126
+     - not inverted
      - south edge, below the east strip
    * - 39
      - ``apb_clk``
@@ -521,12 +531,12 @@ Registers marked *core* are reached through a handshake into ``clk`` and hold ``
    * - 20
      - claims register file ``u_claims_unit.u_claims``
 
-``BIST_FAIL`` keeps its value until the next start or until the engine leaves the ``mbist`` mode, so it must be read before ``CONTROL`` bit 1 is cleared. The testbench run ``+test=bist``, part of the release sign-off of engine-021, shows that BIST completes and passes on fault-free models. No fault was injected, so the detection of a faulty macro has not been shown, and the length of a run has not been measured.
+``BIST_FAIL`` keeps its value until the next start or until the engine leaves the ``mbist`` mode, so it must be read before ``CONTROL`` bit 1 is cleared. The testbench run ``+test=bist``, part of the whole sign-off of engine-023, shows that BIST completes and passes on fault-free models, and the statistics build shows each lane closed from its start until the engine's reset at the end of the ``mbist`` mode. No fault was injected, so the detection of a faulty macro has not been shown, and the length of a run has not been measured.
 
 Open items
 ----------
 
-The engine is not signed off. Its release sign-off (run engine-021, ``signoff run signoff/engine.toml --release`` at commit 9a489b8) ended in SIGNOFF FAIL with 29 checks passed, and the only failed check is the goal on the worst header interval, which ``signoff/pending`` lists. The lane's release sign-off (lane-017) gave SIGNOFF PASS. The items below are open at release 1.0.
+The engine is not signed off. Its whole sign-off on the layout of engine-023 (``signoff run signoff/engine.toml --record``) ended in SIGNOFF OPEN with 28 checks passed, and the only open check is the goal on the worst header interval, which ``signoff/pending`` lists. The lane's whole sign-off (lane-020) gave SIGNOFF PASS. Release 1.0 (engine-021 and lane-017) had the same verdicts under the release bars. The items below are open.
 
 .. list-table::
    :header-rows: 1
@@ -535,12 +545,15 @@ The engine is not signed off. Its release sign-off (run engine-021, ``signoff ru
    * - item
      - figure
      - cause as far as known
-   * - header interval
-     - 1.568 cycles a header on the sign-off seed (the high-occupancy run) in the whole sign-off of engine-022, against 1.5. On the RTL of commit 5e0ba84 the worst over seeds 1 to 8 of the runs held to the target is 1.714 (high occupancy), while the mix (1.298), bucket 3 (1.415) and same key (1.481) meet it (run throughput-t4). Release 1.0 gave 1.636 on the sign-off seed.
-     - since commit 57b3641 a claim waits only for older headers of its own key, and the high-occupancy figure is the same with the ideal rule, so the lanes' walk rate at three quarters of their buckets is the limit. Four attempts were made (runs throughput-t2 to throughput-t4).
-   * - the bench's case "claim behind a header kept unsettled by an older post"
-     - ``+test=claims`` fails on it since commit 57b3641, so the bench and gatesim checks of both levels fail and their coverage and mutants are not measured
-     - the case requires a claim to wait for an older unsettled header of another key, the rule of release 1.0. The completion order that it checks is not promised by the interface. The bench is held unchanged for this release.
+   * - header interval, high occupancy
+     - 1.568 cycles a header on the sign-off seed in the whole sign-off of engine-023, against 1.5. Over seeds 1 to 8 the worst is 1.714, and over seeds 1 to 1000 the mean is 1.573, the 99th percentile 1.812 and the worst 1.885, with 743 seeds over 1.5 (run throughput-t5). The mix (at most 1.364 over 1,000 seeds) and bucket 3 (1.478) meet the target on every seed.
+     - a claim waits only for older headers of its own key, and the figure is the same with the ideal rule, so the lanes' walk rate at three quarters of their buckets is the limit. Four attempts were made (runs throughput-t2 to throughput-t4).
+   * - header interval, same key
+     - 1.502 cycles a header on the worst of seeds 1 to 8 (seed 2), against 1.5, and 1.460 on the sign-off seed. Over seeds 1 to 1000 the mean is 1.465, the 99th percentile 1.563 and the worst 1.598, with 181 seeds over 1.5 (run throughput-t5).
+     - the blocks of receives go to lanes drawn at random, which load the lanes unevenly in parts of the window, and each lane's commit head waits on walks in about a third of the cycles. No change was made for it.
+   * - trunk and H of the clock
+     - 298.4 ps at SS against the plan's budget of 250 (engine-023); insertion 526.6 ps and flat skew 80.6 ps are within their limits
+     - the north strip's gated flops come 115 ps after the lanes' registers at the tree stage, so the H carries eight delay buffers
    * - stamp age
      - search hits that waited 2^31 headers or more are compared wrongly
      - a limit of the design. No short test reaches it.
@@ -548,7 +561,7 @@ The engine is not signed off. Its release sign-off (run engine-021, ``signoff ru
      - safe only while five ``clk`` periods are shorter than one ``apb_clk`` period (5.6 ns against 10 ns at the specified clocks)
      - the core takes the held index and data within five ``clk`` cycles, before the next ``apb_clk`` edge at which the reset can clear them (Interface, section Resets). No run of the list varies the clocks.
    * - mutants without a test
-     - lane 99 and 105 and engine 104 in control logic; lane 16 and 102 and engine 3, 20, 95 and 101 argued equivalent
-     - no stated bound reaches the first three (Verification, section Mutants)
+     - lane 99 and 106 and engine 104 in control logic and engine 7; lane 18, which changes only a free order of completions; lane 16 and 102 and engine 4, 21, 95 and 101 argued equivalent
+     - no case of the locked bench reaches the first four (Verification, section Mutants)
 
 Beyond the sign-off, the following were not checked for integration: a capture with ``test_mode`` high, the insertion delay of ``apb_clk``, reset widths other than the one above, and the drop of the chip's own supply network. The power and IR figures are estimates resting on typical-only macro models.

@@ -28,14 +28,14 @@ Levels and names
      - ``lane``
      - four ``fakeram7_64x256`` (lists)
 
-The lane is hardened once and placed four times. The first estimate put a lane at 21,000 cells with its four macros and the top at 15,000 cells with its five macros, 36,000 unique cells and about 99,000 placed cells. The planned size is now the synthesized one: a lane of 37,000 cells, four of them its macros (run lane-009), and a top of 22,846 cells, nine of them its five macros and the four lanes (run engine-004), 59,846 unique cells. The lane is 1.76 times its estimate and the top 1.52 times. With the routed lane of 45,431 cells (lane-009) and the routed top of 38,727 cells, 15,636 of them buffers (engine-008), the engine held 220,451 placed cells and 21 macros, 2.2 times the first estimate. With the found-entry marks of the lane and the spine queues of the top (commits e45c96b and c7ecbae), the lane synthesizes to 37,887 cells and the top to 26,913, and routed the lane holds 45,671 cells (lane-016) and the top 43,318, 16,321 of them buffers (engine-018), so the engine holds 226,002 placed cells, 2.3 times the first estimate. With a buffer at each long input of the top (engine-020, the layout of release 1.0), the top holds 43,510 cells, 16,543 of them buffers, and the engine 226,194. With the claims decided by key and their header record (commit 5e0ba84), the top synthesizes to 37,703 cells and routed holds 56,197, 18,335 of them buffers (engine-022), so the engine holds 238,881 placed cells, 2.4 times the first estimate.
+The lane is hardened once and placed four times. The first estimate put a lane at 21,000 cells with its four macros and the top at 15,000 cells with its five macros, 36,000 unique cells and about 99,000 placed cells. The planned size is now the synthesized one: a lane of 37,000 cells, four of them its macros (run lane-009), and a top of 22,846 cells, nine of them its five macros and the four lanes (run engine-004), 59,846 unique cells. The lane is 1.76 times its estimate and the top 1.52 times. With the routed lane of 45,431 cells (lane-009) and the routed top of 38,727 cells, 15,636 of them buffers (engine-008), the engine held 220,451 placed cells and 21 macros, 2.2 times the first estimate. With the found-entry marks of the lane and the spine queues of the top (commits e45c96b and c7ecbae), the lane synthesizes to 37,887 cells and the top to 26,913, and routed the lane holds 45,671 cells (lane-016) and the top 43,318, 16,321 of them buffers (engine-018), so the engine holds 226,002 placed cells, 2.3 times the first estimate. With a buffer at each long input of the top (engine-020, the layout of release 1.0), the top holds 43,510 cells, 16,543 of them buffers, and the engine 226,194. With the claims decided by key and their header record (commit 5e0ba84), the top synthesizes to 37,703 cells and routed holds 56,197, 18,335 of them buffers (engine-022). On the RTL of commit a871f0a the lane synthesizes to 38,005 cells and routed holds 46,450 (lane-020), and the top, timed against that lane's views, to 36,752 and 55,816, 18,922 of them buffers (engine-023), so the engine holds 241,616 placed cells and 21 macros, 2.4 times the first estimate.
 
 Each SRAM, clock gate and synchronizer is instantiated through a wrapper (``sram_64x256``, ``sram_256x128``, ``regfile_64x64``, ``clock_gate``, ``sync_cell``, ``reset_sync``). The project keeps its own behavioural model of each macro with the pins of its LEF.
 
 Cells by unit
 ^^^^^^^^^^^^^
 
-The tables give the cells of each unit at synthesis, with every module kept as its own block, so that a unit's cells are those of its own RTL. No optimisation crosses a kept border, so the totals are 7.9% (lane) and 0.4% (top) over the flat netlists that the flow builds. The lane's figures come from ``make -C flow/lane units`` on the RTL of commit c7ecbae, with the synthesis settings of lane-016, and the top's from ``make -C flow/engine units`` on commit 5e0ba84, with those of engine-022.
+The tables give the cells of each unit at synthesis, with every module kept as its own block, so that a unit's cells are those of its own RTL. No optimisation crosses a kept border, so the totals are 7.1% (lane) and 2.8% (top) over the flat netlists that the flow builds. The figures come from ``make -C flow/lane units`` and ``make -C flow/engine units`` on the RTL of commit a871f0a, with the synthesis settings of lane-020 and engine-023.
 
 .. list-table:: Lane
    :header-rows: 1
@@ -48,32 +48,32 @@ The tables give the cells of each unit at synthesis, with every module kept as i
      - share
    * - unexpected list (``lane_list``)
      - ``g_list[1].u_list``
-     - 12,705
+     - 12,522
      - 2,375
      - 31%
    * - posted list (``lane_list``)
      - ``g_list[0].u_list``
-     - 10,144
+     - 10,110
      - 1,883
      - 25%
    * - commit queue and commit stage (``lane_order``)
      - ``u_order``
-     - 10,036
+     - 10,112
      - 2,201
      - 25%
    * - claim decisions and held entries (``lane_claims``)
      - ``u_claims``
-     - 3,458
+     - 3,463
      - 834
-     - 8%
+     - 9%
    * - input registers and memory test multiplexer
      - ``match_lane`` itself
-     - 1,797
+     - 1,785
      - 223
      - 4%
    * - March C- controller (``mbist_march``)
      - ``u_bist``
-     - 1,707
+     - 1,703
      - 22
      - 4%
    * - result queue (``lane_fifo``)
@@ -83,7 +83,7 @@ The tables give the cells of each unit at synthesis, with every module kept as i
      - 2%
    * - claim queue (``lane_fifo``)
      - ``u_claim_queue``
-     - 265
+     - 264
      - 84
      - 1%
    * - list macros (``sram_64x256``)
@@ -93,12 +93,12 @@ The tables give the cells of each unit at synthesis, with every module kept as i
      -
    * - all, borders kept
      -
-     - 40,874
+     - 40,721
      - 7,870
      -
-   * - flat netlist (lane-016)
+   * - flat netlist (lane-020)
      -
-     - 37,887
+     - 38,005
      - 7,870
      -
 
@@ -117,22 +117,22 @@ At two entries a bucket the same synthesis (``make -C flow/lane units ENTRIES_PE
      - share
    * - claims unit with its register file, cancel unit, oldest-header tracker and header record (``claims_unit``)
      - ``u_claims_unit``
-     - 18,808
+     - 18,744
      - 3,838
      - 50%
    * - spine registers and queues (``lane_spine``), four
      - ``g_spine[0..3].u_spine``
-     - 8,938
+     - 8,944
      - 2,156
      - 24%
    * - completion unit (``completion_unit``)
      - ``u_completion``
-     - 3,257
+     - 3,250
      - 783
      - 9%
    * - dispatch buffer (``dispatch_buffer``)
      - ``u_dispatch_buffer``
-     - 1,446
+     - 1,447
      - 394
      - 4%
    * - event counters (``lane_counters``)
@@ -147,22 +147,22 @@ At two entries a bucket the same synthesis (``make -C flow/lane units ENTRIES_PE
      - 3%
    * - BIST of the top's macros (``engine_bist``)
      - ``u_bist``
-     - 991
+     - 997
      - 95
      - 3%
    * - APB access to the core (``apb_core_port``)
      - ``u_apb_core_port``
-     - 649
+     - 647
      - 147
      - 2%
    * - host dispatch (``host_dispatch``)
      - ``u_host_dispatch``
-     - 513
+     - 505
      - 110
      - 1%
    * - header dispatch (``header_dispatch``)
      - ``u_header_dispatch``
-     - 314
+     - 313
      - 81
      - 1%
    * - descriptor macros (``descriptor_store``)
@@ -177,21 +177,21 @@ At two entries a bucket the same synthesis (``make -C flow/lane units ENTRIES_PE
      -
    * - ``match_engine`` itself, with the four lanes
      -
-     - 55
+     - 57
      - 0
      -
    * - all, borders kept
      -
-     - 37,846
+     - 37,779
      - 8,204
      -
-   * - flat netlist (engine-022)
+   * - flat netlist (engine-023)
      -
-     - 37,703
+     - 36,752
      - 8,204
      -
 
-The top's figures are those of commit 5e0ba84 (``make -C flow/engine units``), with the header record of the claims by key. The claims unit grew from 9,165 cells and 1,861 registers on commit c7ecbae. Its header record holds 48 entries of 30 bits and its sixteen candidates a mask of 48 bits each, and the record is compared with every hit as it enters the candidate table. The candidates' stamps, 512 register bits, are gone. The top synthesized flat to 26,913 cells before the change (engine-018) and to 37,703 after it (engine-022).
+The top's figures are those of commit a871f0a (``make -C flow/engine units``), with the header record of the claims by key. Synthesis times the top against the lane's timing views, so its figures move a little with each layout of the lane. The claims unit grew from 9,165 cells and 1,861 registers on commit c7ecbae. Its header record holds 48 entries of 30 bits and its sixteen candidates a mask of 48 bits each, and the record is compared with every hit as it enters the candidate table. The candidates' stamps, 512 register bits, are gone. The top synthesized flat to 26,913 cells before the change (engine-018), to 37,703 after it (engine-022) and to 36,752 against the views of lane-020 (engine-023).
 
 The claims unit and the spine registers take three quarters of the top.
 
@@ -284,9 +284,9 @@ Header-rate runs
 
 The target is measured by testbench runs that place each header's match in the buckets of the reference model. The model keeps each lane's posted list as buckets of four entries, holes included, in the state that the lane would reach if it handled one operation at a time in arrival order (Matching lane, section Ordering). An append takes the next slot of the tail bucket, or slot 0 of a new bucket when the tail is full. A bucket leaves the list when its last entry is removed, except the tail, which stays until its four slots have been used, as the lane keeps its tail and the tail's fill. The model makes no merges, so it never holds an entry nearer the head than the lane does. A receive leaves the model when the header that takes it is accepted, and the bucket that held it at that moment, counted from 1 at the head, is the header's bucket.
 
-In the runs held to the target, every header's bucket is 1, 2 or 3. Each header's lane is drawn at random among the lanes that hold a fitting receive, and a lane that is six headers or more ahead of the least used lane is passed over, so that each lane takes a quarter of the headers. One header in eight takes an any-source receive, at a place drawn at random in each group of eight headers. When no lane holds a fitting receive with a source in the buckets that the run allows, a header takes an any-source receive ahead of its group, at most two groups ahead. A receive with a source carries one of four tags, so that a key recurs in a list, and any-source receives carry tags of their own. Posts come at half the header rate, and one post in eight is an any-source post, because headers take any-source receives and a lane's own receives from the front in the ratio 4 to 7. A list therefore loses about one entry for every six headers, and a run is as long as its lists allow. The links are never idle and the completion link never stalls.
+In the runs held to the target, every header's bucket is 1, 2 or 3. Each header's lane is drawn at random among the lanes that hold a fitting receive, and a lane that is six headers or more ahead of the least used lane is passed over, so that each lane takes a quarter of the headers. One header in eight takes an any-source receive, at a place drawn at random in each group of eight headers. When no lane holds a fitting receive with a source in the buckets that the run allows, a header takes an any-source receive ahead of its group, at most two groups ahead. A receive with a source carries one of four tags, so that a key recurs in a list, and any-source receives carry tags of their own. Posts come at half the header rate, and one post in eight is an any-source post, because headers take any-source receives and a lane's own receives from the front in the ratio 4 to 7. Each lane serves eight sources. A post with a source goes to a lane drawn at random, passing over a lane that is six posts or more ahead of the least used one (in the same-key run one draw serves a whole block), except in the high-occupancy run, where it goes to the shortest list, and a post is offered only while fewer than half as many posts as headers have been sent. A list therefore loses about one entry for every six headers, and a run is as long as its lists allow. The links are never idle and the completion link never stalls.
 
-A run of *N* headers measures over a window from accepted header *N*/10 to accepted header 9 *N*/10, counted from 0. Its figure ``header_interval_cycles`` is the larger of two intervals: the cycles a header between the first and last accepted header of the window, and the cycles a header between the matched completions of the same numbers. At each header accepted in the window, the run takes the live entries and buckets of every lane's list in the model, and it prints the fewest and most of them (``mix_window_entries_min`` and the like). The sign-off goal ``bench_max_header_interval_cycles`` takes the worst of the four runs below, and no other run prints ``header_interval_cycles``.
+A run of *N* headers measures over a window from accepted header *N*/10 to accepted header 9 *N*/10, counted from 0. Its figure ``header_interval_cycles`` is the larger of two intervals: the cycles a header between the first and last accepted header of the window, and the cycles a header between the *N*/10-th and the 9 *N*/10-th matched completion to leave, counted from 0 in the order in which they leave. At each header accepted in the window, the run takes the live entries and buckets of every lane's list in the model, and it prints the fewest and most of them (``mix_window_entries_min`` and the like). The sign-off goal ``bench_max_header_interval_cycles`` takes the worst of the four runs below, and no other run prints ``header_interval_cycles``.
 
 .. list-table:: Runs held to the target
    :header-rows: 1
@@ -333,52 +333,76 @@ Three runs state limits of the engine under their own figures, with the same win
      - workload
    * - ``+test=throughput_twelve``
      - ``twelve_entries_header_interval_cycles``
-     - The workload of run throughput-t1: 768 headers, matches among the first twelve live entries of the lane regardless of holes, a third in each group of four, unique tags, lanes in a fresh random order every four headers, one any-source post in seven.
+     - 768 headers. Lists start with 104 receives a lane and 56 any-source receives. The lanes are taken in a fresh random order every four headers. In each group of eight headers, the first header whose lane holds a copy among its first twelve live entries takes it. Every other header takes a receive among the first twelve live entries of its lane regardless of holes, in the group of four of them that is furthest behind its third of that lane's matches. Receives carry unique tags, one post in seven is an any-source post, and posts with a source go to the lanes in turn.
    * - ``+test=throughput_same_tag_any``
      - ``same_tag_any_header_interval_cycles``
-     - 512 headers. Any-source receives are posted in threes with one tag. In each group of sixteen headers, three consecutive headers of three lanes carry the tag of the oldest complete three, so that they hit one copy within one claim round trip and take the three receives in turn. The other headers are placed as in the mix. Lists start with 65 receives a lane and 60 any-source receives.
+     - 512 headers. Any-source receives are posted in threes with one tag. In each group of sixteen headers, three consecutive headers of three lanes carry the tag of the oldest complete three, so that they hit one copy within one claim round trip and take the three receives in turn. The other headers are placed as in the mix, and posts with a source go to the lanes in turn. Lists start with 65 receives a lane and 60 any-source receives.
    * - ``+test=throughput_unexpected``
      - ``unexpected_header_interval_cycles``
-     - The mix, with 32 messages a lane in the unexpected lists on a communicator that no post uses, so that every post walks eight buckets of the unexpected list before it appends.
+     - The mix, with 32 messages a lane in the unexpected lists on a communicator that no post uses, so that every post walks eight buckets of the unexpected list before it appends, and with posts with a source sent to the lanes in turn.
 
-.. list-table:: Cycles a header, seeds 1 to 8 (run throughput-t4, commit 5e0ba84)
+.. list-table:: Cycles a header (run throughput-t5, commit a871f0a)
    :header-rows: 1
-   :widths: 34 14 14 14
+   :widths: 30 12 12 12 12 12 10
 
    * - run
      - seed 1 (sign-off)
-     - mean
-     - worst
+     - worst of seeds 1 to 8
+     - mean of seeds 1 to 1000
+     - 99th percentile
+     - worst of seeds 1 to 1000
+     - seeds over 1.5
    * - ``+test=throughput`` (mix)
+     - 1.325
+     - 1.325
      - 1.298
-     - 1.270
-     - 1.298
+     - 1.343
+     - 1.364
+     - 0
    * - ``+test=throughput_bucket3``
-     - 1.387
-     - 1.393
-     - 1.415
+     - 1.395
+     - 1.449
+     - 1.412
+     - 1.457
+     - 1.478
+     - 0
    * - ``+test=throughput_same_key``
-     - 1.413
-     - 1.438
-     - 1.481
+     - 1.460
+     - 1.502
+     - 1.465
+     - 1.563
+     - 1.598
+     - 181
    * - ``+test=throughput_occupancy``
      - 1.568
-     - 1.568
      - 1.714
+     - 1.573
+     - 1.812
+     - 1.885
+     - 743
    * - ``+test=throughput_twelve`` (limit)
      - 1.754
-     - 1.712
      - 1.754
+     -
+     -
+     -
+     -
    * - ``+test=throughput_same_tag_any`` (limit)
      - 2.154
-     - 2.082
      - 2.154
+     -
+     -
+     -
+     -
    * - ``+test=throughput_unexpected`` (limit)
      - 1.610
-     - 1.595
      - 1.610
+     -
+     -
+     -
+     -
 
-The mix, bucket 3 and same key meet the target on every seed, and high occupancy misses it. A claim waits only for the older unfinished headers of its own key (Claims protocol, section Decision rule), and no claim of the held runs waited for one. The high-occupancy figure is the same with an ideal claims unit, so the lanes are its limit. A lane's commit head there waits on a walk in about 0.36 of the cycles and on a claim decision in 0.16, and both of its posted-list walk contexts are busy in 0.52. Release 1.0, with a claim waiting for the oldest unfinished header of all lanes, gave 1.407, 1.468, 1.719 and 1.854 as the worst seeds of the four held runs (run throughput-t3).
+The mix and bucket 3 meet the target on every seed of 1 to 1000. The same-key run misses it on the worst of seeds 1 to 8 (1.502, seed 2) and on 181 of 1000 seeds, and the high-occupancy run misses it on sign-off's seed (1.568) and on 743 of 1000 seeds, with 1.885 the worst of 1000. Both misses are listed as open. A claim waits only for the older unfinished headers of its own key (Claims protocol, section Decision rule), and no claim of the held runs on seed 1 waited for one. The high-occupancy figure is the same with an ideal claims unit, so the lanes are its limit. A lane's commit head there waits on a walk in about 0.36 of the cycles and on a claim decision in 0.16, and both of its posted-list walk contexts are busy in 0.52. In the same-key run the lanes' commit heads wait on walks in 0.29 to 0.37 of the cycles on seed 2, and the blocks' lanes, drawn at random, load the lanes unevenly in parts of the window. With posts to the lanes in turn the same RTL gave 1.481 as the worst same-key seed of 1 to 8 (run throughput-t4).
 
 Walk-cycle budget
 ^^^^^^^^^^^^^^^^^
@@ -616,6 +640,8 @@ The reference model of the testbench is a SystemVerilog class that carries out t
 Targets
 -------
 
+The figures come from the whole sign-off runs lane-020 and engine-023 (commit a871f0a's RTL) and the project's own checks on their layouts, unless a row names another run. Neither level is released.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 30 30
@@ -625,37 +651,37 @@ Targets
      - measured
    * - clock
      - 900 MHz at SS, 0.63 V, 100 C, setup uncertainty 33 ps, hold 8 ps
-     - lane: met in sign-off, setup +37.2 ps at SS (lane-017). Engine: met in sign-off, setup +50.0 ps at SS (engine-021)
+     - lane: met in sign-off, setup +40.4 ps at SS. Engine: met in sign-off, setup +33.1 ps at SS
    * - setup and hold
      - met in every mode at SS and FF after the last grid change
-     - lane: met in every mode, hold +12.0 ps (lane-017). Engine: met in every mode in sign-off, hold +10.9 ps; flat between registers setup +32.3 ps at SS, hold +11.2 ps at FF (engine-021)
+     - lane: met in every mode, hold +9.9 ps. Engine: met in every mode in sign-off, hold +13.5 ps; flat between registers setup +35.0 ps at SS, hold +13.4 ps at FF
    * - header interval (held runs)
      - 1.5 cycles or less
-     - worst of seeds 1 to 8: mix 1.407 and bucket 3 1.468 met, same key 1.719 and high occupancy 1.854 not met; sign-off's seed 1.354, 1.416, 1.636 and 1.615 (throughput-t3, and the release sign-off of engine-021)
+     - sign-off's seed: mix 1.325, bucket 3 1.395, same key 1.460 met, high occupancy 1.568 not met. Worst of seeds 1 to 8: mix 1.325 and bucket 3 1.449 met, same key 1.502 and high occupancy 1.714 not met. Worst of seeds 1 to 1000: 1.364, 1.478, 1.598 and 1.885 (run throughput-t5)
    * - insertion delay
      - 595 ps or less
-     - lane 204.6 ps mean at SS (lane-017). Flat 511.5 ps at SS (engine-021)
+     - lane 200.9 ps mean at SS. Flat 526.6 ps at SS
    * - clock skew
      - 100 ps or less
-     - inside the lane 15.0 ps in sign-off (lane-017), 20.2 ps flat. Flat 77.2 ps at SS (engine-021)
+     - inside the lane 20.0 ps in sign-off, 20.0 ps flat. Flat 80.6 ps at SS
    * - SLVT cells
      - 35% or less at each level
-     - lane 10.9% (lane-017), top 5.9% (engine-021)
+     - lane 12.1%, top 6.3%
    * - static IR drop at the power-virus load
      - 0.6% per rail in a lane, 1.8% at the top (3% at 1.25 times the load)
-     - lane 0.291% VDD and 0.288% VSS (lane-017); top 0.771% VDD and 1.047% VSS (engine-021); both levels at 1.25 times the load 1.33% and 1.67%. Estimates, on typical-only macro views
+     - lane 0.269% VDD and 0.267% VSS; top 0.774% VDD and 1.070% VSS with the four lanes' current; both levels at 1.25 times the load 1.30% and 1.67%. Estimates, on typical-only macro views
    * - cells
-     - lane 37,000 planned (21,000 first estimated, 42,000 at most), top 22,846 planned (15,000 first estimated, 30,000 at most)
-     - lane 37,887 synthesized, 45,671 routed (lane-017). Top 26,913 synthesized, 43,510 routed (engine-021)
+     - lane 37,000 planned (21,000 first estimated), top 22,846 planned (15,000 first estimated); sign-off's size check allows 1.5 times 42,000 and 30,000
+     - lane 38,001 synthesized, 46,450 placed. Top 36,752 synthesized (36,734 as sign-off counts it), 55,816 placed
    * - lane utilization
      - 54%, 155 x 111 um (first estimate)
-     - 53.1% placed, 54.5% routed, 186.354 x 133.110 um frozen (lane-017)
+     - 54.8% routed, 186.354 x 133.110 um frozen
    * - top die
      - 430 x 269 um (first estimate)
-     - 542.592 x 339.120 um (engine-021)
+     - 542.592 x 339.120 um
    * - channels between lanes
      - 12 um or less
-     - 11.934 um vertical, 11.610 um horizontal (engine-021)
+     - 11.934 um vertical, 11.610 um horizontal
    * - port budgets
      - header 500 ps, host 445 ps, completion 555 ps, APB 4 ns
-     - lane: met, port-register skew 6.2 ps (lane-017). Engine: met in sign-off, port-register skew 19.7 ps at SS against 55.6 (engine-021)
+     - lane: met, port-register skew 12.4 ps. Engine: met in sign-off, port-register skew 9.0 ps at SS against 55.6

@@ -22,6 +22,10 @@ Testbench
      - Package ``tme_ref_model_pkg`` with class ``tme_ref_model``: the reference model and the scoreboard.
    * - ``tb/tme_claim_order.sv``
      - Module ``tme_claim_order``: the decision rule of the claims protocol, checked in the statistics build (section Claim order check).
+   * - ``tb/tme_extra_cases.sv``
+     - Package ``tme_extra_cases_pkg`` with class ``tme_extra_cases``, which extends ``tme_bench`` by the run ``+test=extra_claims``, built only with ``TME_EXTRA_CASES`` (section Extra cases).
+   * - ``tb/tme_lane_bist_check.sv``
+     - Module ``tme_lane_bist_check``: the lanes' readies after a memory test, checked in the statistics build (section Lane test check).
    * - ``tb/files.f``
      - File list for both simulators, RTL first. The clock-gate cell model is taken from the ASAP7 platform of the flow installation (``$FLOW_HOME``).
 
@@ -389,6 +393,20 @@ The check has these limits.
 - The end of a cancel is read from the claims unit's result register, an internal signal of the top. The decided header is the check's own choice, the oldest hit of the winning lane for the claim, so a lane that applied ``CD_WON_HEADER`` to another of its waiting headers would not show here.
 - The mirror follows the protocol's leaving rule cycle by cycle, as the RTL of commit 57b3641 implements it. A record that met the rule with another timing, for example with a second report register, fails the check even where it decides correctly.
 
+Lane test check
+^^^^^^^^^^^^^^^
+
+The statistics build also adds the module ``tme_lane_bist_check``, which watches each lane's ``rst_n``, ``bist_start``, ``hdr_ready`` and ``op_ready`` at its pins. From a cycle with ``bist_start`` high until ``rst_n`` is low at a clock edge, neither ready of that lane may be high from the third cycle on (Interface, section Lane integration). Each run prints the memory tests that it followed, how many a reset ended and the lane cycles checked, and ``make claim-order`` fails when no run of the list follows a test. In ``+test=bist`` the lanes finish March C- after about 1,280 cycles and stay closed for about 4,000 more, until software clears ``CONTROL`` bit 1 after the top's controller has tested the descriptor macros, so the check covers the time after ``bist_done``.
+
+On commit a871f0a the run follows 4 tests, each ended by a reset, over 21,112 lane cycles. On the RTL before that commit, whose lanes cleared the test mode on ``bist_done``, the same run fails: lane 0 shows both readies high 1,285 cycles after ``bist_start``.
+
+Extra cases
+^^^^^^^^^^^
+
+The bench file and the reference model are held unchanged, so cases that answer later survivors stand in ``tb/tme_extra_cases.sv``, a class that extends the bench and runs them as ``+test=extra_claims``. It is built with ``TME_EXTRA_CASES``, which ``make extra-cases`` sets and sign-off's build does not, so sign-off's mutant count does not include them. ``make ci`` runs it.
+
+The case "claim behind an older header in record slot 6 of lane 2" fills lane 2's posted list with 120 receives after a core reset, posts any-source receive C and a receive P for a source of lane 0, and sends six headers of another key to lane 2, which walk the whole list. Header H of C's key follows as the seventh header of lane 2, in record entry 30, and header G of lane 0 with the same key right behind it. G hits its copy of C about 265 cycles before H reaches C, and must wait for H, which takes C; G then takes P. On a copy of the RTL whose ``lookup_older`` bit 30 is stuck at 0 (engine mutant 7), G takes C and the run fails. The case reaches only that entry: with bit 29 stuck instead, it passes.
+
 Stimulus rules
 ^^^^^^^^^^^^^^
 
@@ -679,7 +697,7 @@ Figures
      - every run
      - ``clk`` cycles of the run.
 
-make throughput runs all seven workloads over seeds 1 to 8 and writes the sign-off seed, the mean and the worst of each to ``build/throughput/table.rst``; it fails when a run fails, a figure is missing, or a held workload's worst is over 1.5. Run records throughput-t2 and throughput-t3 give the figures and the attempts.
+make throughput runs all seven workloads over seeds 1 to 8 and writes the sign-off seed, the mean, the 99th percentile and the worst of each, with the number of seeds over 1.5, to ``build/throughput/table.rst``; it fails when a run fails, a figure is missing, or a held workload's worst is over 1.5. make throughput-spread does the same for the four held workloads over seeds 1 to 1000 in ``build/throughput_spread``. Run records throughput-t2 to throughput-t5 give the figures and the attempts.
 
 Engine statistics
 ^^^^^^^^^^^^^^^^^
@@ -727,14 +745,14 @@ Sign-off builds the bench without looking inside the engine. Built with ``+defin
      - virus
      - Share of the cycles in which the claims register file (``fakeregfile_64x64``) is read or written.
 
-On the RTL of commit c7ecbae the held runs give 1.354 (mix), 1.416 (bucket 3), 1.636 (same key) and 1.615 (high occupancy) cycles a header on sign-off's seed, and 1.407, 1.468, 1.719 and 1.854 as the worst of seeds 1 to 8, so the target is met by the mix and bucket 3 and missed by the other two (run throughput-t3, with the statistics behind each miss).
+On the RTL of commit a871f0a the held runs give 1.325 (mix), 1.395 (bucket 3), 1.460 (same key) and 1.568 (high occupancy) cycles a header on sign-off's seed, and 1.325, 1.449, 1.502 and 1.714 as the worst of seeds 1 to 8, so the target is met by the mix and bucket 3 and missed by the other two (run throughput-t5, with the statistics behind each miss).
 
 The throughput run also prints, for each lane, the cycles in which its commit queue held six slots or more, the state of the oldest slot while it did not commit, the stalls of its match and claim channels, and the posted-list walks by buckets read. The virus run prints each list macro's share.
 
 Mutants
 -------
 
-Sign-off draws mutants of the RTL at two levels, the engine and the lane (30 over all logic and 20 in control logic each), and counts a mutant as caught when a run of the list fails or hangs. The draws on the RTL with the found-entry mask left the survivors below. Each was located in the RTL and its effect traced to the ports. A survivor is answered by a test where its effect can be seen at the ports in a short run. The answer was checked twice: on a copy of the RTL with the one expression changed by hand (in every lane, as the lane's draw applies it), and on the sign-off mutant netlist with ``+signoff_mutant``. In both the case fails with the mutant and passes without it.
+Sign-off draws mutants of the RTL at two levels, the engine and the lane (30 over all logic and 20 in control logic each), and counts a mutant as caught when a run of the list fails or hangs. The draw follows the text of each expression, so it moves a little with the RTL. The table below holds the survivors of the draws on the RTL with the found-entry mask (release 1.0), most of which cases of the bench now catch, and the survivors of the present draws (commit a871f0a). A row of a mutant that is in the present draws gives its present number. Each was located in the RTL and its effect traced to the ports. A survivor is answered by a test where its effect can be seen at the ports in a short run. The answer was checked twice: on a copy of the RTL with the one expression changed by hand (in every lane, as the lane's draw applies it), and on the sign-off mutant netlist with ``+signoff_mutant``. In both the case fails with the mutant and passes without it.
 
 The mutants of the found-entry mask (lane 26 and 30, engine 30) and of the early walk again (lane 15 and 99, engine 92) mostly change how many walks an operation takes. The age of a slot is its distance from the head of the commit queue modulo 8, so a mutant of the head in an age test moves some ages by two places. Where that makes a younger slot look older, a walk passes over an entry that it must take, and only in such an arrangement of slot numbers does a result change. The cases that answer them fix the slot numbers by counting the operations of the lane after a core reset, and keep the head in place with an operation that walks the whole list (the hold). The mutants that send a slot to walk again in a loop (lane 11, engine 92) are answered in the same arrangement by the rate at which the operations behind the hold commit once it has committed. The others are answered by a bound on the cycles that a short sequence takes on an idle lane, by the order of a claim decision against an older commit (lane 18), or by an outcome (lane 29).
 
@@ -770,8 +788,8 @@ The mutants of the found-entry mask (lane 26 and 30, engine 30) and of the early
      - all, 18
      - ``pairs_ready`` in ``lane_order``, slot 7 against slot 2, the read of ``slot_state[slot]`` taken from slot 5
      - Header 7, done without a candidate, counts as settled while an older post or copy waits in slot 2, provided slot 5 is not done and no other older post, copy or unsettled header is in the queue. The claims unit can then decide a claim for a younger header of another lane before the post commits.
-     - It acts only through ``claim_oldest_stamp`` and the place kept for the oldest header's hit. The only entry that header 7 can still reach is the one that slot 2 appends, and the claim of a copy cannot be decided before that commit, so, as traced by reading the RTL, no result changes, only the order of a decision. No run checked that order.
-     - Case "claim behind a header kept unsettled by an older post" (claims). Header G's completion comes before post P's, and the run fails. After P's on the real RTL.
+     - It acts only through ``claim_oldest_stamp`` and the place kept for the oldest header's hit. The only entry that header 7 can still reach is the one that slot 2 appends, and the claim of a copy cannot be decided before that commit, so, as traced by reading the RTL, no result changes, only the order of a decision and with it of two completions.
+     - None possible at the ports. The interface leaves the order of two completions free, so the case "claim behind a header kept unsettled by an older post" (claims) checks the three outcomes only, which the mutant leaves unchanged. Release 1.0's bench caught it by that order.
    * - lane
      - all, 26
      - ``next_hidden`` of the unexpected list, age of slot 0 with ``head_slot`` bit 1 stuck at 1
@@ -809,20 +827,20 @@ The mutants of the found-entry mask (lane 26 and 30, engine 30) and of the early
      - Timing only. Walks pass an empty bucket, and urgent compaction merges its successor's entries into it, so a list of 255 entries still takes an append. No run checked the latency of a walk behind emptied buckets.
      - Case "walk over unlinked buckets" (lists). The post behind the two emptied buckets takes 18, 20, 18 and 18 cycles, and the run fails. 16 cycles in every round on the real RTL.
    * - lane
-     - control, 105
+     - control, 106
      - ``scan_second_reading`` of the posted list, the bucket test of context 1 inverted
      - The scan unlinks an empty bucket that context 1 has just read, and does not unlink one while context 1 reads another bucket.
      - Timing only. A context that has read a bucket has already taken its successor, and an empty bucket other than the tail gains no entries, so the first change is safe. The second delays an unlink by one loop of the scan.
      - Not answered. The delay needs context 1 reading in the scan's decision cycle, so a busy lane, for which the latency table of the specification gives no figure. A walk that meets the empty bucket in that loop reads it, but a younger walk ends behind the older commits, so the read shows at the ports only for the oldest operation of the lane. A case needs that operation to walk past two or more just emptied buckets while context 1 reads elsewhere, and a bound on its walk under that load, which no document states.
    * - engine
-     - all, 3
+     - all, 4
      - ``mbist_march`` of the claims register file, ``done`` stuck at 1
      - ``BIST_DONE`` bit 4 and ``STATUS`` bit 1 take the descriptor controller's ``done`` alone.
      - Equivalent. Both controllers start on the same ``BIST_START``, reset together and share the gated clock. A March C- run takes 20 cycles a word over both backgrounds, 1,280 cycles for the 64 words of the register file and 5,120 for the 256 of the descriptor macros, so the claims controller is done 3,840 cycles before the descriptor controller in every run, and its ``done`` is read only in the AND with the other.
      - None possible.
    * - engine
-     - all, 20
-     - ``entry_matches`` in the unexpected list of lane 1, bit 0 of the ``posted`` constant inverted in the cancel result
+     - all, 21
+     - ``compare_match`` in the unexpected list of lane 1, bit 0 of the ``posted`` constant inverted in the cancel result
      - An unexpected entry would match a cancel by the bits where a posted entry holds its index.
      - Equivalent. Only ``OP_CANCEL`` walks in the cancel mode, and a cancel walks the posted list only. A walk of the unexpected list takes its mode from a post or a copy.
      - None possible.
@@ -832,6 +850,12 @@ The mutants of the found-entry mask (lane 26 and 30, engine 30) and of the early
      - When slot 3 has found an entry in the bucket that a context reads next and is older than that walk, entry 1 of the bucket counts as found if slots 0 to 2 had not found it, and as not found if they had. A header can then pass over a bucket whose live entry 1 it must take.
      - The wrong mask matters only for the pass-over test, which needs every other live entry of the bucket found, the bucket not the tail, slot 3's find in it and a younger header of lane 0 behind.
      - Case "bucket with one of two receives found" (claims), checked by hand on a copy of the RTL with the change in every lane. Header B takes receive 2 and the run fails. Passes on the real RTL.
+   * - engine
+     - all, 7
+     - ``lookup_older`` in the header record, bit 30 stuck at 0
+     - A candidate does not wait for an older unfinished header of its key recorded in entry 30 (lane 2, slot 6), so its claim can be decided before that header has walked, and a younger header can win a receive that the older one would have taken.
+     - No run of sign-off's list puts an unfinished header of a candidate's key in that entry. Of the candidate masks of the whole run list, only a few hold any entry (see Claim order check), and the claim order check passes those runs on the mutant for the same reason.
+     - Case "claim behind an older header in record slot 6 of lane 2" (extra_claims, section Extra cases). On a copy of the RTL with the change, header G of lane 0 takes any-source receive C ahead of the older header H of lane 2, and the run fails. On the real RTL H takes C and G its own receive.
    * - engine
      - control, 92
      - ``overtaken`` in lane 3, ``taking[other]`` stuck at 1 for slot 7 (younger) against slot 6 (older)
@@ -855,9 +879,9 @@ The mutants of the found-entry mask (lane 26 and 30, engine 30) and of the early
      - ``scan_stay`` in the posted list of lane 3, the pack term stuck at 0
      - In urgent compaction, a scan that must pack the tail while a context refers to it goes back to the head instead of staying, so the pack and the waiting append come one pass of the scan over the list later (four cycles a bucket).
      - Timing only. An earlier count found the condition in no cycle of the runs, and it was not counted again on this RTL.
-     - Not answered. The specification bounds an append that waits for compaction only as about 1,500 cycles at 255 entries, and the one more pass of the scan that the mutant adds, about 260 cycles over 64 buckets, stays well within it. A case needs a walk on the tail bucket of an almost full posted list of lane 3 as the scan decides, and a bound on the wait for the pack, which no document states.
+     - Not answered. Matching lane, section Fill unit, bounds an append that waits for compaction at 2,104 cycles at 255 entries, which holds for a hole at the head. A case needs a walk on the tail bucket of an almost full posted list of lane 3 as the scan decides, so that the one more pass of the scan (about 190 cycles over 64 buckets) shows against the wait of that arrangement, which no document states.
 
-With these cases the sign-off mutant check of the lane catches 29 of 30 over all logic and 17 of 20 in control logic, and that of the engine 28 of 30 and 17 of 20 (both with ``--only lock,design,bench,coverage,mutants`` on the RTL with the found-entry mask, before these cases 26 of 30 and 16 of 20 for the lane and 28 of 30 and 16 of 20 for the engine). The mutants left are the equivalent ones and lane 99 and 105 and engine 104, for which no document states a bound that a case could check. Two verdicts of the lane had changed with the RTL of the top and not with the bench: mutant 11 had been caught in the resets run and then survived until case "found posts behind a hold" was added, and mutant 94 of the control draw, which had survived, is now caught in the throughput_occupancy run.
+On commit a871f0a the sign-off mutant check of the lane catches 28 of 30 over all logic and 17 of 20 in control logic, and that of the engine 27 of 30 and 17 of 20 (``make ci``, with ``--only lock,design,bench,coverage,mutants``). The survivors are lane 16, 18, 99, 102 and 106 and engine 4, 7, 21, 95, 101 and 104: the equivalent ones, lane 18, which changes only a free order, engine 7, which the extra case answers outside sign-off's list, and lane 99 and 106 and engine 104, which no case reaches.
 
 The equivalent mutants rest on properties that hold only over many cycles (the march lengths, the modes in which each list is walked, the fill and scan states, the claim states of the commit queue, and the port's write in the cycle after an append), which the sign-off proof does not decide within its time on the whole engine or lane.
 
@@ -872,7 +896,7 @@ The following are not checked by the testbench.
 
 - R11 is a clock-tree finding with no behaviour at the ports. It is covered by the flat timing run after clock tree synthesis.
 - Ages beyond 2^31 headers (S4) are not simulated, because they need 2^31 headers. The stamp case reaches a 16-bit distance beyond 2^15 with sequence jumps instead of 32,768 real headers, which the stamp rule of the interface document treats alike.
-- Only the default ``ENTRIES_PER_BUCKET`` is simulated, because a run may not override parameters. The capacity cases cover R10 at the chosen setting only.
+- Only the default ``ENTRIES_PER_BUCKET`` is simulated, because a run may not override parameters. The capacity cases cover R10 at the chosen setting only. On a copy of the RTL built at two entries a bucket, ``+test=lists`` fails only on its checks of four-entry bucket geometry (a post that walks two buckets took 18 cycles against the 16 expected), and ``+test=claims`` stops the links for more than 8,000 cycles in its same-key case and then recovers. That stall was not investigated, and the design is built and signed off at four entries a bucket only.
 - A macro fault is never injected, so the BIST run shows that BIST completes and passes, not that it finds a fault.
 - Scan and the ``shift`` mode are not driven (``scan_en``, ``test_mode`` and ``scan_in`` are held at 0).
 - The free order of a descriptor rewrite against a completion in flight, a second ``BIST_START`` during a run, and an APB reset in the ``mbist`` mode are not exercised.
@@ -884,8 +908,8 @@ The following are not checked by the testbench.
 - The cases "post behind an emptied tail" and "post for a message that a merge is moving" meet their race only in some phases of the lanes' list scan. A core reset fixes the phase and the rounds step through the scan's twelve-cycle loop over four buckets. If that loop changes, the cases can pass without meeting the race, and nothing at the ports shows it.
 - The claim order check runs only in the statistics build, which ``make claim-order`` runs over the engine's whole run list in every landing. Sign-off builds the bench without ``TME_BENCH_PROBES``, because its bench may not look inside the engine, so neither sign-off's runs nor its mutant and netlist runs check the decision rule, and each of their runs prints that the check is not built. At the ports a decision shows only in completions that come many cycles later.
 - The claim order check takes each header's settled state from the lane's own settled marks, which it holds only to the rules of its table of lane checks. A lane that settled a finished header too early, for example while an older header still holds the same candidate, would not be seen.
-- No run of the list makes a candidate wait for an older unfinished header of its own key in record entry 30 (lane 2, slot 6), so a claims unit that left that entry out of the masks passes the bench and the claim order check alike (run engine-022, mutant of ``lookup_older``). In the whole list only 70 of 603 candidate masks hold any entry (``make claim-order`` on commit 5e0ba84).
-- Since commit 57b3641, ``+test=claims`` fails on the case "claim behind a header kept unsettled by an older post", which requires a claim to wait for an older unsettled header of another key. The bench is held unchanged, so the case stays and fails (``signoff/pending``).
+- No run of the list makes a candidate wait for an older unfinished header of its own key in record entry 30 (lane 2, slot 6), so a claims unit that left that entry out of the masks passes the bench and the claim order check alike (engine mutant 7). In the whole list only 70 of 603 candidate masks hold any entry (``make claim-order`` on commit a871f0a).
+- The lane test check, like the claim order check, runs only in the statistics build, so sign-off's own runs do not check that a lane's readies stay low after its memory test until its reset. In the engine the links stay closed in the ``mbist`` mode and the lanes are reset when it ends, so a lane's readies after its memory test never show at the engine's ports.
 
 Running
 -------

@@ -35,3 +35,5 @@ engine-021,2026-12-21,9a489b8 (release 1.0; make RELEASE=1 in a clean clone),eng
 engine-022,2026-12-21,5e0ba84 (make -C flow/engine all),engine,final after ECO; whole sign-off with --record (SIGNOFF OPEN: 23 passed; open bench gatesim coverage mutants levels goals),31.8,0,12.3,4 edges over; 2 short (3 allowed),0,7455.9,56197,"WNS and hold are the flow's own at SS and FF; claims decided by key with the header record on the free clock; two runs before it: the working copy before 57b3641 reached final (59,367 cells, setup +36.7) and 57b3641 stopped at global route with 3 edges of no capacity under a top M7 strap, then after the allowance of three missed flat skew (146.3 ps at SS) with 85 gates in the north strip; flat timing setup +32.3 hold +12.3 every mode; flat clock at SS insertion 467.7 skew 90.7 trunk and H 226.7 lane skew 20.2"
 lane-018,2026-12-21,5e0ba84 (make lane; lane RTL and flow as lane-017),lane,final; whole sign-off without --record (SIGNOFF FAIL),37.2,0,12.0,0,0,6858.5,45671,"WNS and hold from sign-off; failed bench and gatesim on the held case of +test=claims, coverage and mutants not measured, record on the moved bench figures; its pending rows were written after it started"
 lane-019,2026-12-21,5e0ba84 (the build of lane-018),lane,final; whole sign-off with --record (SIGNOFF OPEN: 24 passed),37.2,0,12.0,0,0,6858.5,45671,"WNS and hold from sign-off; open: bench and gatesim on the held case of +test=claims, coverage and mutants not measured; IR 0.291% VDD and 0.288% VSS, 21.51 mW; scan shift 0 mismatches, four-state clean, SLVT 10.9%"
+lane-020,2026-12-22,a871f0a (make -C flow/lane final views; test mode held until reset),lane,final; whole sign-off with --record (SIGNOFF PASS: 28 passed),40.4,0,9.9,0,0,6919.4,46450,"WNS and hold from sign-off at SS and FF (flow +35.0 and +8.5); bench with the locked testbench of 24bec33; coverage 99.35% lines 99.23% branches; mutants 28 of 30 and 17 of 20; IR 0.269% VDD 0.267% VSS; 21.49 mW; scan shift 0 mismatches; four-state clean; SLVT 12.1%; utilization 54.8%"
+engine-023,2026-12-22,0d628b4 (RTL of a871f0a; make -C flow/engine all with lane-020),engine,final after ECO; whole sign-off with --record (SIGNOFF OPEN: 28 passed; open goals),33.1,0,13.5,1 edge over; 1 short (3 allowed),0,7420.1,55816,"WNS and hold from sign-off at SS and FF (flow +27.5 and +13.7); levels PASS with lane-020; 113.12 mW with the four lanes; IR 0.774% VDD 1.070% VSS at the full load; coverage 99.05% lines 98.47% branches; mutants 27 of 30 and 18 of 20; flat timing setup +35.0 hold +13.4 every mode; flat clock at SS insertion 526.6 skew 80.6 trunk and H 298.4 (plan 250) lane skew 20.0; ECO 1338 new or resized cells"

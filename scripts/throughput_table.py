@@ -119,11 +119,14 @@ def main():
         if values:
             mean = statistics.mean(values)
             worst = max(values)
+            # nearest rank
+            ordered = sorted(values)
+            high = ordered[max(0, -(-99 * len(ordered) // 100) - 1)]
         else:
-            mean = worst = None
+            mean = worst = high = None
         if held and worst is not None and worst > GOAL:
             problems.append(f"{test}: worst {worst:.3f} cycles a header against the goal of {GOAL}")
-        rows.append((test, figure, held, first, mean, worst, over, len(values)))
+        rows.append((test, figure, held, first, mean, high, worst, over, len(values)))
 
     def show(value):
         return "missing" if value is None else f"{value:.3f}"
@@ -143,17 +146,19 @@ def main():
         "     - held",
         "     - seed 1 (sign-off)",
         "     - mean",
+        "     - 99th percentile",
         "     - worst",
         f"     - seeds over {GOAL}",
         "     - seeds with a figure",
     ]
-    for test, figure, held, first, mean, worst, over, count in rows:
+    for test, figure, held, first, mean, high, worst, over, count in rows:
         lines += [
             f"   * - ``+test={test}``",
             f"     - ``{figure}``",
             f"     - {'yes' if held else 'no'}",
             f"     - {show(first)}",
             f"     - {show(mean)}",
+            f"     - {show(high)}",
             f"     - {show(worst)}",
             f"     - {over}",
             f"     - {count} of {len(seeds)}",
@@ -163,8 +168,9 @@ def main():
     with open(os.path.join(args.out, "table.rst"), "w") as table:
         table.write("\n".join(lines) + "\n")
 
-    for test, figure, held, first, mean, worst, over, count in rows:
-        print(f"{test:26s} seed 1 {show(first):>8s}  mean {show(mean):>8s}  worst {show(worst):>8s}  over {GOAL} {over:4d}  {count}/{len(seeds)}")
+    for test, figure, held, first, mean, high, worst, over, count in rows:
+        print(f"{test:26s} seed 1 {show(first):>8s}  mean {show(mean):>8s}  99% {show(high):>8s}  worst {show(worst):>8s}"
+              f"  over {GOAL} {over:4d}  {count}/{len(seeds)}")
     for problem in problems:
         print(f"FAIL {problem}")
     return 1 if problems else 0
