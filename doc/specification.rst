@@ -284,7 +284,7 @@ Header-rate runs
 
 The target is measured by testbench runs that place each header's match in the buckets of the reference model. The model keeps each lane's posted list as buckets of four entries, holes included, in the state that the lane would reach if it handled one operation at a time in arrival order (Matching lane, section Ordering). An append takes the next slot of the tail bucket, or slot 0 of a new bucket when the tail is full. A bucket leaves the list when its last entry is removed, except the tail, which stays until its four slots have been used, as the lane keeps its tail and the tail's fill. The model makes no merges, so it never holds an entry nearer the head than the lane does. A receive leaves the model when the header that takes it is accepted, and the bucket that held it at that moment, counted from 1 at the head, is the header's bucket.
 
-In the runs held to the target, every header's bucket is 1, 2 or 3. Each header's lane is drawn at random among the lanes that hold a fitting receive, and a lane that is six headers or more ahead of the least used lane is passed over, so that each lane takes a quarter of the headers. One header in eight takes an any-source receive, at a place drawn at random in each group of eight headers. When no lane holds a fitting receive with a source in the buckets that the run allows, a header takes an any-source receive ahead of its group, at most two groups ahead. A receive with a source carries one of four tags, so that a key recurs in a list, and any-source receives carry tags of their own. Posts come at half the header rate, and one post in eight is an any-source post, because headers take any-source receives and a lane's own receives from the front in the ratio 4 to 7. Each lane serves eight sources. A post with a source goes to a lane drawn at random, passing over a lane that is six posts or more ahead of the least used one (in the same-key run one draw serves a whole block), except in the high-occupancy run, where it goes to the shortest list, and a post is offered only while fewer than half as many posts as headers have been sent. A list therefore loses about one entry for every six headers, and a run is as long as its lists allow. The links are never idle and the completion link never stalls.
+In the runs held to the target, every header's bucket is 1, 2 or 3. Each header's lane is drawn at random among the lanes that hold a fitting receive, and a lane that is six headers or more ahead of the least used lane is passed over, so that each lane takes a quarter of the headers. One header in eight takes an any-source receive, at a place drawn at random in each group of eight headers. When no lane holds a fitting receive with a source in the buckets that the run allows, a header takes an any-source receive ahead of its group, at most two groups ahead. A receive with a source carries one of four tags, so that a key recurs in a list, and any-source receives carry tags of their own. Posts come at half the header rate, and one post in eight is an any-source post, because headers take any-source receives and a lane's own receives from the front in the ratio 4 to 7. Each lane serves eight sources, a post with a source goes to a lane drawn at random, passing over a lane that is six posts or more ahead of the least used one (in the same-key run one draw serves a whole block), except in the high-occupancy run, where it goes to the shortest list, and in the runs stated as limits, where it goes to the lanes in turn, and a post is offered only while fewer than half as many posts as headers have been sent. A list therefore loses about one entry for every six headers, and a run is as long as its lists allow. The links are never idle and the completion link never stalls.
 
 A run of *N* headers measures over a window from accepted header *N*/10 to accepted header 9 *N*/10, counted from 0. Its figure ``header_interval_cycles`` is the larger of two intervals: the cycles a header between the first and last accepted header of the window, and the cycles a header between the *N*/10-th and the 9 *N*/10-th matched completion to leave, counted from 0 in the order in which they leave. At each header accepted in the window, the run takes the live entries and buckets of every lane's list in the model, and it prints the fewest and most of them (``mix_window_entries_min`` and the like). The sign-off goal ``bench_max_header_interval_cycles`` takes the worst of the four runs below, and no other run prints ``header_interval_cycles``.
 

@@ -881,7 +881,7 @@ The mutants of the found-entry mask (lane 26 and 30, engine 30) and of the early
      - Timing only. An earlier count found the condition in no cycle of the runs, and it was not counted again on this RTL.
      - Not answered. Matching lane, section Fill unit, bounds an append that waits for compaction at 2,104 cycles at 255 entries, which holds for a hole at the head. A case needs a walk on the tail bucket of an almost full posted list of lane 3 as the scan decides, so that the one more pass of the scan (about 190 cycles over 64 buckets) shows against the wait of that arrangement, which no document states.
 
-On commit a871f0a the sign-off mutant check of the lane catches 28 of 30 over all logic and 17 of 20 in control logic, and that of the engine 27 of 30 and 17 of 20 (``make ci``, with ``--only lock,design,bench,coverage,mutants``). The survivors are lane 16, 18, 99, 102 and 106 and engine 4, 7, 21, 95, 101 and 104: the equivalent ones, lane 18, which changes only a free order, engine 7, which the extra case answers outside sign-off's list, and lane 99 and 106 and engine 104, which no case reaches.
+On commit a871f0a the sign-off mutant check of the lane catches 28 of 30 over all logic and 17 of 20 in control logic, and that of the engine 27 of 30 and 17 of 20 (``make ci``, with ``--only lock,design,bench,coverage,mutants``). The verdict on engine mutant 101 differs between runs, since its proof ends near the time allowed: the whole run of engine-023 proved it equivalent and replaced it, giving 18 of 20, and the dry run of continuous integration on commit 0a3c37d set it aside and drew another. The survivors are lane 16, 18, 99, 102 and 106 and engine 4, 7, 21, 95, 101 and 104: the equivalent ones, lane 18, which changes only a free order, engine 7, which the extra case answers outside sign-off's list, and lane 99 and 106 and engine 104, which no case reaches.
 
 The equivalent mutants rest on properties that hold only over many cycles (the march lengths, the modes in which each list is walked, the fill and scan states, the claim states of the commit queue, and the port's write in the cycle after an append), which the sign-off proof does not decide within its time on the whole engine or lane.
 
