@@ -444,7 +444,7 @@ Full lists, credits and claim numbers
 
 Room in the posted lists is counted at the top in credits, one counter a lane, 256 after reset. Dispatch handles operations in acceptance order. An ``OP_POST`` takes a credit of its lane when it is handled, and an ``OP_POST_ANY`` takes one in all four lanes and one of 64 claim numbers together. A post that finds no credit, or an any-source post that finds a lane without a credit or no claim number, is refused whole with ``LIST_FULL``, even when a matching message waits in an unexpected list. This is decided before any search.
 
-A credit comes back when the receive that held it is removed, or when a post that took it matches an unexpected message instead, at least two cycles before the completion of that receive or post transfers, whatever ``cpl_ready`` does. A claim number and the credits of an any-source receive come back when all four lanes have acknowledged the claim's cancel, which can be before or after its completion leaves. No bound in cycles is promised for that return, even with ``cpl_ready`` high, because a lane's acknowledgement waits behind its search results and hits on ``claim_up`` and for a fill action in progress, and a fill action's reads yield the list port to walks. A return is therefore in flight for every lane from the decision of the claim until its number is free. Returns lag the model, and the engine can refuse a post with ``LIST_FULL`` where the model still has room. The reverse does not happen, because a credit is taken no later than the model takes the entry and returned no earlier.
+A credit comes back when the receive that held it is removed, or when a post that took it matches an unexpected message instead, at least two cycles before the completion of that receive or post transfers, whatever ``cpl_ready`` does. The credits of an any-source receive come back lane by lane, each with its lane's acknowledgement of the claim's cancel, and its claim number with the fourth acknowledgement, which can be before or after its completion leaves. No bound in cycles is promised for that return, even with ``cpl_ready`` high, because a lane's acknowledgement waits behind its search results and hits on ``claim_up`` and for a fill action in progress, and a fill action's reads yield the list port to walks. A return is therefore in flight for a lane from the claim's decision until that lane's acknowledgement, and for the claim number until the fourth. Returns lag the model, and the engine can refuse a post with ``LIST_FULL`` where the model still has room. The reverse does not happen, because a credit is taken no later than the model takes the entry and returned no earlier.
 
 The unexpected lists have no credits. A header that finds no receive is refused with ``HEADER_REFUSED`` when its lane's list holds 256 live entries as the header commits in the lane. While an entry of that list is held by an any-source search whose claim is not yet decided, such a header waits for the decision before it is appended or refused, because the held message may still leave the list. ``HEADER_REFUSED`` is therefore exact at all times.
 
