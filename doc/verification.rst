@@ -398,7 +398,7 @@ Lane test check
 
 The statistics build also adds the module ``tme_lane_bist_check``, which watches each lane's ``rst_n``, ``bist_start``, ``hdr_ready`` and ``op_ready`` at its pins. From a cycle with ``bist_start`` high until ``rst_n`` is low at a clock edge, neither ready of that lane may be high from the third cycle on (Interface, section Lane integration). Each run prints the memory tests that it followed, how many a reset ended and the lane cycles checked, and ``make claim-order`` fails when no run of the list follows a test. In ``+test=bist`` the lanes finish March C- after about 1,280 cycles and stay closed for about 4,000 more, until software clears ``CONTROL`` bit 1 after the top's controller has tested the descriptor macros, so the check covers the time after ``bist_done``.
 
-On commit a871f0a the run follows 4 tests, each ended by a reset, over 21,112 lane cycles. On the RTL before that commit, whose lanes cleared the test mode on ``bist_done``, the same run fails: lane 0 shows both readies high 1,285 cycles after ``bist_start``.
+On commit a871f0a the run follows 4 tests, each ended by a reset, over 21,112 lane cycles. A lane that opens its links again at ``bist_done`` fails the check in that run (run record engine-023).
 
 Extra cases
 ^^^^^^^^^^^
@@ -789,7 +789,7 @@ The mutants of the found-entry mask (lane 26 and 30, engine 30) and of the early
      - ``pairs_ready`` in ``lane_order``, slot 7 against slot 2, the read of ``slot_state[slot]`` taken from slot 5
      - Header 7, done without a candidate, counts as settled while an older post or copy waits in slot 2, provided slot 5 is not done and no other older post, copy or unsettled header is in the queue. The claims unit can then decide a claim for a younger header of another lane before the post commits.
      - It acts only through ``claim_oldest_stamp`` and the place kept for the oldest header's hit. The only entry that header 7 can still reach is the one that slot 2 appends, and the claim of a copy cannot be decided before that commit, so, as traced by reading the RTL, no result changes, only the order of a decision and with it of two completions.
-     - None possible at the ports. The interface leaves the order of two completions free, so the case "claim behind a header kept unsettled by an older post" (claims) checks the three outcomes only, which the mutant leaves unchanged. Release 1.0's bench caught it by that order.
+     - None possible at the ports. The interface leaves the order of two completions free, so the case "claim behind a header kept unsettled by an older post" (claims) checks the three outcomes only, which the mutant leaves unchanged.
    * - lane
      - all, 26
      - ``next_hidden`` of the unexpected list, age of slot 0 with ``head_slot`` bit 1 stuck at 1
@@ -855,7 +855,7 @@ The mutants of the found-entry mask (lane 26 and 30, engine 30) and of the early
      - ``lookup_older`` in the header record, bit 30 stuck at 0
      - A candidate does not wait for an older unfinished header of its key recorded in entry 30 (lane 2, slot 6), so its claim can be decided before that header has walked, and a younger header can win a receive that the older one would have taken.
      - No run of sign-off's list puts an unfinished header of a candidate's key in that entry. Of the candidate masks of the whole run list, only a few hold any entry (see Claim order check), and the claim order check passes those runs on the mutant for the same reason.
-     - Case "claim behind an older header in record slot 6 of lane 2" (extra_claims, section Extra cases). On a copy of the RTL with the change, header G of lane 0 takes any-source receive C ahead of the older header H of lane 2, and the run fails. On the real RTL H takes C and G its own receive.
+     - Case "claim behind an older header in record slot 6 of lane 2" (extra_claims, section Extra cases). On a copy of the RTL with the change, header G of lane 0 takes any-source receive C ahead of the older header H of lane 2, and the run fails. On the real RTL H takes C and G its own receive. Checked on the hand-changed copy only, since sign-off's mutant netlist runs the bench without the extra build.
    * - engine
      - control, 92
      - ``overtaken`` in lane 3, ``taking[other]`` stuck at 1 for slot 7 (younger) against slot 6 (older)
