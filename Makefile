@@ -7,7 +7,7 @@
 # make handoff    views, layouts, netlists, parasitics, constraints and power-virus
 #                 activity of both routed levels for integration, in build/handoff
 # make throughput header-rate workloads over seeds 1 to 8, table in build/throughput
-# make throughput-spread  the held workloads over seeds 1 to 1000, in build/throughput_spread
+# make throughput-spread  every header-rate workload over seeds 1 to 1000, in build/throughput_spread
 
 THREADS ?= 8
 SIGNOFF := signoff run
@@ -151,13 +151,14 @@ throughput:
 	verilator --binary --timing -Wno-fatal -f tb/files.f --top-module tme_tb -Mdir $(THROUGHPUT)/obj -o tb -j $(THROUGHPUT_JOBS)
 	python3 scripts/throughput_table.py --bench $(THROUGHPUT)/obj/tb --out $(THROUGHPUT) --seeds 1-8 --jobs $(THROUGHPUT_JOBS)
 
-# the spread of the held workloads over many more seeds than the goal counts
+# the spread of every workload over many more seeds than the goal counts; the
+# figures that runs stay within are set from it
 THROUGHPUT_SPREAD := build/throughput_spread
 THROUGHPUT_SPREAD_SEEDS ?= 1-1000
-THROUGHPUT_SPREAD_WORKLOADS ?= throughput,throughput_bucket3,throughput_same_key,throughput_occupancy
+THROUGHPUT_SPREAD_WORKLOADS ?=
 .PHONY: throughput-spread
 throughput-spread:
 	mkdir -p $(THROUGHPUT_SPREAD)
 	verilator --binary --timing -Wno-fatal -f tb/files.f --top-module tme_tb -Mdir $(THROUGHPUT_SPREAD)/obj -o tb -j $(THROUGHPUT_JOBS)
 	python3 scripts/throughput_table.py --bench $(THROUGHPUT_SPREAD)/obj/tb --out $(THROUGHPUT_SPREAD) \
-	  --seeds $(THROUGHPUT_SPREAD_SEEDS) --workloads $(THROUGHPUT_SPREAD_WORKLOADS) --jobs $(THROUGHPUT_JOBS)
+	  --seeds $(THROUGHPUT_SPREAD_SEEDS) $(if $(THROUGHPUT_SPREAD_WORKLOADS),--workloads $(THROUGHPUT_SPREAD_WORKLOADS)) --jobs $(THROUGHPUT_JOBS)
