@@ -238,7 +238,7 @@ The rows below come from a reading of the header-rate target and its workload af
      - high
      - Found-entry marks in the lane (commit e45c96b): an entry found by an older operation is hidden from younger walks, a bucket of found entries is passed over, and a younger slot holding an older slot's candidate walks again at once. Lane model extended first. Spine queues and a claim path two cycles shorter in the top (commit c7ecbae).
      - ``+test=throughput_same_key``. Lane model, configurations with a same-key run and an older cancel. ``+test=claims``, "same-key runs", "cancel older than the header that found its receive", "walks past found and emptied buckets" and "claim copy found by an older header".
-     - open: 1.502 (1.456 mean) over seeds 1 to 8, 1.598 worst and 181 seeds over 1.5 of 1000, with posts to lanes drawn at random (run throughput-t5); 1.481 with posts in turn (throughput-t4), 1.719 with the spine queues and the shorter claim path (throughput-t3)
+     - open: 1.502 (1.456 mean) over seeds 1 to 8, 1.598 worst and 181 seeds over 1.5 of 1000, with posts to lanes drawn at random, and runs stay within 1.74 (run throughput-t6); 1.481 with posts in turn (throughput-t4), 1.719 with the spine queues and the shorter claim path (throughput-t3)
    * - T4
      - Every match in the third bucket costs each walk the plan's worst budget, which a third in each bucket does not show.
      - high
@@ -250,19 +250,19 @@ The rows below come from a reading of the header-rate target and its workload af
      - high
      - A run that keeps every list at 49 to 64 buckets (193 live entries or more), held to the target.
      - ``+test=throughput_occupancy``
-     - open: 1.714 (1.568 mean) over seeds 1 to 8 against 1.5, and 1.885 worst, 1.812 at the 99th percentile and 743 seeds over 1.5 of 1000 (run throughput-t5), the same with an ideal claims unit (throughput-t4), so the lanes are the limit; four attempts (marks 2.068, spine queues and shorter claim path 1.854, claims decided by key 1.714, and the lane taking decisions ahead of the next merge step 1.682 in a trial, not built); the two merge changes (whole-bucket move, lock from the source read to the write) not built
+     - open: 1.714 (1.568 mean) over seeds 1 to 8 against 1.5, and 1.885 worst, 1.812 at the 99th percentile and 743 seeds over 1.5 of 1000, with runs within 2.20 (run throughput-t6), the same with an ideal claims unit (throughput-t4), so the lanes are the limit; four attempts (marks 2.068, spine queues and shorter claim path 1.854, claims decided by key 1.714, and the lane taking decisions ahead of the next merge step 1.682 in a trial, not built); the two merge changes (whole-bucket move, lock from the source read to the write) not built
    * - T6
      - Eight any-source receives with one tag, hit by headers of several lanes within one claim round trip. All but one lane lose each copy and walk again, so the burst is served at one header a claim.
      - medium
      - A copy found by a header is hidden from the lane's younger headers (commit e45c96b). The rate of this pattern is stated in the specification as a limit.
      - ``+test=throughput_same_tag_any``, figure ``same_tag_any_header_interval_cycles``
-     - stated: 2.154 (2.082 mean) (run throughput-t5)
+     - stated: runs stay within 2.62, with 2.357 the worst and 2.103 the mean of seeds 1 to 1000 (run throughput-t6)
    * - T7
      - Posts at half rate against a non-empty unexpected list walk about fifteen buckets each, and the in-order commit holds headers that have found their match behind them.
      - medium
      - The rate is stated in the specification as a limit. A header that has found its match is not let past older posts at commit.
      - ``+test=throughput_unexpected``, figure ``unexpected_header_interval_cycles``
-     - stated: 1.610 (1.595 mean) (run throughput-t5)
+     - stated: runs stay within 1.66, with 1.623 the worst and 1.591 the mean of seeds 1 to 1000 (run throughput-t6)
 
 Claims-by-key review
 --------------------

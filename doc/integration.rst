@@ -546,10 +546,10 @@ The engine is not signed off. Its whole sign-off on the layout of engine-023 (``
      - figure
      - cause as far as known
    * - header interval, high occupancy
-     - 1.568 cycles a header on the sign-off seed in the whole sign-off of engine-023, against 1.5. Over seeds 1 to 8 the worst is 1.714, and over seeds 1 to 1000 the mean is 1.573, the 99th percentile 1.812 and the worst 1.885, with 743 seeds over 1.5 (run throughput-t5). The mix (at most 1.364 over 1,000 seeds) and bucket 3 (1.478) meet the target on every seed.
+     - 1.568 cycles a header on the sign-off seed in the whole sign-off of engine-023, against 1.5. Over seeds 1 to 8 the worst is 1.714, and over seeds 1 to 1000 the mean is 1.573, the 99th percentile 1.812 and the worst 1.885, with 743 seeds over 1.5. Runs of this workload stay within 2.20 (run throughput-t6). The mix (at most 1.364 over 1,000 seeds) and bucket 3 (1.478) meet the target on every seed.
      - a claim waits only for older headers of its own key, and the figure is the same with the ideal rule, so the lanes' walk rate at three quarters of their buckets is the limit. Four attempts were made (runs throughput-t2 to throughput-t4).
    * - header interval, same key
-     - 1.502 cycles a header on the worst of seeds 1 to 8 (seed 2), against 1.5, and 1.460 on the sign-off seed. Over seeds 1 to 1000 the mean is 1.465, the 99th percentile 1.563 and the worst 1.598, with 181 seeds over 1.5 (run throughput-t5).
+     - 1.502 cycles a header on the worst of seeds 1 to 8 (seed 2), against 1.5, and 1.460 on the sign-off seed. Over seeds 1 to 1000 the mean is 1.465, the 99th percentile 1.563 and the worst 1.598, with 181 seeds over 1.5. Runs of this workload stay within 1.74 (run throughput-t6).
      - the blocks of receives go to lanes drawn at random, which load the lanes unevenly in parts of the window, and each lane's commit head waits on walks in about a third of the cycles. No change was made for it.
    * - trunk and H of the clock
      - 298.4 ps at SS against the plan's budget of 250 (engine-023); insertion 526.6 ps and flat skew 80.6 ps are within their limits

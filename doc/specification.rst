@@ -322,7 +322,7 @@ A list of 193 live entries needs 49 buckets even when fully packed, so in the hi
 
 A held run fails when a header's bucket is not 1, 2 or 3, when a lane's share of the headers or a bucket share that the table states is off by more than 0.03, when fewer than one header in eight, or more than two headers above that, take an any-source receive, when a list leaves the range of the table in the window, or when a header is not matched. Every completion is checked against the reference model as in every other run.
 
-Three runs state limits of the engine under their own figures, with the same window and figure rule. They are not held to the target and are not in the sign-off list.
+Three runs state limits of the engine under their own figures, with the same window and figure rule. They are not held to the target and are not in the sign-off list. For them and for the two held runs that miss the target, the table of cycles a header gives the figure that runs of the workload stay within, set at the worst of seeds 1 to 1000 plus its distance from their mean, rounded up to 0.01, because the worst of a set of seeds is no bound on the seeds outside it. Seeds 1001 to 5000 stay within every such figure.
 
 .. list-table:: Runs stated as limits
    :header-rows: 1
@@ -341,9 +341,9 @@ Three runs state limits of the engine under their own figures, with the same win
      - ``unexpected_header_interval_cycles``
      - The mix, with 32 messages a lane in the unexpected lists on a communicator that no post uses, so that every post walks eight buckets of the unexpected list before it appends, and with posts with a source sent to the lanes in turn.
 
-.. list-table:: Cycles a header (run throughput-t5, commit a871f0a)
+.. list-table:: Cycles a header (run throughput-t6, RTL of commit a871f0a)
    :header-rows: 1
-   :widths: 30 12 12 12 12 12 10
+   :widths: 24 10 10 10 11 11 10 14
 
    * - run
      - seed 1 (sign-off)
@@ -352,6 +352,7 @@ Three runs state limits of the engine under their own figures, with the same win
      - 99th percentile
      - worst of seeds 1 to 1000
      - seeds over 1.5
+     - runs stay within
    * - ``+test=throughput`` (mix)
      - 1.325
      - 1.325
@@ -359,6 +360,7 @@ Three runs state limits of the engine under their own figures, with the same win
      - 1.343
      - 1.364
      - 0
+     -
    * - ``+test=throughput_bucket3``
      - 1.395
      - 1.449
@@ -366,6 +368,7 @@ Three runs state limits of the engine under their own figures, with the same win
      - 1.457
      - 1.478
      - 0
+     -
    * - ``+test=throughput_same_key``
      - 1.460
      - 1.502
@@ -373,6 +376,7 @@ Three runs state limits of the engine under their own figures, with the same win
      - 1.563
      - 1.598
      - 181
+     - 1.74
    * - ``+test=throughput_occupancy``
      - 1.568
      - 1.714
@@ -380,27 +384,31 @@ Three runs state limits of the engine under their own figures, with the same win
      - 1.812
      - 1.885
      - 743
+     - 2.20
    * - ``+test=throughput_twelve`` (limit)
      - 1.754
      - 1.754
-     -
-     -
-     -
-     -
+     - 1.711
+     - 1.772
+     - 1.828
+     - 1000
+     - 1.95
    * - ``+test=throughput_same_tag_any`` (limit)
      - 2.154
      - 2.154
-     -
-     -
-     -
-     -
+     - 2.103
+     - 2.264
+     - 2.357
+     - 1000
+     - 2.62
    * - ``+test=throughput_unexpected`` (limit)
      - 1.610
      - 1.610
-     -
-     -
-     -
-     -
+     - 1.591
+     - 1.615
+     - 1.623
+     - 1000
+     - 1.66
 
 The mix and bucket 3 meet the target on every seed of 1 to 1000. The same-key run misses it on the worst of seeds 1 to 8 (1.502, seed 2) and on 181 of 1000 seeds, and the high-occupancy run misses it on sign-off's seed (1.568) and on 743 of 1000 seeds, with 1.885 the worst of 1000. Both misses are listed as open. A claim waits only for the older unfinished headers of its own key (Claims protocol, section Decision rule), and no claim of the held runs on seed 1 waited for one. The high-occupancy figure is the same with an ideal claims unit, so the lanes are its limit. A lane's commit head there waits on a walk in about 0.36 of the cycles and on a claim decision in 0.16, and both of its posted-list walk contexts are busy in 0.52. In the same-key run the lanes' commit heads wait on walks in 0.29 to 0.37 of the cycles on seed 2, and the blocks' lanes, drawn at random, load the lanes unevenly in parts of the window. With posts to the lanes in turn the same RTL gave 1.481 as the worst same-key seed of 1 to 8 (run throughput-t4).
 
@@ -657,7 +665,7 @@ The figures come from the whole sign-off runs lane-020 and engine-023 (commit a8
      - lane: met in every mode, hold +9.9 ps. Engine: met in every mode in sign-off, hold +13.5 ps; flat between registers setup +35.0 ps at SS, hold +13.4 ps at FF
    * - header interval (held runs)
      - 1.5 cycles or less
-     - sign-off's seed: mix 1.325, bucket 3 1.395, same key 1.460 met, high occupancy 1.568 not met. Worst of seeds 1 to 8: mix 1.325 and bucket 3 1.449 met, same key 1.502 and high occupancy 1.714 not met. Worst of seeds 1 to 1000: 1.364, 1.478, 1.598 and 1.885 (run throughput-t5)
+     - sign-off's seed: mix 1.325, bucket 3 1.395, same key 1.460 met, high occupancy 1.568 not met. Worst of seeds 1 to 8: mix 1.325 and bucket 3 1.449 met, same key 1.502 and high occupancy 1.714 not met. Worst of seeds 1 to 1000: 1.364, 1.478, 1.598 and 1.885, and the figures that runs stay within in section Header-rate runs (run throughput-t6)
    * - insertion delay
      - 595 ps or less
      - lane 200.9 ps mean at SS. Flat 526.6 ps at SS

@@ -697,7 +697,7 @@ Figures
      - every run
      - ``clk`` cycles of the run.
 
-make throughput runs all seven workloads over seeds 1 to 8 and writes the sign-off seed, the mean, the 99th percentile and the worst of each, with the number of seeds over 1.5, to ``build/throughput/table.rst``; it fails when a run fails, a figure is missing, or a held workload's worst is over 1.5. make throughput-spread does the same for the four held workloads over seeds 1 to 1000 in ``build/throughput_spread``. Run records throughput-t2 to throughput-t5 give the figures and the attempts.
+make throughput runs all seven workloads over seeds 1 to 8 and writes the sign-off seed, the mean, the 99th percentile and the worst of each, with the number of seeds over 1.5, to ``build/throughput/table.rst``; it fails when a run fails, a figure is missing, or a held workload's worst is over 1.5. make throughput-spread does the same for all seven over seeds 1 to 1000 in ``build/throughput_spread``, and the figures that runs of a workload stay within are set from its worst (specification, section Header-rate runs). On the RTL of commit a871f0a, seed 727 of ``+test=throughput_twelve`` fails there. Its workload finds no receive for header 725 among the first twelve live entries of the lane whose turn it is, because that lane's front holds only any-source copies and holes and the header's group of eight has already taken a copy, so the run sends 725 of its 768 headers and fails its own checks of the header count and the group shares. Its figure of 1.728 over the window, which those headers reach, is counted in the spread. Seeds 1001 to 5000 of the five workloads that have such a figure, run once to check it, fail on seed 2303 of the same run in the same way (header 756) and on seeds 3121, 3683 and 4955 of ``+test=throughput_same_key``, whose lists reach 177 to 180 live entries in the window against the 176 of the specification's table, so that the run fails its check of the list range. Run records throughput-t2 to throughput-t6 give the figures and the attempts.
 
 Engine statistics
 ^^^^^^^^^^^^^^^^^
