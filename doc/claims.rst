@@ -355,6 +355,33 @@ Claim timing
 
 These are the cycles without contention. A lane whose previous message was just taken keeps the offer when no other lane presents a message, and then saves cycle 2. The decision is delayed by a search of the claim still running, an older unfinished header of the claim's key, a cancel in progress when the candidate is younger than the cancel's position, a full ``claim_down`` register, another message at the queue head, or another decision that takes the cycle. Headers of other keys do not delay it.
 
+An older header of the claim's key that wins a claim of its own holds the decision for the cycles below, counted from the cycle in which its own ``CD_WON_HEADER`` is in its lane's decision register. Its lane finds the winner as it takes the decision and applies it in the next cycle, in which the header is settled (Matching lane, section Claims).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - cycle
+     - decision behind an older header of its key that wins
+   * - 1
+     - the older header's decision in the decision register of its lane, taken by ``lane_claims``
+   * - 2
+     - decision applied, older header settled
+   * - 3
+     - that lane's ``claim_oldest_stamp`` past the older header
+   * - 4
+     - report register of the header record, the older header's entry leaving
+   * - 5
+     - ``leaving`` register, the candidate's eligibility formed without the leaving entry
+   * - 6
+     - candidate eligible, pick, decision into the ``claim_down`` registers
+   * - 7
+     - ``claim_down`` register taken by the younger header's lane
+   * - 8
+     - decision register in the lane
+
+The younger header's decision therefore reaches its lane seven cycles after the older one's. When both headers are in one otherwise idle lane and ``cpl_ready`` stays high, each result follows its decision by the same number of cycles (Matching lane, section Latency and rate) and takes the same path through the top, so the younger header's completion leaves exactly seven cycles after the older one's.
+
 Progress
 ^^^^^^^^
 

@@ -266,7 +266,7 @@ Claim timing
 
 Without contention a claim may take at most seven cycles from a lane's hit register to the decision register in every lane. A header hit uses all seven (hit register, offer of ``claim_up_ready``, queue head with the header record lookup and the candidate table, pick, ``claim_down`` register, its transfer, decision register in the lane), and the last search result uses six. The cycles are given in Claims protocol, section Claim timing. No cycle is left spare.
 
-A search still running and an older unfinished header of the claim's key, that is, with the claim's communicator and tag, are contention. The decision then waits two cycles for each bucket that remains of that header's walk, and for its lane's report to pass the header (Claims protocol, section Header record). Older headers of other keys do not delay the decision. A header waiting on a claim waits in its commit-queue slot and not in a walk context, so the claim's round trip does not reduce the walk rate.
+A search still running and an older unfinished header of the claim's key, that is, with the claim's communicator and tag, are contention. The decision then waits two cycles for each bucket that remains of that header's walk, and for its lane's report to pass the header (Claims protocol, section Header record). A header that wins a claim is settled in the cycle in which its lane applies the decision, so a decision that waits only for such a header follows that header's decision by a fixed number of cycles (Claims protocol, section Claim timing). Older headers of other keys do not delay the decision. A header waiting on a claim waits in its commit-queue slot and not in a walk context, so the claim's round trip does not reduce the walk rate.
 
 Throughput
 ----------

@@ -403,9 +403,11 @@ On commit a871f0a the run follows 4 tests, each ended by a reset, over 21,112 la
 Extra cases
 ^^^^^^^^^^^
 
-The bench file and the reference model are held unchanged, so cases that answer later survivors stand in ``tb/tme_extra_cases.sv``, a class that extends the bench and runs them as ``+test=extra_claims``. It is built with ``TME_EXTRA_CASES``, which ``make extra-cases`` sets and sign-off's build does not, so sign-off's mutant count does not include them. ``make ci`` runs it.
+The bench file and the reference model are held unchanged, so cases added later, for survivors of the mutant check and for faults that no run caught, stand in ``tb/tme_extra_cases.sv``, a class that extends the bench and runs them as ``+test=extra_claims``. It is built with ``TME_EXTRA_CASES``, which ``make extra-cases`` sets and sign-off's build does not, so sign-off's mutant count does not include them. ``make ci`` runs it.
 
 The case "claim behind an older header in record slot 6 of lane 2" fills lane 2's posted list with 120 receives after a core reset, posts any-source receive C and a receive P for a source of lane 0, and sends six headers of another key to lane 2, which walk the whole list. Header H of C's key follows as the seventh header of lane 2, in record entry 30, and header G of lane 0 with the same key right behind it. G hits its copy of C about 265 cycles before H reaches C, and must wait for H, which takes C; G then takes P. On a copy of the RTL whose ``lookup_older`` bit 30 is stuck at 0 (engine mutant 7), G takes C and the run fails. The case reaches only that entry: with bit 29 stuck instead, it passes.
+
+The case "claim behind an older header of its key that wins" posts two any-source receives of one key after a core reset, then sends two headers H and Y of one source with that key, Y offered 0 to 4 cycles after H, five rounds in each lane. H takes the first receive and Y the second. Y hits the second copy while H waits on the first, so Y's decision waits until H's entry leaves the header record, and Y's completion must leave exactly seven cycles after H's (``WON_FOLLOW_CYCLES``, Claims protocol, section Claim timing). As a check of its own setup, the case requires that Y took more cycles from its acceptance to its completion than H did. On the real RTL every round gives 7 cycles. On a copy of the RTL whose ``lane_order`` no longer forms the rotated copy of the waiting slots from which the winner of a header decision is found a cycle ahead, a won header is settled only from the won state, one cycle late, and every round gives 8 cycles, so the run fails. This was checked on the hand-changed copy only. With Y offered 5 to 8 cycles after H, on a copy of the case, Y's completion no longer waits for H's decision alone: at 5 both take 20 cycles from acceptance and the setup check fails, and at 6 to 8 Y follows H by 11 or 12 cycles.
 
 Stimulus rules
 ^^^^^^^^^^^^^^

@@ -8,6 +8,9 @@ package tme_extra_cases_pkg;
   import tme_bench_pkg::*;
 
   localparam int EXTRA_POOL = 8;
+  // a won header is settled in the cycle in which its lane applies the decision, and the decision of
+  // a younger header of its key then reaches the lane seven cycles after its own
+  localparam longint WON_FOLLOW_CYCLES = 7;
 
   class tme_extra_cases extends tme_bench;
 
@@ -72,6 +75,85 @@ package tme_extra_cases_pkg;
       keep_completions = 1'b0;
     endtask
 
+    // headers H and Y of one source and key take the two any-source receives of that key in their lane, in
+    // each lane, with Y offered 0 to 4 cycles after H. Y hits the second copy while H waits on the first,
+    // so Y's candidate waits for H to leave the header record. H is settled in the cycle in which its
+    // decision is applied, and Y's completion must leave exactly WON_FOLLOW_CYCLES after H's
+    task case_claim_behind_won_header();
+      bit [15:0] comm;
+      bit [31:0] tag;
+      bit [19:0] source;
+      bit [127:0] older;
+      bit [127:0] younger;
+      longint older_accept;
+      longint younger_accept;
+      longint older_done;
+      longint younger_done;
+      start_case("claim behind an older header of its key that wins");
+      quiet_core_reset();
+      keep_completions = 1'b1;
+      comm = 16'hB7B7;
+      for (int lane = 0; lane < LANES; lane++) begin
+        source = source_in_lane(lane, 40);
+        for (int offset = 0; offset < 5; offset++) begin
+          tag = 32'hB700_0000 + 32'(lane << 8) + 32'(offset);
+          completions_log.delete();
+          send_host(post_any_word(comm, tag, pool[0]));
+          send_host(post_any_word(comm, tag, pool[1]));
+          wait_idle(ORDER_IDLE_LIMIT);
+
+          // H, then Y after the offset
+          older = header_word(comm, source, tag);
+          younger = header_word(comm, source, tag);
+          watched_cycles.delete();
+          watching = 1'b1;
+          fork
+            watch_completions();
+          join_none
+          hdr_queue.push_back(older);
+          flush_links();
+          older_accept = hdr_fire_cycle;
+          wait_cycles(offset);
+          hdr_queue.push_back(younger);
+          flush_links();
+          younger_accept = hdr_fire_cycle;
+          wait_idle(ORDER_IDLE_LIMIT);
+          watching = 1'b0;
+          wait_cycles(2);
+
+          // outcomes and the cycles between the completions
+          expect_matched(older, pool[0], $sformatf("lane %0d offset %0d: older header H takes the first receive", lane, offset));
+          expect_matched(younger, pool[1], $sformatf("lane %0d offset %0d: younger header Y takes the second receive", lane, offset));
+          older_done = -1;
+          younger_done = -1;
+          if (watched_cycles.size() != 2 || completions_log.size() != 2) begin
+            fail($sformatf("lane %0d offset %0d: %0d completions, expected 2", lane, offset, completions_log.size()));
+            continue;
+          end
+          foreach (completions_log[i]) begin
+            if (completions_log[i][CPL_INDEX_LSB +: 10] == 10'(pool[0])) begin
+              older_done = watched_cycles[i];
+            end
+            if (completions_log[i][CPL_INDEX_LSB +: 10] == 10'(pool[1])) begin
+              younger_done = watched_cycles[i];
+            end
+          end
+          if (older_done < 0 || younger_done < 0) begin
+            fail($sformatf("lane %0d offset %0d: the completions are not those of H and Y", lane, offset));
+            continue;
+          end
+          expect_model(younger_done - younger_accept > older_done - older_accept,
+                       $sformatf("lane %0d offset %0d: Y waited for H (Y %0d cycles from acceptance, H %0d)", lane, offset,
+                                 younger_done - younger_accept, older_done - older_accept));
+          if (younger_done - older_done != WON_FOLLOW_CYCLES) begin
+            fail($sformatf("lane %0d offset %0d: Y completed %0d cycles after H, expected %0d", lane, offset,
+                           younger_done - older_done, WON_FOLLOW_CYCLES));
+          end
+        end
+      end
+      keep_completions = 1'b0;
+    endtask
+
     // main is not virtual, so the top calls this task instead, and it repeats main's start-up for the
     // runs of this class; every other test goes to main
     task extra_main();
@@ -110,6 +192,7 @@ package tme_extra_cases_pkg;
 
       prepare_pool(EXTRA_POOL);
       case_older_header_in_slot_six();
+      case_claim_behind_won_header();
       finish_run();
     endtask
 
